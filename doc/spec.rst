@@ -1,0 +1,296 @@
+Lucca-PKU specification
+=======================
+
+Lucca-PKU moves tiles between a compute tile's circular buffers and its math
+engine. The unpacker reads 32x32 tiles of BF16, FP8 or MXFP4 out of the
+buffers, transposes them on request, converts them to BF16 and streams two
+source operands (A and B) to the math engine, one 512-bit row per cycle each.
+The packer takes 1,024-bit FP32 result rows back, finds each row's shared
+exponent, rounds the row to BF16, FP8 or MXFP8 and writes it into the buffers.
+The NoC fills and drains the buffers over a 256-bit port in each direction,
+and the tile's control cores issue tile operations and pointer updates that
+gate issue by credit. Configuration comes through a register port on a clock
+of its own.
+
+The block is taken to GDS in ASAP7 at 1.0 GHz. It ships 120 times per chip.
+What you see at the ports and registers is given in the Lucca-PKU interface
+page, which is part of this specification. The buses inside the block are
+described in the Lucca-PKU microarchitecture page.
+
+Levels and units
+----------------
+
+The design has two levels. ``pku_slice`` is a hardened partition, placed
+eight times as ``u_slice0`` to ``u_slice7``. ``pku_top`` holds the shared
+logic, the eight slices and the ports. Parameters that size the design live in
+``pku_pkg``, and no instance overrides them, because the slice is hardened.
+
+=====  ====================  ====================================================
+Level  Unit                  Job
+=====  ====================  ====================================================
+slice  bank port (x2)        wrapper of ``fakeram_256x128``, one access per cycle
+slice  bank scheduler        executes the sequencer's bank commands
+slice  NoC lane              combines beat pieces into words, splits read words
+slice  unpack lane (A, B)    word reads, conversion to BF16, output register
+slice  transpose lane        rotator send and receive, 4x4 block transpose, staging
+slice  staging port (x2)     wrapper of ``fakeregfile_64x64``, 1R1W, bit write mask
+slice  pack lanes            exponent extraction, rounding, word combining
+top    NoC unit              port registers, beat scatter to slices, gather from them
+top    command unit          operation queues, update queue, credits, completion events
+top    sequencer             drives the slices in lockstep, allocates bank cycles
+top    rotator               rotates eight 128-bit lanes, registered in and out
+top    exponent reduction    maximum of the eight slice exponents of a row
+top    register port         ``ck_cfg`` front end and ``ck_core`` register file
+top    math engine port      registers every ``me_`` port, skid FIFO per operand
+=====  ====================  ====================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``pku_bank_ram``, ``pku_stage_ram``, ``pku_clock_gate``, ``pku_sync`` and
+``pku_reset_sync``.
+
+Clocks, modes and resets
+------------------------
+
+=========  ========  ===================================  =======================================
+Clock      Port      Period                               Domain
+=========  ========  ===================================  =======================================
+ck_core    ck_core   1.0 ns in ``func``, 10 ns in ``shift``  everything but the register port front end
+ck_cfg     ck_cfg    10 ns in both modes                  register port front end
+=========  ========  ===================================  =======================================
+
+The clocks are asynchronous. In mode ``func`` ``scan_en`` and ``test_mode``
+are 0. In mode ``shift`` both are 1 and both clocks run at 100 MHz. Timing is
+signed off at SS (0.63 V, 100 C) and FF, setup and hold at both, with 5% OCV,
+30 ps setup and 10 ps hold uncertainty on every clock.
+
+Each clock has its own active-low reset. Each is asserted asynchronously at the
+pin and released through a reset synchronizer of its own domain. The
+synchronizer flops are the only flops with an asynchronous reset, so they stay
+out of the scan chains, and ``test_mode`` selects the pin reset in their place.
+Every other flop is reset synchronously. The top pipelines the synchronized
+``rst_core_n`` along the spine to the slices and keeps a copy of that pipeline,
+so a ``ck_core`` port opens only after the last reset stage inside the slices
+has released. Every ready, acknowledge and outbound valid is gated after its
+port flop by the synchronizer output, which falls with the pin, and
+``cfg_ack`` is gated by both domains, because the register file behind it is
+in ``ck_core``. The minimum reset length of 40 ns covers two synchronizer
+stages, the slice reset pipeline and the four-phase handshake between the
+clocks, whose slowest step is two ``ck_cfg`` cycles.
+
+The register port crosses between the clocks with a level handshake. The
+front end holds the request fields in ``ck_cfg`` flops, raises a request level,
+and the register file samples the fields once the synchronized level is seen.
+Its acknowledge level and read data return the same way. A ``ck_core`` reset
+drops the acknowledge level and the register file's edge detector, so a
+request still held by the front end is performed again after the reset.
+
+Data organization
+-----------------
+
+Every tile is stored column-owned. Slice ``s`` holds columns ``4s`` to
+``4s+3`` of every row of every tile in every format, so the packer's lanes, the
+unpacker's converters and the operand bits that a slice drives stay inside the
+slice. Only the transpose and the shared exponent cross slices. A slice holds
+512 words of 128 bits in two banks, interleaved by word address bit 0.
+
+=============  ==========  =================================================  ==============================
+Format         Word        Contents of word ``w`` in slice ``s``              Words per tile
+=============  ==========  =================================================  ==============================
+BF16           0 to 15     row ``2w`` in bits 63:0, row ``2w+1`` in 127:64    16
+FP8            0 to 7      row ``4w+i`` in bits ``[32i+31:32i]``              8
+MXFP4 data     0 to 3      row ``8w+i`` in bits ``[16i+15:16i]``              6 (4 data, 2 scales)
+MXFP4 scales   4, 5        scale of row ``r`` in byte ``r mod 16`` of word ``4 + r/16``
+MXFP8 data     0 to 7      as FP8                                             9 (8 data, 1 scale)
+MXFP8 scales   8           scales of rows ``4s`` to ``4s+3`` in bits 31:0
+=============  ==========  =================================================  ==============================
+
+Within a row piece, column ``4s+j`` is element ``j`` from the least
+significant end. An MXFP4 tile's 32 scales are stored in every slice, because
+every slice needs the scale of each row it converts. An MXFP8 tile is only
+packed and drained, so its scales are stored once, and the NoC unit gathers 32
+bits from each slice for the scale beat.
+
+The NoC addresses a tile in its stored order (row-major or four 16x16 faces).
+The NoC unit maps each beat to the slices that own its columns, and each slice
+combines the pieces into 128-bit words before it writes them, because the bank
+has no write mask.
+
+Number formats
+--------------
+
+The conversions are given in the interface page. Two choices are part of
+this specification rather than of a standard. Pack treats every FP32 input with
+an exponent field of 0 as zero, and both FP8 formats saturate on overflow, so
+a packed tile never holds an infinity. For MXFP8 the scale of a row follows
+from its largest exponent field ``E`` as ``E - 8`` (8 is the exponent of the
+largest E4M3 binade), so the row's largest element lands in E4M3's top binade.
+The shared exponent is computed for every pack row whatever its format, so that
+back-to-back tiles of different formats keep one fixed latency. It is applied
+only for MXFP8.
+
+Pipelines
+---------
+
+All eight slices do the same thing in the same cycle. The sequencer gives
+every slice the same bank cycles for unpack and pack, so the 512-bit operand
+rows line up across slices without realignment. A stream starts its next tile
+operation while the last rows of the previous one are still in the pipeline,
+and every row carries its operation's format and word address, so
+back-to-back tiles of different formats keep the rate. Up to two operations
+are in flight in each stream.
+
+Pack path
+~~~~~~~~~
+
+A pack row takes at most 8 cycles from its transfer at the east pins to its
+bank write, because the math engine reuses its destination register on a fixed
+count.
+
+=====  ================================================  ==========  ==========
+Stage  Register                                          4 lanes     2 lanes
+=====  ================================================  ==========  ==========
+1      east port register                                cycle 1     cycle 1
+2      slice input register                              cycle 2     cycle 2
+3      row exponent (returned from the top's maximum)    cycle 3     cycle 3
+4      rounding register                                 cycle 4     cycles 4, 5
+5      bank write                                        cycle 5     cycle 6
+=====  ================================================  ==========  ==========
+
+The exponent reduction is one cycle long. It runs from the slice input
+register, through exponent extraction and the maximum of the slice's four
+columns, out to the top's maximum of eight and back into a flop in every
+slice. It is the one path that crosses a level boundary with logic on both
+sides, and flat timing covers it. Exponent extraction is four columns wide at
+either lane count.
+
+A word is written when its last row is rounded. A word that still waits for
+a later row when its oldest row reaches the 8-cycle bound is written with the
+rows it has, and again whole when they arrive. This covers rows with gaps
+between them at either lane count. The MXFP8 scale word of row group ``g``
+(rows ``4g`` to ``4g+3``) is written by slice ``g`` alone, in a bank cycle
+that the sequencer reserves in every slice, and it follows the same rule.
+
+Bank cycles
+~~~~~~~~~~~
+
+Pack writes have the highest priority, then the operands' reads, then the
+NoC, which takes only the cycles that pack and unpack leave. NoC traffic
+therefore never delays a tile stream.
+
+=============  ===========  ===================================  ============
+Pack format    Pack writes  Unpack reads (BF16, both operands)   Left for NoC
+=============  ===========  ===================================  ============
+BF16           16           32                                   16
+FP8            8            32                                   24
+MXFP8          8 data, 8 reserved for scale words  32            16
+=============  ===========  ===================================  ============
+
+The table counts bank cycles per slice over 32 cycles at 4 lanes. A BF16
+operand needs one read every two cycles, since a word holds two rows. The
+sequencer reserves the MXFP8 scale cycle once every four rows in all slices,
+and only slice ``s`` uses it in row group ``s``, so the unpack cycles stay the
+same in every slice.
+
+Transposed unpack
+~~~~~~~~~~~~~~~~~
+
+In rotation step ``k`` (0 to 7, two cycles each) slice ``s`` sends slice
+``(s+k) mod 8`` the 4x4 block of rows ``4d`` to ``4d+3`` of its own columns,
+where ``d = (s+k) mod 8``, converted to BF16. The rotator moves 128 bits per
+slice per cycle, so a tile passes in 16 cycles and two tiles fit in 32. For
+BF16 the block's two words lie in the same bank in every slice. For FP8 and
+MXFP4 the word index depends on the slice, so different slices need different
+banks in the same cycle. The sequencer therefore reserves both banks in each
+transposed FP8 or MXFP4 read cycle. Two such tiles need 16 cycles and pack at
+most 16 more, so the 32-cycle rate still holds.
+
+The receiving slice transposes each block and writes it to staging, two
+64-bit entries per cycle. Staging macro ``m`` holds the output rows whose bit
+0 is ``m``, and holds four tiles, two per operand, so a second tile enters
+while the first is read out. A tile is read out only after its last block is
+written. The two read ports are shared by reading rows in pairs, operand A in
+even cycles and operand B in odd ones.
+
+Ready loop
+~~~~~~~~~~
+
+The math engine can drop ``me_srca_ready`` or ``me_srcb_ready`` in any cycle.
+Rows already launched from the slices then land in the top's skid FIFO, which
+is as deep as the loop from the ready pin back to the slices' read stage. The
+sequencer launches a row only when the FIFO has room for every row in flight.
+``noc_out_`` and ``ptr_out_`` have FIFOs of the same kind, and a completion
+event's place is reserved when its operation issues.
+
+Credits and ordering
+--------------------
+
+Tile operations and pointer updates use separate channels. An operation that
+waits for credit can fill the operation queues and hold ``ptr_in_op_ready``
+low, and the pointer update that would release it must still get in, so the
+update channel is drained whatever the state of the operation queues.
+
+A push update is stamped with the number of NoC write beats accepted before
+it, and it is applied only when that many beats have reached their banks. An
+unpack that the update releases therefore reads the data that the NoC wrote,
+even when it is a transposed unpack that reads the tile's last words first
+under full bank load. A partly filled NoC word is written when a push update
+waits on it.
+
+Scan
+----
+
+Scan chains never cross a clock domain. The ``ck_core`` flops form 36 chains,
+four in the top and four in each slice. The ``ck_cfg`` flops form one chain of
+their own, shifted by ``ck_cfg``. The reset synchronizer flops are not on a
+chain. Clock gates take ``scan_en`` or ``test_mode`` on their test enable.
+
+Sizes
+-----
+
+``PACK_LANES`` is 2 or 4, default 4. With 4 lanes a slice packs its four
+columns of a row every cycle, so a tile takes 32 cycles. With 2 lanes it takes
+64 cycles. The first synthesis sets ``PACK_LANES`` to come nearest the planned
+total of about 177,000 instances (about 20,000 in each slice and 17,000 at the
+top, before the 3,000 or so flops of the skid FIFOs). The counts of that
+synthesis are in the table below.
+
+========================  ============  ============
+Figure                    pku_slice     pku_top
+========================  ============  ============
+Cells after synthesis     see README    see README
+``PACK_LANES``            4
+========================  ============  ============
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.3:1, wider than tall. Its size follows from
+the slice outline, which is set from the synthesized area at 54% utilization.
+
+The slices stand in two rows of four. The bottom row is placed R0 and the top
+row MX, so the spine edge of every slice faces a horizontal spine through the
+middle of the die. The spine runs from the NoC on the west to the math engine
+on the east, which is the data flow of the block. It holds the NoC unit at its
+west end, the sequencer and command unit next to it, the rotator and exponent
+reduction at its centre, and the operand and pack buses to the east. Its
+height is set by its east-west wiring rather than its cells, since about 2,700
+signals cross its centre. Slices route only M1 to M6, so the top crosses a
+slice only on M7.
+
+A west strip holds the 30 x 30 um monitor keep-out in its southwest corner
+(no cells, no routing below M5) and the register port at its north end. An
+east strip holds the math engine port unit with its skid FIFOs and spreads the
+``me_`` pins along the whole east edge on M4 and M6. The channels between
+slices in a row are plain and at most 12 um wide.
+
+Inside a slice (portrait), the two banks stand at the west and east sides
+against the outer edge, with their pin edges facing the logic column between
+them. The staging macros sit in that column, pins facing the datapath. The
+logic nearest the spine edge holds the port registers, and every signal pin of
+the slice lies on the spine edge.
+
+The slice grid ends in M6 straps, which the top's M7 straps meet. The IR-drop
+limit of 3% per rail is shared as 1% in the slice and 2% at the top, with 8 mW
+per bank and 3 mW per staging macro. The top is fed at bump points on M9 that
+the integration notes give. The derivation of each outline, with the figures of
+the run that set it, is in the README's table and in runs/.
