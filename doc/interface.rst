@@ -114,7 +114,9 @@ The register port is a four-phase handshake on ``ck_cfg``. The master raises
 ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, and
 holds them until it sees ``cfg_ack`` high. The block raises ``cfg_ack`` once
 the access is done, with ``cfg_rdata`` valid for a read. The master then lowers
-``cfg_req`` and the block lowers ``cfg_ack``. A new request starts only after
+``cfg_req`` in the next ``ck_cfg`` cycle, and the block lowers ``cfg_ack``. A
+master that holds ``cfg_req`` longer risks a write being performed a second
+time if ``rst_core_n`` is asserted in those cycles. A new request starts only after
 ``cfg_ack`` is seen low. One access takes about 8 ``ck_cfg`` cycles, because
 it crosses into ``ck_core`` and back.
 
@@ -323,7 +325,7 @@ stays low while either reset is asserted.
 
 After ``rst_core_n`` rises, the ``ck_core`` ports open within 16 ``ck_core``
 cycles, once the last reset stage inside the slices has released. The register
-port acknowledges again within 8 ``ck_cfg`` cycles after both resets have risen.
+port acknowledges again within 10 ``ck_cfg`` cycles after both resets have risen.
 A source may hold valid high from the first cycle after a reset; it is simply
 not taken until ready rises.
 
