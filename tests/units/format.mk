@@ -1,0 +1,20 @@
+# Number format unit tests
+
+UNITS_FORMAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+UNITS_FORMAT_BUILD := $(UNITS_FORMAT_ROOT)/build/units/format
+UNITS_FORMAT_SOURCES := $(addprefix $(UNITS_FORMAT_ROOT)/,\
+  rtl/pku_unpack_convert.sv \
+  rtl/pku_row_exponent.sv \
+  rtl/pku_mx_scale.sv \
+  rtl/pku_pack_round.sv \
+  tests/units/pku_format_tb.sv)
+VERILATOR ?= verilator
+
+.PHONY: units-format
+
+units-format: $(UNITS_FORMAT_BUILD)/Vpku_format_tb
+	$(UNITS_FORMAT_BUILD)/Vpku_format_tb
+
+$(UNITS_FORMAT_BUILD)/Vpku_format_tb: $(UNITS_FORMAT_SOURCES)
+	mkdir -p $(UNITS_FORMAT_BUILD)
+	$(VERILATOR) --binary --timing --threads 1 -j 2 --top-module pku_format_tb -Mdir $(UNITS_FORMAT_BUILD) $(UNITS_FORMAT_SOURCES)
