@@ -1,0 +1,3 @@
+# Lucca-PKU
+
+include tools/tools.mk
