@@ -1,0 +1,109 @@
+# Stage setup
+
+set_thread_count 4
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_dir $::env(TECH_DIR)
+set level_dir $::env(LEVEL_DIR)
+set corner [string tolower [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]]
+file mkdir $level_dir/reports
+
+# Read a list file, one entry a line, without blanks and comments
+proc read_list {path} {
+  set channel [open $path]
+  set entries {}
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend entries $line
+    }
+  }
+  close $channel
+  return $entries
+}
+
+# Read the technology, cell and macro LEFs, then those of hardened blocks
+proc read_physical_libraries {} {
+  foreach lef [concat [read_list $::tech_dir/lefs.txt] $::block_lefs] {
+    read_lef $lef
+  }
+}
+
+# Read the Liberty of one corner, blocks last
+proc read_timing_libraries {corner} {
+  foreach lib [read_list $::tech_dir/libs_$corner.txt] {
+    read_liberty $lib
+  }
+  foreach lib $::block_libs {
+    read_liberty [string map [list CORNER [string toupper $corner]] $lib]
+  }
+}
+
+# Read the constraints with their derates, the wire values and the cell limits
+proc read_constraints {sdc} {
+  if {[info exists ::sdc_mode]} {
+    set ::env(SIGNOFF_MODE) $::sdc_mode
+  }
+  read_sdc $sdc
+  source $::tech_dir/layer_rc.tcl
+  set_dont_use [read_list $::tech_dir/dont_use.txt]
+}
+
+# Continue from the database of an earlier stage
+proc open_stage {stage} {
+  read_timing_libraries $::corner
+  read_db $::level_dir/$stage.odb
+  read_constraints $::env(SDC)
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Save the database and a DEF for the open tools
+proc save_stage {stage} {
+  write_db $::level_dir/$stage.odb
+  write_def $::level_dir/$stage.def
+  puts "saved $::level_dir/$stage.odb and $stage.def"
+}
+
+# Print the worst setup paths and the totals
+proc report_stage_timing {stage} {
+  set report $::level_dir/reports/$stage.timing.rpt
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_tns -digits 1 >> $report
+  report_wns -digits 1 >> $report
+  set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+  puts [format "%s: setup wns %.1f ps tns %.1f ps (%s)" $stage $wns $tns $report]
+}
+
+# Print the utilization of cells, taps and macros over the core
+proc report_utilization {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set share [expr {100.0 * $used / $core_area}]
+  puts [format "%s: utilization %.1f%% (%.0f of %.0f um2)" $stage $share $used $core_area]
+  return $share
+}
+
+# Print the share of SLVT instances, whose limit is 35% at each level
+proc report_vt_share {stage} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_* $name] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      incr total
+      if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt
+      }
+    }
+  }
+  puts [format "%s: SLVT %.1f%% of %d cells" $stage [expr {$total ? 100.0 * $slvt / $total : 0}] $total]
+}

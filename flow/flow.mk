@@ -1,0 +1,114 @@
+# Floorplan, power grid, scan and placement of the slice and the top
+
+include tools/pnr.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build
+TECH_DIR ?= $(BUILD_DIR)/tech
+OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
+
+SLICE_DIR := $(BUILD_DIR)/pku_slice
+TOP_DIR := $(BUILD_DIR)/pku_top
+SLICE_VIEWS := $(SLICE_DIR)/views
+SLICE_NETLIST ?= $(SLICE_DIR)/synth.v
+TOP_NETLIST ?= $(TOP_DIR)/synth.v
+
+FLOW_TECH := $(addprefix $(TECH_DIR)/,libs_ss.txt libs_ff.txt libs_tt.txt lefs.txt dont_use.txt layer_rc.tcl)
+FLOW_COMMON := flow/common/setup.tcl flow/common/pins.tcl flow/common/scan.tcl $(FLOW_TECH)
+
+ENV_pku_slice := TECH_DIR=$(TECH_DIR) LEVEL_DIR=$(SLICE_DIR) NETLIST=$(SLICE_NETLIST) \
+  SDC=constraints/pku_slice.sdc
+ENV_pku_top := TECH_DIR=$(TECH_DIR) LEVEL_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) \
+  SDC=constraints/pku_top.sdc SLICE_VIEWS=$(SLICE_VIEWS)
+
+INPUTS_pku_slice := flow/pku_slice/settings.tcl constraints/pku_slice.sdc $(FLOW_COMMON)
+INPUTS_pku_top := flow/pku_top/settings.tcl constraints/pku_top.sdc $(FLOW_COMMON) \
+  $(SLICE_VIEWS)/pku_slice.lef $(SLICE_VIEWS)/pku_slice_SS.lib
+
+.PRECIOUS: $(SLICE_DIR)/views_%.sum
+
+.PHONY: floorplan-slice place-slice views-slice floorplan-top place-top \
+  check-floorplan check-floorplan-cases pictures FORCE
+
+floorplan-slice: $(SLICE_DIR)/pdn.odb
+place-slice: $(SLICE_DIR)/place.odb
+views-slice: $(SLICE_VIEWS)/pku_slice.lef $(SLICE_VIEWS)/pku_slice_SS.lib \
+  $(SLICE_VIEWS)/pku_slice_FF.lib $(SLICE_VIEWS)/pku_slice_TT.lib
+floorplan-top: $(TOP_DIR)/pdn.odb
+place-top: $(TOP_DIR)/place.odb
+
+# Rewrite a checksum of the prerequisites only when it changes, so that a
+# stage behind it runs again when the content of an input changes, not its date
+define checksum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# One stage of one level: $(1) level, $(2) stage, $(3) inputs beyond the common ones
+define stage
+$(BUILD_DIR)/$(1)/$(2).sum: flow/$(1)/$(2).tcl $$(INPUTS_$(1)) $(3) FORCE
+	$$(checksum)
+
+$(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).sum
+	@echo "$(1) $(2): log in $(BUILD_DIR)/$(1)/$(2).log"
+	@$$(ENV_$(1)) $$(PNR) flow/$(1)/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
+	@grep -h -e '^$(2):' -e '^cells ' -e '^slice ' -e '^chain ' -e '^swapped ' -e '^kept ' \
+	  -e '^scan enable' -e '^placed ' -e '^saved ' -e '^cut ' -e '^lanes ' $(BUILD_DIR)/$(1)/$(2).log || true
+
+$(BUILD_DIR)/$(1)/$(2).def: $(BUILD_DIR)/$(1)/$(2).odb ;
+endef
+
+$(eval $(call stage,pku_slice,floorplan,$(SLICE_NETLIST)))
+$(eval $(call stage,pku_slice,pdn,$(SLICE_DIR)/floorplan.odb))
+$(eval $(call stage,pku_slice,scan,$(SLICE_DIR)/pdn.odb))
+$(eval $(call stage,pku_slice,place,$(SLICE_DIR)/scan.odb))
+$(eval $(call stage,pku_top,floorplan,$(TOP_NETLIST)))
+$(eval $(call stage,pku_top,pdn,$(TOP_DIR)/floorplan.odb))
+$(eval $(call stage,pku_top,scan,$(TOP_DIR)/pdn.odb))
+$(eval $(call stage,pku_top,place,$(TOP_DIR)/scan.odb))
+
+# Slice views, one session a corner (SS, FF, TT); the slow one also writes the abstract
+$(SLICE_DIR)/views_%.sum: flow/pku_slice/views.tcl $(INPUTS_pku_slice) $(SLICE_DIR)/place.odb FORCE
+	$(checksum)
+
+$(SLICE_VIEWS)/pku_slice_%.lib: $(SLICE_DIR)/views_%.sum
+	@echo "pku_slice views at $*: log in $(SLICE_DIR)/views_$*.log"
+	@$(ENV_pku_slice) CORNER=$* $(PNR) flow/pku_slice/views.tcl > $(SLICE_DIR)/views_$*.log 2>&1 \
+	  || { tail -30 $(SLICE_DIR)/views_$*.log; exit 1; }
+	@grep -h '^wrote .*views' $(SLICE_DIR)/views_$*.log
+
+$(SLICE_VIEWS)/pku_slice.lef: $(SLICE_VIEWS)/pku_slice_SS.lib ;
+
+# Layout pictures of the placed levels
+pictures: $(SLICE_DIR)/pku_slice.png $(TOP_DIR)/pku_top.png
+
+$(SLICE_DIR)/pku_slice.png: $(SLICE_DIR)/place.def scripts/layout_picture.tcl
+	@DEF_FILE=$< PNG_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl > $(@:.png=.png.log) 2>&1 \
+	  || { tail -20 $(@:.png=.png.log); exit 1; }
+	@echo "wrote $@"
+
+$(TOP_DIR)/pku_top.png: $(TOP_DIR)/place.def $(SLICE_VIEWS)/pku_slice.lef scripts/layout_picture.tcl
+	@DEF_FILE=$< PNG_FILE=$@ EXTRA_LEFS=$(SLICE_VIEWS)/pku_slice.lef QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_picture.tcl > $(@:.png=.png.log) 2>&1 \
+	  || { tail -20 $(@:.png=.png.log); exit 1; }
+	@echo "wrote $@"
+
+# Floorplan and scan targets on the placed levels
+CHECK_ENV := TECH_DIR=$(TECH_DIR) SLICE_VIEWS=$(SLICE_VIEWS)
+
+check-floorplan: $(SLICE_DIR)/place.def $(TOP_DIR)/place.def $(SLICE_VIEWS)/pku_slice.lef scripts/check_floorplan.tcl
+	@status=0; \
+	$(CHECK_ENV) CHECK_LEVEL=pku_slice CHECK_DEF=$(SLICE_DIR)/place.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE_DIR)/check_floorplan.log 2>&1 || status=1; \
+	grep '^check_floorplan' $(SLICE_DIR)/check_floorplan.log; \
+	$(CHECK_ENV) CHECK_LEVEL=pku_top CHECK_DEF=$(TOP_DIR)/place.def EXTRA_LEFS=$(SLICE_VIEWS)/pku_slice.lef \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(TOP_DIR)/check_floorplan.log 2>&1 || status=1; \
+	grep '^check_floorplan' $(TOP_DIR)/check_floorplan.log; \
+	exit $$status
+
+# Each bad case must fail its rule
+check-floorplan-cases: tests/cases/floorplan_cases.txt scripts/check_floorplan.tcl scripts/check_floorplan_cases.sh
+	@$(CHECK_ENV) OPENROAD="$(OPENROAD)" CASES_LOG_DIR=$(BUILD_DIR)/floorplan_cases \
+	  bash scripts/check_floorplan_cases.sh $<

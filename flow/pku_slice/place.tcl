@@ -1,0 +1,32 @@
+# Slice placement
+
+source flow/pku_slice/settings.tcl
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+
+open_stage scan
+
+# Place for timing with ideal clocks. Keep the placer off the scan enable, which gets a tree of
+# its own once the flops are placed.
+set enable_net [get_nets -of_objects [get_ports scan_en]]
+set_dont_touch $enable_net
+global_placement -timing_driven -density $place_density
+unset_dont_touch $enable_net
+
+# Stitch the chains by location and buffer the scan enable
+stitch_chains $scan_chains $sync_first_stage $scan_inverter $scan_buffer
+build_enable_tree scan_en $enable_buffer $enable_fanout
+global_connect
+
+# Repair slew, load and fanout, then setup with ideal clocks, and legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_stage_timing place
+report_utilization place
+report_vt_share place
+save_stage place

@@ -1,0 +1,56 @@
+# Slice settings
+
+set design pku_slice
+
+# Libraries
+set bank_master fakeram_256x128
+set stage_master fakeregfile_64x64
+set block_lefs {}
+set block_libs {}
+
+# Floorplan
+set utilization 0.54
+set aspect 1.42
+set core_margin 1.08
+set grid_x 0.432
+set grid_y 2.16
+set macro_halo 2.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins on the spine edge, west to east in data-flow order
+set pin_edge top
+set pin_layers {M5 M3}
+set pin_groups {
+  {noc_*}
+  {cmd_*}
+  {ck_core rst_core_n scan_en test_mode scan_in* scan_out*}
+  {exp_*}
+  {rot_*}
+  {me_*}
+}
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Power grid
+set supply_pin_layer M6
+set m5_pitch 2.16
+set m6_pitch 4.32
+
+# Scan
+set scan_chains {{ck_core 0 1 2 3}}
+set sync_first_stage {*meta*}
+set scan_inverter INVx2_ASAP7_75t_R
+set scan_buffer BUFx2_ASAP7_75t_R
+set enable_buffer BUFx4_ASAP7_75t_R
+set enable_fanout 24
+
+# Placement
+
+# Place and report in the functional mode. The constraints' own flow mode times scan_en and
+# test_mode as one-cycle paths to every scan enable, clock gate and reset bypass, which would
+# steer the placer away from the functional paths.
+set sdc_mode func
+set place_density 0.62

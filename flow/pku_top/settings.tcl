@@ -1,0 +1,72 @@
+# Top settings
+
+set design pku_top
+
+# Libraries, with the slice views of each corner
+set slice_master pku_slice
+set slice_views $::env(SLICE_VIEWS)
+set block_lefs [list $slice_views/$slice_master.lef]
+set block_libs [list $slice_views/${slice_master}_CORNER.lib]
+
+# Floorplan around two rows of four slices
+set slice_columns 4
+set channel 10.8
+set spine 90.72
+set west_strip 32.0
+set east_strip 20.0
+set core_margin 1.08
+set grid_x 0.432
+set grid_y 2.16
+set slice_halo 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Monitor keep-out at the southwest corner: no cells and no routing below M5
+set keepout {0 0 30 30}
+set keepout_layers {M1 M2 M3 M4}
+
+# Pins by edge, each list in the order of the edge's coordinate
+set east_groups {
+  {me_srcb_*}
+  {me_pack_*}
+  {me_srca_*}
+}
+set east_layers {M4 M6}
+set west_groups {
+  {noc_in_*}
+  {noc_out_*}
+  {ptr_in_*}
+  {ptr_out_*}
+}
+set west_layers {M4 M6}
+set north_west_groups {
+  {cfg_* ck_cfg rst_cfg_n scan_in\[36\] scan_out\[36\]}
+}
+set north_middle_groups {
+  {ck_core rst_core_n scan_en test_mode}
+  {scan_in* scan_out*}
+}
+set north_layers {M5 M7}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set supply_pin_layer M9
+
+# Scan: the slices keep chains 0 to 31, the top stitches its own
+set scan_chains {{ck_core 32 33 34 35} {ck_cfg 36}}
+set sync_first_stage {*meta*}
+set scan_inverter INVx2_ASAP7_75t_R
+set scan_buffer BUFx2_ASAP7_75t_R
+set enable_buffer BUFx4_ASAP7_75t_R
+set enable_fanout 24
+
+# Placement
+
+# Place and report in the functional mode. The constraints' own flow mode times scan_en and
+# test_mode as one-cycle paths to every scan enable, clock gate and reset bypass, which would
+# steer the placer away from the functional paths.
+set sdc_mode func
+set place_density 0.5
