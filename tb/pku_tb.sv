@@ -1,0 +1,3281 @@
+// Lucca-PKU top-level testbench
+
+`define WAIT_UNTIL(cond, limit, what) \
+  begin \
+    int wait_count; \
+    wait_count = 0; \
+    while (!(cond)) begin \
+      core_step(); \
+      if (++wait_count > (limit)) begin \
+        fail($sformatf("%s: timed out after %0d cycles", what, limit)); \
+        break; \
+      end \
+    end \
+  end
+
+module pku_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pku_ref_pkg::*;
+
+  localparam int RING = 64;
+  localparam int MAX_ERRORS = 8;
+  localparam int CFG_TIMEOUT = 120;
+  localparam real RESET_NS = 40.0;
+
+  // Queued NoC beats above which refills and drains wait, so that neither starves the other
+  localparam int NOC_SHARE = 24;
+
+  // Ports
+  logic ck_core = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic ck_cfg = 1'b0;
+  logic rst_cfg_n = 1'b1;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [36:0] scan_in = '0;
+  wire [36:0] scan_out;
+
+  wire me_srca_valid;
+  logic me_srca_ready = 1'b1;
+  wire [511:0] me_srca_data;
+  wire me_srca_last;
+  wire me_srcb_valid;
+  logic me_srcb_ready = 1'b1;
+  wire [511:0] me_srcb_data;
+  wire me_srcb_last;
+  logic me_pack_valid = 1'b0;
+  wire me_pack_ready;
+  logic [1023:0] me_pack_data = '0;
+
+  logic noc_in_valid = 1'b0;
+  wire noc_in_ready;
+  logic noc_in_write = 1'b0;
+  logic [1:0] noc_in_cb = '0;
+  logic [4:0] noc_in_tile = '0;
+  logic [5:0] noc_in_beat = '0;
+  logic [255:0] noc_in_data = '0;
+  wire noc_out_valid;
+  logic noc_out_ready = 1'b1;
+  wire [255:0] noc_out_data;
+
+  logic ptr_in_op_valid = 1'b0;
+  wire ptr_in_op_ready;
+  logic [1:0] ptr_in_op_kind = '0;
+  logic [1:0] ptr_in_op_cb = '0;
+  logic ptr_in_op_transpose = 1'b0;
+  logic ptr_in_upd_valid = 1'b0;
+  wire ptr_in_upd_ready;
+  logic [1:0] ptr_in_upd_cb = '0;
+  logic ptr_in_upd_pop = 1'b0;
+  logic [5:0] ptr_in_upd_tiles = '0;
+  wire ptr_out_valid;
+  logic ptr_out_ready = 1'b1;
+  wire [1:0] ptr_out_kind;
+  wire [1:0] ptr_out_cb;
+
+  logic cfg_req = 1'b0;
+  wire cfg_ack;
+  logic cfg_write = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire [31:0] cfg_rdata;
+
+  pku_top dut (
+    .ck_core(ck_core),
+    .rst_core_n(rst_core_n),
+    .ck_cfg(ck_cfg),
+    .rst_cfg_n(rst_cfg_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .me_srca_valid(me_srca_valid),
+    .me_srca_ready(me_srca_ready),
+    .me_srca_data(me_srca_data),
+    .me_srca_last(me_srca_last),
+    .me_srcb_valid(me_srcb_valid),
+    .me_srcb_ready(me_srcb_ready),
+    .me_srcb_data(me_srcb_data),
+    .me_srcb_last(me_srcb_last),
+    .me_pack_valid(me_pack_valid),
+    .me_pack_ready(me_pack_ready),
+    .me_pack_data(me_pack_data),
+    .noc_in_valid(noc_in_valid),
+    .noc_in_ready(noc_in_ready),
+    .noc_in_write(noc_in_write),
+    .noc_in_cb(noc_in_cb),
+    .noc_in_tile(noc_in_tile),
+    .noc_in_beat(noc_in_beat),
+    .noc_in_data(noc_in_data),
+    .noc_out_valid(noc_out_valid),
+    .noc_out_ready(noc_out_ready),
+    .noc_out_data(noc_out_data),
+    .ptr_in_op_valid(ptr_in_op_valid),
+    .ptr_in_op_ready(ptr_in_op_ready),
+    .ptr_in_op_kind(ptr_in_op_kind),
+    .ptr_in_op_cb(ptr_in_op_cb),
+    .ptr_in_op_transpose(ptr_in_op_transpose),
+    .ptr_in_upd_valid(ptr_in_upd_valid),
+    .ptr_in_upd_ready(ptr_in_upd_ready),
+    .ptr_in_upd_cb(ptr_in_upd_cb),
+    .ptr_in_upd_pop(ptr_in_upd_pop),
+    .ptr_in_upd_tiles(ptr_in_upd_tiles),
+    .ptr_out_valid(ptr_out_valid),
+    .ptr_out_ready(ptr_out_ready),
+    .ptr_out_kind(ptr_out_kind),
+    .ptr_out_cb(ptr_out_cb),
+    .cfg_req(cfg_req),
+    .cfg_ack(cfg_ack),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_rdata(cfg_rdata)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  real cfg_period_ns = 10.0;
+  real cfg_phase_ns = 0.0;
+  bit clocks_on = 1'b0;
+  int errors = 0;
+  longint cyc = 0;
+  longint cfg_cyc = 0;
+  longint watchdog_cycles = 40000;
+  int core_epoch = 0;
+  int cfg_epoch = 0;
+  bit judge = 1'b0;
+  int pack_lanes = 4;
+
+  function automatic void note(string msg);
+    $display("[%0d] %s", cyc, msg);
+  endfunction
+
+  function automatic void bench_end();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors in %s)", errors, test_name);
+      $error("testbench found %0d errors", errors);
+      $fatal(1, "BENCH FAIL");
+    end
+  endfunction
+
+  function automatic void fail(string msg);
+    errors++;
+    $display("ERROR [%0d] %s", cyc, msg);
+    if (errors >= MAX_ERRORS)
+      bench_end();
+  endfunction
+
+  // A fault of the bench itself, never of the design
+  function automatic void bench_bug(string msg);
+    $display("ERROR [%0d] testbench: %s", cyc, msg);
+    errors = MAX_ERRORS;
+    bench_end();
+  endfunction
+
+  // Register mirror and credit model
+  logic [31:0] mir_base [4];
+  logic [31:0] mir_conf [4];
+  int occ [4];
+  int rd_next [4];
+  int wr_next [4];
+
+  function automatic int cb_fmt(int cb);
+    return int'(mir_conf[cb][2:0]);
+  endfunction
+
+  function automatic bit cb_layout(int cb);
+    return mir_conf[cb][4];
+  endfunction
+
+  function automatic int cb_depth(int cb);
+    return int'(mir_conf[cb][13:8]);
+  endfunction
+
+  function automatic int cb_stride(int cb);
+    return int'(mir_conf[cb][20:16]);
+  endfunction
+
+  function automatic int cb_base(int cb);
+    return int'(mir_base[cb][8:0]);
+  endfunction
+
+  function automatic int next_slot(int slot, int depth);
+    return (depth == 0) ? 0 : (slot + 1) % depth;
+  endfunction
+
+  // Port queues
+  typedef struct {
+    bit write;
+    int cb;
+    int tile;
+    int beat;
+    logic [255:0] data;
+    bit first;
+    bit partial_ok;
+    bit push_after;
+    longint probe;
+    longint not_before;
+    int tag;
+  } noc_req_t;
+
+  typedef struct {
+    logic [255:0] data;
+    logic [255:0] mask;
+    int tag;
+    int cb;
+    int tile;
+    int beat;
+  } noc_exp_t;
+
+  typedef struct {
+    int kind;
+    int cb;
+    bit transpose;
+    longint not_before;
+    int tag;
+  } op_req_t;
+
+  typedef struct {
+    int cb;
+    bit pop;
+    int tiles;
+    longint not_before;
+    int tag;
+  } upd_req_t;
+
+  typedef struct {
+    logic [1023:0] data;
+    int gap;
+  } row_req_t;
+
+  noc_req_t noc_q [$];
+  noc_exp_t noc_exp_q [$];
+  op_req_t op_q [$];
+  upd_req_t upd_q [$];
+  row_req_t row_q [$];
+  int noc_tag_next = 1;
+  int noc_acc_tag = 0;
+  int noc_ret_tag = 0;
+  int op_tag_next = 1;
+  int op_acc_tag = 0;
+  int upd_tag_next = 1;
+  int upd_acc_tag = 0;
+  longint upd_acc_cycle = 0;
+  int cur_wr_img [4][32];
+  int linked_push_tag = 0;
+  longint linked_beat_cycle = 0;
+
+  // Where each accepted operation went, by tag
+  int tag_stream [4096];
+  int tag_seq [4096];
+
+  // Counts per buffer since its last CONF write, for the issue rules
+  int push_count [4];
+  int pop_count [4];
+  int unpack_count [4];
+  int pack_count [4];
+  int unpack_done_count [4];
+  int pack_done_count [4];
+  bit verbose = 1'b0;
+
+  // Unpack operation records per stream
+  int u_acc [2];
+  int u_rows [2];
+  int u_done [2];
+  int u_cb [2][RING];
+  int u_slot [2][RING];
+  int u_fmt [2][RING];
+  bit u_layout [2][RING];
+  int u_base [2][RING];
+  int u_stride [2][RING];
+  bit u_tr [2][RING];
+  bit u_snap [2][RING];
+  longint u_acc_cyc [2][RING];
+  longint u_done_cyc [2][RING];
+  int u_need [2][RING];
+  logic [511:0] u_exp [2][RING][32];
+  int u_done_cb [2][4];
+
+  // Pack operation records
+  int p_acc;
+  int p_rows;
+  int p_done;
+  int p_cb [RING];
+  int p_slot [RING];
+  int p_fmt [RING];
+  bit p_layout [RING];
+  int p_base [RING];
+  int p_stride [RING];
+  int p_img [RING];
+  longint p_acc_cyc [RING];
+  longint p_done_cyc [RING];
+  int p_need [RING];
+  int p_done_cb [4];
+
+  // Transfers seen at the last edge
+  bit f_noc_in = 1'b0;
+  bit f_op = 1'b0;
+  bit f_upd = 1'b0;
+  bit f_pack = 1'b0;
+  bit noc_showing;
+  bit op_showing;
+  bit upd_showing;
+  bit pack_showing;
+  int pack_idle;
+
+  // Samples taken just before the edge
+  bit s_ok = 1'b0;
+  bit s_noc_in;
+  bit s_noc_write;
+  logic [1:0] s_noc_cb;
+  logic [4:0] s_noc_tile;
+  logic [5:0] s_noc_beat;
+  logic [255:0] s_noc_data;
+  bit s_op;
+  logic [1:0] s_op_kind;
+  logic [1:0] s_op_cb;
+  bit s_op_tr;
+  bit s_upd;
+  logic [1:0] s_upd_cb;
+  bit s_upd_pop;
+  logic [5:0] s_upd_tiles;
+  bit s_pack;
+  logic [1023:0] s_pack_data;
+  bit s_src [2];
+  logic [511:0] s_src_data [2];
+  bit s_src_last [2];
+  bit s_nocout;
+  logic [255:0] s_nocout_data;
+  bit s_ptrout;
+  logic [1:0] s_ptrout_kind;
+  logic [1:0] s_ptrout_cb;
+
+  // Reset state
+  bit core_in_reset = 1'b0;
+  bit cfg_in_reset = 1'b0;
+  bit core_fell_since_sample = 1'b0;
+  realtime t_core_fall = 0.0;
+  realtime t_cfg_fall = 0.0;
+  int open_edges = -1;
+  bit open_seen [3];
+  bit open_check_on = 1'b0;
+
+  // Pack bound probes
+  bit bound_on = 1'b0;
+  typedef struct {
+    longint cycle;
+    int seq;
+    int row;
+  } row_evt_t;
+  row_evt_t bound_q [$];
+  int bound_exact = 0;
+  int bound_reads = 0;
+
+  // Outbound items held until taken
+  bit held_valid [4];
+  logic [512:0] held_data [4];
+  bit held_ok = 1'b0;
+  int pack_ready_low = 0;
+
+  // Ready patterns for the ports where the bench is the sink
+  int ready_mode [4];
+  int ready_drop_pct = 0;
+  int ready_long_pct = 0;
+  int ready_long_left [4];
+  int drop_len [4];
+  int drop_valid_seen [4];
+  bit drop_expect [4];
+
+  // Engine
+  int eng_role [4];
+  int eng_owner [4];
+  int eng_pref [4];
+  int eng_rewrite [4];
+  int eng_style = 0;
+  int eng_transpose = 0;
+  int eng_limit [3];
+  int eng_quota [3];
+  bit eng_send = 1'b0;
+  bit eng_fill = 1'b0;
+  bit eng_alive = 1'b0;
+  int eng_avail [4];
+  int eng_pushed [4];
+  bit eng_fill_busy [4];
+  int free_q [4][$];
+  typedef struct {
+    int cb;
+    int slot;
+    int last_tag;
+  } drain_t;
+  drain_t drain_q [$];
+  drain_t pop_q [$];
+  int u_sent [2];
+  int u_sent_cb [2][4];
+  int p_sent;
+  int p_sent_cb [4];
+  int eng_pack_starved = 0;
+  int eng_rr = 0;
+  int eng_pack_gap_max = 0;
+  int upd_while_op_blocked = 0;
+  bit cb_depth_changed [4];
+
+  // Clocks
+  initial begin : core_clock
+    wait (clocks_on);
+    #(period_ns * 0.5);
+    forever begin
+      ck_core = 1'b1;
+      cyc++;
+      core_commit();
+      #(period_ns * 0.5);
+      ck_core = 1'b0;
+      #(period_ns * 0.4);
+      core_sample();
+      #(period_ns * 0.1);
+    end
+  end
+
+  logic s_cfg_ack = 1'b0;
+  logic [31:0] s_cfg_rdata = '0;
+  bit cfg_acked_since = 1'b0;
+  int cfg_master_phase = 0;
+  logic [31:0] cfg_held_rdata = '0;
+
+  initial begin : cfg_clock
+    wait (clocks_on);
+    #(cfg_phase_ns);
+    forever begin
+      ck_cfg = 1'b1;
+      cfg_cyc++;
+      #(cfg_period_ns * 0.5);
+      ck_cfg = 1'b0;
+      #(cfg_period_ns * 0.4);
+      cfg_sample();
+      #(cfg_period_ns * 0.1);
+    end
+  end
+
+  // Each process acts at its own instant after the edge, ordered by its random stream,
+  // so that the run does not depend on the simulator's order of processes
+  task automatic core_step();
+    int stream;
+    stream = rng_stream;
+    @(posedge ck_core);
+    #(period_ns * (0.25 + 0.002 * real'(stream)));
+    rng_use(stream);
+  endtask
+
+  // Port drivers act after every process that feeds them
+  task automatic driver_step();
+    @(posedge ck_core);
+    #(period_ns * 0.35);
+  endtask
+
+  task automatic cfg_edge();
+    int stream;
+    stream = rng_stream;
+    @(posedge ck_cfg);
+    rng_use(stream);
+  endtask
+
+  task automatic wait_ns(real delay);
+    int stream;
+    stream = rng_stream;
+    #(delay);
+    rng_use(stream);
+  endtask
+
+  // Reset pins never move at a clock edge or a sample point, whose order against them would be free
+  function automatic bit near_sample(realtime t, real first, real period);
+    real phase;
+    phase = (t - first) / period;
+    phase = phase - $floor(phase);
+    return phase < 0.01 || phase > 0.99 || (phase > 0.88 && phase < 0.92);
+  endfunction
+
+  task automatic away_from_edges();
+    while (near_sample($realtime, period_ns * 0.5, period_ns) || near_sample($realtime, cfg_phase_ns, cfg_period_ns))
+      wait_ns(0.013);
+  endtask
+
+  task automatic wait_cfg_req();
+    int stream;
+    stream = rng_stream;
+    wait (cfg_req === 1'b1);
+    rng_use(stream);
+  endtask
+
+  task automatic core_steps(int n);
+    repeat (n) core_step();
+  endtask
+
+  // Reset output checks
+  function automatic void check_core_quiet(string when);
+    if (me_pack_ready !== 1'b0 || noc_in_ready !== 1'b0 || ptr_in_op_ready !== 1'b0 ||
+        ptr_in_upd_ready !== 1'b0 || noc_out_valid !== 1'b0 || ptr_out_valid !== 1'b0 ||
+        me_srca_valid !== 1'b0 || me_srcb_valid !== 1'b0 || cfg_ack !== 1'b0)
+      fail($sformatf("%s: port not quiet (pack_ready %b noc_in_ready %b op_ready %b upd_ready %b noc_out_valid %b ptr_out_valid %b srca_valid %b srcb_valid %b cfg_ack %b)",
+                     when, me_pack_ready, noc_in_ready, ptr_in_op_ready, ptr_in_upd_ready,
+                     noc_out_valid, ptr_out_valid, me_srca_valid, me_srcb_valid, cfg_ack));
+  endfunction
+
+  function automatic void check_cfg_quiet(string when);
+    if (cfg_ack !== 1'b0)
+      fail($sformatf("%s: cfg_ack is %b", when, cfg_ack));
+  endfunction
+
+  // Sample point
+  function automatic void core_sample();
+    realtime now;
+    now = $realtime;
+    s_ok = (rst_core_n === 1'b1);
+    s_noc_in = noc_in_valid && noc_in_ready === 1'b1;
+    s_noc_write = noc_in_write;
+    s_noc_cb = noc_in_cb;
+    s_noc_tile = noc_in_tile;
+    s_noc_beat = noc_in_beat;
+    s_noc_data = noc_in_data;
+    s_op = ptr_in_op_valid && ptr_in_op_ready === 1'b1;
+    s_op_kind = ptr_in_op_kind;
+    s_op_cb = ptr_in_op_cb;
+    s_op_tr = ptr_in_op_transpose;
+    s_upd = ptr_in_upd_valid && ptr_in_upd_ready === 1'b1;
+    s_upd_cb = ptr_in_upd_cb;
+    s_upd_pop = ptr_in_upd_pop;
+    s_upd_tiles = ptr_in_upd_tiles;
+    s_pack = me_pack_valid && me_pack_ready === 1'b1;
+    s_pack_data = me_pack_data;
+    s_src[0] = me_srca_valid === 1'b1 && me_srca_ready;
+    s_src_data[0] = me_srca_data;
+    s_src_last[0] = me_srca_last;
+    s_src[1] = me_srcb_valid === 1'b1 && me_srcb_ready;
+    s_src_data[1] = me_srcb_data;
+    s_src_last[1] = me_srcb_last;
+    s_nocout = noc_out_valid === 1'b1 && noc_out_ready;
+    s_nocout_data = noc_out_data;
+    s_ptrout = ptr_out_valid === 1'b1 && ptr_out_ready;
+    s_ptrout_kind = ptr_out_kind;
+    s_ptrout_cb = ptr_out_cb;
+
+    // An outbound item stays until it is taken
+    if (held_ok && rst_core_n === 1'b1 && !core_fell_since_sample) begin
+      if (held_valid[0] && (me_srca_valid !== 1'b1 || {me_srca_last, me_srca_data} !== held_data[0][512:0]))
+        fail("me_srca changed before its row was taken");
+      if (held_valid[1] && (me_srcb_valid !== 1'b1 || {me_srcb_last, me_srcb_data} !== held_data[1][512:0]))
+        fail("me_srcb changed before its row was taken");
+      if (held_valid[2] && (noc_out_valid !== 1'b1 || noc_out_data !== held_data[2][255:0]))
+        fail("noc_out changed before its beat was taken");
+      if (held_valid[3] && (ptr_out_valid !== 1'b1 || {ptr_out_kind, ptr_out_cb} !== held_data[3][3:0]))
+        fail("ptr_out changed before its event was taken");
+    end
+    held_ok = (rst_core_n === 1'b1) && judge;
+    held_valid[0] = me_srca_valid === 1'b1 && !s_src[0];
+    held_data[0] = {me_srca_last, me_srca_data};
+    held_valid[1] = me_srcb_valid === 1'b1 && !s_src[1];
+    held_data[1] = {me_srcb_last, me_srcb_data};
+    held_valid[2] = noc_out_valid === 1'b1 && !s_nocout;
+    held_data[2] = noc_out_data;
+    held_valid[3] = ptr_out_valid === 1'b1 && !s_ptrout;
+    held_data[3] = {ptr_out_kind, ptr_out_cb};
+
+    // A pack under way takes a row every cycle at 4 lanes, every second cycle at 2
+    if (rst_core_n === 1'b1 && p_rows % 32 != 0 && p_rows / 32 < p_acc) begin
+      if (me_pack_ready === 1'b1)
+        pack_ready_low = 0;
+      else
+        pack_ready_low++;
+      if (pack_ready_low > ((pack_lanes == 4) ? 0 : 1))
+        fail($sformatf("me_pack_ready low for %0d cycles in the middle of pack %0d (%0d lanes)",
+                       pack_ready_low, p_rows / 32, pack_lanes));
+    end else begin
+      pack_ready_low = 0;
+    end
+
+    // Quiet ports while a reset is low
+    if (rst_core_n === 1'b0 && now - t_core_fall >= 1.0)
+      check_core_quiet("rst_core_n low");
+    if (rst_cfg_n === 1'b0 && now - t_cfg_fall >= 1.0)
+      check_cfg_quiet("rst_cfg_n low");
+
+    // Known control outputs once reset has acted
+    if (judge && rst_core_n === 1'b1) begin
+      if ($isunknown({me_srca_valid, me_srcb_valid, me_pack_ready, noc_in_ready, noc_out_valid,
+                      ptr_in_op_ready, ptr_in_upd_ready, ptr_out_valid}))
+        fail("unknown value on a valid or ready output");
+      if (me_srca_valid === 1'b1 && $isunknown({me_srca_last, me_srca_data}))
+        fail("unknown value on me_srca while valid");
+      if (me_srcb_valid === 1'b1 && $isunknown({me_srcb_last, me_srcb_data}))
+        fail("unknown value on me_srcb while valid");
+      if (ptr_out_valid === 1'b1 && $isunknown({ptr_out_kind, ptr_out_cb}))
+        fail("unknown value on ptr_out while valid");
+    end
+
+    core_fell_since_sample = 1'b0;
+
+    // Ports open after a core reset
+    if (open_check_on && rst_core_n === 1'b1) begin
+      if (noc_in_ready === 1'b1)
+        open_seen[0] = 1'b1;
+      if (ptr_in_op_ready === 1'b1)
+        open_seen[1] = 1'b1;
+      if (ptr_in_upd_ready === 1'b1)
+        open_seen[2] = 1'b1;
+    end
+
+    // Valid must come while the sink holds ready low
+    if (me_srca_valid === 1'b1)
+      drop_valid_seen[0]++;
+    if (me_srcb_valid === 1'b1)
+      drop_valid_seen[1]++;
+    if (noc_out_valid === 1'b1)
+      drop_valid_seen[2]++;
+    if (ptr_out_valid === 1'b1)
+      drop_valid_seen[3]++;
+  endfunction
+
+  function automatic void cfg_sample();
+    realtime now;
+    now = $realtime;
+    s_cfg_ack = cfg_ack;
+    s_cfg_rdata = cfg_rdata;
+    if (cfg_ack === 1'b1)
+      cfg_acked_since = 1'b1;
+    if (rst_cfg_n === 1'b0 && now - t_cfg_fall >= 1.0)
+      check_cfg_quiet("rst_cfg_n low (ck_cfg sample)");
+    if (rst_core_n === 1'b0 && now - t_core_fall >= 1.0)
+      check_cfg_quiet("rst_core_n low (ck_cfg sample)");
+    if (judge && rst_cfg_n === 1'b1 && $isunknown(cfg_ack))
+      fail("unknown value on cfg_ack");
+    if (judge && cfg_ack === 1'b1 && !cfg_write && $isunknown(cfg_rdata))
+      fail("unknown value on cfg_rdata during a read acknowledge");
+    if (judge && cfg_ack === 1'b1 && cfg_master_phase == 0 && rst_cfg_n === 1'b1 && rst_core_n === 1'b1)
+      fail("cfg_ack high with no request");
+    if (cfg_ack === 1'b1 && cfg_master_phase == 2 && !cfg_write && cfg_rdata !== cfg_held_rdata)
+      fail("cfg_rdata changed while cfg_ack was high");
+  endfunction
+
+  // Snapshot of the rows an unpack will deliver
+  function automatic void unpack_snapshot(int s, int seq);
+    int i;
+    int id;
+    int cls;
+    bit ok;
+    i = seq % RING;
+    if (u_snap[s][i])
+      return;
+    cls = noc_class(u_fmt[s][i]);
+    id = slot_image(u_base[s][i], u_stride[s][i], u_slot[s][i], tile_words(cls));
+    u_snap[s][i] = 1'b1;
+    if (id < 0 || img_cls[id] != cls || img_layout[id] != u_layout[s][i]) begin
+      fail($sformatf("unpack %0d on stream %0d ran on cb%0d slot %0d before a whole %s tile was there",
+                     seq, s, u_cb[s][i], u_slot[s][i], class_name(cls)));
+      for (int r = 0; r < 32; r++)
+        u_exp[s][i][r] = 'x;
+      return;
+    end
+    for (int r = 0; r < 32; r++) begin
+      u_exp[s][i][r] = img_unpack_row(id, r, u_tr[s][i], ok);
+      if (!ok)
+        fail($sformatf("unpack %0d on stream %0d ran on a partly written tile in cb%0d slot %0d",
+                       seq, s, u_cb[s][i], u_slot[s][i]));
+    end
+  endfunction
+
+  // Commit at the edge
+  function automatic void commit_noc_in();
+    noc_req_t q;
+    noc_exp_t e;
+    int cls;
+    int id;
+    int words;
+    logic [255:0] data;
+    logic [255:0] mask;
+    if (noc_q.size() == 0) begin
+      bench_bug("NoC transfer with nothing queued");
+      return;
+    end
+    q = noc_q[0];
+    if (s_noc_write != q.write || s_noc_cb != 2'(q.cb) || s_noc_tile != 5'(q.tile) || s_noc_beat != 6'(q.beat))
+      bench_bug("NoC port fields differ from the queued request");
+    cls = noc_class(cb_fmt(q.cb));
+    words = tile_words(cls);
+    if (q.write) begin
+      if (q.beat < tile_beats(cls)) begin
+        if (q.first) begin
+          id = img_new(cls, cb_layout(q.cb), 1'b0);
+          img_claim(id, cb_base(q.cb), cb_stride(q.cb), q.tile, words);
+          cur_wr_img[q.cb][q.tile] = id;
+        end else begin
+          id = cur_wr_img[q.cb][q.tile];
+          if (id < 0 || slot_image(cb_base(q.cb), cb_stride(q.cb), q.tile, words) != id)
+            bench_bug($sformatf("NoC write beat %0d to cb%0d tile %0d without its first beat", q.beat, q.cb, q.tile));
+        end
+        img_noc_write(id, q.beat, q.data);
+      end
+    end else begin
+      e.tag = q.tag;
+      e.cb = q.cb;
+      e.tile = q.tile;
+      e.beat = q.beat;
+      if (q.beat >= tile_beats(cls)) begin
+        e.data = '0;
+        e.mask = '1;
+      end else begin
+        id = slot_image(cb_base(q.cb), cb_stride(q.cb), q.tile, words);
+        if (id < 0 || img_cls[id] != cls || img_layout[id] != cb_layout(q.cb)) begin
+          data = '0;
+          mask = '0;
+        end else begin
+          img_noc_read(id, q.beat, cyc, data, mask);
+        end
+        if (!q.partial_ok && mask != '1)
+          bench_bug($sformatf("NoC read of cb%0d tile %0d beat %0d that the model does not know", q.cb, q.tile, q.beat));
+        e.data = data;
+        e.mask = mask;
+        if (q.probe >= 0) begin
+          bound_reads++;
+          if (cyc - q.probe == PACK_BOUND)
+            bound_exact++;
+          if (cyc - q.probe < PACK_BOUND)
+            bench_bug("pack bound probe accepted early");
+        end
+      end
+      noc_exp_q.push_back(e);
+    end
+    noc_acc_tag = q.tag;
+    if (q.push_after) begin
+      upd_req_t u;
+      u.cb = q.cb;
+      u.pop = 1'b0;
+      u.tiles = 1;
+      u.not_before = 0;
+      u.tag = upd_tag_next++;
+      linked_push_tag = u.tag;
+      linked_beat_cycle = cyc;
+      if (upd_showing && upd_q.size() > 0)
+        upd_q.insert(1, u);
+      else
+        upd_q.push_front(u);
+    end
+  endfunction
+
+  function automatic void commit_op();
+    op_req_t q;
+    int s;
+    int i;
+    if (op_q.size() == 0) begin
+      bench_bug("operation transfer with nothing queued");
+      return;
+    end
+    q = op_q[0];
+    if (s_op_kind != 2'(q.kind) || s_op_cb != 2'(q.cb) || (q.kind < 2 && s_op_tr != q.transpose))
+      bench_bug("operation port fields differ from the queued request");
+    if (q.kind < 2) begin
+      s = q.kind;
+      i = u_acc[s] % RING;
+      u_cb[s][i] = q.cb;
+      u_slot[s][i] = rd_next[q.cb];
+      u_fmt[s][i] = cb_fmt(q.cb);
+      u_layout[s][i] = cb_layout(q.cb);
+      u_base[s][i] = cb_base(q.cb);
+      u_stride[s][i] = cb_stride(q.cb);
+      u_tr[s][i] = q.transpose;
+      u_snap[s][i] = 1'b0;
+      u_acc_cyc[s][i] = cyc;
+      u_need[s][i] = unpack_count[q.cb] + 1;
+      unpack_count[q.cb]++;
+      tag_stream[q.tag % 4096] = s;
+      tag_seq[q.tag % 4096] = u_acc[s];
+      rd_next[q.cb] = next_slot(rd_next[q.cb], cb_depth(q.cb));
+      u_acc[s]++;
+      if (u_acc[s] - u_done[s] >= RING)
+        bench_bug("too many unpack operations outstanding");
+    end else begin
+      i = p_acc % RING;
+      p_cb[i] = q.cb;
+      p_slot[i] = wr_next[q.cb];
+      p_fmt[i] = cb_fmt(q.cb);
+      p_layout[i] = cb_layout(q.cb);
+      p_base[i] = cb_base(q.cb);
+      p_stride[i] = cb_stride(q.cb);
+      p_img[i] = -1;
+      p_acc_cyc[i] = cyc;
+      p_need[i] = pack_count[q.cb] - cb_depth(q.cb) + 1;
+      pack_count[q.cb]++;
+      tag_stream[q.tag % 4096] = 2;
+      tag_seq[q.tag % 4096] = p_acc;
+      wr_next[q.cb] = next_slot(wr_next[q.cb], cb_depth(q.cb));
+      p_acc++;
+      if (p_acc - p_done >= RING)
+        bench_bug("too many pack operations outstanding");
+    end
+    op_acc_tag = q.tag;
+  endfunction
+
+  function automatic void commit_upd();
+    upd_req_t q;
+    if (upd_q.size() == 0) begin
+      bench_bug("pointer update with nothing queued");
+      return;
+    end
+    q = upd_q[0];
+    if (s_upd_cb != 2'(q.cb) || s_upd_pop != q.pop || s_upd_tiles != 6'(q.tiles))
+      bench_bug("update port fields differ from the queued request");
+    if (q.pop) begin
+      occ[q.cb] = (occ[q.cb] - q.tiles) & 63;
+      pop_count[q.cb] += q.tiles;
+    end else begin
+      occ[q.cb] = (occ[q.cb] + q.tiles) & 63;
+      push_count[q.cb] += q.tiles;
+    end
+    if (op_showing && !s_op)
+      upd_while_op_blocked++;
+    upd_acc_tag = q.tag;
+    upd_acc_cycle = cyc;
+  endfunction
+
+  function automatic void commit_pack_row();
+    int seq;
+    int r;
+    int i;
+    row_evt_t ev;
+    seq = p_rows / 32;
+    r = p_rows % 32;
+    if (seq >= p_acc) begin
+      fail("me_pack took a row with no pack operation accepted");
+      p_rows++;
+      return;
+    end
+    i = seq % RING;
+    if (r == 0) begin
+      // Sound only where pops alone make room, since the bench sees pops before the design applies them
+      if (push_count[p_cb[i]] == 0 && unpack_done_count[p_cb[i]] == 0 && !cb_depth_changed[p_cb[i]] &&
+          pop_count[p_cb[i]] < p_need[i])
+        fail($sformatf("pack %0d on cb%0d took its first row without credit (depth %0d, %0d pops so far)",
+                       seq, p_cb[i], cb_depth(p_cb[i]), pop_count[p_cb[i]]));
+      p_img[i] = img_new(pack_class(p_fmt[i]), p_layout[i], 1'b1);
+      img_claim(p_img[i], p_base[i], p_stride[i], p_slot[i], tile_words(pack_class(p_fmt[i])));
+    end
+    img_pack_row(p_img[i], r, s_pack_data, cyc);
+    if (bound_on) begin
+      ev.cycle = cyc;
+      ev.seq = seq;
+      ev.row = r;
+      bound_q.push_back(ev);
+    end
+    p_rows++;
+  endfunction
+
+  function automatic string src_name(int s);
+    if (s == 1)
+      return "me_srcb";
+    return "me_srca";
+  endfunction
+
+  function automatic string unpack_desc(int s, int i);
+    string d;
+    d = $sformatf("cb%0d slot %0d %s", u_cb[s][i], u_slot[s][i], class_name(noc_class(u_fmt[s][i])));
+    if (u_layout[s][i])
+      d = {d, " faces"};
+    if (u_tr[s][i])
+      d = {d, " transposed"};
+    return d;
+  endfunction
+
+  function automatic void commit_src(int s);
+    int seq;
+    int r;
+    int i;
+    seq = u_rows[s] / 32;
+    r = u_rows[s] % 32;
+    if (seq >= u_acc[s]) begin
+      fail($sformatf("%s row with no unpack operation", src_name(s)));
+      u_rows[s]++;
+      return;
+    end
+    i = seq % RING;
+    // Sound only where pushes alone fill the buffer
+    if (r == 0 && pop_count[u_cb[s][i]] == 0 && pack_done_count[u_cb[s][i]] == 0 &&
+        push_count[u_cb[s][i]] < u_need[s][i])
+      fail($sformatf("%s tile %0d on cb%0d started before its tile was pushed", src_name(s), seq, u_cb[s][i]));
+    if (r == 0 && verbose)
+      note($sformatf("%s tile %0d (%s) starts %0d cycles after it was taken", src_name(s), seq, unpack_desc(s, i),
+                     cyc - u_acc_cyc[s][i]));
+    unpack_snapshot(s, seq);
+    if (s_src_data[s] !== u_exp[s][i][r]) begin
+      for (int c = 0; c < 32; c++)
+        if (s_src_data[s][16*c +: 16] !== u_exp[s][i][r][16*c +: 16]) begin
+          fail($sformatf("%s tile %0d (%s) row %0d col %0d: expected %h, seen %h", src_name(s), seq,
+                         unpack_desc(s, i), r, c, u_exp[s][i][r][16*c +: 16], s_src_data[s][16*c +: 16]));
+          break;
+        end
+    end
+    if (s_src_last[s] !== (r == 31))
+      fail($sformatf("%s_last is %b on row %0d of tile %0d", src_name(s), s_src_last[s], r, seq));
+    u_rows[s]++;
+  endfunction
+
+  function automatic void commit_noc_out();
+    noc_exp_t e;
+    if (noc_exp_q.size() == 0) begin
+      fail("noc_out beat with no read request");
+      return;
+    end
+    e = noc_exp_q.pop_front();
+    if ((s_nocout_data & e.mask) !== (e.data & e.mask)) begin
+      for (int k = 0; k < 32; k++)
+        if ((s_nocout_data[8*k +: 8] & e.mask[8*k +: 8]) !== (e.data[8*k +: 8] & e.mask[8*k +: 8])) begin
+          fail($sformatf("noc_out cb%0d tile %0d beat %0d byte %0d: expected %h, seen %h",
+                         e.cb, e.tile, e.beat, k, e.data[8*k +: 8], s_nocout_data[8*k +: 8]));
+          break;
+        end
+    end
+    noc_ret_tag = e.tag;
+  endfunction
+
+  function automatic void commit_ptr_out();
+    int kind;
+    int cb;
+    int seq;
+    int i;
+    kind = int'(s_ptrout_kind);
+    cb = int'(s_ptrout_cb);
+    if (kind < 2) begin
+      if (u_done[kind] >= u_acc[kind]) begin
+        fail($sformatf("ptr_out unpack %0d done on cb%0d with no operation outstanding", kind, cb));
+        return;
+      end
+      seq = u_done[kind];
+      i = seq % RING;
+      if (u_cb[kind][i] != cb)
+        fail($sformatf("ptr_out unpack %0d done names cb%0d, operation %0d was on cb%0d", kind, cb, seq, u_cb[kind][i]));
+      unpack_snapshot(kind, seq);
+      u_done_cyc[kind][i] = cyc;
+      u_done[kind]++;
+      u_done_cb[kind][u_cb[kind][i]]++;
+      unpack_done_count[u_cb[kind][i]]++;
+      if (verbose)
+        note($sformatf("unpack %0d done on stream %0d cb%0d, %0d cycles after it was taken", seq, kind, cb,
+                       cyc - u_acc_cyc[kind][i]));
+      occ[u_cb[kind][i]] = (occ[u_cb[kind][i]] - 1) & 63;
+      if (eng_role[u_cb[kind][i]] == 1)
+        free_q[u_cb[kind][i]].push_back(u_slot[kind][i]);
+    end else if (kind == 2) begin
+      drain_t d;
+      if (p_done >= p_acc) begin
+        fail($sformatf("ptr_out pack done on cb%0d with no operation outstanding", cb));
+        return;
+      end
+      seq = p_done;
+      i = seq % RING;
+      if (p_cb[i] != cb)
+        fail($sformatf("ptr_out pack done names cb%0d, operation %0d was on cb%0d", cb, seq, p_cb[i]));
+      if (p_rows < 32 * (seq + 1))
+        fail($sformatf("pack %0d done after only %0d of its rows", seq, p_rows - 32 * seq));
+      if (p_img[i] >= 0)
+        img_complete[p_img[i]] = 1'b1;
+      p_done_cyc[i] = cyc;
+      p_done++;
+      p_done_cb[p_cb[i]]++;
+      pack_done_count[p_cb[i]]++;
+      occ[p_cb[i]] = (occ[p_cb[i]] + 1) & 63;
+      if (eng_role[p_cb[i]] == 2) begin
+        d.cb = p_cb[i];
+        d.slot = p_slot[i];
+        d.last_tag = 0;
+        drain_q.push_back(d);
+      end
+    end else begin
+      fail($sformatf("ptr_out kind 3 on cb%0d", cb));
+    end
+  endfunction
+
+  function automatic void core_commit();
+    f_noc_in = 1'b0;
+    f_op = 1'b0;
+    f_upd = 1'b0;
+    f_pack = 1'b0;
+    if (!s_ok || rst_core_n !== 1'b1 || core_fell_since_sample)
+      return;
+    if (open_check_on && open_edges >= 0) begin
+      open_edges++;
+      if (open_edges == 16) begin
+        open_check_on = 1'b0;
+        if (!open_seen[0] || !open_seen[1] || !open_seen[2])
+          fail($sformatf("ports closed 16 cycles after rst_core_n rose (noc_in %b op %b upd %b)",
+                         open_seen[0], open_seen[1], open_seen[2]));
+      end
+    end
+    f_noc_in = s_noc_in;
+    f_op = s_op;
+    f_upd = s_upd;
+    f_pack = s_pack;
+    if (s_noc_in)
+      commit_noc_in();
+    if (s_op)
+      commit_op();
+    if (s_upd)
+      commit_upd();
+    if (s_pack)
+      commit_pack_row();
+    if (s_src[0])
+      commit_src(0);
+    if (s_src[1])
+      commit_src(1);
+    if (s_nocout)
+      commit_noc_out();
+    if (s_ptrout)
+      commit_ptr_out();
+    if (cyc > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cyc));
+      bench_end();
+    end
+  endfunction
+
+  // Drivers present at the drive point
+  function automatic void noc_present();
+    if (!noc_showing && noc_q.size() > 0 && cyc + 1 >= noc_q[0].not_before) begin
+      noc_in_valid = 1'b1;
+      noc_in_write = noc_q[0].write;
+      noc_in_cb = 2'(noc_q[0].cb);
+      noc_in_tile = 5'(noc_q[0].tile);
+      noc_in_beat = 6'(noc_q[0].beat);
+      noc_in_data = noc_q[0].write ? noc_q[0].data : {8{32'(noc_q[0].tag)}};
+      noc_showing = 1'b1;
+    end else if (!noc_showing) begin
+      noc_in_valid = 1'b0;
+    end
+  endfunction
+
+  function automatic void op_present();
+    if (!op_showing && op_q.size() > 0 && cyc + 1 >= op_q[0].not_before) begin
+      ptr_in_op_valid = 1'b1;
+      ptr_in_op_kind = 2'(op_q[0].kind);
+      ptr_in_op_cb = 2'(op_q[0].cb);
+      ptr_in_op_transpose = op_q[0].transpose;
+      op_showing = 1'b1;
+    end else if (!op_showing) begin
+      ptr_in_op_valid = 1'b0;
+    end
+  endfunction
+
+  function automatic void upd_present();
+    if (!upd_showing && upd_q.size() > 0 && cyc + 1 >= upd_q[0].not_before) begin
+      ptr_in_upd_valid = 1'b1;
+      ptr_in_upd_cb = 2'(upd_q[0].cb);
+      ptr_in_upd_pop = upd_q[0].pop;
+      ptr_in_upd_tiles = 6'(upd_q[0].tiles);
+      upd_showing = 1'b1;
+    end else if (!upd_showing) begin
+      ptr_in_upd_valid = 1'b0;
+    end
+  endfunction
+
+  function automatic void pack_present();
+    if (!pack_showing && row_q.size() > 0 && pack_idle >= row_q[0].gap) begin
+      me_pack_valid = 1'b1;
+      me_pack_data = row_q[0].data;
+      pack_showing = 1'b1;
+    end else if (!pack_showing) begin
+      me_pack_valid = 1'b0;
+    end
+  endfunction
+
+  initial begin : noc_driver
+    wait (clocks_on);
+    forever begin
+      driver_step();
+      if (core_in_reset)
+        continue;
+      if (noc_showing && f_noc_in) begin
+        void'(noc_q.pop_front());
+        noc_showing = 1'b0;
+      end
+      noc_present();
+    end
+  end
+
+  initial begin : op_driver
+    wait (clocks_on);
+    forever begin
+      driver_step();
+      if (core_in_reset)
+        continue;
+      if (op_showing && f_op) begin
+        void'(op_q.pop_front());
+        op_showing = 1'b0;
+      end
+      op_present();
+    end
+  end
+
+  initial begin : upd_driver
+    wait (clocks_on);
+    forever begin
+      driver_step();
+      if (core_in_reset)
+        continue;
+      if (upd_showing && f_upd) begin
+        void'(upd_q.pop_front());
+        upd_showing = 1'b0;
+      end
+      upd_present();
+    end
+  end
+
+  initial begin : pack_driver
+    wait (clocks_on);
+    forever begin
+      driver_step();
+      if (core_in_reset)
+        continue;
+      if (pack_showing && f_pack) begin
+        void'(row_q.pop_front());
+        pack_showing = 1'b0;
+        pack_idle = 0;
+      end else if (!pack_showing) begin
+        pack_idle++;
+      end
+      pack_present();
+    end
+  end
+
+  // Sink readies
+  function automatic bit ready_value(int port);
+    if (ready_mode[port] == 0)
+      return 1'b1;
+    if (ready_mode[port] == 2)
+      return 1'b0;
+    if (ready_long_left[port] > 0) begin
+      ready_long_left[port]--;
+      return 1'b0;
+    end
+    if (port_chance(ready_long_pct)) begin
+      ready_long_left[port] = 12 + int'(port_rand32() % 37);
+      return 1'b0;
+    end
+    return !port_chance(ready_drop_pct);
+  endfunction
+
+  function automatic string sink_name(int port);
+    case (port)
+      0: return "me_srca";
+      1: return "me_srcb";
+      2: return "noc_out";
+      default: return "ptr_out";
+    endcase
+  endfunction
+
+  // A source of outbound items must raise valid without waiting for ready
+  function automatic bit sink_has_work(int port);
+    if (port < 2)
+      return u_rows[port] % 32 != 0 && u_rows[port] < 32 * u_acc[port];
+    if (port == 2)
+      return noc_exp_q.size() > 0 && noc_acc_tag > 0;
+    return 1'b0;
+  endfunction
+
+  initial begin : ready_driver
+    bit value;
+    wait (clocks_on);
+    forever begin
+      driver_step();
+      for (int port = 0; port < 4; port++) begin
+        value = ready_value(port);
+        if (!value) begin
+          if (drop_len[port] == 0) begin
+            drop_valid_seen[port] = 0;
+            drop_expect[port] = sink_has_work(port);
+          end
+          drop_len[port]++;
+        end else begin
+          if (drop_len[port] >= 24 && drop_expect[port] && drop_valid_seen[port] == 0 && !core_in_reset)
+            fail($sformatf("%s valid stayed low through a %0d-cycle ready drop with items due",
+                           sink_name(port), drop_len[port]));
+          drop_len[port] = 0;
+        end
+        case (port)
+          0: me_srca_ready = value;
+          1: me_srcb_ready = value;
+          2: noc_out_ready = value;
+          default: ptr_out_ready = value;
+        endcase
+      end
+    end
+  end
+
+  // Register port master on ck_cfg
+  bit cfg_busy = 1'b0;
+  bit cfg_waiting_ack = 1'b0;
+  int cfg_last_edges = 0;
+  int cfg_last_total = 0;
+  int cfg_max_edges = 0;
+  int cfg_max_total = 0;
+  realtime t_cfg_ack_seen = 0.0;
+
+  task automatic cfg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done);
+    int epoch;
+    int waited;
+    while (cfg_busy)
+      cfg_edge();
+    cfg_busy = 1'b1;
+    done = 1'b0;
+    rdata = '0;
+    while (rst_cfg_n !== 1'b1)
+      cfg_edge();
+    epoch = cfg_epoch;
+    cfg_edge();
+    wait_ns(cfg_period_ns * 0.25);
+    if (epoch == cfg_epoch) begin
+      cfg_req = 1'b1;
+      cfg_write = write;
+      cfg_addr = addr;
+      cfg_wdata = write ? wdata : 32'(rand32());
+      cfg_waiting_ack = 1'b1;
+      cfg_master_phase = 1;
+      waited = 0;
+      forever begin
+        cfg_edge();
+        waited++;
+        if (epoch != cfg_epoch)
+          break;
+        if (s_cfg_ack === 1'b1) begin
+          done = 1'b1;
+          rdata = s_cfg_rdata;
+          cfg_held_rdata = s_cfg_rdata;
+          t_cfg_ack_seen = $realtime;
+          break;
+        end
+        if (waited > CFG_TIMEOUT) begin
+          fail($sformatf("register %s of 0x%02h not acknowledged in %0d ck_cfg cycles",
+                         write ? "write" : "read", addr, CFG_TIMEOUT));
+          break;
+        end
+      end
+      cfg_waiting_ack = 1'b0;
+      cfg_last_edges = waited;
+      if (done) begin
+        wait_ns(cfg_period_ns * 0.25);
+        cfg_req = 1'b0;
+        cfg_master_phase = 2;
+        waited = 0;
+        forever begin
+          cfg_edge();
+          waited++;
+          if (epoch != cfg_epoch || s_cfg_ack === 1'b0)
+            break;
+          if (waited > CFG_TIMEOUT) begin
+            fail($sformatf("cfg_ack of 0x%02h stayed high after cfg_req fell", addr));
+            break;
+          end
+        end
+        cfg_last_total = cfg_last_edges + waited;
+      end
+    end
+    cfg_waiting_ack = 1'b0;
+    cfg_master_phase = 0;
+    cfg_busy = 1'b0;
+  endtask
+
+  // Apply a finished write to the mirror
+  function automatic void reg_written(logic [7:0] addr, logic [31:0] data);
+    logic [7:0] a;
+    int cb;
+    a = {addr[7:2], 2'b00};
+    if (a < 8'h10 || a >= 8'h50)
+      return;
+    cb = int'((a - 8'h10) >> 4);
+    case (a[3:0])
+      4'h0: mir_base[cb] = data & 32'h1FF;
+      4'h4: begin
+        mir_conf[cb] = data & 32'h001F_3F17;
+        occ[cb] = 0;
+        rd_next[cb] = 0;
+        wr_next[cb] = 0;
+        push_count[cb] = 0;
+        pop_count[cb] = 0;
+        unpack_count[cb] = 0;
+        pack_count[cb] = 0;
+        unpack_done_count[cb] = 0;
+        pack_done_count[cb] = 0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic reg_write(logic [7:0] addr, logic [31:0] data, output bit done);
+    logic [31:0] unused;
+    int epoch;
+    epoch = core_epoch;
+    cfg_access(1'b1, addr, data, unused, done);
+    if (done)
+      reg_written(addr, data);
+    if (done && epoch == core_epoch && !cfg_in_reset) begin
+      if (cfg_last_edges > cfg_max_edges)
+        cfg_max_edges = cfg_last_edges;
+      if (cfg_last_total > cfg_max_total)
+        cfg_max_total = cfg_last_total;
+    end
+  endtask
+
+  task automatic reg_set(logic [7:0] addr, logic [31:0] data);
+    bit done;
+    reg_write(addr, data, done);
+    if (!done)
+      fail($sformatf("register write of 0x%02h did not finish", addr));
+  endtask
+
+  task automatic reg_read(logic [7:0] addr, output logic [31:0] data);
+    bit done;
+    cfg_access(1'b0, addr, '0, data, done);
+    if (!done)
+      fail($sformatf("register read of 0x%02h did not finish", addr));
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, string what);
+    logic [31:0] seen;
+    reg_read(addr, seen);
+    if (seen !== expected)
+      fail($sformatf("%s: register 0x%02h expected %h, seen %h", what, addr, expected, seen));
+  endtask
+
+  function automatic logic [31:0] mirror_value(logic [7:0] addr);
+    logic [7:0] a;
+    int cb;
+    a = {addr[7:2], 2'b00};
+    if (a == REG_ID)
+      return ID_FIXED | 32'(pack_lanes);
+    if (a < 8'h10 || a >= 8'h50)
+      return 32'h0;
+    cb = int'((a - 8'h10) >> 4);
+    case (a[3:0])
+      4'h0: return mir_base[cb];
+      4'h4: return mir_conf[cb];
+      4'h8: return state_word(occ[cb], rd_next[cb], wr_next[cb]);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic expect_state(int cb, string what);
+    reg_expect(reg_state(cb), state_word(occ[cb], rd_next[cb], wr_next[cb]), $sformatf("%s CB%0d_STATE", what, cb));
+  endtask
+
+  task automatic set_buffer(int cb, int fmt, bit layout, int depth, int stride, int base);
+    if (mir_base[cb] != 32'(base))
+      reg_set(reg_base(cb), 32'(base));
+    reg_set(reg_conf(cb), conf_word(fmt, layout, depth, stride));
+  endtask
+
+  task automatic read_id();
+    logic [31:0] id;
+    reg_read(REG_ID, id);
+    if (id[31:8] !== 24'h504B01 || id[7:4] !== 4'h0)
+      fail($sformatf("ID reads %h", id));
+    if (id[3:0] != 4'd2 && id[3:0] != 4'd4)
+      fail($sformatf("ID gives PACK_LANES %0d", id[3:0]));
+    pack_lanes = int'(id[3:0]);
+  endtask
+
+  // Clear all ck_core state of the bench
+  function automatic void flush_core();
+    noc_q.delete();
+    noc_exp_q.delete();
+    op_q.delete();
+    upd_q.delete();
+    row_q.delete();
+    bound_q.delete();
+    noc_showing = 1'b0;
+    op_showing = 1'b0;
+    upd_showing = 1'b0;
+    pack_showing = 1'b0;
+    pack_idle = 0;
+    noc_acc_tag = noc_tag_next - 1;
+    noc_ret_tag = noc_tag_next - 1;
+    op_acc_tag = op_tag_next - 1;
+    upd_acc_tag = upd_tag_next - 1;
+    for (int s = 0; s < 2; s++) begin
+      u_acc[s] = 0;
+      u_rows[s] = 0;
+      u_done[s] = 0;
+      u_sent[s] = 0;
+      for (int cb = 0; cb < 4; cb++) begin
+        u_done_cb[s][cb] = 0;
+        u_sent_cb[s][cb] = 0;
+      end
+    end
+    p_acc = 0;
+    p_rows = 0;
+    p_done = 0;
+    p_sent = 0;
+    for (int cb = 0; cb < 4; cb++) begin
+      mir_base[cb] = '0;
+      mir_conf[cb] = '0;
+      occ[cb] = 0;
+      rd_next[cb] = 0;
+      wr_next[cb] = 0;
+      p_done_cb[cb] = 0;
+      p_sent_cb[cb] = 0;
+      push_count[cb] = 0;
+      pop_count[cb] = 0;
+      unpack_count[cb] = 0;
+      pack_count[cb] = 0;
+      unpack_done_count[cb] = 0;
+      pack_done_count[cb] = 0;
+      cb_depth_changed[cb] = 1'b0;
+      eng_role[cb] = 0;
+      eng_avail[cb] = 0;
+      eng_fill_busy[cb] = 1'b0;
+      free_q[cb].delete();
+      for (int t = 0; t < 32; t++)
+        cur_wr_img[cb][t] = -1;
+    end
+    drain_q.delete();
+    pop_q.delete();
+    for (int port = 0; port < 4; port++)
+      drop_expect[port] = 1'b0;
+    eng_alive = 1'b0;
+    eng_send = 1'b0;
+    eng_fill = 1'b0;
+    model_core_reset();
+  endfunction
+
+  // Reset pins
+  task automatic core_reset_fall();
+    away_from_edges();
+    rst_core_n = 1'b0;
+    core_fell_since_sample = 1'b1;
+    t_core_fall = $realtime;
+    core_in_reset = 1'b1;
+    core_epoch++;
+    open_check_on = 1'b0;
+    flush_core();
+    fork
+      begin
+        #(1.0);
+        if (rst_core_n === 1'b0)
+          check_core_quiet("1.0 ns after rst_core_n fell");
+      end
+    join_none
+  endtask
+
+  // Valid drops at release so that no stale item is taken, and queued items show at once
+  task automatic core_reset_rise();
+    if ($realtime - t_core_fall < RESET_NS)
+      wait_ns(RESET_NS - ($realtime - t_core_fall));
+    away_from_edges();
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    noc_in_valid = 1'b0;
+    ptr_in_op_valid = 1'b0;
+    ptr_in_upd_valid = 1'b0;
+    me_pack_valid = 1'b0;
+    noc_present();
+    op_present();
+    upd_present();
+    pack_present();
+    open_seen[0] = 1'b0;
+    open_seen[1] = 1'b0;
+    open_seen[2] = 1'b0;
+    open_edges = 0;
+    open_check_on = 1'b1;
+  endtask
+
+  task automatic cfg_reset_fall();
+    away_from_edges();
+    rst_cfg_n = 1'b0;
+    t_cfg_fall = $realtime;
+    cfg_in_reset = 1'b1;
+    cfg_epoch++;
+    cfg_req = 1'b0;
+    cfg_master_phase = 0;
+    fork
+      begin
+        #(1.0);
+        if (rst_cfg_n === 1'b0)
+          check_cfg_quiet("1.0 ns after rst_cfg_n fell");
+      end
+    join_none
+  endtask
+
+  task automatic cfg_reset_rise();
+    if ($realtime - t_cfg_fall < RESET_NS)
+      wait_ns(RESET_NS - ($realtime - t_cfg_fall));
+    away_from_edges();
+    rst_cfg_n = 1'b1;
+    cfg_in_reset = 1'b0;
+  endtask
+
+  // The register port answers a request present at release within 8 ck_cfg edges
+  task automatic check_cfg_ack_bound(string what);
+    longint start;
+    start = cfg_cyc;
+    cfg_acked_since = 1'b0;
+    while (cfg_cyc < start + 8)
+      cfg_edge();
+    wait_ns(cfg_period_ns * 0.95);
+    if (!cfg_acked_since)
+      fail($sformatf("%s: no cfg_ack within 8 ck_cfg cycles of the reset release", what));
+  endtask
+
+  task automatic both_reset(real low_ns);
+    core_reset_fall();
+    cfg_reset_fall();
+    wait_ns(low_ns);
+    core_reset_rise();
+    cfg_reset_rise();
+  endtask
+
+  // Queueing requests
+  function automatic int noc_enqueue(bit write, int cb, int tile, int beat, logic [255:0] data,
+                                     bit first, bit partial_ok, longint not_before, longint probe);
+    noc_req_t q;
+    q.write = write;
+    q.cb = cb;
+    q.tile = tile;
+    q.beat = beat;
+    q.data = data;
+    q.first = first;
+    q.partial_ok = partial_ok;
+    q.push_after = 1'b0;
+    q.probe = probe;
+    q.not_before = not_before;
+    q.tag = noc_tag_next++;
+    noc_q.push_back(q);
+    return q.tag;
+  endfunction
+
+  // Whole tile of new contents, beats in order
+  function automatic int noc_write_tile(int cb, int tile, int style, bit push_after);
+    int cls;
+    int tag;
+    cls = noc_class(cb_fmt(cb));
+    gen_tile(cls, style);
+    tag = 0;
+    for (int b = 0; b < tile_beats(cls); b++)
+      tag = noc_enqueue(1'b1, cb, tile, b, gen_beat(cls, cb_layout(cb), b), b == 0, 1'b0, 0, -1);
+    if (push_after)
+      noc_q[noc_q.size() - 1].push_after = 1'b1;
+    return tag;
+  endfunction
+
+  // Same tile with its groups of beats in reverse order; a group holds whole words
+  function automatic int noc_write_tile_reversed(int cb, int tile, int style, int group);
+    int cls;
+    int tag;
+    int beats;
+    bit first;
+    cls = noc_class(cb_fmt(cb));
+    beats = tile_beats(cls);
+    gen_tile(cls, style);
+    tag = 0;
+    first = 1'b1;
+    for (int g = beats / group - 1; g >= 0; g--)
+      for (int b = group * g; b < group * (g + 1); b++) begin
+        tag = noc_enqueue(1'b1, cb, tile, b, gen_beat(cls, cb_layout(cb), b), first, 1'b0, 0, -1);
+        first = 1'b0;
+      end
+    return tag;
+  endfunction
+
+  function automatic int noc_read_tile(int cb, int tile);
+    int tag;
+    tag = 0;
+    for (int b = 0; b < tile_beats(noc_class(cb_fmt(cb))); b++)
+      tag = noc_enqueue(1'b0, cb, tile, b, '0, 1'b0, 1'b0, 0, -1);
+    return tag;
+  endfunction
+
+  function automatic int upd_enqueue(int cb, bit pop, int tiles, longint not_before);
+    upd_req_t q;
+    q.cb = cb;
+    q.pop = pop;
+    q.tiles = tiles;
+    q.not_before = not_before;
+    q.tag = upd_tag_next++;
+    upd_q.push_back(q);
+    return q.tag;
+  endfunction
+
+  function automatic int op_enqueue(int kind, int cb, bit transpose, longint not_before);
+    op_req_t q;
+    if (kind < 2) begin
+      u_sent[kind]++;
+      u_sent_cb[kind][cb]++;
+    end else begin
+      p_sent++;
+      p_sent_cb[cb]++;
+    end
+    q.kind = kind;
+    q.cb = cb;
+    q.transpose = transpose;
+    q.not_before = not_before;
+    q.tag = op_tag_next++;
+    op_q.push_back(q);
+    return q.tag;
+  endfunction
+
+  function automatic int pack_enqueue_at(int cb, int style, int gap_max, longint not_before);
+    row_req_t row;
+    for (int r = 0; r < 32; r++) begin
+      row.data = gen_pack_row(style);
+      row.gap = (gap_max > 0 && chance(50)) ? rand_range(1, gap_max) : 0;
+      row_q.push_back(row);
+    end
+    return op_enqueue(2, cb, 1'b0, not_before);
+  endfunction
+
+  function automatic int pack_enqueue(int cb, int style, int gap_max);
+    return pack_enqueue_at(cb, style, gap_max, 0);
+  endfunction
+
+  // Waits, each bounded, each ended by a core reset
+  task automatic wait_noc_accepted(int tag, int limit, string what);
+    int epoch;
+    int n;
+    epoch = core_epoch;
+    n = 0;
+    while (noc_acc_tag < tag && epoch == core_epoch) begin
+      core_step();
+      if (++n > limit) begin
+        fail($sformatf("%s: NoC request not accepted in %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_noc_returned(int tag, int limit, string what);
+    int epoch;
+    int n;
+    epoch = core_epoch;
+    n = 0;
+    while (noc_ret_tag < tag && epoch == core_epoch) begin
+      core_step();
+      if (++n > limit) begin
+        fail($sformatf("%s: NoC read data not returned in %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_upd_accepted(int tag, int limit, string what);
+    int epoch;
+    int n;
+    epoch = core_epoch;
+    n = 0;
+    while (upd_acc_tag < tag && epoch == core_epoch) begin
+      core_step();
+      if (++n > limit) begin
+        fail($sformatf("%s: pointer update not taken in %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit op_finished(int tag);
+    int s;
+    int seq;
+    if (op_acc_tag < tag)
+      return 1'b0;
+    s = tag_stream[tag % 4096];
+    seq = tag_seq[tag % 4096];
+    if (s < 2)
+      return u_done[s] > seq && u_rows[s] >= 32 * (seq + 1);
+    return p_done > seq;
+  endfunction
+
+  task automatic wait_op(int tag, int limit, string what);
+    int epoch;
+    int n;
+    epoch = core_epoch;
+    n = 0;
+    while (!op_finished(tag) && epoch == core_epoch) begin
+      core_step();
+      if (++n > limit) begin
+        fail($sformatf("%s: operation not finished in %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic push_tiles(int cb, int tiles);
+    int tag;
+    tag = upd_enqueue(cb, 1'b0, tiles, 0);
+    wait_upd_accepted(tag, 400, $sformatf("push on cb%0d", cb));
+  endtask
+
+  task automatic pop_tiles(int cb, int tiles);
+    int tag;
+    tag = upd_enqueue(cb, 1'b1, tiles, 0);
+    wait_upd_accepted(tag, 400, $sformatf("pop on cb%0d", cb));
+  endtask
+
+  task automatic write_tile(int cb, int tile, int style);
+    int tag;
+    tag = noc_write_tile(cb, tile, style, 1'b0);
+    wait_noc_accepted(tag, 2000, $sformatf("tile write cb%0d slot %0d", cb, tile));
+  endtask
+
+  task automatic read_tile(int cb, int tile);
+    int tag;
+    tag = noc_read_tile(cb, tile);
+    wait_noc_returned(tag, 2000, $sformatf("tile read cb%0d slot %0d", cb, tile));
+  endtask
+
+  function automatic bit bench_quiet();
+    if (noc_q.size() || noc_exp_q.size() || op_q.size() || upd_q.size() || row_q.size())
+      return 1'b0;
+    if (drain_q.size() || pop_q.size())
+      return 1'b0;
+    for (int s = 0; s < 2; s++)
+      if (u_done[s] != u_acc[s] || u_rows[s] != 32 * u_acc[s])
+        return 1'b0;
+    for (int cb = 0; cb < 4; cb++)
+      if (eng_fill_busy[cb])
+        return 1'b0;
+    return p_done == p_acc && p_rows == 32 * p_acc;
+  endfunction
+
+  task automatic wait_quiet(int limit, string what);
+    int n;
+    int epoch;
+    epoch = core_epoch;
+    n = 0;
+    while (!bench_quiet() && epoch == core_epoch) begin
+      core_step();
+      if (++n > limit) begin
+        fail($sformatf("%s: traffic not finished in %0d cycles (A %0d/%0d rows %0d, B %0d/%0d rows %0d, pack %0d/%0d rows %0d, NoC queue %0d, reads due %0d)",
+                       what, limit, u_done[0], u_acc[0], u_rows[0], u_done[1], u_acc[1], u_rows[1],
+                       p_done, p_acc, p_rows, noc_q.size(), noc_exp_q.size()));
+        return;
+      end
+    end
+  endtask
+
+  // Traffic engine
+  function automatic bit slot_reusable(int cb, int slot);
+    int cls;
+    int id;
+    cls = noc_class(cb_fmt(cb));
+    id = slot_image(cb_base(cb), cb_stride(cb), slot, tile_words(cls));
+    return id >= 0 && img_cls[id] == cls && img_layout[id] == cb_layout(cb);
+  endfunction
+
+  function automatic int pending_unpack(int s, int cb);
+    return u_sent_cb[s][cb] - u_done_cb[s][cb];
+  endfunction
+
+  function automatic int pack_credit(int cb);
+    return cb_depth(cb) - occ[cb] - (p_sent_cb[cb] - p_done_cb[cb]);
+  endfunction
+
+  function automatic int pick_unpack(int s);
+    int total;
+    int pick;
+    total = 0;
+    for (int cb = 0; cb < 4; cb++)
+      if (eng_role[cb] == 1 && eng_avail[cb] > 0 &&
+          (eng_owner[cb] == s || (eng_owner[cb] == 2 && pending_unpack(1 - s, cb) == 0)))
+        total += eng_pref[cb];
+    if (total == 0)
+      return -1;
+    pick = rand_range(0, total - 1);
+    for (int cb = 0; cb < 4; cb++)
+      if (eng_role[cb] == 1 && eng_avail[cb] > 0 &&
+          (eng_owner[cb] == s || (eng_owner[cb] == 2 && pending_unpack(1 - s, cb) == 0))) begin
+        if (pick < eng_pref[cb])
+          return cb;
+        pick -= eng_pref[cb];
+      end
+    return -1;
+  endfunction
+
+  function automatic int pick_pack();
+    int total;
+    int pick;
+    total = 0;
+    for (int cb = 0; cb < 4; cb++)
+      if (eng_role[cb] == 2 && pack_credit(cb) > 0)
+        total += eng_pref[cb];
+    if (total == 0)
+      return -1;
+    pick = rand_range(0, total - 1);
+    for (int cb = 0; cb < 4; cb++)
+      if (eng_role[cb] == 2 && pack_credit(cb) > 0) begin
+        if (pick < eng_pref[cb])
+          return cb;
+        pick -= eng_pref[cb];
+      end
+    return -1;
+  endfunction
+
+  task automatic eng_sender(int epoch);
+    int s;
+    int cb;
+    bit sent;
+    while (eng_alive && epoch == core_epoch) begin
+      core_step();
+      if (!eng_send || op_q.size() >= 2)
+        continue;
+      sent = 1'b0;
+      for (int k = 0; k < 3 && !sent; k++) begin
+        s = (eng_rr + k) % 3;
+        if (eng_quota[s] == 0)
+          continue;
+        if (s < 2) begin
+          if (u_sent[s] - u_done[s] >= eng_limit[s])
+            continue;
+          cb = pick_unpack(s);
+          if (cb < 0)
+            continue;
+          void'(op_enqueue(s, cb, chance(eng_transpose), 0));
+          eng_avail[cb]--;
+        end else begin
+          if (p_sent - p_done >= eng_limit[2])
+            continue;
+          cb = pick_pack();
+          if (cb < 0) begin
+            eng_pack_starved++;
+            continue;
+          end
+          void'(pack_enqueue(cb, eng_style, eng_pack_gap_max));
+        end
+        if (eng_quota[s] > 0)
+          eng_quota[s]--;
+        eng_rr = s + 1;
+        sent = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic eng_filler(int cb, int epoch);
+    int slot;
+    int n;
+    int tag;
+    while (eng_alive && epoch == core_epoch) begin
+      core_step();
+      if (!eng_fill || eng_role[cb] != 1 || free_q[cb].size() == 0)
+        continue;
+      eng_fill_busy[cb] = 1'b1;
+      slot = free_q[cb][0];
+      if (!slot_reusable(cb, slot) || chance(eng_rewrite[cb])) begin
+        while (noc_q.size() > NOC_SHARE && epoch == core_epoch)
+          core_step();
+        tag = noc_write_tile(cb, slot, eng_style, 1'b0);
+        wait_noc_accepted(tag, 3000, $sformatf("refill cb%0d slot %0d", cb, slot));
+        void'(free_q[cb].pop_front());
+        n = 1;
+      end else begin
+        n = 0;
+        while (free_q[cb].size() > 0 && n < 3 && slot_reusable(cb, free_q[cb][0])) begin
+          void'(free_q[cb].pop_front());
+          n++;
+        end
+      end
+      if (epoch != core_epoch)
+        break;
+      tag = upd_enqueue(cb, 1'b0, n, 0);
+      wait_upd_accepted(tag, 2000, $sformatf("push cb%0d", cb));
+      if (epoch != core_epoch)
+        break;
+      eng_avail[cb] += n;
+      eng_pushed[cb] += n;
+      eng_fill_busy[cb] = 1'b0;
+    end
+    eng_fill_busy[cb] = 1'b0;
+  endtask
+
+  task automatic eng_drainer(int epoch);
+    drain_t d;
+    while (eng_alive && epoch == core_epoch) begin
+      core_step();
+      if (drain_q.size() == 0 || noc_q.size() > NOC_SHARE)
+        continue;
+      d = drain_q.pop_front();
+      d.last_tag = noc_read_tile(d.cb, d.slot);
+      pop_q.push_back(d);
+    end
+  endtask
+
+  task automatic eng_popper(int epoch);
+    drain_t d;
+    while (eng_alive && epoch == core_epoch) begin
+      core_step();
+      if (pop_q.size() == 0 || noc_ret_tag < pop_q[0].last_tag)
+        continue;
+      d = pop_q.pop_front();
+      void'(upd_enqueue(d.cb, 1'b1, 1, 0));
+    end
+  endtask
+
+  task automatic eng_start();
+    int epoch;
+    epoch = core_epoch;
+    eng_alive = 1'b1;
+    eng_fill = 1'b1;
+    fork
+      begin
+        rng_use(5);
+        eng_sender(epoch);
+      end
+      begin
+        rng_use(6);
+        eng_filler(0, epoch);
+      end
+      begin
+        rng_use(7);
+        eng_filler(1, epoch);
+      end
+      begin
+        rng_use(8);
+        eng_filler(2, epoch);
+      end
+      begin
+        rng_use(9);
+        eng_filler(3, epoch);
+      end
+      begin
+        rng_use(10);
+        eng_drainer(epoch);
+      end
+      begin
+        rng_use(11);
+        eng_popper(epoch);
+      end
+    join_none
+  endtask
+
+  function automatic void eng_defaults();
+    for (int cb = 0; cb < 4; cb++) begin
+      eng_role[cb] = 0;
+      eng_owner[cb] = 0;
+      eng_pref[cb] = 1;
+      eng_rewrite[cb] = 0;
+      eng_avail[cb] = 0;
+      free_q[cb].delete();
+    end
+    for (int s = 0; s < 3; s++) begin
+      eng_limit[s] = 2;
+      eng_quota[s] = -1;
+    end
+    eng_style = 0;
+    eng_transpose = 0;
+    eng_pack_gap_max = 0;
+    eng_send = 1'b0;
+  endfunction
+
+  // A freshly configured buffer becomes a source
+  function automatic void eng_unpack_source(int cb, int owner, int pref, int rewrite);
+    free_q[cb].delete();
+    for (int t = 0; t < cb_depth(cb); t++)
+      free_q[cb].push_back(t);
+    eng_avail[cb] = 0;
+    eng_pushed[cb] = 0;
+    eng_owner[cb] = owner;
+    eng_pref[cb] = pref;
+    eng_rewrite[cb] = rewrite;
+    eng_role[cb] = 1;
+  endfunction
+
+  function automatic void eng_pack_dest(int cb, int pref);
+    eng_pref[cb] = pref;
+    eng_role[cb] = 2;
+  endfunction
+
+  function automatic bit buffer_idle(int cb);
+    if (eng_fill_busy[cb])
+      return 1'b0;
+    if (pending_unpack(0, cb) || pending_unpack(1, cb) || p_sent_cb[cb] != p_done_cb[cb])
+      return 1'b0;
+    foreach (drain_q[i])
+      if (drain_q[i].cb == cb)
+        return 1'b0;
+    foreach (pop_q[i])
+      if (pop_q[i].cb == cb)
+        return 1'b0;
+    foreach (op_q[i])
+      if (op_q[i].cb == cb)
+        return 1'b0;
+    foreach (upd_q[i])
+      if (upd_q[i].cb == cb)
+        return 1'b0;
+    foreach (noc_q[i])
+      if (noc_q[i].cb == cb)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Take a buffer out of the traffic and wait until nothing uses it
+  task automatic eng_retire(int cb, int limit);
+    int n;
+    eng_role[cb] = 0;
+    n = 0;
+    while (!buffer_idle(cb)) begin
+      core_step();
+      if (++n > limit) begin
+        fail($sformatf("cb%0d still busy %0d cycles after it left the traffic", cb, limit));
+        return;
+      end
+    end
+    free_q[cb].delete();
+    eng_avail[cb] = 0;
+  endtask
+
+  task automatic eng_halt();
+    eng_send = 1'b0;
+    eng_fill = 1'b0;
+    core_steps(2);
+    eng_alive = 1'b0;
+    core_steps(2);
+  endtask
+
+  task automatic eng_stop(int limit, string what);
+    eng_send = 1'b0;
+    wait_quiet(limit, what);
+    eng_fill = 1'b0;
+    core_steps(2);
+    eng_alive = 1'b0;
+    core_steps(2);
+  endtask
+
+  // Run the engine on the set roles for a number of operations per stream
+  task automatic eng_run(int ops_a, int ops_b, int ops_p, int limit, string what);
+    eng_quota[0] = ops_a;
+    eng_quota[1] = ops_b;
+    eng_quota[2] = ops_p;
+    if (!eng_alive)
+      eng_start();
+    eng_send = 1'b1;
+    begin
+      int n;
+      n = 0;
+      while (eng_quota[0] > 0 || eng_quota[1] > 0 || eng_quota[2] > 0) begin
+        core_step();
+        if (++n > limit) begin
+          fail($sformatf("%s: engine could not send its operations in %0d cycles (left A %0d B %0d pack %0d)",
+                         what, limit, eng_quota[0], eng_quota[1], eng_quota[2]));
+          break;
+        end
+      end
+    end
+    eng_stop(limit, what);
+    note($sformatf("%s: A %0d tiles, B %0d tiles, pack %0d tiles", what, u_done[0], u_done[1], p_done));
+  endtask
+
+  // Start of every run
+  task automatic start_reset();
+    wait_ns(0.3);
+    judge = 1'b1;
+    both_reset(RESET_NS);
+    core_steps(2);
+  endtask
+
+  // Tests
+  // Common steps of the tests
+  function automatic string layout_name(bit layout);
+    if (layout)
+      return "faces";
+    return "row-major";
+  endfunction
+
+  task automatic unpack_and_wait(int s, int cb, bit transpose, string what);
+    int tag;
+    tag = op_enqueue(s, cb, transpose, 0);
+    wait_op(tag, 1500, what);
+  endtask
+
+  task automatic write_tile_read_last(int cb, int tile, int style);
+    int tag;
+    // Row-major BF16 and FP8 words are groups of four beats, in any order
+    if (!cb_layout(cb) && (cb_fmt(cb) == 0 || cb_fmt(cb) == 1))
+      tag = noc_write_tile_reversed(cb, tile, style, 4);
+    else
+      tag = noc_write_tile(cb, tile, style, 1'b0);
+    tag = noc_enqueue(1'b0, cb, tile, tile_beats(noc_class(cb_fmt(cb))) - 1, '0, 1'b0, 1'b0, 0, -1);
+    wait_noc_returned(tag, 2000, $sformatf("read after write cb%0d slot %0d", cb, tile));
+  endtask
+
+  function automatic logic [255:0] rand_beat();
+    logic [255:0] data;
+    for (int k = 0; k < 8; k++)
+      data[32*k +: 32] = rand32();
+    return data;
+  endfunction
+
+  // Beats past the end of a tile write nothing and read zero
+  task automatic beyond_tile(int cb, int tile);
+    int beats;
+    int beat;
+    int tag;
+    beats = tile_beats(noc_class(cb_fmt(cb)));
+    if (beats >= 64)
+      return;
+    beat = rand_range(beats, 63);
+    void'(noc_enqueue(1'b1, cb, tile, beat, rand_beat(), 1'b0, 1'b0, 0, -1));
+    void'(noc_enqueue(1'b1, cb, tile, 63, rand_beat(), 1'b0, 1'b0, 0, -1));
+    void'(noc_enqueue(1'b0, cb, tile, beats, '0, 1'b0, 1'b0, 0, -1));
+    beat = rand_range(beats, 63);
+    tag = noc_enqueue(1'b0, cb, tile, beat, '0, 1'b0, 1'b0, 0, -1);
+    wait_noc_returned(tag, 2000, $sformatf("beats past the tile on cb%0d", cb));
+  endtask
+
+  task automatic expect_all_states(string what);
+    for (int cb = 0; cb < 4; cb++)
+      expect_state(cb, what);
+  endtask
+
+  task automatic ready_pattern(int drop_pct, int long_pct);
+    ready_drop_pct = drop_pct;
+    ready_long_pct = long_pct;
+    for (int port = 0; port < 4; port++)
+      ready_mode[port] = (drop_pct > 0 || long_pct > 0) ? 1 : 0;
+  endtask
+
+  // Beats of a tile that hold row r, the scale beat included
+  function automatic logic [63:0] row_beat_mask(int cls, bit layout, int r);
+    logic [63:0] beats;
+    int i;
+    beats = '0;
+    for (int c = 0; c < 32; c++) begin
+      i = element_index(r, c, layout);
+      case (cls)
+        CLS_BF16: beats[(2 * i) / 32] = 1'b1;
+        CLS_MX4: beats[(i / 2) / 32] = 1'b1;
+        default: beats[i / 32] = 1'b1;
+      endcase
+    end
+    if (cls == CLS_MX8)
+      beats[32] = 1'b1;
+    if (cls == CLS_MX4)
+      beats[16] = 1'b1;
+    return beats;
+  endfunction
+
+  // Sustained workload
+  task automatic test_workload();
+    longint t0;
+    longint t1;
+    int a0;
+    int b0;
+    int p0;
+    int a1;
+    int b1;
+    int p1;
+    int starved0;
+    int window;
+    realtime start_ns;
+    realtime end_ns;
+    real unpack_cpt;
+    real pack_cpt;
+    window = 640;
+    read_id();
+    eng_defaults();
+    eng_transpose = 30;
+    eng_limit[0] = 3;
+    eng_limit[1] = 3;
+    eng_limit[2] = 3;
+    eng_start();
+    eng_send = 1'b1;
+
+    // Sources on both operands, MXFP8 results
+    note("workload: buffers");
+    set_buffer(0, 0, 1'b0, 4, 16, 0);
+    eng_unpack_source(0, 0, 1, 0);
+    set_buffer(1, 0, 1'b1, 4, 16, 64);
+    eng_unpack_source(1, 1, 1, 0);
+    set_buffer(3, 4, 1'b0, 32, 9, 192);
+    eng_pack_dest(3, 1);
+    set_buffer(2, 1, 1'b1, 4, 8, 128);
+    eng_unpack_source(2, 0, 1, 50);
+
+    fork
+      begin
+        // Steady state begins once both BF16 sources hold a whole set of tiles
+        `WAIT_UNTIL(eng_pushed[0] >= 4 && eng_pushed[1] >= 4 && u_rows[0] >= 64 && u_rows[1] >= 64 && p_rows >= 64,
+                    3000, "workload start")
+        t0 = cyc;
+        start_ns = $realtime;
+        a0 = u_rows[0];
+        b0 = u_rows[1];
+        p0 = p_rows;
+        starved0 = eng_pack_starved;
+        note("workload: all three streams running, measuring");
+        core_steps(window);
+        t1 = cyc;
+        end_ns = $realtime;
+        a1 = u_rows[0];
+        b1 = u_rows[1];
+        p1 = p_rows;
+        if (eng_pack_starved != starved0)
+          note($sformatf("workload: pack waited %0d cycles for credit in the window", eng_pack_starved - starved0));
+        note("workload: window closed");
+      end
+      begin
+        `WAIT_UNTIL(u_done_cb[0][2] >= 4, 3000, "workload FP8 phase")
+        note("workload: cb2 turns from FP8 faces on A to MXFP4 on B");
+        eng_retire(2, 3000);
+        set_buffer(2, 3, 1'b0, 4, 6, 128);
+        eng_unpack_source(2, 1, 1, 50);
+        `WAIT_UNTIL(u_done_cb[1][2] >= 4, 3000, "workload MXFP4 phase")
+        note("workload: cb2 becomes a BF16 pack destination");
+        eng_retire(2, 3000);
+        set_buffer(2, 0, 1'b1, 4, 16, 128);
+        eng_pack_dest(2, 1);
+        `WAIT_UNTIL(p_done_cb[2] >= 3, 3000, "workload BF16 pack phase")
+      end
+    join
+    eng_stop(5000, "workload");
+    note($sformatf("workload: A %0d tiles, B %0d tiles, pack %0d tiles", u_done[0], u_done[1], p_done));
+
+    // Buffers at rest
+    expect_all_states("workload end");
+    reg_expect(REG_STATUS, 32'h0, "workload end");
+    if (a1 + b1 - a0 - b0 == 0 || p1 == p0) begin
+      fail("workload: a stream stood still in the window");
+    end else begin
+      unpack_cpt = real'(t1 - t0) / (real'(a1 + b1 - a0 - b0) / 32.0);
+      pack_cpt = real'(t1 - t0) / (real'(p1 - p0) / 32.0);
+      note($sformatf("workload: %0d cycles, %0d A rows, %0d B rows, %0d pack rows",
+                     t1 - t0, a1 - a0, b1 - b0, p1 - p0));
+      $display("FIGURE unpack_cycles_per_tile %0.3f", unpack_cpt);
+      $display("FIGURE pack_cycles_per_tile %0.3f", pack_cpt);
+      $display("FIGURE pack_lanes %0d", pack_lanes);
+      $display("FIGURE steady_start_ns %0d", longint'(start_ns));
+      $display("FIGURE steady_end_ns %0d", longint'(end_ns));
+    end
+  endtask
+
+  // Every format and layout both ways
+  task automatic formats_round(int cb, int fmt, bit layout, int s, bit beyond);
+    int cls;
+    int stride;
+    int base;
+    int tag;
+    string what;
+    cls = noc_class(fmt);
+    stride = tile_words(cls) + rand_range(0, 3);
+    base = 128 * cb + rand_range(0, 60);
+    what = $sformatf("formats cb%0d format %0d (%s) %s", cb, fmt, class_name(cls), layout_name(layout));
+    set_buffer(cb, fmt, layout, 2, stride, base);
+    note(what);
+    if (cls == CLS_MX4) begin
+      write_tile(cb, 0, 1);
+      write_tile_read_last(cb, 1, 1);
+      if (beyond)
+        beyond_tile(cb, 0);
+      read_tile(cb, 0);
+      read_tile(cb, 1);
+      push_tiles(cb, 2);
+      unpack_and_wait(s, cb, 1'b0, what);
+      unpack_and_wait(1 - s, cb, 1'b1, what);
+      push_tiles(cb, 2);
+      unpack_and_wait(s, cb, 1'b1, what);
+      unpack_and_wait(1 - s, cb, 1'b0, what);
+    end else begin
+      tag = pack_enqueue(cb, 1, 0);
+      wait_op(tag, 1500, what);
+      read_tile(cb, 0);
+      unpack_and_wait(s, cb, 1'b0, what);
+      write_tile_read_last(cb, 1, 1);
+      if (beyond)
+        beyond_tile(cb, 0);
+      read_tile(cb, 1);
+      push_tiles(cb, 1);
+      unpack_and_wait(1 - s, cb, 1'b0, what);
+      push_tiles(cb, 1);
+      unpack_and_wait(s, cb, 1'b1, what);
+      push_tiles(cb, 1);
+      unpack_and_wait(1 - s, cb, 1'b1, what);
+    end
+  endtask
+
+  // A pack into an MXFP4 buffer is read back through an MXFP8 setting
+  task automatic formats_mx4_pack(int cb, int s);
+    int stride;
+    int base;
+    int tag;
+    stride = 9 + rand_range(0, 2);
+    base = 128 * cb + rand_range(0, 60);
+    note($sformatf("formats cb%0d pack into format 3, read as format 4", cb));
+    set_buffer(cb, 3, 1'b0, 2, stride, base);
+    tag = pack_enqueue(cb, 1, 0);
+    wait_op(tag, 1500, "pack into an MXFP4 buffer");
+    set_buffer(cb, 4, 1'b0, 2, stride, base);
+    read_tile(cb, 0);
+    push_tiles(cb, 1);
+    unpack_and_wait(s, cb, 1'b1, "unpack of a pack into an MXFP4 buffer");
+  endtask
+
+  task automatic formats_chain(int cb);
+    case (cb)
+      0: begin
+        formats_round(0, 0, 1'b0, 0, 1'b0);
+        formats_round(0, 5, 1'b1, 1, 1'b0);
+        formats_round(0, 3, 1'b0, 0, 1'b1);
+        formats_round(0, 4, 1'b1, 1, 1'b1);
+      end
+      1: begin
+        formats_round(1, 1, 1'b0, 1, 1'b1);
+        formats_round(1, 2, 1'b1, 0, 1'b1);
+        formats_round(1, 6, 1'b0, 1, 1'b0);
+        formats_round(1, 3, 1'b1, 0, 1'b0);
+      end
+      2: begin
+        formats_round(2, 0, 1'b1, 0, 1'b0);
+        formats_round(2, 1, 1'b1, 1, 1'b0);
+        formats_round(2, 7, 1'b1, 0, 1'b0);
+        formats_round(2, 4, 1'b0, 1, 1'b0);
+      end
+      default: begin
+        formats_round(3, 2, 1'b0, 0, 1'b1);
+        formats_mx4_pack(3, 1);
+        formats_round(3, 5, 1'b0, 1, 1'b0);
+      end
+    endcase
+  endtask
+
+  task automatic test_formats();
+    read_id();
+    fork
+      begin
+        rng_use(1);
+        formats_chain(0);
+      end
+      begin
+        rng_use(2);
+        formats_chain(1);
+      end
+      begin
+        rng_use(3);
+        formats_chain(2);
+      end
+      begin
+        rng_use(4);
+        formats_chain(3);
+      end
+    join
+    rng_use(0);
+    wait_quiet(1000, "formats");
+    expect_all_states("formats end");
+    reg_expect(REG_STATUS, 32'h0, "formats end");
+  endtask
+
+  // Reads of each pack row 8 cycles after it was taken
+  task automatic bound_prober();
+    row_evt_t ev;
+    int i;
+    int cls;
+    logic [63:0] beats;
+    while (bound_on || bound_q.size() > 0) begin
+      core_step();
+      while (bound_q.size() > 0) begin
+        ev = bound_q.pop_front();
+        i = ev.seq % RING;
+        cls = pack_class(p_fmt[i]);
+        beats = row_beat_mask(cls, p_layout[i], ev.row);
+        for (int b = 0; b < 64; b++)
+          if (beats[b])
+            void'(noc_enqueue(1'b0, p_cb[i], p_slot[i], b, '0, 1'b0, 1'b1, ev.cycle + PACK_BOUND, ev.cycle));
+      end
+    end
+  endtask
+
+  task automatic test_pack_bound();
+    int tags [$];
+    int tag;
+    int seq0;
+    read_id();
+    set_buffer(0, 1, 1'b0, 2, 8, 0);
+    set_buffer(1, 4, 1'b0, 2, 9, 32);
+    set_buffer(2, 0, 1'b0, 2, 16, 64);
+    set_buffer(3, 0, 1'b1, 4, 16, 128);
+
+    // Both operands busy on cb3 while packs run
+    eng_defaults();
+    eng_transpose = 50;
+    eng_quota[2] = 0;
+    eng_unpack_source(3, 2, 1, 0);
+    eng_start();
+    eng_send = 1'b1;
+    `WAIT_UNTIL(free_q[3].size() == 0 && !eng_fill_busy[3], 2000, "pack_bound source fill")
+
+    note("pack_bound: rows with gaps, each read back 8 cycles after its transfer");
+    bound_on = 1'b1;
+    fork
+      begin
+        rng_use(12);
+        bound_prober();
+      end
+    join_none
+    seq0 = p_acc;
+    for (int round = 0; round < 2; round++)
+      for (int cb = 0; cb < 3; cb++)
+        tags.push_back(pack_enqueue(cb, 1, 12));
+    foreach (tags[k])
+      wait_op(tags[k], 3000, "pack with gaps");
+    bound_on = 1'b0;
+    core_steps(PACK_BOUND + 2);
+    `WAIT_UNTIL(bound_q.size() == 0 && noc_q.size() == 0 && noc_exp_q.size() == 0, 3000, "pack bound reads")
+    eng_stop(3000, "pack_bound background");
+
+    // Whole tiles after completion
+    for (int k = 0; k < 6; k++)
+      read_tile(p_cb[(seq0 + k) % RING], p_slot[(seq0 + k) % RING]);
+    for (int cb = 0; cb < 3; cb++)
+      pop_tiles(cb, 2);
+    note($sformatf("pack_bound: %0d probe reads, %0d of them exactly %0d cycles after their row",
+                   bound_reads, bound_exact, PACK_BOUND));
+    if (bound_exact == 0)
+      fail("pack_bound: no probe read was taken exactly at the bound");
+    core_steps(4);
+    expect_all_states("pack_bound end");
+  endtask
+
+  // Credit rules
+  task automatic test_credits();
+    int tag;
+    int utag;
+    int tags_a [$];
+    int tags_b [$];
+    int first_tag;
+    int taken;
+    int rows_before;
+    int blocked_before;
+    int offsets [$];
+    longint start;
+    longint latency;
+    int i;
+    row_req_t row;
+    read_id();
+    set_buffer(0, 1, 1'b0, 4, 8, 0);
+    set_buffer(1, 3, 1'b1, 4, 6, 64);
+    set_buffer(2, 0, 1'b0, 2, 16, 128);
+    set_buffer(3, 2, 1'b0, 2, 8, 192);
+
+    // Empty buffer
+    note("credits: unpack on an empty buffer waits");
+    tag = op_enqueue(0, 2, 1'b0, 0);
+    core_steps(60);
+    if (u_rows[0] != 0 || u_done[0] != 0)
+      fail("credits: an unpack ran on an empty buffer");
+    reg_expect(REG_STATUS, 32'h0, "unpack waiting for a push");
+    reg_expect(reg_state(2), state_word(0, 0, 0), "unpack waiting for a push");
+    write_tile(2, 0, 1);
+    push_tiles(2, 1);
+    wait_op(tag, 400, "unpack released by a push");
+    core_steps(4);
+    expect_state(2, "after the released unpack");
+
+    // Full buffer
+    note("credits: pack into a full buffer waits");
+    void'(pack_enqueue(3, 1, 0));
+    tag = pack_enqueue(3, 1, 0);
+    wait_op(tag, 600, "two packs");
+    core_steps(4);
+    expect_state(3, "full buffer");
+    tag = pack_enqueue(3, 0, 0);
+    core_steps(60);
+    if (p_rows != 64)
+      fail("credits: me_pack took rows while its buffer was full");
+    reg_expect(REG_STATUS, 32'h0, "pack waiting for a pop");
+    reg_expect(reg_state(3), state_word(2, 0, 0), "pack waiting for a pop");
+    read_tile(3, 0);
+    pop_tiles(3, 1);
+    wait_op(tag, 600, "pack released by a pop");
+    read_tile(3, 1);
+    pop_tiles(3, 1);
+    read_tile(3, 0);
+    pop_tiles(3, 1);
+    core_steps(4);
+    expect_state(3, "after the released pack");
+
+    // Depth 0
+    note("credits: no pack issues at depth 0");
+    set_buffer(2, 0, 1'b0, 0, 16, 128);
+    cb_depth_changed[2] = 1'b1;
+    row.data = gen_pack_row(1);
+    row.gap = 0;
+    row_q.push_back(row);
+    tag = op_enqueue(2, 2, 1'b0, 0);
+    core_steps(60);
+    if (p_rows != 96)
+      fail("credits: a pack ran on a buffer of depth 0");
+    reg_expect(REG_STATUS, 32'h0, "pack on depth 0");
+
+    // The rest of the rows follow the CONF write, so that its completion comes after cfg_ack
+    reg_set(reg_conf(2), conf_word(0, 1'b0, 1, 16));
+    wr_next[2] = next_slot(0, 1);
+    for (int r = 1; r < 32; r++) begin
+      row.data = gen_pack_row(1);
+      row_q.push_back(row);
+    end
+    wait_op(tag, 600, "pack after the depth became 1");
+    cb_depth_changed[2] = 1'b0;
+    read_tile(2, 0);
+    pop_tiles(2, 1);
+    core_steps(4);
+    expect_state(2, "depth 0 then 1");
+
+    // Operations far ahead of their data
+    note("credits: 24 unpacks ahead of their data");
+    rows_before = u_rows[0];
+    first_tag = op_tag_next;
+    for (int k = 0; k < 12; k++) begin
+      tags_a.push_back(op_enqueue(0, 0, chance(50), 0));
+      tags_b.push_back(op_enqueue(1, 1, chance(50), 0));
+    end
+    core_steps(60);
+    taken = op_acc_tag - first_tag + 1;
+    note($sformatf("credits: the operation port took %0d of 24 operations before any data", taken));
+    if (taken >= 24)
+      note("credits: ptr_in_op_ready never fell");
+    if (u_rows[0] != rows_before || u_rows[1] != 0)
+      fail("credits: an unpack ran before its data");
+    reg_expect(REG_STATUS, 32'h0, "unpacks waiting for data");
+    reg_expect(reg_state(0), state_word(0, 0, 0), "unpacks waiting for data");
+    blocked_before = upd_while_op_blocked;
+    eng_defaults();
+    eng_unpack_source(0, 0, 1, 25);
+    eng_unpack_source(1, 1, 1, 25);
+    eng_start();
+    wait_op(tags_a[11], 5000, "queued unpacks on A");
+    wait_op(tags_b[11], 5000, "queued unpacks on B");
+    if (taken < 24 && upd_while_op_blocked == blocked_before)
+      fail("credits: no pointer update was taken while the operation port was blocked");
+    eng_retire(0, 2000);
+    eng_retire(1, 2000);
+    eng_halt();
+    note($sformatf("credits: %0d updates taken while an operation waited at the port",
+                   upd_while_op_blocked - blocked_before));
+
+    // Updates in the cycle of an issue or a completion
+    note("credits: updates against issue and completion on one buffer");
+    if (occ[0] > 1)
+      pop_tiles(0, occ[0] - 1);
+    else if (occ[0] == 0)
+      push_tiles(0, 1);
+    core_steps(8);
+    start = cyc + 3;
+    tag = op_enqueue(0, 0, 1'b0, start);
+    wait_op(tag, 600, "unpack latency");
+    i = tag_seq[tag % 4096] % RING;
+    latency = u_done_cyc[0][i] - u_acc_cyc[0][i];
+    note($sformatf("credits: unpack completion seen %0d cycles after the operation", latency));
+    offsets = '{-2, -1, 0, 1, 2, 3, 4, 6};
+    for (int k = -4; k <= 1; k++)
+      offsets.push_back(int'(latency) + k);
+    foreach (offsets[k]) begin
+      start = cyc + 4;
+      tag = op_enqueue(0, 0, chance(50), start);
+      utag = upd_enqueue(0, 1'b0, 1, start + offsets[k]);
+      wait_op(tag, 600, $sformatf("unpack with a push %0d cycles after it", offsets[k]));
+      wait_upd_accepted(utag, 200, "push in the sweep");
+      core_steps(2);
+    end
+    core_steps(10);
+    expect_state(0, "after the push sweep");
+
+    tag = pack_enqueue(3, 0, 0);
+    wait_op(tag, 600, "pack latency");
+    i = tag_seq[tag % 4096] % RING;
+    latency = p_done_cyc[i] - p_acc_cyc[i];
+    read_tile(3, p_slot[i]);
+    note($sformatf("credits: pack completion seen %0d cycles after the operation", latency));
+    offsets = '{-2, 0, 1, 2, 4};
+    for (int k = -3; k <= 1; k++)
+      offsets.push_back(int'(latency) + k);
+    foreach (offsets[k]) begin
+      start = cyc + 4;
+      tag = pack_enqueue_at(3, 0, 0, start);
+      utag = upd_enqueue(3, 1'b1, 1, start + offsets[k]);
+      wait_op(tag, 600, $sformatf("pack with a pop %0d cycles after it", offsets[k]));
+      wait_upd_accepted(utag, 200, "pop in the sweep");
+      i = tag_seq[tag % 4096] % RING;
+      read_tile(3, p_slot[i]);
+    end
+    pop_tiles(3, 1);
+    push_tiles(1, 0);
+    pop_tiles(1, 0);
+    core_steps(10);
+    expect_all_states("credits end");
+    reg_expect(REG_STATUS, 32'h0, "credits end");
+  endtask
+
+  // A waiting transposed unpack must read what the NoC wrote just before the push
+  task automatic ordering_waiter(int s, int cb);
+    int tag;
+    int last;
+    int rows_before;
+    for (int t = 0; t < 2; t++) begin
+      write_tile(cb, t, 0);
+      push_tiles(cb, 1);
+      unpack_and_wait(s, cb, 1'b0, "ordering first pass");
+    end
+    for (int t = 0; t < 2; t++) begin
+      rows_before = u_rows[s];
+      tag = op_enqueue(s, cb, 1'b1, 0);
+      core_steps(40);
+      if (u_rows[s] != rows_before)
+        fail($sformatf("ordering: transposed unpack on cb%0d ran before its push", cb));
+      void'(noc_enqueue(1'b0, cb, t, 0, '0, 1'b0, 1'b0, 0, -1));
+      void'(noc_enqueue(1'b0, cb, t, tile_beats(noc_class(cb_fmt(cb))) - 1, '0, 1'b0, 1'b0, 0, -1));
+      last = noc_write_tile(cb, t, 0, 1'b1);
+      wait_noc_accepted(last, 3000, "ordering tile write");
+      `WAIT_UNTIL(upd_acc_tag >= linked_push_tag, 400, "ordering push")
+      note($sformatf("ordering: cb%0d slot %0d last beat at %0d, push taken %0d cycles later",
+                     cb, t, linked_beat_cycle, upd_acc_cycle - linked_beat_cycle));
+      wait_op(tag, 1000, "ordering transposed unpack");
+    end
+  endtask
+
+  task automatic test_ordering();
+    read_id();
+    set_buffer(0, 0, 1'b0, 2, 16, 0);
+    set_buffer(1, 0, 1'b0, 4, 16, 64);
+    set_buffer(2, 1, 1'b1, 2, 8, 160);
+    set_buffer(3, 4, 1'b0, 8, 9, 192);
+    eng_defaults();
+    eng_limit[1] = 3;
+    eng_limit[2] = 3;
+    eng_unpack_source(1, 1, 1, 0);
+    eng_pack_dest(3, 1);
+    eng_start();
+    eng_send = 1'b1;
+    `WAIT_UNTIL(u_rows[1] >= 32 && p_rows >= 32, 2000, "ordering background")
+
+    note("ordering: transposed BF16 on A waits while B and pack run");
+    ordering_waiter(0, 0);
+
+    note("ordering: transposed FP8 on B waits while A and pack run");
+    eng_retire(1, 2000);
+    reg_set(reg_conf(1), conf_word(0, 1'b0, 4, 16));
+    eng_unpack_source(1, 0, 1, 0);
+    `WAIT_UNTIL(u_done_cb[0][1] >= 1, 2000, "ordering background on A")
+    ordering_waiter(1, 2);
+    eng_retire(1, 2000);
+
+    note("ordering: transposed FP8 and MXFP4 under pack traffic");
+    set_buffer(1, 3, 1'b0, 4, 6, 64);
+    set_buffer(2, 1, 1'b1, 4, 8, 160);
+    eng_transpose = 100;
+    eng_limit[0] = 3;
+    eng_unpack_source(2, 0, 1, 50);
+    eng_unpack_source(1, 1, 1, 50);
+    eng_run(8, 8, 8, 5000, "ordering transposed reads");
+    expect_all_states("ordering end");
+  endtask
+
+  // Ready drops on every outbound port
+  task automatic test_stalls();
+    read_id();
+    set_buffer(0, 0, 1'b0, 4, 16, 0);
+    set_buffer(1, 2, 1'b1, 4, 8, 64);
+    set_buffer(2, 3, 1'b0, 4, 6, 96);
+    set_buffer(3, 4, 1'b1, 8, 9, 128);
+    eng_defaults();
+    eng_style = 1;
+    eng_transpose = 40;
+    eng_pack_gap_max = 3;
+    eng_limit[0] = 3;
+    eng_limit[1] = 3;
+    eng_limit[2] = 3;
+    eng_unpack_source(0, 0, 2, 30);
+    eng_unpack_source(1, 1, 2, 30);
+    eng_unpack_source(2, 2, 1, 30);
+    eng_pack_dest(3, 1);
+    ready_pattern(25, 4);
+    note("stalls: random one-cycle and long ready drops");
+    eng_run(12, 12, 10, 8000, "stalls");
+    ready_pattern(0, 0);
+    core_steps(4);
+    expect_all_states("stalls end");
+  endtask
+
+  // Background traffic for the reset tests
+  task automatic noc_only_traffic(int epoch);
+    int tag;
+    while (epoch == core_epoch) begin
+      tag = noc_write_tile(0, 0, 0, 1'b0);
+      wait_noc_accepted(tag, 2000, "NoC traffic in reset configuration");
+      if (epoch != core_epoch)
+        break;
+      tag = noc_read_tile(0, 0);
+      wait_noc_returned(tag, 2000, "NoC traffic in reset configuration");
+    end
+  endtask
+
+  task automatic reset_traffic(bit full);
+    if (full) begin
+      set_buffer(1, 1, 1'b1, 4, 8, 0);
+      set_buffer(3, 4, 1'b0, 4, 9, 64);
+      eng_defaults();
+      eng_transpose = 50;
+      eng_unpack_source(1, 2, 1, 40);
+      eng_pack_dest(3, 1);
+      eng_start();
+      eng_send = 1'b1;
+    end else begin
+      fork
+        begin
+          rng_use(14);
+          noc_only_traffic(core_epoch);
+        end
+      join_none
+    end
+  endtask
+
+  function automatic real sub_cycle(int k);
+    return real'((k * 37) % 97) / 97.0 * cfg_period_ns;
+  endfunction
+
+  // The kept tile is BF16 at word 256, depth 1
+  task automatic keep_tile();
+    int id;
+    set_buffer(0, 0, 1'b0, 1, 16, 256);
+    write_tile(0, 0, 1);
+    push_tiles(0, 1);
+    core_steps(10);
+    reg_expect(reg_state(0), state_word(1, 0, 0), "tile to keep");
+    id = slot_image(256, 16, 0, 16);
+    if (id < 0)
+      bench_bug("kept tile not in the model");
+    img_keep[id] = 1'b1;
+  endtask
+
+  task automatic check_kept_tile(string what);
+    set_buffer(0, 0, 1'b0, 1, 16, 256);
+    push_tiles(0, 1);
+    unpack_and_wait(0, 0, 1'b0, what);
+    push_tiles(0, 1);
+    unpack_and_wait(1, 0, 1'b1, what);
+  endtask
+
+  task automatic test_reset_core();
+    int sweep;
+    bit full;
+    bit is_write;
+    bit done;
+    bit acked_first;
+    string kind;
+    string load;
+    logic [7:0] addr;
+    logic [7:0] other;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] prior;
+    int uop;
+    int utag;
+    int rtag;
+    int ptag;
+    int i;
+    row_req_t row;
+    read_id();
+    keep_tile();
+    sweep = cfg_max_total + 1;
+    note($sformatf("reset_core: register access takes %0d ck_cfg cycles to cfg_ack and %0d in all, sweeping %0d offsets",
+                   cfg_max_edges, cfg_max_total, sweep + 1));
+
+    // rst_core_n at each ck_cfg cycle of an access, in traffic
+    for (int k = 0; k <= sweep; k++) begin
+      full = (k % 3 == 0);
+      is_write = (k % 2 == 0);
+      reset_traffic(full);
+      core_steps(full ? 160 : 40);
+      addr = is_write ? reg_base(2) : ((k % 4 == 1) ? REG_ID : reg_conf(1));
+      prior = mirror_value(addr);
+      value = 32'(rand_range(1, 511));
+      kind = is_write ? "write" : "read";
+      load = full ? "full" : "NoC";
+      note($sformatf("reset_core: %s of 0x%02h cut at ck_cfg cycle %0d, %s traffic", kind, addr, k, load));
+      fork
+        begin
+          rng_use(0);
+          cfg_access(is_write, addr, value, rdata, done);
+        end
+        begin
+          rng_use(13);
+          wait_cfg_req();
+          wait_ns(real'(k) * cfg_period_ns + sub_cycle(k));
+          core_reset_fall();
+          wait_ns(RESET_NS);
+          core_reset_rise();
+          if (cfg_waiting_ack)
+            check_cfg_ack_bound("request held through rst_core_n");
+        end
+      join
+      rng_use(0);
+      if (!done)
+        fail("reset_core: the register access never finished");
+      acked_first = t_cfg_ack_seen < t_core_fall;
+      if (is_write) begin
+        reg_expect(addr, acked_first ? 32'h0 : (value & 32'h1FF),
+                   acked_first ? "write acknowledged before rst_core_n" : "write performed after rst_core_n");
+      end else if (acked_first) begin
+        if (rdata !== prior)
+          fail($sformatf("reset_core: read of 0x%02h before the reset gave %h, expected %h", addr, rdata, prior));
+      end else begin
+        if (rdata !== mirror_value(addr))
+          fail($sformatf("reset_core: read of 0x%02h after the reset gave %h, expected %h", addr, rdata, mirror_value(addr)));
+      end
+      case (k % 4)
+        0: other = reg_conf(1);
+        1: other = reg_state(3);
+        2: other = REG_STATUS;
+        default: other = reg_base(3);
+      endcase
+      reg_expect(other, 32'h0, "reset value after rst_core_n");
+    end
+
+    // An access on every port from the first cycle after the reset
+    note("reset_core: accesses on every port from the first cycle after release");
+    reset_traffic(1'b1);
+    core_steps(120);
+    core_reset_fall();
+    uop = op_enqueue(0, 0, 1'b0, 0);
+    utag = upd_enqueue(2, 1'b0, 1, 0);
+    void'(noc_enqueue(1'b1, 1, 0, 0, rand_beat(), 1'b1, 1'b0, 0, -1));
+    rtag = noc_enqueue(1'b0, 1, 0, 0, '0, 1'b0, 1'b0, 0, -1);
+    row.data = gen_pack_row(0);
+    row.gap = 0;
+    row_q.push_back(row);
+    wait_ns(RESET_NS);
+    core_reset_rise();
+    core_steps(18);
+    if (op_acc_tag < uop || upd_acc_tag < utag || noc_acc_tag < rtag)
+      fail("reset_core: a request held from the first cycle was not taken after release");
+    wait_noc_returned(rtag, 100, "read held from the first cycle");
+    reg_expect(reg_state(2), state_word(1, 0, 0), "push held from the first cycle");
+    if (p_rows != 0)
+      fail("reset_core: me_pack took a row with no pack operation");
+
+    // The unpack queued before any setting reads the kept tile
+    set_buffer(0, 0, 1'b0, 1, 16, 256);
+    i = tag_seq[uop % 4096] % RING;
+    u_fmt[0][i] = 0;
+    u_layout[0][i] = 1'b0;
+    u_base[0][i] = 256;
+    u_stride[0][i] = 16;
+    u_slot[0][i] = 0;
+    push_tiles(0, 1);
+    wait_op(uop, 600, "unpack of the tile kept through the core resets");
+    push_tiles(0, 1);
+    unpack_and_wait(1, 0, 1'b1, "transposed unpack of the kept tile");
+
+    // The row held since release goes to a pack
+    set_buffer(3, 0, 1'b0, 1, 16, 100);
+    for (int r = 1; r < 32; r++) begin
+      row.data = gen_pack_row(0);
+      row_q.push_back(row);
+    end
+    ptag = op_enqueue(2, 3, 1'b0, 0);
+    wait_op(ptag, 600, "pack of the row held since release");
+    read_tile(3, 0);
+    pop_tiles(3, 1);
+    core_steps(4);
+    expect_state(0, "reset_core end");
+    expect_state(3, "reset_core end");
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] known;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] seen;
+    bit done;
+    int sweep;
+    read_id();
+    set_buffer(0, 0, 1'b0, 4, 16, 0);
+    set_buffer(1, 3, 1'b1, 4, 6, 64);
+    set_buffer(3, 1, 1'b0, 4, 8, 128);
+    eng_defaults();
+    eng_transpose = 30;
+    eng_unpack_source(0, 0, 1, 20);
+    eng_unpack_source(1, 1, 1, 20);
+    eng_pack_dest(3, 1);
+    eng_start();
+    eng_send = 1'b1;
+    known = 32'h0;
+    sweep = cfg_max_total + 1;
+    note($sformatf("reset_cfg: sweeping %0d offsets of a write and of a read", sweep + 1));
+    for (int k = 0; k <= sweep; k++) begin
+      for (int w = 0; w < 2; w++) begin
+        value = 32'(rand_range(1, 511));
+        if (value == known)
+          value = value ^ 32'h1;
+        fork
+          begin
+            rng_use(0);
+            cfg_access(w == 0, reg_base(2), value, rdata, done);
+          end
+          begin
+            rng_use(13);
+            wait_cfg_req();
+            wait_ns(real'(k) * cfg_period_ns + sub_cycle(k + w));
+            cfg_reset_fall();
+            wait_ns(RESET_NS);
+            cfg_reset_rise();
+          end
+        join
+        rng_use(0);
+        fork
+          begin
+            rng_use(15);
+            check_cfg_ack_bound("access right after rst_cfg_n");
+          end
+        join_none
+        if (w == 0) begin
+          reg_read(reg_base(2), seen);
+          if (done && seen !== value)
+            fail($sformatf("reset_cfg: acknowledged write of %h cut at cycle %0d, reads %h", value, k, seen));
+          if (!done && seen !== value && seen !== known)
+            fail($sformatf("reset_cfg: write of %h cut at cycle %0d left %h (was %h)", value, k, seen, known));
+          known = seen;
+          mir_base[2] = seen;
+        end else begin
+          if (done && rdata !== known)
+            fail($sformatf("reset_cfg: read cut at cycle %0d gave %h, expected %h", k, rdata, known));
+          value = 32'(rand_range(1, 511));
+          reg_set(reg_base(2), value);
+          known = value;
+        end
+      end
+    end
+    eng_stop(4000, "reset_cfg traffic");
+    reg_expect(reg_base(2), known, "reset_cfg end");
+    expect_all_states("reset_cfg end");
+  endtask
+
+  // Both resets in one of three orders, then normal work
+  task automatic both_reset_order(int order);
+    real gap_ns;
+    gap_ns = 10.0 + real'(rand_range(0, 200)) / 10.0;
+    case (order)
+      0: begin
+        core_reset_fall();
+        cfg_reset_fall();
+        wait_ns(RESET_NS);
+        core_reset_rise();
+        cfg_reset_rise();
+      end
+      1: begin
+        core_reset_fall();
+        wait_ns(gap_ns);
+        cfg_reset_fall();
+        wait_ns(RESET_NS - gap_ns);
+        core_reset_rise();
+        wait_ns(gap_ns);
+        cfg_reset_rise();
+      end
+      default: begin
+        cfg_reset_fall();
+        wait_ns(gap_ns);
+        core_reset_fall();
+        wait_ns(RESET_NS - gap_ns);
+        cfg_reset_rise();
+        wait_ns(gap_ns);
+        core_reset_rise();
+      end
+    endcase
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] rdata;
+    bit done;
+    string names [3];
+    names = '{"together", "rst_core_n first", "rst_cfg_n first"};
+    read_id();
+    keep_tile();
+    for (int round = 0; round < 4; round++) begin
+      int order;
+      order = round % 3;
+      reset_traffic(1'b1);
+      core_steps(150);
+      note($sformatf("reset_both: %s, during traffic and a register write", names[order]));
+      fork
+        begin
+          rng_use(0);
+          cfg_access(1'b1, reg_base(2), 32'(rand_range(1, 511)), rdata, done);
+        end
+        begin
+          rng_use(13);
+          wait_cfg_req();
+          wait_ns(real'(rand_range(0, 80)) / 10.0 * cfg_period_ns / 8.0);
+          both_reset_order(order);
+        end
+      join
+      rng_use(0);
+      fork
+        begin
+          rng_use(15);
+          check_cfg_ack_bound("access right after both resets");
+        end
+      join_none
+      reg_expect(reg_base(2), 32'h0, "register after both resets");
+      reg_expect(reg_conf(1), 32'h0, "register after both resets");
+      reset_traffic(1'b1);
+      eng_run(3, 3, 3, 3000, "work after both resets");
+    end
+    check_kept_tile("tile kept through both resets");
+    expect_state(0, "reset_both end");
+  endtask
+
+  // Register port
+  task automatic test_regs();
+    logic [31:0] value;
+    row_req_t row;
+    int tag;
+    int tags [$];
+    logic [7:0] unlisted [6];
+    unlisted = '{8'h08, 8'h1C, 8'h4C, 8'h50, 8'h80, 8'hFC};
+    note("regs: reset values");
+    read_id();
+    reg_expect(REG_STATUS, 32'h0, "STATUS reset value");
+    for (int cb = 0; cb < 4; cb++) begin
+      reg_expect(reg_base(cb), 32'h0, "BASE reset value");
+      reg_expect(reg_conf(cb), 32'h0, "CONF reset value");
+      reg_expect(reg_state(cb), 32'h0, "STATE reset value");
+    end
+
+    note("regs: unlisted addresses and read-only registers");
+    foreach (unlisted[k])
+      reg_set(unlisted[k], rand32() | 32'h1);
+    reg_set(REG_ID, 32'hFFFF_FFFF);
+    reg_set(REG_STATUS, 32'hFFFF_FFFF);
+    reg_set(reg_state(1), 32'hFFFF_FFFF);
+    foreach (unlisted[k])
+      reg_expect(unlisted[k] | 8'(k % 4), 32'h0, "unlisted address");
+    reg_expect(REG_ID | 8'h3, ID_FIXED | 32'(pack_lanes), "ID after a write");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a write");
+    reg_expect(reg_state(1), 32'h0, "STATE after a write");
+
+    note("regs: every field of every buffer");
+    for (int cb = 0; cb < 4; cb++) begin
+      value = (cb % 2 == 0) ? 32'hFFFF_FFFF : rand32();
+      reg_set(reg_base(cb) | 8'(cb), value);
+      reg_expect(reg_base(cb), value & reg_mask(reg_base(cb)), "BASE read back");
+      value = (cb % 2 == 1) ? 32'hFFFF_FFFF : rand32();
+      reg_set(reg_conf(cb) | 8'(3 - cb), value);
+      reg_expect(reg_conf(cb), value & reg_mask(reg_conf(cb)), "CONF read back");
+    end
+
+    note("regs: a CONF write clears occupancy and slots");
+    set_buffer(1, 1, 1'b0, 4, 8, 0);
+    write_tile(1, 0, 0);
+    write_tile(1, 1, 0);
+    push_tiles(1, 2);
+    unpack_and_wait(1, 1, 1'b0, "unpack before the CONF write");
+    core_steps(4);
+    expect_state(1, "before the CONF write");
+    reg_set(reg_conf(1), conf_word(1, 1'b0, 4, 8));
+    reg_expect(reg_state(1), 32'h0, "STATE after a CONF write");
+
+    note("regs: a BASE write during traffic moves later operations only");
+    set_buffer(0, 0, 1'b0, 4, 16, 64);
+    set_buffer(3, 4, 1'b0, 2, 9, 300);
+    write_tile(0, 0, 0);
+    write_tile(0, 1, 0);
+    push_tiles(0, 2);
+    tags.push_back(op_enqueue(0, 0, 1'b0, 0));
+    tags.push_back(op_enqueue(0, 0, 1'b1, 0));
+    tags.push_back(pack_enqueue(3, 0, 0));
+    `WAIT_UNTIL(u_rows[0] >= 8, 400, "first unpack under way")
+    reg_set(reg_base(0), 32'd160);
+    write_tile(0, 2, 0);
+    write_tile(0, 3, 0);
+    push_tiles(0, 2);
+    tags.push_back(op_enqueue(0, 0, 1'b1, 0));
+    tags.push_back(op_enqueue(1, 0, 1'b0, 0));
+    foreach (tags[k])
+      wait_op(tags[k], 1500, "operations around a BASE write");
+    read_tile(3, 0);
+    pop_tiles(3, 1);
+    core_steps(4);
+    expect_state(0, "after the BASE write");
+    reg_expect(reg_base(0), 32'd160, "BASE after traffic");
+
+    note("regs: busy bits");
+    tag = op_enqueue(2, 3, 1'b0, 0);
+    core_steps(20);
+    reg_expect(REG_STATUS, 32'h4, "STATUS with a pack waiting for rows");
+    for (int r = 0; r < 32; r++) begin
+      row.data = gen_pack_row(0);
+      row.gap = 0;
+      row_q.push_back(row);
+    end
+    wait_op(tag, 600, "pack after the STATUS read");
+    read_tile(3, 1);
+    pop_tiles(3, 1);
+    write_tile(0, rd_next[0], 0);
+    push_tiles(0, 1);
+    ready_mode[0] = 2;
+    tag = op_enqueue(0, 0, 1'b0, 0);
+    core_steps(30);
+    reg_expect(REG_STATUS, 32'h1, "STATUS with an unpack held by me_srca_ready");
+    ready_mode[0] = 0;
+    wait_op(tag, 600, "unpack after the STATUS read");
+
+    note("regs: occupancy wraps at 64");
+    set_buffer(2, 0, 1'b0, 4, 16, 400);
+    push_tiles(2, 32);
+    push_tiles(2, 31);
+    core_steps(8);
+    expect_state(2, "occupancy 63");
+    push_tiles(2, 2);
+    core_steps(8);
+    expect_state(2, "occupancy past 63");
+    pop_tiles(2, 3);
+    core_steps(8);
+    expect_state(2, "occupancy below 0");
+    reg_set(reg_conf(2), conf_word(0, 1'b0, 4, 16));
+    reg_expect(reg_state(2), 32'h0, "STATE after a CONF write");
+    reg_expect(REG_STATUS, 32'h0, "regs end");
+  endtask
+
+  // Random mix
+  task automatic random_setup();
+    int owner;
+    int pref;
+    int rewrite;
+    int start;
+    int used;
+    int fmt;
+    int depth;
+    int stride;
+    int cls;
+    int pack_cb;
+    start = rand_range(0, 511);
+    used = 0;
+    pack_cb = rand_range(0, 3);
+    eng_defaults();
+    eng_style = rand_range(0, 1);
+    eng_transpose = rand_range(0, 100);
+    eng_pack_gap_max = rand_range(0, 4);
+    for (int s = 0; s < 3; s++)
+      eng_limit[s] = rand_range(1, 3);
+    for (int cb = 0; cb < 4; cb++) begin
+      // A pack into an MXFP4 buffer cannot be read back through the MXFP4 beat order
+      fmt = rand_range(0, 7);
+      if (cb == pack_cb && fmt == 3)
+        fmt = 4;
+      cls = (cb == pack_cb) ? pack_class(fmt) : noc_class(fmt);
+      depth = rand_range(2, 5);
+      stride = tile_words(cls) + rand_range(0, 2);
+      set_buffer(cb, fmt, chance(50), depth, stride, (start + used) % 512);
+      used += depth * stride + rand_range(0, 8);
+      if (cb == pack_cb) begin
+        eng_pack_dest(cb, 1);
+      end else begin
+        owner = (cb == (pack_cb + 1) % 4) ? 2 : rand_range(0, 1);
+        pref = rand_range(1, 3);
+        rewrite = rand_range(0, 60);
+        eng_unpack_source(cb, owner, pref, rewrite);
+      end
+    end
+    note($sformatf("random: buffers from word %0d, %0d words, pack on cb%0d", start, used, pack_cb));
+  endtask
+
+  task automatic test_random();
+    int segments;
+    int drop_pct;
+    int long_pct;
+    int ops_a;
+    int ops_b;
+    int ops_p;
+    bit reset_done;
+    read_id();
+    segments = 3;
+    reset_done = 1'b0;
+    for (int seg = 0; seg < segments; seg++) begin
+      random_setup();
+      drop_pct = chance(50) ? rand_range(5, 30) : 0;
+      long_pct = chance(50) ? rand_range(1, 4) : 0;
+      ready_pattern(drop_pct, long_pct);
+      if (seg == 1 && chance(60)) begin
+        note("random: rst_core_n in the middle of the traffic");
+        eng_quota[0] = -1;
+        eng_quota[1] = -1;
+        eng_quota[2] = -1;
+        eng_start();
+        eng_send = 1'b1;
+        core_steps(rand_range(100, 300));
+        wait_ns(real'(rand_range(0, 99)) / 100.0 * period_ns);
+        core_reset_fall();
+        wait_ns(RESET_NS);
+        core_reset_rise();
+        core_steps(20);
+        reset_done = 1'b1;
+        random_setup();
+      end
+      ops_a = rand_range(3, 7);
+      ops_b = rand_range(3, 7);
+      ops_p = rand_range(3, 6);
+      eng_run(ops_a, ops_b, ops_p, 8000, $sformatf("random segment %0d", seg));
+      ready_pattern(0, 0);
+      core_steps(4);
+      expect_state(rand_range(0, 3), "random segment end");
+      reg_expect(REG_STATUS, 32'h0, "random segment end");
+    end
+    expect_all_states("random end");
+  endtask
+
+  initial begin : main
+    int value;
+    real phase;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", value))
+      seed = value;
+    if ($value$plusargs("period_ns=%f", phase))
+      period_ns = phase;
+    if ($test$plusargs("verbose"))
+      verbose = 1'b1;
+
+    // The register test lets ck_cfg drift across ck_core, 0.14% slow
+    if (test_name == "regs")
+      cfg_period_ns = 10.0 + 1.0 / 73.0;
+    rng_seed(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)) * 64'd131);
+    cfg_phase_ns = real'(rand_range(0, 999)) * cfg_period_ns / 1000.0;
+    model_clear();
+    eng_defaults();
+    flush_core();
+    for (int port = 0; port < 4; port++) begin
+      ready_mode[port] = 0;
+      ready_long_left[port] = 0;
+      drop_len[port] = 0;
+      drop_valid_seen[port] = 0;
+      drop_expect[port] = 1'b0;
+    end
+    note($sformatf("test %s seed %0d ck_core %0.3f ns ck_cfg %0.3f ns phase %0.3f ns",
+                   test_name, seed, period_ns, cfg_period_ns, cfg_phase_ns));
+    clocks_on = 1'b1;
+    start_reset();
+    case (test_name)
+      "workload": test_workload();
+      "formats": test_formats();
+      "pack_bound": test_pack_bound();
+      "credits": test_credits();
+      "ordering": test_ordering();
+      "stalls": test_stalls();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_both": test_reset_both();
+      "regs": test_regs();
+      "random": test_random();
+      default: bench_bug($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Nothing may be left over, and nothing may arrive unasked
+    wait_quiet(3000, "end of test");
+    core_steps(64);
+    note($sformatf("%s finished at cycle %0d", test_name, cyc));
+    bench_end();
+  end
+
+endmodule
