@@ -1,0 +1,447 @@
+// Command and credit unit
+
+module pku_cmd_unit
+  import pku_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_open,
+
+  input  logic        ptr_in_op_valid,
+  output logic        ptr_in_op_ready,
+  input  logic [1:0]  ptr_in_op_kind,
+  input  logic [1:0]  ptr_in_op_cb,
+  input  logic        ptr_in_op_transpose,
+  input  logic        ptr_in_upd_valid,
+  output logic        ptr_in_upd_ready,
+  input  logic [1:0]  ptr_in_upd_cb,
+  input  logic        ptr_in_upd_pop,
+  input  logic [5:0]  ptr_in_upd_tiles,
+  output logic        ptr_out_valid,
+  input  logic        ptr_out_ready,
+  output logic [1:0]  ptr_out_kind,
+  output logic [1:0]  ptr_out_cb,
+
+  input  logic [35:0] cb_base,
+  input  logic [11:0] cb_format,
+  input  logic [23:0] cb_depth,
+  input  logic [19:0] cb_stride,
+  input  logic [3:0]  cb_conf_written,
+  output logic [2:0]  busy,
+  output logic [23:0] cb_occupancy,
+  output logic [19:0] cb_read_slot,
+  output logic [19:0] cb_write_slot,
+
+  input  logic [15:0] noc_accepted,
+  input  logic        noc_accept_now,
+  input  logic [15:0] noc_written,
+  output logic        noc_flush,
+
+  output logic [2:0]  issue_valid,
+  output logic        issue_transpose,
+  output logic [2:0]  issue_format,
+  output logic [8:0]  issue_start,
+  input  logic        pack_done,
+  input  logic        srca_done,
+  input  logic        srcb_done
+);
+
+  localparam int QUEUE_COUNT_BITS = $clog2(OP_QUEUE_DEPTH + 1);
+  localparam int UPDATE_COUNT_BITS = $clog2(UPDATE_QUEUE_DEPTH + 1);
+  localparam int EVENT_COUNT_BITS = $clog2(EVENT_FIFO_DEPTH + 1);
+
+  // Take transfers only while the port is open
+  logic op_ready_q;
+  logic update_ready_q;
+  logic op_take;
+  logic update_take;
+
+  assign ptr_in_op_ready = op_ready_q & core_open;
+  assign ptr_in_upd_ready = update_ready_q & core_open;
+  assign op_take = ptr_in_op_valid & ptr_in_op_ready;
+  assign update_take = ptr_in_upd_valid & ptr_in_upd_ready;
+
+  // Queue the operations of each stream, kind 3 is dropped
+  logic [2:0]                  queue_push;
+  logic [2:0]                  queue_valid;
+  logic [2:0]                  queue_pop;
+  logic [2:0]                  queue_head [3];
+  logic [QUEUE_COUNT_BITS-1:0] queue_count [3];
+  logic                        op_room;
+
+  for (genvar stream = 0; stream < 3; stream++) begin : g_queue
+    assign queue_push[stream] = op_take & (ptr_in_op_kind == 2'(stream));
+
+    pku_skid_fifo #(
+      .WIDTH(3),
+      .DEPTH(OP_QUEUE_DEPTH)
+    ) u_queue (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .push     (queue_push[stream]),
+      .push_data({ptr_in_op_transpose, ptr_in_op_cb}),
+      .pop_valid(queue_valid[stream]),
+      .pop_ready(queue_pop[stream]),
+      .pop_data (queue_head[stream]),
+      .count    (queue_count[stream])
+    );
+  end
+
+  // Keep ready high while every queue can take one more after this edge
+  always_comb begin
+    op_room = 1'b1;
+    for (int stream = 0; stream < 3; stream++) begin
+      int next_count;
+      next_count = int'(queue_count[stream]) + int'(queue_push[stream]) - int'(queue_pop[stream]);
+      if (next_count >= OP_QUEUE_DEPTH) begin
+        op_room = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_ready_q <= 1'b0;
+    end else begin
+      op_ready_q <= op_room;
+    end
+  end
+
+  // Queue the pointer updates with the NoC write count they must wait for
+  logic                         update_valid;
+  logic                         update_apply;
+  logic [25:0]                  update_head;
+  logic [UPDATE_COUNT_BITS-1:0] update_count;
+  logic [1:0]                   update_cb;
+  logic                         update_pop;
+  logic [5:0]                   update_tiles;
+  logic [15:0]                  update_stamp;
+  logic                         update_after_beat;
+  logic [15:0]                  written_ahead;
+  logic                         update_ready_now;
+
+  pku_skid_fifo #(
+    .WIDTH(26),
+    .DEPTH(UPDATE_QUEUE_DEPTH)
+  ) u_updates (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .push     (update_take),
+    .push_data({noc_accept_now, noc_accepted, ptr_in_upd_tiles, ptr_in_upd_pop, ptr_in_upd_cb}),
+    .pop_valid(update_valid),
+    .pop_ready(update_apply),
+    .pop_data (update_head),
+    .count    (update_count)
+  );
+
+  assign update_cb = update_head[1:0];
+  assign update_pop = update_head[2];
+  assign update_tiles = update_head[8:3];
+  assign update_stamp = update_head[24:9];
+  assign update_after_beat = update_head[25];
+
+  // A push waits until the NoC has written every beat accepted before it
+  assign written_ahead = noc_written - update_stamp - {15'd0, update_after_beat};
+  assign update_ready_now = !written_ahead[15];
+  assign update_apply = update_valid & (update_pop | update_ready_now);
+  assign noc_flush = update_valid & !update_pop & !update_ready_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_ready_q <= 1'b0;
+    end else begin
+      update_ready_q <= (int'(update_count) + int'(update_take) - int'(update_apply)) < UPDATE_QUEUE_DEPTH;
+    end
+  end
+
+  // Buffer state
+  logic [5:0] occupancy [4];
+  logic [4:0] read_slot [4];
+  logic [4:0] write_slot [4];
+  logic [2:0] unpack_flight [4];
+  logic [1:0] pack_flight [4];
+
+  for (genvar cb = 0; cb < 4; cb++) begin : g_state
+    assign cb_occupancy[6*cb +: 6] = occupancy[cb];
+    assign cb_read_slot[5*cb +: 5] = read_slot[cb];
+    assign cb_write_slot[5*cb +: 5] = write_slot[cb];
+  end
+
+  // Streams in flight, with the buffer of each operation in issue order
+  logic [1:0] stream_flight [3];
+  logic [1:0] stream_cb [3][2];
+  logic       stream_head [3];
+  logic       stream_tail [3];
+
+  for (genvar stream = 0; stream < 3; stream++) begin : g_busy
+    assign busy[stream] = stream_flight[stream] != 2'd0;
+  end
+
+  // Reserve an event place for every operation in flight
+  logic [EVENT_COUNT_BITS-1:0] event_count;
+  logic [3:0]                  reserved;
+  logic                        event_room;
+
+  assign event_room = ({1'b0, reserved} + 5'(event_count)) < 5'(EVENT_FIFO_DEPTH);
+
+  // Order the unpack operations of each buffer by arrival
+  // Operand A and B share a buffer's read slot, so the operation that
+  // arrived first takes the first tile whichever stream it belongs to.
+  localparam int ORDER_DEPTH = 2 * OP_QUEUE_DEPTH;
+
+  logic [3:0] order_valid;
+  logic [3:0] order_next;
+  logic [3:0] order_pop;
+
+  for (genvar cb = 0; cb < 4; cb++) begin : g_order
+    logic order_head;
+
+    pku_skid_fifo #(
+      .WIDTH(1),
+      .DEPTH(ORDER_DEPTH)
+    ) u_order (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .push     (op_take & (ptr_in_op_kind[1] == 1'b0) & (ptr_in_op_cb == 2'(cb))),
+      .push_data(ptr_in_op_kind[0]),
+      .pop_valid(order_valid[cb]),
+      .pop_ready(order_pop[cb]),
+      .pop_data (order_head),
+      .count    ()
+    );
+
+    assign order_next[cb] = order_head;
+  end
+
+  // Offer issue to one stream per cycle in turn
+  logic [1:0] turn;
+  logic       turn_valid;
+  logic [1:0] turn_cb;
+  logic       turn_transpose;
+  logic       turn_credit;
+  logic       issue_now;
+  logic [6:0] pack_need;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= 2'd0;
+    end else begin
+      turn <= (turn == 2'd2) ? 2'd0 : turn + 2'd1;
+    end
+  end
+
+  assign turn_valid = queue_valid[turn];
+  assign turn_cb = queue_head[turn][1:0];
+  assign turn_transpose = queue_head[turn][2] & (turn != 2'd2);
+  assign pack_need = {1'b0, occupancy[turn_cb]} + {5'd0, pack_flight[turn_cb]};
+
+  always_comb begin
+    if (turn == 2'd2) begin
+      turn_credit = {1'b0, cb_depth[6*turn_cb +: 6]} > pack_need;
+    end else begin
+      turn_credit = occupancy[turn_cb] > {3'd0, unpack_flight[turn_cb]};
+    end
+  end
+
+  logic turn_in_order;
+
+  assign turn_in_order = (turn == 2'd2) | (order_valid[turn_cb] & (order_next[turn_cb] == turn[0]));
+  assign issue_now = turn_valid & turn_credit & turn_in_order & (stream_flight[turn] != 2'd2) & event_room;
+
+  always_comb begin
+    queue_pop = '0;
+    queue_pop[turn] = issue_now;
+    order_pop = '0;
+    order_pop[turn_cb] = issue_now & (turn != 2'd2);
+  end
+
+  // Serve one completion per cycle
+  logic [1:0] done_waiting [3];
+  logic       done_now;
+  logic [1:0] done_stream;
+  logic [1:0] done_cb;
+  logic [2:0] done_arrive;
+
+  assign done_arrive = {pack_done, srcb_done, srca_done};
+
+  always_comb begin
+    done_now = 1'b0;
+    done_stream = 2'd0;
+    for (int stream = 2; stream >= 0; stream--) begin
+      if (done_waiting[stream] != 2'd0) begin
+        done_now = 1'b1;
+        done_stream = 2'(stream);
+      end
+    end
+  end
+
+  assign done_cb = stream_cb[done_stream][stream_head[done_stream]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stream = 0; stream < 3; stream++) begin
+        done_waiting[stream] <= '0;
+      end
+    end else begin
+      for (int stream = 0; stream < 3; stream++) begin
+        done_waiting[stream] <= done_waiting[stream] + {1'b0, done_arrive[stream]}
+                              - ((done_now && (done_stream == 2'(stream))) ? 2'd1 : 2'd0);
+      end
+    end
+  end
+
+  // Send the completion events
+  logic event_valid;
+  logic [3:0] event_head;
+
+  pku_skid_fifo #(
+    .WIDTH(4),
+    .DEPTH(EVENT_FIFO_DEPTH)
+  ) u_events (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .push     (done_now),
+    .push_data({done_stream, done_cb}),
+    .pop_valid(event_valid),
+    .pop_ready(ptr_out_ready & core_open),
+    .pop_data (event_head),
+    .count    (event_count)
+  );
+
+  assign ptr_out_valid = event_valid & core_open;
+  assign ptr_out_kind = event_head[3:2];
+  assign ptr_out_cb = event_head[1:0];
+
+  // Apply issue, completion and updates to the buffers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+      for (int cb = 0; cb < 4; cb++) begin
+        occupancy[cb] <= '0;
+        read_slot[cb] <= '0;
+        write_slot[cb] <= '0;
+        unpack_flight[cb] <= '0;
+        pack_flight[cb] <= '0;
+      end
+      for (int stream = 0; stream < 3; stream++) begin
+        stream_flight[stream] <= '0;
+        stream_head[stream] <= 1'b0;
+        stream_tail[stream] <= 1'b0;
+      end
+    end else begin
+      reserved <= reserved + (issue_now ? 4'd1 : 4'd0) - (done_now ? 4'd1 : 4'd0);
+
+      for (int cb = 0; cb < 4; cb++) begin
+        logic [5:0] change;
+        logic [4:0] depth_slot;
+        change = 6'd0;
+        if (update_apply && (update_cb == 2'(cb))) begin
+          change = update_pop ? -update_tiles : update_tiles;
+        end
+        if (done_now && (done_cb == 2'(cb))) begin
+          change = change + ((done_stream == 2'd2) ? 6'd1 : 6'h3F);
+        end
+        depth_slot = 5'(cb_depth[6*cb +: 6] - 6'd1);
+
+        if (cb_conf_written[cb]) begin
+          occupancy[cb] <= '0;
+          read_slot[cb] <= '0;
+          write_slot[cb] <= '0;
+        end else begin
+          occupancy[cb] <= occupancy[cb] + change;
+          if (issue_now && (turn_cb == 2'(cb)) && (turn != 2'd2)) begin
+            read_slot[cb] <= (read_slot[cb] >= depth_slot) ? 5'd0 : read_slot[cb] + 5'd1;
+          end
+          if (issue_now && (turn_cb == 2'(cb)) && (turn == 2'd2)) begin
+            write_slot[cb] <= (write_slot[cb] >= depth_slot) ? 5'd0 : write_slot[cb] + 5'd1;
+          end
+        end
+
+        unpack_flight[cb] <= unpack_flight[cb]
+                           + ((issue_now && (turn_cb == 2'(cb)) && (turn != 2'd2)) ? 3'd1 : 3'd0)
+                           - ((done_now && (done_cb == 2'(cb)) && (done_stream != 2'd2)) ? 3'd1 : 3'd0);
+        pack_flight[cb] <= pack_flight[cb]
+                         + ((issue_now && (turn_cb == 2'(cb)) && (turn == 2'd2)) ? 2'd1 : 2'd0)
+                         - ((done_now && (done_cb == 2'(cb)) && (done_stream == 2'd2)) ? 2'd1 : 2'd0);
+      end
+
+      for (int stream = 0; stream < 3; stream++) begin
+        logic issued;
+        logic finished;
+        issued = issue_now && (turn == 2'(stream));
+        finished = done_now && (done_stream == 2'(stream));
+        stream_flight[stream] <= stream_flight[stream] + (issued ? 2'd1 : 2'd0) - (finished ? 2'd1 : 2'd0);
+        if (issued) begin
+          stream_tail[stream] <= !stream_tail[stream];
+        end
+        if (finished) begin
+          stream_head[stream] <= !stream_head[stream];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_now) begin
+      stream_cb[turn][stream_tail[turn]] <= turn_cb;
+    end
+  end
+
+  // Capture the buffer configuration of the issued operation
+  logic       captured_valid;
+  logic [1:0] captured_stream;
+  logic       captured_transpose;
+  logic [2:0] captured_format;
+  logic [8:0] captured_base;
+  logic [4:0] captured_stride;
+  logic [4:0] captured_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      captured_valid <= 1'b0;
+    end else begin
+      captured_valid <= issue_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_now) begin
+      captured_stream <= turn;
+      captured_transpose <= turn_transpose;
+      captured_format <= cb_format[3*turn_cb +: 3];
+      captured_base <= cb_base[9*turn_cb +: 9];
+      captured_stride <= cb_stride[5*turn_cb +: 5];
+      captured_slot <= (turn == 2'd2) ? write_slot[turn_cb] : read_slot[turn_cb];
+    end
+  end
+
+  // Find the tile's first word and hand the operation to the sequencer
+  logic [9:0] captured_offset;
+
+  assign captured_offset = captured_slot * captured_stride;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= '0;
+    end else begin
+      issue_valid <= captured_valid ? (3'd1 << captured_stream) : 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_transpose <= captured_transpose;
+    issue_format <= (captured_stream == 2'd2) ? pack_destination(captured_format) : unpack_source(captured_format);
+    issue_start <= captured_base + captured_offset[8:0];
+  end
+
+  // Check the queues and reservations
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (reserved <= 4'(EVENT_FIFO_DEPTH)) else $error("more events reserved than the FIFO holds");
+      for (int stream = 0; stream < 3; stream++) begin
+        assert (!(done_arrive[stream] && (stream_flight[stream] == 2'd0))) else $error("stream %0d done with nothing in flight", stream);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,258 @@
+// Transpose lane
+
+module pku_transpose_lane
+  import pku_pkg::*;
+(
+  input  logic         clk,
+  input  logic         test_enable,
+  input  logic [2:0]   slice_id,
+  input  logic [8:0]   read_start,
+  input  logic [2:0]   read_step,
+  input  logic [1:0]   read_mode,
+  input  logic         read_half,
+  output logic [8:0]   read_address,
+  input  logic [255:0] bank_data,
+  input  logic         load_valid,
+  input  logic         load_scale,
+  input  logic         load_high,
+  input  logic         load_bank,
+  input  logic         beat_valid,
+  input  logic         beat_pair,
+  input  logic [2:0]   beat_format,
+  output logic [127:0] send_data,
+  input  logic         receive_valid,
+  input  logic [127:0] receive_data,
+  input  logic         receive_capture,
+  input  logic         stage_write_valid,
+  input  logic         stage_write_phase,
+  input  logic         stage_write_swap,
+  input  logic         stage_write_operand,
+  input  logic         stage_write_slot,
+  input  logic [2:0]   stage_write_step,
+  input  logic         stage_read_valid,
+  input  logic [5:0]   stage_read_address,
+  output logic [127:0] stage_data
+);
+
+  // Find this slice's word of the block
+  logic [2:0] block;
+  logic [3:0] block_offset;
+
+  assign block = slice_id + read_step;
+
+  always_comb begin
+    case (read_mode)
+      TRANSPOSE_FP8: block_offset = {1'b0, block};
+      TRANSPOSE_MXFP4: block_offset = {2'd0, block[2:1]};
+      default: block_offset = {block, read_half};
+    endcase
+  end
+
+  assign read_address = read_start + {5'd0, block_offset};
+
+  // Remember which bank and block the read took
+  logic       read_bank;
+  logic [2:0] read_block;
+
+  always_ff @(posedge clk) begin
+    read_bank <= read_address[0];
+    read_block <= block;
+  end
+
+  // Hold the tile's row scales for MXFP4
+  logic [255:0] tile_scales;
+
+  for (genvar half = 0; half < 2; half++) begin : g_scale
+    logic scale_clk;
+
+    pku_clock_gate u_scale_gate (
+      .clk        (clk),
+      .enable     (load_valid & load_scale & (load_high == 1'(half))),
+      .test_enable(test_enable),
+      .gated_clk  (scale_clk)
+    );
+
+    logic [127:0] scale_value;
+
+    always_ff @(posedge scale_clk) begin
+      scale_value <= bank_data[128*load_bank +: 128];
+    end
+
+    assign tile_scales[128*half +: 128] = scale_value;
+  end
+
+  // Load the block word with the scales of its rows
+  logic         block_clk;
+  logic [127:0] block_word;
+  logic [31:0]  block_scales;
+  logic         block_half;
+
+  pku_clock_gate u_block_gate (
+    .clk        (clk),
+    .enable     (load_valid & !load_scale),
+    .test_enable(test_enable),
+    .gated_clk  (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_word <= bank_data[128*read_bank +: 128];
+    block_scales <= tile_scales[32*read_block +: 32];
+    block_half <= read_block[0];
+  end
+
+  // Convert two block rows to BF16
+  logic [2:0]  format;
+  logic [15:0] element [2][COLUMNS_PER_SLICE];
+  logic [7:0]  element_scale [2];
+  logic [15:0] converted [2][COLUMNS_PER_SLICE];
+
+  assign format = unpack_source(beat_format);
+
+  always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      int block_row;
+      block_row = 2*int'(beat_pair) + row;
+      element_scale[row] = block_scales[8*block_row +: 8];
+      for (int column = 0; column < COLUMNS_PER_SLICE; column++) begin
+        if (format == FORMAT_MXFP4) begin
+          element[row][column] = {12'd0, block_word[64*block_half + 16*block_row + 4*column +: 4]};
+        end else begin
+          element[row][column] = {8'd0, block_word[32*block_row + 8*column +: 8]};
+        end
+      end
+    end
+  end
+
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    for (genvar column = 0; column < COLUMNS_PER_SLICE; column++) begin : g_column
+      pku_unpack_convert u_convert (
+        .format (format),
+        .element(element[row][column]),
+        .scale  (element_scale[row]),
+        .result (converted[row][column])
+      );
+    end
+  end
+
+  // Register the beat for the rotator
+  logic send_clk;
+
+  pku_clock_gate u_send_gate (
+    .clk        (clk),
+    .enable     (beat_valid),
+    .test_enable(test_enable),
+    .gated_clk  (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    if (format == FORMAT_BF16) begin
+      send_data <= block_word;
+    end else begin
+      for (int row = 0; row < 2; row++) begin
+        for (int column = 0; column < COLUMNS_PER_SLICE; column++) begin
+          send_data[64*row + 16*column +: 16] <= converted[row][column];
+        end
+      end
+    end
+  end
+
+  // Capture the rotator lane
+  logic         receive_clk;
+  logic [127:0] receive_beat;
+
+  pku_clock_gate u_receive_gate (
+    .clk        (clk),
+    .enable     (receive_valid),
+    .test_enable(test_enable),
+    .gated_clk  (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk) begin
+    receive_beat <= receive_data;
+  end
+
+  // Keep the first beat of a block, and the right half of the second
+  logic         first_clk;
+  logic         second_clk;
+  logic [127:0] first_beat;
+  logic [63:0]  second_right;
+
+  pku_clock_gate u_first_gate (
+    .clk        (clk),
+    .enable     (receive_capture),
+    .test_enable(test_enable),
+    .gated_clk  (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_beat <= receive_beat;
+  end
+
+  pku_clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (stage_write_valid & !stage_write_phase),
+    .test_enable(test_enable),
+    .gated_clk  (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_right <= {receive_beat[64+32 +: 32], receive_beat[32 +: 32]};
+  end
+
+  // Transpose two output rows of the block
+  // A beat holds two block rows of four BF16 elements. The second beat of
+  // phase 1 is already reduced to columns 2 and 3, so its element index
+  // drops by 2.
+  logic [15:0] first_element [2][2];
+  logic [15:0] second_element [2][2];
+  logic [15:0] low_element [2][2];
+  logic [15:0] high_element [2][2];
+  logic [63:0] output_row [2];
+
+  always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      for (int pick = 0; pick < 2; pick++) begin
+        int column;
+        column = 2*int'(stage_write_phase) + pick;
+        first_element[row][pick] = first_beat[64*row + 16*column +: 16];
+        if (stage_write_phase) begin
+          second_element[row][pick] = second_right[32*row + 16*pick +: 16];
+        end else begin
+          second_element[row][pick] = receive_beat[64*row + 16*column +: 16];
+        end
+        low_element[row][pick] = stage_write_swap ? second_element[row][pick] : first_element[row][pick];
+        high_element[row][pick] = stage_write_swap ? first_element[row][pick] : second_element[row][pick];
+      end
+    end
+    for (int pick = 0; pick < 2; pick++) begin
+      output_row[pick] = {high_element[1][pick], high_element[0][pick], low_element[1][pick], low_element[0][pick]};
+    end
+  end
+
+  // Address staging by operand, slot and output row pair
+  logic [2:0] source_slice;
+  logic [5:0] write_address;
+
+  assign source_slice = slice_id - stage_write_step;
+  assign write_address = {stage_write_operand, stage_write_slot, source_slice, stage_write_phase};
+
+  // Staging macros, one per output row parity
+  logic [63:0] stage_read_data [2];
+
+  for (genvar macro = 0; macro < 2; macro++) begin : g_stage
+    pku_stage_ram u_stage_ram (
+      .clk          (clk),
+      .write_enable (stage_write_valid),
+      .write_address(write_address),
+      .write_data   (output_row[macro]),
+      .write_mask   ({64{1'b1}}),
+      .read_enable  (stage_read_valid),
+      .read_address (stage_read_address),
+      .read_data    (stage_read_data[macro])
+    );
+  end
+
+  // Hand the row pair to the unpack lanes
+  assign stage_data = {stage_read_data[1], stage_read_data[0]};
+
+endmodule

@@ -1,0 +1,118 @@
+// Unpack lane
+
+module pku_unpack_lane
+  import pku_pkg::*;
+(
+  input  logic         clk,
+  input  logic         test_enable,
+  input  logic [255:0] bank_data,
+  input  logic         load_valid,
+  input  logic         load_stage,
+  input  logic         load_bank,
+  input  logic         load_scale,
+  input  logic [1:0]   load_buffer,
+  input  logic         load_scale_half,
+  input  logic         emit_valid,
+  input  logic [1:0]   emit_buffer,
+  input  logic [2:0]   emit_index,
+  input  logic [2:0]   emit_format,
+  input  logic [127:0] stage_data,
+  output logic [63:0]  operand_data
+);
+
+  // Load a bank word, or a transposed row pair from staging
+  logic [127:0] load_word;
+
+  assign load_word = load_stage ? stage_data : bank_data[128*load_bank +: 128];
+
+  // Hold the scale word of an MXFP4 tile
+  logic         scale_clk;
+  logic [127:0] scale_register;
+
+  pku_clock_gate u_scale_gate (
+    .clk        (clk),
+    .enable     (load_valid & load_scale),
+    .test_enable(test_enable),
+    .gated_clk  (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    scale_register <= load_word;
+  end
+
+  // Load the word buffers with the scales of their rows
+  logic [127:0] buffer_word [LANE_BUFFERS];
+  logic [63:0]  buffer_scales [LANE_BUFFERS];
+
+  for (genvar index = 0; index < LANE_BUFFERS; index++) begin : g_buffer
+    logic buffer_clk;
+
+    pku_clock_gate u_buffer_gate (
+      .clk        (clk),
+      .enable     (load_valid & !load_scale & (load_buffer == 2'(index))),
+      .test_enable(test_enable),
+      .gated_clk  (buffer_clk)
+    );
+
+    logic [127:0] word_value;
+    logic [63:0]  scale_value;
+
+    always_ff @(posedge buffer_clk) begin
+      word_value <= load_word;
+      scale_value <= scale_register[64*load_scale_half +: 64];
+    end
+
+    assign buffer_word[index] = word_value;
+    assign buffer_scales[index] = scale_value;
+  end
+
+  // Select the row's elements
+  logic [127:0] word;
+  logic [63:0]  scales;
+  logic [2:0]   format;
+  logic [15:0]  element [COLUMNS_PER_SLICE];
+  logic [7:0]   element_scale;
+  logic [15:0]  converted [COLUMNS_PER_SLICE];
+
+  assign word = buffer_word[emit_buffer];
+  assign scales = buffer_scales[emit_buffer];
+  assign format = unpack_source(emit_format);
+  assign element_scale = scales[8*emit_index +: 8];
+
+  always_comb begin
+    for (int column = 0; column < COLUMNS_PER_SLICE; column++) begin
+      if (format == FORMAT_MXFP4) begin
+        element[column] = {12'd0, word[16*emit_index + 4*column +: 4]};
+      end else if (is_fp8(format)) begin
+        element[column] = {8'd0, word[32*emit_index[1:0] + 8*column +: 8]};
+      end else begin
+        element[column] = word[64*emit_index[0] + 16*column +: 16];
+      end
+    end
+  end
+
+  // Convert to BF16
+  for (genvar column = 0; column < COLUMNS_PER_SLICE; column++) begin : g_convert
+    pku_unpack_convert u_convert (
+      .format (format),
+      .element(element[column]),
+      .scale  (element_scale),
+      .result (converted[column])
+    );
+  end
+
+  // Register the operand piece
+  logic output_clk;
+
+  pku_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (emit_valid),
+    .test_enable(test_enable),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    operand_data <= {converted[3], converted[2], converted[1], converted[0]};
+  end
+
+endmodule
