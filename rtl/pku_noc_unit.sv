@@ -571,7 +571,11 @@ module pku_noc_unit
   );
 
   always_ff @(posedge gather_clk) begin
-    scale_lanes[64*return_sub[RETURN_STAGES-1] +: 64] <= piece_read[0];
+    for (int lane = 0; lane < 3; lane++) begin
+      if (return_sub[RETURN_STAGES-1] == 2'(lane)) begin
+        scale_lanes[64*lane +: 64] <= piece_read[0];
+      end
+    end
   end
 
   assign return_push = return_valid[RETURN_STAGES-1] & (!return_scale | (return_sub[RETURN_STAGES-1] == 2'd3));

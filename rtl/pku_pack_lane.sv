@@ -147,18 +147,25 @@ module pku_pack_lane
 
   assign land_bf16 = !is_fp8(active_format);
 
+  // Select each destination by constant indices, so that every reader of the
+  // design (simulators and synthesis) builds plain multiplexers here.
   always_comb begin
     land_data = '0;
     land_bytes = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      int column;
-      column = int'(column_base) + lane;
-      if (land_bf16) begin
-        land_data[64*active_position[0] + 16*column +: 16] = rounded[lane];
-        land_bytes[8*active_position[0] + 2*column +: 2] = 2'b11;
-      end else begin
-        land_data[32*active_position + 8*column +: 8] = rounded[lane][7:0];
-        land_bytes[4*active_position + column] = 1'b1;
+      for (int position = 0; position < 4; position++) begin
+        for (int column = 0; column < 4; column++) begin
+          if (column == int'(column_base) + lane) begin
+            if (land_bf16 && position < 2 && int'(active_position[0]) == position) begin
+              land_data[64*position + 16*column +: 16] = rounded[lane];
+              land_bytes[8*position + 2*column +: 2] = 2'b11;
+            end
+            if (!land_bf16 && int'(active_position) == position) begin
+              land_data[32*position + 8*column +: 8] = rounded[lane][7:0];
+              land_bytes[4*position + column] = 1'b1;
+            end
+          end
+        end
       end
     end
   end
@@ -206,7 +213,11 @@ module pku_pack_lane
       if (land_row[1:0] == 2'd0) begin
         scale_word = '0;
       end
-      scale_word[8*land_row[1:0] +: 8] = row_scale;
+      for (int row = 0; row < 4; row++) begin
+        if (land_row[1:0] == 2'(row)) begin
+          scale_word[8*row +: 8] = row_scale;
+        end
+      end
     end
   end
 
