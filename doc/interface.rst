@@ -167,6 +167,11 @@ are a software fault, and the count then wraps modulo 64. Events in one cycle
 on one buffer all take effect, so a pointer update and a tile issue on one
 buffer in one cycle are both applied.
 
+Unpack operations on one buffer take its tiles in the order in which they were
+accepted at ``ptr_in_op_``, whatever their operand, so the first operation
+accepted gets the read slot first. Pack operations on one buffer likewise take
+its write slots in their order of acceptance.
+
 An unpack operation issues when its buffer's occupancy exceeds the number of
 unpack operations on that buffer that are issued and not yet done. A pack
 operation issues when the depth exceeds the occupancy plus the pack operations

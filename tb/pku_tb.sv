@@ -1,5 +1,10 @@
 // Lucca-PKU top-level testbench
 
+// Most tasks and functions carry no_inline_task, so that Verilator compiles each of them once
+// instead of copying it into every caller. They use the bench's own variables, which the IMPURE
+// check refuses by default.
+// verilator lint_off IMPURE
+
 `define WAIT_UNTIL(cond, limit, what) \
   begin \
     int wait_count; \
@@ -82,55 +87,122 @@ module pku_tb;
   logic [31:0] cfg_wdata = '0;
   wire [31:0] cfg_rdata;
 
+  // Design inputs
+  // The bench drives the variables above and this process copies them to the pins. A write made in
+  // a task kept out of line is not ordered against the design's logic in Verilator, so no task may
+  // write a pin itself. The clocks come straight from their processes.
+  logic pin_rst_core_n = 1'b1;
+  logic pin_rst_cfg_n = 1'b1;
+  logic pin_me_srca_ready = 1'b1;
+  logic pin_me_srcb_ready = 1'b1;
+  logic pin_me_pack_valid = 1'b0;
+  logic [1023:0] pin_me_pack_data = '0;
+  logic pin_noc_in_valid = 1'b0;
+  logic pin_noc_in_write = 1'b0;
+  logic [1:0] pin_noc_in_cb = '0;
+  logic [4:0] pin_noc_in_tile = '0;
+  logic [5:0] pin_noc_in_beat = '0;
+  logic [255:0] pin_noc_in_data = '0;
+  logic pin_noc_out_ready = 1'b1;
+  logic pin_ptr_in_op_valid = 1'b0;
+  logic [1:0] pin_ptr_in_op_kind = '0;
+  logic [1:0] pin_ptr_in_op_cb = '0;
+  logic pin_ptr_in_op_transpose = 1'b0;
+  logic pin_ptr_in_upd_valid = 1'b0;
+  logic [1:0] pin_ptr_in_upd_cb = '0;
+  logic pin_ptr_in_upd_pop = 1'b0;
+  logic [5:0] pin_ptr_in_upd_tiles = '0;
+  logic pin_ptr_out_ready = 1'b1;
+  logic pin_cfg_req = 1'b0;
+  logic pin_cfg_write = 1'b0;
+  logic [7:0] pin_cfg_addr = '0;
+  logic [31:0] pin_cfg_wdata = '0;
+
+  initial begin : input_pins
+    forever begin
+      pin_rst_core_n = rst_core_n;
+      pin_rst_cfg_n = rst_cfg_n;
+      pin_me_srca_ready = me_srca_ready;
+      pin_me_srcb_ready = me_srcb_ready;
+      pin_me_pack_valid = me_pack_valid;
+      pin_me_pack_data = me_pack_data;
+      pin_noc_in_valid = noc_in_valid;
+      pin_noc_in_write = noc_in_write;
+      pin_noc_in_cb = noc_in_cb;
+      pin_noc_in_tile = noc_in_tile;
+      pin_noc_in_beat = noc_in_beat;
+      pin_noc_in_data = noc_in_data;
+      pin_noc_out_ready = noc_out_ready;
+      pin_ptr_in_op_valid = ptr_in_op_valid;
+      pin_ptr_in_op_kind = ptr_in_op_kind;
+      pin_ptr_in_op_cb = ptr_in_op_cb;
+      pin_ptr_in_op_transpose = ptr_in_op_transpose;
+      pin_ptr_in_upd_valid = ptr_in_upd_valid;
+      pin_ptr_in_upd_cb = ptr_in_upd_cb;
+      pin_ptr_in_upd_pop = ptr_in_upd_pop;
+      pin_ptr_in_upd_tiles = ptr_in_upd_tiles;
+      pin_ptr_out_ready = ptr_out_ready;
+      pin_cfg_req = cfg_req;
+      pin_cfg_write = cfg_write;
+      pin_cfg_addr = cfg_addr;
+      pin_cfg_wdata = cfg_wdata;
+      @(rst_core_n, rst_cfg_n, me_srca_ready, me_srcb_ready, me_pack_valid, me_pack_data,
+        noc_in_valid, noc_in_write, noc_in_cb, noc_in_tile, noc_in_beat, noc_in_data,
+        noc_out_ready, ptr_in_op_valid, ptr_in_op_kind, ptr_in_op_cb, ptr_in_op_transpose,
+        ptr_in_upd_valid, ptr_in_upd_cb, ptr_in_upd_pop, ptr_in_upd_tiles, ptr_out_ready, cfg_req,
+        cfg_write, cfg_addr, cfg_wdata);
+    end
+  end
+
   pku_top dut (
     .ck_core(ck_core),
-    .rst_core_n(rst_core_n),
+    .rst_core_n(pin_rst_core_n),
     .ck_cfg(ck_cfg),
-    .rst_cfg_n(rst_cfg_n),
+    .rst_cfg_n(pin_rst_cfg_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in),
     .scan_out(scan_out),
     .me_srca_valid(me_srca_valid),
-    .me_srca_ready(me_srca_ready),
+    .me_srca_ready(pin_me_srca_ready),
     .me_srca_data(me_srca_data),
     .me_srca_last(me_srca_last),
     .me_srcb_valid(me_srcb_valid),
-    .me_srcb_ready(me_srcb_ready),
+    .me_srcb_ready(pin_me_srcb_ready),
     .me_srcb_data(me_srcb_data),
     .me_srcb_last(me_srcb_last),
-    .me_pack_valid(me_pack_valid),
+    .me_pack_valid(pin_me_pack_valid),
     .me_pack_ready(me_pack_ready),
-    .me_pack_data(me_pack_data),
-    .noc_in_valid(noc_in_valid),
+    .me_pack_data(pin_me_pack_data),
+    .noc_in_valid(pin_noc_in_valid),
     .noc_in_ready(noc_in_ready),
-    .noc_in_write(noc_in_write),
-    .noc_in_cb(noc_in_cb),
-    .noc_in_tile(noc_in_tile),
-    .noc_in_beat(noc_in_beat),
-    .noc_in_data(noc_in_data),
+    .noc_in_write(pin_noc_in_write),
+    .noc_in_cb(pin_noc_in_cb),
+    .noc_in_tile(pin_noc_in_tile),
+    .noc_in_beat(pin_noc_in_beat),
+    .noc_in_data(pin_noc_in_data),
     .noc_out_valid(noc_out_valid),
-    .noc_out_ready(noc_out_ready),
+    .noc_out_ready(pin_noc_out_ready),
     .noc_out_data(noc_out_data),
-    .ptr_in_op_valid(ptr_in_op_valid),
+    .ptr_in_op_valid(pin_ptr_in_op_valid),
     .ptr_in_op_ready(ptr_in_op_ready),
-    .ptr_in_op_kind(ptr_in_op_kind),
-    .ptr_in_op_cb(ptr_in_op_cb),
-    .ptr_in_op_transpose(ptr_in_op_transpose),
-    .ptr_in_upd_valid(ptr_in_upd_valid),
+    .ptr_in_op_kind(pin_ptr_in_op_kind),
+    .ptr_in_op_cb(pin_ptr_in_op_cb),
+    .ptr_in_op_transpose(pin_ptr_in_op_transpose),
+    .ptr_in_upd_valid(pin_ptr_in_upd_valid),
     .ptr_in_upd_ready(ptr_in_upd_ready),
-    .ptr_in_upd_cb(ptr_in_upd_cb),
-    .ptr_in_upd_pop(ptr_in_upd_pop),
-    .ptr_in_upd_tiles(ptr_in_upd_tiles),
+    .ptr_in_upd_cb(pin_ptr_in_upd_cb),
+    .ptr_in_upd_pop(pin_ptr_in_upd_pop),
+    .ptr_in_upd_tiles(pin_ptr_in_upd_tiles),
     .ptr_out_valid(ptr_out_valid),
-    .ptr_out_ready(ptr_out_ready),
+    .ptr_out_ready(pin_ptr_out_ready),
     .ptr_out_kind(ptr_out_kind),
     .ptr_out_cb(ptr_out_cb),
-    .cfg_req(cfg_req),
+    .cfg_req(pin_cfg_req),
     .cfg_ack(cfg_ack),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
+    .cfg_write(pin_cfg_write),
+    .cfg_addr(pin_cfg_addr),
+    .cfg_wdata(pin_cfg_wdata),
     .cfg_rdata(cfg_rdata)
   );
 
@@ -151,10 +223,12 @@ module pku_tb;
   int pack_lanes = 4;
 
   function automatic void note(string msg);
+    /*verilator no_inline_task*/
     $display("[%0d] %s", cyc, msg);
   endfunction
 
   function automatic void bench_end();
+    /*verilator no_inline_task*/
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -166,6 +240,7 @@ module pku_tb;
   endfunction
 
   function automatic void fail(string msg);
+    /*verilator no_inline_task*/
     errors++;
     $display("ERROR [%0d] %s", cyc, msg);
     if (errors >= MAX_ERRORS)
@@ -174,6 +249,7 @@ module pku_tb;
 
   // A fault of the bench itself, never of the design
   function automatic void bench_bug(string msg);
+    /*verilator no_inline_task*/
     $display("ERROR [%0d] testbench: %s", cyc, msg);
     errors = MAX_ERRORS;
     bench_end();
@@ -465,6 +541,7 @@ module pku_tb;
   // Each process acts at its own instant after the edge, ordered by its random stream,
   // so that the run does not depend on the simulator's order of processes
   task automatic core_step();
+    /*verilator no_inline_task*/
     int stream;
     stream = rng_stream;
     @(posedge ck_core);
@@ -474,11 +551,13 @@ module pku_tb;
 
   // Port drivers act after every process that feeds them
   task automatic driver_step();
+    /*verilator no_inline_task*/
     @(posedge ck_core);
     #(period_ns * 0.35);
   endtask
 
   task automatic cfg_edge();
+    /*verilator no_inline_task*/
     int stream;
     stream = rng_stream;
     @(posedge ck_cfg);
@@ -486,6 +565,7 @@ module pku_tb;
   endtask
 
   task automatic wait_ns(real delay);
+    /*verilator no_inline_task*/
     int stream;
     stream = rng_stream;
     #(delay);
@@ -501,11 +581,13 @@ module pku_tb;
   endfunction
 
   task automatic away_from_edges();
+    /*verilator no_inline_task*/
     while (near_sample($realtime, period_ns * 0.5, period_ns) || near_sample($realtime, cfg_phase_ns, cfg_period_ns))
       wait_ns(0.013);
   endtask
 
   task automatic wait_cfg_req();
+    /*verilator no_inline_task*/
     int stream;
     stream = rng_stream;
     wait (cfg_req === 1'b1);
@@ -513,11 +595,13 @@ module pku_tb;
   endtask
 
   task automatic core_steps(int n);
+    /*verilator no_inline_task*/
     repeat (n) core_step();
   endtask
 
   // Reset output checks
   function automatic void check_core_quiet(string when);
+    /*verilator no_inline_task*/
     if (me_pack_ready !== 1'b0 || noc_in_ready !== 1'b0 || ptr_in_op_ready !== 1'b0 ||
         ptr_in_upd_ready !== 1'b0 || noc_out_valid !== 1'b0 || ptr_out_valid !== 1'b0 ||
         me_srca_valid !== 1'b0 || me_srcb_valid !== 1'b0 || cfg_ack !== 1'b0)
@@ -527,6 +611,7 @@ module pku_tb;
   endfunction
 
   function automatic void check_cfg_quiet(string when);
+    /*verilator no_inline_task*/
     if (cfg_ack !== 1'b0)
       fail($sformatf("%s: cfg_ack is %b", when, cfg_ack));
   endfunction
@@ -663,6 +748,7 @@ module pku_tb;
 
   // Snapshot of the rows an unpack will deliver
   function automatic void unpack_snapshot(int s, int seq);
+    /*verilator no_inline_task*/
     int i;
     int id;
     int cls;
@@ -690,6 +776,7 @@ module pku_tb;
 
   // Commit at the edge
   function automatic void commit_noc_in();
+    /*verilator no_inline_task*/
     noc_req_t q;
     noc_exp_t e;
     int cls;
@@ -767,6 +854,7 @@ module pku_tb;
   endfunction
 
   function automatic void commit_op();
+    /*verilator no_inline_task*/
     op_req_t q;
     int s;
     int i;
@@ -820,6 +908,7 @@ module pku_tb;
   endfunction
 
   function automatic void commit_upd();
+    /*verilator no_inline_task*/
     upd_req_t q;
     if (upd_q.size() == 0) begin
       bench_bug("pointer update with nothing queued");
@@ -842,6 +931,7 @@ module pku_tb;
   endfunction
 
   function automatic void commit_pack_row();
+    /*verilator no_inline_task*/
     int seq;
     int r;
     int i;
@@ -880,6 +970,7 @@ module pku_tb;
   endfunction
 
   function automatic string unpack_desc(int s, int i);
+    /*verilator no_inline_task*/
     string d;
     d = $sformatf("cb%0d slot %0d %s", u_cb[s][i], u_slot[s][i], class_name(noc_class(u_fmt[s][i])));
     if (u_layout[s][i])
@@ -890,6 +981,7 @@ module pku_tb;
   endfunction
 
   function automatic void commit_src(int s);
+    /*verilator no_inline_task*/
     int seq;
     int r;
     int i;
@@ -923,6 +1015,7 @@ module pku_tb;
   endfunction
 
   function automatic void commit_noc_out();
+    /*verilator no_inline_task*/
     noc_exp_t e;
     if (noc_exp_q.size() == 0) begin
       fail("noc_out beat with no read request");
@@ -941,6 +1034,7 @@ module pku_tb;
   endfunction
 
   function automatic void commit_ptr_out();
+    /*verilator no_inline_task*/
     int kind;
     int cb;
     int seq;
@@ -1222,6 +1316,7 @@ module pku_tb;
 
   task automatic cfg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit done);
+    /*verilator no_inline_task*/
     int epoch;
     int waited;
     while (cfg_busy)
@@ -1287,6 +1382,7 @@ module pku_tb;
 
   // Apply a finished write to the mirror
   function automatic void reg_written(logic [7:0] addr, logic [31:0] data);
+    /*verilator no_inline_task*/
     logic [7:0] a;
     int cb;
     a = {addr[7:2], 2'b00};
@@ -1312,6 +1408,7 @@ module pku_tb;
   endfunction
 
   task automatic reg_write(logic [7:0] addr, logic [31:0] data, output bit done);
+    /*verilator no_inline_task*/
     logic [31:0] unused;
     int epoch;
     epoch = core_epoch;
@@ -1327,6 +1424,7 @@ module pku_tb;
   endtask
 
   task automatic reg_set(logic [7:0] addr, logic [31:0] data);
+    /*verilator no_inline_task*/
     bit done;
     reg_write(addr, data, done);
     if (!done)
@@ -1334,6 +1432,7 @@ module pku_tb;
   endtask
 
   task automatic reg_read(logic [7:0] addr, output logic [31:0] data);
+    /*verilator no_inline_task*/
     bit done;
     cfg_access(1'b0, addr, '0, data, done);
     if (!done)
@@ -1341,6 +1440,7 @@ module pku_tb;
   endtask
 
   task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, string what);
+    /*verilator no_inline_task*/
     logic [31:0] seen;
     reg_read(addr, seen);
     if (seen !== expected)
@@ -1348,6 +1448,7 @@ module pku_tb;
   endtask
 
   function automatic logic [31:0] mirror_value(logic [7:0] addr);
+    /*verilator no_inline_task*/
     logic [7:0] a;
     int cb;
     a = {addr[7:2], 2'b00};
@@ -1365,16 +1466,19 @@ module pku_tb;
   endfunction
 
   task automatic expect_state(int cb, string what);
+    /*verilator no_inline_task*/
     reg_expect(reg_state(cb), state_word(occ[cb], rd_next[cb], wr_next[cb]), $sformatf("%s CB%0d_STATE", what, cb));
   endtask
 
   task automatic set_buffer(int cb, int fmt, bit layout, int depth, int stride, int base);
+    /*verilator no_inline_task*/
     if (mir_base[cb] != 32'(base))
       reg_set(reg_base(cb), 32'(base));
     reg_set(reg_conf(cb), conf_word(fmt, layout, depth, stride));
   endtask
 
   task automatic read_id();
+    /*verilator no_inline_task*/
     logic [31:0] id;
     reg_read(REG_ID, id);
     if (id[31:8] !== 24'h504B01 || id[7:4] !== 4'h0)
@@ -1386,6 +1490,7 @@ module pku_tb;
 
   // Clear all ck_core state of the bench
   function automatic void flush_core();
+    /*verilator no_inline_task*/
     noc_q.delete();
     noc_exp_q.delete();
     op_q.delete();
@@ -1515,6 +1620,7 @@ module pku_tb;
 
   // The register port answers a request present at release within 8 ck_cfg edges
   task automatic check_cfg_ack_bound(string what);
+    /*verilator no_inline_task*/
     longint start;
     start = cfg_cyc;
     cfg_acked_since = 1'b0;
@@ -1536,6 +1642,7 @@ module pku_tb;
   // Queueing requests
   function automatic int noc_enqueue(bit write, int cb, int tile, int beat, logic [255:0] data,
                                      bit first, bit partial_ok, longint not_before, longint probe);
+    /*verilator no_inline_task*/
     noc_req_t q;
     q.write = write;
     q.cb = cb;
@@ -1554,6 +1661,7 @@ module pku_tb;
 
   // Whole tile of new contents, beats in order
   function automatic int noc_write_tile(int cb, int tile, int style, bit push_after);
+    /*verilator no_inline_task*/
     int cls;
     int tag;
     cls = noc_class(cb_fmt(cb));
@@ -1568,6 +1676,7 @@ module pku_tb;
 
   // Same tile with its groups of beats in reverse order; a group holds whole words
   function automatic int noc_write_tile_reversed(int cb, int tile, int style, int group);
+    /*verilator no_inline_task*/
     int cls;
     int tag;
     int beats;
@@ -1586,6 +1695,7 @@ module pku_tb;
   endfunction
 
   function automatic int noc_read_tile(int cb, int tile);
+    /*verilator no_inline_task*/
     int tag;
     tag = 0;
     for (int b = 0; b < tile_beats(noc_class(cb_fmt(cb))); b++)
@@ -1594,6 +1704,7 @@ module pku_tb;
   endfunction
 
   function automatic int upd_enqueue(int cb, bit pop, int tiles, longint not_before);
+    /*verilator no_inline_task*/
     upd_req_t q;
     q.cb = cb;
     q.pop = pop;
@@ -1605,6 +1716,7 @@ module pku_tb;
   endfunction
 
   function automatic int op_enqueue(int kind, int cb, bit transpose, longint not_before);
+    /*verilator no_inline_task*/
     op_req_t q;
     if (kind < 2) begin
       u_sent[kind]++;
@@ -1623,6 +1735,7 @@ module pku_tb;
   endfunction
 
   function automatic int pack_enqueue_at(int cb, int style, int gap_max, longint not_before);
+    /*verilator no_inline_task*/
     row_req_t row;
     for (int r = 0; r < 32; r++) begin
       row.data = gen_pack_row(style);
@@ -1633,11 +1746,13 @@ module pku_tb;
   endfunction
 
   function automatic int pack_enqueue(int cb, int style, int gap_max);
+    /*verilator no_inline_task*/
     return pack_enqueue_at(cb, style, gap_max, 0);
   endfunction
 
   // Waits, each bounded, each ended by a core reset
   task automatic wait_noc_accepted(int tag, int limit, string what);
+    /*verilator no_inline_task*/
     int epoch;
     int n;
     epoch = core_epoch;
@@ -1652,6 +1767,7 @@ module pku_tb;
   endtask
 
   task automatic wait_noc_returned(int tag, int limit, string what);
+    /*verilator no_inline_task*/
     int epoch;
     int n;
     epoch = core_epoch;
@@ -1666,6 +1782,7 @@ module pku_tb;
   endtask
 
   task automatic wait_upd_accepted(int tag, int limit, string what);
+    /*verilator no_inline_task*/
     int epoch;
     int n;
     epoch = core_epoch;
@@ -1680,6 +1797,7 @@ module pku_tb;
   endtask
 
   function automatic bit op_finished(int tag);
+    /*verilator no_inline_task*/
     int s;
     int seq;
     if (op_acc_tag < tag)
@@ -1692,6 +1810,7 @@ module pku_tb;
   endfunction
 
   task automatic wait_op(int tag, int limit, string what);
+    /*verilator no_inline_task*/
     int epoch;
     int n;
     epoch = core_epoch;
@@ -1706,30 +1825,35 @@ module pku_tb;
   endtask
 
   task automatic push_tiles(int cb, int tiles);
+    /*verilator no_inline_task*/
     int tag;
     tag = upd_enqueue(cb, 1'b0, tiles, 0);
     wait_upd_accepted(tag, 400, $sformatf("push on cb%0d", cb));
   endtask
 
   task automatic pop_tiles(int cb, int tiles);
+    /*verilator no_inline_task*/
     int tag;
     tag = upd_enqueue(cb, 1'b1, tiles, 0);
     wait_upd_accepted(tag, 400, $sformatf("pop on cb%0d", cb));
   endtask
 
   task automatic write_tile(int cb, int tile, int style);
+    /*verilator no_inline_task*/
     int tag;
     tag = noc_write_tile(cb, tile, style, 1'b0);
     wait_noc_accepted(tag, 2000, $sformatf("tile write cb%0d slot %0d", cb, tile));
   endtask
 
   task automatic read_tile(int cb, int tile);
+    /*verilator no_inline_task*/
     int tag;
     tag = noc_read_tile(cb, tile);
     wait_noc_returned(tag, 2000, $sformatf("tile read cb%0d slot %0d", cb, tile));
   endtask
 
   function automatic bit bench_quiet();
+    /*verilator no_inline_task*/
     if (noc_q.size() || noc_exp_q.size() || op_q.size() || upd_q.size() || row_q.size())
       return 1'b0;
     if (drain_q.size() || pop_q.size())
@@ -1744,6 +1868,7 @@ module pku_tb;
   endfunction
 
   task automatic wait_quiet(int limit, string what);
+    /*verilator no_inline_task*/
     int n;
     int epoch;
     epoch = core_epoch;
@@ -1761,6 +1886,7 @@ module pku_tb;
 
   // Traffic engine
   function automatic bit slot_reusable(int cb, int slot);
+    /*verilator no_inline_task*/
     int cls;
     int id;
     cls = noc_class(cb_fmt(cb));
@@ -1777,6 +1903,7 @@ module pku_tb;
   endfunction
 
   function automatic int pick_unpack(int s);
+    /*verilator no_inline_task*/
     int total;
     int pick;
     total = 0;
@@ -1798,6 +1925,7 @@ module pku_tb;
   endfunction
 
   function automatic int pick_pack();
+    /*verilator no_inline_task*/
     int total;
     int pick;
     total = 0;
@@ -1817,6 +1945,7 @@ module pku_tb;
   endfunction
 
   task automatic eng_sender(int epoch);
+    /*verilator no_inline_task*/
     int s;
     int cb;
     bit sent;
@@ -1856,6 +1985,7 @@ module pku_tb;
   endtask
 
   task automatic eng_filler(int cb, int epoch);
+    /*verilator no_inline_task*/
     int slot;
     int n;
     int tag;
@@ -1893,6 +2023,7 @@ module pku_tb;
   endtask
 
   task automatic eng_drainer(int epoch);
+    /*verilator no_inline_task*/
     drain_t d;
     while (eng_alive && epoch == core_epoch) begin
       core_step();
@@ -1905,6 +2036,7 @@ module pku_tb;
   endtask
 
   task automatic eng_popper(int epoch);
+    /*verilator no_inline_task*/
     drain_t d;
     while (eng_alive && epoch == core_epoch) begin
       core_step();
@@ -1916,6 +2048,7 @@ module pku_tb;
   endtask
 
   task automatic eng_start();
+    /*verilator no_inline_task*/
     int epoch;
     epoch = core_epoch;
     eng_alive = 1'b1;
@@ -1953,6 +2086,7 @@ module pku_tb;
   endtask
 
   function automatic void eng_defaults();
+    /*verilator no_inline_task*/
     for (int cb = 0; cb < 4; cb++) begin
       eng_role[cb] = 0;
       eng_owner[cb] = 0;
@@ -1973,6 +2107,7 @@ module pku_tb;
 
   // A freshly configured buffer becomes a source
   function automatic void eng_unpack_source(int cb, int owner, int pref, int rewrite);
+    /*verilator no_inline_task*/
     free_q[cb].delete();
     for (int t = 0; t < cb_depth(cb); t++)
       free_q[cb].push_back(t);
@@ -1985,11 +2120,13 @@ module pku_tb;
   endfunction
 
   function automatic void eng_pack_dest(int cb, int pref);
+    /*verilator no_inline_task*/
     eng_pref[cb] = pref;
     eng_role[cb] = 2;
   endfunction
 
   function automatic bit buffer_idle(int cb);
+    /*verilator no_inline_task*/
     if (eng_fill_busy[cb])
       return 1'b0;
     if (pending_unpack(0, cb) || pending_unpack(1, cb) || p_sent_cb[cb] != p_done_cb[cb])
@@ -2014,6 +2151,7 @@ module pku_tb;
 
   // Take a buffer out of the traffic and wait until nothing uses it
   task automatic eng_retire(int cb, int limit);
+    /*verilator no_inline_task*/
     int n;
     eng_role[cb] = 0;
     n = 0;
@@ -2029,6 +2167,7 @@ module pku_tb;
   endtask
 
   task automatic eng_halt();
+    /*verilator no_inline_task*/
     eng_send = 1'b0;
     eng_fill = 1'b0;
     core_steps(2);
@@ -2037,6 +2176,7 @@ module pku_tb;
   endtask
 
   task automatic eng_stop(int limit, string what);
+    /*verilator no_inline_task*/
     eng_send = 1'b0;
     wait_quiet(limit, what);
     eng_fill = 1'b0;
@@ -2047,6 +2187,7 @@ module pku_tb;
 
   // Run the engine on the set roles for a number of operations per stream
   task automatic eng_run(int ops_a, int ops_b, int ops_p, int limit, string what);
+    /*verilator no_inline_task*/
     eng_quota[0] = ops_a;
     eng_quota[1] = ops_b;
     eng_quota[2] = ops_p;
@@ -2086,12 +2227,14 @@ module pku_tb;
   endfunction
 
   task automatic unpack_and_wait(int s, int cb, bit transpose, string what);
+    /*verilator no_inline_task*/
     int tag;
     tag = op_enqueue(s, cb, transpose, 0);
     wait_op(tag, 1500, what);
   endtask
 
   task automatic write_tile_read_last(int cb, int tile, int style);
+    /*verilator no_inline_task*/
     int tag;
     // Row-major BF16 and FP8 words are groups of four beats, in any order
     if (!cb_layout(cb) && (cb_fmt(cb) == 0 || cb_fmt(cb) == 1))
@@ -2103,6 +2246,7 @@ module pku_tb;
   endtask
 
   function automatic logic [255:0] rand_beat();
+    /*verilator no_inline_task*/
     logic [255:0] data;
     for (int k = 0; k < 8; k++)
       data[32*k +: 32] = rand32();
@@ -2111,6 +2255,7 @@ module pku_tb;
 
   // Beats past the end of a tile write nothing and read zero
   task automatic beyond_tile(int cb, int tile);
+    /*verilator no_inline_task*/
     int beats;
     int beat;
     int tag;
@@ -2127,11 +2272,13 @@ module pku_tb;
   endtask
 
   task automatic expect_all_states(string what);
+    /*verilator no_inline_task*/
     for (int cb = 0; cb < 4; cb++)
       expect_state(cb, what);
   endtask
 
   task automatic ready_pattern(int drop_pct, int long_pct);
+    /*verilator no_inline_task*/
     ready_drop_pct = drop_pct;
     ready_long_pct = long_pct;
     for (int port = 0; port < 4; port++)
@@ -2140,6 +2287,7 @@ module pku_tb;
 
   // Beats of a tile that hold row r, the scale beat included
   function automatic logic [63:0] row_beat_mask(int cls, bit layout, int r);
+    /*verilator no_inline_task*/
     logic [63:0] beats;
     int i;
     beats = '0;
@@ -2160,6 +2308,7 @@ module pku_tb;
 
   // Sustained workload
   task automatic test_workload();
+    /*verilator no_inline_task*/
     longint t0;
     longint t1;
     int a0;
@@ -2254,6 +2403,7 @@ module pku_tb;
 
   // Every format and layout both ways
   task automatic formats_round(int cb, int fmt, bit layout, int s, bit beyond);
+    /*verilator no_inline_task*/
     int cls;
     int stride;
     int base;
@@ -2298,6 +2448,7 @@ module pku_tb;
 
   // A pack into an MXFP4 buffer is read back through an MXFP8 setting
   task automatic formats_mx4_pack(int cb, int s);
+    /*verilator no_inline_task*/
     int stride;
     int base;
     int tag;
@@ -2314,6 +2465,7 @@ module pku_tb;
   endtask
 
   task automatic formats_chain(int cb);
+    /*verilator no_inline_task*/
     case (cb)
       0: begin
         formats_round(0, 0, 1'b0, 0, 1'b0);
@@ -2342,6 +2494,7 @@ module pku_tb;
   endtask
 
   task automatic test_formats();
+    /*verilator no_inline_task*/
     read_id();
     fork
       begin
@@ -2369,6 +2522,7 @@ module pku_tb;
 
   // Reads of each pack row 8 cycles after it was taken
   task automatic bound_prober();
+    /*verilator no_inline_task*/
     row_evt_t ev;
     int i;
     int cls;
@@ -2388,6 +2542,7 @@ module pku_tb;
   endtask
 
   task automatic test_pack_bound();
+    /*verilator no_inline_task*/
     int tags [$];
     int tag;
     int seq0;
@@ -2440,6 +2595,7 @@ module pku_tb;
 
   // Credit rules
   task automatic test_credits();
+    /*verilator no_inline_task*/
     int tag;
     int utag;
     int tags_a [$];
@@ -2610,6 +2766,7 @@ module pku_tb;
 
   // A waiting transposed unpack must read what the NoC wrote just before the push
   task automatic ordering_waiter(int s, int cb);
+    /*verilator no_inline_task*/
     int tag;
     int last;
     int rows_before;
@@ -2636,6 +2793,7 @@ module pku_tb;
   endtask
 
   task automatic test_ordering();
+    /*verilator no_inline_task*/
     read_id();
     set_buffer(0, 0, 1'b0, 2, 16, 0);
     set_buffer(1, 0, 1'b0, 4, 16, 64);
@@ -2670,10 +2828,36 @@ module pku_tb;
     eng_unpack_source(1, 1, 1, 50);
     eng_run(8, 8, 8, 5000, "ordering transposed reads");
     expect_all_states("ordering end");
+
+    note("ordering: both operands take one buffer's tiles in acceptance order");
+    wait_quiet(2000, "ordering before the shared buffer");
+    for (int cb = 0; cb < 4; cb++) begin
+      operands_share_buffer(cb);
+      wait_quiet(2000, "ordering shared buffer");
+    end
+    expect_all_states("ordering shared buffer");
+  endtask
+
+  // Queue operations of both operands on one buffer ahead of its data
+  task automatic operands_share_buffer(int cb);
+    /*verilator no_inline_task*/
+    int tags[6];
+    int kinds[6];
+    kinds = '{0, 1, 1, 0, 0, 1};
+    set_buffer(cb, 0, 1'b0, 6, 16, 0);
+    for (int i = 0; i < 6; i++)
+      tags[i] = op_enqueue(kinds[i], cb, 1'b0, 0);
+    core_steps(20);
+    for (int t = 0; t < 6; t++)
+      write_tile(cb, t, 1);
+    push_tiles(cb, 6);
+    for (int i = 0; i < 6; i++)
+      wait_op(tags[i], 3000, "shared buffer unpack");
   endtask
 
   // Ready drops on every outbound port
   task automatic test_stalls();
+    /*verilator no_inline_task*/
     read_id();
     set_buffer(0, 0, 1'b0, 4, 16, 0);
     set_buffer(1, 2, 1'b1, 4, 8, 64);
@@ -2700,6 +2884,7 @@ module pku_tb;
 
   // Background traffic for the reset tests
   task automatic noc_only_traffic(int epoch);
+    /*verilator no_inline_task*/
     int tag;
     while (epoch == core_epoch) begin
       tag = noc_write_tile(0, 0, 0, 1'b0);
@@ -2712,6 +2897,7 @@ module pku_tb;
   endtask
 
   task automatic reset_traffic(bit full);
+    /*verilator no_inline_task*/
     if (full) begin
       set_buffer(1, 1, 1'b1, 4, 8, 0);
       set_buffer(3, 4, 1'b0, 4, 9, 64);
@@ -2737,6 +2923,7 @@ module pku_tb;
 
   // The kept tile is BF16 at word 256, depth 1
   task automatic keep_tile();
+    /*verilator no_inline_task*/
     int id;
     set_buffer(0, 0, 1'b0, 1, 16, 256);
     write_tile(0, 0, 1);
@@ -2750,6 +2937,7 @@ module pku_tb;
   endtask
 
   task automatic check_kept_tile(string what);
+    /*verilator no_inline_task*/
     set_buffer(0, 0, 1'b0, 1, 16, 256);
     push_tiles(0, 1);
     unpack_and_wait(0, 0, 1'b0, what);
@@ -3028,6 +3216,7 @@ module pku_tb;
 
   // Register port
   task automatic test_regs();
+    /*verilator no_inline_task*/
     logic [31:0] value;
     row_req_t row;
     int tag;
@@ -3140,6 +3329,7 @@ module pku_tb;
 
   // Random mix
   task automatic random_setup();
+    /*verilator no_inline_task*/
     int owner;
     int pref;
     int rewrite;
