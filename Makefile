@@ -1,3 +1,49 @@
 # Lucca-PKU
 
+SIGNOFF ?= signoff
+BUILD_DIR ?= build
+SIGNOFF_JOBS ?= 4
+
 include tools/tools.mk
+include flow/flow.mk
+include tests/units/units.mk
+include tests/units/format.mk
+
+.PHONY: all ci check-floorplan-slice units-all bench ci-function-slice ci-function-top ci-early-slice ci-early-top signoff lock
+
+all: place-slice place-top
+
+# Run every unit testbench
+units-all: units units-format
+
+# Compare the locked files with the project's copies
+lock:
+	$(SIGNOFF) lock
+
+# Run the top-level testbench as sign-off runs it
+bench:
+	$(SIGNOFF) run signoff/pku_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench/pku_top
+
+# Function checks of each level for continuous integration
+ci-function-slice:
+	$(SIGNOFF) run signoff/pku_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD_DIR)/ci/function_slice
+
+ci-function-top:
+	$(SIGNOFF) run signoff/pku_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD_DIR)/ci/function_top
+
+# Early sign-off of the placed slice and of the synthesized top
+ci-early-slice: $(BUILD_DIR)/pku_slice/place.def
+	$(SIGNOFF) run signoff/pku_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/pku_slice/place.def --out $(BUILD_DIR)/ci/early_slice
+
+ci-early-top: $(BUILD_DIR)/pku_top/synth.v
+	$(SIGNOFF) run signoff/pku_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/pku_top/synth.v --out $(BUILD_DIR)/ci/early_top
+
+# Continuous integration, as the README names it
+ci:
+	bash scripts/ci.sh
+
+# Floorplan and scan targets of the placed slice alone, for continuous integration
+check-floorplan-slice: $(BUILD_DIR)/pku_slice/place.def scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_LEVEL=pku_slice CHECK_DEF=$(BUILD_DIR)/pku_slice/place.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/pku_slice/check_floorplan.log 2>&1; \
+	  status=$$?; grep '^check_floorplan' $(BUILD_DIR)/pku_slice/check_floorplan.log; exit $$status

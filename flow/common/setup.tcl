@@ -8,6 +8,19 @@ set level_dir $::env(LEVEL_DIR)
 set corner [string tolower [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]]
 file mkdir $level_dir/reports
 
+# Read the place-and-route tool's hooks, which may add options of its own to a step
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# Return the tool's own options for a step, or none
+proc tool_options {step} {
+  if {[info procs ::pnr_${step}_options] eq ""} {
+    return {}
+  }
+  return [::pnr_${step}_options]
+}
+
 # Read a list file, one entry a line, without blanks and comments
 proc read_list {path} {
   set channel [open $path]
@@ -39,6 +52,19 @@ proc read_timing_libraries {corner} {
   }
 }
 
+# Read the Liberty of several corners into one session, each under its own name
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [read_list $::tech_dir/libs_$corner.txt] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $::block_libs {
+      read_liberty -corner $corner [string map [list CORNER [string toupper $corner]] $lib]
+    }
+  }
+}
+
 # Read the constraints with their derates, the wire values and the cell limits
 proc read_constraints {sdc} {
   if {[info exists ::sdc_mode]} {
@@ -49,19 +75,32 @@ proc read_constraints {sdc} {
   set_dont_use [read_list $::tech_dir/dont_use.txt]
 }
 
-# Continue from the database of an earlier stage
-proc open_stage {stage} {
-  read_timing_libraries $::corner
+# Continue from the database of an earlier stage, at the session's corner or at several
+proc open_stage {stage {corners ""}} {
+  if {[llength $corners] > 1} {
+    read_corner_libraries $corners
+  } else {
+    read_timing_libraries $::corner
+  }
   read_db $::level_dir/$stage.odb
   read_constraints $::env(SDC)
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Extract the routed wires and hand them to the timer
+proc extract_routed {stage} {
+  set spef $::level_dir/$stage.spef
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 }
 
 # Save the database and a DEF for the open tools
 proc save_stage {stage} {
   write_db $::level_dir/$stage.odb
   write_def $::level_dir/$stage.def
-  puts "saved $::level_dir/$stage.odb and $stage.def"
+  write_verilog $::level_dir/$stage.v
+  puts "saved $::level_dir/$stage.odb, $stage.def and $stage.v"
 }
 
 # Print the worst setup paths and the totals
@@ -76,7 +115,19 @@ proc report_stage_timing {stage} {
   puts [format "%s: setup wns %.1f ps tns %.1f ps (%s)" $stage $wns $tns $report]
 }
 
-# Print the utilization of cells, taps and macros over the core
+# Print the worst hold slack and count the ends that miss it
+proc report_stage_hold {stage} {
+  set report $::level_dir/reports/$stage.hold.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_tns -min -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  set wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+  set tns [expr {1e12 * [sta::total_negative_slack_cmd min]}]
+  puts [format "%s: hold wns %.1f ps tns %.1f ps (%s)" $stage $wns $tns $report]
+}
+
+# Print the utilization of cells, taps and macros over the core, fillers left out
 proc report_utilization {stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -85,6 +136,9 @@ proc report_utilization {stage} {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   set share [expr {100.0 * $used / $core_area}]

@@ -1,0 +1,59 @@
+Integration notes
+=================
+
+Lucca-PKU is delivered as one hard macro, ``pku_top``, which contains eight
+copies of the hardened partition ``pku_slice``. This page gives what you need
+to place it in the compute tile and to connect it.
+
+Outline and pins
+----------------
+
+The die is about 415 x 326 um. The math engine pins lie on the east edge on
+M4 and M6, the NoC and pointer pins on the west edge near the middle, and the
+register port, clocks, resets and test pins on the north edge. The tile's
+thermal and process monitor goes into the 30 x 30 um corner at the
+southwest, which holds no cells and no wiring below M5. You can route over
+the block on M8 and M9 only where the block's own power straps leave room.
+
+Every port budget counts from the mean clock arrival at the port registers,
+so the tile's clock tree must balance the block's ``ck_core`` pin against its
+own registers. The input driver assumed is ``BUFx2_ASAP7_75t_R`` and the load
+5 fF.
+
+=============================  ======  ========================
+Ports                          Edge    Budget (in and out)
+=============================  ======  ========================
+``me_srca_``, ``me_srcb_``,    east    350 ps of 1,000 ps
+``me_pack_``
+``noc_in_``, ``noc_out_``,     west    500 ps of 1,000 ps
+``ptr_in_``, ``ptr_out_``
+``cfg_``                       north   4 ns of 10 ns on ``ck_cfg``
+``scan_in``, ``scan_out``      north   4 ns in mode ``shift``
+=============================  ======  ========================
+
+Clocks and resets
+-----------------
+
+``ck_core`` and ``ck_cfg`` are asynchronous. Hold each reset low for at least
+40 ns. The ports refuse transfers from the moment a reset pin falls, as the
+interface page states. ``test_mode`` must be 0 in functional operation,
+because it hands the internal resets to the pins.
+
+Power
+-----
+
+The block has one supply and one ground, ``VDD`` and ``VSS``, with a mesh on
+M8 and M9. The static IR-drop limit of 3% per rail is shared as 1% inside the
+slices and 2% at the top, with 8 mW per bank and 3 mW per staging macro at
+full activity. The top's drop is computed with the supply fed at bump points
+on the M9 straps, which the top's sign-off configuration lists. If your bump
+plan differs, the figure must be computed again.
+
+Views
+-----
+
+``make views-slice`` writes the slice's LEF abstract and one Liberty view per
+corner (SS, TT and FF), each from its own session and from constraints
+without a driving cell, so that the clock-to-output of one corner never leaks
+into another. Figures that rest on the SRAM macros' typical-only timing views
+are estimates.
