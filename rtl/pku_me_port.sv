@@ -29,8 +29,7 @@ module pku_me_port
   input  logic [1:0]    arrive_last,
   input  logic [511:0]  arrive_srca,
   input  logic [511:0]  arrive_srcb,
-  output logic [1:0]    operand_transfer,
-  output logic [1:0]    tile_done
+  output logic [1:0]    operand_transfer
 );
 
   // Register the pack row
@@ -104,16 +103,12 @@ module pku_me_port
   assign me_srcb_data = fifo_head[1][511:0];
   assign me_srcb_last = fifo_head[1][512];
 
-  // Return the credit and the end of each tile
+  // Return the credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_transfer <= '0;
-      tile_done <= '0;
     end else begin
-      for (int operand = 0; operand < 2; operand++) begin
-        operand_transfer[operand] <= fifo_valid[operand] & fifo_ready[operand];
-        tile_done[operand] <= fifo_valid[operand] & fifo_ready[operand] & fifo_head[operand][512];
-      end
+      operand_transfer <= fifo_valid & fifo_ready;
     end
   end
 

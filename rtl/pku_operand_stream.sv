@@ -37,6 +37,7 @@ module pku_operand_stream
   output logic [2:0] emit_format,
   output logic       row_valid,
   output logic       row_last,
+  output logic       done,
   input  logic       transfer
 );
 
@@ -45,17 +46,26 @@ module pku_operand_stream
   // Operations in flight
   // A transposed operation is read from staging as 16 row pairs, which
   // the lanes hold and emit like BF16 words, so its emission format is
-  // BF16 whatever the stored format.
-  logic [1:0] op_valid;
-  logic [1:0] op_transpose;
-  logic [1:0] op_read_done;
-  logic [2:0] op_format [2];
-  logic [8:0] op_start [2];
-  logic [1:0] op_slot;
-  logic       write_pointer;
-  logic       read_pointer;
-  logic       emit_pointer;
-  logic       next_slot;
+  // BF16 whatever the stored format. An operation is done once its last
+  // word has been read, and it keeps a ring entry until its last row has
+  // been emitted, so two operations in flight need three entries.
+  localparam int RING = 3;
+
+  logic [RING-1:0] op_valid;
+  logic [RING-1:0] op_transpose;
+  logic [RING-1:0] op_read_done;
+  logic [2:0]      op_format [RING];
+  logic [8:0]      op_start [RING];
+  logic [RING-1:0] op_slot;
+  logic [1:0]      write_pointer;
+  logic [1:0]      read_pointer;
+  logic [1:0]      emit_pointer;
+  logic            next_slot;
+
+  // Step a pointer around a ring of three
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  endfunction
 
   // Hand a transposed operation to the rotation
   assign job_valid = issue_valid & issue_transpose;
@@ -145,6 +155,7 @@ module pku_operand_stream
 
   assign release_valid = pair_grant & read_last;
   assign release_slot = op_slot[read_pointer];
+  assign done = read_taken & read_last;
 
   // Register the buffer load for the slices
   always_ff @(posedge clk) begin
@@ -204,26 +215,26 @@ module pku_operand_stream
     if (!rst_n) begin
       op_valid <= '0;
       op_read_done <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      emit_pointer <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      emit_pointer <= '0;
       next_slot <= 1'b0;
     end else begin
       if (issue_valid) begin
         op_valid[write_pointer] <= 1'b1;
         op_read_done[write_pointer] <= 1'b0;
-        write_pointer <= !write_pointer;
+        write_pointer <= next_entry(write_pointer);
         if (issue_transpose) begin
           next_slot <= !next_slot;
         end
       end
       if (read_taken && read_last) begin
         op_read_done[read_pointer] <= 1'b1;
-        read_pointer <= !read_pointer;
+        read_pointer <= next_entry(read_pointer);
       end
       if (emit_done) begin
         op_valid[emit_pointer] <= 1'b0;
-        emit_pointer <= !emit_pointer;
+        emit_pointer <= next_entry(emit_pointer);
       end
     end
   end
@@ -289,6 +300,7 @@ module pku_operand_stream
       assert (credits_used <= CREDITS) else $error("operand %0d launched more rows than its FIFO holds", OPERAND);
       assert (!(read_grant && !read_want)) else $error("operand %0d read without a request", OPERAND);
       assert (!(pair_grant && !pair_want)) else $error("operand %0d staging read without a request", OPERAND);
+      assert (!(issue_valid && op_valid[write_pointer])) else $error("operand %0d issued into a busy ring entry", OPERAND);
     end
   end
 

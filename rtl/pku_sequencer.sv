@@ -11,6 +11,7 @@ module pku_sequencer
   input  logic [2:0]  issue_format,
   input  logic [8:0]  issue_start,
   output logic        pack_done,
+  output logic [1:0]  unpack_done,
 
   input  logic        pack_row_valid,
   output logic        pack_ready_if_idle,
@@ -168,6 +169,7 @@ module pku_sequencer
       .emit_format    (emit_format[3*operand +: 3]),
       .row_valid      (row_valid[operand]),
       .row_last       (row_last[operand]),
+      .done           (unpack_done[operand]),
       .transfer       (operand_transfer[operand])
     );
   end

@@ -173,7 +173,7 @@ module pku_top
   logic [2:0]  issue_format;
   logic [8:0]  issue_start;
   logic        pack_done;
-  logic [1:0]  tile_done;
+  logic [1:0]  unpack_done;
 
   pku_cmd_unit u_cmd_unit (
     .clk                (ck_core),
@@ -211,8 +211,8 @@ module pku_top
     .issue_format       (issue_format),
     .issue_start        (issue_start),
     .pack_done          (pack_done),
-    .srca_done          (tile_done[0]),
-    .srcb_done          (tile_done[1])
+    .srca_done          (unpack_done[0]),
+    .srcb_done          (unpack_done[1])
   );
 
   // Math engine port unit
@@ -250,8 +250,7 @@ module pku_top
     .arrive_last        (arrive_last),
     .arrive_srca        (slice_srca),
     .arrive_srcb        (slice_srcb),
-    .operand_transfer   (operand_transfer),
-    .tile_done          (tile_done)
+    .operand_transfer   (operand_transfer)
   );
 
   // NoC unit
@@ -360,6 +359,7 @@ module pku_top
     .issue_format           (issue_format),
     .issue_start            (issue_start),
     .pack_done              (pack_done),
+    .unpack_done            (unpack_done),
     .pack_row_valid         (pack_row_valid),
     .pack_ready_if_idle     (pack_ready_if_idle),
     .pack_ready_if_taken    (pack_ready_if_taken),
