@@ -1,0 +1,56 @@
+Runs
+====
+
+``runs.csv`` holds one line for each run of the flow: the stage it reached,
+setup and hold slack at SS, overflow, router DRC markers and cell area. The
+records below cover the runs that decided something. Figures of the trial
+runs come from the flow's own timing reports, not from sign-off.
+
+Placement timing mode (place-1 to place-3)
+------------------------------------------
+
+The first top placement stood at -824 ps. The constraints' flow mode leaves
+``scan_en`` and ``test_mode`` free with a 1 ns budget from the clock edge,
+and through the reset bypass and the clock gates they reach almost every
+register, so the placer worked on paths that no signed-off mode has. The
+placement stages now time the design in mode ``func``, and the views keep the
+flow mode so that the abstract has the scan arcs. That gave -306 ps at the
+top. Setup repair after design repair then closed both levels.
+
+======  ===========  ===========  ===========
+Level   place-1      place-2      place-3
+======  ===========  ===========  ===========
+slice   -60 ps       +2 ps        +11.4 ps
+top     -824 ps      -306 ps      +39.2 ps
+======  ===========  ===========  ===========
+
+The worst placed path of the slice is the exponent loop's slice half
+(``u_pack_lane.input_data`` to ``exp_slice``, 258.6 ps against 270 ps). The
+top's worst is the reset-gated ``ptr_in_upd_ready``. Both placements predate
+the last RTL commits, so they are rebuilt by ``make place-slice place-top``.
+
+Mutants read through synthesis (mutants-1 to mutants-3)
+-------------------------------------------------------
+
+The first mutant run failed before any mutant was drawn, because the RTL as
+Yosys reads it failed the workload with no mutant on (``noc_out cb3 tile 0
+beat 0 byte 1: expected d9, seen 00``). The pack lane wrote its rounded
+elements with variable-offset part-selects, which came out as selects from a
+negative offset, and the simulator read those as zero (107 SELRANGE warnings,
+all in the pack lane, then 11 in the scale word and the NoC scale lanes).
+Every destination is now chosen by constant indices. The unmutated check then
+passed, and the draw gave 25 of 30 mutants caught over all modules (83.3%,
+against 85%) and 16 of 20 in control logic.
+
+One survivor (``u_cmd_unit.g_order[1].u_order.write_index`` bit 1 stuck at
+0) showed that no run had both operands waiting on one buffer. The interface
+now states that unpack operations on one buffer take its tiles in acceptance
+order, and the ordering run queues six mixed operations on each buffer.
+
+Slice trial route (route-1)
+---------------------------
+
+The slice was taken through clock tree, routing and the ECO stage on the
+placed netlist of place-3. Routing ended with no DRC marker. Setup missed by
+30.6 ps at SS after the ECO (7 endpoints, TNS -177.4 ps), hold held with
++12.0 ps. This run is outside the placement milestone and is not signed off.
