@@ -51,10 +51,10 @@ Every open item has a row in `signoff/pending`. In short:
   follows a plain one on the same operand starts late.
 - RTL assertions fire during reset from a random start state, which fails
   the gate-level simulation of sign-off.
-- The mutant check catches 25 of 30 mutants over all modules (83.3%, against
-  85%) and 16 of 20 in control logic in the last run before this commit; the
-  ordering run was extended for one survivor, and the figure of that run is in
-  `runs/README.rst`.
+- The mutant check passes (26 of 30 over all modules, 16 of 20 in control
+  logic, mutants-4 in `runs/README.rst`). Eight mutants survive and are
+  listed there; each still needs a better test or a proof that it changes no
+  output.
 - The top is placed but not routed. The slice has been routed in a trial run
   that misses setup by 30.6 ps.
 - The project's own checks of `make signoff` (scan shift, four-state reset,
