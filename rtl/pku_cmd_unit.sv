@@ -117,7 +117,7 @@ module pku_cmd_unit
   logic [5:0]                   update_tiles;
   logic [15:0]                  update_stamp;
   logic                         update_after_beat;
-  logic [15:0]                  written_ahead;
+  logic signed [15:0]           written_ahead;
   logic                         update_ready_now;
 
   pku_skid_fifo #(
@@ -142,7 +142,7 @@ module pku_cmd_unit
 
   // A push waits until the NoC has written every beat accepted before it
   assign written_ahead = noc_written - update_stamp - {15'd0, update_after_beat};
-  assign update_ready_now = !written_ahead[15];
+  assign update_ready_now = written_ahead >= 0;
   assign update_apply = update_valid & (update_pop | update_ready_now);
   assign noc_flush = update_valid & !update_pop & !update_ready_now;
 
@@ -416,9 +416,9 @@ module pku_cmd_unit
   end
 
   // Find the tile's first word and hand the operation to the sequencer
-  logic [9:0] captured_offset;
+  logic [8:0] captured_offset;
 
-  assign captured_offset = captured_slot * captured_stride;
+  assign captured_offset = 9'(captured_slot * captured_stride);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -431,7 +431,7 @@ module pku_cmd_unit
   always_ff @(posedge clk) begin
     issue_transpose <= captured_transpose;
     issue_format <= (captured_stream == 2'd2) ? pack_destination(captured_format) : unpack_source(captured_format);
-    issue_start <= captured_base + captured_offset[8:0];
+    issue_start <= captured_base + captured_offset;
   end
 
   // Check the queues and reservations

@@ -128,7 +128,7 @@ module pku_noc_unit
   logic [2:0] map_mode;
   logic       map_scale_beat;
   logic       map_full;
-  logic [9:0] map_offset;
+  logic [8:0] map_offset;
 
   assign head_write = head[INPUT_WIDTH-1];
   assign head_cb = head[INPUT_WIDTH-2 -: 2];
@@ -136,8 +136,8 @@ module pku_noc_unit
   assign head_beat = head[INPUT_WIDTH-9 -: 6];
   assign head_format = cb_format[3*head_cb +: 3];
   assign head_layout = cb_layout[head_cb];
-  assign map_offset = head_tile * cb_stride[5*head_cb +: 5];
-  assign head_start = cb_base[9*head_cb +: 9] + map_offset[8:0];
+  assign map_offset = 9'(head_tile * cb_stride[5*head_cb +: 5]);
+  assign head_start = cb_base[9*head_cb +: 9] + map_offset;
 
   assign map_mx4 = head_format == FORMAT_MXFP4;
   assign map_mx8 = head_format == FORMAT_MXFP8;
@@ -290,7 +290,7 @@ module pku_noc_unit
   assign want_write = write_pending | flush_for_piece | flush_for_read | (flush_request & open_unwritten);
 
   assign credit_needed = !x_scale_beat | (x_sub == 2'd0);
-  assign credit_ok = ({1'b0, credits_used} + 4'd1) <= ({1'b0, CREDITS} + {3'd0, transfer_q});
+  assign credit_ok = (({1'b0, credits_used} + 4'd1) <= ({1'b0, CREDITS} + {3'd0, transfer_q})) & core_open;
   assign read_ok = !credit_needed | credit_ok;
 
   assign request_valid = want_write | (read_here & read_ok);

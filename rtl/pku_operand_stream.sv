@@ -7,6 +7,7 @@ module pku_operand_stream
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       core_open,
   input  logic       issue_valid,
   input  logic       issue_transpose,
   input  logic [2:0] issue_format,
@@ -187,10 +188,13 @@ module pku_operand_stream
   assign emit_mx = emit_op_format == FORMAT_MXFP4;
   assign emit_fp8 = is_fp8(emit_op_format);
 
-  // Count rows launched and not yet taken at the port
+  // Count rows launched and not yet taken at the port. Launch nothing once
+  // the reset pin has closed the port, because the FIFO and this count may
+  // see a transfer at that edge differently.
   assign credit_one = ({1'b0, credits_used} + 4'd1) <= ({1'b0, CREDITS} + {3'd0, transfer});
 
-  assign lane_emit = op_valid[emit_pointer] & (rows_left[drain_buffer] != 4'd0) & !settling[drain_buffer] & credit_one;
+  assign lane_emit = op_valid[emit_pointer] & (rows_left[drain_buffer] != 4'd0) & !settling[drain_buffer]
+                   & credit_one & core_open;
 
   always_comb begin
     if (emit_mx) begin

@@ -6,14 +6,6 @@ package pku_pkg;
   localparam int PACK_LANES = 4;
   localparam int SLICES = 8;
   localparam int COLUMNS_PER_SLICE = 4;
-  localparam int WORD_BITS = 128;
-  localparam int ADDRESS_BITS = 9;
-  localparam int ROW_ADDRESS_BITS = 8;
-  localparam int PIECE_BITS = 64;
-  localparam int BEAT_BITS = 256;
-  localparam int OPERAND_BITS = 512;
-  localparam int PACK_ROW_BITS = 1024;
-  localparam int ROWS_PER_TILE = 32;
 
   // Word buffers of each unpack lane
   localparam int LANE_BUFFERS = 3;

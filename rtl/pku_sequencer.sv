@@ -5,6 +5,7 @@ module pku_sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_open,
 
   input  logic [2:0]  issue_valid,
   input  logic        issue_transpose,
@@ -139,6 +140,7 @@ module pku_sequencer
     ) u_stream (
       .clk            (clk),
       .rst_n          (rst_n),
+      .core_open      (core_open),
       .issue_valid    (issue_valid[operand]),
       .issue_transpose(issue_transpose),
       .issue_format   (issue_format),
@@ -260,8 +262,8 @@ module pku_sequencer
   logic [1:0] free_after_operands;
   logic [1:0] urgent_grant;
   logic       second_first;
-  int         first_operand;
-  int         second_operand;
+  logic       first_operand;
+  logic       second_operand;
   logic [1:0] eager_grant;
   logic [1:0] rotation_take;
 
@@ -270,8 +272,8 @@ module pku_sequencer
 
     // Serve the operand closest to running dry first
     second_first = read_critical[1] & !read_critical[0];
-    first_operand = second_first ? 1 : 0;
-    second_operand = second_first ? 0 : 1;
+    first_operand = second_first;
+    second_operand = !second_first;
 
     urgent_grant = 2'b00;
     urgent_grant[first_operand] = read_want[first_operand] & read_urgent[first_operand]

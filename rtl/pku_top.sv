@@ -354,6 +354,7 @@ module pku_top
   pku_sequencer u_sequencer (
     .clk                    (ck_core),
     .rst_n                  (rst_n),
+    .core_open              (core_open),
     .issue_valid            (issue_valid),
     .issue_transpose        (issue_transpose),
     .issue_format           (issue_format),

@@ -74,8 +74,23 @@ module pku_unpack_lane
   logic [7:0]   element_scale;
   logic [15:0]  converted [COLUMNS_PER_SLICE];
 
-  assign word = buffer_word[emit_buffer];
-  assign scales = buffer_scales[emit_buffer];
+  // Decode the buffer select in full, since three buffers leave one code unused
+  always_comb begin
+    case (emit_buffer)
+      2'd1: begin
+        word = buffer_word[1];
+        scales = buffer_scales[1];
+      end
+      2'd2: begin
+        word = buffer_word[2];
+        scales = buffer_scales[2];
+      end
+      default: begin
+        word = buffer_word[0];
+        scales = buffer_scales[0];
+      end
+    endcase
+  end
   assign format = unpack_source(emit_format);
   assign element_scale = scales[8*emit_index +: 8];
 
