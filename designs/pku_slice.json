@@ -79,7 +79,7 @@
    "tb/pku_tb.sv"
   ],
   "inc": [],
-  "instance": "dut.u_slice0",
+  "instance": "dut.g_slice[0].u_slice",
   "seconds": 40,
   "plusargs": [
    "+test=workload",

@@ -21,7 +21,7 @@ Levels and units
 ----------------
 
 The design has two levels. ``pku_slice`` is a hardened partition, placed
-eight times as ``u_slice0`` to ``u_slice7``. ``pku_top`` holds the shared
+eight times as ``g_slice[0].u_slice`` to ``g_slice[7].u_slice``. ``pku_top`` holds the shared
 logic, the eight slices and the ports. Parameters that size the design live in
 ``pku_pkg``, and no instance overrides them, because the slice is hardened.
 

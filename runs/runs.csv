@@ -7,3 +7,4 @@ place-3,2026-12-23,76b2fba,pku_slice,placement,+11.4,0,,,,5442 (at CTS),function
 place-3,2026-12-23,76b2fba,pku_top,placement,+39.2,0,,,,,functional mode with setup repair; utilization 65.5%
 route-1,2026-12-23,76b2fba,pku_slice,clock tree,-32.9,-187.0,+8.9,,,5442,trial beyond issue scope
 route-1,2026-12-23,76b2fba,pku_slice,detailed route and ECO,-30.6,-177.4,+12.0,not recorded,0,5478,trial; utilization 59.5%
+place-4,2026-12-24,67de35e,pku_slice,placement,+17.3,0,,,,,CI flow run in a clean clone; 11283 cells after synthesis; utilization 54.1% at the floorplan and 57.3% placed; 4 chains of 837-838 flops

@@ -26,7 +26,7 @@ at either level. What is open is listed in `signoff/pending` and below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock ck_core at SS with OCV | 1.0 GHz | placed: slice +11.4 ps, top +39.2 ps (ideal clocks); routed slice trial -30.6 ps | place-3 and route-1, commit 76b2fba |
+| Clock ck_core at SS with OCV | 1.0 GHz | placed: slice +17.3 ps (place-4, commit 67de35e), top +39.2 ps (place-3, commit 76b2fba), ideal clocks; routed slice trial -30.6 ps (route-1) | runs/runs.csv |
 | Hold at SS and FF | 0 ps or better | routed slice trial +12.0 ps; top not routed | route-1, commit 76b2fba |
 | Unpack throughput | at most 16 cycles per tile | 17.3 cycles per tile (**open**) | testbench workload, commit 9edbd68 |
 | Pack throughput times lanes | at most 128 | 32 x 4 = 128 | testbench workload, commit 9edbd68 |
@@ -64,8 +64,8 @@ Every open item has a row in `signoff/pending`. In short:
 - The locked planned sizes (40,000 cells per slice and 34,000 at the top) are
   twice the requirements' estimates, so the size check is looser than the
   requirements.
-- CI takes longer than the 20 minutes aimed at, mostly in building the
-  testbench for the function checks.
+- The slice's placed figures in the table come from the flow run of CI on
+  commit 9edbd68 and later; the top's from place-3.
 
 ## Using the repository
 
