@@ -7,4 +7,6 @@ place-3,2026-12-23,76b2fba,pku_slice,placement,+11.4,0,,,,5442 (at CTS),function
 place-3,2026-12-23,76b2fba,pku_top,placement,+39.2,0,,,,,functional mode with setup repair; utilization 65.5%
 route-1,2026-12-23,76b2fba,pku_slice,clock tree,-32.9,-187.0,+8.9,,,5442,trial beyond issue scope
 route-1,2026-12-23,76b2fba,pku_slice,detailed route and ECO,-30.6,-177.4,+12.0,not recorded,0,5478,trial; utilization 59.5%
-place-4,2026-12-24,67de35e,pku_slice,placement,+17.3,0,,,,,CI flow run in a clean clone; 11283 cells after synthesis; utilization 54.1% at the floorplan and 57.3% placed; 4 chains of 837-838 flops
+place-5,2026-12-24,8cb891b,pku_slice,placement,+17.3,0,,,,,clean-clone CI run; 11168 cells after synthesis; utilization 54.1% then 57.3%; SLVT 5.1%; 4 chains of 837-838 flops
+place-5,2026-12-24,8cb891b,pku_top,placement,+33.2,0,,,,,48135 cells after synthesis; utilization 65.8%; SLVT 3.5%; 4 ck_core chains of 3049-3050 flops and 65 ck_cfg flops
+signoff-1,2026-12-23,76b2fba,pku_slice,whole sign-off of route-1,-4.3 (output setup),,,,0 (drc pass),,FAIL: slack; parasitics (149 nets partial); electrical; gatesim/equiv/rtl/structure/crossings/power/ir (final netlist not readable); mutants (fixed since)

@@ -12,7 +12,7 @@ partition (`pku_slice`) placed eight times under a top level (`pku_top`), with
 
 ![Placed slice](doc/images/pku_slice.png)
 
-The placed slice (82.5 x 116.6 um): the two banks on the outer edge with their
+The placed slice (83.4 x 118.8 um, run place-5): the two banks on the outer edge with their
 pins facing the logic column, the staging macros in the column, and every
 signal pin on the spine edge at the top. The top's floorplan is in
 `doc/images/pku_top.png`.
@@ -26,18 +26,18 @@ at either level. What is open is listed in `signoff/pending` and below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock ck_core at SS with OCV | 1.0 GHz | placed: slice +17.3 ps (place-4, commit 67de35e), top +39.2 ps (place-3, commit 76b2fba), ideal clocks; routed slice trial -30.6 ps (route-1) | runs/runs.csv |
+| Clock ck_core at SS with OCV | 1.0 GHz | placed, ideal clocks: slice +17.3 ps, top +33.2 ps; routed slice trial -30.6 ps on an older netlist | place-5, commit 8cb891b; route-1 |
 | Hold at SS and FF | 0 ps or better | routed slice trial +12.0 ps; top not routed | route-1, commit 76b2fba |
 | Unpack throughput | at most 16 cycles per tile | 17.3 cycles per tile (**open**) | testbench workload, commit 9edbd68 |
 | Pack throughput times lanes | at most 128 | 32 x 4 = 128 | testbench workload, commit 9edbd68 |
 | Pack row to bank write | at most 8 cycles | RTL assertion holds; seen through the NoC in run pack_bound | testbench, commit 9edbd68 |
-| Instances | about 177,000 | 8 x 10,902 + 47,260 = 134,476 after synthesis | synth-1, commit 724e205 |
+| Instances | about 177,000 | 8 x 11,168 + 48,135 = 137,479 after synthesis | place-5, commit 8cb891b |
 | PACK_LANES | 2 to 4 | 4 (nearest the planned total) | synth-1 |
-| Slice utilization | 54% | 54.4% at the floorplan, 57.6% placed | place-3 |
-| Die | about 1.3:1 | 414.72 x 326.16 um (1.27:1); slice 82.51 x 116.64 um | place-3 |
-| Channels between slices | at most 12 um | 10.8 um | place-3 |
-| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | floorplan check passes | place-3 |
-| SLVT share | at most 35% per level | slice 8.0%, top 2.9% | place-3 |
+| Slice utilization | 54% | 54.1% at the floorplan, 57.3% placed | place-5 |
+| Die | about 1.3:1 | 418.18 x 330.48 um (1.27:1); slice 83.38 x 118.80 um | place-5 |
+| Channels between slices | at most 12 um | 10.8 um | place-5 |
+| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | floorplan check passes (17 of 17 at the top, 13 of 13 in the slice) | place-5 |
+| SLVT share | at most 35% per level | slice 5.1%, top 3.5% of placed instances | place-5 |
 | Static IR drop | 1% slice, 2% top | not signed off (**open**) | |
 | Delay estimate against extraction | 5% median, 15% 95th percentile | not measured (**open**) | |
 | Post-route WNS against post-tree prediction | within 30 ps | not measured (**open**) | |
@@ -64,8 +64,8 @@ Every open item has a row in `signoff/pending`. In short:
 - The locked planned sizes (40,000 cells per slice and 34,000 at the top) are
   twice the requirements' estimates, so the size check is looser than the
   requirements.
-- The slice's placed figures in the table come from the flow run of CI on
-  commit 9edbd68 and later; the top's from place-3.
+- The figures of the table come from the runs named in it, listed in
+  `runs/runs.csv`.
 
 ## Using the repository
 
