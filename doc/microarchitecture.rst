@@ -1,0 +1,375 @@
+Lucca-PKU microarchitecture
+===========================
+
+The eight slices of Lucca-PKU hold no control state of their own beyond a
+few word registers. The sequencer at the top decides every bank access,
+every buffer load, every conversion and every staging access, and sends the
+decision to all eight slices at once over the ``cmd_`` bus. Each slice
+executes it on its own four columns, so the 512-bit operand rows and the
+1,024-bit pack rows line up across slices without realignment. Only NoC
+write pieces and MXFP8 scale writes differ between slices, and the commands
+for them carry a per-slice enable.
+
+This page describes the buses between the slices and the top, the command
+encoding, the pipelines with their cycle numbers, the bank allocation and
+the reset pipeline. What you see at the block's ports is given in the
+Lucca-PKU interface page.
+
+Slice ports
+-----------
+
+Every slice signal port is driven by a flop and captured by a flop, except
+the exponent loop (``exp_slice`` and ``exp_row``), which is combinational
+across the boundary. A ``cmd_`` field is valid in the slice cycle in which
+the slice uses it, so the slice registers the whole bus once and needs no
+delay lines of its own. The column "Used" gives that slice cycle relative
+to the sequencer's decision in cycle *d* (bank and buffer commands), in
+cycle *e* (emission) or in the beat cycle *F* (rotation). Two-bit and wider
+per-operand fields hold operand A in the low half and operand B in the high
+half.
+
+Clock, reset and test
+~~~~~~~~~~~~~~~~~~~~~
+
+======================  ===  =====  ==================================================
+Port                    Dir  Width  Meaning
+======================  ===  =====  ==================================================
+``ck_core``             in   1      Core clock
+``rst_core_n``          in   1      Core reset, already synchronized and pipelined by the top
+``scan_en``             in   1      Scan shift enable, ORed with ``test_mode`` into every clock gate
+``test_mode``           in   1      Test mode
+``scan_in``             in   4      Scan chain inputs, stitched in the layout
+``scan_out``            out  4      Scan chain outputs, tied to 0 in the RTL
+``cmd_slice_id``        in   3      Slice index, tied per instance
+======================  ===  =====  ==================================================
+
+Bank commands
+~~~~~~~~~~~~~
+
+=========================  ===  =====  =====  =============================================
+Port                       Dir  Width  Used   Meaning
+=========================  ===  =====  =====  =============================================
+``cmd_bank_op``            in   6      d+2    Command of bank 0 in bits 2:0, bank 1 in bits 5:3
+``cmd_bank_row``           in   16     d+2    Row (word address bits 8:1) of each bank
+``cmd_scale_mask``         in   16     d+2    Slices that take a scale write, eight bits per bank
+``cmd_transpose_start``    in   9      d+2    First word of the tile being rotated
+``cmd_transpose_step``     in   3      d+2    Rotation step *k*
+``cmd_transpose_mode``     in   2      d+2    Word of the block: BF16, FP8 or MXFP4
+``cmd_transpose_half``     in   1      d+2    BF16 block word, 0 for word 2d, 1 for word 2d+1
+=========================  ===  =====  =====  =============================================
+
+Buffer loads and conversion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================  ===  =====  =====  ==========================================
+Port                          Dir  Width  Used   Meaning
+============================  ===  =====  =====  ==========================================
+``cmd_load_valid``            in   2      d+3    Load an unpack lane
+``cmd_load_stage``            in   2      d+3    Load a row pair from staging instead of a bank word
+``cmd_load_bank``             in   2      d+3    Bank the word comes from
+``cmd_load_scale``            in   2      d+3    The word is an MXFP4 scale word for the scale register
+``cmd_load_buffer``           in   4      d+3    Word buffer (0 to 2) of each lane
+``cmd_load_scale_half``       in   2      d+3    Which eight scales the buffer keeps
+``cmd_transpose_load_valid``  in   1      d+3    Load the block register or the tile scale register
+``cmd_transpose_load_scale``  in   1      d+3    The word is a scale word of a transposed MXFP4 tile
+``cmd_transpose_load_high``   in   1      d+3    Scale word 5 rather than 4
+``cmd_transpose_load_bank``   in   1      d+3    Bank of the scale word
+``cmd_emit_valid``            in   2      e+2    Convert one row into the operand output register
+``cmd_emit_buffer``           in   4      e+2    Word buffer the row comes from
+``cmd_emit_index``            in   6      e+2    Row within the word
+``cmd_emit_format``           in   6      e+2    Format of the row
+``cmd_beat_valid``            in   1      F      Form a rotator beat from the block register
+``cmd_beat_pair``             in   1      F      Block rows 0 and 1, or 2 and 3
+``cmd_beat_format``           in   3      F      Format of the block
+============================  ===  =====  =====  ==========================================
+
+Staging
+~~~~~~~
+
+============================  ===  =====  =====  ==========================================
+Port                          Dir  Width  Used   Meaning
+============================  ===  =====  =====  ==========================================
+``cmd_receive_capture``       in   1      F+4    Keep the first beat of a block
+``cmd_stage_write_valid``     in   1      F+4    Write two transposed rows to staging
+``cmd_stage_write_phase``     in   1      F+4    Output rows 4s and 4s+1 (0) or 4s+2 and 4s+3 (1)
+``cmd_stage_write_swap``      in   1      F+4    The first beat held block rows 2 and 3
+``cmd_stage_write_operand``   in   1      F+4    Operand of the tile
+``cmd_stage_write_slot``      in   1      F+4    Staging slot of the tile
+``cmd_stage_write_step``      in   3      F+4    Rotation step, which gives the source slice
+``cmd_stage_read_valid``      in   1      d+2    Read a row pair from both staging macros
+``cmd_stage_read_address``    in   6      d+2    Entry {operand, slot, row pair}
+============================  ===  =====  =====  ==========================================
+
+Pack
+~~~~
+
+======================  ===  =====  =====  ==============================================
+Port                    Dir  Width  Used   Meaning
+======================  ===  =====  =====  ==============================================
+``me_pack_valid``       in   1      2      The row is in the east port register
+``me_pack_data``        in   128    2      The slice's four FP32 columns
+``exp_slice``           out  8      2      Largest exponent field of the slice's columns
+``exp_row``             in   8      2      Largest exponent field of the row, from the top
+``cmd_pack_valid``      in   1      3      Round the row held in the row exponent register
+``cmd_pack_register``   in   1      3      Word register 0 or 1
+``cmd_pack_position``   in   2      3      Row within the word
+``cmd_pack_first``      in   1      3      First row of its word, which clears the rest
+``cmd_pack_format``     in   3      3      Destination format
+``cmd_pack_row``        in   5      3      Row within the tile, for the MXFP8 scale
+======================  ===  =====  =====  ==============================================
+
+Pack cycles count from the row's transfer at the east pins (cycle 0).
+
+NoC, rotator and operands
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  ===  =====  ===================================================
+Port                     Dir  Width  Meaning
+=======================  ===  =====  ===================================================
+``noc_write_valid``      in   1      A write piece for this slice
+``noc_write_start``      in   1      A new word starts, for every slice, so the word register clears
+``noc_write_half``       in   1      64-bit half of the word
+``noc_write_mask``       in   2      32-bit parts of the half that the piece carries
+``noc_write_data``       in   64     Piece data
+``noc_read_valid``       in   1      Register a read piece, in cycle d+3
+``noc_read_bank``        in   1      Bank of the read word
+``noc_read_half``        in   1      Half of the read word
+``noc_read_data``        out  64     Read piece
+``rot_send_data``        out  128    Rotator beat of this slice
+``rot_receive_valid``    in   1      A beat arrives on ``rot_receive_data``
+``rot_receive_data``     in   128    Rotator output lane of this slice
+``me_srca_data``         out  64     Operand A piece of the row, four BF16 columns
+``me_srcb_data``         out  64     Operand B piece of the row
+=======================  ===  =====  ===================================================
+
+Bank commands
+-------------
+
+Each bank gets one of these commands per cycle. The pack control gives the
+write commands, and the allocation below fills the rest.
+
+====  ========================  ===============================================================
+Code  Command                   Action in the slice
+====  ========================  ===============================================================
+0     idle                      none
+1     read                      read the row given in ``cmd_bank_row``
+2     transposed read           read this slice's block word, if its address selects this bank
+3     write pack register 0     write word register 0
+4     write pack register 1     write word register 1
+5     write scale               write the slice's MXFP8 scale word, if its mask bit is set
+6     write NoC word            write the NoC word register, if this slice holds data for it
+====  ========================  ===============================================================
+
+In a transposed read, slice *s* reads block *d = (s+k) mod 8* at word
+``start + 2d + half`` for BF16, ``start + d`` for FP8 and ``start + d/2``
+for MXFP4. A BF16 block word lies in the same bank in every slice. For FP8
+and MXFP4 the sequencer sets both banks to a transposed read, and each
+slice uses the one its own address selects.
+
+Unpack pipeline
+---------------
+
+A word read and the conversion of its rows are separate decisions. Each
+unpack lane has three word buffers, each with the eight row scales of an
+MXFP4 word, and a scale register for the MXFP4 scale word in use.
+
+=====  ========================================================================
+Cycle  Step
+=====  ========================================================================
+d      The sequencer allocates the bank and registers the command
+d+2    The slice drives the bank, which reads at the end of the cycle
+d+3    The lane loads the word into a buffer (or the scale register)
+e      The sequencer launches a row from a loaded buffer, at the earliest e = d+2
+e+2    The lane converts the row into its output register
+e+3    The top catches the eight pieces in the operand FIFO
+e+4    The row is on ``me_srca_data``, and taken at the end of the cycle if ready
+e+5    The sequencer sees the registered transfer and frees the row's credit
+=====  ========================================================================
+
+A BF16 word holds 2 rows, an FP8 word 4 and an MXFP4 word 8. An MXFP4 tile
+is read as scale word 4, data words 0 and 1, scale word 5, then data words 2
+and 3, and each data word keeps its eight scales as it loads, so the next
+tile's scale word can load while the last rows are still converting. A
+buffer may be reloaded in the cycle that converts its last row.
+
+The sequencer launches a row only when fewer than five rows are launched
+and not yet taken, because the loop above holds five rows from cycle e to
+the returned credit. The operand FIFO is therefore five rows deep, and rows
+already launched when ready falls land in it. Once the core reset pin falls,
+no row is launched at all.
+
+Transposed unpack
+~~~~~~~~~~~~~~~~~
+
+A transposed tile is rotated into staging first, then read out of staging
+as 16 row pairs. A pair loads into a word buffer like a BF16 word, so its
+readout has the same timing and credit loop as a plain unpack.
+
+=======  ======================================================================
+Cycle    Step
+=======  ======================================================================
+d        The sequencer allocates the block read of step k
+d+2      The slices read their block words
+d+3      The block register loads
+F = d+4  The slice forms the beat (for FP8 and MXFP4 a second beat at d+5)
+F+1      The rotator input register takes all eight beats with amount k
+F+2      The rotator output register
+F+3      The receiving slice's input register
+F+4      First beat: kept. Second beat: output rows 4s and 4s+1 written to staging
+F+5      Second beat: output rows 4s+2 and 4s+3 written to staging
+=======  ======================================================================
+
+A BF16 step takes two reads, one per bank, and the sequencer reads
+whichever of the two words has a free bank first, so the beat order can be
+swapped. An FP8 or MXFP4 step takes one read with both banks reserved, and
+the block register then holds the word for two beats, so the next block
+read is one cycle later at the earliest. A transposed MXFP4 tile starts
+with two reads of its scale words into the tile scale register, and each
+block keeps the scales of its four rows as it loads.
+
+The rotation runs one tile at a time, in issue order across both operands,
+and starts the next tile in the cycle of the last read, so the rotator
+carries two tiles every 32 cycles. Each operand has two staging slots. A
+tile's slot can be read out from the cycle after the sequencer decides its
+last staging write, and it is free for the next rotation once its last pair
+is read. Staging macro ``m`` holds the output rows whose bit 0 is ``m`` at entry
+{operand, slot, row bits 4:1}. Operand A has the staging read port first in
+even cycles and operand B in odd cycles, and either takes it when the
+other does not need it.
+
+Pack pipeline
+-------------
+
+=====  ===================================================  =====================
+Stage  Register                                             Cycle (4 / 2 lanes)
+=====  ===================================================  =====================
+1      east port register (top)                             1
+2      slice input register, exponent out to the top        2
+3      row exponent register, with the maximum of eight     3
+4      word register, rounded row merged in                 4 / 4 and 5
+5      in the bank                                          5 / 6
+=====  ===================================================  =====================
+
+The sequencer sees the row in cycle 1. It keeps two data channels (word
+registers 0 and 1, alternating by word) and two scale channels (the two
+operations in flight), each with the age of its oldest row not yet in the
+bank, counted from the transfer. A write decided at age *a* reaches the
+bank at the end of cycle *a+2*, so every row is in its bank by cycle 8 if
+each channel is written by age 5.
+
+==============  ===============================================================
+Channel         Write rule
+==============  ===============================================================
+Data            When the word's last row has landed, or at age 5 with the rows it has
+MXFP8 scale     At age 4, with every row of the tile seen so far
+==============  ===============================================================
+
+The scale write includes the row in the east port register, because the
+slice merges that row's scale combinationally from its row exponent
+register. At full rate the four rows of a group are then written once each
+way, the scale word one cycle before the data word. Pack writes take their
+bank before anything else. When two of them want one bank, an age-5 write
+goes first, then an age-4 scale write, then a complete data word, and the
+other waits a cycle. Both the channel ages and an independent check of
+every accepted row against the write commands are asserted in the RTL.
+
+The first row of a word clears the rest of the word register, so a word
+written before its later rows arrive holds zero in their place until it is
+written again whole. Slice *g* keeps the scales of rows *4g* to *4g+3* and
+writes them to word 8 of the tile when the command's mask selects it.
+
+NoC path
+--------
+
+A beat passes the two-entry input FIFO, is mapped to its word, half and
+slices in the following cycle, and is then handled in one processing
+stage. The top keeps the state of the one open word: its address, which
+32-bit parts the lower and upper four slices hold, and whether it has data
+not yet in the bank. The open word is written:
+
+- when every slice group it touched is complete,
+- before a beat of another word is merged,
+- before a read of the same word, without clearing it, and
+- when a push update waits on it.
+
+A write piece reaches the slice word registers two cycles after it leaves
+the top, so the sequencer places the write of a word at least one cycle
+after its last piece and never before a new word's first piece. The scale
+beat of an MXFP4 tile takes four cycles, one 64-bit piece of word 4 or 5 to
+all slices per cycle, and its read takes four reads gathered at the top.
+
+=====  ====================================================================
+Cycle  Read step
+=====  ====================================================================
+g      The sequencer grants the NoC a bank cycle
+g+2    The slices read the word
+g+3    Each slice registers its 64-bit piece
+g+4    The top gathers the beat into the output FIFO
+g+5    The beat is on ``noc_out_data``
+=====  ====================================================================
+
+A read beyond the tile follows the same pipeline without a bank access and
+returns zero. The output FIFO holds four beats, and a read is granted only
+when its beat has room, so reads run at up to four beats every six cycles.
+
+Bank allocation
+---------------
+
+The sequencer allocates both banks once per cycle, in this order:
+
+1. pack writes,
+2. operand reads that are critical (two rows or fewer left to convert), the
+   operand with fewer rows first,
+3. other operand reads that are urgent (three rows or fewer left),
+4. the rotation (one bank, the freer bank for a BF16 step's first word,
+   or both banks for FP8 and MXFP4),
+5. early operand reads,
+6. the NoC.
+
+With three word buffers, a BF16 operand can read its next word in a
+four-cycle window, so a pack write, the other operand or the rotation on
+its bank delays it without a gap in its rows. Over 32 cycles at 4 lanes, with
+both operands unpacking BF16, pack takes 16 bank cycles for BF16, 8 for FP8
+and 16 for MXFP8 (8 data and 8 scale), the operands take 32 and the NoC the
+rest.
+
+Operations and credits
+----------------------
+
+The command unit queues the operations of each stream four deep and issues
+one operation per cycle, the three streams taking turns. It issues the
+unpack operations of one buffer in their order of arrival, whichever
+operand they belong to, because they share the buffer's read slot. At
+issue it reserves the operation's place in the eight-entry event FIFO, and
+two cycles later it hands the operation's first word (base plus slot times
+stride) to the sequencer.
+
+An unpack operation is done when its last word has been read, from the bank
+for a plain unpack and from staging for a transposed one. Its last rows can
+still be on the way to the operand port. A pack operation is done three
+cycles after its last data and scale writes are decided, once they are in
+the bank. Done operations are counted against the buffer one per cycle.
+
+A pointer update joins a four-entry queue with the count of NoC write beats
+accepted up to and including its own cycle. A push is applied once the NoC
+unit reports that many beats in their banks, and a pop is applied at once,
+behind any earlier push.
+
+Reset pipeline
+--------------
+
+``rst_core_n`` and ``rst_cfg_n`` each pass a ``pku_reset_sync``. The core
+synchronizer output passes two spine flops to the slices, which add two
+stages of their own. The top runs the top logic from a copy of those two
+slice stages, so the top and the slices leave reset in the same cycle.
+
+============================  ===========================================================
+Signal                        Gating
+============================  ===========================================================
+core ports (ready and valid)  port flop AND core synchronizer output AND the slice-release copy
+``cfg_ack``                   front-end flop AND both synchronizer outputs
+============================  ===========================================================
+
+Every internal transfer uses the gated signal, so the block and its
+neighbour always agree on whether a transfer took place. After
+``rst_core_n`` rises, the core ports open 7 cycles later.
