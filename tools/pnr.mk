@@ -2,3 +2,6 @@
 
 # Threads are pinned to four per run, and the stage scripts set the same count
 PNR ?= laypnr -no_init -exit -threads 4
+
+# Options of laypnr's own, which the stage scripts ask for by step
+export PNR_HOOKS ?= tools/pnr_hooks.tcl

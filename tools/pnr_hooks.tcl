@@ -1,0 +1,7 @@
+# Place-and-route options of laypnr
+
+# Bound the skew and slew of the tree, since laypnr's tree builder spends skew on timing where no
+# -max_skew is given. Port registers must stay within 30 ps of the mean arrival.
+proc pnr_cts_options {} {
+  return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
+}
