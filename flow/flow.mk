@@ -1,4 +1,4 @@
-# Floorplan, power grid, scan and placement of the slice and the top
+# Layout stages of the slice and the top
 
 include tools/pnr.mk
 
@@ -14,7 +14,8 @@ SLICE_NETLIST ?= $(SLICE_DIR)/synth.v
 TOP_NETLIST ?= $(TOP_DIR)/synth.v
 
 FLOW_TECH := $(addprefix $(TECH_DIR)/,libs_ss.txt libs_ff.txt libs_tt.txt lefs.txt dont_use.txt layer_rc.tcl)
-FLOW_COMMON := flow/common/setup.tcl flow/common/pins.tcl flow/common/scan.tcl $(FLOW_TECH)
+FLOW_COMMON := flow/common/setup.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/clock.tcl \
+  flow/common/eco.tcl $(PNR_HOOKS) $(FLOW_TECH)
 
 ENV_pku_slice := TECH_DIR=$(TECH_DIR) LEVEL_DIR=$(SLICE_DIR) NETLIST=$(SLICE_NETLIST) \
   SDC=constraints/pku_slice.sdc
@@ -27,11 +28,15 @@ INPUTS_pku_top := flow/pku_top/settings.tcl constraints/pku_top.sdc $(FLOW_COMMO
 
 .PRECIOUS: $(SLICE_DIR)/views_%.sum
 
-.PHONY: floorplan-slice place-slice views-slice floorplan-top place-top \
-  check-floorplan check-floorplan-cases pictures FORCE
+.PHONY: floorplan-slice place-slice cts-slice route-slice eco-slice gds-slice views-slice \
+  floorplan-top place-top check-floorplan check-floorplan-cases pictures FORCE
 
 floorplan-slice: $(SLICE_DIR)/pdn.odb
 place-slice: $(SLICE_DIR)/place.odb
+cts-slice: $(SLICE_DIR)/cts.odb
+route-slice: $(SLICE_DIR)/route.odb
+eco-slice: $(SLICE_DIR)/final.odb
+gds-slice: $(SLICE_DIR)/final.gds
 views-slice: $(SLICE_VIEWS)/pku_slice.lef $(SLICE_VIEWS)/pku_slice_SS.lib \
   $(SLICE_VIEWS)/pku_slice_FF.lib $(SLICE_VIEWS)/pku_slice_TT.lib
 floorplan-top: $(TOP_DIR)/pdn.odb
@@ -45,32 +50,37 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# One stage of one level: $(1) level, $(2) stage, $(3) inputs beyond the common ones
+# One stage of one level: $(1) level, $(2) stage, $(3) inputs beyond the common ones,
+# $(4) name of the saved database if it is not the stage's own
 define stage
 $(BUILD_DIR)/$(1)/$(2).sum: flow/$(1)/$(2).tcl $$(INPUTS_$(1)) $(3) FORCE
 	$$(checksum)
 
-$(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).sum
+$(BUILD_DIR)/$(1)/$(or $(4),$(2)).odb: $(BUILD_DIR)/$(1)/$(2).sum
 	@echo "$(1) $(2): log in $(BUILD_DIR)/$(1)/$(2).log"
 	@$$(ENV_$(1)) $$(PNR) flow/$(1)/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
-	@grep -h -e '^$(2):' -e '^cells ' -e '^slice ' -e '^chain ' -e '^swapped ' -e '^kept ' \
-	  -e '^scan enable' -e '^placed ' -e '^saved ' -e '^cut ' -e '^lanes ' $(BUILD_DIR)/$(1)/$(2).log || true
+	@grep -h -e '^$(2)[_:]' -e '^global_route:' -e '^detached ' -e '^clocked ' -e '^buffered ' \
+	  -e '^cells ' -e '^slice ' -e '^chain ' -e '^swapped ' -e '^kept ' -e '^scan enable' -e '^placed ' \
+	  -e '^saved ' -e '^cut ' -e '^lanes ' $(BUILD_DIR)/$(1)/$(2).log || true
 
-$(BUILD_DIR)/$(1)/$(2).def: $(BUILD_DIR)/$(1)/$(2).odb ;
+$(BUILD_DIR)/$(1)/$(or $(4),$(2)).def $(BUILD_DIR)/$(1)/$(or $(4),$(2)).v: $(BUILD_DIR)/$(1)/$(or $(4),$(2)).odb ;
 endef
 
 $(eval $(call stage,pku_slice,floorplan,$(SLICE_NETLIST)))
 $(eval $(call stage,pku_slice,pdn,$(SLICE_DIR)/floorplan.odb))
 $(eval $(call stage,pku_slice,scan,$(SLICE_DIR)/pdn.odb))
 $(eval $(call stage,pku_slice,place,$(SLICE_DIR)/scan.odb))
+$(eval $(call stage,pku_slice,cts,$(SLICE_DIR)/place.odb $(TECH_DIR)/clock_cells.txt $(TECH_DIR)/hold_cells.txt))
+$(eval $(call stage,pku_slice,route,$(SLICE_DIR)/cts.odb))
+$(eval $(call stage,pku_slice,eco,$(SLICE_DIR)/route.odb $(TECH_DIR)/hold_cells.txt,final))
 $(eval $(call stage,pku_top,floorplan,$(TOP_NETLIST)))
 $(eval $(call stage,pku_top,pdn,$(TOP_DIR)/floorplan.odb))
 $(eval $(call stage,pku_top,scan,$(TOP_DIR)/pdn.odb))
 $(eval $(call stage,pku_top,place,$(TOP_DIR)/scan.odb))
 
 # Slice views, one session a corner (SS, FF, TT); the slow one also writes the abstract
-$(SLICE_DIR)/views_%.sum: flow/pku_slice/views.tcl $(INPUTS_pku_slice) $(SLICE_DIR)/place.odb FORCE
+$(SLICE_DIR)/views_%.sum: flow/pku_slice/views.tcl $(INPUTS_pku_slice) $(SLICE_DIR)/final.odb FORCE
 	$(checksum)
 
 $(SLICE_VIEWS)/pku_slice_%.lib: $(SLICE_DIR)/views_%.sum
@@ -80,6 +90,21 @@ $(SLICE_VIEWS)/pku_slice_%.lib: $(SLICE_DIR)/views_%.sum
 	@grep -h '^wrote .*views' $(SLICE_DIR)/views_$*.log
 
 $(SLICE_VIEWS)/pku_slice.lef: $(SLICE_VIEWS)/pku_slice_SS.lib ;
+
+# Slice GDS: the routed DEF with the kit's cell layouts. The memories have no layout in the
+# kit and stay empty cells.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+EMPTY_MACROS := fakeram_* fakeregfile_*
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def scripts/merge_gds.py $(TECH_DIR)/lefs.txt
+	@echo "pku_slice gds: log in $(SLICE_DIR)/gds.log"
+	@$(PYTHON) scripts/merge_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(shell grep -v '^#' $(TECH_DIR)/lefs.txt)) $(addprefix --gds ,$(CELL_GDS)) \
+	  $(addprefix --allow-empty ,$(EMPTY_MACROS)) --out $@ > $(SLICE_DIR)/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(SLICE_DIR)/gds.log; exit 1; }
+	@grep -h '^merge_gds: [0-9w]' $(SLICE_DIR)/gds.log
 
 # Layout pictures of the placed levels
 pictures: $(SLICE_DIR)/pku_slice.png $(TOP_DIR)/pku_top.png

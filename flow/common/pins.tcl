@@ -62,3 +62,47 @@ proc check_all_pins_placed {} {
     error "[llength $missing] ports have no pin, for example [lrange $missing 0 4]"
   }
 }
+
+# Return 1 if the master is a buffer, an inverter, a register or a macro, and 0 for other logic,
+# clock gates included
+proc passes_port {master} {
+  if {[$master isBlock]} {
+    return 1
+  }
+  set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  if {$lib_cell eq "" || [get_property $lib_cell is_clock_gate]} {
+    return 0
+  }
+  foreach property {is_buffer is_inverter is_sequential} {
+    if {[get_property $lib_cell $property]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Put a buffer between each signal port and the logic that it meets directly, leaving out the
+# ports held by case analysis
+proc buffer_logic_ports {buffer {held {}}} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $held} {
+      continue
+    }
+    set meets_logic 0
+    foreach iterm [$net getITerms] {
+      if {![passes_port [[$iterm getInst] getMaster]]} {
+        set meets_logic 1
+      }
+    }
+    if {!$meets_logic || [llength [get_clocks -quiet [$bterm getName]]]} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name port_buffer -net_name port_net
+    incr count
+  }
+  puts "buffered $count ports that meet logic"
+  return $count
+}

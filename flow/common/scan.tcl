@@ -304,7 +304,7 @@ proc build_enable_tree {port buffer fanout} {
       for {set start 0} {$start < [llength $members]} {incr start $fanout} {
         set group [lrange $members $start [expr {$start + $fanout - 1}]]
         set name "${port}_tree_${level}_[llength $drivers]"
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         set inst [odb::dbInst_create $block $master $name]
         set sum_x 0
         set sum_y 0

@@ -76,11 +76,15 @@ set stage_left [expr {$grid_x * round(($centre - $stage_width / 2) / $grid_x)}]
 place_macro -macro_name [lindex $stages 0] -orientation R0 \
   -location [list $stage_left $core_bottom]
 
-# Start the upper one on the next M4 track, since the macro pins sit on that grid
-set pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
-set lower_top [expr {[[[$block findInst [lindex $stages 0]] getBBox] yMax] / double($dbu)}]
+# Start the upper one on an M4 track, since the macro pins sit on that grid, and clear of the lower
+# one by the wide-metal spacing, since both macros block M4 over their whole height
+set m4 [[ord::get_db_tech] findLayer M4]
+set pitch [expr {[$m4 getPitch] / double($dbu)}]
+set lower_box [[$block findInst [lindex $stages 0]] getBBox]
+set wide_spacing [expr {[$m4 getSpacing [$lower_box dx] [$lower_box dx]] / double($dbu)}]
+set lower_top [expr {[$lower_box yMax] / double($dbu)}]
 place_macro -macro_name [lindex $stages 1] -orientation MY \
-  -location [list $stage_left [expr {$pitch * ceil($lower_top / $pitch)}]]
+  -location [list $stage_left [expr {$pitch * ceil(($lower_top + $wide_spacing) / $pitch)}]]
 
 foreach name [concat $banks $stages] {
   set inst [$block findInst $name]

@@ -54,3 +54,28 @@ set enable_fanout 24
 # steer the placer away from the functional paths.
 set sdc_mode func
 set place_density 0.62
+
+# Clock tree and timing repair, times in ps
+
+# Repair in the flow mode, where scan_en and test_mode are free, so that the shift paths get hold
+# repair too
+set repair_mode flow
+set repair_corners {ss ff}
+set port_buffer BUFx6f_ASAP7_75t_SL
+set held_ports {scan_en test_mode}
+set clock_wire_layer M5
+set clock_max_skew 20
+set clock_max_slew 70
+set bare_clock_registers 10
+set clock_leaf_buffer BUFx4_ASAP7_75t_R
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set setup_margin 10
+set hold_margin 10
+
+# Detailed routing and fill
+
+# Keep a fifth of the horizontal tracks for the detailed router and a tenth of the vertical ones,
+# which crowd in the columns beside the staging macros. M6 keeps none, because it is the only
+# horizontal layer over the staging macros and is free of pins there.
+set route_adjustments {M2 0.2 M3 0.1 M4 0.2 M5 0.1 M6 0}
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

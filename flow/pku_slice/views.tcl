@@ -10,12 +10,11 @@ file mkdir $views_dir
 # constraints' own mode, so that the model has the scan arcs too
 set ::env(SDC_NO_DRIVERS) 1
 unset sdc_mode
+set ::clock_tree_built 1
 
-# Time the placed slice at one corner only, since several corners in one session mix their delays
-read_timing_libraries $corner
-read_db $level_dir/place.odb
-read_constraints $::env(SDC)
-estimate_parasitics -placement
+# Time the routed slice at one corner only, since several corners in one session mix their delays
+open_stage final
+extract_routed views_$corner
 set model $views_dir/${design}_[string toupper $corner].lib
 write_timing_model -library_name ${design}_$corner $model
 puts "wrote $model"
