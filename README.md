@@ -20,8 +20,8 @@ signal pin on the spine edge at the top. The top's floorplan is in
 ## Status
 
 The design is **not signed off**. The RTL, the testbench and both levels'
-floorplans and placements exist. The slice has been taken through clock tree
-and routing in trial runs; the top has not. No whole sign-off run has passed
+floorplans and placements exist. The slice has been taken through clock tree,
+routing, ECO and GDS; the top has not. No whole sign-off run has passed
 at either level. What is open is listed in `signoff/pending` and below.
 
 | Target | Specification | Measured | Run |
@@ -38,7 +38,7 @@ at either level. What is open is listed in `signoff/pending` and below.
 | Channels between slices | at most 12 um | 10.8 um | place-5 |
 | Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | floorplan check passes (17 of 17 at the top, 13 of 13 in the slice) | place-5 |
 | SLVT share | at most 35% per level | slice 5.1%, top 3.5% of placed instances | place-5 |
-| Static IR drop | 1% slice, 2% top | not signed off (**open**) | |
+| Static IR drop | 1% slice, 2% top | slice 0.66% VDD, 0.65% VSS in a targeted run; top not run (**open**) | route-2 |
 | Delay estimate against extraction | 5% median, 15% 95th percentile | not measured (**open**) | |
 | Post-route WNS against post-tree prediction | within 30 ps | not measured (**open**) | |
 | Sign-off | SIGNOFF PASS at both levels | not reached (**open**) | |
@@ -55,8 +55,10 @@ Every open item has a row in `signoff/pending`. In short:
   logic, mutants-4 in `runs/README.rst`). Eight mutants survive and are
   listed there; each still needs a better test or a proof that it changes no
   output.
-- The top is placed but not routed. The slice has been routed in a trial run
-  that misses setup by 30.6 ps.
+- The top is placed but not routed. The slice reaches GDS; its one whole
+  sign-off run failed, and after the fixes in `runs/README.rst` (route-2)
+  targeted runs pass slack by only +1.7 ps, power (41.87 mW) and IR drop
+  (0.66% against 1%), while DRC, LVS and routing wait for a second whole run.
 - The project's own checks of `make signoff` (scan shift, four-state reset,
   flat timing, SLVT share, channel width, clock slew) are not all written yet.
 - Equivalence is proved on the synthesized slice netlist. The placed netlist,
