@@ -162,6 +162,12 @@ Pack operation done                           occupancy + 1, event on ``ptr_out`
 Write of ``CBn_CONF``                         occupancy, read slot and write slot to 0
 ============================================  =================================
 
+An unpack operation is done once its last word has been read from its bank
+(or, transposed, from staging). Its event on ``ptr_out`` can therefore come up
+to about 8 rows before the tile's last row is taken at the operand port, and a
+master that waits for the rows must watch the operand port, not the event. A
+pack operation is done once its last word is in its bank.
+
 Occupancy is a 6-bit count. Updates that take it above the depth or below 0
 are a software fault, and the count then wraps modulo 64. Events in one cycle
 on one buffer all take effect, so a pointer update and a tile issue on one
