@@ -16,9 +16,9 @@ flat-1,2026-12-24,7d86aab,pku_top,flat timing of routed slices in the placed top
 route-3,2026-12-24,b94d639,pku_slice,detailed route and ECO,-25.4 (flow timer),-133.2,+11.8,0,0,5693,exp_row hold from 60 ps and a buffer at every port that meets a register; utilization 60.1%; targeted sign-off reads +3.7 ps setup and +11.3 ps hold; slack electrical clocks sdc parasitics pass
 signoff-3,2026-12-24,72d3f42,pku_slice,whole sign-off of route-3,+3.7 (func SS; shift +5752.9),,+11.3 (FF; SS +23.5),,0 (drc pass),2371 (standard cells),SIGNOFF PASS: 28 passed and 6 not applicable; power 41.98 mW; IR drop 0.66%; utilization 60.1%; 15796 placed cells; mutants 29 of 30 and 18 of 20 with three survivors
 top-route-1,2026-12-24,e01b036 (scripts) on the RTL of 03:56,pku_top,detailed route and ECO,+0.0 (flow timer),0,+7.8 (FF),0,0,89824 (with slices; 65.8%),trial E5 of the top's new stages on an older netlist; the ECO repaired hold only
-top-route-2,2026-12-24,e01b036,pku_top,detailed route and ECO,+6.9 (flow timer; +13.0 after the tree),0,+4.5,0,0,89736 (with slices; 65.7%),frozen RTL; 47864 cells after synthesis and 71881 placed; SLVT 2.7%; ECO had nothing to repair; flat timing +5.7 ps setup and +1.5 ps hold, exponent loop +50.5 ps
+top-route-2,2026-12-24,e01b036,pku_top,detailed route and ECO,+6.9 (flow timer; +13.0 after the tree),0,+4.5,0,0,89736 (with slices; 65.7%),"frozen RTL; 47864 cells after synthesis and 71881 placed; SLVT 2.7%; ECO had nothing to repair; flat timing +5.7 ps setup and +1.5 ps hold, exponent loop +50.5 ps"
 flat-2,2026-12-24,e01b036,pku_top,flat timing of the final top with eight final slices,+5.7 (func SS; exponent loop +50.5),0,+1.5 (func SS; +4.7 at FF),,,,every corner and mode passes; 82 top drivers carry no parasitics in the flat run
-corr-2,2026-12-24,e01b036,pku_top and pku_slice,correlation figures on the final layouts,,,,,,,wire delay of nets over 20 um misses on every layer (slice medians 17 to 22%, top 20 to 41%); post-route WNS lands 10.4 ps (slice) and 0.4 ps (top) from the post-tree prediction
+corr-2,2026-12-24,e01b036,pku_top and pku_slice,correlation figures on the final layouts,,,,,,,"wire delay of nets over 20 um misses on every layer (slice medians 17 to 22%, top 20 to 41%); post-route WNS lands 10.4 ps (slice) and 0.4 ps (top) from the post-tree prediction"
 signoff-4,2026-12-24,8d31240,pku_slice,whole sign-off of route-3 on the GDS merged again at 06:38,+3.7 (func SS),,+11.3 (FF),,0 (drc pass),2371 (standard cells),SIGNOFF PASS again; the merge had written a new GDS of the same layout and the top's levels check asks for a run on that file
 top-signoff-1,2026-12-24,e01b036,pku_top,whole sign-off of top-route-2,+0.9 (func SS; shift +160.0),0,+1.3 (FF; SS +14.9),,0 (drc pass),10129 (standard cells),SIGNOFF FAIL: 26 passed; structure (15 unused register port bits not listed) and levels (slice run on an older copy of its GDS) failed; goals open (unpack 16.36); power 22.5 mW without the slices; 94 min at -j 8
 top-signoff-2,2026-12-24,8d31240,pku_top,targeted sign-off (structure levels power ir),,,,,,,structure and levels pass; power 358.3 mW with the slices; IR drop 3.10% VDD and 3.30% VSS against 2% (FAIL) with the bump plan of the integration notes
