@@ -12,17 +12,17 @@ and the tile's control cores issue tile operations and pointer updates that
 gate issue by credit. Configuration comes through a register port on a clock
 of its own.
 
-The block is taken to GDS in ASAP7 at 1.0 GHz. It ships 120 times per chip.
-What you see at the ports and registers is given in the Lucca-PKU interface
-page, which is part of this specification. The buses inside the block are
-described in the Lucca-PKU microarchitecture page.
+The block is taken to GDS in ASAP7 and ships 120 times per chip. What you see
+at the ports and registers is given in the Lucca-PKU interface page, which is
+part of this specification. The buses inside the block are described in the
+Lucca-PKU microarchitecture page.
 
 Levels and units
 ----------------
 
 The design has two levels. ``pku_slice`` is a hardened partition, placed
-eight times as ``g_slice[0].u_slice`` to ``g_slice[7].u_slice``. ``pku_top`` holds the shared
-logic, the eight slices and the ports. Parameters that size the design live in
+eight times as ``g_slice[0].u_slice`` to ``g_slice[7].u_slice``. ``pku_top``
+holds the shared logic, the eight slices and the ports. Parameters that size the design live in
 ``pku_pkg``, and no instance overrides them, because the slice is hardened.
 
 =====  ====================  ====================================================
@@ -51,17 +51,17 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 Clocks, modes and resets
 ------------------------
 
-=========  ========  ===================================  =======================================
-Clock      Port      Period                               Domain
-=========  ========  ===================================  =======================================
-ck_core    ck_core   1.0 ns in ``func``, 10 ns in ``shift``  everything but the register port front end
-ck_cfg     ck_cfg    10 ns in both modes                  register port front end
-=========  ========  ===================================  =======================================
+===========  ===========  ========================================  ============================================
+Clock        Port         Period                                    Domain
+===========  ===========  ========================================  ============================================
+``ck_core``  ``ck_core``  1.0 ns in ``func``, 10 ns in ``shift``    everything but the register port front end
+``ck_cfg``   ``ck_cfg``   10 ns in both modes                       register port front end
+===========  ===========  ========================================  ============================================
 
 The clocks are asynchronous. In mode ``func`` ``scan_en`` and ``test_mode``
-are 0. In mode ``shift`` both are 1 and both clocks run at 100 MHz. Timing is
-signed off at SS (0.63 V, 100 C) and FF, setup and hold at both, with 5% OCV,
-30 ps setup and 10 ps hold uncertainty on every clock.
+are 0, and in mode ``shift`` both are 1. Timing is signed off at SS (0.63 V,
+100 C) and FF (0.77 V, 0 C), setup and hold at both, with 5% OCV, 30 ps setup
+and 10 ps hold uncertainty on every clock.
 
 Each clock has its own active-low reset. Each is asserted asynchronously at the
 pin and released through a reset synchronizer of its own domain. The
@@ -73,9 +73,8 @@ so a ``ck_core`` port opens only after the last reset stage inside the slices
 has released. Every ready, acknowledge and outbound valid is gated after its
 port flop by the synchronizer output, which falls with the pin, and
 ``cfg_ack`` is gated by both domains, because the register file behind it is
-in ``ck_core``. The minimum reset length of 40 ns covers two synchronizer
-stages, the slice reset pipeline and the four-phase handshake between the
-clocks, whose slowest step is two ``ck_cfg`` cycles.
+in ``ck_core``. The minimum length of each reset and the time within which the
+gated outputs fall are given in the section "Resets" of the interface page.
 
 The register port crosses between the clocks with a level handshake. The
 front end holds the request fields in ``ck_cfg`` flops, raises a request level,
@@ -83,6 +82,31 @@ and the register file samples the fields once the synchronized level is seen.
 Its acknowledge level and read data return the same way. A ``ck_core`` reset
 drops the acknowledge level and the register file's edge detector, so a
 request still held by the front end is performed again after the reset.
+
+Ports and budgets
+-----------------
+
+Each interface has its pins on the die edge that faces its partner in the
+compute tile. A port budget is the external delay that the constraints give
+the port, the same in and out, counted from the mean clock arrival at the port
+registers. The minimum external delay is 0. Every input is driven by
+``BUFx2_ASAP7_75t_R``, and every output drives 5 fF.
+
+==============================================  =====  ===============  =====================
+Ports                                           Edge   Clock            Budget (in and out)
+==============================================  =====  ===============  =====================
+``me_srca_``, ``me_srcb_``, ``me_pack_``        east   ``ck_core``      350 ps
+``noc_in_``, ``noc_out_``, ``ptr_in_``,         west   ``ck_core``      500 ps
+``ptr_out_``
+``cfg_``                                        north  ``ck_cfg``       4 ns
+``scan_in[35:0]``, ``scan_out[35:0]``           north  ``ck_core``      4 ns in ``shift``
+``scan_in[36]``, ``scan_out[36]``               north  ``ck_cfg``       4 ns in ``shift``
+``scan_en``, ``test_mode``                      north  static           none
+``rst_core_n``, ``rst_cfg_n``                   north  asynchronous     none
+``ck_core``, ``ck_cfg``                         north  clock pins       none
+==============================================  =====  ===============  =====================
+
+The section "Floorplan" gives where each group lies along its edge.
 
 Data organization
 -----------------
@@ -93,16 +117,16 @@ unpacker's converters and the operand bits that a slice drives stay inside the
 slice. Only the transpose and the shared exponent cross slices. A slice holds
 512 words of 128 bits in two banks, interleaved by word address bit 0.
 
-=============  ==========  =================================================  ==============================
-Format         Word        Contents of word ``w`` in slice ``s``              Words per tile
-=============  ==========  =================================================  ==============================
-BF16           0 to 15     row ``2w`` in bits 63:0, row ``2w+1`` in 127:64    16
-FP8            0 to 7      row ``4w+i`` in bits ``[32i+31:32i]``              8
-MXFP4 data     0 to 3      row ``8w+i`` in bits ``[16i+15:16i]``              6 (4 data, 2 scales)
+=============  ==========  ==============================================================  ====================
+Format         Word        Contents of word ``w`` in slice ``s``                           Words per tile
+=============  ==========  ==============================================================  ====================
+BF16           0 to 15     row ``2w`` in bits 63:0, row ``2w+1`` in 127:64                 16
+FP8            0 to 7      row ``4w+i`` in bits ``[32i+31:32i]``                           8
+MXFP4 data     0 to 3      row ``8w+i`` in bits ``[16i+15:16i]``                           6 (4 data, 2 scales)
 MXFP4 scales   4, 5        scale of row ``r`` in byte ``r mod 16`` of word ``4 + r/16``
-MXFP8 data     0 to 7      as FP8                                             9 (8 data, 1 scale)
+MXFP8 data     0 to 7      as FP8                                                          9 (8 data, 1 scale)
 MXFP8 scales   8           scales of rows ``4s`` to ``4s+3`` in bits 31:0
-=============  ==========  =================================================  ==============================
+=============  ==========  ==============================================================  ====================
 
 Within a row piece, column ``4s+j`` is element ``j`` from the least
 significant end. An MXFP4 tile's 32 scales are stored in every slice, because
@@ -136,11 +160,11 @@ every slice the same bank cycles for unpack and pack, so the 512-bit operand
 rows line up across slices without realignment. A stream starts its next tile
 operation while the last rows of the previous one are still in the pipeline,
 and every row carries its operation's format and word address, so
-back-to-back tiles of different formats keep the rate. Each operand stream
-can have three operations in flight, at most two of them transposed, and pack
-can have two. The third operation lets a transposed tile that follows a plain
-one start its rotation a whole tile ahead, because under full bank load the
-rotation gets a bank cycle only every other cycle.
+back-to-back tiles of different formats keep the rate. The section "Unpack
+operations" of the interface page gives how many operations each stream can
+have in flight. The third operation of an operand stream lets a transposed
+tile that follows a plain one start its rotation a whole tile ahead, because
+under full bank load the rotation gets a bank cycle only every other cycle.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -172,19 +196,20 @@ operation on it to finish first.
 Pack path
 ~~~~~~~~~
 
-A pack row takes at most 8 cycles from its transfer at the east pins to its
-bank write, because the math engine reuses its destination register on a fixed
-count.
+A pack row must reach its bank within the bound that the section "Pack
+operations" of the interface page gives, because the math engine reuses its
+destination register on a fixed count. Cycles count from the row's transfer at
+the east pins (cycle 0).
 
-=====  ================================================  ==========  ==========
-Stage  Register                                          4 lanes     2 lanes
-=====  ================================================  ==========  ==========
-1      east port register                                cycle 1     cycle 1
-2      slice input register                              cycle 2     cycle 2
-3      row exponent (returned from the top's maximum)    cycle 3     cycle 3
-4      rounding register                                 cycle 4     cycles 4, 5
-5      bank write                                        cycle 5     cycle 6
-=====  ================================================  ==========  ==========
+=====  ===========================================================  ==========  ===========
+Stage  Register                                                     4 lanes     2 lanes
+=====  ===========================================================  ==========  ===========
+1      east port register (top)                                     cycle 1     cycle 1
+2      slice input register, exponent out to the top                cycle 2     cycle 2
+3      row exponent register, with the top's maximum of eight       cycle 3     cycle 3
+4      word register, with the rounded row merged in                cycle 4     cycles 4, 5
+5      bank write                                                   cycle 5     cycle 6
+=====  ===========================================================  ==========  ===========
 
 The exponent reduction is one cycle long. It runs from the slice input
 register, through exponent extraction and the maximum of the slice's four
@@ -194,8 +219,8 @@ sides, and flat timing covers it. Exponent extraction is four columns wide at
 either lane count.
 
 A word is written when its last row is rounded. A word that still waits for
-a later row when its oldest row reaches the 8-cycle bound is written with the
-rows it has, and again whole when they arrive. This covers rows with gaps
+a later row when its oldest row reaches the bound is written with the rows it
+has, and again whole when they arrive. This covers rows with gaps
 between them at either lane count. The MXFP8 scale word of row group ``g``
 (rows ``4g`` to ``4g+3``) is written by slice ``g`` alone, in a bank cycle
 that the sequencer reserves in every slice, and it follows the same rule.
@@ -207,13 +232,13 @@ Pack writes have the highest priority, then the operands' reads, then the
 NoC, which takes only the cycles that pack and unpack leave. NoC traffic
 therefore never delays a tile stream.
 
-=============  ===========  ===================================  ============
-Pack format    Pack writes  Unpack reads (BF16, both operands)   Left for NoC
-=============  ===========  ===================================  ============
-BF16           16           32                                   16
-FP8            8            32                                   24
-MXFP8          8 data, 8 reserved for scale words  32            16
-=============  ===========  ===================================  ============
+=============  ====================================  ===================================  ============
+Pack format    Pack writes                           Unpack reads (BF16, both operands)   Left for NoC
+=============  ====================================  ===================================  ============
+BF16           16                                    32                                   16
+FP8            8                                     32                                   24
+MXFP8          8 data, 8 reserved for scale words    32                                   16
+=============  ====================================  ===================================  ============
 
 The table counts bank cycles per slice over 32 cycles at 4 lanes. A BF16
 operand needs one read every two cycles, since a word holds two rows. The
@@ -268,8 +293,7 @@ A push update is stamped with the number of NoC write beats accepted before
 it, and it is applied only when that many beats have reached their banks. An
 unpack that the update releases therefore reads the data that the NoC wrote,
 even when it is a transposed unpack that reads the tile's last words first
-under full bank load. A partly filled NoC word is written when a push update
-waits on it.
+under full bank load.
 
 Scan
 ----
@@ -282,34 +306,29 @@ chain. Clock gates take ``scan_en`` or ``test_mode`` on their test enable.
 Sizes
 -----
 
-``PACK_LANES`` is 2 or 4, default 4. With 4 lanes a slice packs its four
-columns of a row every cycle, so a tile takes 32 cycles. With 2 lanes it takes
-64 cycles. The requirements estimate about 20,000 instances in each slice and
-17,000 at the top. These are estimates, not bounds, and they predate the skid
-FIFOs. With ``PACK_LANES`` at 4, the largest allowed, synthesis gives the
-counts below, and the planned sizes are corrected to them. The size limit of
-each level is twice its planned size.
+``PACK_LANES`` is 2 or 4, default 4, and sets the pack rate of the section
+"Sustained rate". The planned cells are those of synthesis at 4 lanes, and
+the cell limit of each level is twice its planned size. The section
+"Outlines" derives the outlines that the die area goals hold. The SLVT share
+counts standard-cell instances, with taps, fillers and decaps left out.
 
-========================  ============  ============
-Figure                    pku_slice     pku_top
-========================  ============  ============
+========================  ===================  ===================
+Figure                    ``pku_slice``        ``pku_top``
+========================  ===================  ===================
 ``PACK_LANES``            4
-Planned cells             11,200        48,000
-Cell limit                22,400        96,000
-Die area goal (um2)       9,906         138,200
-========================  ============  ============
+Planned cells             11,200               48,000
+Cell limit                22,400               96,000
+SLVT share, at most       35%                  35%
+Die area goal (um2)       9,906                138,200
+========================  ===================  ===================
 
-The top is larger than the estimate because three of its units hold about
-11,000 flops that the function needs. The math engine port unit holds 6,174
-(the 1,024-bit pack row register, and a skid FIFO as deep as the ready loop on
-each 512-bit operand stream). The NoC unit holds 2,753 (port registers, beat
-scatter to the slices and gather from them, and the ``noc_out_`` skid FIFO).
-The rotator holds 2,053 (eight 128-bit lanes registered in and out). These
-counts are taken from the synthesized top netlist by flop name.
-
-The die areas are the outlines that the RTL freeze fixed (83.376 x 118.800 um
-for the slice, 418.176 x 330.480 um for the top). A layout change that needs
-another outline is argued in a run record first and listed as pending.
+Most of the top's flops sit in three units. The math engine port unit holds
+6,174 (the 1,024-bit pack row register, and a skid FIFO as deep as the ready
+loop on each 512-bit operand stream). The NoC unit holds 2,753 (port
+registers, beat scatter to the slices and gather from them, and the
+``noc_out_`` skid FIFO). The rotator holds 2,053 (eight 128-bit lanes
+registered in and out). These counts are taken from the synthesized top
+netlist by flop name.
 
 Floorplan
 ---------
@@ -324,14 +343,18 @@ on the east, which is the data flow of the block. It holds the NoC unit at its
 west end, the sequencer and command unit next to it, the rotator and exponent
 reduction at its centre, and the operand and pack buses to the east. Its
 height is set by its east-west wiring rather than its cells, since about 2,700
-signals cross its centre. Slices route only M1 to M6, so the top crosses a
-slice only on M7.
+signals cross its centre.
 
-A west strip holds the 30 x 30 um monitor keep-out in its southwest corner
-(no cells, no routing below M5) and the register port at its north end. An
-east strip holds the math engine port unit with its skid FIFOs and spreads the
-``me_`` pins along the whole east edge on M4 and M6. The channels between
-slices in a row are plain and at most 12 um wide.
+A west strip holds the monitor keep-out in its southwest corner and the
+register port at its north end. The keep-out is the square from (0, 0) to
+(30, 30) um, and it holds no cells and no routing below M5. An east strip holds
+the math engine port unit with its skid FIFOs and spreads the ``me_`` pins
+along the whole east edge on M4 and M6. The NoC and pointer pins lie at the
+middle of the west edge, level with the spine, on M4 and M6. On the north edge
+the register port, ``ck_cfg`` and ``rst_cfg_n`` lie over the west strip, and
+the other clock, reset, test and scan pins over the channel between the
+second and third slice columns. The north pins alternate between M5 and M7. The channels between slices in a row
+are plain and at most 12 um wide.
 
 Inside a slice (portrait), the two banks stand at the west and east sides
 against the outer edge, with their pin edges facing the logic column between
@@ -339,11 +362,37 @@ them. The staging macros sit in that column, pins facing the datapath. The
 logic nearest the spine edge holds the port registers, and every signal pin of
 the slice lies on the spine edge.
 
-The slice grid ends in M6 straps, which the top's M7 straps meet. The IR-drop
-limit of 3% per rail is shared as 1% in the slice and 2% at the top, with 8 mW
-per bank and 3 mW per staging macro. The top is fed at bump points on M9 that
-the integration notes give. The derivation of each outline, with the figures of
-the run that set it, is in the README's table and in runs/.
+The slice routes on M1 to M6. The top routes signals on M1 to M7 and uses M8
+and M9 for power only, so it crosses a slice only on M7. The slice grid ends
+in M6 straps, which the top's M7 straps meet. The IR-drop limit of 3% per rail
+is shared as 1% in the slice and 2% at the top, with 8 mW per bank and 3 mW
+per staging macro at full activity. The top is fed at bump points on M9 that
+the integration notes give.
+
+Outlines
+~~~~~~~~
+
+The slice core holds the synthesized cells and macros (1,796.4 and
+3,277.1 um2 in run top-pins-1) at the utilization of the section "Floorplan",
+with an aspect of 1.42, rounded to the site grid (0.432 um) in width and to
+the row grid (2.16 um) in height. The die adds a margin of 1.08 um on every side. The top's width is the
+west strip, four slices, three channels and the east strip, and its height is
+two slices, the spine and the core margins.
+
+=================  ==========================================================  ================
+Dimension          Derivation (um)                                             Result (um)
+=================  ==========================================================  ================
+Slice core area    (1,796.4 + 3,277.1) / 0.54                                  9,395 um2
+Slice core width   0.432 x round(sqrt(9,395 / 1.42) / 0.432)                   81.216
+Slice core height  2.16 x round(9,395 / 81.216 / 2.16)                         116.640
+Slice die          core + 2 x 1.08 on each axis                                83.376 x 118.800
+Top width          31.968 + 4 x 83.376 + 3 x 10.8 + 20.0, rounded up to 0.432  418.176
+Top height         2 x 118.800 + 90.72 + 2 x 1.08                              330.480
+=================  ==========================================================  ================
+
+The west strip (32 um, rounded to 31.968), the channels (10.8 um), the spine
+(90.72 um) and the east strip (20 um) are settings of the top's floorplan. The
+top's aspect ratio is 1.27.
 
 Correlation figures
 -------------------
