@@ -1,10 +1,11 @@
 Lucca-PKU interface
 ===================
 
-This page gives what you can see at the ports and registers of ``pku_top``.
-It is written so that a testbench can be built from it alone. Times are in
-cycles of the clock named for each port. All ports sample and change on the
-rising edge of their clock.
+Every port of ``pku_top`` samples and changes on the rising edge of its
+clock, and times are given in cycles of the clock named for each port. This
+page is part of the Lucca-PKU specification, and together they give what a
+testbench sees at the ports and registers. The clock periods and modes, the
+pin edges and the port budgets are given in the specification.
 
 Ports
 -----
@@ -15,12 +16,12 @@ Clocks, resets and test
 =================  ====  =====  ===============================================
 Port               Dir   Width  Use
 =================  ====  =====  ===============================================
-``ck_core``        in    1      Core clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+``ck_core``        in    1      Core clock
 ``rst_core_n``     in    1      Core reset, active low, asynchronous assertion
-``ck_cfg``         in    1      Register port clock, 100 MHz, asynchronous to ``ck_core``
+``ck_cfg``         in    1      Register port clock, asynchronous to ``ck_core``
 ``rst_cfg_n``      in    1      Register port reset, active low, asynchronous assertion
-``scan_en``        in    1      Scan shift enable, 0 in ``func``
-``test_mode``      in    1      Test mode, 0 in ``func``; selects the pin resets in place of the synchronized ones
+``scan_en``        in    1      Scan shift enable
+``test_mode``      in    1      Test mode, which selects the pin resets in place of the synchronized ones
 ``scan_in``        in    37     Scan chain inputs
 ``scan_out``       out   37     Scan chain outputs
 =================  ====  =====  ===============================================
@@ -28,8 +29,8 @@ Port               Dir   Width  Use
 In functional operation ``scan_en`` and ``test_mode`` are 0 and
 ``scan_in`` is ignored. ``scan_out`` carries no functional meaning.
 
-Math engine ports (east edge, ``ck_core``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Math engine ports (``ck_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ===================  ====  =====  =============================================
 Port                 Dir   Width  Use
@@ -47,8 +48,8 @@ Port                 Dir   Width  Use
 ``me_pack_data``     in    1024   32 FP32 elements, column ``c`` in bits ``[32c+31:32c]``
 ===================  ====  =====  =============================================
 
-NoC ports (west edge, ``ck_core``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+NoC ports (``ck_core``)
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ===================  ====  =====  =============================================
 Port                 Dir   Width  Use
@@ -65,8 +66,8 @@ Port                 Dir   Width  Use
 ``noc_out_data``     out   256    Read data, one beat for each read request
 ===================  ====  =====  =============================================
 
-Pointer ports (west edge, ``ck_core``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Pointer ports (``ck_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ========================  ====  =====  ========================================
 Port                      Dir   Width  Use
@@ -87,8 +88,8 @@ Port                      Dir   Width  Use
 ``ptr_out_cb``            out   2      Circular buffer of the finished operation
 ========================  ====  =====  ========================================
 
-Register port (north edge, ``ck_cfg``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Register port (``ck_cfg``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================  ====  =====  ================================================
 Port              Dir   Width  Use
@@ -96,7 +97,7 @@ Port              Dir   Width  Use
 ``cfg_req``       in    1      Request, held high until ``cfg_ack`` is seen high
 ``cfg_ack``       out   1      Acknowledge
 ``cfg_write``     in    1      1 write, 0 read
-``cfg_addr``      in    8      Byte address; bits 1 and 0 are ignored
+``cfg_addr``      in    8      Byte address, bits 1 and 0 ignored
 ``cfg_wdata``     in    32     Write data
 ``cfg_rdata``     out   32     Read data, valid while ``cfg_ack`` is high
 ================  ====  =====  ================================================
@@ -128,7 +129,7 @@ eight slices. Four circular buffers (``cb`` 0 to 3) are set up by registers.
 Buffer ``n`` starts at word ``CBn_BASE.base``, holds ``CBn_CONF.depth`` tiles,
 and tile slot ``t`` starts at word ``base + t * stride``, modulo 512. Tile
 ``t`` uses the words listed below from that start. The stride must be at
-least the tile size of the format; with a smaller one, tiles overlap and the
+least the tile size of the format. With a smaller one, tiles overlap and the
 later write to a word wins.
 
 Give an MXFP8 pack buffer an odd stride, so that successive tiles start in
@@ -280,10 +281,10 @@ scale ``S`` is ``E - 8`` when ``E`` is at least 8, and 0 below. When ``E`` is
 255 (an infinity or NaN in the row), ``S`` is 255 and every element of the row
 is stored as ``0x7F`` (NaN, sign bit clear).
 
-Every accepted row is in its bank within 8 ``ck_core`` cycles of its
-transfer at ``me_pack_``, with or without gaps between rows. The math engine
-relies on this fixed count. A NoC read of the row's beat that is accepted 8 or
-more cycles after the row's transfer therefore returns the row.
+Every accepted row is in its bank within 8 ``ck_core`` cycles of its transfer
+at ``me_pack_``, with or without gaps between rows. A NoC read of the row's
+beat that is accepted 8 or more cycles after the row's transfer therefore
+returns the row.
 
 The pack operation is done, and its event is sent, once all of its words
 (and for MXFP8 its scale word) are in the bank.
@@ -330,15 +331,15 @@ Registers
 Registers are 32 bits at word addresses. An unlisted address reads 0 and
 ignores writes. Reserved bits read 0.
 
-=======================  ======  ==========  ==================================
-Register                 Offset  Access      Fields
-=======================  ======  ==========  ==================================
-``ID``                   0x00    read        [31:16] 0x504B, [15:8] version 1, [3:0] ``PACK_LANES``
-``STATUS``               0x04    read        [0] operand A busy, [1] operand B busy, [2] pack busy
-``CBn_BASE``             0x10+16n  read/write  [8:0] first word
-``CBn_CONF``             0x14+16n  read/write  [2:0] format, [4] layout, [13:8] depth, [20:16] stride
-``CBn_STATE``            0x18+16n  read        [5:0] occupancy, [12:8] read slot, [20:16] write slot
-=======================  ======  ==========  ==================================
+=============  ========  ==========  ==================================================================
+Register       Offset    Access      Fields
+=============  ========  ==========  ==================================================================
+``ID``         0x00      read        [31:16] 0x504B, [15:8] version 1, [3:0] ``PACK_LANES``
+``STATUS``     0x04      read        [0] operand A busy, [1] operand B busy, [2] pack busy
+``CBn_BASE``   0x10+16n  read/write  [8:0] first word
+``CBn_CONF``   0x14+16n  read/write  [2:0] format, [4] layout, [13:8] depth, [20:16] stride
+``CBn_STATE``  0x18+16n  read        [5:0] occupancy, [12:8] read slot, [20:16] write slot
+=============  ========  ==========  ==================================================================
 
 All read/write fields reset to 0. A busy bit is 1 while its stream has an
 operation issued and not done. A register write takes effect in ``ck_core``
@@ -359,13 +360,14 @@ Resets
 Reset                  Effect
 =====================  ========================================================
 ``rst_core_n`` alone   All ``ck_core`` state is cleared: registers, pointers, queued and running operations, NoC requests and FIFOs. Buffer contents are kept. The register port keeps a request that is not yet acknowledged and performs it after the reset.
-``rst_cfg_n`` alone    The register port front end is cleared. A request not yet acknowledged has been performed once or not at all; writes and reads have no other effect, so the master repeats it. ``ck_core`` state is kept.
+``rst_cfg_n`` alone    The register port front end is cleared. A request not yet acknowledged has been performed once or not at all. Writes and reads have no other effect, so the master repeats it. ``ck_core`` state is kept.
 Both                   As both rows.
 =====================  ========================================================
 
 Each reset must be held low for at least 40 ns, which is 40 ``ck_core``
-cycles and 4 ``ck_cfg`` cycles. That covers the reset synchronizers, the reset
-pipeline into the slices and the handshake between the clocks.
+cycles and 4 ``ck_cfg`` cycles. That covers two synchronizer stages, the reset
+pipeline into the slices and the four-phase handshake between the clocks,
+whose slowest step is two ``ck_cfg`` cycles.
 
 From the moment a reset pin falls, no port behind it takes a transfer. Within
 1.0 ns of ``rst_core_n`` falling, ``me_pack_ready``, ``noc_in_ready``,
@@ -377,15 +379,14 @@ stays low while either reset is asserted.
 After ``rst_core_n`` rises, the ``ck_core`` ports open within 16 ``ck_core``
 cycles, once the last reset stage inside the slices has released. The register
 port acknowledges again within 10 ``ck_cfg`` cycles after both resets have risen.
-A source may hold valid high from the first cycle after a reset; it is simply
-not taken until ready rises.
+A source may hold valid high from the first cycle after a reset, and it is not
+taken until ready rises.
 
 Scan
 ----
 
-In ``shift`` mode (``scan_en`` and ``test_mode`` high, both clocks at 100 MHz)
-each ``scan_in`` bit shifts through its chain to the same bit of ``scan_out``.
-Bits 0 to 31 are the slices' chains (slice ``s`` owns bits ``4s`` to ``4s+3``),
-bits 32 to 35 are the top's ``ck_core`` chains, and bit 36 is the ``ck_cfg``
-chain, shifted by ``ck_cfg``. A chain's length is given by the scan report of
-the layout.
+In ``shift`` mode (``scan_en`` and ``test_mode`` high) each ``scan_in`` bit
+shifts through its chain to the same bit of ``scan_out``. Bits 0 to 31 are the
+slices' chains (slice ``s`` owns bits ``4s`` to ``4s+3``), bits 32 to 35 are
+the top's ``ck_core`` chains, and bit 36 is the ``ck_cfg`` chain, shifted by
+``ck_cfg``. A chain's length is given by the scan report of the layout.

@@ -8,12 +8,8 @@ decision to all eight slices at once over the ``cmd_`` bus. Each slice
 executes it on its own four columns, so the 512-bit operand rows and the
 1,024-bit pack rows line up across slices without realignment. Only NoC
 write pieces and MXFP8 scale writes differ between slices, and the commands
-for them carry a per-slice enable.
-
-This page describes the buses between the slices and the top, the command
-encoding, the pipelines with their cycle numbers, the bank allocation and
-the reset pipeline. What you see at the block's ports is given in the
-Lucca-PKU interface page.
+for them carry a per-slice enable. What you see at the block's ports is given
+in the Lucca-PKU interface page.
 
 Slice ports
 -----------
@@ -227,41 +223,32 @@ read is one cycle later at the earliest. A transposed MXFP4 tile starts
 with two reads of its scale words into the tile scale register, and each
 block keeps the scales of its four rows as it loads.
 
-The rotation runs one tile at a time and starts the next tile in the cycle
-of the last read, so the rotator carries two tiles every 32 cycles. Each
-operand queues its transposed tiles in issue order, two at most. When both
-operands have a tile waiting, the rotation takes the one with fewer tiles
-ahead of it on its own operand (operations issued before it and not yet
-read), and the older one on a tie. A tile whose staging slot is still in use
-gives way to the other. The choice is made only when the rotator is free, so
-a tile that finds the rotator idle starts at once, even when the other
-operand issues a tile that it needs sooner a few cycles later. Each operand
-has two staging slots. A tile's slot can be read out from the cycle after the
-sequencer decides its last staging write, and it is free for the next
-rotation once its last pair is read. Staging macro ``m`` holds the output rows whose bit 0 is ``m`` at entry
+The rotation runs one tile at a time and starts the next tile in the cycle of
+the last read, so the rotator carries two tiles every 32 cycles. Each operand
+queues its transposed tiles in issue order, two at most. When both operands
+have a tile waiting, the rotation takes the one with fewer tiles ahead of it
+on its own operand (operations issued before it and not yet read), and the
+older one on a tie. A tile whose staging slot is still in use gives way to the
+other. The choice is made only when the rotator is free, so a tile that finds
+the rotator idle starts at once, even when the other operand issues a tile
+that it needs sooner a few cycles later. Each operand has two staging slots. A
+tile's slot can be read out from the cycle after the sequencer decides its
+last staging write, and it is free for the next rotation once its last pair is
+read. Staging macro ``m`` holds the output rows whose bit 0 is ``m`` at entry
 {operand, slot, row bits 4:1}. Operand A has the staging read port first in
-even cycles and operand B in odd cycles, and either takes it when the
-other does not need it.
+even cycles and operand B in odd cycles, and either takes it when the other
+does not need it.
 
 Pack pipeline
 -------------
 
-=====  ===================================================  =====================
-Stage  Register                                             Cycle (4 / 2 lanes)
-=====  ===================================================  =====================
-1      east port register (top)                             1
-2      slice input register, exponent out to the top        2
-3      row exponent register, with the maximum of eight     3
-4      word register, rounded row merged in                 4 / 4 and 5
-5      in the bank                                          5 / 6
-=====  ===================================================  =====================
-
-The sequencer sees the row in cycle 1. It keeps two data channels (word
-registers 0 and 1, alternating by word) and two scale channels (the two
-operations in flight), each with the age of its oldest row not yet in the
-bank, counted from the transfer. A write decided at age *a* reaches the
-bank at the end of cycle *a+2*, so every row is in its bank by cycle 8 if
-each channel is written by age 5.
+The stages of a pack row and their cycles are given in the section "Pack path"
+of the Lucca-PKU specification. The sequencer sees the row in cycle 1. It
+keeps two data channels (word registers 0 and 1, alternating by word) and two
+scale channels (the two operations in flight), each with the age of its oldest
+row not yet in the bank, counted from the transfer. A write decided at age *a*
+reaches the bank at the end of cycle *a+2*, so every row meets the pack bound
+of the interface page if each channel is written by age 5.
 
 ==============  ===============================================================
 Channel         Write rule
@@ -336,29 +323,28 @@ The sequencer allocates both banks once per cycle, in this order:
 
 With three word buffers, a BF16 operand can read its next word in a
 four-cycle window, so a pack write, the other operand or the rotation on
-its bank delays it without a gap in its rows. Over 32 cycles at 4 lanes, with
-both operands unpacking BF16, pack takes 16 bank cycles for BF16, 8 for FP8
-and 16 for MXFP8 (8 data and 8 scale), the operands take 32 and the NoC the
-rest.
+its bank delays it without a gap in its rows. The section "Bank cycles" of
+the Lucca-PKU specification counts the bank cycles of each user over 32
+cycles.
 
 Operations and credits
 ----------------------
 
-The command unit queues the operations of each stream four deep and issues
-one operation per cycle, the three streams taking turns. An operand stream
-can have three operations in flight, at most two of them transposed (one per
-staging slot), and pack can have two. Under full bank load the rotation gets
-a bank cycle only every other cycle, so a transposed tile needs about 32
-cycles to fill staging, and the third operation lets it start while the
-plain tile ahead of it is still being read. That figure assumes that
-successive MXFP8 pack tiles start on alternating banks (an odd pack stride).
-With an even stride every pack tile loads the same bank, and the rotation can
-then need about 64 cycles a tile. The command unit issues the
-unpack operations of one buffer in their order of arrival, whichever
-operand they belong to, because they share the buffer's read slot. At
-issue it reserves the operation's place in the eight-entry event FIFO, and
-two cycles later it hands the operation's first word (base plus slot times
-stride) to the sequencer.
+The command unit queues the operations of each stream four deep and issues one
+operation per cycle, the three streams taking turns. It holds each stream to
+the operations in flight that the section "Unpack operations" of the interface
+page allows, with one transposed operation per staging slot. Under full bank
+load the rotation gets a bank cycle only every other cycle, so a transposed
+tile needs about 32 cycles to fill staging, and the third operation lets it
+start while the plain tile ahead of it is still being read. That figure
+assumes that successive MXFP8 pack tiles start on alternating banks (an odd
+pack stride). With an even stride every pack tile loads the same bank, and the
+rotation can then need about 64 cycles a tile. The command unit issues the
+unpack operations of one buffer in their order of arrival, whichever operand
+they belong to, because they share the buffer's read slot. At issue it
+reserves the operation's place in the eight-entry event FIFO, and two cycles
+later it hands the operation's first word (base plus slot times stride) to the
+sequencer.
 
 An unpack operation is done when its last word has been read, from the bank
 for a plain unpack and from staging for a transposed one. Its last rows can
@@ -377,7 +363,8 @@ cycle, and reaches the occupancy, the flight counts and the event FIFO one
 cycle later, to keep the order check off the occupancy adder. The event
 place was reserved at issue, so the delay needs no extra room.
 
-``CBn_CONF.depth`` above 32 acts as 32, because slot numbers have five bits.
+Slot numbers have five bits, which is why ``CBn_CONF.depth`` is limited as
+the section "Registers" of the interface page gives.
 
 A pointer update joins a four-entry queue with the count of NoC write beats
 accepted up to and including its own cycle. A push is applied once the NoC
