@@ -13,58 +13,42 @@ the core 1.08 um inside every edge. The eight slices stand in two rows of four
 on either side of a horizontal spine, and the tile's thermal and process
 monitor takes the south-west corner (see "Layers and keep-out").
 
-Each interface has its pins on the edge that faces its partner in the tile.
-The math engine pins cover the whole east edge. The NoC and pointer pins lie
-at the middle of the west edge, level with the spine. On the north edge the
-register port sits over the west strip, and the core clock, reset, test and
-scan pins sit over the channel between the second and third slice columns,
-which leads straight down to the spine. Within a group the pins alternate
-between the two layers given. The table was read from the DEF of the final
-top layout (top-route-2). A span runs from the first pin centre to the last,
+The pin edges follow the section "Ports and budgets" of the Lucca-PKU
+specification, and the section "Floorplan" there places each group along its
+edge. The north group over the channel between the second and third slice
+columns leads straight down to the spine. Within a group the pins alternate
+between the two layers given. The table was read from the DEF of the final top
+layout (top-pdn-1). A span runs from the first pin centre to the last,
 measured from the south edge along the east and west edges, and from the west
 edge along the north edge.
 
-==========================================  =======  =====  ======  =================
-Ports                                       Pins     Edge   Layers  Span (um)
-==========================================  =======  =====  ======  =================
-``me_srcb_``                                515      east   M4, M6  2.2 to 83.7
-``me_pack_``                                1,026    east   M4, M6  83.9 to 246.6
-``me_srca_``                                515      east   M4, M6  246.7 to 328.3
-``noc_in_``                                 272      west   M4, M6  98.9 to 163.9
-``noc_out_``                                258      west   M4, M6  164.2 to 225.8
-``ptr_in_``                                 18       west   M4, M6  226.0 to 230.1
-``ptr_out_``                                6        west   M4, M6  230.4 to 231.6
-``cfg_``, ``ck_cfg``, ``rst_cfg_n``         77       north  M5, M7  2.3 to 30.8
-``ck_core``, ``rst_core_n``, ``scan_en``,   4        north  M5, M7  210.1 to 210.4
+=============================================  =======  =====  ======  =================
+Ports                                          Pins     Edge   Layers  Span (um)
+=============================================  =======  =====  ======  =================
+``me_srcb_``                                   515      east   M4, M6  2.2 to 83.7
+``me_pack_``                                   1,026    east   M4, M6  83.9 to 246.6
+``me_srca_``                                   515      east   M4, M6  246.7 to 328.3
+``noc_in_``                                    272      west   M4, M6  98.9 to 163.9
+``noc_out_``                                   258      west   M4, M6  164.2 to 225.8
+``ptr_in_``                                    18       west   M4, M6  226.0 to 230.1
+``ptr_out_``                                   6        west   M4, M6  230.4 to 231.6
+``cfg_``, ``ck_cfg``, ``rst_cfg_n``            77       north  M5, M7  2.3 to 30.8
+``ck_core``, ``rst_core_n``, ``scan_en``,      4        north  M5, M7  210.1 to 210.4
 ``test_mode``
-``scan_in``                                 37       north  M5, M7  210.6 to 215.1
-``scan_out``                                37       north  M5, M7  215.2 to 219.7
-``VDD``, ``VSS``                            19 each  top    M9      full die height
-==========================================  =======  =====  ======  =================
+``scan_in``                                    37       north  M5, M7  210.6 to 215.1
+``scan_out``                                   37       north  M5, M7  215.2 to 219.7
+``VDD``, ``VSS``                               38 each  top    M9      full die height
+=============================================  =======  =====  ======  =================
 
 Port budgets
 ~~~~~~~~~~~~
 
-The constraints give every port an external delay, the same in and out,
-which is the share of the cycle that your logic in the tile may use before an
-input pin or after an output pin. Every port budget counts from the mean
-clock arrival at the port registers, so the tile's clock tree must balance
-the block's ``ck_core`` pin against its own registers. The minimum external
-delay is 0 in both directions. The input driver assumed is
-``BUFx2_ASAP7_75t_R`` and the load 5 fF.
-
-=========================================  ============  ============================
-Ports                                      Clock         Budget (in and out)
-=========================================  ============  ============================
-``me_srca_``, ``me_srcb_``, ``me_pack_``   ``ck_core``   350 ps of 1,000 ps
-``noc_in_``, ``noc_out_``, ``ptr_in_``,    ``ck_core``   500 ps of 1,000 ps
-``ptr_out_``
-``cfg_``                                   ``ck_cfg``    4 ns of 10 ns
-``scan_in[35:0]``, ``scan_out[35:0]``      ``ck_core``   4 ns of 10 ns, mode ``shift``
-``scan_in[36]``, ``scan_out[36]``          ``ck_cfg``    4 ns of 10 ns, mode ``shift``
-``scan_en``, ``test_mode``                 static        none
-``rst_core_n``, ``rst_cfg_n``              asynchronous  none
-=========================================  ============  ============================
+The budget of each port, which the section "Ports and budgets" of the
+specification gives with the input driver and the output load, is the share of
+the cycle that your logic in the tile may use before an input pin or after an
+output pin. It counts from the mean clock arrival at the port registers, so
+the tile's clock tree must balance the block's ``ck_core`` pin against its own
+registers.
 
 Clocks and resets
 -----------------
@@ -111,10 +95,11 @@ flops. The reset synchronizer flops are on no chain. Every chain is
 non-inverting, so a bit shifted in leaves ``scan_out`` unchanged after as many
 shift edges as its chain has flops.
 
-To shift, set ``scan_en`` and ``test_mode`` to 1, run both clocks at 100 MHz
-and hold both resets high. Chain 36 shifts on ``ck_cfg`` and every other
-chain on ``ck_core``. The longest chain sets the length of a load, 3,087
-shift cycles or about 31 us.
+To shift, set ``scan_en`` and ``test_mode`` to 1, run both clocks at their
+``shift`` periods (section "Clocks, modes and resets" of the specification)
+and hold both resets high. Chain 36 shifts on ``ck_cfg`` and every other chain
+on ``ck_core``. The longest chain sets the length of a load, 3,087 shift
+cycles or about 31 us.
 
 ============  ==================  ===========  ===============  =======
 Chains        Bits of ``scan_``   Clock        Flops per chain  Flops
@@ -157,17 +142,16 @@ M8     free for the top                                power straps
 M9     free for the top                                power straps, supply pins
 =====  ==============================================  ================================================
 
-Every signal pin of the slice lies on its spine edge, on M3 and M5. On M8 and
-M9 the top's ``VDD`` and ``VSS`` straps are 1.6 um wide, and a pair of them
-repeats every 21.6 um, so you can route over the block on those layers in the
-gaps between the pairs. The stronger mesh that the section "Power" describes
-would leave narrower gaps.
+Every signal pin of the slice lies on its spine edge, on M3 and M5. M8 and M9
+carry the top's power mesh, whose straps the section "Grid" gives. Between
+the straps M8 leaves gaps of 1.0 and 1.2 um, and M9 gaps of 1.0 and 5.8 um.
 
-The monitor keep-out is the 30 x 30 um square from (0, 0) to (30, 30) um at
-the south-west corner of the die. The floorplan puts a placement blockage and
-routing obstructions on M1 to M4 over it, and it starts the rows east of it,
-so it holds no cells and no wiring below M5. The top's power straps on M5 to
-M9 pass over it. A query of the final top DEF (top-route-2) finds:
+The monitor keep-out lies at the south-west corner of the die, where the
+section "Floorplan" of the specification gives its square. The floorplan puts
+a placement blockage and routing obstructions on M1 to M4 over it, and it
+starts the rows east of it, so it holds no cells and no wiring below M5. The
+top's power straps on M5 to M9 pass over it. A query of the final top DEF
+(top-route-2) finds:
 
 =============================  ==========================
 Item                           In the keep-out
@@ -186,9 +170,9 @@ Power
 -----
 
 The block has one supply and one ground, ``VDD`` and ``VSS``, with a mesh on
-M7 to M9 above the slices' own M6 straps. The static IR-drop limit of 3% per
-rail is shared as 1% inside the slices and 2% at the top, with 8 mW per bank
-and 3 mW per staging macro at full activity. The top's drop is computed with
+M7 to M9 above the slices' own M6 straps. The section "Floorplan" of the
+specification shares the static IR-drop limit between the levels. The top's
+drop is computed with
 the supply fed at bump points on the M9 straps, which the top's sign-off
 configuration lists. If your bump plan differs, the figure must be computed
 again.
