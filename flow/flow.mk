@@ -87,9 +87,7 @@ $(eval $(call stage,pku_top,cts,$(TOP_DIR)/place.odb $(SLICE_VIEWS)/pku_slice_FF
 $(eval $(call stage,pku_top,route,$(TOP_DIR)/cts.odb $(SLICE_VIEWS)/pku_slice_FF.lib))
 $(eval $(call stage,pku_top,eco,$(TOP_DIR)/route.odb $(SLICE_VIEWS)/pku_slice_FF.lib $(TECH_DIR)/hold_cells.txt,final))
 
-# Views of both levels: one session a corner (SS, FF, TT) for the parasitics and the slice's
-# Liberty, the slow one also writing the abstract and the netlist, then one session a mode at SS
-# for the constraints
+# Views of both levels, one session a corner and one a mode
 TOP_VIEWS := $(TOP_DIR)/views
 VIEW_THREADS ?= 3
 VIEW_MODES := func shift
@@ -143,8 +141,7 @@ $(SLICE_VIEWS)/pku_slice.lef $(SLICE_VIEWS)/pku_slice.v: $(SLICE_VIEWS)/pku_slic
 $(foreach corner,ss ff tt,$(eval $(SLICE_DIR)/views_$(corner).spef: $(SLICE_VIEWS)/pku_slice_$(shell echo $(corner) | tr a-z A-Z).lib ;))
 $(TOP_VIEWS)/pku_top.lef $(TOP_VIEWS)/pku_top.v: $(TOP_DIR)/views_ss.spef ;
 
-# Slice GDS: the routed DEF with the kit's cell layouts. The memories have no layout in the
-# kit and stay empty cells.
+# Merge the slice GDS. The memories have no layout in the kit and stay empty cells.
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_GDS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -158,7 +155,7 @@ $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def scripts/merge_gds.py $(TECH_DIR)/
 	  || { rm -f $@; tail -20 $(SLICE_DIR)/gds.log; exit 1; }
 	@grep -h '^merge_gds: [0-9w]' $(SLICE_DIR)/gds.log
 
-# Top GDS: the routed DEF with the kit's cell layouts and the slices' own GDS
+# Merge the top GDS with the slices' own
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds $(SLICE_VIEWS)/pku_slice.lef \
   scripts/merge_gds.py $(TECH_DIR)/lefs.txt
 	@echo "pku_top gds: log in $(TOP_DIR)/gds.log"

@@ -6,10 +6,9 @@ set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETT
 set rules [expr {[info exists ::env(CHECK_RULES)] ? $::env(CHECK_RULES) : "utilization keepout pins orientation chains layers"}]
 set extra_lefs [expr {[info exists ::env(EXTRA_LEFS)] ? $::env(EXTRA_LEFS) : ""}]
 
-# Targets of the requirements. The slice outline is sized for 54% of its
-# synthesized area. Taps, scan flops, the scan enable tree and repair buffers add
-# up to six points by the end of placement, and rounding the outline to the grid
-# can take off one.
+# Targets. Taps, scan flops, the scan enable tree and repair buffers add up to six
+# points of utilization by the end of placement, and rounding the outline to the
+# grid can take off one.
 set utilization_target 54.0
 set utilization_low 53.0
 set utilization_high 60.0
@@ -620,7 +619,7 @@ proc check_layers {} {
   result layers [expr {$high_supply == 0}] "$high_supply supply shapes above $::limit_supply_layer $highest_supply"
 }
 
-# Run the rules; a rule that stops counts as failed
+# Run the rules, counting a rule that stops as failed
 set shapes [collect_shapes]
 foreach rule $rules {
   if {[catch {check_$rule} message]} {

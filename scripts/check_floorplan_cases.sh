@@ -8,7 +8,7 @@ mkdir -p "$log_dir"
 passed=0
 failed=0
 
-# Run each case on its one rule; it passes when the check fails with the expected text
+# Run each case on its one rule, which must fail with the expected text
 while read -r level rule layout settings expected; do
     case "$level" in ''|'#'*) continue ;; esac
     name="$(basename "${layout%.*}")_${rule}"

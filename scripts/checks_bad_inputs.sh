@@ -27,7 +27,7 @@ if cmp -s "$top_def" "$inputs/top_slice_moved.def"; then
 fi
 echo 'set_max_transition 40 -clock_path [get_clocks ck_core]' > "$inputs/clock_limit.sdc"
 
-# Run one target on one case; it passes when the outcome and the text are as expected
+# Run one target on one case and compare its outcome and text
 run_case() {
     local name="$1" expect="$2" target="$3" text="$4"
     shift 4

@@ -25,7 +25,7 @@ proc read_list_file {path} {
   return $entries
 }
 
-# Stop at a missing input, since a check must never pass on what it did not read
+# Stop at a missing input
 proc require_files {args} {
   foreach path $args {
     if {![file isfile $path] || [file size $path] == 0} {
@@ -130,7 +130,7 @@ proc load_design {level corner mode clocks} {
     }
   }
 
-  # Read the constraints of the mode; the clocks propagate once the level has its tree
+  # Read the constraints of the mode, with clocks propagated once the level has its tree
   set ::env(SIGNOFF_MODE) $mode
   if {$clocks eq "propagated"} {
     set ::clock_tree_built 1

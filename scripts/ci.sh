@@ -8,7 +8,7 @@ passed=0
 failed=0
 failures=""
 
-# run one named step and count it
+# Run one named step and count it
 step() {
     local name="$1"
     shift
@@ -24,7 +24,7 @@ step() {
     fi
 }
 
-# start the function checks, which need only the sources, beside the flow
+# Start the function checks beside the flow
 echo "=== ci: function checks of both levels start in the background"
 make ci-function-top > build/ci/function_top.log 2>&1 &
 function_top=$!
@@ -40,7 +40,7 @@ step early-top make ci-early-top
 step floorplan-check make check-floorplan-slice
 step floorplan-check-cases make check-floorplan-cases
 
-# collect the function checks
+# Collect the function checks
 for job in function_top function_slice; do
     pid=${!job}
     echo "=== ci step: $job (waiting)"

@@ -36,8 +36,8 @@ if {[catch {
   exit 1
 }
 
-# Keep the limits that bind clock pins: those on clocks, unless for data paths alone, and those
-# on the whole design
+# Keep the limits that bind clock pins, those on clocks but not on data paths alone, and those on
+# the whole design
 set clock_limit ""
 set limit_texts {}
 foreach call $::transition_limits {

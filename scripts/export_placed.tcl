@@ -11,7 +11,7 @@ set extra_lefs [env_value EXTRA_LEFS ""]
 set extra_libs [env_value EXTRA_LIBS ""]
 file mkdir [file dirname $netlist] [file dirname $spef]
 
-# Read the libraries before the database, since the database refers to them
+# Read the libraries, then the database
 read_physical $tech_dir $extra_lefs
 read_timing $tech_dir ss $extra_libs
 read_layout $layout

@@ -52,8 +52,8 @@ def main():
     top = layout.top_cell()
 
     # Read every cell layout into one library. A block's GDS carries its own copies of the kit's
-    # cells, so a cell that is already read keeps its first layout; merging would draw every shape
-    # of it twice.
+    # cells, so a cell that is already read keeps its first layout, because merging would draw every
+    # shape of it twice.
     library = db.Layout()
     load = db.LoadLayoutOptions()
     load.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the testbench quickly and run every run of the top's design description
+# Quick testbench runs
 set -u
 cd "$(dirname "$0")/.."
 out=${1:-build/quick_bench}

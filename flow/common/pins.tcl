@@ -1,6 +1,6 @@
 # Pin placement by bus
 
-# Return the signal ports that match any of the patterns, in bus order; ports placed before are left out
+# Return the unplaced signal ports that match any pattern, in bus order
 proc ports_matching {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -127,7 +127,7 @@ proc centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order flops in a U: down the west half in bands, then up the east half, so both ends lie at the north
+# Order the flops in a U, down the west half in bands and up the east half, so both ends lie at the north
 proc order_u_shape {flops band} {
   set xs {}
   foreach inst $flops {
@@ -207,7 +207,7 @@ proc connect_chain {index flops inverter buffer} {
     }
   }
 
-  # SDFH has only QN, so each flop inverts: an odd chain ends on an inverter
+  # End an odd chain on an inverter, since SDFH has only QN
   set tail_master [expr {[llength $flops] % 2 ? $inverter : $buffer}]
   set tail [odb::dbInst_create $block [$db findMaster $tail_master] "scan_tail_$index"]
   [$tail findITerm A] connect $previous
@@ -264,8 +264,8 @@ proc stitch_chains {chains sync_pattern inverter buffer} {
   }
 }
 
-# Buffer the scan enable as a tree: each level cuts its loads into grid squares sized to hold
-# about one buffer's fanout, and puts a buffer at the centre of each square's loads
+# Buffer the scan enable as a tree. Each level cuts its loads into grid squares of about one
+# buffer's fanout and puts a buffer at the centre of each square's loads.
 proc build_enable_tree {port buffer fanout} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]

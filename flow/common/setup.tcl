@@ -146,7 +146,7 @@ proc report_utilization {stage} {
   return $share
 }
 
-# Print the share of SLVT instances, whose limit is 35% at each level
+# Print the share of SLVT instances
 proc report_vt_share {stage} {
   set total 0
   set slvt 0

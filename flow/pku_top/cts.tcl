@@ -24,8 +24,7 @@ clock_tree_synthesis -buf_list $clock_cells {*}[tool_options cts]
 report_cts
 
 # Give each slice clock pin a driver of its own at the pin. The slice's clock-to-output and setup
-# arcs grow with the slew at its clock pin: a leaf net shared by two slices gave 42 ps there, and
-# an own buffer gives 9 ps and takes 7 to 8 ps off each arc.
+# arcs grow with the slew there, which a buffer of its own takes from 42 ps to 9 ps.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach {iterm net} [macro_clock_pins] {
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]

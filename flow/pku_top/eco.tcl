@@ -56,9 +56,8 @@ if {$hold_slack < 0} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 
-# Bar the delay cells again and legalize. No design repair runs here: on extracted wires it buffers
-# some 4,000 nets over the slices for sharper edges, which no limit asks for, and the router then
-# cannot clear the rerouted nets.
+# Bar the delay cells again and legalize. Design repair is left out, because on extracted wires it
+# buffers some 4,000 nets over the slices for sharper edges, and the router then cannot clear them.
 set_dont_use [read_list $tech_dir/dont_use.txt]
 buffer_logic_ports $port_buffer $held_ports
 detailed_placement

@@ -19,10 +19,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 8.64 -offset 4.32
 
-# Each slice draws 60 mA a rail, most of it up M7 straps of 0.74 ohm/um at the widest width that M7
-# takes. M8 straps every 5.4 um keep that run under 2.7 um (about 1.4 mV), and M8 stays under its
-# 2.0 um limit. M9 carries the bump current at 2.0 um every 10.8 um, so that every pad still covers
-# one strap of its own rail.
+# Space the M8 straps at 5.4 um, so that a slice's current runs at most 2.7 um along M7, which is
+# already at its widest. M9 straps every 10.8 um let every bump pad cover one strap of its own rail.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 10.8
 add_pdn_connect -grid core -layers {M1 M2}
@@ -34,10 +32,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Meet the slices' M6 straps from M7 straps placed by the slice's own origin. The drop analysis feeds
-# a slice's current in at the middle of each of its M6 supply straps, so one strap pair straddles the
-# slice's centre line (VSS 0.336 um left of it, VDD 0.336 um right) and takes that current straight up.
-# A strap 2.4 um away, as the die-wide grid gave, cost about 5 mV in the M6 strap alone.
+# Meet the slices' M6 straps from a pair of M7 straps on each slice's centre line, where the drop
+# analysis feeds the slice's current in. A strap 2.4 um away cost about 5 mV in the M6 strap alone.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
   -halo [lrepeat 4 $slice_halo]
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.128 -pitch 8.64 -offset 6.792
