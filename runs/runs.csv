@@ -28,3 +28,7 @@ corr-3,2026-12-24,copy of the flow (not taken in),pku_slice and pku_top,eco (bot
 corr-4,2026-12-24,copy of the flow with a 15 ps global route margin (not taken in),pku_slice and pku_top,GDS of both levels,slice -1.6 (output setup func SS; sign-off timing); top +31.9 extracted (flow timer),,slice +11.4 (FF),0,,,global route margin 15 ps; wire-delay medians slice 12.6 to 19.2% and top 15.3 to 22.6%; routed WNS lands +6.5 ps (slice) and +32.4 ps (top) from the post-tree prediction (top FAIL); slice port buffer missing on rot_receive_valid; top sign-off timing not finished in this session
 signoff-5,2026-12-24,aa9773b,pku_slice,whole sign-off of the layout of route-3 (same DEF) on the present GDS,+3.7 (func SS outputs; registers +11.9; shift +5752.9),,+11.3 (FF; SS +23.5),,0 (drc pass),2371 (standard cells),SIGNOFF PASS: 28 passed and 6 not applicable; power 41.58 mW; IR drop 0.66%; recorded to runs/signoff.csv
 top-pdn-1,2026-12-24,1934b12,pku_top,GDS with the M7 to M9 mesh over the slices,+22.2 (flow timer after the ECO; global route -15.4),,+1.7 (flow timer),0,0 router violations; DRC pass,,IR drop 1.07% VDD and 1.12% VSS with the slices' power (358.2 mW) against 2%; grid and routing checks pass; slice power given by hand in a copy of the configuration; timing sign-off not run
+top-pdn-2,2026-12-24,1934b12,pku_top,targeted sign-off (grid routing power ir),,,,,,,"IR drop 1.07% VDD and 1.12% VSS with the slices' power given as 41.98 mW each in a copy of the configuration, bumps every 43.2 um per rail"
+top-pdn-3,2026-12-24,1934b12,pku_top,targeted sign-off (ir),,,,,,,"IR drop 1.01% VDD and 1.00% VSS with a bump on every site (285), slices' power given as in top-pdn-2"
+top-pdn-4,2026-12-24,1934b12,pku_top,targeted sign-off (ir),,,,,,,"IR drop 1.61% VDD and 1.82% VSS with a bump on every fourth site (80), slices' power given as in top-pdn-2"
+top-pins-1,2026-12-24,87020dd,pku_top,global route (stopped),+4.8 (clock tree; flow timer),0,+8.1 (clock tree; flow timer),1,,,"scan_in[36] and scan_out[36] on the west strip; one gcell edge overflows at global route, so the fix is not taken in; floorplan check 17 and 13 pass; without the fix the run reproduces top-pdn-1"
