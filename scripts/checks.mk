@@ -44,6 +44,11 @@ endif
 CHECK_MODES ?= func shift
 CHECK_CORNERS ?= ss ff
 
+# Corners of the slice model's comparison with flat timing, and the slice's Liberty model
+# (CORNER stands for SS, TT or FF)
+MODEL_CORNERS ?= ss tt ff
+CHECK_SLICE_MODEL ?= $(CHECK_SLICE_VIEWS)/pku_slice_CORNER.lib
+
 # Limits, in ps, percent and um
 CHECK_MIN_SLACK ?= 0
 SLVT_LIMIT ?= 35
@@ -61,7 +66,7 @@ CHECK_TOP_LEFS = EXTRA_LEFS=$(CHECK_SLICE_VIEWS)/pku_slice.lef
 CHECK_TOP_LIBS = EXTRA_LIBS=$(CHECK_SLICE_VIEWS)/pku_slice_SS.lib
 CHECK_SUMMARY = $(TCLSH) scripts/checks_summary.tcl
 
-.PHONY: checks flat-timing flat-timing-cases check-slvt check-utilization check-channels check-clock-slew correlation \
+.PHONY: checks flat-timing flat-timing-cases liberty-vs-flat check-slvt check-utilization check-channels check-clock-slew correlation \
   correlation-wires correlation-slack correlation-wires-report correlation-slack-report checks-bad-inputs
 
 checks: flat-timing check-slvt check-utilization check-channels check-clock-slew correlation
@@ -94,6 +99,23 @@ flat-timing: $(if $(filter place,$(CHECK_TOP_STAGE)),$(CHECKS_DIR)/top/place.v)
 flat-timing-cases: tests/cases/flat_timing_cases.txt scripts/flat_timing_cases.sh scripts/spef_remove_net.py
 	@CASES_DIR=$(CHECKS_DIR)/flat_cases CASES_SLICE_SPEF=$(subst CORNER,ss,$(CHECK_SLICE_CORNER_SPEF)) \
 	  CASES_TOP_SPEF=$(subst CORNER,ss,$(CHECK_TOP_SPEF)) bash scripts/flat_timing_cases.sh $<
+
+# Time the top with the slice's Liberty model in every slice and again flat, one session a view,
+# mode and corner; the flat session compares the two
+liberty-vs-flat: $(if $(filter place,$(CHECK_TOP_STAGE)),$(CHECKS_DIR)/top/place.v)
+	@rm -rf $(CHECKS_DIR)/liberty_vs_flat && mkdir -p $(CHECKS_DIR)/liberty_vs_flat
+	@for mode in $(CHECK_MODES); do for corner in $(MODEL_CORNERS); do for view in model flat; do \
+	  echo "liberty_vs_flat: $$mode $$corner $$view (log in $(CHECKS_DIR)/liberty_vs_flat/$${view}_$${mode}_$$corner.log)"; \
+	  env $(CHECK_SESSION_ENV) SLICE_MODEL=$(CHECK_SLICE_MODEL) CHECK_VIEW=$$view CHECK_MODE=$$mode \
+	    CHECK_CORNER=$$corner CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_MIN_SLACK=$(CHECK_MIN_SLACK) \
+	    CHECK_TABLES=$(CHECKS_DIR)/liberty_vs_flat/tables CHECK_REPORT=$(CHECKS_DIR)/liberty_vs_flat/$${mode}_$$corner.rpt \
+	    CHECK_RESULTS=$(CHECKS_DIR)/liberty_vs_flat/$${mode}_$$corner.txt \
+	    $(CHECK_PNR) scripts/liberty_vs_flat.tcl > $(CHECKS_DIR)/liberty_vs_flat/$${view}_$${mode}_$$corner.log 2>&1; \
+	done; done; done; true
+	@CHECK_NOTE="top stage $(CHECK_TOP_STAGE), clocks $(CHECK_CLOCKS); difference = model slack less flat slack (ps); pins in $(CHECKS_DIR)/liberty_vs_flat/MODE_CORNER.rpt" \
+	  $(CHECK_SUMMARY) liberty_vs_flat "Boundary slack of pku_top with the pku_slice Liberty model against flat timing" \
+	  $(CHECKS_DIR)/liberty_vs_flat.rpt \
+	  $(foreach mode,$(CHECK_MODES),$(foreach corner,$(MODEL_CORNERS),$(CHECKS_DIR)/liberty_vs_flat/$(mode)_$(corner).txt))
 
 # Share of SLVT cells in the final layout of each level
 check-slvt:
