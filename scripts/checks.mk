@@ -44,9 +44,10 @@ endif
 CHECK_MODES ?= func shift
 CHECK_CORNERS ?= ss ff
 
-# Corners of the slice model's comparison with flat timing, and the slice's Liberty model
-# (CORNER stands for SS, TT or FF)
+# Corners of the slice model's comparison with flat timing and of the clock report, and the
+# slice's Liberty model (CORNER stands for SS, TT or FF)
 MODEL_CORNERS ?= ss tt ff
+CLOCK_CORNERS ?= ss tt ff
 CHECK_SLICE_MODEL ?= $(CHECK_SLICE_VIEWS)/pku_slice_CORNER.lib
 
 # Limits, in ps, percent and um
@@ -66,7 +67,7 @@ CHECK_TOP_LEFS = EXTRA_LEFS=$(CHECK_SLICE_VIEWS)/pku_slice.lef
 CHECK_TOP_LIBS = EXTRA_LIBS=$(CHECK_SLICE_VIEWS)/pku_slice_SS.lib
 CHECK_SUMMARY = $(TCLSH) scripts/checks_summary.tcl
 
-.PHONY: checks flat-timing flat-timing-cases liberty-vs-flat check-slvt check-utilization check-channels check-clock-slew correlation \
+.PHONY: checks flat-timing flat-timing-cases liberty-vs-flat clock-report check-slvt check-utilization check-channels check-clock-slew correlation \
   correlation-wires correlation-slack correlation-wires-report correlation-slack-report checks-bad-inputs
 
 checks: flat-timing check-slvt check-utilization check-channels check-clock-slew correlation
@@ -116,6 +117,21 @@ liberty-vs-flat: $(if $(filter place,$(CHECK_TOP_STAGE)),$(CHECKS_DIR)/top/place
 	  $(CHECK_SUMMARY) liberty_vs_flat "Boundary slack of pku_top with the pku_slice Liberty model against flat timing" \
 	  $(CHECKS_DIR)/liberty_vs_flat.rpt \
 	  $(foreach mode,$(CHECK_MODES),$(foreach corner,$(MODEL_CORNERS),$(CHECKS_DIR)/liberty_vs_flat/$(mode)_$(corner).txt))
+
+# Clock insertion delay and skew of the top flat with its slices, one session a mode and corner
+clock-report: $(if $(filter place,$(CHECK_TOP_STAGE)),$(CHECKS_DIR)/top/place.v)
+	@rm -rf $(CHECKS_DIR)/clock_report && mkdir -p $(CHECKS_DIR)/clock_report
+	@for mode in $(CHECK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  echo "clock_report: $$mode $$corner (log in $(CHECKS_DIR)/clock_report/$${mode}_$$corner.log)"; \
+	  env $(CHECK_SESSION_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_CLOCKS=$(CHECK_CLOCKS) \
+	    CHECK_REPORT=$(CHECKS_DIR)/clock_report/$${mode}_$$corner.rpt \
+	    CHECK_RESULTS=$(CHECKS_DIR)/clock_report/$${mode}_$$corner.txt \
+	    $(CHECK_PNR) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report/$${mode}_$$corner.log 2>&1; \
+	done; done; true
+	@CHECK_NOTE="top stage $(CHECK_TOP_STAGE), clocks $(CHECK_CLOCKS); ps from the clock's edge at its port; skew = spread of the sinks' mean arrival; sinks in $(CHECKS_DIR)/clock_report/MODE_CORNER.rpt" \
+	  $(CHECK_SUMMARY) clock_report "Clock insertion delay and skew of pku_top flat with eight pku_slice netlists" \
+	  $(CHECKS_DIR)/clock_report.rpt \
+	  $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clock_report/$(mode)_$(corner).txt))
 
 # Share of SLVT cells in the final layout of each level
 check-slvt:
