@@ -67,7 +67,7 @@ CHECK_TOP_LEFS = EXTRA_LEFS=$(CHECK_SLICE_VIEWS)/pku_slice.lef
 CHECK_TOP_LIBS = EXTRA_LIBS=$(CHECK_SLICE_VIEWS)/pku_slice_SS.lib
 CHECK_SUMMARY = $(TCLSH) scripts/checks_summary.tcl
 
-.PHONY: checks flat-timing flat-timing-cases liberty-vs-flat clock-report check-slvt check-utilization check-channels check-clock-slew correlation \
+.PHONY: checks flat-timing flat-timing-cases liberty-vs-flat clock-report model-clock-cases check-slvt check-utilization check-channels check-clock-slew correlation \
   correlation-wires correlation-slack correlation-wires-report correlation-slack-report checks-bad-inputs
 
 checks: flat-timing check-slvt check-utilization check-channels check-clock-slew correlation
@@ -132,6 +132,11 @@ clock-report: $(if $(filter place,$(CHECK_TOP_STAGE)),$(CHECKS_DIR)/top/place.v)
 	  $(CHECK_SUMMARY) clock_report "Clock insertion delay and skew of pku_top flat with eight pku_slice netlists" \
 	  $(CHECKS_DIR)/clock_report.rpt \
 	  $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clock_report/$(mode)_$(corner).txt))
+
+# Both must fail on the bad inputs that tests/cases/model_clock_cases.txt describes
+model-clock-cases: tests/cases/model_clock_cases.txt scripts/model_clock_cases.sh
+	@CASES_DIR=$(CHECKS_DIR)/model_clock_cases CASES_SLICE_MODEL=$(subst CORNER,SS,$(CHECK_SLICE_MODEL)) \
+	  CASES_TOP_NETLIST=$(CHECK_TOP_NETLIST) bash scripts/model_clock_cases.sh $<
 
 # Share of SLVT cells in the final layout of each level
 check-slvt:
