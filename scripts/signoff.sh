@@ -58,6 +58,8 @@ step reset-four-state make reset-four-state "$top_netlist"
 step equiv-slice-final make equiv-slice-final
 step netlist-cases make netlist-cases "$top_netlist"
 step flat-timing make flat-timing
+step liberty-vs-flat make liberty-vs-flat
+step clock-report make clock-report
 step check-slvt make check-slvt
 step check-utilization make check-utilization
 step check-channels make check-channels
