@@ -1,6 +1,7 @@
 # Flat timing of the top with its slices
 
 source scripts/checks_common.tcl
+source scripts/port_reference.tcl
 
 set check flat_timing
 set mode [env_value CHECK_MODE]
@@ -16,7 +17,7 @@ file mkdir [file dirname $report]
 
 # Read the libraries, both netlists and the parasitics of every level
 if {[catch {
-  lassign [load_design pku_top $corner $mode $clocks] slices inputs
+  lassign [load_flat_top $corner $mode $clocks] slices inputs
   lappend results {*}$inputs
   if {[llength $slices] != $expected_slices} {
     error "found [llength $slices] pku_slice instances, expected $expected_slices"

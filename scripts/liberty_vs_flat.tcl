@@ -1,6 +1,7 @@
 # Slice timing model against flat timing
 
 source scripts/checks_common.tcl
+source scripts/port_reference.tcl
 
 set check liberty_vs_flat
 set view [env_value CHECK_VIEW]
@@ -52,9 +53,7 @@ proc load_model_top {corner mode clocks} {
 }
 
 # Name the group of a slice pin: the exponent loop, the rotator, the scan chains or the other
-# buses. The scan pins join the top's scan ports, whose delays count from the register nearest
-# the mean clock arrival; that register lies in a slice in the flat top and at the top in the model
-# top, so their paths are kept apart from the ones between registers.
+# buses. The scan pins are kept apart because their paths start or end at the top's scan ports.
 proc pin_class {name direction} {
   switch -glob -- $name {
     exp_slice* { return loop_out }
@@ -110,7 +109,7 @@ if {[catch {
   if {$view eq "model"} {
     lassign [load_model_top $corner $mode $clocks] slices inputs
   } else {
-    lassign [load_design pku_top $corner $mode $clocks] slices inputs
+    lassign [load_flat_top $corner $mode $clocks] slices inputs
   }
   lappend results {*}$inputs
   if {[llength $slices] != $expected_slices} {
@@ -313,16 +312,11 @@ foreach row $rows {
     incr untimed
   }
 }
-set register_rows [lsearch -all -inline -index 1 -not -exact $rows scan_ports]
 set figures [list pins [llength $rows] pins_untimed $untimed pins_through_memory $estimate_count \
-  setup_difference [show [largest [column $register_rows 5]]] \
-  hold_difference [show [largest [column $register_rows 8]]] \
-  setup_model_above_flat [show [greatest [column $register_rows 5]]] \
-  hold_model_above_flat [show [greatest [column $register_rows 8]]] \
-  setup_difference_measured [show [largest [column $register_rows 5 measured]]] \
-  hold_difference_measured [show [largest [column $register_rows 8 measured]]] \
-  setup_difference_with_scan [show [largest [column $rows 5]]] \
-  hold_difference_with_scan [show [largest [column $rows 8]]]]
+  setup_difference [show [largest [column $rows 5]]] hold_difference [show [largest [column $rows 8]]] \
+  setup_model_above_flat [show [greatest [column $rows 5]]] hold_model_above_flat [show [greatest [column $rows 8]]] \
+  setup_difference_measured [show [largest [column $rows 5 measured]]] \
+  hold_difference_measured [show [largest [column $rows 8 measured]]]]
 foreach class $classes {
   set class_rows [lsearch -all -inline -index 1 -exact $rows $class]
   lappend figures ${class}_pins [llength $class_rows] \
@@ -385,7 +379,6 @@ foreach line $results {
   puts $channel [lrange $line 1 end]
 }
 puts $channel "difference = slack with the model less slack with the slice netlist, in ps"
-puts $channel "setup_difference and hold_difference leave out the scan ports, whose delays count from another register"
 puts $channel "estimate: memory = a path through the pin starts or ends at a memory, whose view is typical only"
 puts $channel ""
 foreach {name value} $figures {
