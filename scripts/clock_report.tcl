@@ -61,7 +61,7 @@ foreach clock_name {ck_core ck_cfg} {
     dict set sinks $clock_name/$group {}
   }
   foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock_name] -edge_triggered] {
-    set cell [get_property $pin instance]
+    set cell [get_cells -of_objects $pin]
     if {[passes_clock $cell]} {
       continue
     }
@@ -77,7 +77,7 @@ dict for {key pins} $sinks {
 }
 set clockless {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {![dict exists $on_clock [get_full_name $pin]] && ![passes_clock [get_property $pin instance]]} {
+  if {![dict exists $on_clock [get_full_name $pin]] && ![passes_clock [get_cells -of_objects $pin]]} {
     lappend clockless [get_full_name $pin]
   }
 }

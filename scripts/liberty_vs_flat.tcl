@@ -88,7 +88,7 @@ proc reaches_memory {pin direction} {
     if {[get_property $end is_port]} {
       continue
     }
-    if {[string match fake* [get_property [get_property $end instance] ref_name]]} {
+    if {[string match fake* [get_property [get_cells -of_objects $end] ref_name]]} {
       return memory
     }
     set found -
@@ -146,7 +146,7 @@ foreach name $unannotated_drivers {
     continue
   }
   foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property [get_property $pin instance] ref_name] eq "pku_slice"} {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "pku_slice"} {
       lappend boundary_unannotated $name
       break
     }
