@@ -301,6 +301,63 @@ not then clear the rerouted nets. With these margins the extracted
 post-route WNS landed 10.4 ps (slice) and 0.4 ps (top) from the clock-tree
 stage's WNS less its margin, within the 30 ps that the requirements allow.
 
+Clocks
+------
+
+The top's ``ck_core`` tree drives the top's registers and, each through a
+buffer of its own, the eight slices' ``ck_core`` pins. Each slice's own tree
+then reaches its registers and memories. ``ck_cfg`` clocks only the 67 ``ck_cfg``
+flops of the register port at the top.
+
+The table gives the arrival of each clock's rising edge at its sinks,
+counted from the edge at the block's clock pin. It was measured on the final
+layouts of commit 7bc62c5 with the extracted parasitics of both levels and
+the constraints' 5% derates (run liberty-1). The minimum is the earliest
+early arrival and the maximum the latest late arrival. The skew is the
+spread of the sinks' mean arrival, the mean being halfway between early and
+late, so the derates are not counted in it. Mode ``shift`` gives the same
+figures as ``func``, because the test controls change no clock path.
+
+==================================  ===========  ======  =========  =========  ==========  ==========
+Sinks                               Clock        Corner  Min (ps)   Max (ps)   Mean (ps)   Skew (ps)
+==================================  ===========  ======  =========  =========  ==========  ==========
+Top registers (12,347)              ``ck_core``  SS      384.4      465.6      426.8       20.5
+                                                 TT      285.1      354.9      321.4       26.9
+                                                 FF      227.8      292.6      261.5       30.8
+Slice clock pins (8)                ``ck_core``  SS      180.9      213.0      196.4       6.0
+                                                 TT      136.8      165.1      150.3       8.6
+                                                 FF      112.0      137.8      124.2       9.8
+Registers in the slices (26,840)    ``ck_core``  SS      370.3      473.8      410.3       41.1
+                                                 TT      275.3      347.9      306.2       28.1
+                                                 FF      221.0      283.3      247.7       27.7
+Memories in the slices (48 pins)    ``ck_core``  SS      379.6      465.9      421.8       25.7
+                                                 TT      283.2      345.4      314.2       18.3
+                                                 FF      229.0      283.3      253.9       18.9
+Register port flops (67)            ``ck_cfg``   SS      101.0      117.9      109.6       0.8
+                                                 TT      69.8       82.4       76.5        1.7
+                                                 FF      52.5       63.0       58.4        2.4
+==================================  ===========  ======  =========  =========  ==========  ==========
+
+Inside a slice the tree adds 206 to 241 ps at SS to the mean arrival at its
+pin (118 to 136 ps at FF), the same in all eight copies, with 35.2 ps of
+skew at SS and 17.9 ps at FF. The top's tree is balanced against the
+insertion delay of the slice's timing model, and on average it clocks the
+top's registers 16.5 ps after the slices' registers at SS and 13.8 ps after
+them at FF. Across every ``ck_core`` register of both levels the skew is
+41.1 ps at SS, 36.0 ps at TT and 37.0 ps at FF.
+
+The port budgets count from the register nearest the mean arrival at the
+top's registers, so your tile's tree must bring its own registers to about
+427 ps after the block's ``ck_core`` pin at SS (262 ps at FF), and
+``ck_cfg``'s to about 110 ps (58 ps).
+
+``make clock-report`` measures these figures again, one session a mode and
+corner, and writes ``build/checks/clock_report.rpt``. It fails when it
+cannot read its inputs, when a group has no clocked sink and when a
+register has no clock arrival. It judges no figure against a limit, since
+sign-off judges port skew and ``make check-clock-slew`` the slew of the
+trees.
+
 Hand-off views
 --------------
 
@@ -335,3 +392,68 @@ budgets from the register nearest the mean clock arrival at SS, and name
 it. The folder ``tech`` holds the technology setup that the flow generated
 from the kit (cell lists, don't-use lists and wire values). Figures that
 rest on the SRAM macros' typical-only timing views are estimates.
+
+Slice timing model
+------------------
+
+The slice's Liberty models, ``pku_slice_SS.lib``, ``pku_slice_TT.lib`` and
+``pku_slice_FF.lib``, are written from the routed slice, one corner in a
+session, from constraints without input drivers. Every input has setup and
+hold arcs against ``ck_core`` and every output a clock-to-output arc, and
+each arc includes the slice's own clock tree. You therefore time the top
+with each slice's ``ck_core`` pin as a plain clock pin of the model.
+
+``make liberty-vs-flat`` shows that the model stands for the slice. For
+each mode and corner it times the top twice, once with the model in all
+eight places and once flat with the slice netlist and its parasitics in
+each place, and reads the worst setup and hold slack through every slice
+pin in both. The difference is the model's slack less the flat slack, so a
+negative difference means that the model is pessimistic. The check fails
+when it cannot read its inputs, when a pin is timed in one view only, when a
+group of pins or a slice's exponent loop has no timed path, and on any
+negative slack.
+
+On the final layouts of commit 7bc62c5 every mode and corner passes (run
+liberty-1). The largest difference at any pin is 13.4 ps of hold, where
+the model is pessimistic on ``exp_row`` into slice 6 at SS, with 258.6 ps
+of flat hold slack. The largest setup difference is 4.0 ps, also
+pessimistic. The model is optimistic by 1.8 ps of setup at most (slice to
+top at FF) and 3.5 ps of hold (top to slice at TT). Mode ``shift`` gives
+the same differences as ``func``. The table gives the largest difference of
+each group in mode ``func``, with its sign, and the group's worst flat slack
+at FF.
+
+===============================  =====  ==================  ==================  =========  ========
+Slice pins (all eight slices)    Pins   Setup SS, TT, FF    Hold SS, TT, FF     FF setup   FF hold
+===============================  =====  ==================  ==================  =========  ========
+Other outputs (slice to top)     1,536  -2.3, -1.6, +1.8    +1.4, -1.3, -1.8    524.8      20.8
+Other inputs (top to slice)      2,640  -4.0, -4.0, -3.3    +3.4, +3.5, +2.8    504.0      64.0
+``exp_slice`` (loop out)         64     -1.0, -0.8, +1.1    -4.2, -4.3, -3.0    447.0      135.6
+``exp_row`` (loop back in)       64     -3.8, -1.3, +1.2    -13.4, -9.8, -8.0   447.0      135.6
+``rot_send_`` (to the rotator)   1,024  -1.3, -0.9, -0.5    +0.9, +0.6, +0.4    715.6      16.1
+``rot_receive_`` (from it)       1,032  -0.2, -0.2, -0.2    +0.1, +0.1, +0.1    593.9      85.1
+``scan_in``, ``scan_out``        64     -1.4, -1.3, -0.6    +0.7, +0.4, +0.5    291.4      65.4
+===============================  =====  ==================  ==================  =========  ========
+
+The exponent loop is timed out of every slice and back into every slice in
+both views. Forty pins are untimed in both views: ``cmd_slice_id``, which
+the top ties, and ``scan_en`` and ``test_mode``, which the constraints hold
+in both modes. No path through a slice pin starts or ends at a memory,
+because every slice port is driven and captured by a flop, so none of these
+figures rests on the memories' typical-only views. Each slice's report
+(``build/checks/liberty_vs_flat/MODE_CORNER.rpt``) lists every pin with
+both slacks and a column that marks any pin whose paths reach a memory as
+an estimate.
+
+When you time the top flat, let the constraints choose the port reference
+register among the top's registers only. The top's own sign-off times it
+with the model in place, where the slices' registers are hidden. A flat
+session that counts them moves the reference about 14 ps earlier at FF and
+reads the port paths against another register. The project's flat checks
+do this (``scripts/port_reference.tcl``).
+
+The model treats every input as independent and knows nothing of tied
+inputs. Two inputs of each slice, ``cmd_pack_position[0]`` and
+``cmd_pack_row[0]``, are driven by one net at the top, and
+``cmd_slice_id`` is tied. The comparison finds no difference that these
+cause.
