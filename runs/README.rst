@@ -68,3 +68,5 @@ Records
 - ``signoff-5.rst``: the slice signed off again on the present GDS and bench
 - ``top-pdn-1.rst``: the top's M7 to M9 mesh derived from the slices' current,
   which closes the static IR drop (top-pdn-1 to top-pdn-4)
+- ``liberty-1.rst``: the slice's timing model against flat timing, the top's
+  clock insertion delay and skew, and the port reference of flat sessions
