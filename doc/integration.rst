@@ -435,8 +435,11 @@ Other inputs (top to slice)      2,640  -4.0, -4.0, -3.3    +3.4, +3.5, +2.8    
 ``scan_in``, ``scan_out``        64     -1.4, -1.3, -0.6    +0.7, +0.4, +0.5    291.4      65.4
 ===============================  =====  ==================  ==================  =========  ========
 
-The exponent loop is timed out of every slice and back into every slice in
-both views. Forty pins are untimed in both views: ``cmd_slice_id``, which
+The comparison runs in the flow's timer. The top's sign-off reads the
+model in OpenSTA, which gave two exponent loop setup paths 4.1 and 4.2 ps
+more slack than the flow's timer and two rotator hold paths the same
+within 0.2 ps. The exponent loop is timed out of every slice and back into
+every slice in both views. Forty pins are untimed in both views: ``cmd_slice_id``, which
 the top ties, and ``scan_en`` and ``test_mode``, which the constraints hold
 in both modes. No path through a slice pin starts or ends at a memory,
 because every slice port is driven and captured by a flop, so none of these
