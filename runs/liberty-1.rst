@@ -100,8 +100,14 @@ Not checked
 -----------
 
 The comparison reads slack only, not the transition or the load at each
-slice pin. It ran in the flow's timer, and a run of the same script in
-OpenSTA was started but is not part of this record. The constraints of the
-hand-off, which name the register nearest the mean arrival at SS, were not
-checked at FF. The whole sign-off of the top on this layout and the closing
-run were not run.
+slice pin, and it ran in the flow's timer. The same script run in OpenSTA
+fails, as it must, because OpenSTA keeps no slack on the slices'
+hierarchical pins in the flat view, and its pin slack of model outputs
+differs from its own path reports by up to 50 ps, so no table of it is
+used. Spot checks of paths with the model at SS agree instead: two
+exponent loop setup paths read 101.5 and 97.2 ps in OpenSTA against 97.4
+and 93.0 ps in the flow's timer, with the same library setup time, and two
+rotator hold paths 160.9 and 209.7 ps against 161.1 and 209.5 ps. The
+constraints of the hand-off, which name the register nearest the mean
+arrival at SS, were not checked at FF. The whole sign-off of the top on
+this layout and the closing run were not run.
