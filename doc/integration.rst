@@ -443,10 +443,10 @@ every slice in both views. Forty pins are untimed in both views: ``cmd_slice_id`
 the top ties, and ``scan_en`` and ``test_mode``, which the constraints hold
 in both modes. No path through a slice pin starts or ends at a memory,
 because every slice port is driven and captured by a flop, so none of these
-figures rests on the memories' typical-only views. Each slice's report
-(``build/checks/liberty_vs_flat/MODE_CORNER.rpt``) lists every pin with
-both slacks and a column that marks any pin whose paths reach a memory as
-an estimate.
+figures rests on the memories' typical-only views. The report of each mode
+and corner (``build/checks/liberty_vs_flat/MODE_CORNER.rpt``) lists every
+pin with both slacks, and a column in it marks as an estimate any pin whose
+paths start or end at a memory.
 
 When you time the top flat, let the constraints choose the port reference
 register among the top's registers only. The top's own sign-off times it
