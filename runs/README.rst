@@ -70,3 +70,5 @@ Records
   which closes the static IR drop (top-pdn-1 to top-pdn-4)
 - ``top-pins-1.rst``: the ``ck_cfg`` scan pins on the top's west strip, and the
   global-route overflow that keeps the fix out
+- ``liberty-1.rst``: the slice's timing model against flat timing, the top's
+  clock insertion delay and skew, and the port reference of flat sessions

@@ -32,3 +32,4 @@ top-pdn-2,2026-12-24,1934b12,pku_top,targeted sign-off (grid routing power ir),,
 top-pdn-3,2026-12-24,1934b12,pku_top,targeted sign-off (ir),,,,,,,"IR drop 1.01% VDD and 1.00% VSS with a bump on every site (285), slices' power given as in top-pdn-2"
 top-pdn-4,2026-12-24,1934b12,pku_top,targeted sign-off (ir),,,,,,,"IR drop 1.61% VDD and 1.82% VSS with a bump on every fourth site (80), slices' power given as in top-pdn-2"
 top-pins-1,2026-12-24,87020dd,pku_top,global route (stopped),+4.8 (clock tree; flow timer),0,+8.1 (clock tree; flow timer),1,,,"scan_in[36] and scan_out[36] on the west strip; one gcell edge overflows at global route, so the fix is not taken in; floorplan check 17 and 13 pass; without the fix the run reproduces top-pdn-1"
+liberty-1,2026-12-24,df78bcf (layout of 7bc62c5),pku_top and pku_slice,"flat timing, slice model against flat timing, clock report and hand-off views of the final layouts",+5.7 (flat func SS),0,"+5.7 (flat func FF; -9.4 before the port reference fix)",,,,"model less flat slack at the slice pins at most -13.4 ps hold and -4.0 ps setup, model above flat by 1.8 ps setup and 3.5 ps hold at most; ck_core skew 41.1 ps at SS over both levels; hand-off abstract matches the pin table, keep-out and M8 and M9 straps"
