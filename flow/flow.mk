@@ -38,7 +38,6 @@ cts-slice: $(SLICE_DIR)/cts.odb
 route-slice: $(SLICE_DIR)/route.odb
 eco-slice: $(SLICE_DIR)/final.odb
 gds-slice: $(SLICE_DIR)/final.gds
-views-slice: $(SLICE_VIEW_FILES)
 floorplan-top: $(TOP_DIR)/pdn.odb
 place-top: $(TOP_DIR)/place.odb
 cts-top: $(TOP_DIR)/cts.odb
@@ -102,6 +101,9 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/pku_top.lef $(TOP_VIEWS)/pku_top.v \
 .PRECIOUS: $(TOP_DIR)/views_%.sum
 .PHONY: views-top
 
+# Name the view targets after their file lists, since make expands a rule's prerequisites where it
+# reads the rule
+views-slice: $(SLICE_VIEW_FILES)
 views-top: $(TOP_VIEW_FILES)
 
 # One corner of one level: $(1) level, $(2) corner in lower case, $(3) in upper case, $(4) the
