@@ -22,8 +22,10 @@ report_stage_hold eco_start
 set start_hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 set hold_slack $start_hold
 
-# Leave the routed database as it is when nothing misses
-if {$start_setup >= 0 && $start_hold >= 0} {
+# Leave the routed database as it is when nothing misses. Hold counts as met only above the ECO's
+# own margin, because sign-off reads port hold paths up to 3 ps tighter than this timer (top-signoff-3).
+set eco_hold_margin 5
+if {$start_setup >= 0 && $start_hold >= $eco_hold_margin} {
   puts "eco: nothing to repair"
   report_utilization eco
   save_stage final
@@ -46,11 +48,10 @@ if {$start_setup < 0} {
   set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
 }
 
-# Repair only the ends that miss hold, with a small margin. The full margin of the clock tree stage
-# would pad some 2,000 ends that routing left a few ps short of it, and the detailed router then
-# could not clear the rerouted nets.
-set eco_hold_margin 2
-if {$hold_slack < 0} {
+# Repair only the ends below the ECO's hold margin. The full margin of the clock tree stage would pad
+# some 2,000 ends that routing left a few ps short of it, and the detailed router then could not
+# clear the rerouted nets.
+if {$hold_slack < $eco_hold_margin} {
   set hold_cells [read_list $tech_dir/hold_cells.txt]
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -97,7 +98,7 @@ foreach scene $repair_corners {
 # takes the slices' setup arcs 80 ps more pessimistic than their models give them, and the
 # rerouted nets can cost more than the repair gained.
 set final_setup [expr {1e12 * [sta::worst_slack_cmd max]}]
-if {$final_setup < $start_setup && $start_hold >= 0} {
+if {$final_setup < $start_setup && $start_hold >= $eco_hold_margin} {
   foreach suffix {odb def v} {
     file copy -force $level_dir/route.$suffix $level_dir/final.$suffix
   }
