@@ -72,3 +72,9 @@ Records
   global-route overflow that keeps the fix out
 - ``liberty-1.rst``: the slice's timing model against flat timing, the top's
   clock insertion delay and skew, and the port reference of flat sessions
+- ``corr-5.rst``: wire values from the extraction rules in a copy of the flow,
+  the port buffers kept through the repairs and the margin table derived
+  from both levels (corr-5, corr-5b)
+- ``corr-6.rst``: layer ranges that make the slice's global routes keep the
+  detailed router's layers, and what limits the wire-delay figure
+  (corr-6a to corr-6c)

@@ -33,3 +33,10 @@ top-pdn-3,2026-12-24,1934b12,pku_top,targeted sign-off (ir),,,,,,,"IR drop 1.01%
 top-pdn-4,2026-12-24,1934b12,pku_top,targeted sign-off (ir),,,,,,,"IR drop 1.61% VDD and 1.82% VSS with a bump on every fourth site (80), slices' power given as in top-pdn-2"
 top-pins-1,2026-12-24,87020dd,pku_top,global route (stopped),+4.8 (clock tree; flow timer),0,+8.1 (clock tree; flow timer),1,,,"scan_in[36] and scan_out[36] on the west strip; one gcell edge overflows at global route, so the fix is not taken in; floorplan check 17 and 13 pass; without the fix the run reproduces top-pdn-1"
 liberty-1,2026-12-24,df78bcf (layout of 7bc62c5),pku_top and pku_slice,"flat timing, slice model against flat timing, clock report and hand-off views of the final layouts",+5.7 (flat func SS),0,"+5.7 (flat func FF; -9.4 before the port reference fix)",,,,"model less flat slack at the slice pins at most -13.4 ps hold and -4.0 ps setup, model above flat by 1.8 ps setup and 3.5 ps hold at most; ck_core skew 41.1 ps at SS over both levels; hand-off abstract matches the pin table, keep-out and M8 and M9 straps"
+corr-5,2026-12-24,043eb24,pku_slice,GDS and sign-off timing and electrical,+2.1 (sign-off output setup func SS),,+11.0 (sign-off FF),0,0,5689 (60.1%),"margins clock tree 20 ps, global route 10 ps; flow timer -27.9 ps in mode flow; slack figure +15.2 ps"
+corr-5,2026-12-24,043eb24,pku_top,GDS,+15.6 extracted (flow timer),0,+6.8 (flow timer),0,0,89819 (with slices; 65.8%),"slack figure +41.2 ps (FAIL); sign-off not run"
+corr-5b,2026-12-24,a1277b8,pku_slice,GDS and sign-off timing and electrical,+6.1 (sign-off output setup func SS),,+11.0 (sign-off FF),0,0,5694 (60.1%),"margins clock tree 5 ps, global route 15 ps; flow timer -22.6 ps in mode flow; slack figure +0.1 ps; wire-delay medians 12.8 to 21.2%"
+corr-5b,2026-12-24,a1277b8,pku_top,GDS and sign-off timing and electrical,+54.0 (sign-off func SS),,+0.2 (sign-off FF),0,0,89975 (with slices; 65.9%),"slack figure +18.5 ps; wire-delay medians 16.3 to 23.8%; flat timing FAIL (hold -12.5 ps SS and -4.8 ps FF at the input ports)"
+corr-6a,2026-12-24,043eb24 with trial route scripts,pku_slice,detailed route and ECO,-28.5 (flow timer; mode flow),-127.1,+12.0,0,0,5691 (60.1%),"route adjustments M3 0.3 and M5 0; 34758 um of M3 guides left; not taken in"
+corr-6b,2026-12-24,043eb24 with trial route scripts,pku_slice,global route,,,,1 gcell (29),,,"route adjustments M3 0.4 and M5 0; stopped at overflow"
+corr-6c,2026-12-24,a1277b8 with trial route scripts,pku_slice,detailed route and ECO,-23.4 (flow timer; mode flow),-111.5,+12.0,0,0,5698 (60.2%),"layer range M4 to M6 for 2133 nets over 20 um; layers agree but wire-delay medians 13.9 to 23.0% (M5 15.6%); not taken in"
