@@ -7,6 +7,9 @@ BUILD_DIR ?= build
 TECH_DIR ?= $(BUILD_DIR)/tech
 OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
 
+# Name the design's macros for the technology setup
+DESIGN_MACROS := fakeram_256x128 fakeregfile_64x64
+
 SLICE_DIR := $(BUILD_DIR)/pku_slice
 TOP_DIR := $(BUILD_DIR)/pku_top
 SLICE_VIEWS := $(SLICE_DIR)/views

@@ -1,8 +1,8 @@
 #!/usr/bin/env tclsh
 # Technology setup
 
-if {[llength $argv] != 1} {
-  puts stderr "usage: tclsh flow/tech_setup.tcl OUT_DIR"
+if {[llength $argv] < 1} {
+  puts stderr "usage: tclsh flow/tech_setup.tcl OUT_DIR \[MACRO ...\]"
   exit 2
 }
 set out_dir [lindex $argv 0]
@@ -38,8 +38,8 @@ set corners {ss WC ff BC tt TC}
 set slow_voltage 0.63
 set slow_temperature 100
 
-# Name the macros of the design
-set macros {fakeram_256x128 fakeregfile_64x64}
+# Take the design's macros from the command line
+set macros [lrange $argv 1 end]
 
 # Repair hold with the slowest flavour
 set hold_tag R
@@ -229,7 +229,7 @@ set dont_use [lsearch -all -inline -not -glob $lines "#*"]
 # Bar SLVT from the clock tree
 write_list dont_use_clock.txt [match_cells {*_ASAP7_75t_SL}]
 
-# Bar the weakest drives from slice ports
+# Bar the weakest drives from partition ports
 write_list dont_use_ports.txt [match_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}]
 
 # List clock buffers and inverters, not SLVT and not barred
