@@ -23,7 +23,7 @@ SIGNOFF_CONFIG_DIR ?= signoff
 tech: $(TECH_FILES)
 
 $(TECH_FILES) &: flow/tech_setup.tcl
-	$(TCLSH) flow/tech_setup.tcl $(TECH_DIR)
+	$(TCLSH) flow/tech_setup.tcl $(TECH_DIR) $(DESIGN_MACROS)
 
 # Synthesize each level
 SYNTH_DEPS = tools/synth.tcl $(TECH_FILES) $(RTL_FILES)
