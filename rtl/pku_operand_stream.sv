@@ -144,8 +144,10 @@ module pku_operand_stream
   // Read bank words, or staging row pairs once the rotation has filled the slot
   assign read_want = read_ready & !read_staged;
   // A read at cycle d can be emitted from d+2, so it is due once only two
-  // rows are left to cover the wait
-  assign read_urgent = rows_ahead <= 5'd3;
+  // rows are left to cover the wait. It goes ahead of the rotation two
+  // cycles before that, because a held scale write can take its bank in
+  // the cycle after it was held.
+  assign read_urgent = rows_ahead <= 5'd4;
   assign read_critical = rows_ahead <= 5'd2;
   assign read_bank = read_address[0];
   assign read_row = read_address[8:1];

@@ -21,6 +21,8 @@ module pku_pack_control
   output logic [5:0]  write_op,
   output logic [15:0] write_row,
   output logic [15:0] write_scale_mask,
+  output logic [1:0]  write_spare,
+  input  logic [1:0]  write_hold,
   output logic        done
 );
 
@@ -243,6 +245,38 @@ module pku_pack_control
     end
   end
 
+  // Offer the sequencer a scale write that can wait one cycle
+  // A held scale write is due in the next cycle and takes its bank then, so
+  // it is offered only while no other write on that bank falls due in the
+  // next cycle and no other scale write would be pushed into the cycle of a
+  // due data write. The pack row bound holds either way.
+  logic [1:0] bank_due_next;
+
+  always_comb begin
+    bank_due_next = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      logic near;
+      near = (channel < 2) ? (now_age[channel] >= 3'(PACK_DEADLINE_AGE - 1))
+                           : (now_age[channel] >= 3'(PACK_SCALE_AGE - 1));
+      if (now_active[channel] && near && !(served[channel] && (rank[channel] == 2'd2))) begin
+        bank_due_next[now_address[channel][0]] = 1'b1;
+      end
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      write_spare[bank] = write_valid[bank] & (write_op[3*bank +: 3] == BANK_WRITE_SCALE)
+                        & !bank_due_next[bank];
+    end
+  end
+
+  // Keep a held scale write in its channel
+  logic taken [CHANNELS];
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      taken[channel] = served[channel] & !((channel >= 2) & write_hold[now_address[channel][0]]);
+    end
+  end
+
   // Age the channels
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,10 +288,10 @@ module pku_pack_control
       end
     end else begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        channel_active[channel] <= now_active[channel] & !served[channel];
+        channel_active[channel] <= now_active[channel] & !taken[channel];
       end
       for (int op = 0; op < 2; op++) begin
-        channel_groups[op] <= served[2+op] ? 8'd0 : now_groups[op];
+        channel_groups[op] <= taken[2+op] ? 8'd0 : now_groups[op];
       end
     end
   end
@@ -288,11 +322,11 @@ module pku_pack_control
       end
     end
     for (int channel = 0; channel < 2; channel++) begin
-      if (now_active[channel] && !served[channel] && (now_tag[channel] == done_pointer)) begin
+      if (now_active[channel] && !taken[channel] && (now_tag[channel] == done_pointer)) begin
         finish = 1'b0;
       end
     end
-    if (op_mx[done_pointer] && now_active[2+int'(done_pointer)] && !served[2+int'(done_pointer)]) begin
+    if (op_mx[done_pointer] && now_active[2+int'(done_pointer)] && !taken[2+int'(done_pointer)]) begin
       finish = 1'b0;
     end
     if (row_valid && (accept_pointer == done_pointer)) begin
@@ -337,7 +371,7 @@ module pku_pack_control
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        assert (!now_active[channel] || served[channel] || (now_age[channel] < 3'(PACK_DEADLINE_AGE)))
+        assert (!now_active[channel] || taken[channel] || (now_age[channel] < 3'(PACK_DEADLINE_AGE)))
           else $error("pack channel %0d missed the 8-cycle bound", channel);
       end
     end

@@ -80,6 +80,9 @@ module pku_sequencer
   logic [2:0]  land_format;
   logic [4:0]  land_row;
   logic [1:0]  pack_write;
+  logic [1:0]  pack_spare;
+  logic [1:0]  pack_hold;
+  logic [1:0]  pack_taken;
   logic [5:0]  pack_op;
   logic [15:0] pack_row;
   logic [15:0] pack_scale_mask;
@@ -103,6 +106,8 @@ module pku_sequencer
     .write_op        (pack_op),
     .write_row       (pack_row),
     .write_scale_mask(pack_scale_mask),
+    .write_spare     (pack_spare),
+    .write_hold      (pack_hold),
     .done            (pack_done)
   );
 
@@ -258,9 +263,10 @@ module pku_sequencer
   );
 
   // Allocate the bank cycles
-  // Pack writes come first. An operand read that would otherwise starve its
-  // output goes next, then the rotation, then early operand reads, then the
-  // NoC.
+  // Pack writes come first, but a scale write that can wait one cycle gives
+  // way to a critical operand read or a block read. An operand read that
+  // would otherwise starve its output goes next, then the rotation, then
+  // early operand reads, then the NoC.
   logic [1:0] free_after_pack;
   logic [1:0] free_after_urgent_a;
   logic [1:0] free_after_urgent;
@@ -295,8 +301,35 @@ module pku_sequencer
     noc_waiting_bank <= noc_bank;
   end
 
+  // Hold a spare scale write for a critical read or a block read
+  // A block read needs a set bank or both banks, and a rotator cycle lost
+  // while both operands read transposed tiles is never made up. The held
+  // write goes in the next cycle, when it is due.
+  logic [1:0] critical_need;
+  logic [1:0] rotation_need;
+
   always_comb begin
-    free_after_pack = ~pack_write;
+    critical_need = 2'b00;
+    for (int operand = 0; operand < 2; operand++) begin
+      if (read_want[operand] && read_critical[operand]) begin
+        critical_need[read_bank[operand]] = 1'b1;
+      end
+    end
+    rotation_need = 2'b00;
+    if (rotation_want && !rotation_either) begin
+      if (rotation_both) begin
+        rotation_need[0] = !pack_write[1] | pack_spare[1];
+        rotation_need[1] = !pack_write[0] | pack_spare[0];
+      end else begin
+        rotation_need[rotation_bank] = 1'b1;
+      end
+    end
+    pack_hold = pack_spare & (critical_need | rotation_need);
+    pack_taken = pack_write & ~pack_hold;
+  end
+
+  always_comb begin
+    free_after_pack = ~pack_taken;
 
     // Serve the operand closest to running dry first
     second_first = read_critical[1] & !read_critical[0];
@@ -359,7 +392,7 @@ module pku_sequencer
     bank_op = pack_op;
     bank_row = pack_row;
     for (int bank = 0; bank < 2; bank++) begin
-      if (!pack_write[bank]) begin
+      if (!pack_taken[bank]) begin
         bank_op[3*bank +: 3] = BANK_IDLE;
         for (int operand = 0; operand < 2; operand++) begin
           if (read_grant[operand] && (read_bank[operand] == 1'(bank))) begin
@@ -571,7 +604,7 @@ module pku_sequencer
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      bank_users[bank] = 3'(pack_write[bank]) + 3'(rotation_take[bank])
+      bank_users[bank] = 3'(pack_taken[bank]) + 3'(rotation_take[bank])
                        + 3'(noc_grant && (noc_bank == 1'(bank)));
       for (int operand = 0; operand < 2; operand++) begin
         bank_users[bank] = bank_users[bank] + 3'(read_grant[operand] && (read_bank[operand] == 1'(bank)));
