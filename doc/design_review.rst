@@ -151,16 +151,17 @@ and the specification alone.
        while the rotator is idle still starts at once, so the case itself
        keeps a gap of 34 cycles. Holding such a tile back cut the gap to 15
        but slowed the workload from 16.3 to 17.3 cycles per tile, so it was
-       not taken. In the steady state the rotator also falls behind while
+       not taken. In the steady state the rotator also fell behind while
        both operands read transposed tiles back to back, because pack writes
-       take the bank of a BF16 block's second read, and an FP8 block read
-       gets both banks only once in four cycles. This costs up to 14 rows at
-       seeds 2 to 8. Holding a scale write that has a cycle of slack for the
-       block read cut these losses from 56 to 20 rows over eight seeds, but
-       the held write delays plain reads, and the rate did not improve, so
-       it was not taken. **Open.**
+       took the bank of a BF16 block's second read, and an FP8 block read
+       got both banks only once in four cycles. A scale write that is not
+       yet due now gives way to a block read, which brought the worst of
+       seeds 1 to 60 from 18.772 to 16.516 cycles a tile. A tile still waits
+       about 20 cycles where its operand's staging slots are both full
+       while the other operand's tile takes the rotator (seeds 4 and 5,
+       16.280). **Open.**
      - bench run ``ordering`` prints ``transposed_gap_cycles``; the
-       workload run at seeds 2 to 8, by hand
+       workload run at seeds 2 to 60, by hand (run bench-tput-2)
    * - T3. The figure of 32 cycles for a transposed tile under full load
        holds only when successive MXFP8 pack tiles start on alternating
        banks. With an even pack stride the rotation can need 64.
@@ -209,12 +210,12 @@ and its lost rows were worked back to the bank allocation.
        loses one row, and the steady state reads 16.013 cycles a tile
        against 16.
      - low
-     - None yet. The rotation takes B's bank because the NoC waits on the
-       other one, which A's early read then takes. Letting the rotation
-       leave an early operand read its bank when it may take either moved
-       the losses elsewhere (16.215 at the same seed). Ignoring the NoC's
-       wait when an early read wants the other bank meets 16.000 at seed 1,
-       but the rotator then runs late at seeds 2, 3, 4 and 7 (16.281 on
-       average over seeds 1 to 8, against 16.114), so neither was taken.
-       **Open.**
-     - bench run ``workload`` prints ``unpack_cycles_per_tile``
+     - Fixed. A scale write that is not yet due gives way to a critical
+       operand read, and is written in the next cycle, when it is due.
+       Operand reads go ahead of the rotation from four rows ahead, because
+       the held write takes its bank in that next cycle. The steady state
+       reads 16.000 at seed 1. Changes of the rotation's bank choice alone
+       met 16.000 at seed 1 but slowed the other seeds, so they were not
+       taken.
+     - bench run ``workload`` prints ``unpack_cycles_per_tile``; the pack
+       row bound is checked by an assertion in every run

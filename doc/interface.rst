@@ -315,14 +315,15 @@ filled is written with the bytes it has, and the bytes of that word that no
 beat carried are written as zero. Beats of one word must therefore arrive
 together, with no beat of another word between them.
 
-========================================================  ==========================================
+========================================================  ==============================================================
 Requests that meet                                        Outcome
-========================================================  ==========================================
+========================================================  ==============================================================
 NoC write and a read of the same beat                     In request order
 NoC access to a tile that an unpack is reading            Free: each word gives old or new data
 NoC read of a tile that a pack is writing                 Free: each word gives old or new data
 Two operands and the NoC on one bank                      Pack first, then the operands, then the NoC
-========================================================  ==========================================
+Operand read that is due and a scale write that is not    The operand read, then the scale write in the next cycle
+========================================================  ==============================================================
 
 Registers
 ---------

@@ -377,3 +377,9 @@ fault of the specification either fixed or listed as open. A later change to
 ``rtl/`` needs a reason from a sign-off report, a review or a failing test,
 given in its commit message and in the run records, and the change is
 reviewed like any other change of the architecture.
+
+The bank allocation was changed after the freeze because the steady state of
+the workload run missed its goal (16.013 cycles a tile, run bench-tput-1). A
+scale write that is not yet due now gives way to a critical operand read or
+a block read, and operand reads go ahead of the rotation from four rows
+ahead (run bench-tput-2).
