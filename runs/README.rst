@@ -68,5 +68,5 @@ Records
 - ``signoff-5.rst``: the slice signed off again on the present GDS and bench
 - ``top-pdn-1.rst``: the top's M7 to M9 mesh derived from the slices' current,
   which closes the static IR drop (top-pdn-1 to top-pdn-4)
-- ``bench-tput-2.rst``: the lost rows of the steady state traced at eight
-  seeds, and five bank allocation changes that were not taken in
+- ``bench-tput-2.rst``: the held scale write and the earlier operand reads
+  that close the steady-state unpack goal (review items T7 and T2)

@@ -1,11 +1,13 @@
 Bank allocation for the steady-state rate (bench-tput-2)
 ========================================================
 
-The steady-state window of the workload run still reads 16.013 cycles a tile
-at seed 1 against the goal of 16, and 16.025 to 16.215 at seeds 2 to 8. The
-lost rows were traced at all eight seeds, and five changes of the bank
-allocation were simulated. None of them brought seed 1 to 16 without losing
-rows at other seeds, so the RTL is unchanged and the goal stays pending.
+The steady-state window of the workload run read 16.013 cycles a tile at
+seed 1 against the goal of 16 (run bench-tput-1), and up to 18.772 at other
+seeds. The lost rows were traced, and the bank allocation was changed in two
+ways. A scale write that is one cycle ahead of its due cycle now gives way to
+a critical operand read or a block read of the rotation, and operand reads
+go ahead of the rotation from four rows ahead instead of three. The steady
+state reads 16.000 at seed 1.
 
 Cause
 -----
@@ -17,30 +19,29 @@ means that the rotator was late (review item T2). A row lost while the
 stream reads a plain tile means that its bank read came late (review item
 T7).
 
-====  ==========  ====================  ===================
-Seed  Steady      Rows lost, rotator    Rows lost, plain
-                  late                  read late
-====  ==========  ====================  ===================
-1     16.013      0                     1
-2     16.177      12                    2
-3     16.101      8                     0
-4     16.025      0                     2
-5     16.215      14                    3
-6     16.215      14                    3
-7     16.075      2                     4
-8     16.088      6                     1
-====  ==========  ====================  ===================
+====  ======================  ==========================  =======================
+Seed  Steady, before          Rows lost, rotator late     Rows lost, plain read
+====  ======================  ==========================  =======================
+1     16.013                  0                           1
+2     16.177                  12                          2
+3     16.101                  8                           0
+4     16.025                  0                           2
+5     16.215                  14                          3
+6     16.215                  14                          3
+7     16.075                  2                           4
+8     16.088                  6                           1
+====  ======================  ==========================  =======================
 
 Most of the loss is the rotator's. While both operands read transposed tiles
 back to back, the rotator must carry two tiles in 32 cycles, so a block read
 that does not get its bank is never made up. A BF16 block's second read needs
 a set bank, and a pack write takes that bank in about one cycle of four. An
-FP8 block read needs both banks, is followed by a cycle without a block read,
-and the data and scale writes of each MXFP8 row group fill the next two
-cycles, so it gets both banks once in four cycles and an FP8 tile takes about
-32 cycles instead of 16. The trace at seed 6 shows the FP8 case (``pw`` pack
-writes by bank, bank 1 first, ``take`` the rotation's banks, ``ra`` rows
-ahead of A and B)::
+FP8 block read needs both banks and is followed by a cycle without a block
+read, while the data and scale writes of each MXFP8 row group fill two
+consecutive cycles. It therefore gets both banks once in four cycles, and an
+FP8 tile takes about 32 cycles instead of 16. The trace at seed 6 shows the
+FP8 case (``pw`` pack writes by bank, bank 1 first, ``take`` the rotation's
+banks, ``ra`` rows ahead of A and B)::
 
     6832  pw00  take11  ra8/4
     6833  pw00  take00  ra7/3
@@ -48,103 +49,179 @@ ahead of A and B)::
     6835  pw10  take00  ra9/5
     6836  pw00  take11  ra8/4
 
-The one row lost at seed 1 is the case of bench-tput-1. The rotation takes
-operand B's bank for its free first read, because the NoC waits on the other
-bank, although operand A's early read takes that bank before the NoC does.
+The one row lost at seed 1 is the case of bench-tput-1, where the rotation
+and the two writes of one row group take operand B's bank in three
+consecutive cycles.
 
-Changes tried
--------------
+Fix
+---
 
-Each change was simulated on a copy of the RTL in the worktree and the
-workload run was made by hand at seeds 1 to 8. Every run passed its checks,
-the pack row bound included, apart from the end-of-run register check noted
-below.
+The scale write of an MXFP8 row group goes one cycle before it is due, so
+that a data write on its bank can push it back. When no other write on that
+bank falls due in the next cycle, and no other scale write is three or more
+cycles old, the pack control now offers that write as spare. The sequencer holds a
+spare write for one cycle when a critical operand read or a block read needs
+its bank, and it is then written in its due cycle. The second condition was
+added after a first version broke the pack row bound at seeds 1 and 3 in the
+even-stride window, where the held write pushed the next tile's scale write
+into the cycle of a due data write. The sequencer's assertion stopped those
+runs.
 
-- **NoC hint** (T7). The rotation follows the NoC's waiting bank only when no
-  early operand read wants the other bank.
-- **Held scale write** (T2). A scale write that is one cycle ahead of its due
-  cycle is held for one cycle when a critical operand read or a block read
-  needs its bank. It is held only while no other write on that bank falls
-  due in the next cycle and no other scale write is at age 3, because the
-  held write then pushes that one into a cycle with a data write. A first
-  version without the second condition broke the pack row bound at seeds 1
-  and 3 in the even-stride window, and the sequencer's assertion stopped the
-  run.
-- **Held, not before urgent reads**. As above, but a block read does not
-  hold a scale write whose bank an urgent operand read wants.
-- **Held with pack look-ahead**. The held scale write together with a BF16
-  block's free first read placed on the bank that a pack write will take in
-  the next cycle, so that the second read avoids it.
-- **Held with the NoC hint**. The first two changes together.
+A held write takes its bank in the next cycle, which no read can take from
+it, so a plain read that had one cycle of slack lost its row instead. Operand
+reads therefore go ahead of the rotation from four rows ahead. The held
+write alone brought the average over seeds 1 to 30 from 16.288 to 16.151 but
+read 16.075 at seed 1, and the earlier reads alone made the average worse
+(16.456). Together they read 16.000 at seed 1 and 16.120 on average.
 
-Steady-state figures by seed (cycles a tile, pack 32.000 in every run):
+Figures
+-------
 
-=============================  ======  ======  ======  ======  ======  ======  ======  ======  ======
-Variant                        1       2       3       4       5       6       7       8       mean
-=============================  ======  ======  ======  ======  ======  ======  ======  ======  ======
-RTL as on main                 16.013  16.177  16.101  16.025  16.215  16.215  16.075  16.088  16.114
-NoC hint                       16.000  16.371  16.241  16.306  16.215  16.126  16.898  16.088  16.281
-Held scale write               16.075  16.151  16.126  16.126  16.215  16.038  16.164  16.063  16.120
-Held, not before urgent reads  16.038  16.075  16.164  16.151  16.543  16.038  16.267  16.164  16.180
-Held with pack look-ahead      16.319  16.063  16.101  16.088  16.038  16.075  16.013  16.088  16.098
-Held with the NoC hint         16.038  16.164  16.267  16.215  16.000  16.050  16.164  16.075  16.122
-=============================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+The figures at seed 1 come from the bench (``build/so_top_fn``). Those at
+other seeds come from the workload run by hand, with the simulator that
+sign-off uses and the same build options.
 
-Figures at seed 1, the bench's seed:
+======================================  ==========  ==========
+Figure at seed 1                        before      after
+======================================  ==========  ==========
+``unpack_cycles_per_tile``              16.013      16.000
+``unpack_cycles_per_tile_mixed``        16.358      16.228
+``unpack_cycles_per_tile_even_stride``  16.126      16.000
+``pack_cycles_per_tile``                32.000      32.000
+``transposed_gap_cycles``               34          35
+======================================  ==========  ==========
 
-=============================  ==========  ===========  ===========
-Variant                        steady      mixed        even stride
-=============================  ==========  ===========  ===========
-RTL as on main                 16.013      16.358       16.126
-NoC hint                       16.000      16.358       16.543
-Held scale write               16.075      16.371       16.038
-Held, not before urgent reads  16.038      16.384       16.254
-Held with pack look-ahead      16.319      16.463       16.215
-Held with the NoC hint         16.038      16.529       16.025
-=============================  ==========  ===========  ===========
+=====  ================  ================  ================
+Seed   Steady            Mixed             Even stride
+       before, after     before, after     before, after
+=====  ================  ================  ================
+2      16.177, 16.038    16.996, 16.773    16.241, 16.101
+3      16.101, 16.088    16.732, 16.371    16.319, 16.025
+4      16.025, 16.280    16.397, 16.228    16.940, 16.570
+5      16.215, 16.280    16.384, 16.126    17.283, 16.000
+6      16.215, 16.013    16.954, 16.529    16.000, 16.000
+7      16.075, 16.000    16.384, 16.610    16.664, 16.190
+8      16.088, 16.126    16.306, 16.319    16.215, 16.345
+=====  ================  ================  ================
 
-The NoC hint alone removes the row at seed 1 and meets the goal there, but it
-moves the rotation's first reads, and at seeds 2, 3, 4 and 7 the rotator then
-runs late (158 rows lost to it over the eight seeds, against 56). It was not
-taken, because it passes the bench's seed while the rate at the other seeds
-falls. The held scale write cuts the rows lost to the rotator from 56 to 20,
-but the held write takes its bank in the next cycle from plain reads, whose
-losses rise from 16 to 53 rows, so the rate does not improve. It also brought
-the even-stride window to between 16.000 and 16.556 at every seed, against
-16.000 to 17.283 on main. A held write costs the plain reads a cycle that
-they need because an urgent read cannot wait, and excluding those cases
-brought the rotator's losses back (69 rows).
+Over seeds 1 to 60 the steady state averages 16.138 against 16.364, its worst
+seed reads 16.516 against 18.772, and 15 seeds read 16.000 against 2. The
+even-stride window averages 16.214 against 16.483, and the mixed window
+16.445 against 16.573. Pack reads 32.000 at every seed.
 
-Every variant moves the loss between the rotator and the plain reads rather
-than removing it, because in the cycles where the rotator, the plain reads
-and the MXFP8 writes meet, none of them has a cycle to spare. A fix needs
-slack that the allocation can use, for example a fourth lane buffer for each
-operand, so that a plain read can give way for a cycle, or an FP8 block read
-that does not need both banks in one cycle. Both change the datapath, and
-neither was tried.
+Other changes simulated
+-----------------------
+
+These were run at seeds 1 to 30 and not taken (steady-state averages; 16.288
+before any change):
+
+=====================================================  ========  =======
+Change                                                 seed 1    average
+=====================================================  ========  =======
+The rotation ignores the NoC's waiting bank when an    16.000    16.386
+early operand read wants the other bank (T7 alone)
+Held scale write alone                                 16.075    16.151
+Operand reads ahead of the rotation at four rows       16.013    16.456
+alone
+Held scale write, reads ahead at five rows             16.126    16.266
+Held scale write for a block read only when no         16.038    16.154
+urgent read wants its bank
+Held scale write and a BF16 block's first read on the  16.319    16.139
+bank of the next pack write
+Held scale write, with eager reads ordered by rows     16.075    16.148
+ahead
+Held scale write for a block read only when its tile   16.013    16.141
+is read next or is being read
+Held scale write with the NoC change of T7             16.038    16.195
+=====================================================  ========  =======
+
+Remaining losses
+----------------
+
+After the change, the rows lost at seeds 1 to 8 are almost all the
+rotator's (60 rows waiting for staging, 2 plain). At seeds 4 and 5 one
+operand reads transposed tiles back to back while both of its staging slots
+are full, so its next job cannot start. The other operand's transposed tile
+takes the rotator in that time, and the first operand then waits about 20
+cycles. This is the case of review item T2, which stays open.
 
 Verification
 ------------
 
-``signoff run signoff/pku_top.toml --only lock,design,bench -j 3 --out
-build/so_top_bench`` on this branch, with the RTL unchanged::
+Both levels were run through the function checks of sign-off, with
+``signoff run SIGNOFF_FILE --only lock,design,bench,coverage,mutants -j 3``
+(``build/so_top_fn`` and ``build/so_slice_fn``). Lock is not applicable in
+this checkout, because it has no locked limits beside it.
 
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  bench        16 of 16 items passed, 30 s
-    figures: ... bench_unpack_cycles_per_tile=16.013 ...
-             bench_unpack_cycles_per_tile_even_stride=16.126 ...
+=================  ======================  ======================
+Check              pku_top                 pku_slice
+=================  ======================  ======================
+bench              16 of 16 pass           9 of 9 pass
+coverage           lines 100%, branches    lines 100%, branches
+                   100%                    100%
+mutants, all       27 of 30 (90%)          29 of 30 (96.7%)
+mutants, control   17 of 20 (85%)          18 of 20 (90%)
+=================  ======================  ======================
 
-Because no RTL change is taken in, coverage, mutants, the unit tests, the
-flow and timing sign-off were not run for this record.
+The survivors are the nine of the mutants-2 record (15, 20, 27, 90, 93 and
+100 at the top, 0, 97 and 108 in the slice), and none lies in the changed
+logic. At the top they are a constant bit of the format clamp in
+``pku_pkg``, the operand FIFO gate enable of ``pku_me_port`` stuck at 1, a
+slice's staging read enable stuck at 1, and three reset values in the
+sequencer and rotation control (``rotate_valid``, ``filling``,
+``read_valid``). In the slice they are a pack lane word gate enable, the
+staging read enable and a pack lane reset stage. ``make units-all`` passed
+all nine unit testbenches.
+
+Both levels were then built to GDS (``make gds-top views-slice
+BUILD_DIR=build``, 13.5 minutes), and timed with ``signoff run SIGNOFF_FILE
+--only timing -j 3`` (``build/so_slice_timing`` and ``build/so_top_timing``).
+The slice's RTL did not change, and its figures are those of signoff-5.
+
+Worst slack by mode and corner, in ps. The slice's figures are from
+``report.json``. The top's are read from the setup and hold reports of its
+run, whose slack check passed (42 of 42 items), as did parasitics,
+electrical and corners. Its clocks, sdc, constrained and exceptions checks
+had not finished when this record was written, so the run has no
+``report.json`` yet and those four are unchecked.
+
+=========  ======  ============================  ======================
+Level      Mode    Setup SS / TT / FF            Hold SS / TT / FF
+=========  ======  ============================  ======================
+pku_slice  func    +3.7 / +77.1 / +117.1         +23.5 / +18.4 / +11.3
+pku_slice  shift   +5752.9 / +5829.1 / +5866.4   +23.5 / +18.4 / +11.3
+pku_top    func    +11.3 / +150.4 / +217.7       +12.7 / +12.0 / +6.0
+pku_top    shift   +134.6 / +383.2 / +524.6      +12.7 / +12.0 / +6.0
+=========  ======  ============================  ======================
+
+The slice's worst setup path is still its output margin (``exp_slice[4]``,
++3.7 ps at SS, registers +11.9 ps). The top's worst setup path runs from the
+input port ``ptr_in_upd_valid`` into the command unit, and no path of the
+sequencer is among the worst reported, so the longer allocation chain did
+not reach the top's limit. The top read +22.2 ps setup and +1.7 ps hold by
+the flow's timer in run top-pdn-1, and +10.6 ps and +4.4 ps here, where the
+timing ECO had nothing to repair.
 
 Not met and not checked
 -----------------------
 
-The goal ``bench_unpack_cycles_per_tile`` at most 16 is still missed and
-stays pending. The figures at seeds 2 to 8 and of the variants come from
-runs by hand of the workload run, outside the bench, with the simulator that
-sign-off uses, and were not checked by sign-off. The end-of-run check of the
-workload run at seed 6 on main (``CB2_STATE`` reads 1 after the run) still
-fails, and the held write with the NoC hint failed the same check at seed 5.
-That was not diagnosed. The variants were not synthesized, so their timing is
-unknown.
+The goal is met at seed 1 with no margin, since 16.000 means that no row
+was lost in the window. Seeds 4, 5 and 8 read worse than before (16.280,
+16.280 and 16.126 against 16.025, 16.215 and 16.088), and the ordering run's
+``transposed_gap_cycles`` reads 35 against 34. The figures at seeds 2 to 60
+come from runs by hand outside the bench and were not checked by sign-off.
+
+The end-of-run register check of the workload run (``CB2_STATE`` reads 1
+after the mixed window) fails at 5 of seeds 1 to 60 after the change and at
+6 before it. It fails at none of the bench's seeds, and it was not
+diagnosed.
+
+``make views-slice`` builds nothing, because its rule in the flow's makefile
+comes before the list of view files that it names. The first timing run of
+the top therefore failed on the missing TT view of the slice. The views were
+then built by naming their files, and the timing run was repeated.
+
+The top's timing run had not finished its clocks, sdc, constrained and
+exceptions checks when this record was written. No whole sign-off was run,
+so equivalence, the netlist simulations, the
+layout checks, power and IR drop of the new top were not checked.
