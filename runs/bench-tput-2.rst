@@ -223,5 +223,5 @@ then built by naming their files, and the timing run was repeated.
 
 The top's timing run had not finished its clocks, sdc, constrained and
 exceptions checks when this record was written. No whole sign-off was run,
-so equivalence, the netlist simulations, the
-layout checks, power and IR drop of the new top were not checked.
+so equivalence, the netlist simulations, the layout checks, power and IR
+drop of the new top were not checked.
