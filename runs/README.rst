@@ -78,3 +78,5 @@ Records
 - ``corr-6.rst``: layer ranges that make the slice's global routes keep the
   detailed router's layers, and what limits the wire-delay figure
   (corr-6a to corr-6c)
+- ``bench-tput-2.rst``: the held scale write and the earlier operand reads
+  that close the steady-state unpack goal (review items T7 and T2)

@@ -40,3 +40,4 @@ corr-5b,2026-12-24,a1277b8,pku_top,GDS and sign-off timing and electrical,+54.0 
 corr-6a,2026-12-24,043eb24 with trial route scripts,pku_slice,detailed route and ECO,-28.5 (flow timer; mode flow),-127.1,+12.0,0,0,5691 (60.1%),"route adjustments M3 0.3 and M5 0; 34758 um of M3 guides left; not taken in"
 corr-6b,2026-12-24,043eb24 with trial route scripts,pku_slice,global route,,,,1 gcell (29),,,"route adjustments M3 0.4 and M5 0; stopped at overflow"
 corr-6c,2026-12-24,a1277b8 with trial route scripts,pku_slice,detailed route and ECO,-23.4 (flow timer; mode flow),-111.5,+12.0,0,0,5698 (60.2%),"layer range M4 to M6 for 2133 nets over 20 um; layers agree but wire-delay medians 13.9 to 23.0% (M5 15.6%); not taken in"
+bench-tput-2,2026-12-24,1e3c116,pku_top and pku_slice,"function checks, GDS of both levels and timing sign-off","top +11.3 (func SS, sign-off reports); slice +3.7 (func SS outputs)",,"top +6.0 (FF); slice +11.3 (FF)",,,,"held scale write and operand reads ahead of the rotation at four rows: steady state 16.000 at seed 1 (bench), mixed 16.228, even stride 16.000; seeds 1 to 60 average 16.138 against 16.364; top mutants 27 of 30, slice 29 of 30; coverage 100%"
