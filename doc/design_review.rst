@@ -167,8 +167,8 @@ and the specification alone.
        banks. With an even pack stride the rotation can need 64.
      - low
      - The interface page requires an odd stride for an MXFP8 pack buffer.
-       At a stride of 10 the steady state runs at 16.126 cycles a tile,
-       against 16.013 at 9.
+       With the bank allocation of bench-tput-2 the steady state runs at
+       16.000 cycles a tile at both a stride of 9 and a stride of 10.
      - bench run ``workload`` prints ``unpack_cycles_per_tile_even_stride``
    * - T4. ``CBn_CONF.depth`` has 6 bits, while the slot fields have 5, so a
        depth above 32 reaches slots that no NoC request can address.
