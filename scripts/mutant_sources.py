@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Mutated source copies"""
+
+import argparse
+import pathlib
+import sys
+
+# Each mutant of the sign-off check as an edit of one RTL file. The edit
+# changes exactly the operator, constant or register of the check's change
+# line, and every other instance of the module stays as it is where the
+# check's mutant is in one generate branch only.
+MUTANTS = {
+    "top15": (
+        "rtl/pku_transpose_lane.sv",
+        "assign format = unpack_source(beat_format);",
+        "assign format = (beat_format > FORMAT_MXFP8) ? FORMAT_MXFP8 : beat_format;",
+        "bit 2 of the reserved-format clamp constant inverted (FORMAT_BF16 becomes 4)",
+    ),
+    "top20": (
+        "rtl/pku_me_port.sv",
+        ".enable     (arrive_valid[operand] | fifo_valid[operand] | !rst_n),",
+        ".enable     ((operand == 0) ? 1'b1 : (arrive_valid[operand] | fifo_valid[operand] | !rst_n)),",
+        "operand A skid FIFO clock gate enable stuck at 1",
+    ),
+    "top27": (
+        "rtl/pku_transpose_lane.sv",
+        ".read_enable  (stage_read_valid),",
+        ".read_enable  ((macro == 1) ? 1'b1 : stage_read_valid),",
+        "read enable of staging macro 1 stuck at 1",
+    ),
+    "top93": (
+        "rtl/pku_rotation_control.sv",
+        "    if (!rst_n) begin\n      filling[0] <= '0;\n      filling[1] <= '0;\n"
+        "      complete[0] <= '0;\n      complete[1] <= '0;\n    end else begin\n",
+        "    if (rst_n) begin\n      filling[0] <= '0;\n    end\n"
+        "    if (!rst_n) begin\n      filling[1] <= '0;\n"
+        "      complete[0] <= '0;\n      complete[1] <= '0;\n    end else begin\n",
+        "operand A filling flags cleared in every cycle outside reset and kept in reset",
+    ),
+    "slice0": (
+        "rtl/pku_pack_lane.sv",
+        ".enable     (active & (active_register == 1'(index))),",
+        ".enable     ((index == 1) ? active : (active & (active_register == 1'(index)))),",
+        "word 1 clock gate enable follows active alone",
+    ),
+    "slice97": (
+        "rtl/pku_slice.sv",
+        ".stage_read_valid   (stage_read_valid),",
+        ".stage_read_valid   (1'b1),",
+        "staging read enable stuck at 1",
+    ),
+    "slice97_lane": (
+        "rtl/pku_transpose_lane.sv",
+        ".read_enable  (stage_read_valid),",
+        ".read_enable  (1'b1),",
+        "staging read enable stuck at 1 in both macros, the only load of the slice's stage_read_valid",
+    ),
+    "slice108": (
+        "rtl/pku_pack_lane.sv",
+        "    if (!rst_n) begin\n      input_valid <= 1'b0;\n    end else begin\n"
+        "      input_valid <= row_in_valid;\n    end\n",
+        "    input_valid <= row_in_valid;\n",
+        "pack lane input_valid without its reset",
+    ),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the mutated copy of one RTL file")
+    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser.add_argument("out_dir")
+    arguments = parser.parse_args()
+
+    path, old, new, change = MUTANTS[arguments.mutant]
+    text = pathlib.Path(path).read_text()
+    count = text.count(old)
+    if count != 1:
+        sys.exit(f"mutant_sources: {arguments.mutant}: the original text occurs {count} times in {path}")
+
+    out_dir = pathlib.Path(arguments.out_dir)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    target = out_dir / pathlib.Path(path).name
+    target.write_text(text.replace(old, new))
+    print(f"mutant_sources: {arguments.mutant}: {change}, written to {target}")
+    print(path)
+
+
+if __name__ == "__main__":
+    main()
