@@ -68,6 +68,20 @@ early-slice: $(BUILD_DIR)/pku_slice/synth.v
 early-top: $(BUILD_DIR)/pku_top/synth.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_DIR)/pku_top.toml -j 4 --early $(BUILD_DIR)/pku_top/synth.v --out $(BUILD_DIR)/signoff_early/pku_top
 
+# Prove the surviving mutants of tests/cases/mutant_proofs/proofs.txt, one
+# after another, and fail if any line misses its expected result
+MUTANT_PROOFS := tests/cases/mutant_proofs/proofs.txt
+
+.PHONY: mutant-proofs
+mutant-proofs: $(TECH_FILES) tools/mutant_proof.sh tools/mutant_synth.tcl scripts/mutant_sources.py $(MUTANT_PROOFS)
+	@failed=0; \
+	for proof in $$(grep -v '^#' $(MUTANT_PROOFS) | awk '{print $$1}'); do \
+	  GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) TECH_DIR=$(TECH_DIR) tools/mutant_proof.sh $$proof $(BUILD_DIR) \
+	    || failed=$$((failed + 1)); \
+	done; \
+	echo "mutant-proofs: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Tool-neutral name of the equivalence step
 .PHONY: equiv-slice
 equiv-slice: eqcheck-slice
