@@ -68,3 +68,5 @@ Records
 - ``signoff-5.rst``: the slice signed off again on the present GDS and bench
 - ``top-pdn-1.rst``: the top's M7 to M9 mesh derived from the slices' current,
   which closes the static IR drop (top-pdn-1 to top-pdn-4)
+- ``mutants-3.rst``: proofs of the surviving mutants in stated scopes, and
+  the four that stay open

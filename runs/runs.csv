@@ -28,3 +28,4 @@ corr-3,2026-12-24,copy of the flow (not taken in),pku_slice and pku_top,eco (bot
 corr-4,2026-12-24,copy of the flow with a 15 ps global route margin (not taken in),pku_slice and pku_top,GDS of both levels,slice -1.6 (output setup func SS; sign-off timing); top +31.9 extracted (flow timer),,slice +11.4 (FF),0,,,global route margin 15 ps; wire-delay medians slice 12.6 to 19.2% and top 15.3 to 22.6%; routed WNS lands +6.5 ps (slice) and +32.4 ps (top) from the post-tree prediction (top FAIL); slice port buffer missing on rot_receive_valid; top sign-off timing not finished in this session
 signoff-5,2026-12-24,aa9773b,pku_slice,whole sign-off of the layout of route-3 (same DEF) on the present GDS,+3.7 (func SS outputs; registers +11.9; shift +5752.9),,+11.3 (FF; SS +23.5),,0 (drc pass),2371 (standard cells),SIGNOFF PASS: 28 passed and 6 not applicable; power 41.58 mW; IR drop 0.66%; recorded to runs/signoff.csv
 top-pdn-1,2026-12-24,1934b12,pku_top,GDS with the M7 to M9 mesh over the slices,+22.2 (flow timer after the ECO; global route -15.4),,+1.7 (flow timer),0,0 router violations; DRC pass,,IR drop 1.07% VDD and 1.12% VSS with the slices' power (358.2 mW) against 2%; grid and routing checks pass; slice power given by hand in a copy of the configuration; timing sign-off not run
+mutants-3,2026-12-24,7fc0ee6,pku_top and pku_slice,"mutant check (design, bench, coverage, mutants) and proofs of the survivors",,,,,,,"check unchanged: top 27 of 30 and 17 of 20, slice 29 of 30 and 18 of 20; proved in stated scopes: top 15, 20, 27 and slice 97, 108; open: top 90, 93, 100 and slice 0"
