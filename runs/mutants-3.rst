@@ -41,19 +41,19 @@ equivalence check and one for ``pdr``.
 =========  ==============================  ============================================  ==============  ===============================
 Mutant     Scope (wrapper)                 Rule of the wrapper                           Method, time    Result
 =========  ==============================  ============================================  ==============  ===============================
-top 15     transpose lane                  a beat carries a format of 0 to 4, since the  equivalence,    EQUIVALENT; free inputs
-           (``transpose_lane_formats``)    command unit issues an unpack with            6 s             NOT EQUIVALENT (4 s)
+top 15     transpose lane                  a beat carries a format of 0 to 4, since the  equivalence,    EQUIVALENT, and NOT
+           (``transpose_lane_formats``)    command unit issues an unpack with            6 s             EQUIVALENT with free inputs (4 s)
                                            ``unpack_source`` of the stored format
-top 20     operand port                    an operand row arrives only while its FIFO    equivalence,    EQUIVALENT; free inputs
-           (``me_port_credit``)            holds fewer than five rows or pops in the     341 s           NOT EQUIVALENT (22 s)
+top 20     operand port                    an operand row arrives only while its FIFO    equivalence,    EQUIVALENT, and NOT
+           (``me_port_credit``)            holds fewer than five rows or pops in the     341 s           EQUIVALENT with free inputs (22 s)
                                            same cycle, the rule that the FIFO asserts
 top 27     transpose lane and both unpack  an unpack lane loads from staging only in     miter, 155 s    proved
            lanes (``staging_loads``)       the cycle after a staging read, as the
                                            sequencer orders them
-slice 97   the same                        the same                                      miter, 201 s    proved; transpose lane alone
-                                                                                                         differs (91 s)
-slice 108  pack lane (``pack_lane_rows``)  no row in the cycle after a reset cycle, and  miter, 82 s     proved; free inputs differ in
-                                           a landing two cycles after its row with the                   frame 7
+slice 97   the same                        the same                                      miter, 201 s    proved, and the transpose lane
+                                                                                                         alone differs (91 s)
+slice 108  pack lane (``pack_lane_rows``)  no row in the cycle after a reset cycle, and  miter, 82 s     proved, and free inputs differ
+                                           a landing two cycles after its row with the                   in frame 7
                                            reset high in the two cycles before it
 slice 0    pack control, pack lane and     two pack operations in flight with pack       miter, 900 s    no answer (frame 28 reached)
            bank schedule of slice 0        formats, rows only while the port is ready,
