@@ -55,7 +55,7 @@ slice 97   the same                        the same                             
 slice 108  pack lane (``pack_lane_rows``)  no row in the cycle after a reset cycle, and  miter, 82 s     proved, and free inputs differ
                                            a landing two cycles after its row with the                   in frame 7
                                            reset high in the two cycles before it
-slice 0    pack control, pack lane and     two pack operations in flight with pack       miter, 900 s    no answer (frame 28 reached)
+slice 0    pack control, pack lane and     two pack operations in flight with pack       miter, 2400 s   no answer (frame 31 reached)
            bank schedule of slice 0        formats, rows only while the port is ready,
            (``pack_writes``)               the sequencer's and slice's command
                                            registers
@@ -105,9 +105,12 @@ What gave no answer
   first slice run for 108 showed a difference at a bank's write data pin,
   because that wrapper still let a landing follow a one-cycle reset. That
   wrapper and the slice wrapper for 97 were dropped for the smaller scopes.
-- Slice 0: ``pdr`` reached frame 28 (14 clock cycles) with no difference and
-  no proof in 900 s. A first version of the wrapper, without the issue and
-  ready rules, gave a difference in frame 21. That trace was not read.
+- Slice 0: ``pdr`` reached frame 28 in 900 s and frame 31 (15 clock cycles)
+  in 2400 s, with no difference and no proof. A bounded search (``bmc3``)
+  reached frame 20 with no difference and was stopped. A pack operation takes 32
+  rows and up to 8 cycles more, so these depths cover only the first words
+  of a tile. A first version of the wrapper, without the issue and ready
+  rules, gave a difference in frame 21. That trace was not read.
 - Top 93 on the top with the slices as black boxes: no relation found in
   728 s. The mutant keeps operand A's ``filling`` flag for one cycle after a
   job starts, and the command unit's limit of two transposed operations per
