@@ -80,3 +80,5 @@ Records
   (corr-6a to corr-6c)
 - ``bench-tput-2.rst``: the held scale write and the earlier operand reads
   that close the steady-state unpack goal (review items T7 and T2)
+- ``mutants-3.rst``: proofs of the surviving mutants in stated scopes, and
+  the four that stay open
