@@ -263,12 +263,58 @@ check counts no power for the slices and reads about 0.39%, which is the
 top's own cells alone. Give the slice's power in ``[power]`` as
 ``macro_mw.pku_slice`` in that case, or sign the slice off again.
 
-Setup margins
--------------
+Technology setup and margins
+----------------------------
+
+The technology setup is written at build time from the installed kit by
+``flow/tech_setup.tcl``, and nothing in it names this design. ``make tech``
+runs it into ``build/tech`` with the design's macros, which
+``DESIGN_MACROS`` in ``flow/flow.mk`` names. A next block runs it the same
+way with its own macros, or by hand::
+
+    tclsh flow/tech_setup.tcl OUT_DIR fakeram_256x128 fakeregfile_64x64
+
+It needs ``FLOW_HOME`` and ``PDK_ROOT`` in the environment, and it stops on
+any missing kit file, so that no partial setup is used. Every file it writes
+starts with a line that names its generator and the kit folder.
+
+=======================  ===================================================
+File                     Contents
+=======================  ===================================================
+``libs_ss.txt``,         the cell Liberty files of each corner, with the
+``libs_tt.txt``,         corner's voltage and temperature in the first line
+``libs_ff.txt``
+``lefs.txt``             the technology LEF and the cell LEFs
+``macro_libs.txt``,      the macros' Liberty (typical only) and LEF files
+``macro_lefs.txt``
+``dont_use.txt``         cells that no stage may place: the kit's own list,
+                         the Q-output flops that have no scan twin, and the
+                         flops and latches of every flavour but LVT, so that
+                         the scan swap finds one flop type
+``dont_use_clock.txt``   every SLVT cell, barred from the clock tree to
+                         keep its leakage and its spread off the tree
+``dont_use_ports.txt``   the weakest drives (``x1p`` and ``xp`` sizes),
+                         barred as port drivers of a partition, because a
+                         port's load is not known inside the partition
+``clock_cells.txt``      buffers and inverters that the clock tree may use,
+                         neither SLVT nor barred
+``hold_cells.txt``       the cells that hold repair may insert, in the
+                         slowest flavour
+``layer_rc.tcl``         per-layer wire resistance and capacitance for the
+                         estimates, from the platform, and from the
+                         extraction rules where the platform has none
+=======================  ===================================================
+
+The lists only remove cells or tighten the use of others, as the
+specification requires. The wire values are still the platform's on M2 to
+M7. Values derived from the kit's extraction rules were tried on a copy of
+the flow (runs corr-3 to corr-6) and are not taken in, because the top's
+flat hold then missed at its input ports.
 
 The flow repairs timing at placement, after the clock tree and in the ECO
-stage, and not at global route. The margins by stage are the same at both
-levels, so a next block can take the table as it stands.
+stage, and not at global route. The margins are set in each level's
+``settings.tcl`` and are the same at both levels except the top's ECO hold
+margin.
 
 ==============  ===================  ==================  ==============================
 Stage           Setup margin         Hold margin         Corners
@@ -276,14 +322,22 @@ Stage           Setup margin         Hold margin         Corners
 placement       0 ps, ideal clocks   none                SS
 clock tree      10 ps                10 ps               SS and FF in one session
 global route    no repair            no repair           estimate only
-ECO             10 ps                10 ps (top: 2 ps)   SS and FF on extracted wires
+ECO             10 ps                10 ps (top: 5 ps)   SS and FF on extracted wires
 ==============  ===================  ==================  ==============================
 
-The top's ECO pads hold by 2 ps only, because the full 10 ps padded some
-2,000 ends that routing left a few picoseconds short, and the router could
-not then clear the rerouted nets. With these margins the extracted
-post-route WNS landed 10.4 ps (slice) and 0.4 ps (top) from the clock-tree
-stage's WNS less its margin, within the 30 ps that the requirements allow.
+The clock tree margin of 10 ps covers the loss from the clock tree stage to
+the routed layout. The extracted post-route WNS landed 10.4 ps (slice) and
+0.4 ps (top) from the clock tree stage's WNS less its margin (run corr-2),
+within the 30 ps of the specification. The top's ECO repairs hold below
+5 ps. Sign-off read a port hold path 3 ps tighter than the flow's timer
+(top-signoff-3), and the full 10 ps would pad some 2,000 ends that routing
+left a few picoseconds short, after which the router could not clear the
+rerouted nets.
+
+A margin for placement and for global route, derived from the stage shifts
+of both levels and kept in one table that the flow reads, was tried on a
+copy of the flow (runs corr-5 and corr-5b, placement 0, clock tree 5, global
+route 15 ps) and is not taken in with those wire values.
 
 Clocks
 ------
