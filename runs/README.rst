@@ -82,3 +82,4 @@ Records
   that close the steady-state unpack goal (review items T7 and T2)
 - ``mutants-3.rst``: proofs of the surviving mutants in stated scopes, and
   the four that stay open
+- ``top-signoff-3.rst``: the whole sign-off of the top on its denser grid, and the ECO hold margin that closes its hold miss

@@ -42,3 +42,5 @@ corr-6b,2026-12-24,043eb24 with trial route scripts,pku_slice,global route,,,,1 
 corr-6c,2026-12-24,a1277b8 with trial route scripts,pku_slice,detailed route and ECO,-23.4 (flow timer; mode flow),-111.5,+12.0,0,0,5698 (60.2%),"layer range M4 to M6 for 2133 nets over 20 um; layers agree but wire-delay medians 13.9 to 23.0% (M5 15.6%); not taken in"
 bench-tput-2,2026-12-24,1e3c116,pku_top and pku_slice,"function checks, GDS of both levels and timing sign-off","top +11.3 (func SS, sign-off reports); slice +3.7 (func SS outputs)",,"top +6.0 (FF); slice +11.3 (FF)",,,,"held scale write and operand reads ahead of the rotation at four rows: steady state 16.000 at seed 1 (bench), mixed 16.228, even stride 16.000; seeds 1 to 60 average 16.138 against 16.364; top mutants 27 of 30, slice 29 of 30; coverage 100%"
 mutants-3,2026-12-24,7fc0ee6,pku_top and pku_slice,"mutant check (design, bench, coverage, mutants) and proofs of the survivors",,,,,,,"check unchanged: top 27 of 30 and 17 of 20, slice 29 of 30 and 18 of 20; proved in stated scopes: top 15, 20, 27 and slice 97, 108; open: top 90, 93, 100 and slice 0"
+top-signoff-3,2026-12-24,7bc62c5 (layout of 1934b12),pku_top,whole sign-off of top-pdn-1,+23.5 (func SS; shift +174.4),0,"-1.3 (FF, 2 ends; SS +11.0)",,0 (drc pass),10069 (standard cells),"SIGNOFF FAIL: 27 passed; slack (hold at FF) and record failed; goals open (unpack 16.013); IR drop 1.06% VDD and 1.11% VSS with the slices from signoff-5; power 351.9 mW; 116 min at -j 5"
+eco-hold-1,2026-12-24,60e51c7,pku_top,ECO and targeted sign-off (timing),+10.2 (func SS; sign-off),0,+4.1 (FF; sign-off),0,,,"ECO repairs hold below 5 ps: 2258 nets touched, 374 routed again; flow timer hold +7.2 ps and setup +8.9 ps; every slack item passes"
