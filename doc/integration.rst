@@ -112,8 +112,8 @@ all           0 to 36                                           39,218
 ============  ==================  ===========  ===============  =======
 
 The chain trace of the scan-shift check (``scripts/scan_chains.py``) read
-these lengths from the final netlists of both levels (route-3 and
-top-route-2), and matched them with the chains that the placement stage
+these lengths from the final netlists of both levels (closing run
+closing-1, and before it route-3 and top-route-2), and matched them with the chains that the placement stage
 stitched. The scan-shift check then shifted a pattern through every chain of
 those netlists in mode ``shift`` (37 of 37 chains pass), in a simulation
 without cell delays.
@@ -349,8 +349,8 @@ flops of the register port at the top.
 
 The table gives the arrival of each clock's rising edge at its sinks,
 counted from the edge at the block's clock pin. It was measured on the final
-layouts of commit 7bc62c5 with the extracted parasitics of both levels and
-the constraints' 5% derates (run liberty-1). The minimum is the earliest
+layouts of the closing run (closing-1, commit 777db2d) with the extracted
+parasitics of both levels and the constraints' 5% derates. The minimum is the earliest
 early arrival and the maximum the latest late arrival. The skew is the
 spread of the sinks' mean arrival, the mean being halfway between early and
 late, so the derates are not counted in it. Mode ``shift`` gives the same
@@ -359,35 +359,35 @@ figures as ``func``, because the test controls change no clock path.
 ==================================  ===========  ======  =========  =========  ==========  ==========
 Sinks                               Clock        Corner  Min (ps)   Max (ps)   Mean (ps)   Skew (ps)
 ==================================  ===========  ======  =========  =========  ==========  ==========
-Top registers (12,347)              ``ck_core``  SS      384.4      465.6      426.8       20.5
-                                                 TT      285.1      354.9      321.4       26.9
-                                                 FF      227.8      292.6      261.5       30.8
-Slice clock pins (8)                ``ck_core``  SS      180.9      213.0      196.4       6.0
-                                                 TT      136.8      165.1      150.3       8.6
-                                                 FF      112.0      137.8      124.2       9.8
-Registers in the slices (26,840)    ``ck_core``  SS      370.3      473.8      410.3       41.1
-                                                 TT      275.3      347.9      306.2       28.1
-                                                 FF      221.0      283.3      247.7       27.7
-Memories in the slices (48 pins)    ``ck_core``  SS      379.6      465.9      421.8       25.7
-                                                 TT      283.2      345.4      314.2       18.3
-                                                 FF      229.0      283.3      253.9       18.9
-Register port flops (67)            ``ck_cfg``   SS      101.0      117.9      109.6       0.8
-                                                 TT      69.8       82.4       76.5        1.7
-                                                 FF      52.5       63.0       58.4        2.4
+Top registers (12,347)              ``ck_core``  SS      377.4      459.6      417.5       20.4
+                                                 TT      278.3      348.9      313.6       26.9
+                                                 FF      218.5      287.1      255.6       34.2
+Slice clock pins (8)                ``ck_core``  SS      173.4      210.6      190.9       10.4
+                                                 TT      131.3      164.4      146.8       12.9
+                                                 FF      107.9      138.1      122.0       13.9
+Registers in the slices (26,840)    ``ck_core``  SS      362.8      471.4      404.8       45.4
+                                                 TT      269.9      347.2      302.8       32.4
+                                                 FF      216.9      283.6      245.5       31.7
+Memories in the slices (48 pins)    ``ck_core``  SS      372.2      463.5      416.3       30.0
+                                                 TT      277.8      344.7      310.8       22.5
+                                                 FF      225.0      283.6      251.7       22.9
+Register port flops (67)            ``ck_cfg``   SS      141.7      163.5      152.5       1.1
+                                                 TT      101.1      117.6      109.5       1.9
+                                                 FF      77.9       92.1       85.3        3.0
 ==================================  ===========  ======  =========  =========  ==========  ==========
 
-Inside a slice the tree adds 206 to 241 ps at SS to the mean arrival at its
-pin (118 to 136 ps at FF), the same in all eight copies, with 35.2 ps of
-skew at SS and 17.9 ps at FF. The top's tree is balanced against the
-insertion delay of the slice's timing model, and on average it clocks the
-top's registers 16.5 ps after the slices' registers at SS and 13.8 ps after
-them at FF. Across every ``ck_core`` register of both levels the skew is
-41.1 ps at SS, 36.0 ps at TT and 37.0 ps at FF.
+Inside a slice the tree adds up to 241 ps at SS to the mean arrival at its
+pin (136 ps at FF), the same in all eight copies, with 35.2 ps of skew at SS
+and 17.9 ps at FF. The top's tree is balanced against the insertion delay of
+the slice's timing model, and on average it clocks the top's registers
+12.7 ps after the slices' registers at SS and 10.1 ps after them at FF.
+Across every ``ck_core`` register of both levels the skew is 45.4 ps at SS,
+34.3 ps at TT and 34.7 ps at FF.
 
 The port budgets count from the register nearest the mean arrival at the
 top's registers, so your tile's tree must bring its own registers to about
-427 ps after the block's ``ck_core`` pin at SS (262 ps at FF), and
-``ck_cfg``'s to about 110 ps (58 ps).
+418 ps after the block's ``ck_core`` pin at SS (256 ps at FF), and
+``ck_cfg``'s to about 153 ps (85 ps).
 
 ``make clock-report`` measures these figures again, one session a mode and
 corner, and writes ``build/checks/clock_report.rpt``. It fails when it
@@ -451,27 +451,30 @@ when it cannot read its inputs, when a pin is timed in one view only, when a
 group of pins or a slice's exponent loop has no timed path, and on any
 negative slack.
 
-On the final layouts of commit 7bc62c5 every mode and corner passes (run
-liberty-1). The largest difference at any pin is 13.4 ps of hold, where
-the model is pessimistic on ``exp_row`` into slice 6 at SS, with 258.6 ps
-of flat hold slack. The largest setup difference is 4.0 ps, also
-pessimistic. The model is optimistic by 1.8 ps of setup at most (slice to
-top at FF) and 3.5 ps of hold (top to slice at TT). Mode ``shift`` gives
-the same differences as ``func``. The table gives the largest difference of
-each group in mode ``func``, with its sign, and the group's worst flat slack
-at FF.
+On the final layouts of the closing run (closing-1, commit 777db2d) every
+mode and corner passes. The largest difference at any pin is 13.3 ps of
+hold, where the model is pessimistic on ``exp_slice`` out of the slices at
+SS, with 236.1 ps of flat hold slack. The largest setup difference is
+3.8 ps, also pessimistic. The model is optimistic by 3.2 ps of setup at most
+(slice to top at FF) and 3.3 ps of hold (top to slice at SS). Mode
+``shift`` gives the same differences as ``func``. The table gives the
+largest difference of each group in mode ``func``, with its sign, and the
+group's worst flat slack at FF.
 
 ===============================  =====  ==================  ==================  =========  ========
 Slice pins (all eight slices)    Pins   Setup SS, TT, FF    Hold SS, TT, FF     FF setup   FF hold
 ===============================  =====  ==================  ==================  =========  ========
-Other outputs (slice to top)     1,536  -2.3, -1.6, +1.8    +1.4, -1.3, -1.8    524.8      20.8
-Other inputs (top to slice)      2,640  -4.0, -4.0, -3.3    +3.4, +3.5, +2.8    504.0      64.0
-``exp_slice`` (loop out)         64     -1.0, -0.8, +1.1    -4.2, -4.3, -3.0    447.0      135.6
-``exp_row`` (loop back in)       64     -3.8, -1.3, +1.2    -13.4, -9.8, -8.0   447.0      135.6
-``rot_send_`` (to the rotator)   1,024  -1.3, -0.9, -0.5    +0.9, +0.6, +0.4    715.6      16.1
-``rot_receive_`` (from it)       1,032  -0.2, -0.2, -0.2    +0.1, +0.1, +0.1    593.9      85.1
-``scan_in``, ``scan_out``        64     -1.4, -1.3, -0.6    +0.7, +0.4, +0.5    291.4      65.4
+Other outputs (slice to top)     1,536  -2.3, -1.2, +3.2    +1.4, -3.0, -2.9    521.3      24.2
+Other inputs (top to slice)      2,640  -3.8, -3.7, -2.8    +3.3, +3.1, +2.4    536.3      56.3
+``exp_slice`` (loop out)         64     -0.9, -0.8, +0.9    -13.3, -9.6, -7.6   440.0      131.1
+``exp_row`` (loop back in)       64     -0.3, -0.3, +0.2    -13.0, -9.6, -7.6   440.0      131.1
+``rot_send_`` (to the rotator)   1,024  -1.3, -0.9, -0.6    +0.9, +0.7, +0.5    705.8      20.1
+``rot_receive_`` (from it)       1,032  -0.2, -0.2, -0.2    +0.2, +0.1, +0.1    604.8      81.4
+``scan_in``, ``scan_out``        64     -1.3, -1.3, -0.5    +0.7, +0.4, +0.5    307.9      72.5
 ===============================  =====  ==================  ==================  =========  ========
+
+The first comparison (run liberty-1, layout of commit 7bc62c5) gave a
+largest difference of 13.4 ps of hold on ``exp_row`` at SS.
 
 The comparison runs in the flow's timer. The top's sign-off reads the
 model in OpenSTA, which gave two exponent loop setup paths 4.1 and 4.2 ps

@@ -421,8 +421,7 @@ and they must lie within 30 ps of each other.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2e1be28, the first commit with every review
-fault of the specification either fixed or listed as open. A later change to
+The RTL is frozen at commit 2e1be28. A later change to
 ``rtl/`` needs a reason from a sign-off report, a review or a failing test,
 given in its commit message and in the run records, and the change is
 reviewed like any other change of the architecture.
@@ -432,3 +431,10 @@ the workload run missed its goal (16.013 cycles a tile, run bench-tput-1). A
 scale write that is not yet due now gives way to a critical operand read or
 a block read, and operand reads go ahead of the rotation from four rows
 ahead (run bench-tput-2).
+
+Release
+-------
+
+Release 1.0 of Lucca-PKU is commit 777db2d. Its layouts were built and
+signed off from a clean checkout of that commit (run closing-1), and the
+README gives each level's verdict and what stays open.
