@@ -197,7 +197,7 @@ Feed points                 11 per bump, 2 um apart along one strap
 Grid
 ~~~~
 
-Each slice draws 41.98 mW in its own run, which is 60 mA a rail, and the eight
+Each slice draws about 42 mW in its own run, which is 60 mA a rail, and the eight
 slices draw 480 of the 512 mA of the block. The drop analysis takes a slice's
 current in at the middle of each of its 27 M6 supply straps, so all of it
 enters on the slice's vertical centre line, about 2.2 mA a strap. The top
@@ -231,17 +231,17 @@ cut pitch of 0.114 um, to meet the via spacing rules.
 Drop
 ~~~~
 
-Sign-off counts each slice with the 41.98 mW of its own run, 358.2 mW in
-all. With the bump plan above, the top's drop is 1.07% on ``VDD`` and 1.12%
+Sign-off counts each slice with the 41.57 mW of its own run, 352.0 mW in
+all. With the bump plan above, the top's drop is 1.06% on ``VDD`` and 1.11%
 on ``VSS``, worst at the supply pins of slice 1 (``VDD``) and slice 7
-(``VSS``). Added to the slice's own 0.66%, each rail stays well below the
-specification's limit of 3% (run top-pdn-2).
+(``VSS``). Added to the slice's own drop, each rail stays well below the
+specification's limit of 3% (closing run closing-1).
 
 =====  =====  ==============  =====  =====
 Rail   Slice  Top             Total  Limit
 =====  =====  ==============  =====  =====
-VDD    0.66%  1.07% (7.5 mV)  1.73%  3%
-VSS    0.66%  1.12% (7.9 mV)  1.78%  3%
+VDD    0.66%  1.06% (7.4 mV)  1.72%  3%
+VSS    0.65%  1.11% (7.8 mV)  1.76%  3%
 =====  =====  ==============  =====  =====
 
 The same grid was measured with two other plans on the same 21.6 um site

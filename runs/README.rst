@@ -83,3 +83,4 @@ Records
 - ``mutants-3.rst``: proofs of the surviving mutants in stated scopes, and
   the four that stay open
 - ``top-signoff-3.rst``: the whole sign-off of the top on its denser grid, and the ECO hold margin that closes its hold miss
+- ``closing-1.rst``: the closing run of release 1.0 from a clean checkout, both levels signed off

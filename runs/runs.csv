@@ -44,3 +44,5 @@ bench-tput-2,2026-12-24,1e3c116,pku_top and pku_slice,"function checks, GDS of b
 mutants-3,2026-12-24,7fc0ee6,pku_top and pku_slice,"mutant check (design, bench, coverage, mutants) and proofs of the survivors",,,,,,,"check unchanged: top 27 of 30 and 17 of 20, slice 29 of 30 and 18 of 20; proved in stated scopes: top 15, 20, 27 and slice 97, 108; open: top 90, 93, 100 and slice 0"
 top-signoff-3,2026-12-24,7bc62c5 (layout of 1934b12),pku_top,whole sign-off of top-pdn-1,+23.5 (func SS; shift +174.4),0,"-1.3 (FF, 2 ends; SS +11.0)",,0 (drc pass),10069 (standard cells),"SIGNOFF FAIL: 27 passed; slack (hold at FF) and record failed; goals open (unpack 16.013); IR drop 1.06% VDD and 1.11% VSS with the slices from signoff-5; power 351.9 mW; 116 min at -j 5"
 eco-hold-1,2026-12-24,60e51c7,pku_top,ECO and targeted sign-off (timing),+10.2 (func SS; sign-off),0,+4.1 (FF; sign-off),0,,,"ECO repairs hold below 5 ps: 2258 nets touched, 374 routed again; flow timer hold +7.2 ps and setup +8.9 ps; every slack item passes"
+closing-1,2026-12-24,777db2d,pku_slice,"whole sign-off from a clean checkout (record, then release)",+3.7 (func SS outputs; registers +11.9; shift +5752.9),0,+11.3 (FF; SS +23.5),,0 (drc pass),2371 (standard cells),"SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed; IR drop 0.66%; power 41.57 mW; recorded to runs/signoff.csv"
+closing-1,2026-12-24,777db2d,pku_top,whole sign-off from a clean checkout (record),+8.7 (func SS; shift +134.6),0,+9.3 (FF; SS +27.7),0,0 (drc pass),10254 (standard cells),"SIGNOFF PASS: 29 passed; IR drop 1.06% VDD and 1.11% VSS; power 352.0 mW; unpack 16.000; own checks pass except the wire-delay correlation; 118 min at -j 8; release run not finished at landing"

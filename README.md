@@ -12,103 +12,101 @@ partition (`pku_slice`) placed eight times under a top level (`pku_top`), with
 
 ![Routed top level](doc/images/pku_top.png)
 
-The routed top (418.2 x 330.5 um, layout of commit e01b036): two rows of four
-slices with their spine edges facing the horizontal spine, the NoC and
-register port on the west, the math engine port on the east, and the
-monitor keep-out in the southwest corner. The routed slice is in
-`doc/images/pku_slice.png`.
+The routed top of release 1.0 (418.2 x 330.5 um, run closing-1 at commit
+777db2d): two rows of four slices with their spine edges facing the
+horizontal spine, the NoC and register port on the west, the math engine
+port on the east, and the monitor keep-out in the southwest corner. The
+routed slice is in `doc/images/pku_slice.png`.
 
 ## Status
 
-The RTL is frozen at commit 2e1be28. The slice is **signed off**: its whole
-`signoff run` gave SIGNOFF PASS on the present layout, GDS and bench (run
-signoff-5, commit aa9773b; the same layout passed as signoff-3 and
-signoff-4). A build from a clean checkout at aa9773b reproduces both
-levels' DEF and GDS byte for byte. The top level is **not signed off**. It reaches GDS, and its misses
-are listed below and in `signoff/pending`. The figures below come from the
-runs named in the table, each of which is a line of `runs/runs.csv`, on the
-layouts of commit e01b036 unless the table says otherwise. `make signoff`
-has not yet been run end to end from a clean checkout, so no closing run
-and no release exist yet.
+This is **release 1.0**, commit 777db2d. Every figure below comes from the
+closing run closing-1, made from a clean checkout of that commit with an
+empty build folder (`make signoff`, then the sign-off runs described in
+`runs/closing-1.rst`), unless the table names another run. Later commits
+change only documents and run records.
 
-The locked limits now set the cell limits at twice the planned sizes
-(22,400 per slice, 96,000 at the top) and hold the outlines of the RTL
-freeze as goals on the die area. Both levels meet them (9,905 and
-138,199 um2).
+Both levels are **signed off**. The slice's whole `signoff run` gave
+SIGNOFF PASS (28 passed, six not applicable), and so did the top's (29
+passed, five not applicable), each on the layout, GDS and bench of the
+closing run. The slice's release run (`--release`) gave SIGNOFF PASS as
+well. The rows of `signoff/pending` are the project's own: the wire-delay
+correlation, which misses on every layer, is the one open item of the
+specification.
 
-The top's one whole run (top-signoff-1, commit e01b036) passed 26 checks,
-timing in both modes at every corner among them, and failed on structure and
-levels. Both causes are fixed and the checks pass in the targeted run
-top-signoff-2, which also counts the slices' own power for the first time:
-the top's static IR drop then reads 3.10% on VDD and 3.30% on VSS against 2%.
-The power grid has since been made denser (run top-pdn-1, 1.07% and 1.12%
-with the slices' power), which changes the top's layout: the other top
-figures in the table are from the layout of e01b036 until a whole run of the
-new one. The unpack goal is the top's other open miss. The project's own checks
-(`make signoff`'s scripts) pass on the final layouts except the wire-delay
-correlation.
+The project's own checks of `make signoff` pass on the final layouts except
+the wire-delay correlation: scan shift, four-state reset, equivalence of the
+final slice netlist, the bad-netlist cases, flat timing, the slice model
+against flat timing, the clock report, SLVT share, utilization, channels,
+clock slew, the bad-input cases of every check, and the hand-off views
+(19 of 19).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +3.7 ps (func), +5752.9 ps (shift); top +0.9 ps (func), +160.0 ps (shift) | signoff-3; top-signoff-1 |
-| Hold at SS and FF | 10 ps uncertainty | slice +11.3 ps at FF, +23.5 ps at SS; top +1.3 ps at FF, +14.9 ps at SS; both modes | signoff-3; top-signoff-1 |
-| Flat timing across the levels | no negative slack | setup +5.7 ps, hold +1.5 ps (func SS); exponent loop +50.5 ps | flat-3 (layout of e01b036; every loaded net annotated) |
-| Unpack throughput, steady state | at most 16 cycles per tile | 16.013 (**open**); mixed window with reconfiguration 16.358; even MXFP8 pack stride 16.126 | bench-tput-1 |
-| Pack throughput times lanes | at most 128 | 32 x 4 = 128 | signoff-3 bench |
-| Pack row to bank write | at most 8 cycles | RTL assertion holds in every run; run pack_bound | signoff-3 bench |
-| Instances | about 177,000 | 8 x 15,796 + 71,881 = 198,249 placed; 8 x 11,164 + 47,864 = 137,176 after synthesis | signoff-3; top-route-2 |
+| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +3.7 ps (func, ports; registers +11.9), +5752.9 ps (shift); top +8.7 ps (func; registers +8.7, ports +81.2), +134.6 ps (shift) | closing-1 |
+| Hold at SS and FF | 10 ps uncertainty | slice +11.3 ps at FF, +23.5 ps at SS; top +9.3 ps at FF, +27.7 ps at SS; both modes | closing-1 |
+| Flat timing across the levels | no negative slack | setup +5.7 ps (func SS), hold +24.3 ps at SS and +9.4 ps at FF; exponent loop +63.1 ps | closing-1 |
+| Slice timing model against flat timing | | largest difference 13.3 ps of hold (model pessimistic, `exp_slice` at SS); optimistic by 3.2 ps of setup at most | closing-1 |
+| Unpack throughput, steady state | at most 16 cycles per tile | 16.000; mixed window with reconfiguration 16.228; even MXFP8 pack stride 16.000 | closing-1 bench (bench-tput-2) |
+| Pack throughput times lanes | at most 128 | 32 x 4 = 128 | closing-1 bench |
+| Pack row to bank write | at most 8 cycles | RTL assertion holds in every run | closing-1 bench |
+| Instances | about 177,000 | 8 x 15,796 + 73,475 = 199,843 placed; 8 x 11,164 + 48,302 after synthesis | closing-1 |
 | PACK_LANES | 2 to 4 | 4 | synth-1 |
-| Slice utilization | 54% | 54.0% at the floorplan (53.6% of synthesized area), 60.1% final | check-utilization on route-3 |
-| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1), core 416.016 x 328.320 um; slice die 83.376 x 118.800 um, core 81.216 x 116.640 um | top-route-2; route-3 |
-| Channels between slices | at most 12 um | 10.8 um | check-channels on top-route-2 |
-| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | floorplan check passes on the final layout | top-route-2 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks) | signoff-3; top-signoff-1 |
-| SLVT share | at most 35% per level | slice 5.7%, top 2.7% | check-slvt on the final layouts |
-| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66%; top 1.07% VDD, 1.12% VSS with the slices' power, on the denser M7 to M9 mesh (estimate); 3.10% and 3.30% on the layout of e01b036 | signoff-5; top-pdn-1 (commit 1934b12) |
-| Power | | slice 41.58 mW (estimate, most of it in the memories' typical-only views); top 358.3 mW with the eight slices at 41.98 mW each | signoff-5; top-signoff-2 |
-| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 17 to 22%, 95th 54 to 94%; top medians 20 to 41% (**open**) | corr-2 |
-| Post-route WNS against post-tree prediction | within 30 ps | slice 10.4 ps, top 0.4 ps | corr-2 |
-| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (837 to 838 flops a slice chain, 3,086 to 3,087 in the top's, 65 on ck_cfg) | scan-shift on the final netlists (layout of e01b036) |
-| Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | reset-four-state |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, three exclusions with reasons | signoff-3 |
+| Slice utilization | 54% | 53.6% of the core sized from synthesis, 60.1% final | closing-1 |
+| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1, 138,199 um2); slice die 83.376 x 118.800 um (9,905 um2) | closing-1 |
+| Channels between slices | at most 12 um | 10.8 um | closing-1 |
+| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | floorplan check passes | closing-1 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks) | closing-1 |
+| SLVT share | at most 35% per level | slice 5.7%, top 3.5% | closing-1 |
+| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66% VDD, 0.65% VSS; top 1.06% VDD, 1.11% VSS with the slices' power (estimate) | closing-1 |
+| Power | | slice 41.57 mW; top 352.0 mW with the eight slices (estimates, most of it in the memories' typical-only views) | closing-1 |
+| Clock insertion and skew | | ck_core skew over every register of both levels 45.4 ps at SS, 34.7 ps at FF; top registers at 418 ps mean at SS | closing-1 |
+| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 16.6 to 22.5%, 95th 54 to 96%; top medians 20.4 to 41.4%, 95th 62 to 188% (**open**) | closing-1 |
+| Post-route WNS against post-tree prediction | within 30 ps | slice 10.4 ps, top 20.0 ps | closing-1 |
+| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (837 to 838 flops a slice chain, 3,086 to 3,087 in the top's, 65 on ck_cfg) | closing-1 |
+| Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | closing-1 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | closing-1 |
+| Mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20; five of the nine survivors proved equivalent in a stated scope (mutants-3) | closing-1 |
 
 Figures that rest on the memories' typical-only views (power, IR drop, paths
 through a memory) are estimates.
 
 ## Open items
 
-Every open item is a row of `signoff/pending`. In short:
+The rows of `signoff/pending` and what else is known to miss:
 
-- The top's grid is now a denser M7 to M9 mesh, which brings the static IR
-  drop to 1.07% on VDD and 1.12% on VSS against 2% (run top-pdn-1). The
-  layout with that grid passes the grid, routing and DRC checks. Its timing
-  sign-off and a whole run of the top are still to come.
-- Unpack reaches 16.013 cycles per tile in the steady state that the
-  specification defines, against 16. One row of operand B is lost where the
-  rotation and two MXFP8 pack writes take its bank in consecutive cycles
-  (design review T7). The mixed window, with a buffer reconfigured and tiles
-  still arriving through the NoC, reads 16.358 (run bench-tput-1).
-- A transposed tile issued while the rotator is idle can hold it ahead of the
-  other operand's next tile (design review, T2): a gap of 34 cycles in the
-  ordering run's case (`transposed_gap_cycles`).
-- The wire-delay correlation misses on every layer (medians 17 to 41%
-  against 5%, run corr-2). The detailed router moves long wires to other
-  layers than their route guides. Wire values from the kit's extraction
-  rules, tried on a copy of the flow, brought the medians to 12.6 to 22.6%,
-  but those layouts did not sign off, so the flow is unchanged (run corr-3).
-- Flat hold across the levels keeps +1.5 ps at SS and +4.7 ps at FF, on the
-  top's own port paths. The boundary paths keep +17.4 ps or more, so the
-  boundary budgets stand (run flat-3).
-- Surviving mutants: six at the top (a reserved-format clamp, a FIFO clock
-  gate enable, a staging read enable, and three reset or hold values of the
-  rotation control) and three in the slice. The mutant checks pass. None of
-  the nine is killed or proved yet: a whole-top proof of the FIFO gate
-  mutant was undecided in 600 s (run mutants-2).
-- `make signoff` and `make handoff` have not yet been run end to end from a
-  clean checkout. `make handoff` ran on the built layouts (run handoff-1).
-- The slice's Liberty models have not yet been compared with flat timing at
-  the boundary paths, and the top's clock insertion delay and skew per corner
-  are not yet measured by a script of the project's own.
+- The wire-delay correlation misses on every layer (closing-1: slice
+  medians 16.6 to 22.5%, top 20.4 to 41.4%, against 5%). Three attempts on
+  a copy of the flow (runs corr-3 to corr-6) took the wire values from the
+  kit's extraction rules, tabulated coupling by occupancy, repaired setup on
+  the global routes against a margin table, and made the global routes keep
+  the detailed router's layers. The best medians by layer were 11.1 to 20%,
+  and those layouts missed flat hold at the top's input ports, so the flow
+  keeps the platform's wire values. Each net's coupling and routed tree
+  differ from what per-layer values can follow.
+- The margin table is held in each level's settings rather than in one
+  file, and it has no global route margin. The one-file table of the
+  attempts (placement 0, clock tree 5, global route 15 ps) is not taken in
+  with them.
+- Four surviving mutants are neither killed nor proved (top 90, 93 and 100,
+  reset and hold values of the rotation control, and slice 0, a clock gate
+  enable of one pack word). Five are proved equivalent in a stated scope under
+  an input rule taken from the neighbouring RTL (run mutants-3). No port
+  check can catch any of the nine, and the specification does not say what
+  the rotator and staging hold before the first operation. `make
+  mutant-proofs` fails on the two undecided proofs.
+- A transposed tile can still hold the rotator ahead of the other operand's
+  next tile (design review T2): `transposed_gap_cycles` reads 35, and the
+  steady state reads up to 16.516 at other seeds than the bench's (run
+  bench-tput-2). At 5 of 60 seeds run by hand the workload run's end check
+  reads `CB2_STATE` as 1 after the mixed window. This was not diagnosed.
+- `scan_in[36]` and `scan_out[36]` sit in the top's middle channel, not on
+  the west strip with the other `ck_cfg` pins, because the settings' pattern
+  matched neither port. The fix moved them, but the top then overflowed one
+  gcell at global route, so it is not taken in (run top-pins-1).
+- The release bars: the slice's release run passes. The top's release run was
+  started beside its record run and had not finished when release 1.0
+  landed, so the top's release bars are not judged here.
 - The slice instances are named `g_slice[0].u_slice` to `g_slice[7].u_slice`
   (a generate loop) rather than `u_slice0` to `u_slice7`.
 
@@ -123,7 +121,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: unit testbenches, the function checks of both levels with coverage and mutants, the slice flow through placement with the equivalence proofs of its synthesized and placed netlists, early sign-off of both levels and the floorplan checks |
-| `make signoff` | rebuilds both levels to GDS, runs a whole sign-off of the slice and then of the top, and the project's own checks; fails unless all pass |
+| `make signoff` | rebuilds both levels to GDS, runs a whole sign-off of the slice and then of the top, and the project's own checks; fails unless all pass. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; a release run (`SIGNOFF_FLAGS=--release`) compares with that record and cannot record in the same run |
 | `make units-all` | the unit testbenches |
 | `make bench` | the top-level testbench as sign-off runs it |
 | `make synth-slice synth-top` | synthesis of both levels |
@@ -132,6 +130,9 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, netlists, SPEF per corner, SDC per mode, the slice's Liberty at SS, TT and FF), checked by `make check-handoff`, which fails on a missing or empty view |
 | `make scan-shift reset-four-state` | the scan shift and four-state reset simulations of the netlists |
 | `make flat-timing` | flat timing of the top with the eight slices, every corner and mode; fails on a loaded net without parasitics (`make flat-timing-cases` shows it failing) |
+| `make liberty-vs-flat` | the slice's Liberty models against flat timing at every slice pin, every corner and mode |
+| `make clock-report` | clock insertion delay and skew of both levels at every corner and mode (`make model-clock-cases` shows both checks failing on bad inputs) |
+| `make mutant-proofs` | the equivalence proofs of surviving mutants (run mutants-3); fails while a proof is undecided |
 | `make check-slvt check-utilization check-channels check-clock-slew` | the targets that sign-off does not measure |
 | `make correlation` | the two correlation figures |
 | `make check-floorplan` | the floorplan and scan targets on the placed layouts |
