@@ -17,8 +17,17 @@ SLICE_NETLIST ?= $(SLICE_DIR)/synth.v
 TOP_NETLIST ?= $(TOP_DIR)/synth.v
 
 FLOW_TECH := $(addprefix $(TECH_DIR)/,libs_ss.txt libs_ff.txt libs_tt.txt lefs.txt dont_use.txt layer_rc.tcl)
-FLOW_COMMON := flow/common/setup.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/clock.tcl \
-  flow/common/eco.tcl $(PNR_HOOKS) $(FLOW_TECH)
+FLOW_COMMON := flow/common/setup.tcl flow/common/margins.tcl flow/common/pins.tcl flow/common/scan.tcl \
+  flow/common/clock.tcl flow/common/eco.tcl $(PNR_HOOKS) $(FLOW_TECH)
+
+# Copy the margin table into the technology setup, where the repair stages and the hand-off read it
+MARGINS := $(TECH_DIR)/margins.txt
+
+tech: $(MARGINS)
+
+$(MARGINS): flow/margins.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 ENV_pku_slice := TECH_DIR=$(TECH_DIR) LEVEL_DIR=$(SLICE_DIR) NETLIST=$(SLICE_NETLIST) \
   SDC=constraints/pku_slice.sdc
@@ -76,18 +85,18 @@ endef
 $(eval $(call stage,pku_slice,floorplan,$(SLICE_NETLIST)))
 $(eval $(call stage,pku_slice,pdn,$(SLICE_DIR)/floorplan.odb))
 $(eval $(call stage,pku_slice,scan,$(SLICE_DIR)/pdn.odb))
-$(eval $(call stage,pku_slice,place,$(SLICE_DIR)/scan.odb))
-$(eval $(call stage,pku_slice,cts,$(SLICE_DIR)/place.odb $(TECH_DIR)/clock_cells.txt $(TECH_DIR)/hold_cells.txt))
-$(eval $(call stage,pku_slice,route,$(SLICE_DIR)/cts.odb))
-$(eval $(call stage,pku_slice,eco,$(SLICE_DIR)/route.odb $(TECH_DIR)/hold_cells.txt,final))
+$(eval $(call stage,pku_slice,place,$(SLICE_DIR)/scan.odb $(MARGINS)))
+$(eval $(call stage,pku_slice,cts,$(SLICE_DIR)/place.odb $(MARGINS) $(TECH_DIR)/clock_cells.txt $(TECH_DIR)/hold_cells.txt))
+$(eval $(call stage,pku_slice,route,$(SLICE_DIR)/cts.odb $(MARGINS)))
+$(eval $(call stage,pku_slice,eco,$(SLICE_DIR)/route.odb $(MARGINS) $(TECH_DIR)/hold_cells.txt,final))
 $(eval $(call stage,pku_top,floorplan,$(TOP_NETLIST)))
 $(eval $(call stage,pku_top,pdn,$(TOP_DIR)/floorplan.odb))
 $(eval $(call stage,pku_top,scan,$(TOP_DIR)/pdn.odb))
-$(eval $(call stage,pku_top,place,$(TOP_DIR)/scan.odb))
-$(eval $(call stage,pku_top,cts,$(TOP_DIR)/place.odb $(SLICE_VIEWS)/pku_slice_FF.lib \
+$(eval $(call stage,pku_top,place,$(TOP_DIR)/scan.odb $(MARGINS)))
+$(eval $(call stage,pku_top,cts,$(TOP_DIR)/place.odb $(MARGINS) $(SLICE_VIEWS)/pku_slice_FF.lib \
   $(TECH_DIR)/clock_cells.txt $(TECH_DIR)/hold_cells.txt))
-$(eval $(call stage,pku_top,route,$(TOP_DIR)/cts.odb $(SLICE_VIEWS)/pku_slice_FF.lib))
-$(eval $(call stage,pku_top,eco,$(TOP_DIR)/route.odb $(SLICE_VIEWS)/pku_slice_FF.lib $(TECH_DIR)/hold_cells.txt,final))
+$(eval $(call stage,pku_top,route,$(TOP_DIR)/cts.odb $(MARGINS) $(SLICE_VIEWS)/pku_slice_FF.lib))
+$(eval $(call stage,pku_top,eco,$(TOP_DIR)/route.odb $(MARGINS) $(SLICE_VIEWS)/pku_slice_FF.lib $(TECH_DIR)/hold_cells.txt,final))
 
 # Views of both levels, one session a corner and one a mode
 TOP_VIEWS := $(TOP_DIR)/views

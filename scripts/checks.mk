@@ -61,6 +61,9 @@ CORRELATION_P95_PCT ?= 15
 CORRELATION_SLACK_PS ?= 30
 CHECK_EXTRA_SDC ?=
 
+# Folder of the margin table that the slack correlation's prediction reads
+CHECK_MARGINS_DIR ?= $(TECH_DIR)
+
 CHECK_SESSION_ENV = TECH_DIR=$(TECH_DIR) TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) \
   SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(CHECK_SLICE_CORNER_SPEF)
 CHECK_TOP_LEFS = EXTRA_LEFS=$(CHECK_SLICE_VIEWS)/pku_slice.lef
@@ -229,7 +232,8 @@ correlation-slack-report:
 	      CHECK_SPEF=$$spef $$extra CHECK_RESULTS=$(CHECKS_DIR)/correlation_slack/$${level}_$${stage}_$$mode.txt \
 	      $(CHECK_PNR) scripts/correlation_slack.tcl > $(CHECKS_DIR)/correlation_slack/$${level}_$${stage}_$$mode.log 2>&1; \
 	  done; done; \
-	  SLICE_VIEWS=$(CHECK_SLICE_VIEWS) CORRELATION_SLACK_PS=$(CORRELATION_SLACK_PS) $(TCLSH) scripts/correlation_slack_judge.tcl \
+	  TECH_DIR=$(CHECK_MARGINS_DIR) SLICE_VIEWS=$(CHECK_SLICE_VIEWS) CORRELATION_SLACK_PS=$(CORRELATION_SLACK_PS) \
+	    $(TCLSH) scripts/correlation_slack_judge.tcl \
 	    $$level $(CHECKS_DIR)/correlation_slack $$dir $(CHECKS_DIR)/correlation_slack/$$level.txt; \
 	done; true
 	@CHECK_NOTE="setup wns at SS; prediction = clock tree stage wns less its setup margin; judged: routed, before the ECO" \

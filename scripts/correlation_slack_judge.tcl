@@ -41,14 +41,24 @@ proc log_figure {path pattern} {
   return "-"
 }
 
-# Take the setup margin and the mode that the clock tree stage repairs setup in
+# Take the clock tree stage's setup margin from the margin table of the technology setup
+source flow/common/margins.tcl
 set problems {}
+set margins_file [expr {[info exists ::env(TECH_DIR)] ? $::env(TECH_DIR) : "build/tech"}]/margins.txt
+lappend results "input margins $margins_file"
+if {[catch {read_margins $margins_file} margins]} {
+  lappend problems "no clock_tree margin: $margins"
+} elseif {![string is double -strict [set setup_margin [dict get $margins clock_tree setup]]]} {
+  lappend problems "no clock_tree margin: the table gives '$setup_margin'"
+}
+
+# Take the mode that the clock tree stage repairs setup in from the level's settings
 set settings flow/$level/settings.tcl
 if {![info exists ::env(SLICE_VIEWS)]} {
   set ::env(SLICE_VIEWS) ""
 }
-if {[catch {source $settings} message] || ![info exists setup_margin]} {
-  lappend problems "no setup_margin in $settings"
+if {[catch {source $settings} message]} {
+  lappend problems "cannot read $settings: $message"
   set mode func
 } elseif {[info exists setup_mode]} {
   set mode $setup_mode

@@ -7,6 +7,7 @@ set tech_dir $::env(TECH_DIR)
 set level_dir $::env(LEVEL_DIR)
 set corner [string tolower [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]]
 file mkdir $level_dir/reports
+source flow/common/margins.tcl
 
 # Read the place-and-route tool's hooks, which may add options of its own to a step
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {

@@ -38,10 +38,10 @@ report_stage_hold cts_tree
 
 # Repair setup, then hold with the delay cells freed
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin [stage_margin clock_tree setup]
 set hold_cells [read_list $tech_dir/hold_cells.txt]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [stage_margin clock_tree hold]
 
 # Mend the slew of the new delay cells while they may still be resized, then bar them again
 repair_design

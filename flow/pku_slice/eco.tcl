@@ -28,11 +28,11 @@ remove_fillers
 set snapshot [layout_snapshot]
 global_route -start_incremental
 if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin [stage_margin eco setup]
 }
 set hold_cells [read_list $tech_dir/hold_cells.txt]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [stage_margin eco hold]
 
 # Mend the slew of the new delay cells while they may still be resized, then bar them again
 repair_design

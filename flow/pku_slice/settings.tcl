@@ -55,7 +55,7 @@ set enable_fanout 24
 set sdc_mode func
 set place_density 0.62
 
-# Clock tree and timing repair, times in ps
+# Clock tree and timing repair, times in ps. The margins are in the margin table.
 
 # Repair in the flow mode, where scan_en and test_mode are free, so that the shift paths get hold
 # repair too
@@ -69,8 +69,6 @@ set clock_max_slew 70
 set bare_clock_registers 10
 set clock_leaf_buffer BUFx4_ASAP7_75t_R
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
-set setup_margin 10
-set hold_margin 10
 
 # Detailed routing and fill
 

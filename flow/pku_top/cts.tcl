@@ -58,7 +58,7 @@ report_stage_hold cts_tree
 # Repair setup in the functional mode. Sizing down is left out: its first pass shrank some 20,000
 # cells off the worst paths and lost 40 ps on the exponent loop that the later passes never regained.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_size_down
+repair_timing -setup -setup_margin [stage_margin clock_tree setup] -skip_size_down
 
 # Repair hold in the flow mode, with the delay cells freed. The functional mode's case analysis
 # stays in the timer when the constraints are read again, so it is taken off first. The wires are
@@ -71,7 +71,7 @@ estimate_parasitics -placement
 repair_design
 set hold_cells [read_list $tech_dir/hold_cells.txt]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [stage_margin clock_tree hold]
 
 # Mend the slew of the new delay cells while they may still be resized, then bar them again
 repair_design

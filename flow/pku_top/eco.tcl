@@ -41,7 +41,7 @@ global_route -start_incremental
 if {$start_setup < 0} {
   set sdc_mode $setup_mode
   read_constraints $::env(SDC)
-  repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_last_gasp
+  repair_timing -setup -setup_margin [stage_margin eco setup] -skip_size_down -skip_last_gasp
   unset_case_analysis [get_ports $held_ports]
   set sdc_mode $hold_mode
   read_constraints $::env(SDC)

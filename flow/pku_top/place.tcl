@@ -21,7 +21,7 @@ global_connect
 # Repair slew, load and fanout, then setup with ideal clocks, and legalize
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin [stage_margin placement setup]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -71,7 +71,7 @@ set enable_fanout 24
 set sdc_mode func
 set place_density 0.5
 
-# Clock tree and timing repair, times in ps
+# Clock tree and timing repair, times in ps. The margins are in the margin table.
 
 # Repair setup in the functional mode, where the test controls are held, and hold in the flow mode,
 # where scan_en and test_mode are free, so that the shift paths get hold repair too. The flow mode
@@ -88,8 +88,6 @@ set clock_max_slew 70
 set bare_clock_registers 10
 set clock_leaf_buffer BUFx4_ASAP7_75t_R
 set slice_clock_buffer BUFx6f_ASAP7_75t_L
-set setup_margin 10
-set hold_margin 10
 
 # Detailed routing and fill
 
