@@ -75,7 +75,7 @@ $(BUILD_DIR)/$(1)/$(or $(4),$(2)).odb: $(BUILD_DIR)/$(1)/$(2).sum
 	@echo "$(1) $(2): log in $(BUILD_DIR)/$(1)/$(2).log"
 	@$$(ENV_$(1)) $$(PNR) flow/$(1)/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
-	@grep -h -e '^$(2)[_:]' -e '^global_route:' -e '^detached ' -e '^clocked ' -e '^buffered ' \
+	@grep -h -e '^$(2)[_:]' -e '^global_route[_:]' -e '^detached ' -e '^clocked ' -e '^buffered ' \
 	  -e '^cells ' -e '^slice ' -e '^chain ' -e '^swapped ' -e '^kept ' -e '^scan enable' -e '^placed ' \
 	  -e '^saved ' -e '^cut ' -e '^lanes ' $(BUILD_DIR)/$(1)/$(2).log || true
 

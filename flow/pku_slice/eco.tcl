@@ -3,6 +3,7 @@
 source flow/pku_slice/settings.tcl
 source flow/common/setup.tcl
 source flow/common/eco.tcl
+source flow/common/pins.tcl
 
 set sdc_mode $repair_mode
 set ::clock_tree_built 1
@@ -37,6 +38,9 @@ repair_timing -hold -hold_margin [stage_margin eco hold]
 # Mend the slew of the new delay cells while they may still be resized, then bar them again
 repair_design
 set_dont_use [read_list $tech_dir/dont_use.txt]
+
+# Buffer again the ports whose buffers the repairs took out
+buffer_logic_ports $port_buffer $held_ports
 detailed_placement
 check_placement
 

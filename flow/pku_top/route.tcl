@@ -2,6 +2,7 @@
 
 source flow/pku_top/settings.tcl
 source flow/common/setup.tcl
+source flow/common/pins.tcl
 
 set sdc_mode $setup_mode
 set ::clock_tree_built 1
@@ -28,6 +29,22 @@ if {$overflows > 0} {
 estimate_parasitics -global_routing
 report_stage_timing global_route
 report_stage_hold global_route
+
+# Repair setup on the global routes against the stage's margin, and route again what it changed
+set route_margin [stage_margin global_route setup]
+if {$route_margin ne "-"} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $route_margin -skip_size_down -skip_last_gasp
+
+  # Buffer again the ports whose buffers the repair took out
+  buffer_logic_ports $port_buffer $held_ports
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_stage_timing global_route_repair
+  report_stage_hold global_route_repair
+}
 
 # Stop before detailed routing while setup misses by more than the routed wires are known to give back
 set global_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
