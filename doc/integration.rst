@@ -311,33 +311,93 @@ M7. Values derived from the kit's extraction rules were tried on a copy of
 the flow (runs corr-3 to corr-6) and are not taken in, because the top's
 flat hold then missed at its input ports.
 
-The flow repairs timing at placement, after the clock tree and in the ECO
-stage, and not at global route. The margins are set in each level's
-``settings.tcl`` and are the same at both levels except the top's ECO hold
-margin.
+The flow repairs setup at placement, after the clock tree, on the global
+routes and in the ECO stage, and hold after the clock tree and in the ECO
+stage. Each stage repairs until its own timing shows the margin that the
+margin table ``flow/margins.txt`` gives it. The table names nothing of this
+design, and both levels read the same one. ``make tech`` copies it into
+``build/tech`` beside the lists, where the stages from placement on read it
+and the hand-off carries it, so a next block can take the table unchanged.
+If you run the technology setup by hand, copy the table into the same
+folder. When the table is missing or lacks a stage, the repair stages stop
+and the slack correlation fails.
 
-==============  ===================  ==================  ==============================
-Stage           Setup margin         Hold margin         Corners
-==============  ===================  ==================  ==============================
-placement       0 ps, ideal clocks   none                SS
-clock tree      10 ps                10 ps               SS and FF in one session
-global route    no repair            no repair           estimate only
-ECO             10 ps                10 ps (top: 5 ps)   SS and FF on extracted wires
-==============  ===================  ==================  ==============================
+==============  ============  ============  ==========================================
+Stage           Setup margin  Hold margin   Timing
+==============  ============  ============  ==========================================
+placement       0 ps          none          SS, ideal clocks, placement estimate
+clock tree      5 ps          10 ps         SS and FF in one session, placement estimate
+global route    5 ps          none          SS and FF in one session, global routes
+ECO             10 ps         10 ps         SS and FF in one session, extracted wires
+==============  ============  ============  ==========================================
 
-The clock tree margin of 10 ps covers the loss from the clock tree stage to
-the routed layout. The extracted post-route WNS landed 10.4 ps (slice) and
-0.4 ps (top) from the clock tree stage's WNS less its margin (run corr-2),
-within the 30 ps of the specification. The top's ECO repairs hold below
-5 ps. Sign-off read a port hold path 3 ps tighter than the flow's timer
+After the repair on the global routes, the changed nets are routed again
+incrementally. The repairs of the global route and ECO stages can leave a
+port without its buffer, so both buffer every port that meets logic again
+before the cells are legalized. The top's ECO repairs hold only below 5 ps.
+Sign-off read a port hold path 3 ps tighter than the flow's timer
 (top-signoff-3), and the full 10 ps would pad some 2,000 ends that routing
 left a few picoseconds short, after which the router could not clear the
 rerouted nets.
 
-A margin for placement and for global route, derived from the stage shifts
-of both levels and kept in one table that the flow reads, was tried on a
-copy of the flow (runs corr-5 and corr-5b, placement 0, clock tree 5, global
-route 15 ps) and is not taken in with those wire values.
+Derivation of the margins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup margins were derived from the shifts of setup WNS between the
+stages of both levels, with the flow of release 1.0 (closing-1) and with
+the table above (margins-1). The closing-1 figures were read from a rebuild
+of that flow from a clean checkout, which gave the same slack correlation
+and flat timing as closing-1. The stage figures are each stage's own
+report, with SS and FF in one session. The slice is timed in mode ``flow``, except at placement,
+which is timed in mode ``func``, and the top in mode ``func``.
+
+==================  =========  ==========  ==========  ===========  =============  =========
+Stage WNS (ps)      Placement  Tree built  Clock tree  Global       Global routes  Extracted
+                                                       routes       repaired
+==================  =========  ==========  ==========  ===========  =============  =========
+slice, closing-1    +13.4      -32.9       -18.7       -24.5        no repair      -24.9
+slice, margins-1    +13.4      -32.9       -17.0       -22.0        -23.6          -24.9
+top, closing-1      +21.6      -6.6        +9.4        -13.0        no repair      +10.6
+top, margins-1      +66.4      -35.7       +4.0        -25.7        +19.2          +26.5
+==================  =========  ==========  ==========  ===========  =============  =========
+
+Placement keeps no margin. The loss from ideal clocks to the built tree
+(top 28.2 and 102.1 ps, slice 46.3 ps with the change of mode) comes from
+clock arrival, which the placement estimate cannot see, and it changes from
+one build to the next. The clock tree stage repaired it on the top to
+within 1 ps of its own margin in both builds. On the slice, no stage can
+repair the worst path, an output path to ``exp_slice`` whose output budget
+leaves it little of the cycle.
+
+The clock tree margin is the largest loss of setup WNS from the clock tree
+stage to the extracted routed layout, over both levels and both builds, as
+the slack correlation times the two (SS alone). That loss is 0.9 ps (slice,
+margins-1), and the top gained 10.0 ps (closing-1) and 21.7 ps
+(margins-1), so the margin is 5 ps, rounded up. A larger margin only moves
+the top's prediction further below its routed WNS. Judged against 10 ps,
+the same top layout would have stood 31.7 ps above its prediction.
+
+The global route margin is the largest loss from the global routes, after
+their repair, to extraction, in the stages' own reports over both levels.
+That loss is 1.3 ps (slice, margins-1, and 0.4 ps without the repair in
+closing-1), and the top gained 7.3 and 23.6 ps, so the margin is 5 ps,
+rounded up. The top's worst paths on the global routes are input port paths
+(from ``ptr_in_op_kind``, ``ptr_out_ready`` and ``noc_out_ready``) that the
+estimate reads slower than extraction does, so the top gains at extraction.
+Once extracted, its worst path in margins-1 runs between registers of the
+NoC unit.
+
+The ECO keeps 10 ps, as in release 1.0. No repair stage follows it, and
+sign-off read the final setup WNS above the flow's own timing at SS in
+margins-1, by 29.9 ps on the slice and 4.5 ps on the top, so no later loss
+asks for more.
+
+In margins-1 the routed WNS landed +4.1 ps (slice) and +26.7 ps (top) from
+the prediction, within the 30 ps of the specification. Because the top's
+clock tree stage reaches its margin, its figure is close to its extracted
+routed WNS, which the repair on the global routes sets (+19.2 ps on the
+global routes, from a margin of 5 ps). The top is therefore the level that
+can leave the window, and only 3.3 ps remained in margins-1.
 
 Clocks
 ------
