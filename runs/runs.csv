@@ -46,3 +46,5 @@ top-signoff-3,2026-12-24,7bc62c5 (layout of 1934b12),pku_top,whole sign-off of t
 eco-hold-1,2026-12-24,60e51c7,pku_top,ECO and targeted sign-off (timing),+10.2 (func SS; sign-off),0,+4.1 (FF; sign-off),0,,,"ECO repairs hold below 5 ps: 2258 nets touched, 374 routed again; flow timer hold +7.2 ps and setup +8.9 ps; every slack item passes"
 closing-1,2026-12-24,777db2d,pku_slice,"whole sign-off from a clean checkout (record, then release)",+3.7 (func SS outputs; registers +11.9; shift +5752.9),0,+11.3 (FF; SS +23.5),,0 (drc pass),2371 (standard cells),"SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed; IR drop 0.66%; power 41.57 mW; recorded to runs/signoff.csv"
 closing-1,2026-12-24,777db2d,pku_top,whole sign-off from a clean checkout (record),+8.7 (func SS; shift +134.6),0,+9.3 (FF; SS +27.7),0,0 (drc pass),10254 (standard cells),"SIGNOFF PASS: 29 passed; IR drop 1.06% VDD and 1.11% VSS; power 352.0 mW; unpack 16.000; own checks pass except the wire-delay correlation; 118 min at -j 8; release run not finished at landing"
+margins-1,2026-12-24,6314758,pku_slice,"flow to GDS and views, then sign-off timing and electrical",+4.5 (func SS; sign-off; flow timer -25.1 in mode flow),0,+11.4 (FF; sign-off; SS +21.9),0,0,,"one margin table (placement 0, clock tree 5, global route 5, ECO 10 ps) and setup repair on the global routes: -22.0 to -23.6 ps there (exp_slice outputs); slack figure +4.1 ps; SIGNOFF PARTIAL, 8 of 8 selected checks passed"
+margins-1,2026-12-24,6314758,pku_top,"flow to GDS, then sign-off timing and electrical",+15.0 (func SS; sign-off; shift +202.4),0,+7.7 (FF; sign-off; SS +25.7),0,0,,"repair on the global routes took -25.7 to +19.2 ps (7774 cells resized, SLVT 6.4%); slack figure +26.7 ps; flat timing setup +10.5, hold +22.9 SS and +10.0 FF; SIGNOFF PARTIAL, 8 of 8 selected checks passed; 84 min at -j 4"

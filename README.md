@@ -84,10 +84,12 @@ The rows of `signoff/pending` and what else is known to miss:
   and those layouts missed flat hold at the top's input ports, so the flow
   keeps the platform's wire values. Each net's coupling and routed tree
   differ from what per-layer values can follow.
-- The margin table is held in each level's settings rather than in one
-  file, and it has no global route margin. The one-file table of the
-  attempts (placement 0, clock tree 5, global route 15 ps) is not taken in
-  with them.
+- The flow now reads one margin table, `flow/margins.txt` (placement 0,
+  clock tree 5, global route 5, ECO 10 ps), and repairs setup on the global
+  routes. Its layouts (run margins-1) keep the slack figure within 30 ps
+  (slice +4.1 ps, top +26.7 ps) and pass sign-off's timing and electrical
+  checks, but neither level was signed off as a whole with it, so the
+  figures above are those of the release flow.
 - Four surviving mutants are neither killed nor proved (top 90, 93 and 100,
   reset and hold values of the rotation control, and slice 0, a clock gate
   enable of one pack word). Five are proved equivalent in a stated scope under
