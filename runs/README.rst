@@ -84,3 +84,4 @@ Records
   the four that stay open
 - ``top-signoff-3.rst``: the whole sign-off of the top on its denser grid, and the ECO hold margin that closes its hold miss
 - ``closing-1.rst``: the closing run of release 1.0 from a clean checkout, both levels signed off
+- ``release-1.rst``: the release runs of both levels on a rebuild of release 1.0, both passing

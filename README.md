@@ -29,8 +29,9 @@ change only documents and run records.
 Both levels are **signed off**. The slice's whole `signoff run` gave
 SIGNOFF PASS (28 passed, six not applicable), and so did the top's (29
 passed, five not applicable), each on the layout, GDS and bench of the
-closing run. The slice's release run (`--release`) gave SIGNOFF PASS as
-well. The rows of `signoff/pending` are the project's own: the wire-delay
+closing run. Both levels' release runs (`--release`) gave SIGNOFF PASS as
+well (run release-1, a rebuild of the same design from a clean checkout that
+gave the same figures). The rows of `signoff/pending` are the project's own: the wire-delay
 correlation, which misses on every layer, is the one open item of the
 specification.
 
@@ -104,9 +105,6 @@ The rows of `signoff/pending` and what else is known to miss:
   the west strip with the other `ck_cfg` pins, because the settings' pattern
   matched neither port. The fix moved them, but the top then overflowed one
   gcell at global route, so it is not taken in (run top-pins-1).
-- The release bars: the slice's release run passes. The top's release run was
-  started beside its record run and had not finished when release 1.0
-  landed, so the top's release bars are not judged here.
 - The slice instances are named `g_slice[0].u_slice` to `g_slice[7].u_slice`
   (a generate loop) rather than `u_slice0` to `u_slice7`.
 
