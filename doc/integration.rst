@@ -363,8 +363,9 @@ top, margins-1      +66.4      -35.7       +4.0        -25.7        +19.2       
 
 Placement keeps no margin. The loss from ideal clocks to the built tree
 (top 28.2 and 102.1 ps, slice 46.3 ps with the change of mode) comes from
-clock arrival, which the placement estimate cannot see, and it changes from
-one build to the next. The clock tree stage repaired it on the top to
+clock arrival, which the placement estimate cannot see. The top's
+placement WNS also differs between the two builds, whose slice timing models
+differ with the slice's own margins (the shift was not traced further). The clock tree stage repaired it on the top to
 within 1 ps of its own margin in both builds. On the slice, no stage can
 repair the worst path, an output path to ``exp_slice`` whose output budget
 leaves it little of the cycle.
@@ -409,7 +410,7 @@ flops of the register port at the top.
 
 The table gives the arrival of each clock's rising edge at its sinks,
 counted from the edge at the block's clock pin. It was measured on the final
-layouts of the closing run (closing-1, commit 777db2d) with the extracted
+layouts of release 1.1 (closing run closing-2) with the extracted
 parasitics of both levels and the constraints' 5% derates. The minimum is the earliest
 early arrival and the maximum the latest late arrival. The skew is the
 spread of the sinks' mean arrival, the mean being halfway between early and
@@ -419,35 +420,35 @@ figures as ``func``, because the test controls change no clock path.
 ==================================  ===========  ======  =========  =========  ==========  ==========
 Sinks                               Clock        Corner  Min (ps)   Max (ps)   Mean (ps)   Skew (ps)
 ==================================  ===========  ======  =========  =========  ==========  ==========
-Top registers (12,347)              ``ck_core``  SS      377.4      459.6      417.5       20.4
-                                                 TT      278.3      348.9      313.6       26.9
-                                                 FF      218.5      287.1      255.6       34.2
-Slice clock pins (8)                ``ck_core``  SS      173.4      210.6      190.9       10.4
-                                                 TT      131.3      164.4      146.8       12.9
-                                                 FF      107.9      138.1      122.0       13.9
-Registers in the slices (26,840)    ``ck_core``  SS      362.8      471.4      404.8       45.4
-                                                 TT      269.9      347.2      302.8       32.4
-                                                 FF      216.9      283.6      245.5       31.7
-Memories in the slices (48 pins)    ``ck_core``  SS      372.2      463.5      416.3       30.0
-                                                 TT      277.8      344.7      310.8       22.5
-                                                 FF      225.0      283.6      251.7       22.9
-Register port flops (67)            ``ck_cfg``   SS      141.7      163.5      152.5       1.1
-                                                 TT      101.1      117.6      109.5       1.9
-                                                 FF      77.9       92.1       85.3        3.0
+Top registers (12,347)              ``ck_core``  SS      390.4      480.7      437.2       25.2
+                                                 TT      285.7      356.6      323.5       24.4
+                                                 FF      224.1      286.8      258.9       27.0
+Slice clock pins (8)                ``ck_core``  SS      188.9      222.7      206.1       4.8
+                                                 TT      144.7      170.7      157.0       4.4
+                                                 FF      117.7      140.9      129.2       6.0
+Registers in the slices (26,840)    ``ck_core``  SS      379.3      485.6      420.3       41.1
+                                                 TT      283.4      354.8      313.3       25.1
+                                                 FF      226.9      286.1      253.0       23.3
+Memories in the slices (48 pins)    ``ck_core``  SS      387.0      476.9      432.0       26.6
+                                                 TT      290.5      351.3      321.4       15.0
+                                                 FF      234.5      286.7      259.3       15.8
+Register port flops (67)            ``ck_cfg``   SS      83.7       100.9      92.3        1.7
+                                                 TT      59.5       72.0       65.8        1.9
+                                                 FF      46.4       56.3       51.5        2.1
 ==================================  ===========  ======  =========  =========  ==========  ==========
 
-Inside a slice the tree adds up to 241 ps at SS to the mean arrival at its
-pin (136 ps at FF), the same in all eight copies, with 35.2 ps of skew at SS
-and 17.9 ps at FF. The top's tree is balanced against the insertion delay of
+Inside a slice the tree adds up to 243 ps at SS to the mean arrival at its
+pin (136 ps at FF), the same in all eight copies, with 36.5 ps of skew at SS
+and 17.4 ps at FF. The top's tree is balanced against the insertion delay of
 the slice's timing model, and on average it clocks the top's registers
-12.7 ps after the slices' registers at SS and 10.1 ps after them at FF.
-Across every ``ck_core`` register of both levels the skew is 45.4 ps at SS,
-34.3 ps at TT and 34.7 ps at FF.
+16.9 ps after the slices' registers at SS and 5.9 ps after them at FF.
+Across every ``ck_core`` register of both levels the skew is 41.1 ps at SS,
+27.6 ps at TT and 27.0 ps at FF.
 
 The port budgets count from the register nearest the mean arrival at the
 top's registers, so your tile's tree must bring its own registers to about
-418 ps after the block's ``ck_core`` pin at SS (256 ps at FF), and
-``ck_cfg``'s to about 153 ps (85 ps).
+437 ps after the block's ``ck_core`` pin at SS (259 ps at FF), and
+``ck_cfg``'s to about 92 ps (52 ps).
 
 ``make clock-report`` measures these figures again, one session a mode and
 corner, and writes ``build/checks/clock_report.rpt``. It fails when it
@@ -511,28 +512,30 @@ when it cannot read its inputs, when a pin is timed in one view only, when a
 group of pins or a slice's exponent loop has no timed path, and on any
 negative slack.
 
-On the final layouts of the closing run (closing-1, commit 777db2d) every
-mode and corner passes. The largest difference at any pin is 13.3 ps of
-hold, where the model is pessimistic on ``exp_slice`` out of the slices at
-SS, with 236.1 ps of flat hold slack. The largest setup difference is
-3.8 ps, also pessimistic. The model is optimistic by 3.2 ps of setup at most
-(slice to top at FF) and 3.3 ps of hold (top to slice at SS). Mode
-``shift`` gives the same differences as ``func``. The table gives the
-largest difference of each group in mode ``func``, with its sign, and the
-group's worst flat slack at FF.
+On the final layouts of release 1.1 (closing run closing-2) every mode and
+corner passes. The largest difference at any pin is 13.3 ps of hold, where
+the model is pessimistic on ``exp_row`` into the slices at SS, with
+240.5 ps of flat hold slack. The largest setup difference is 3.1 ps, also
+pessimistic. The model is optimistic by 2.7 ps of setup at most (slice to
+top at FF) and 2.8 ps of hold (top to slice at SS). Mode ``shift`` gives the
+same differences as ``func``. The table gives the largest difference of each
+group in mode ``func``, with its sign, and the group's worst flat slack at
+FF.
 
 ===============================  =====  ==================  ==================  =========  ========
 Slice pins (all eight slices)    Pins   Setup SS, TT, FF    Hold SS, TT, FF     FF setup   FF hold
 ===============================  =====  ==================  ==================  =========  ========
-Other outputs (slice to top)     1,536  -2.3, -1.2, +3.2    +1.4, -3.0, -2.9    521.3      24.2
-Other inputs (top to slice)      2,640  -3.8, -3.7, -2.8    +3.3, +3.1, +2.4    536.3      56.3
-``exp_slice`` (loop out)         64     -0.9, -0.8, +0.9    -13.3, -9.6, -7.6   440.0      131.1
-``exp_row`` (loop back in)       64     -0.3, -0.3, +0.2    -13.0, -9.6, -7.6   440.0      131.1
-``rot_send_`` (to the rotator)   1,024  -1.3, -0.9, -0.6    +0.9, +0.7, +0.5    705.8      20.1
-``rot_receive_`` (from it)       1,032  -0.2, -0.2, -0.2    +0.2, +0.1, +0.1    604.8      81.4
-``scan_in``, ``scan_out``        64     -1.3, -1.3, -0.5    +0.7, +0.4, +0.5    307.9      72.5
+Other outputs (slice to top)     1,536  -2.5, -1.4, +2.7    +1.6, -1.8, -2.6    527.6      27.2
+Other inputs (top to slice)      2,640  -3.0, -3.1, -2.4    +2.8, +2.5, +2.0    550.5      55.3
+``exp_slice`` (loop out)         64     -0.7, -0.9, -0.8    -13.2, -9.3, -5.5   434.8      133.0
+``exp_row`` (loop back in)       64     -1.9, -3.0, -2.2    -13.3, -9.7, -7.8   434.8      133.0
+``rot_send_`` (to the rotator)   1,024  -1.4, -0.9, -0.5    +1.1, +0.6, +0.4    704.8      22.0
+``rot_receive_`` (from it)       1,032  -0.2, -0.2, -0.2    +0.2, +0.1, +0.1    603.8      73.7
+``scan_in``, ``scan_out``        64     -1.1, -0.9, -0.8    +0.6, +0.3, +0.4    312.0      73.2
 ===============================  =====  ==================  ==================  =========  ========
 
+The closing run of release 1.0 (closing-1) gave the same largest difference,
+13.3 ps of hold on ``exp_slice`` at SS.
 The first comparison (run liberty-1, layout of commit 7bc62c5) gave a
 largest difference of 13.4 ps of hold on ``exp_row`` at SS.
 

@@ -106,9 +106,10 @@ table and fails with "no clock_tree margin".
 The top's slack figure rose from +20.0 to +26.7 ps and is the one closest
 to its bound. Once the top's clock tree stage reaches its margin, the figure
 follows the top's extracted routed WNS, which the repair on the global
-routes now lifts, so a smaller clock tree margin cannot bring it down. It
-rests on one build, and the top's placement WNS moved from +21.6 to +66.4 ps
-between the two builds with the same placement settings.
+routes now lifts, so a smaller clock tree margin cannot bring it down. The
+top's placement WNS moved from +21.6 to +66.4 ps between the two builds
+with the same placement settings. The top reads the slice's timing model,
+which the slice's new margins changed; the shift was not traced further.
 
 Not run or unchecked
 --------------------
