@@ -28,9 +28,13 @@ def ports_of(path, module):
     return ports
 
 
-def harness(top, ports, clock, reset, cycles, constants):
+def harness(top, ports, clock, reset, cycles, constants, lemma):
     inputs = [p for p in ports if p[0] == "input"]
     outputs = [p for p in ports if p[0] == "output"]
+    # An output named lemma_* is a property of the scope, proved on the
+    # design alone and then assumed by the miter
+    lemmas = [p for p in outputs if p[2].startswith("lemma_")]
+    compared = [p for p in outputs if p not in lemmas]
     lines = ["module miter_harness ("]
     lines.append(",\n".join(f"  input {w} {n}" for _, w, n in inputs))
     lines.append(");")
@@ -47,8 +51,16 @@ def harness(top, ports, clock, reset, cycles, constants):
         lines.append(f"    assume ({name} == 1'b{value});")
     if reset != "-":
         lines.append(f"    if (cycle < 8'd{cycles}) assume (!{reset});")
-    compare = " && ".join(f"({n}_gold == {n}_mutant)" for _, _, n in outputs)
-    lines.append(f"    if (cycle >= 8'd{cycles}) assert ({compare});")
+    held = " && ".join(f"{n}_gold" for _, _, n in lemmas)
+    if lemma:
+        if not lemmas:
+            sys.exit(f"mutant_miter: {top} has no lemma_ output")
+        lines.append(f"    if (cycle >= 8'd{cycles}) assert ({held});")
+    else:
+        if lemmas:
+            lines.append(f"    if (cycle >= 8'd{cycles}) assume ({held});")
+        compare = " && ".join(f"({n}_gold == {n}_mutant)" for _, _, n in compared)
+        lines.append(f"    if (cycle >= 8'd{cycles}) assert ({compare});")
     lines.append("  end")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
@@ -64,8 +76,10 @@ def run_list(arguments):
                    "--reset", reset, "--cycles", cycles, "--seconds", str(arguments.seconds), "--out", arguments.out]
         command += [f"--model={model}" for model in models.split(",") if model != "-"]
         command += [f"--constant={constant}" for constant in constants.split(",") if constant != "-"]
+        if expect == "holds":
+            command.append("--lemma")
         status = subprocess.run(command, cwd=ROOT).returncode
-        wanted = 0 if expect == "equal" else 1
+        wanted = 1 if expect == "differs" else 0
         verdict = "PASS" if status == wanted else "FAIL"
         print(f"mutant_miter: {mutant} in {top}: {verdict} (expected {expect})")
         failed += verdict == "FAIL"
@@ -84,12 +98,13 @@ def main():
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--seconds", type=int, default=600)
+    parser.add_argument("--lemma", action="store_true", help="prove the scope's lemma_ outputs on the design alone")
     parser.add_argument("--out", default="build/mutant_miters")
     arguments = parser.parse_args()
     if arguments.mutant == "all":
         return run_list(arguments)
 
-    name = f"{arguments.mutant}_{arguments.top}"
+    name = f"{arguments.mutant}_{arguments.top}" + ("_lemma" if arguments.lemma else "")
     out = pathlib.Path(arguments.out).resolve() / name
     out.mkdir(parents=True, exist_ok=True)
 
@@ -111,19 +126,20 @@ def main():
 
     constants = [item.split("=") for item in arguments.constant]
     ports = ports_of(scope, arguments.top)
-    (out / "harness.sv").write_text(harness(arguments.top, ports, arguments.clock, arguments.reset, arguments.cycles, constants))
+    (out / "harness.sv").write_text(harness(arguments.top, ports, arguments.clock, arguments.reset, arguments.cycles, constants,
+                                                   arguments.lemma))
 
     # Build the miter: both designs flat, every clock and latch as logic of one global step
     script = []
     for side, files in (("gold", gold), ("mutant", mutant)):
-        script += [f"read_slang --top {arguments.top} {' '.join(files)}",
+        script += [f"read_slang --ignore-assertions --top {arguments.top} {' '.join(files)}",
                    f"hierarchy -top {arguments.top}", "proc", "flatten", "chformal -remove", "opt_clean",
                    f"rename {arguments.top} {side}_{arguments.top}"]
         script += ["design -stash gold"] if side == "gold" else [f"design -copy-from gold -as gold_{arguments.top} gold_{arguments.top}"]
     script += ["read_verilog -formal -sv harness.sv",
                "hierarchy -top miter_harness", "proc", "flatten", "opt_clean",
                "memory -nomap", "memory_map", "opt -fast",
-               "setundef -undriven -anyseq", "clk2fflogic", "setundef -init -zero", "techmap", "opt -fast", "aigmap", "opt_clean", "stat",
+               "setundef -undriven -anyseq", "clk2fflogic", "setundef -init -zero", "techmap", "opt -fast", "aigmap", "opt_clean", "setundef -zero", "stat",
                "write_aiger -zinit miter.aig"]
     (out / "miter.ys").write_text("\n".join(script) + "\n")
     print(f"mutant_miter: {name}: building the miter in {out}")
@@ -147,7 +163,8 @@ def main():
         print(f"mutant_miter: {name}: PASS (proved, {seconds:.0f} s)")
         return 0
     if "was asserted" in result.stdout:
-        print(f"mutant_miter: {name}: FAIL (the designs differ, {seconds:.0f} s)")
+        found = "the lemma fails" if arguments.lemma else "the designs differ"
+        print(f"mutant_miter: {name}: FAIL ({found}, {seconds:.0f} s)")
         return 1
     print(f"mutant_miter: {name}: FAIL (no answer, {seconds:.0f} s)")
     return 2

@@ -28,6 +28,12 @@ MUTANTS = {
         ".read_enable  ((macro == 1) ? 1'b1 : stage_read_valid),",
         "read enable of staging macro 1 stuck at 1",
     ),
+    "top90": (
+        "rtl/pku_sequencer.sv",
+        "      rotate_valid <= 1'b0;\n",
+        "      rotate_valid <= 1'b1;\n",
+        "rotate_valid reset value 1",
+    ),
     "top93": (
         "rtl/pku_rotation_control.sv",
         "    if (!rst_n) begin\n      filling[0] <= '0;\n      filling[1] <= '0;\n"
@@ -36,6 +42,12 @@ MUTANTS = {
         "    if (!rst_n) begin\n      filling[1] <= '0;\n"
         "      complete[0] <= '0;\n      complete[1] <= '0;\n    end else begin\n",
         "operand A filling flags cleared in every cycle outside reset and kept in reset",
+    ),
+    "top100": (
+        "rtl/pku_rotation_control.sv",
+        "      for (int stage = 0; stage < 3; stage++) begin\n        read_valid[stage] <= 1'b0;\n      end\n",
+        "      read_valid[0] <= 1'b0;\n      read_valid[2] <= 1'b0;\n",
+        "read_valid[1] without its reset, so it holds its value while the reset is low",
     ),
     "slice0": (
         "rtl/pku_pack_lane.sv",
