@@ -148,13 +148,33 @@ def main():
         print((result.stdout + result.stderr)[-2000:])
         sys.exit(f"mutant_miter: {name}: FAIL (no miter)")
 
-    # Prove by property-directed reachability; a run out of time is no answer
-    print(f"mutant_miter: {name}: proving with pdr, at most {arguments.seconds} s")
+    # Merge the signals that stay equal under the assumptions by induction
+    # (scorr), then prove the rest by property-directed reachability. A run
+    # out of time is no answer.
+    print(f"mutant_miter: {name}: proving with scorr and pdr, at most {arguments.seconds} s")
     start = time.time()
-    command = f"read_aiger miter.aig; fold; strash; pdr -T {arguments.seconds}; print_status"
-    result = subprocess.run(["yosys-abc", "-c", command], cwd=out, capture_output=True, text=True)
+    command = (f"read_aiger miter.aig; scorr -c; fold; strash; print_stats; write_aiger -s swept.aig; "
+               f"pdr -T {arguments.seconds}; print_status")
+    (out / "swept.aig").unlink(missing_ok=True)
+    try:
+        result = subprocess.run(["yosys-abc", "-c", command], cwd=out, capture_output=True, text=True,
+                                timeout=2 * arguments.seconds)
+    except subprocess.TimeoutExpired:
+        print(f"mutant_miter: {name}: FAIL (no answer, the sweep ran out of time)")
+        return 2
     (out / "pdr.log").write_text(result.stdout + result.stderr)
     seconds = time.time() - start
+
+    # A swept miter whose output is the constant 0 is proved by the sweep
+    swept = out / "swept.aig"
+    if swept.exists():
+        lines = swept.read_bytes().split(b"\n")
+        header = lines[0].decode()
+        latches, outputs = int(header.split()[3]), int(header.split()[4])
+        if outputs == 1 and lines[1 + latches].strip() == b"0":
+            print(f"  the sweep leaves the miter's output constant 0 ({header})")
+            print(f"mutant_miter: {name}: PASS (proved, {seconds:.0f} s)")
+            return 0
     status = [line for line in result.stdout.splitlines() if "Property proved" in line or "Output 0 of miter" in line
               or "was asserted" in line or "UNDECIDED" in line.upper() or "status" in line.lower()]
     for line in status[-3:]:
