@@ -18,7 +18,8 @@ module pack_writes
   output logic [1:0]   ram_write,
   output logic [15:0]  ram_address,
   output logic [255:0] ram_write_data,
-  output logic         done
+  output logic         done,
+  output logic         lemma_word1_fresh
 );
 
   // Issue at most two pack operations that are not yet done
@@ -187,5 +188,21 @@ module pack_writes
     .ram_address      (ram_address),
     .ram_write_data   (ram_write_data)
   );
+
+  // Check that word 1 is written only with its own rows since its first row
+  // A landing in word 0 after the first row of word 1 marks word 1 as
+  // passed, and the next first row of word 1 clears the mark.
+  logic word1_passed;
+
+  always_ff @(posedge clk) begin
+    if (land_stage[1] && !register_stage[1]) begin
+      word1_passed <= 1'b1;
+    end else if (land_stage[1] && register_stage[1] && first_stage[1]) begin
+      word1_passed <= 1'b0;
+    end
+  end
+
+  assign lemma_word1_fresh = !word1_passed
+                           || ((op_stage[1][2:0] != BANK_WRITE_PACK1) && (op_stage[1][5:3] != BANK_WRITE_PACK1));
 
 endmodule
