@@ -71,13 +71,15 @@ def run_list(arguments):
     for line in (ROOT / "tests/cases/mutant_proofs/miters.txt").read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
-        mutant, top, scope, reset, cycles, models, constants, expect = line.split()
+        mutant, top, scope, reset, cycles, models, constants, method, expect = line.split()
         command = [sys.executable, str(ROOT / "scripts/mutant_miter.py"), mutant, top, scope,
                    "--reset", reset, "--cycles", cycles, "--seconds", str(arguments.seconds), "--out", arguments.out]
         command += [f"--model={model}" for model in models.split(",") if model != "-"]
         command += [f"--constant={constant}" for constant in constants.split(",") if constant != "-"]
         if expect == "holds":
             command.append("--lemma")
+        if method == "sweep":
+            command.append("--sweep")
         status = subprocess.run(command, cwd=ROOT).returncode
         wanted = 1 if expect == "differs" else 0
         verdict = "PASS" if status == wanted else "FAIL"
@@ -99,6 +101,7 @@ def main():
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--seconds", type=int, default=600)
     parser.add_argument("--lemma", action="store_true", help="prove the scope's lemma_ outputs on the design alone")
+    parser.add_argument("--sweep", action="store_true", help="merge equal signals by induction (scorr) before pdr")
     parser.add_argument("--out", default="build/mutant_miters")
     arguments = parser.parse_args()
     if arguments.mutant == "all":
@@ -148,13 +151,15 @@ def main():
         print((result.stdout + result.stderr)[-2000:])
         sys.exit(f"mutant_miter: {name}: FAIL (no miter)")
 
-    # Merge the signals that stay equal under the assumptions by induction
-    # (scorr), then prove the rest by property-directed reachability. A run
-    # out of time is no answer.
-    print(f"mutant_miter: {name}: proving with scorr and pdr, at most {arguments.seconds} s")
+    # Prove by property-directed reachability, with --sweep after merging the
+    # signals that stay equal under the assumptions by induction (scorr). The
+    # sweep is slow on a scope that holds a staging macro. A run out of time
+    # is no answer.
+    engine = "scorr and pdr" if arguments.sweep else "pdr"
+    print(f"mutant_miter: {name}: proving with {engine}, at most {arguments.seconds} s")
     start = time.time()
-    command = (f"read_aiger miter.aig; scorr -c; fold; strash; print_stats; write_aiger -s swept.aig; "
-               f"pdr -T {arguments.seconds}; print_status")
+    sweep = "scorr -c; fold; strash; print_stats; write_aiger -s swept.aig" if arguments.sweep else "fold; strash"
+    command = f"read_aiger miter.aig; {sweep}; pdr -T {arguments.seconds}; print_status"
     (out / "swept.aig").unlink(missing_ok=True)
     try:
         result = subprocess.run(["yosys-abc", "-c", command], cwd=out, capture_output=True, text=True,
