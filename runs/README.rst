@@ -84,3 +84,5 @@ Records
   the four that stay open
 - ``top-signoff-3.rst``: the whole sign-off of the top on its denser grid, and the ECO hold margin that closes its hold miss
 - ``closing-1.rst``: the closing run of release 1.0 from a clean checkout, both levels signed off
+- ``mutants-5.rst``: split proofs of the four open mutants, which prove top
+  93 and leave top 90, top 100 and slice 0 open

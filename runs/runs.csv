@@ -46,3 +46,4 @@ top-signoff-3,2026-12-24,7bc62c5 (layout of 1934b12),pku_top,whole sign-off of t
 eco-hold-1,2026-12-24,60e51c7,pku_top,ECO and targeted sign-off (timing),+10.2 (func SS; sign-off),0,+4.1 (FF; sign-off),0,,,"ECO repairs hold below 5 ps: 2258 nets touched, 374 routed again; flow timer hold +7.2 ps and setup +8.9 ps; every slack item passes"
 closing-1,2026-12-24,777db2d,pku_slice,"whole sign-off from a clean checkout (record, then release)",+3.7 (func SS outputs; registers +11.9; shift +5752.9),0,+11.3 (FF; SS +23.5),,0 (drc pass),2371 (standard cells),"SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed; IR drop 0.66%; power 41.57 mW; recorded to runs/signoff.csv"
 closing-1,2026-12-24,777db2d,pku_top,whole sign-off from a clean checkout (record),+8.7 (func SS; shift +134.6),0,+9.3 (FF; SS +27.7),0,0 (drc pass),10254 (standard cells),"SIGNOFF PASS: 29 passed; IR drop 1.06% VDD and 1.11% VSS; power 352.0 mW; unpack 16.000; own checks pass except the wire-delay correlation; 118 min at -j 8; release run not finished at landing"
+mutants-5,2026-12-24,73705a0,pku_top and pku_slice,"mutant check (design, bench, coverage, mutants) and split proofs of the four open survivors",,,,,,,"check unchanged: top 27 of 30 and 17 of 20, slice 29 of 30 and 18 of 20; proved in a stated scope: top 93 (lemma by pdr in 504 s, miter by the sweep); open: top 90 (miter no answer in 1800 s), top 100 and slice 0 (lemmas no answer)"

@@ -66,7 +66,7 @@ clock slew, the bad-input cases of every check, and the hand-off views
 | Scan | 37 chains, 100 MHz shift | 37 of 37 flush (837 to 838 flops a slice chain, 3,086 to 3,087 in the top's, 65 on ck_cfg) | closing-1 |
 | Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | closing-1 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | closing-1 |
-| Mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20; five of the nine survivors proved equivalent in a stated scope (mutants-3) | closing-1 |
+| Mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20; six of the nine survivors proved equivalent in a stated scope (mutants-3, mutants-5) | closing-1 |
 
 Figures that rest on the memories' typical-only views (power, IR drop, paths
 through a memory) are estimates.
@@ -88,13 +88,15 @@ The rows of `signoff/pending` and what else is known to miss:
   file, and it has no global route margin. The one-file table of the
   attempts (placement 0, clock tree 5, global route 15 ps) is not taken in
   with them.
-- Four surviving mutants are neither killed nor proved (top 90, 93 and 100,
-  reset and hold values of the rotation control, and slice 0, a clock gate
-  enable of one pack word). Five are proved equivalent in a stated scope under
-  an input rule taken from the neighbouring RTL (run mutants-3). No port
-  check can catch any of the nine, and the specification does not say what
-  the rotator and staging hold before the first operation. `make
-  mutant-proofs` fails on the two undecided proofs.
+- Three surviving mutants are neither killed nor proved (top 90 and 100,
+  reset values of the rotation control, and slice 0, a clock gate enable of
+  one pack word). Six are proved equivalent in a stated scope under an input
+  rule taken from the neighbouring RTL (runs mutants-3 and mutants-5, which
+  proved top 93). For top 90 and slice 0 the lemma or the miter of the split
+  proof gave no answer, and for top 100 its lemma gave none. No port check
+  can catch any of the nine, and the specification does not say what the
+  rotator and staging hold before the first operation. `python3
+  scripts/mutant_miter.py all` fails on the undecided proofs.
 - A transposed tile can still hold the rotator ahead of the other operand's
   next tile (design review T2): `transposed_gap_cycles` reads 35, and the
   steady state reads up to 16.516 at other seeds than the bench's (run
@@ -133,6 +135,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make liberty-vs-flat` | the slice's Liberty models against flat timing at every slice pin, every corner and mode |
 | `make clock-report` | clock insertion delay and skew of both levels at every corner and mode (`make model-clock-cases` shows both checks failing on bad inputs) |
 | `make mutant-proofs` | the equivalence proofs of surviving mutants (run mutants-3); fails while a proof is undecided |
+| `python3 scripts/mutant_miter.py all` | the miter proofs and lemmas of surviving mutants (runs mutants-3 and mutants-5); fails while a proof is undecided |
 | `make check-slvt check-utilization check-channels check-clock-slew` | the targets that sign-off does not measure |
 | `make correlation` | the two correlation figures |
 | `make check-floorplan` | the floorplan and scan targets on the placed layouts |
