@@ -87,3 +87,5 @@ Records
 - ``release-1.rst``: the release runs of both levels on a rebuild of release 1.0, both passing
 - ``margins-1.rst``: one margin table for both levels and a setup repair on
   the global routes, with the platform's wire values
+- ``mutants-5.rst``: split proofs of the four open mutants, which prove top
+  93 and leave top 90, top 100 and slice 0 open

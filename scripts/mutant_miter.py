@@ -28,9 +28,13 @@ def ports_of(path, module):
     return ports
 
 
-def harness(top, ports, clock, reset, cycles, constants):
+def harness(top, ports, clock, reset, cycles, constants, lemma):
     inputs = [p for p in ports if p[0] == "input"]
     outputs = [p for p in ports if p[0] == "output"]
+    # An output named lemma_* is a property of the scope, proved on the
+    # design alone and then assumed by the miter
+    lemmas = [p for p in outputs if p[2].startswith("lemma_")]
+    compared = [p for p in outputs if p not in lemmas]
     lines = ["module miter_harness ("]
     lines.append(",\n".join(f"  input {w} {n}" for _, w, n in inputs))
     lines.append(");")
@@ -47,8 +51,16 @@ def harness(top, ports, clock, reset, cycles, constants):
         lines.append(f"    assume ({name} == 1'b{value});")
     if reset != "-":
         lines.append(f"    if (cycle < 8'd{cycles}) assume (!{reset});")
-    compare = " && ".join(f"({n}_gold == {n}_mutant)" for _, _, n in outputs)
-    lines.append(f"    if (cycle >= 8'd{cycles}) assert ({compare});")
+    held = " && ".join(f"{n}_gold" for _, _, n in lemmas)
+    if lemma:
+        if not lemmas:
+            sys.exit(f"mutant_miter: {top} has no lemma_ output")
+        lines.append(f"    if (cycle >= 8'd{cycles}) assert ({held});")
+    else:
+        if lemmas:
+            lines.append(f"    if (cycle >= 8'd{cycles}) assume ({held});")
+        compare = " && ".join(f"({n}_gold == {n}_mutant)" for _, _, n in compared)
+        lines.append(f"    if (cycle >= 8'd{cycles}) assert ({compare});")
     lines.append("  end")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
@@ -59,13 +71,17 @@ def run_list(arguments):
     for line in (ROOT / "tests/cases/mutant_proofs/miters.txt").read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
-        mutant, top, scope, reset, cycles, models, constants, expect = line.split()
+        mutant, top, scope, reset, cycles, models, constants, method, expect = line.split()
         command = [sys.executable, str(ROOT / "scripts/mutant_miter.py"), mutant, top, scope,
                    "--reset", reset, "--cycles", cycles, "--seconds", str(arguments.seconds), "--out", arguments.out]
         command += [f"--model={model}" for model in models.split(",") if model != "-"]
         command += [f"--constant={constant}" for constant in constants.split(",") if constant != "-"]
+        if expect == "holds":
+            command.append("--lemma")
+        if method == "sweep":
+            command.append("--sweep")
         status = subprocess.run(command, cwd=ROOT).returncode
-        wanted = 0 if expect == "equal" else 1
+        wanted = 1 if expect == "differs" else 0
         verdict = "PASS" if status == wanted else "FAIL"
         print(f"mutant_miter: {mutant} in {top}: {verdict} (expected {expect})")
         failed += verdict == "FAIL"
@@ -84,12 +100,14 @@ def main():
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--seconds", type=int, default=600)
+    parser.add_argument("--lemma", action="store_true", help="prove the scope's lemma_ outputs on the design alone")
+    parser.add_argument("--sweep", action="store_true", help="merge equal signals by induction (scorr) before pdr")
     parser.add_argument("--out", default="build/mutant_miters")
     arguments = parser.parse_args()
     if arguments.mutant == "all":
         return run_list(arguments)
 
-    name = f"{arguments.mutant}_{arguments.top}"
+    name = f"{arguments.mutant}_{arguments.top}" + ("_lemma" if arguments.lemma else "")
     out = pathlib.Path(arguments.out).resolve() / name
     out.mkdir(parents=True, exist_ok=True)
 
@@ -111,19 +129,20 @@ def main():
 
     constants = [item.split("=") for item in arguments.constant]
     ports = ports_of(scope, arguments.top)
-    (out / "harness.sv").write_text(harness(arguments.top, ports, arguments.clock, arguments.reset, arguments.cycles, constants))
+    (out / "harness.sv").write_text(harness(arguments.top, ports, arguments.clock, arguments.reset, arguments.cycles, constants,
+                                                   arguments.lemma))
 
     # Build the miter: both designs flat, every clock and latch as logic of one global step
     script = []
     for side, files in (("gold", gold), ("mutant", mutant)):
-        script += [f"read_slang --top {arguments.top} {' '.join(files)}",
+        script += [f"read_slang --ignore-assertions --top {arguments.top} {' '.join(files)}",
                    f"hierarchy -top {arguments.top}", "proc", "flatten", "chformal -remove", "opt_clean",
                    f"rename {arguments.top} {side}_{arguments.top}"]
         script += ["design -stash gold"] if side == "gold" else [f"design -copy-from gold -as gold_{arguments.top} gold_{arguments.top}"]
     script += ["read_verilog -formal -sv harness.sv",
                "hierarchy -top miter_harness", "proc", "flatten", "opt_clean",
                "memory -nomap", "memory_map", "opt -fast",
-               "setundef -undriven -anyseq", "clk2fflogic", "setundef -init -zero", "techmap", "opt -fast", "aigmap", "opt_clean", "stat",
+               "setundef -undriven -anyseq", "clk2fflogic", "setundef -init -zero", "techmap", "opt -fast", "aigmap", "opt_clean", "setundef -zero", "stat",
                "write_aiger -zinit miter.aig"]
     (out / "miter.ys").write_text("\n".join(script) + "\n")
     print(f"mutant_miter: {name}: building the miter in {out}")
@@ -132,13 +151,35 @@ def main():
         print((result.stdout + result.stderr)[-2000:])
         sys.exit(f"mutant_miter: {name}: FAIL (no miter)")
 
-    # Prove by property-directed reachability; a run out of time is no answer
-    print(f"mutant_miter: {name}: proving with pdr, at most {arguments.seconds} s")
+    # Prove by property-directed reachability, with --sweep after merging the
+    # signals that stay equal under the assumptions by induction (scorr). The
+    # sweep is slow on a scope that holds a staging macro. A run out of time
+    # is no answer.
+    engine = "scorr and pdr" if arguments.sweep else "pdr"
+    print(f"mutant_miter: {name}: proving with {engine}, at most {arguments.seconds} s")
     start = time.time()
-    command = f"read_aiger miter.aig; fold; strash; pdr -T {arguments.seconds}; print_status"
-    result = subprocess.run(["yosys-abc", "-c", command], cwd=out, capture_output=True, text=True)
+    sweep = "scorr -c; fold; strash; print_stats; write_aiger -s swept.aig" if arguments.sweep else "fold; strash"
+    command = f"read_aiger miter.aig; {sweep}; pdr -T {arguments.seconds}; print_status"
+    (out / "swept.aig").unlink(missing_ok=True)
+    try:
+        result = subprocess.run(["yosys-abc", "-c", command], cwd=out, capture_output=True, text=True,
+                                timeout=2 * arguments.seconds)
+    except subprocess.TimeoutExpired:
+        print(f"mutant_miter: {name}: FAIL (no answer, the sweep ran out of time)")
+        return 2
     (out / "pdr.log").write_text(result.stdout + result.stderr)
     seconds = time.time() - start
+
+    # A swept miter whose output is the constant 0 is proved by the sweep
+    swept = out / "swept.aig"
+    if swept.exists():
+        lines = swept.read_bytes().split(b"\n")
+        header = lines[0].decode()
+        latches, outputs = int(header.split()[3]), int(header.split()[4])
+        if outputs == 1 and lines[1 + latches].strip() == b"0":
+            print(f"  the sweep leaves the miter's output constant 0 ({header})")
+            print(f"mutant_miter: {name}: PASS (proved, {seconds:.0f} s)")
+            return 0
     status = [line for line in result.stdout.splitlines() if "Property proved" in line or "Output 0 of miter" in line
               or "was asserted" in line or "UNDECIDED" in line.upper() or "status" in line.lower()]
     for line in status[-3:]:
@@ -147,7 +188,8 @@ def main():
         print(f"mutant_miter: {name}: PASS (proved, {seconds:.0f} s)")
         return 0
     if "was asserted" in result.stdout:
-        print(f"mutant_miter: {name}: FAIL (the designs differ, {seconds:.0f} s)")
+        found = "the lemma fails" if arguments.lemma else "the designs differ"
+        print(f"mutant_miter: {name}: FAIL ({found}, {seconds:.0f} s)")
         return 1
     print(f"mutant_miter: {name}: FAIL (no answer, {seconds:.0f} s)")
     return 2
