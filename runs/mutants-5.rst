@@ -180,3 +180,8 @@ Open
 - Top 90, top 100 and slice 0 stay open and are listed in
   ``tests/cases/mutant_proofs/miters.txt`` as misses, so ``python3
   scripts/mutant_miter.py all`` fails until they are proved.
+- ``make mutant-proofs`` was run on the merged list, which no longer holds
+  the undecided line for top 93. All four lines passed (top 15 and 20
+  equivalent in 6 s and 350 s, and their free-input lines found the
+  difference in 5 s and 20 s), so it now ends with ``mutant-proofs: 0
+  failed``. The whole miter list was not run again.

@@ -128,7 +128,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make flat-timing` | flat timing of the top with the eight slices, every corner and mode; fails on a loaded net without parasitics (`make flat-timing-cases` shows it failing) |
 | `make liberty-vs-flat` | the slice's Liberty models against flat timing at every slice pin, every corner and mode |
 | `make clock-report` | clock insertion delay and skew of both levels at every corner and mode (`make model-clock-cases` shows both checks failing on bad inputs) |
-| `make mutant-proofs` | the equivalence proofs of surviving mutants (run mutants-3); fails while a proof is undecided |
+| `make mutant-proofs` | the equivalence-check proofs of surviving mutants (runs mutants-3 and mutants-5); fails while a proof is undecided. The miter proofs run with `python3 scripts/mutant_miter.py all`, which fails on the three open mutants |
 | `python3 scripts/mutant_miter.py all` | the miter proofs and lemmas of surviving mutants (runs mutants-3 and mutants-5); fails while a proof is undecided |
 | `make check-slvt check-utilization check-channels check-clock-slew` | the targets that sign-off does not measure |
 | `make correlation` | the two correlation figures |
