@@ -113,7 +113,7 @@ all           0 to 36                                           39,218
 
 The chain trace of the scan-shift check (``scripts/scan_chains.py``) read
 these lengths from the final netlists of both levels (closing run
-closing-1, and before it route-3 and top-route-2), and matched them with the chains that the placement stage
+closing-2, and before it closing-1, route-3 and top-route-2), and matched them with the chains that the placement stage
 stitched. The scan-shift check then shifted a pattern through every chain of
 those netlists in mode ``shift`` (37 of 37 chains pass), in a simulation
 without cell delays.
@@ -124,20 +124,20 @@ Layers and keep-out
 The slice routes its signals on M2 to M6 and the top on M2 to M7. M1 carries
 only the cell rails at both levels, and M8 and M9 carry only the top's power
 mesh. The top crosses a slice on M7 alone. Clock nets use M4 and above. The
-table gives what each layer holds in the final layouts (route-3 and
-top-route-2), with the signal wire length that sign-off read from them
-(signoff-4 and top-signoff-1).
+table gives what each layer holds in the final layouts of release 1.1, with
+the signal wire length that sign-off read from them (closing run
+closing-2).
 
 =====  ==============================================  ================================================
 Layer  ``pku_slice``                                   ``pku_top``
 =====  ==============================================  ================================================
 M1     cell rails                                      cell rails
-M2     signals (17,437 um), cell rails                 signals (277,068 um), cell rails
-M3     signals (45,295 um), pins                       signals (229,176 um)
-M4     signals (27,301 um)                             signals (355,995 um), east and west pins
-M5     signals (46,858 um), pins, power straps         signals (172,624 um), north pins, power straps
-M6     signals (12,763 um), power straps, supply pins  signals (267,715 um), east and west pins, power straps
-M7     free for the top                                signals (108,358 um), north pins, power straps
+M2     signals (17,592 um), cell rails                 signals (264,362 um), cell rails
+M3     signals (45,083 um), pins                       signals (221,956 um)
+M4     signals (26,984 um)                             signals (362,468 um), east and west pins
+M5     signals (47,027 um), pins, power straps         signals (180,873 um), north pins, power straps
+M6     signals (13,082 um), power straps, supply pins  signals (270,304 um), east and west pins, power straps
+M7     free for the top                                signals (110,489 um), north pins, power straps
 M8     free for the top                                power straps
 M9     free for the top                                power straps, supply pins
 =====  ==============================================  ================================================
@@ -150,18 +150,21 @@ The monitor keep-out lies at the south-west corner of the die, where the
 section "Floorplan" of the specification gives its square. The floorplan puts
 a placement blockage and routing obstructions on M1 to M4 over it, and it
 starts the rows east of it, so it holds no cells and no wiring below M5. The
-top's power straps on M5 to M9 pass over it. A query of the final top DEF
-(top-route-2) finds:
+top's power straps on M5 to M9 pass over it. The floorplan check's
+keep-out and layer rules, run on the final top DEF of release 1.1 (closing
+run closing-2), find:
 
-=============================  ==========================
+=============================  ============================
 Item                           In the keep-out
-=============================  ==========================
+=============================  ============================
 Cells                          none
-Signal wires                   none
-Shapes on M1 to M4             none
-Power straps                   on M5, M6, M7, M8 and M9
-Vias                           between M5 and M9 only
-=============================  ==========================
+Shapes on M1 to M4             none (wires, vias and pins)
+Placement blockage             present
+Routing obstructions           on M1, M2, M3 and M4
+=============================  ============================
+
+The same run finds no signal shape above M7 and no supply shape above M9
+anywhere in the top.
 
 If the monitor needs M5 or above inside the corner, the top's power grid must
 first leave the corner free on those layers, which it does not today.
@@ -231,11 +234,11 @@ cut pitch of 0.114 um, to meet the via spacing rules.
 Drop
 ~~~~
 
-Sign-off counts each slice with the 41.57 mW of its own run, 352.0 mW in
+Sign-off counts each slice with the 41.56 mW of its own run, 352.5 mW in
 all. With the bump plan above, the top's drop is 1.06% on ``VDD`` and 1.11%
 on ``VSS``, worst at the supply pins of slice 1 (``VDD``) and slice 7
 (``VSS``). Added to the slice's own drop, each rail stays well below the
-specification's limit of 3% (closing run closing-1).
+specification's limit of 3% (closing run closing-2).
 
 =====  =====  ==============  =====  =====
 Rail   Slice  Top             Total  Limit

@@ -435,6 +435,8 @@ ahead (run bench-tput-2).
 Release
 -------
 
-Release 1.0 of Lucca-PKU is commit 777db2d. Its layouts were built and
-signed off from a clean checkout of that commit (run closing-1), and the
-README gives each level's verdict and what stays open.
+Release 1.1 of Lucca-PKU is commit 7b9597b. Its layouts were built and
+signed off from a clean checkout of that commit (run closing-2), and the
+README gives each level's verdict and what stays open. It differs from
+release 1.0 (commit 777db2d, run closing-1) only in the flow's margin table
+and its setup repair on the global routes; the RTL is the same.

@@ -89,3 +89,4 @@ Records
   the global routes, with the platform's wire values
 - ``mutants-5.rst``: split proofs of the four open mutants, which prove top
   93 and leave top 90, top 100 and slice 0 open
+- ``closing-2.rst``: the closing run of release 1.1 from a clean checkout, with the margin table, both levels signed off

@@ -51,3 +51,5 @@ release-1,2026-12-24,daef414 (design of 777db2d),pku_top,release run from a clea
 margins-1,2026-12-24,6314758,pku_slice,"flow to GDS and views, then sign-off timing and electrical",+4.5 (func SS; sign-off; flow timer -25.1 in mode flow),0,+11.4 (FF; sign-off; SS +21.9),0,0,,"one margin table (placement 0, clock tree 5, global route 5, ECO 10 ps) and setup repair on the global routes: -22.0 to -23.6 ps there (exp_slice outputs); slack figure +4.1 ps; SIGNOFF PARTIAL, 8 of 8 selected checks passed"
 margins-1,2026-12-24,6314758,pku_top,"flow to GDS, then sign-off timing and electrical",+15.0 (func SS; sign-off; shift +202.4),0,+7.7 (FF; sign-off; SS +25.7),0,0,,"repair on the global routes took -25.7 to +19.2 ps (7774 cells resized, SLVT 6.4%); slack figure +26.7 ps; flat timing setup +10.5, hold +22.9 SS and +10.0 FF; SIGNOFF PARTIAL, 8 of 8 selected checks passed; 84 min at -j 4"
 mutants-5,2026-12-24,73705a0,pku_top and pku_slice,"mutant check (design, bench, coverage, mutants) and split proofs of the four open survivors",,,,,,,"check unchanged: top 27 of 30 and 17 of 20, slice 29 of 30 and 18 of 20; proved in a stated scope: top 93 (lemma by pdr in 504 s, miter by the sweep); open: top 90 (miter no answer in 1800 s), top 100 and slice 0 (lemmas no answer)"
+closing-2,2026-12-25,7b9597b,pku_slice,"whole sign-off from a clean checkout (record, then release)",+4.5 (func SS outputs; registers +46.1; shift +5757.9),0,+11.4 (FF; SS +21.9),0,0 (drc pass),2359 (standard cells),"SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed; IR drop 0.66%; power 41.56 mW; slack figure +4.1 ps; recorded to runs/signoff.csv"
+closing-2,2026-12-25,7b9597b,pku_top,"whole sign-off from a clean checkout (record, then release)",+15.0 (func SS; outputs +77.3; shift +202.4),0,+7.7 (FF; SS +25.7),0,0 (drc pass),10530 (standard cells),"SIGNOFF PASS: 29 passed; release run SIGNOFF PASS, 30 passed, record 26 of 26; IR drop 1.06% VDD and 1.11% VSS; power 352.5 mW; slack figure +26.7 ps; own checks pass except the wire-delay correlation; 123 min at -j 6"

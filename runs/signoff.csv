@@ -9,18 +9,18 @@ pku_slice,bench_transposed_gap_cycles,35
 pku_slice,bench_unpack_cycles_per_tile,16
 pku_slice,bench_unpack_cycles_per_tile_even_stride,16
 pku_slice,bench_unpack_cycles_per_tile_mixed,16.228
-pku_slice,cell_area_um2,2371.38
+pku_slice,cell_area_um2,2358.77
 pku_slice,core_area_um2,9473.03
 pku_slice,die_area_um2,9905.07
 pku_slice,excepted_endpoints,0
 pku_slice,exceptions,4
-pku_slice,hold_slack_ns,0.011328
+pku_slice,hold_slack_ns,0.011398
 pku_slice,period_ns,1
-pku_slice,power_mw,41.5748
-pku_slice,setup_slack_ns,0.00365
+pku_slice,power_mw,41.5626
+pku_slice,setup_slack_ns,0.004486
 pku_slice,synth_cells,11164
 pku_slice,timed_endpoints,14980
-pku_slice,wire_length_um,149655
+pku_slice,wire_length_um,149767
 pku_top,bench_pack_cycles_per_tile,32
 pku_top,bench_pack_cycles_per_tile_even_stride,32
 pku_top,bench_pack_cycles_per_tile_mixed,32
@@ -31,17 +31,17 @@ pku_top,bench_transposed_gap_cycles,35
 pku_top,bench_unpack_cycles_per_tile,16
 pku_top,bench_unpack_cycles_per_tile_even_stride,16
 pku_top,bench_unpack_cycles_per_tile_mixed,16.228
-pku_top,cell_area_um2,10253.6
+pku_top,cell_area_um2,10529.9
 pku_top,core_area_um2,136586
 pku_top,die_area_um2,138199
 pku_top,excepted_endpoints,15360
 pku_top,exceptions,16
-pku_top,hold_slack_ns,0.00929
+pku_top,hold_slack_ns,0.007681
 pku_top,max_delays_ns,18.85
 pku_top,pack_cycles_times_lanes,128
 pku_top,period_ns,1
-pku_top,power_mw,351.987
-pku_top,setup_slack_ns,0.008671
+pku_top,power_mw,352.457
+pku_top,setup_slack_ns,0.015043
 pku_top,synth_cells,48302
 pku_top,timed_endpoints,59856
-pku_top,wire_length_um,1.41092e+06
+pku_top,wire_length_um,1.41045e+06

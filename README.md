@@ -12,28 +12,30 @@ partition (`pku_slice`) placed eight times under a top level (`pku_top`), with
 
 ![Routed top level](doc/images/pku_top.png)
 
-The routed top of release 1.0 (418.2 x 330.5 um, run closing-1 at commit
-777db2d): two rows of four slices with their spine edges facing the
+The routed top of release 1.1 (418.2 x 330.5 um, run closing-2 at commit
+7b9597b): two rows of four slices with their spine edges facing the
 horizontal spine, the NoC and register port on the west, the math engine
 port on the east, and the monitor keep-out in the southwest corner. The
 routed slice is in `doc/images/pku_slice.png`.
 
 ## Status
 
-This is **release 1.0**, commit 777db2d. Every figure below comes from the
-closing run closing-1, made from a clean checkout of that commit with an
-empty build folder (`make signoff`, then the sign-off runs described in
-`runs/closing-1.rst`), unless the table names another run. Later commits
-change only documents and run records.
+This is **release 1.1**, commit 7b9597b. It adds one margin table that both
+levels read and a setup repair on the global routes to the flow of release
+1.0 (commit 777db2d); the RTL is unchanged. Every figure below comes from
+the closing run closing-2, made from a clean checkout of that commit with an
+empty build folder (`make signoff SIGNOFF_FLAGS=--record`, then the release
+runs, as `runs/closing-2.rst` describes), unless the table names another run.
+Later commits change only documents, run records and the mutant proofs.
 
-Both levels are **signed off**. The slice's whole `signoff run` gave
-SIGNOFF PASS (28 passed, six not applicable), and so did the top's (29
-passed, five not applicable), each on the layout, GDS and bench of the
-closing run. Both levels' release runs (`--release`) gave SIGNOFF PASS as
-well (run release-1, a rebuild of the same design from a clean checkout that
-gave the same figures). The rows of `signoff/pending` are the project's own: the wire-delay
-correlation, which misses on every layer, is the one open item of the
-specification.
+Both levels are **signed off**. The slice's whole `signoff run` gave SIGNOFF
+PASS (28 passed, six not applicable), and so did the top's (29 passed, five
+not applicable), each on the layout, GDS and bench of the closing run. Both
+levels' release runs (`--release`) gave SIGNOFF PASS as well (29 and 30
+passed), so release 1.1 meets the release bars. Release 1.0 passed its
+release runs too (run release-1). The rows of `signoff/pending` are the
+project's own: the wire-delay correlation, which misses on every layer, is
+the one open item of the specification.
 
 The project's own checks of `make signoff` pass on the final layouts except
 the wire-delay correlation: scan shift, four-state reset, equivalence of the
@@ -44,30 +46,30 @@ clock slew, the bad-input cases of every check, and the hand-off views
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +3.7 ps (func, ports; registers +11.9), +5752.9 ps (shift); top +8.7 ps (func; registers +8.7, ports +81.2), +134.6 ps (shift) | closing-1 |
-| Hold at SS and FF | 10 ps uncertainty | slice +11.3 ps at FF, +23.5 ps at SS; top +9.3 ps at FF, +27.7 ps at SS; both modes | closing-1 |
-| Flat timing across the levels | no negative slack | setup +5.7 ps (func SS), hold +24.3 ps at SS and +9.4 ps at FF; exponent loop +63.1 ps | closing-1 |
-| Slice timing model against flat timing | | largest difference 13.3 ps of hold (model pessimistic, `exp_slice` at SS); optimistic by 3.2 ps of setup at most | closing-1 |
-| Unpack throughput, steady state | at most 16 cycles per tile | 16.000; mixed window with reconfiguration 16.228; even MXFP8 pack stride 16.000 | closing-1 bench (bench-tput-2) |
-| Pack throughput times lanes | at most 128 | 32 x 4 = 128 | closing-1 bench |
-| Pack row to bank write | at most 8 cycles | RTL assertion holds in every run | closing-1 bench |
-| Instances | about 177,000 | 8 x 15,796 + 73,475 = 199,843 placed; 8 x 11,164 + 48,302 after synthesis | closing-1 |
+| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +4.5 ps (func, ports; registers +46.1), +5757.9 ps (shift); top +15.0 ps (func; registers +15.0, ports +77.3), +202.4 ps (shift) | closing-2 |
+| Hold at SS and FF | 10 ps uncertainty | slice +11.4 ps at FF, +21.9 ps at SS; top +7.7 ps at FF, +25.7 ps at SS; both modes | closing-2 |
+| Flat timing across the levels | no negative slack | setup +10.5 ps (func SS), hold +22.9 ps at SS and +10.0 ps at FF; exponent loop +59.8 ps | closing-2 |
+| Slice timing model against flat timing | | largest difference 13.3 ps of hold (model pessimistic, `exp_row` at SS); optimistic by 2.7 ps of setup and 2.8 ps of hold at most | closing-2 |
+| Unpack throughput, steady state | at most 16 cycles per tile | 16.000; mixed window with reconfiguration 16.228; even MXFP8 pack stride 16.000 | closing-2 bench (bench-tput-2) |
+| Pack throughput times lanes | at most 128 | 32 x 4 = 128 | closing-2 bench |
+| Pack row to bank write | at most 8 cycles | RTL assertion holds in every run | closing-2 bench |
+| Instances | about 177,000 | 8 x 15,605 + 73,902 = 198,742 placed; 8 x 11,164 + 48,302 after synthesis | closing-2 |
 | PACK_LANES | 2 to 4 | 4 | synth-1 |
-| Slice utilization | 54% | 53.6% of the core sized from synthesis, 60.1% final | closing-1 |
-| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1, 138,199 um2); slice die 83.376 x 118.800 um (9,905 um2) | closing-1 |
-| Channels between slices | at most 12 um | 10.8 um | closing-1 |
-| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | floorplan check passes | closing-1 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks) | closing-1 |
-| SLVT share | at most 35% per level | slice 5.7%, top 3.5% | closing-1 |
-| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66% VDD, 0.65% VSS; top 1.06% VDD, 1.11% VSS with the slices' power (estimate) | closing-1 |
-| Power | | slice 41.57 mW; top 352.0 mW with the eight slices (estimates, most of it in the memories' typical-only views) | closing-1 |
-| Clock insertion and skew | | ck_core skew over every register of both levels 45.4 ps at SS, 34.7 ps at FF; top registers at 418 ps mean at SS | closing-1 |
-| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 16.6 to 22.5%, 95th 54 to 96%; top medians 20.4 to 41.4%, 95th 62 to 188% (**open**) | closing-1 |
-| Post-route WNS against post-tree prediction | within 30 ps | slice 10.4 ps, top 20.0 ps | closing-1 |
-| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (837 to 838 flops a slice chain, 3,086 to 3,087 in the top's, 65 on ck_cfg) | closing-1 |
-| Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | closing-1 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | closing-1 |
-| Mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20; six of the nine survivors proved equivalent in a stated scope (mutants-3, mutants-5) | closing-1 |
+| Slice utilization | 54% | 53.6% of the core sized from synthesis, 60.0% final | closing-2 |
+| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1, 138,199 um2); slice die 83.376 x 118.800 um (9,905 um2) | closing-2 |
+| Channels between slices | at most 12 um | 10.8 um | closing-2 |
+| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | floorplan check passes on the final top | closing-2 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks) | closing-2 |
+| SLVT share | at most 35% per level | slice 5.4%, top 6.4% | closing-2 |
+| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66% VDD, 0.65% VSS; top 1.06% VDD, 1.11% VSS with the slices' power (estimate) | closing-2 |
+| Power | | slice 41.56 mW; top 352.5 mW with the eight slices (estimates, most of it in the memories' typical-only views) | closing-2 |
+| Clock insertion and skew | | ck_core skew over every register of both levels 41.1 ps at SS, 27.0 ps at FF; top registers at 437 ps mean at SS | closing-2 |
+| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 16.3 to 20.3%, 95th 56 to 94%; top medians 20.8 to 38.6%, 95th 68 to 174% (**open**) | closing-2 |
+| Post-route WNS against post-tree prediction | within 30 ps, margins per stage | slice 4.1 ps, top 26.7 ps (margin table: placement 0, clock tree 5, global route 5, ECO 10 ps) | closing-2 |
+| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (837 to 838 flops a slice chain, 3,086 to 3,087 in the top's, 65 on ck_cfg) | closing-2 |
+| Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | closing-2 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | closing-2 |
+| Mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20; six of the nine survivors proved equivalent in a stated scope (mutants-3, mutants-5) | closing-2 |
 
 Figures that rest on the memories' typical-only views (power, IR drop, paths
 through a memory) are estimates.
@@ -76,8 +78,8 @@ through a memory) are estimates.
 
 The rows of `signoff/pending` and what else is known to miss:
 
-- The wire-delay correlation misses on every layer (closing-1: slice
-  medians 16.6 to 22.5%, top 20.4 to 41.4%, against 5%). Three attempts on
+- The wire-delay correlation misses on every layer (closing-2: slice
+  medians 16.3 to 20.3%, top 20.8 to 38.6%, against 5%). Three attempts on
   a copy of the flow (runs corr-3 to corr-6) took the wire values from the
   kit's extraction rules, tabulated coupling by occupancy, repaired setup on
   the global routes against a margin table, and made the global routes keep
@@ -103,6 +105,11 @@ The rows of `signoff/pending` and what else is known to miss:
   the west strip with the other `ck_cfg` pins, because the settings' pattern
   matched neither port. The fix moved them, but the top then overflowed one
   gcell at global route, so it is not taken in (run top-pins-1).
+- The post-route slack figure of the top (+26.7 ps) is 3.3 ps inside its
+  30 ps bound. The repair on the global routes sets the top's routed WNS,
+  and a smaller clock tree margin cannot lower the figure (run margins-1).
+  The slice's worst setup end, its `exp_slice` output, has +4.5 ps, and the
+  flow's own timer reads that path about 30 ps slower than sign-off.
 - The slice instances are named `g_slice[0].u_slice` to `g_slice[7].u_slice`
   (a generate loop) rather than `u_slice0` to `u_slice7`.
 
