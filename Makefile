@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include tools/netlist_checks.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include tests/units/units.mk
 include tests/units/format.mk
