@@ -54,3 +54,21 @@ check-floorplan-slice: $(BUILD_DIR)/pku_slice/place.def scripts/check_floorplan.
 	$(CHECK_ENV) CHECK_LEVEL=pku_slice CHECK_DEF=$(BUILD_DIR)/pku_slice/place.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/pku_slice/check_floorplan.log 2>&1; \
 	  status=$$?; grep '^check_floorplan' $(BUILD_DIR)/pku_slice/check_floorplan.log; exit $$status
+
+# Seed regression of the testbench. The cases run on release 1.2's RTL, the patched copy, and the
+# whole regression on both that and release 1.1's.
+SEED_JOBS ?= 12
+SEED_LAST ?= 500
+.PHONY: seed-cases seed-regression
+
+seed-cases: $(ECO_RTL_FILES)
+	@RTL_DIR=$(ECO_RTL_DIR) JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_cases \
+	  --cases tests/cases/seed_cases.txt
+
+seed-regression: $(ECO_RTL_FILES)
+	@status=0; \
+	RTL_DIR=rtl JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_regression/release_1_1 1 $(SEED_LAST) \
+	  || status=1; \
+	RTL_DIR=$(ECO_RTL_DIR) JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_regression/release_1_2 1 $(SEED_LAST) \
+	  || status=1; \
+	exit $$status

@@ -32,6 +32,7 @@ make ci-function-slice > build/ci/function_slice.log 2>&1 &
 function_slice=$!
 
 step units make units-all
+step seed-cases make seed-cases
 step place-slice make place-slice
 step equiv-slice make equiv-slice
 step equiv-slice-placed make equiv-slice-placed
