@@ -219,3 +219,21 @@ and its lost rows were worked back to the bank allocation.
        taken.
      - bench run ``workload`` prints ``unpack_cycles_per_tile``; the pack
        row bound is checked by an assertion in every run
+   * - T8. A push update accepted before a write of ``CBn_CONF`` to its
+       buffer still waits for its NoC beats when the write clears the
+       buffer, and it is applied after the clear. The buffer then holds a
+       credit for a tile that does not exist, which lets a pack or a refill
+       overrun a tile. The workload run's end-of-run check of ``CB2_STATE``
+       reads an occupancy one tile too high (three at a few seeds) at 38 of
+       seeds 1 to 500.
+     - high
+     - Fixed in release 1.2 by a functional ECO at the top. The command
+       unit counts the ``CBn_CONF`` writes of each buffer, every pointer
+       update carries its buffer's count from its transfer, and an update
+       whose count is no longer the buffer's is dropped at the head of the
+       update queue. The interface page gives the order of pointer updates
+       and ``CBn_CONF`` writes.
+     - the workload run at the failing seeds listed in
+       ``tests/cases/seed_cases.txt``, run by ``make seed-cases`` in CI;
+       the seed regression ``make seed-regression`` at seeds 1 to 500 of
+       every run (run seeds-1)

@@ -226,6 +226,15 @@ before it has reached its bank. An unpack that the update releases therefore
 always reads the data that the NoC wrote. A partly filled word is written when
 the next write beat belongs to another word, or when a push update waits on it.
 
+A write of ``CBn_CONF`` is ordered with the pointer updates of the same buffer,
+also with a push update that still waits for its NoC beats when the write
+lands. An update accepted at ``ptr_in_upd_`` before ``cfg_req`` of the write
+rises takes effect before the write, so the write's clear removes it. An update
+accepted after ``cfg_ack`` of the write has risen takes effect after the write,
+and one accepted while the write is in progress can take either order. Release
+1.1 does not keep this order for a waiting push, as the section "RTL freeze" of
+the specification describes.
+
 Unpack operations
 -----------------
 

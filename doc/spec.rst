@@ -295,6 +295,22 @@ unpack that the update releases therefore reads the data that the NoC wrote,
 even when it is a transposed unpack that reads the tile's last words first
 under full bank load.
 
+From release 1.2 the command unit also keeps the pointer updates of a buffer
+in order with the writes of its ``CBn_CONF``, because a push that waits for
+its beats could otherwise be applied after a later write had cleared the
+buffer. It counts the ``CBn_CONF`` writes of each buffer in a 2-bit count, and
+every update carries its buffer's count from its transfer through the update
+queue. An update taken in the cycle of the clear gets the new count. An update
+that reaches the head of the queue changes the occupancy only if its count
+equals the buffer's present count. Otherwise a later write has already cleared
+the state that the update was meant for, and the update is dropped. It still
+leaves the queue in order, and a stale push still waits for its beats first.
+The count wraps after four writes, and a stale update is applied only if four
+writes of its buffer land while it waits. Each write takes at least 8
+``ck_cfg`` cycles of the handshake, so that would take a wait of at least 320
+``ck_core`` cycles in mode ``func``. The order that a master sees is given in
+the section "Circular buffers" of the interface page.
+
 Scan
 ----
 
@@ -431,6 +447,19 @@ the workload run missed its goal (16.013 cycles a tile, run bench-tput-1). A
 scale write that is not yet due now gives way to a critical operand read or
 a block read, and operand reads go ahead of the rotation from four rows
 ahead (run bench-tput-2).
+
+Release 1.2 changes the RTL after the freeze by a functional ECO of the
+command unit. Its patch is kept in ``eco/`` and applied to a copy of ``rtl/``,
+so that ``rtl/`` stays as released and release 1.1 still rebuilds from it. The
+reason is the seed regression (run seeds-1), which found the workload run's
+end-of-run check of ``CB2_STATE`` failing at 38 of seeds 1 to 500 on release
+1.1. There a push update that waited for its NoC beats was applied after a
+write of ``CBn_CONF`` to its buffer, and the buffer was left with tiles that
+do not exist. The ECO is made at the top only, and the slice does not change.
+It adds 16 registers (``conf_count`` and two bits in each entry of the update
+queue) and changes the next state of the 24 occupancy registers. The fan-in
+cones of these registers (310 cells) are synthesized from the patched RTL and
+copied into the routed top of release 1.1.
 
 Release
 -------

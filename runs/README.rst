@@ -90,3 +90,6 @@ Records
 - ``mutants-5.rst``: split proofs of the four open mutants, which prove top
   93 and leave top 90, top 100 and slice 0 open
 - ``closing-2.rst``: the closing run of release 1.1 from a clean checkout, with the margin table, both levels signed off
+- ``seeds-1.rst``: the bench's runs at seeds 1 to 500, the push applied after a
+  ``CBn_CONF`` write that fails the workload run at 38 seeds, and the
+  functional ECO of release 1.2 that fixes it (review item T8)

@@ -53,3 +53,4 @@ margins-1,2026-12-24,6314758,pku_top,"flow to GDS, then sign-off timing and elec
 mutants-5,2026-12-24,73705a0,pku_top and pku_slice,"mutant check (design, bench, coverage, mutants) and split proofs of the four open survivors",,,,,,,"check unchanged: top 27 of 30 and 17 of 20, slice 29 of 30 and 18 of 20; proved in a stated scope: top 93 (lemma by pdr in 504 s, miter by the sweep); open: top 90 (miter no answer in 1800 s), top 100 and slice 0 (lemmas no answer)"
 closing-2,2026-12-25,7b9597b,pku_slice,"whole sign-off from a clean checkout (record, then release)",+4.5 (func SS outputs; registers +46.1; shift +5757.9),0,+11.4 (FF; SS +21.9),0,0 (drc pass),2359 (standard cells),"SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed; IR drop 0.66%; power 41.56 mW; slack figure +4.1 ps; recorded to runs/signoff.csv"
 closing-2,2026-12-25,7b9597b,pku_top,"whole sign-off from a clean checkout (record, then release)",+15.0 (func SS; outputs +77.3; shift +202.4),0,+7.7 (FF; SS +25.7),0,0 (drc pass),10530 (standard cells),"SIGNOFF PASS: 29 passed; release run SIGNOFF PASS, 30 passed, record 26 of 26; IR drop 1.06% VDD and 1.11% VSS; power 352.5 mW; slack figure +26.7 ps; own checks pass except the wire-delay correlation; 123 min at -j 6"
+seeds-1,2026-12-25,a902912 (RTL of 7b9597b and its patched copy),pku_top,RTL,,,,,,,"the bench's 11 runs at seeds 1 to 500 with Verilator: on release 1.1 only workload fails, at 38 of 500 seeds (CB2_STATE occupancy 1 or 3 too high, a push applied after a CBn_CONF write); the patched RTL passes all 5500 runs"
