@@ -3,10 +3,10 @@
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 TOP_ECO_DIR := $(BUILD_DIR)/pku_top_eco
 
-.PHONY: eco-rtl eco-top gds-top-eco
+.PHONY: eco-rtl eco-function-top gds-top-eco
 
 eco-rtl: $(ECO_RTL_FILES)
-eco-top: $(TOP_ECO_DIR)/final.odb
+eco-function-top: $(TOP_ECO_DIR)/final.odb
 gds-top-eco: $(TOP_ECO_DIR)/final.gds
 
 # Copy the RTL and apply the patches to the copy
@@ -52,3 +52,47 @@ $(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/final.def $(SLICE_DIR)/final.gds $(SLIC
 	  $(addprefix --allow-empty ,$(EMPTY_MACROS)) --out $@ > $(TOP_ECO_DIR)/gds.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_ECO_DIR)/gds.log; exit 1; }
 	@grep -h '^merge_gds: [0-9w]' $(TOP_ECO_DIR)/gds.log
+
+# Views of the ECO'd top, one session a corner and one a mode, as for the release
+TOP_ECO_VIEWS := $(TOP_ECO_DIR)/views
+TOP_ECO_VIEW_FILES := $(TOP_ECO_VIEWS)/pku_top.lef $(TOP_ECO_VIEWS)/pku_top.v \
+  $(foreach corner,ss ff tt,$(TOP_ECO_DIR)/views_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(TOP_ECO_VIEWS)/pku_top_$(mode).sdc)
+ENV_TOP_ECO_VIEWS := TECH_DIR=$(TECH_DIR) LEVEL_DIR=$(TOP_ECO_DIR) SDC=constraints/pku_top.sdc SLICE_VIEWS=$(SLICE_VIEWS)
+
+.PRECIOUS: $(TOP_ECO_DIR)/views_%.sum
+.PHONY: views-top-eco
+
+views-top-eco: $(TOP_ECO_VIEW_FILES)
+
+# $(1) corner in lower case, $(2) in upper case
+define eco_view_corner
+$(TOP_ECO_DIR)/views_$(2).sum: flow/pku_top/views.tcl $$(INPUTS_pku_top) $(TOP_ECO_DIR)/final.odb \
+  $(SLICE_VIEWS)/pku_slice_$(2).lib FORCE
+	$$(checksum)
+
+$(TOP_ECO_DIR)/views_$(1).spef: $(TOP_ECO_DIR)/views_$(2).sum
+	@echo "pku_top ECO views at $(2): log in $(TOP_ECO_DIR)/views_$(2).log"
+	@$$(ENV_TOP_ECO_VIEWS) CORNER=$(1) VIEW_THREADS=$$(VIEW_THREADS) $$(PNR) flow/pku_top/views.tcl \
+	  > $(TOP_ECO_DIR)/views_$(2).log 2>&1 || { tail -30 $(TOP_ECO_DIR)/views_$(2).log; exit 1; }
+	@grep -h -e '^wrote .*views' -e '^views: ' $(TOP_ECO_DIR)/views_$(2).log
+
+endef
+
+define eco_view_mode
+$(TOP_ECO_DIR)/views_$(1).sum: flow/pku_top/views.tcl $$(INPUTS_pku_top) $(TOP_ECO_DIR)/final.odb \
+  $(TOP_ECO_DIR)/views_ss.spef FORCE
+	$$(checksum)
+
+$(TOP_ECO_VIEWS)/pku_top_$(1).sdc: $(TOP_ECO_DIR)/views_$(1).sum
+	@echo "pku_top ECO constraints of mode $(1): log in $(TOP_ECO_DIR)/views_$(1).log"
+	@$$(ENV_TOP_ECO_VIEWS) CORNER=ss VIEW_MODE=$(1) VIEW_THREADS=$$(VIEW_THREADS) $$(PNR) flow/pku_top/views.tcl \
+	  > $(TOP_ECO_DIR)/views_$(1).log 2>&1 || { tail -30 $(TOP_ECO_DIR)/views_$(1).log; exit 1; }
+	@grep -h '^wrote .*views' $(TOP_ECO_DIR)/views_$(1).log
+
+endef
+
+$(foreach pair,ss:SS ff:FF tt:TT,$(eval $(call eco_view_corner,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call eco_view_mode,$(mode))))
+
+$(TOP_ECO_VIEWS)/pku_top.lef $(TOP_ECO_VIEWS)/pku_top.v: $(TOP_ECO_DIR)/views_ss.spef ;

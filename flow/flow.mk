@@ -219,9 +219,12 @@ HANDOFF_SLICE := $(SLICE_DIR)/final.gds:pku_slice.gds $(SLICE_VIEWS)/pku_slice.l
   $(foreach corner,SS FF TT,$(SLICE_VIEWS)/pku_slice_$(corner).lib:pku_slice_$(corner).lib) \
   $(foreach corner,ss ff tt,$(SLICE_DIR)/views_$(corner).spef:pku_slice_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(SLICE_VIEWS)/pku_slice_$(mode).sdc:pku_slice_$(mode).sdc)
-HANDOFF_TOP := $(TOP_DIR)/final.gds:pku_top.gds $(TOP_VIEWS)/pku_top.lef:pku_top.lef $(TOP_VIEWS)/pku_top.v:pku_top.v \
-  $(foreach corner,ss ff tt,$(TOP_DIR)/views_$(corner).spef:pku_top_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/pku_top_$(mode).sdc:pku_top_$(mode).sdc)
+# The top handed off is release 1.2's, the one that the functional ECO made from release 1.1's
+HANDOFF_TOP_DIR := $(BUILD_DIR)/pku_top_eco
+HANDOFF_TOP := $(HANDOFF_TOP_DIR)/final.gds:pku_top.gds $(HANDOFF_TOP_DIR)/views/pku_top.lef:pku_top.lef \
+  $(HANDOFF_TOP_DIR)/views/pku_top.v:pku_top.v \
+  $(foreach corner,ss ff tt,$(HANDOFF_TOP_DIR)/views_$(corner).spef:pku_top_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(HANDOFF_TOP_DIR)/views/pku_top_$(mode).sdc:pku_top_$(mode).sdc)
 HANDOFF_FILES := $(addprefix pku_slice/,$(foreach item,$(HANDOFF_SLICE),$(lastword $(subst :, ,$(item))))) \
   $(addprefix pku_top/,$(foreach item,$(HANDOFF_TOP),$(lastword $(subst :, ,$(item)))))
 .PHONY: handoff check-handoff
