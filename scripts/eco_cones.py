@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import re
 import sys
 
 from netlist import Library, Netlist, NetlistError, display, is_constant
@@ -83,6 +84,14 @@ def main():
 
     # Name the target registers: new ones and those that the patterns name
     old_registers = {instance.label for instance in old_module.instances if is_register(instance.cell)}
+
+    # Cells that the RTL instantiates by name (reset and clock terms) stay where they are, and their
+    # outputs are leaves, so that the cones take the nets that the released tree already buffers
+    old_cells = {instance.label: instance.cell for instance in old_module.instances}
+
+    def is_named_twin(instance):
+        return (re.fullmatch(r"_[0-9]+_", instance.label) is None
+                and old_cells.get(instance.label) == instance.cell)
     patterns = read_patterns(args.registers)
     matched = {pattern: 0 for pattern in patterns}
     targets = []
@@ -134,7 +143,7 @@ def main():
         if source.cell not in library.pins:
             leaves[bit] = f"pin {{{source.label}}} {{{pin}}}"
             return leaves[bit]
-        if is_register(source.cell):
+        if is_register(source.cell) or is_named_twin(source):
             if source in added:
                 return f"net {{{source.label}/{pin}}}"
             leaves[bit] = f"pin {{{source.label}}} {{{pin}}}"

@@ -355,56 +355,147 @@ foreach inst $locked {
 }
 check_placement
 
-# Keep every cell of the release as it is during repair
+# Hang each new register on the clock leaf of its nearest released register, at most two on one
+# leaf, so that no leaf buffer takes many more sinks than the tree builder gave it
+set leaf_pattern [regsub {^clknet_leaf_[0-9]+_} [$clock_net getName] {clknet_leaf_*_}]
+set sinks {}
 foreach inst [$block getInsts] {
-  if {![dict exists $created_names [$inst getName]]} {
-    $inst setDoNotTouch 1
+  if {[dict exists $created_names [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clk [$inst findITerm CLK]
+  if {$clk eq "NULL" || [$clk getNet] eq "NULL" || ![string match $leaf_pattern [[$clk getNet] getName]]} {
+    continue
+  }
+  lappend sinks [list {*}[centre_of $inst] [$clk getNet]]
+}
+set added [dict create]
+foreach inst $new_flops {
+  lassign [centre_of $inst] x y
+  set best ""
+  set best_distance 0
+  foreach sink $sinks {
+    lassign $sink sink_x sink_y net
+    if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 2} {
+      continue
+    }
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf of [$clock_net getName] left for [$inst getName]"
+  }
+  set clk [$inst findITerm CLK]
+  $clk disconnect
+  $clk connect $best
+  dict incr added [$best getName]
+}
+puts "eco_function: [llength $new_flops] new registers on [dict size $added] clock leaves ([join [dict keys $added] { }])"
+
+# Keep every cell and net of the release as it is during repair, so that only the new paths are
+# repaired. The released ends keep the slack that they were signed off with.
+proc hold_released {snapshot} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists [lindex $snapshot 0] [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[dict exists [lindex $snapshot 1] [$net getName]]} {
+      $net setDoNotTouch 1
+    }
   }
 }
 
-# Repair the new paths with the released cells untouched. The new nets have no wires yet, so the
-# routed timing below has the last word.
-report_stage_timing eco_function_placed
-repair_timing -setup -setup_margin [stage_margin eco setup] -skip_size_down -skip_last_gasp
-unset_case_analysis [get_ports $held_ports]
-set sdc_mode $hold_mode
-read_constraints $::env(SDC)
-report_stage_hold eco_function_placed
+proc free_released {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+}
 
-# Repair hold only below the margin of the release's own ECO stage, as there. The table's margin would
-# pad some 1,700 released ends that routing left a few ps short of it.
-set eco_hold_margin 5
-if {1e12 * [sta::worst_slack_cmd min] < $eco_hold_margin} {
-  set hold_cells [read_list $tech_dir/hold_cells.txt]
+# Repair setup in the functional mode and hold in the flow mode, as the release's stages do
+proc repair_new_paths {label} {
+  set ::sdc_mode $::setup_mode
+  unset_case_analysis [get_ports $::held_ports]
+  read_constraints $::env(SDC)
+  report_stage_timing eco_function_$label
+  repair_timing -setup -setup_margin [stage_margin eco setup] -skip_size_down -skip_last_gasp
+  unset_case_analysis [get_ports $::held_ports]
+  set ::sdc_mode $::hold_mode
+  read_constraints $::env(SDC)
+  report_stage_hold eco_function_$label
+  set hold_cells [read_list $::tech_dir/hold_cells.txt]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_dont_use [read_list $tech_dir/dont_use.txt]
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  repair_timing -hold -hold_margin [stage_margin eco hold]
+  set_dont_use [read_list $::tech_dir/dont_use.txt]
 }
 
-# Legalize what repair added, again with the released cells locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $created_names [$inst getName]]} {
-    if {[dict exists [lindex $snapshot 0] [$inst getName]]} {
+# Legalize with the released cells locked, so that only new and repair cells move
+proc legalize_new {snapshot} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists [lindex $snapshot 0] [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
 
-# Route what the ECO changed
-set touched [touched_nets $snapshot]
-puts "eco_function: [llength $touched] nets touched, [destroy_wires $touched] of them with wires"
-global_route -end_incremental
-detailed_route -output_drc $level_dir/reports/eco_function_drc.rpt -verbose 1
+# Route again the nets whose pins changed or moved since a snapshot
+proc route_changes {snapshot label} {
+  set touched [touched_nets $snapshot]
+  puts "eco_function: $label: [llength $touched] nets touched, [destroy_wires $touched] of them with wires"
+  global_route -end_incremental
+  detailed_route -output_drc $::level_dir/reports/eco_function_${label}_drc.rpt -verbose 1
+}
+
+# Time the extracted layout in both modes and return the setup and hold slack in ps
+proc time_routed {label} {
+  extract_routed eco_function_$label
+  set ::sdc_mode $::setup_mode
+  unset_case_analysis [get_ports $::held_ports]
+  read_constraints $::env(SDC)
+  report_stage_timing eco_function_$label
+  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  unset_case_analysis [get_ports $::held_ports]
+  set ::sdc_mode $::hold_mode
+  read_constraints $::env(SDC)
+  report_stage_hold eco_function_$label
+  return [list $setup [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
+
+# Repair the new paths on estimated wires, then route them
+hold_released $snapshot
+repair_new_paths placed
+free_released
+legalize_new $snapshot
+route_changes $snapshot first
+lassign [time_routed routed] setup_slack hold_slack
+
+# Repair once more on the extracted wires where the new paths miss, as the release's own ECO stage
+# does, and route that too
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set second [layout_snapshot]
+  global_route -start_incremental
+  hold_released $snapshot
+  repair_new_paths extracted
+  free_released
+  legalize_new $snapshot
+  route_changes $second second
+}
 
 # Fill the rows again and save
 filler_placement $fill_cells
@@ -413,12 +504,7 @@ check_placement
 report_utilization eco_function
 report_vt_share eco_function
 save_stage final
+lassign [time_routed final] setup_slack hold_slack
 extract_routed final
-unset_case_analysis [get_ports $held_ports]
-set sdc_mode $setup_mode
-read_constraints $::env(SDC)
-report_stage_timing eco_function_final
-unset_case_analysis [get_ports $held_ports]
-set sdc_mode $hold_mode
-read_constraints $::env(SDC)
-report_stage_hold eco_function_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_dir/reports/eco_function_electrical.rpt
+puts "eco_function: electrical violators in $level_dir/reports/eco_function_electrical.rpt"
