@@ -96,3 +96,13 @@ $(foreach pair,ss:SS ff:FF tt:TT,$(eval $(call eco_view_corner,$(word 1,$(subst 
 $(foreach mode,$(VIEW_MODES),$(eval $(call eco_view_mode,$(mode))))
 
 $(TOP_ECO_VIEWS)/pku_top.lef $(TOP_ECO_VIEWS)/pku_top.v: $(TOP_ECO_DIR)/views_ss.spef ;
+
+# Layout picture of the ECO'd top
+.PHONY: pictures-eco
+pictures-eco: $(TOP_ECO_DIR)/pku_top.png
+
+$(TOP_ECO_DIR)/pku_top.png: $(TOP_ECO_DIR)/final.def $(SLICE_VIEWS)/pku_slice.lef scripts/layout_picture.tcl
+	@DEF_FILE=$< PNG_FILE=$@ EXTRA_LEFS=$(SLICE_VIEWS)/pku_slice.lef QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_picture.tcl > $(@:.png=.png.log) 2>&1 \
+	  || { tail -20 $(@:.png=.png.log); exit 1; }
+	@echo "wrote $@"
