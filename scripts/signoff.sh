@@ -63,7 +63,7 @@ step seed-cases make seed-cases
 step scan-shift make scan-shift "$top_netlist" "$top_stitch"
 step reset-four-state make reset-four-state "$top_netlist" 'RESET_RTL_SOURCES=$(NETSIM_MODELS) $(ECO_RTL_FILES)'
 step equiv-slice-final make equiv-slice-final
-step netlist-cases make netlist-cases "$top_netlist"
+step netlist-cases make netlist-cases "$top_netlist" "$top_stitch"
 step flat-timing make flat-timing "$top_checks"
 step liberty-vs-flat make liberty-vs-flat "$top_checks"
 step clock-report make clock-report "$top_checks"
