@@ -12,7 +12,8 @@ include scripts/checks.mk
 include tests/units/units.mk
 include tests/units/format.mk
 
-.PHONY: all ci check-floorplan-slice units-all bench ci-function-slice ci-function-top ci-early-slice ci-early-top signoff lock
+.PHONY: all ci check-floorplan-slice units-all bench ci-function-slice ci-function-top ci-function-top-eco ci-early-slice ci-early-top \
+  ci-early-top-eco signoff lock
 
 all: place-slice place-top
 
@@ -34,12 +35,19 @@ ci-function-slice:
 ci-function-top:
 	$(SIGNOFF) run signoff/pku_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function_top
 
+# Function checks of release 1.2's top, on the patched copy of the RTL
+ci-function-top-eco: $(ECO_RTL_FILES)
+	$(SIGNOFF) run signoff/pku_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function_top_eco
+
 # Early sign-off of the placed slice and of the synthesized top
 ci-early-slice: $(BUILD_DIR)/pku_slice/place.def
 	$(SIGNOFF) run signoff/pku_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/pku_slice/place.def --out $(BUILD_DIR)/ci/early_slice
 
 ci-early-top: $(BUILD_DIR)/pku_top/synth.v
 	$(SIGNOFF) run signoff/pku_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/pku_top/synth.v --out $(BUILD_DIR)/ci/early_top
+
+ci-early-top-eco: $(BUILD_DIR)/pku_top_eco/synth.v
+	$(SIGNOFF) run signoff/pku_top_eco.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/pku_top_eco/synth.v --out $(BUILD_DIR)/ci/early_top_eco
 
 # Continuous integration, as the README names it
 ci:
