@@ -16,7 +16,7 @@ start = "build/pku_top/final.def"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 except = [
-  "u_cmd_unit.conf_count*", "u_cmd_unit.u_updates.head_data[26]*", "u_cmd_unit.u_updates.head_data[27]*", "u_cmd_unit.u_updates.ring[*][26]*", "u_cmd_unit.u_updates.ring[*][27]*",
+  "u_cmd_unit.conf_count*", "u_cmd_unit.u_updates.head_data*26*", "u_cmd_unit.u_updates.head_data*27*", "u_cmd_unit.u_updates.ring*26*", "u_cmd_unit.u_updates.ring*27*",
   "_054752_", "_054753_", "_054754_", "_067261_", "_067262_", "_067264_", "_067265_", "_067266_",
   "_067270_", "_067271_", "_067274_", "_067275_", "_067276_", "_067277_", "_067278_", "_067279_",
   "_067281_", "_067282_", "_067283_", "_067284_", "_067285_", "_067286_", "_067288_", "_067289_",

@@ -72,7 +72,10 @@ foreach {name master} $new_registers {
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> drive vt]} {
     error "new register $name is a $master, which has no scan twin here"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  # Escape the brackets as the database does for the released registers, or DEF and parasitics
+  # read them as bus bits
+  set db_name [string map {[ \\[ ] \\]} $name]
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $db_name]
   [$inst findITerm CLK] connect $clock_net
   [$inst findITerm SE] connect $enable_net
   lappend created $inst
