@@ -103,6 +103,12 @@ where ``CB2_STATE`` reads occupancy 1 against 0. Seeds 26, 33, 39 and 43 show
 the same order of push taken, write and push applied (at seed 26 the push is
 taken at 2862, the write lands at 2879 and the push is applied at 2903).
 
+The same trace was then run at all 38 failing seeds and at the 55 passing
+seeds of 1 to 60, and a short script looked in each for a pointer update on
+cb2 that was taken before a ``CB2_CONF`` write and applied after it. All 38
+failing runs have one, and in each it is a push. None of the 55 passing runs
+has one.
+
 Fix
 ---
 
@@ -126,8 +132,8 @@ Not checked
 The regression runs on the RTL only. Gate-level runs of the failing seeds
 come with the sign-off run of the ECO.
 
-Traces were read at seeds 11, 26, 33, 39 and 43 only. The other 33 failing
-seeds fail on the same end-of-run check, but their traces were not read.
+The traces were read line by line at seeds 11, 26, 33, 39 and 43. At the
+other 33 failing seeds only the script's search for the pattern was run.
 
 The wrap of the 2-bit count after four writes of one buffer is argued in the
 specification, and no run tests it.
