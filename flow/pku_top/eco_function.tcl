@@ -103,15 +103,31 @@ proc output_net {inst pin} {
 }
 set net_count 0
 
-# Return the net that a port feeds to logic: the output of its port buffer, else the port's own net
+# Return the net that a port feeds to logic, the output of its port buffer. Hold repair can have put
+# delay buffers between the port and its port buffer, so the walk passes buffers on the way.
 proc port_logic_net {name} {
   set net [port_net $name]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match port_buffer* [[$iterm getInst] getName]]} {
-      return [output_net [$iterm getInst] Y]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match port_buffer* [$inst getName]]} {
+        return [output_net $inst Y]
+      }
+      set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} {
+        set next $inst
+      }
     }
+    if {$next eq ""} {
+      break
+    }
+    set net [output_net $next Y]
   }
-  return $net
+  error "port $name reaches no port buffer"
 }
 
 # Connect the cones to their leaves
