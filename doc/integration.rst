@@ -98,22 +98,26 @@ shift edges as its chain has flops.
 To shift, set ``scan_en`` and ``test_mode`` to 1, run both clocks at their
 ``shift`` periods (section "Clocks, modes and resets" of the specification)
 and hold both resets high. Chain 36 shifts on ``ck_cfg`` and every other chain
-on ``ck_core``. The longest chain sets the length of a load, 3,087 shift
+on ``ck_core``. The longest chain sets the length of a load, 3,102 shift
 cycles or about 31 us.
 
 ============  ==================  ===========  ===============  =======
 Chains        Bits of ``scan_``   Clock        Flops per chain  Flops
 ============  ==================  ===========  ===============  =======
 slice ``s``   ``4s`` to ``4s+3``  ``ck_core``  837, 838 (x3)    26,808
-top           32 to 34            ``ck_core``  3,086            9,258
+top           32                  ``ck_core``  3,102            3,102
+top           33 and 34           ``ck_core``  3,086            6,172
 top           35                  ``ck_core``  3,087            3,087
 top           36                  ``ck_cfg``   65               65
-all           0 to 36                                           39,218
+all           0 to 36                                           39,234
 ============  ==================  ===========  ===============  =======
 
-The chain trace of the scan-shift check (``scripts/scan_chains.py``) read
-these lengths from the final netlists of both levels (closing run
-closing-2, and before it closing-1, route-3 and top-route-2), and matched them with the chains that the placement stage
+Chain 32 holds the 16 registers that the functional ECO of release 1.2
+added, behind ``u_cmd_unit.occupancy[3][0]``. In release 1.1 it held 3,086
+flops. The chain trace of the scan-shift check (``scripts/scan_chains.py``)
+read these lengths from the final netlists of both levels (closing run
+closing-3, and before it closing-2, closing-1, route-3 and top-route-2), and
+matched them with the chains that the placement stage and the ECO stage
 stitched. The scan-shift check then shifted a pattern through every chain of
 those netlists in mode ``shift`` (37 of 37 chains pass), in a simulation
 without cell delays.
@@ -124,20 +128,20 @@ Layers and keep-out
 The slice routes its signals on M2 to M6 and the top on M2 to M7. M1 carries
 only the cell rails at both levels, and M8 and M9 carry only the top's power
 mesh. The top crosses a slice on M7 alone. Clock nets use M4 and above. The
-table gives what each layer holds in the final layouts of release 1.1, with
+table gives what each layer holds in the final layouts of release 1.2, with
 the signal wire length that sign-off read from them (closing run
-closing-2).
+closing-3).
 
 =====  ==============================================  ================================================
 Layer  ``pku_slice``                                   ``pku_top``
 =====  ==============================================  ================================================
 M1     cell rails                                      cell rails
-M2     signals (17,592 um), cell rails                 signals (264,362 um), cell rails
-M3     signals (45,083 um), pins                       signals (221,956 um)
-M4     signals (26,984 um)                             signals (362,468 um), east and west pins
-M5     signals (47,027 um), pins, power straps         signals (180,873 um), north pins, power straps
-M6     signals (13,082 um), power straps, supply pins  signals (270,304 um), east and west pins, power straps
-M7     free for the top                                signals (110,489 um), north pins, power straps
+M2     signals (17,592 um), cell rails                 signals (264,497 um), cell rails
+M3     signals (45,083 um), pins                       signals (222,441 um)
+M4     signals (26,984 um)                             signals (362,944 um), east and west pins
+M5     signals (47,027 um), pins, power straps         signals (181,796 um), north pins, power straps
+M6     signals (13,082 um), power straps, supply pins  signals (270,462 um), east and west pins, power straps
+M7     free for the top                                signals (110,714 um), north pins, power straps
 M8     free for the top                                power straps
 M9     free for the top                                power straps, supply pins
 =====  ==============================================  ================================================
@@ -151,8 +155,8 @@ section "Floorplan" of the specification gives its square. The floorplan puts
 a placement blockage and routing obstructions on M1 to M4 over it, and it
 starts the rows east of it, so it holds no cells and no wiring below M5. The
 top's power straps on M5 to M9 pass over it. The floorplan check's
-keep-out and layer rules, run on the final top DEF of release 1.1 (closing
-run closing-2), find:
+keep-out and layer rules, run on the final top DEF of release 1.2 (run
+eco-1, the layout that closing run closing-3 built again), find:
 
 =============================  ============================
 Item                           In the keep-out
@@ -238,7 +242,8 @@ Sign-off counts each slice with the 41.56 mW of its own run, 352.5 mW in
 all. With the bump plan above, the top's drop is 1.06% on ``VDD`` and 1.11%
 on ``VSS``, worst at the supply pins of slice 1 (``VDD``) and slice 7
 (``VSS``). Added to the slice's own drop, each rail stays well below the
-specification's limit of 3% (closing run closing-2).
+specification's limit of 3% (closing run closing-3, the same as closing-2
+before the ECO).
 
 =====  =====  ==============  =====  =====
 Rail   Slice  Top             Total  Limit
@@ -413,7 +418,7 @@ flops of the register port at the top.
 
 The table gives the arrival of each clock's rising edge at its sinks,
 counted from the edge at the block's clock pin. It was measured on the final
-layouts of release 1.1 (closing run closing-2) with the extracted
+layouts of release 1.2 (closing run closing-3) with the extracted
 parasitics of both levels and the constraints' 5% derates. The minimum is the earliest
 early arrival and the maximum the latest late arrival. The skew is the
 spread of the sinks' mean arrival, the mean being halfway between early and
@@ -423,8 +428,8 @@ figures as ``func``, because the test controls change no clock path.
 ==================================  ===========  ======  =========  =========  ==========  ==========
 Sinks                               Clock        Corner  Min (ps)   Max (ps)   Mean (ps)   Skew (ps)
 ==================================  ===========  ======  =========  =========  ==========  ==========
-Top registers (12,347)              ``ck_core``  SS      390.4      480.7      437.2       25.2
-                                                 TT      285.7      356.6      323.5       24.4
+Top registers (12,363)              ``ck_core``  SS      390.4      480.7      437.3       25.2
+                                                 TT      285.8      356.6      323.5       24.4
                                                  FF      224.1      286.8      258.9       27.0
 Slice clock pins (8)                ``ck_core``  SS      188.9      222.7      206.1       4.8
                                                  TT      144.7      170.7      157.0       4.4
@@ -432,7 +437,7 @@ Slice clock pins (8)                ``ck_core``  SS      188.9      222.7      2
 Registers in the slices (26,840)    ``ck_core``  SS      379.3      485.6      420.3       41.1
                                                  TT      283.4      354.8      313.3       25.1
                                                  FF      226.9      286.1      253.0       23.3
-Memories in the slices (48 pins)    ``ck_core``  SS      387.0      476.9      432.0       26.6
+Memories in the slices (48 pins)    ``ck_core``  SS      387.0      476.9      432.0       26.5
                                                  TT      290.5      351.3      321.4       15.0
                                                  FF      234.5      286.7      259.3       15.8
 Register port flops (67)            ``ck_cfg``   SS      83.7       100.9      92.3        1.7
@@ -515,7 +520,7 @@ when it cannot read its inputs, when a pin is timed in one view only, when a
 group of pins or a slice's exponent loop has no timed path, and on any
 negative slack.
 
-On the final layouts of release 1.1 (closing run closing-2) every mode and
+On the final layouts of release 1.2 (closing run closing-3) every mode and
 corner passes. The largest difference at any pin is 13.3 ps of hold, where
 the model is pessimistic on ``exp_row`` into the slices at SS, with
 240.5 ps of flat hold slack. The largest setup difference is 3.1 ps, also

@@ -464,8 +464,15 @@ copied into the routed top of release 1.1.
 Release
 -------
 
-Release 1.1 of Lucca-PKU is commit 7b9597b. Its layouts were built and
-signed off from a clean checkout of that commit (run closing-2), and the
-README gives each level's verdict and what stays open. It differs from
-release 1.0 (commit 777db2d, run closing-1) only in the flow's margin table
-and its setup repair on the global routes; the RTL is the same.
+Release 1.2 of Lucca-PKU is commit f58aeaa. It is release 1.1 (commit
+7b9597b, run closing-2) with the functional ECO of the command unit that the
+section "RTL freeze" describes. A clean checkout of that commit rebuilds the
+layouts of release 1.1 from ``rtl/`` and then makes the top of release 1.2
+from the routed top of release 1.1 (run eco-1). The slice and its views are
+those of release 1.1. Run closing-3 signed both levels off from such a
+checkout, and the README gives each level's verdict and what stays open.
+
+Release 1.1 differs from release 1.0 (commit 777db2d, run closing-1) only in
+the flow's margin table and its setup repair on the global routes, and its
+RTL is the same. Its top is signed off by ``signoff/pku_top.toml`` and
+release 1.2's by ``signoff/pku_top_eco.toml``.

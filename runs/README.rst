@@ -93,3 +93,7 @@ Records
 - ``seeds-1.rst``: the bench's runs at seeds 1 to 500, the push applied after a
   ``CBn_CONF`` write that fails the workload run at 38 seeds, and the
   functional ECO of release 1.2 that fixes it (review item T8)
+- ``eco-1.rst``: the functional ECO stage of release 1.2 on release 1.1's
+  routed top, its seven builds and the two sign-off trials that it failed
+- ``closing-3.rst``: the closing run of release 1.2 from a clean checkout,
+  which rebuilds release 1.1 and makes the ECO'd top, both levels signed off

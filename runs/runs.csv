@@ -54,3 +54,6 @@ mutants-5,2026-12-24,73705a0,pku_top and pku_slice,"mutant check (design, bench,
 closing-2,2026-12-25,7b9597b,pku_slice,"whole sign-off from a clean checkout (record, then release)",+4.5 (func SS outputs; registers +46.1; shift +5757.9),0,+11.4 (FF; SS +21.9),0,0 (drc pass),2359 (standard cells),"SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed; IR drop 0.66%; power 41.56 mW; slack figure +4.1 ps; recorded to runs/signoff.csv"
 closing-2,2026-12-25,7b9597b,pku_top,"whole sign-off from a clean checkout (record, then release)",+15.0 (func SS; outputs +77.3; shift +202.4),0,+7.7 (FF; SS +25.7),0,0 (drc pass),10530 (standard cells),"SIGNOFF PASS: 29 passed; release run SIGNOFF PASS, 30 passed, record 26 of 26; IR drop 1.06% VDD and 1.11% VSS; power 352.5 mW; slack figure +26.7 ps; own checks pass except the wire-delay correlation; 123 min at -j 6"
 seeds-1,2026-12-25,a902912 (RTL of 7b9597b and its patched copy),pku_top,RTL,,,,,,,"the bench's 11 runs at seeds 1 to 500 with Verilator: on release 1.1 only workload fails, at 38 of 500 seeds (CB2_STATE occupancy 1 or 3 too high, a push applied after a CBn_CONF write); the patched RTL passes all 5500 runs"
+eco-1,2026-12-25,f58aeaa,pku_top,"functional ECO on release 1.1's routed top, seven builds, then sign-off trials",+8.8 (flow timer; build 7),0,+9.3 (flow timer),,0 router violations,10551 (standard cells),"16 new and 24 changed registers, 305 cone cells; 321 created, 139 removed, 2 hold buffers; frozen passes with 139 removed and 16 new clock sinks listed; trials stopped on net names (power, IR) and on three unbuffered ports (electrical), both fixed"
+closing-3,2026-12-25,f58aeaa,pku_slice,"whole sign-off from a clean checkout (record, then release)",+4.5 (func SS outputs; registers +46.1; shift +5757.9),0,+11.4 (FF; SS +21.9),0,0 (drc pass),2359 (standard cells),"release 1.1's slice rebuilt unchanged; SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed"
+closing-3,2026-12-25,f58aeaa,pku_top (pku_top_eco),"release 1.1 rebuilt, functional ECO, whole sign-off from a clean checkout (record, then release)",+15.8 (func SS; outputs +73.4; shift +200.1),0,+7.3 (FF; SS +22.7),0,0 (drc pass),10551 (standard cells),"SIGNOFF PASS: 30 passed (frozen included); release run SIGNOFF PASS, 31 passed, record 26 of 26; IR drop 1.06% VDD and 1.11% VSS; power 352.5 mW; seed cases 49 of 49; own checks pass except the wire-delay correlation; make signoff 76 min at -j 6"

@@ -45,3 +45,27 @@ pku_top,setup_slack_ns,0.015043
 pku_top,synth_cells,48302
 pku_top,timed_endpoints,59856
 pku_top,wire_length_um,1.41045e+06
+pku_top_eco,bench_pack_cycles_per_tile,32
+pku_top_eco,bench_pack_cycles_per_tile_even_stride,32
+pku_top_eco,bench_pack_cycles_per_tile_mixed,32
+pku_top_eco,bench_pack_lanes,4
+pku_top_eco,bench_steady_end_ns,6919
+pku_top_eco,bench_steady_start_ns,6279
+pku_top_eco,bench_transposed_gap_cycles,35
+pku_top_eco,bench_unpack_cycles_per_tile,16
+pku_top_eco,bench_unpack_cycles_per_tile_even_stride,16
+pku_top_eco,bench_unpack_cycles_per_tile_mixed,16.228
+pku_top_eco,cell_area_um2,10551
+pku_top_eco,core_area_um2,136586
+pku_top_eco,die_area_um2,138199
+pku_top_eco,excepted_endpoints,15376
+pku_top_eco,exceptions,16
+pku_top_eco,hold_slack_ns,0.007251
+pku_top_eco,max_delays_ns,18.85
+pku_top_eco,pack_cycles_times_lanes,128
+pku_top_eco,period_ns,1
+pku_top_eco,power_mw,352.487
+pku_top_eco,setup_slack_ns,0.015826
+pku_top_eco,synth_cells,47907
+pku_top_eco,timed_endpoints,59920
+pku_top_eco,wire_length_um,1.41285e+06
