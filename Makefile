@@ -7,13 +7,12 @@ SIGNOFF_JOBS ?= 4
 include tools/tools.mk
 include tools/netlist_checks.mk
 include flow/flow.mk
-include flow/eco.mk
 include scripts/checks.mk
 include tests/units/units.mk
 include tests/units/format.mk
 
-.PHONY: all ci check-floorplan-slice units-all bench ci-function-slice ci-function-top ci-function-top-eco ci-early-slice ci-early-top \
-  ci-early-top-eco signoff lock
+.PHONY: all ci check-floorplan-slice units-all bench ci-function-slice ci-function-top ci-early-slice ci-early-top \
+  signoff lock
 
 all: place-slice place-top
 
@@ -35,19 +34,12 @@ ci-function-slice:
 ci-function-top:
 	$(SIGNOFF) run signoff/pku_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function_top
 
-# Function checks of release 1.2's top, on the patched copy of the RTL
-ci-function-top-eco: $(ECO_RTL_FILES)
-	$(SIGNOFF) run signoff/pku_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/function_top_eco
-
 # Early sign-off of the placed slice and of the synthesized top
 ci-early-slice: $(BUILD_DIR)/pku_slice/place.def
 	$(SIGNOFF) run signoff/pku_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/pku_slice/place.def --out $(BUILD_DIR)/ci/early_slice
 
 ci-early-top: $(BUILD_DIR)/pku_top/synth.v
 	$(SIGNOFF) run signoff/pku_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/pku_top/synth.v --out $(BUILD_DIR)/ci/early_top
-
-ci-early-top-eco: $(BUILD_DIR)/pku_top_eco/synth.v
-	$(SIGNOFF) run signoff/pku_top_eco.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/pku_top_eco/synth.v --out $(BUILD_DIR)/ci/early_top_eco
 
 # Continuous integration, as the README names it
 ci:
@@ -63,20 +55,14 @@ check-floorplan-slice: $(BUILD_DIR)/pku_slice/place.def scripts/check_floorplan.
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/pku_slice/check_floorplan.log 2>&1; \
 	  status=$$?; grep '^check_floorplan' $(BUILD_DIR)/pku_slice/check_floorplan.log; exit $$status
 
-# Seed regression of the testbench. The cases run on release 1.2's RTL, the patched copy, and the
-# whole regression on both that and release 1.1's.
+# Seed regression of the testbench: the listed cases, and every run at seeds 1 to SEED_LAST
 SEED_JOBS ?= 12
 SEED_LAST ?= 500
 .PHONY: seed-cases seed-regression
 
-seed-cases: $(ECO_RTL_FILES)
-	@RTL_DIR=$(ECO_RTL_DIR) JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_cases \
+seed-cases:
+	@RTL_DIR=rtl JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_cases \
 	  --cases tests/cases/seed_cases.txt
 
-seed-regression: $(ECO_RTL_FILES)
-	@status=0; \
-	RTL_DIR=rtl JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_regression/release_1_1 1 $(SEED_LAST) \
-	  || status=1; \
-	RTL_DIR=$(ECO_RTL_DIR) JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_regression/release_1_2 1 $(SEED_LAST) \
-	  || status=1; \
-	exit $$status
+seed-regression:
+	RTL_DIR=rtl JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_regression 1 $(SEED_LAST)

@@ -219,8 +219,7 @@ HANDOFF_SLICE := $(SLICE_DIR)/final.gds:pku_slice.gds $(SLICE_VIEWS)/pku_slice.l
   $(foreach corner,SS FF TT,$(SLICE_VIEWS)/pku_slice_$(corner).lib:pku_slice_$(corner).lib) \
   $(foreach corner,ss ff tt,$(SLICE_DIR)/views_$(corner).spef:pku_slice_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(SLICE_VIEWS)/pku_slice_$(mode).sdc:pku_slice_$(mode).sdc)
-# The top handed off is release 1.2's, the one that the functional ECO made from release 1.1's
-HANDOFF_TOP_DIR := $(BUILD_DIR)/pku_top_eco
+HANDOFF_TOP_DIR := $(TOP_DIR)
 HANDOFF_TOP := $(HANDOFF_TOP_DIR)/final.gds:pku_top.gds $(HANDOFF_TOP_DIR)/views/pku_top.lef:pku_top.lef \
   $(HANDOFF_TOP_DIR)/views/pku_top.v:pku_top.v \
   $(foreach corner,ss ff tt,$(HANDOFF_TOP_DIR)/views_$(corner).spef:pku_top_$(corner).spef) \

@@ -30,8 +30,6 @@ make ci-function-top > build/ci/function_top.log 2>&1 &
 function_top=$!
 make ci-function-slice > build/ci/function_slice.log 2>&1 &
 function_slice=$!
-make ci-function-top-eco > build/ci/function_top_eco.log 2>&1 &
-function_top_eco=$!
 
 step units make units-all
 step seed-cases make seed-cases
@@ -40,12 +38,11 @@ step equiv-slice make equiv-slice
 step equiv-slice-placed make equiv-slice-placed
 step early-slice make ci-early-slice
 step early-top make ci-early-top
-step early-top-eco make ci-early-top-eco
 step floorplan-check make check-floorplan-slice
 step floorplan-check-cases make check-floorplan-cases
 
 # Collect the function checks
-for job in function_top function_slice function_top_eco; do
+for job in function_top function_slice; do
     pid=${!job}
     echo "=== ci step: $job (waiting)"
     if wait "$pid"; then

@@ -29,11 +29,9 @@ step() {
     tail -4 "$log_dir/$name.log"
 }
 
-# Build the slice, its views and the top of release 1.1 to GDS, then the top of release 1.2 by the
-# functional ECO on that routed top
+# Build the slice, its views and the top to GDS
 step build-slice make gds-slice views-slice
 step build-top make gds-top
-step build-top-eco make gds-top-eco
 
 # Sign off one level; only a SIGNOFF PASS line passes, since an open run also exits 0.
 # SIGNOFF_FLAGS adds flags such as --record or --release to both runs.
@@ -47,30 +45,26 @@ signoff_level() {
 step signoff-slice signoff_level pku_slice
 
 # Run the top's sign-off in the background, beside the project's own checks, which read only
-# the built files. The top signed off is release 1.2's, the ECO'd one.
+# the built files
 echo "=== signoff step: signoff-top (log $log_dir/signoff-top.log), in the background"
 top_start=$SECONDS
-signoff_level pku_top_eco > "$log_dir/signoff-top.log" 2>&1 &
+signoff_level pku_top > "$log_dir/signoff-top.log" 2>&1 &
 top_pid=$!
 
-# Run the project's own checks on the final netlists and layouts of release 1.2. The correlation
-# figures judge the flow's stages, which the ECO does not run, so they read release 1.1's top.
-eco_top="$build/pku_top_eco"
-top_netlist="SIM_TOP_NETLIST=$eco_top/final.v"
-top_stitch="SCAN_STITCH_LOGS=pku_slice=$build/pku_slice/place.log pku_top=$eco_top/eco_function.log"
-top_checks="CHECK_TOP_DIR=$eco_top"
+# Run the project's own checks on the final netlists and layouts
+top_netlist="SIM_TOP_NETLIST=$build/pku_top/final.v"
 step seed-cases make seed-cases
-step scan-shift make scan-shift "$top_netlist" "$top_stitch"
-step reset-four-state make reset-four-state "$top_netlist" 'RESET_RTL_SOURCES=$(NETSIM_MODELS) $(ECO_RTL_FILES)'
+step scan-shift make scan-shift "$top_netlist"
+step reset-four-state make reset-four-state "$top_netlist"
 step equiv-slice-final make equiv-slice-final
-step netlist-cases make netlist-cases "$top_netlist" "$top_stitch"
-step flat-timing make flat-timing "$top_checks"
-step liberty-vs-flat make liberty-vs-flat "$top_checks"
-step clock-report make clock-report "$top_checks"
-step check-slvt make check-slvt "$top_checks"
+step netlist-cases make netlist-cases "$top_netlist"
+step flat-timing make flat-timing
+step liberty-vs-flat make liberty-vs-flat
+step clock-report make clock-report
+step check-slvt make check-slvt
 step check-utilization make check-utilization
-step check-channels make check-channels "$top_checks"
-step check-clock-slew make check-clock-slew "$top_checks"
+step check-channels make check-channels
+step check-clock-slew make check-clock-slew
 step correlation make correlation
 step checks-bad-inputs make checks-bad-inputs
 step handoff make handoff
