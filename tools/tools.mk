@@ -85,16 +85,3 @@ mutant-proofs: $(TECH_FILES) tools/mutant_proof.sh tools/mutant_synth.tcl script
 # Tool-neutral name of the equivalence step
 .PHONY: equiv-slice
 equiv-slice: eqcheck-slice
-
-# Synthesize the top again from the patched copy of the RTL, for the functional ECO
-ECO_DIR := $(BUILD_DIR)/eco
-ECO_RTL_DIR := $(ECO_DIR)/rtl
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
-
-$(BUILD_DIR)/pku_top_eco/synth.v: constraints/pku_top.sdc tools/synth.tcl $(TECH_FILES) $(ECO_RTL_FILES)
-	@mkdir -p $(@D)
-	@rm -rf $(@D)/stages
-	@echo "synthesizing pku_top from the patched RTL (log in $(@D)/synth.log)"
-	@$(GATESYN) tools/synth.tcl pku_top $(@D) $(TECH_DIR) $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 \
-	  || { tail -30 $(@D)/synth.log; exit 1; }
-	@grep -h -e '^synth:' -e 'FLOW-04[0-2]' -e 'Warning' $(@D)/synth.log || true
