@@ -132,11 +132,7 @@ and tile slot ``t`` starts at word ``base + t * stride``, modulo 512. Tile
 least the tile size of the format. With a smaller one, tiles overlap and the
 later write to a word wins.
 
-Give an MXFP8 pack buffer an odd stride, so that successive tiles start in
-alternating banks, which the bank schedule of the sustained rate assumes.
-An even stride packs correct data, but the unpack rate falls. In the
-steady-state workload a stride of 10 gave 16.126 cycles for each unpacked
-tile, against 16.013 with a stride of 9 (run bench-tput-1).
+Any stride of at least the tile size keeps the sustained rate, odd or even.
 
 ======  ================================  ==============  ==================
 Code    Format                            Words per tile  NoC beats per tile
@@ -145,13 +141,13 @@ Code    Format                            Words per tile  NoC beats per tile
 1       FP8 E4M3                          8               32
 2       FP8 E5M2                          8               32
 3       MXFP4 (E2M1, E8M0 scale per row)  6               17
-4       MXFP8 (E4M3, E8M0 scale per row)  9               33
+4       MXFP8 (E4M3, E8M0 scale per row)  10              33
 5 to 7  reserved, act as BF16             16              64
 ======  ================================  ==============  ==================
 
 MXFP4 is an unpack source and MXFP8 a pack destination. An unpack of an MXFP8
 buffer converts its elements as FP8 E4M3 and ignores the scales. A pack into an
-MXFP4 buffer is done as into MXFP8, and writes 9 words.
+MXFP4 buffer is done as into MXFP8, and writes 10 words.
 
 Each buffer keeps an occupancy (tiles filled and not yet drained), a read slot
 (the next tile that an unpack takes) and a write slot (the next tile that a
@@ -193,7 +189,7 @@ Any format, transposed          11
 These bounds are reached when the operand's ready is low near the end of the
 tile. With ready held high they are 7, 13, 25 and 7 rows.
 
-The block holds at most eight events that are not yet taken, one for every
+The block holds at most ten events that are not yet taken, one for every
 operation in flight, and it issues no operation while that many are waiting.
 A master must therefore take events on ``ptr_out`` whatever the state of
 ``ptr_in_op_ready``. A master that stops taking events until an operation is
@@ -260,8 +256,16 @@ gives ``0x7FC0`` for every element of its row. A zero element gives zero with
 its sign at any scale but 255.
 
 Each operand port keeps its rows in order across tiles. The two operands and
-pack run independently. Each operand can have three operations in flight, at
+pack run independently. Each operand can have four operations in flight, at
 most two of them transposed, and pack can have two.
+
+The block counts its cycles in superframes of 32 from the release of
+``rst_core_n``. The first row of a tile on ``me_srca_`` leaves the block's
+sequencer only in superframe cycle 29, and on ``me_srcb_`` only in cycle 13,
+and the port shows it 4 cycles later. With ready held high the next tile's
+first row follows the last row of the one before in the next cycle, so a
+stream of tiles has no gap. After a ready input has been low, the operand's
+next tile can wait up to 31 cycles for its start cycle.
 
 Pack operations
 ---------------
@@ -270,8 +274,13 @@ A pack operation takes 32 rows from ``me_pack_``, row 0 first, and writes them
 to the write slot of its buffer. Rows that arrive with no pack operation issued
 wait, because ``me_pack_ready`` is low until a pack operation has credit.
 ``me_pack_ready`` does not depend on any other port.
-With ``PACK_LANES`` of 4 a row can be taken in every cycle. With 2 lanes a
-row is taken at most every second cycle.
+The block counts its cycles in frames of four from the release of
+``rst_core_n``. With ``PACK_LANES`` of 4, row ``r`` of an operation is taken
+only in frame cycle ``r mod 4``, so rows sent back to back are taken one per
+cycle, and a row that follows a gap in ``me_pack_valid`` waits up to three
+cycles for its frame cycle. With 2 lanes row ``r`` is taken only in frame
+cycle ``2r mod 4``, so a row is taken at most every second cycle.
+``me_pack_ready`` is high only in the frame cycle of the next row.
 
 Every FP32 input whose exponent field is 0 (zero or subnormal) counts as
 zero with its sign. Each element is rounded to nearest, ties to even.

@@ -123,16 +123,22 @@ Format         Word        Contents of word ``w`` in slice ``s``                
 BF16           0 to 15     row ``2w`` in bits 63:0, row ``2w+1`` in 127:64                 16
 FP8            0 to 7      row ``4w+i`` in bits ``[32i+31:32i]``                           8
 MXFP4 data     0 to 3      row ``8w+i`` in bits ``[16i+15:16i]``                           6 (4 data, 2 scales)
-MXFP4 scales   4, 5        scale of row ``r`` in byte ``r mod 16`` of word ``4 + r/16``
-MXFP8 data     0 to 7      as FP8                                                          9 (8 data, 1 scale)
-MXFP8 scales   8           scales of rows ``4s`` to ``4s+3`` in bits 31:0
+MXFP4 scales   5, 4        scale of row ``r`` in byte ``r mod 16`` of word ``5 - r/16``
+MXFP8 data     0 to 7      as FP8                                                          10 (8 data, 2 scale)
+MXFP8 scales   8 or 9      scales of rows ``4s`` to ``4s+3`` in bits 31:0, in word 8 if
+                           ``s`` is odd and in word 9 if ``s`` is even
 =============  ==========  ==============================================================  ====================
 
 Within a row piece, column ``4s+j`` is element ``j`` from the least
 significant end. An MXFP4 tile's 32 scales are stored in every slice, because
-every slice needs the scale of each row it converts. An MXFP8 tile is only
-packed and drained, so its scales are stored once, and the NoC unit gathers 32
-bits from each slice for the scale beat.
+every slice needs the scale of each row it converts. The scale word of rows 0
+to 15 lies in the bank that data word 0 does not use, and that of rows 16 to
+31 in the bank of data word 0, so that each of the first two data words can be
+read together with the scales it needs. An MXFP8 tile is only packed and
+drained, so its scales are stored once, and the NoC unit gathers 32 bits from
+each slice for the scale beat. Slice ``s`` writes its scale word in the same
+cycle as data word ``s``, so the scale word lies in the other bank, and the
+tile takes 10 words.
 
 The NoC addresses a tile in its stored order (row-major or four 16x16 faces).
 The NoC unit maps each beat to the slices that own its columns, and each slice
@@ -162,9 +168,10 @@ operation while the last rows of the previous one are still in the pipeline,
 and every row carries its operation's format and word address, so
 back-to-back tiles of different formats keep the rate. The section "Unpack
 operations" of the interface page gives how many operations each stream can
-have in flight. The third operation of an operand stream lets a transposed
-tile that follows a plain one start its rotation a whole tile ahead, because
-under full bank load the rotation gets a bank cycle only every other cycle.
+have in flight. The fourth operation of an operand stream lets a transposed
+tile that follows plain ones start its rotation three tiles ahead, because
+while its operand reads plain tiles the rotation gets one block step in every
+four cycles.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -225,39 +232,178 @@ between them at either lane count. The MXFP8 scale word of row group ``g``
 (rows ``4g`` to ``4g+3``) is written by slice ``g`` alone, in a bank cycle
 that the sequencer reserves in every slice, and it follows the same rule.
 
-Bank cycles
-~~~~~~~~~~~
+Bank schedule
+~~~~~~~~~~~~~
 
-Pack writes have the highest priority, then the operands' reads, then the
-NoC, which takes only the cycles that pack and unpack leave. NoC traffic
-therefore never delays a tile stream.
+Each slice has two banks, so it has 64 bank cycles in every 32 cycles. The
+sequencer gives them out by a fixed plan, the same in every slice, so that the
+rate of the section "Sustained rate" holds for every mix by construction.
 
-=============  ====================================  ===================================  ============
-Pack format    Pack writes                           Unpack reads (BF16, both operands)   Left for NoC
-=============  ====================================  ===================================  ============
-BF16           16                                    32                                   16
-FP8            8                                     32                                   24
-MXFP8          8 data, 8 reserved for scale words    32                                   16
-=============  ====================================  ===================================  ============
+Demand
+^^^^^^
 
-The table counts bank cycles per slice over 32 cycles at 4 lanes. A BF16
-operand needs one read every two cycles, since a word holds two rows. The
-sequencer reserves the MXFP8 scale cycle once every four rows in all slices,
-and only slice ``s`` uses it in row group ``s``, so the unpack cycles stay the
-same in every slice.
+The table gives the bank cycles that each user needs in one slice for one
+tile. At the sustained rate each operand takes one tile and pack writes one
+tile in 32 cycles, so the figures are also per 32 cycles.
+
+=========================================  =====================  ==============================================
+User                                       Bank cycles a tile     When
+=========================================  =====================  ==============================================
+Plain unpack, BF16                         16                     within the tile's own 32 cycles of output
+Plain unpack, FP8 (and MXFP8 as E4M3)      8                      within the tile's own 32 cycles of output
+Plain unpack, MXFP4                        6 (4 data, 2 scale)    within the tile's own 32 cycles of output
+Transposed unpack, BF16 or FP8             16 (8 block steps)     before the tile's first row, once its staging slot is free
+Transposed unpack, MXFP4                   18 (8 steps, 2 scale)  before the tile's first row, once its staging slot is free
+Pack, BF16                                 16                     each write within the pack bound
+Pack, FP8                                  8                      each write within the pack bound
+Pack, MXFP8                                16 (8 data, 8 scale)   each write within the pack bound
+NoC                                        the rest               any time
+=========================================  =====================  ==============================================
+
+A block step takes both banks of one cycle in every slice. A BF16 block is
+two words that lie in different banks, and an FP8 or MXFP4 block is one word
+whose bank depends on the slice. In the worst mix both operands read BF16 or
+FP8 and pack writes BF16 or MXFP8, which takes 48 of the 64 bank cycles. The
+16 that are left must carry the block steps of a transposed tile, which come
+ahead of its output.
+
+Release 1.2 gave the bank cycles out by priorities, and these could not hold
+the rate in every mix (runs bench-tput-2 and bench-tput-3):
+
+- A pack write falls in a cycle that the arrival of its rows sets, and every
+  MXFP8 scale write of a tile uses the bank of word 8. At full rate the scale
+  and data writes of a row group take two cycles in a row, so an FP8 block
+  step, which needs both banks and then a free cycle, gets one cycle in four.
+- A transposed tile can be rotated only once its staging slot is free, that
+  is once the tile before the one being read has been read out, and it must
+  be complete about 11 cycles before its first row. Each operand therefore
+  has about 22 cycles in 32 for 16 cycles of rotator work. When both operands
+  read transposed tiles whose first rows fall in the same cycle, 32 cycles of
+  rotator work fall into one window of 22, and rows are lost in any order.
+- A transposed tile that follows plain tiles gets only the bank cycles that
+  the plain reads leave. With three operations in flight its operation issues
+  one tile ahead of its output, and when both operands read BF16 under MXFP8
+  pack, two such tiles need 36 bank cycles where 32 are left.
+- An MXFP4 tile needs its scale word before its first data word. After a BF16
+  tile, which takes every read cycle of its operand, that read has no cycle.
+
+Frames and halves
+^^^^^^^^^^^^^^^^^
+
+Time is counted in frames of 4 cycles and superframes of 32 cycles, from the
+cycle in which the core reset releases the sequencer. Cycles 0 to 15 of a
+superframe are operand A's half and cycles 16 to 31 operand B's half. In every
+frame the bank cycles are given out as follows.
+
+===========  ================================================================
+Frame cycle  Both banks go to
+===========  ================================================================
+0            a block step of the operand whose half it is
+1            pack writes
+2            the operand whose half it is: plain reads, or a block step of its
+             own rotation
+3            the other operand: plain reads, or the scale words of its next
+             transposed MXFP4 tile
+===========  ================================================================
+
+A bank that its owner leaves unused in any cycle goes to the NoC, which
+therefore never delays a tile stream. Each operand has both banks of one cycle
+in every frame (cycle 2 in its own half and cycle 3 in the other), and the
+rotation of its tiles runs only in its own half.
+
+Pack
+^^^^
+
+At 4 lanes row ``r`` of a pack operation is taken only in frame cycle ``r mod
+4``, and at 2 lanes only in frame cycle ``2r mod 4``. Every pack write is
+decided in frame cycle 1 and reaches its bank two cycles later. In that cycle
+the sequencer writes every word register that holds rows not yet written,
+and for MXFP8 the scale word of their row group. A row lands in its word
+register at age 2 (3 at 2 lanes) and must be written by age 5, and each
+window of four ages holds exactly one frame cycle 1, so every row meets the
+pack bound. Because row ``r`` is taken in frame cycle ``r mod 4``, a frame
+writes two BF16 words, which lie in different banks, or one FP8 word, or one
+MXFP8 data word and its scale word, which lie in different banks. A row that
+comes after a gap in ``me_pack_valid`` waits for its frame cycle, so the gap
+costs up to three more cycles.
+
+Plain reads
+^^^^^^^^^^^
+
+In its cycle an operand reads up to two words, one from each bank. A BF16
+tile reads two consecutive words (four rows) in every frame, FP8 one word
+(four rows), and MXFP4 reads data word 0 with the scales of rows 0 to 15,
+data word 1 with those of rows 16 to 31, then data words 2 and 3. A plain
+BF16 or FP8 tile therefore takes its operand's cycle in every frame of its
+32 cycles.
+
+Tiles of operand A begin in superframe cycle 29 and tiles of operand B in
+cycle 13. Row ``r`` of a tile leaves the sequencer in its start cycle plus
+``r``. With ready held high the next tile begins right after the last row of
+the one before, so back-to-back tiles keep their start cycle. After a ready
+input has been low, the operand's next tile waits for its start cycle, which
+costs up to 31 cycles. A read of rows ``4j`` to ``4j+3`` must be made at least
+two cycles before row ``4j`` leaves, and with these start cycles every such
+read falls on the operand's cycle one cycle or less ahead of that time, which
+three word buffers per lane can take.
+
+Rotation
+^^^^^^^^
+
+In its own half, an operand's next transposed tile takes frame cycle 0 of
+every frame, and frame cycle 2 of every frame in which the operand is not
+reading a plain tile. That is 8 block steps in a half while the operand reads
+a transposed tile or nothing, and 4 while it reads a plain one. The two scale
+words of a transposed MXFP4 tile lie in different banks and are read in one
+cycle into that operand's own tile scale register, after the operand's
+previous tile has had its last block step. They take the operand's frame
+cycle 3 in the other half, or a frame cycle 0 of its own half that no step
+takes. The rotator carries one block step every two cycles, so the two steps
+of a frame never meet in it.
+
+Each operand can have four operations in flight, at most two of them
+transposed. The cases that bound the rotation are these, with ``T`` for a
+transposed tile and ``P`` for a plain one, and operand A's half starting 3
+cycles after its tile's first row.
+
+=========================  ===================================================  =========================================
+Sequence on one operand    Block steps available before the new tile is due     Steps needed
+=========================  ===================================================  =========================================
+T after T                  8, in the own half during the previous tile          8, and MXFP4's scale read in the other half
+T after P                  at least 4 in each of the own halves of the three    8, or 9 cycles for MXFP4
+                           tiles before it, since it issues three tiles ahead
+T after T and P            8 in the half of the earlier T, 4 in that of the P   8, or 9 cycles for MXFP4
+=========================  ===================================================  =========================================
+
+The last step of a tile's rotation may come no later than 11 cycles before
+the tile's first row, since its last staging write is decided 8 cycles after
+the step and the first row pair can be read one cycle later and leave two
+cycles after that. Its first step may come no earlier than the cycle after
+the previous tile in its staging slot has had its last row pair read, which
+is at the latest 4 cycles before that tile's last row leaves. With A's tiles
+starting in cycle 29 and A's half from cycle 0, the steps of a rotation during
+one tile fall 3 to 17 cycles after that tile's first row, which leaves 4
+cycles at the late end and 5 at the early end. Operand B is the same 16 cycles
+later.
+
+The sequencer asserts the plan's invariant: once a tile has launched its first
+row, every further row launches in the cycle after the one before unless the
+operand's FIFO has no room, and the next tile launches its first row in its
+start cycle whenever its operation was issued before the plan needs it and
+the FIFO has room.
 
 Transposed unpack
 ~~~~~~~~~~~~~~~~~
 
-In rotation step ``k`` (0 to 7, two cycles each) slice ``s`` sends slice
-``(s+k) mod 8`` the 4x4 block of rows ``4d`` to ``4d+3`` of its own columns,
-where ``d = (s+k) mod 8``, converted to BF16. The rotator moves 128 bits per
-slice per cycle, so a tile passes in 16 cycles and two tiles fit in 32. For
-BF16 the block's two words lie in the same bank in every slice. For FP8 and
-MXFP4 the word index depends on the slice, so different slices need different
-banks in the same cycle. The sequencer therefore reserves both banks in each
-transposed FP8 or MXFP4 read cycle. Two such tiles need 16 cycles and pack at
-most 16 more, so the 32-cycle rate still holds.
+In rotation step ``k`` (0 to 7) slice ``s`` sends slice ``(s+k) mod 8`` the
+4x4 block of rows ``4d`` to ``4d+3`` of its own columns, where ``d = (s+k) mod
+8``, converted to BF16. A step reads both banks in one cycle. For BF16 the
+block's two words (``2d`` and ``2d+1`` of the tile) lie in different banks
+and both are read. For FP8 and MXFP4 each slice reads the one word that holds
+its block, from whichever bank its address selects. The block register keeps
+the step's data for the two beats that follow, so the next step may come two
+cycles later. The rotator moves 128 bits per slice per cycle, so a tile passes
+in 16 cycles and two tiles fit in 32.
 
 The receiving slice transposes each block and writes it to staging, two
 64-bit entries per cycle. Staging macro ``m`` holds the output rows whose bit
