@@ -263,6 +263,7 @@ module pku_tb;
   int occ [4];
   int rd_next [4];
   int wr_next [4];
+  int buffer_writes = 0;
 
   function automatic int cb_fmt(int cb);
     return int'(mir_conf[cb][2:0]);
@@ -1444,6 +1445,8 @@ module pku_tb;
     if (a < 8'h10 || a >= 8'h50)
       return;
     cb = int'((a - 8'h10) >> 4);
+    if (a[3:0] == 4'h0 || a[3:0] == 4'h4)
+      buffer_writes++;
     case (a[3:0])
       4'h0: mir_base[cb] = data & 32'h1FF;
       4'h4: begin
@@ -2375,8 +2378,168 @@ module pku_tb;
   endfunction
 
   // Sustained workload
+  localparam int WINDOW_CYCLES = 640;
+  localparam int FAMILY_STEADY = 0;
+  localparam int FAMILY_EVEN = 1;
+  localparam int FAMILY_MIXED = 2;
+
+  // Window seeds
+  // Each family numbers its windows from its own base. A run seed other than 1 moves every window
+  // seed by 1000 per step, so that a seed sweep sees new mixes while sign-off always sees these.
+  int family_windows [3] = '{16, 4, 4};
+  int family_seed_base [3] = '{1, 101, 201};
+  string family_suffix [3] = '{"", "_even_stride", "_mixed"};
+  string family_name [3] = '{"steady", "steady_even_stride", "mixed"};
+
+  // Figures of every window, in the order run
+  real win_unpack [$];
+  real win_pack [$];
+  int win_family [$];
+  int win_index [$];
+  int win_seed [$];
+  realtime win_start [$];
+  realtime win_end [$];
+  string win_mix [$];
+
+  function automatic int seed_for(int family, int index);
+    return family_seed_base[family] + index + 1000 * (seed - 1);
+  endfunction
+
+  // Restart every random stream from the window's own seed
+  function automatic void window_rng(int window_seed);
+    rng_seed(64'(window_seed) * 64'd2862933555777941757 + 64'd3037000493);
+  endfunction
+
+  // Transposed share spread evenly from 0% in the first window to 100% in the last
+  function automatic int window_transpose(int family, int index);
+    int last;
+    last = family_windows[family] - 1;
+    return (last > 0) ? (100 * index + last / 2) / last : 50;
+  endfunction
+
+  function automatic string source_desc(int cb);
+    /*verilator no_inline_task*/
+    return $sformatf("cb%0d %s %s", cb, class_name(noc_class(cb_fmt(cb))), layout_name(cb_layout(cb)));
+  endfunction
+
+  function automatic string dest_desc(int cb);
+    /*verilator no_inline_task*/
+    return $sformatf("cb%0d %s %s stride %0d", cb, class_name(pack_class(cb_fmt(cb))), layout_name(cb_layout(cb)),
+                     cb_stride(cb));
+  endfunction
+
+  function automatic string owner_name(int owner);
+    case (owner)
+      0: return "A";
+      1: return "B";
+      2: return "A or B";
+      default: return "A and B";
+    endcase
+  endfunction
+
+  function automatic void window_result(int family, int index, int window_seed, longint cycles, int unpack_rows,
+                                        int pack_rows, realtime start_ns, realtime end_ns, string mix);
+    /*verilator no_inline_task*/
+    real unpack_cpt;
+    real pack_cpt;
+    if (unpack_rows == 0 || pack_rows == 0) begin
+      fail($sformatf("%s %0d: a stream stood still in the window", family_name[family], index));
+      return;
+    end
+    unpack_cpt = real'(cycles) / (real'(unpack_rows) / 32.0);
+    pack_cpt = real'(cycles) / (real'(pack_rows) / 32.0);
+    win_unpack.push_back(unpack_cpt);
+    win_pack.push_back(pack_cpt);
+    win_family.push_back(family);
+    win_index.push_back(index);
+    win_seed.push_back(window_seed);
+    win_start.push_back(start_ns);
+    win_end.push_back(end_ns);
+    win_mix.push_back(mix);
+    note($sformatf("%s %0d, seed %0d: unpack %0.3f, pack %0.3f cycles a tile", family_name[family], index,
+                   window_seed, unpack_cpt, pack_cpt));
+  endfunction
+
+  // List a family's windows and print its worst, mean and best
+  function automatic void family_figures(int family, output int worst_at);
+    /*verilator no_inline_task*/
+    real sum;
+    real best;
+    real pack_worst;
+    int count;
+    count = 0;
+    sum = 0.0;
+    best = 0.0;
+    pack_worst = 0.0;
+    worst_at = -1;
+    note($sformatf("%s windows (window, seed, unpack, pack, mix):", family_name[family]));
+    foreach (win_unpack[k]) begin
+      if (win_family[k] != family)
+        continue;
+      $display("  %-20s %2d  %5d  %7.3f  %7.3f  %s", family_name[family], win_index[k], win_seed[k], win_unpack[k],
+               win_pack[k], win_mix[k]);
+      if (worst_at < 0 || win_unpack[k] > win_unpack[worst_at])
+        worst_at = k;
+      if (count == 0 || win_unpack[k] < best)
+        best = win_unpack[k];
+      if (win_pack[k] > pack_worst)
+        pack_worst = win_pack[k];
+      sum += win_unpack[k];
+      count++;
+    end
+    if (count == 0)
+      return;
+    note($sformatf("%s: %0d windows, unpack worst %0.3f (window %0d, seed %0d), mean %0.3f, best %0.3f, pack worst %0.3f",
+                   family_name[family], count, win_unpack[worst_at], win_index[worst_at], win_seed[worst_at],
+                   sum / count, best, pack_worst));
+    $display("FIGURE unpack_cycles_per_tile%s %0.3f", family_suffix[family], win_unpack[worst_at]);
+    $display("FIGURE unpack_cycles_per_tile%s_mean %0.3f", family_suffix[family], sum / count);
+    $display("FIGURE unpack_cycles_per_tile%s_best %0.3f", family_suffix[family], best);
+    $display("FIGURE pack_cycles_per_tile%s %0.3f", family_suffix[family], pack_worst);
+  endfunction
+
   task automatic test_workload();
     /*verilator no_inline_task*/
+    int worst_at;
+    watchdog_cycles = 200000;
+    read_id();
+    for (int k = 0; k < family_windows[FAMILY_MIXED]; k++)
+      workload_mixed(k);
+    for (int k = 0; k < family_windows[FAMILY_STEADY]; k++)
+      workload_steady(FAMILY_STEADY, k, PACK_STRIDE_ODD);
+    for (int k = 0; k < family_windows[FAMILY_EVEN]; k++)
+      workload_steady(FAMILY_EVEN, k, PACK_STRIDE_EVEN);
+
+    // Report each family by its worst window
+    family_figures(FAMILY_MIXED, worst_at);
+    family_figures(FAMILY_EVEN, worst_at);
+    family_figures(FAMILY_STEADY, worst_at);
+
+    // Power takes its activity window from the worst steady window, the traffic that sets the goal's figure
+    $display("FIGURE pack_lanes %0d", pack_lanes);
+    if (worst_at >= 0) begin
+      $display("FIGURE steady_start_ns %0d", longint'(win_start[worst_at]));
+      $display("FIGURE steady_end_ns %0d", longint'(win_end[worst_at]));
+    end
+  endtask
+
+  // Mixed window: NoC-fed tiles on cb2, which turns from a source of A to one of B and then to a
+  // pack destination beside the streams
+  task automatic workload_mixed(int index);
+    /*verilator no_inline_task*/
+    string what;
+    string mix;
+    int window_seed;
+    int fmt [3];
+    bit layout [3];
+    int second_fmt;
+    bit second_layout;
+    int pack_fmt;
+    bit pack_layout;
+    int rows0 [3];
+    int done_a;
+    int done_b;
+    int done_pack;
     longint t0;
     longint t1;
     int a0;
@@ -2385,127 +2548,156 @@ module pku_tb;
     int a1;
     int b1;
     int p1;
-    int starved0;
-    int window;
     realtime start_ns;
     realtime end_ns;
-    real unpack_cpt;
-    real pack_cpt;
-    window = 640;
-    read_id();
+    int pack_formats [4] = '{0, 1, 2, 4};
+    window_seed = seed_for(FAMILY_MIXED, index);
+    what = $sformatf("mixed %0d", index);
+    window_rng(window_seed);
     eng_defaults();
-    eng_transpose = 30;
+    eng_transpose = window_transpose(FAMILY_MIXED, index);
+    eng_style = rand_range(0, 1);
     eng_limit[0] = 3;
     eng_limit[1] = 3;
     eng_limit[2] = 3;
+
+    // Draw the formats of every phase
+    for (int cb = 0; cb < 3; cb++) begin
+      fmt[cb] = rand_range(0, 4);
+      layout[cb] = chance(50);
+    end
+    second_fmt = rand_range(0, 4);
+    second_layout = chance(50);
+    pack_fmt = pack_formats[rand_range(0, 3)];
+    pack_layout = chance(50);
+
+    // Set up the buffers with the streams already running
+    note($sformatf("%s: seed %0d, buffers", what, window_seed));
     eng_start();
     eng_send = 1'b1;
-
-    // Sources on both operands, MXFP8 results
-    note("workload: buffers");
-    set_buffer(0, 0, 1'b0, 4, 16, 0);
+    set_buffer(0, fmt[0], layout[0], 4, tile_words(noc_class(fmt[0])), 0);
     eng_unpack_source(0, 0, 1, 0);
-    set_buffer(1, 0, 1'b1, 4, 16, 64);
+    set_buffer(1, fmt[1], layout[1], 4, tile_words(noc_class(fmt[1])), 64);
     eng_unpack_source(1, 1, 1, 0);
-    set_buffer(3, 4, 1'b0, 32, 9, 192);
+    set_buffer(3, 4, 1'b0, 32, PACK_STRIDE_ODD, 192);
     eng_pack_dest(3, 1);
-    set_buffer(2, 1, 1'b1, 4, 8, 128);
+    set_buffer(2, fmt[2], layout[2], 4, tile_words(noc_class(fmt[2])), 128);
     eng_unpack_source(2, 0, 1, 50);
+    mix = $sformatf("transposed %0d%%; A %s, B %s, %s on A, then %s %s on B, then pack %s %s; pack %s",
+                    eng_transpose, source_desc(0), source_desc(1), source_desc(2),
+                    class_name(noc_class(second_fmt)), layout_name(second_layout),
+                    class_name(pack_class(pack_fmt)), layout_name(pack_layout), dest_desc(3));
+    note($sformatf("%s: %s", what, mix));
+    rows0 = '{u_rows[0], u_rows[1], p_rows};
+    done_a = u_done_cb[0][2];
+    done_b = u_done_cb[1][2];
+    done_pack = p_done_cb[2];
 
     fork
       begin
-        // Steady state begins once both BF16 sources hold a whole set of tiles
-        `WAIT_UNTIL(eng_pushed[0] >= 4 && eng_pushed[1] >= 4 && u_rows[0] >= 64 && u_rows[1] >= 64 && p_rows >= 64,
-                    3000, "workload start")
+        // Measure once both own sources hold a whole set of tiles
+        `WAIT_UNTIL(eng_pushed[0] >= 4 && eng_pushed[1] >= 4 && u_rows[0] >= rows0[0] + 64 &&
+                    u_rows[1] >= rows0[1] + 64 && p_rows >= rows0[2] + 64, 3000, {what, " start"})
         t0 = cyc;
         start_ns = $realtime;
         a0 = u_rows[0];
         b0 = u_rows[1];
         p0 = p_rows;
-        starved0 = eng_pack_starved;
-        note("workload: all three streams running, measuring");
-        core_steps(window);
+        note($sformatf("%s: all three streams running, measuring", what));
+        core_steps(WINDOW_CYCLES);
         t1 = cyc;
         end_ns = $realtime;
         a1 = u_rows[0];
         b1 = u_rows[1];
         p1 = p_rows;
-        if (eng_pack_starved != starved0)
-          note($sformatf("workload: pack waited %0d cycles for credit in the window", eng_pack_starved - starved0));
-        note("workload: window closed");
+        note($sformatf("%s: window closed, %0d A rows, %0d B rows, %0d pack rows", what, a1 - a0, b1 - b0, p1 - p0));
       end
       begin
-        `WAIT_UNTIL(u_done_cb[0][2] >= 4, 3000, "workload FP8 phase")
-        note("workload: cb2 turns from FP8 faces on A to MXFP4 on B");
+        `WAIT_UNTIL(u_done_cb[0][2] >= done_a + 4, 3000, {what, " first cb2 phase"})
+        note($sformatf("%s: cb2 turns to B", what));
         eng_retire(2, 3000);
-        set_buffer(2, 3, 1'b0, 4, 6, 128);
+        set_buffer(2, second_fmt, second_layout, 4, tile_words(noc_class(second_fmt)), 128);
         eng_unpack_source(2, 1, 1, 50);
-        `WAIT_UNTIL(u_done_cb[1][2] >= 4, 3000, "workload MXFP4 phase")
-        note("workload: cb2 becomes a BF16 pack destination");
+        `WAIT_UNTIL(u_done_cb[1][2] >= done_b + 4, 3000, {what, " second cb2 phase"})
+        note($sformatf("%s: cb2 becomes a pack destination", what));
         eng_retire(2, 3000);
-        set_buffer(2, 0, 1'b1, 4, 16, 128);
+        set_buffer(2, pack_fmt, pack_layout, 4, tile_words(pack_class(pack_fmt)), 128);
         eng_pack_dest(2, 1);
-        `WAIT_UNTIL(p_done_cb[2] >= 3, 3000, "workload BF16 pack phase")
+        `WAIT_UNTIL(p_done_cb[2] >= done_pack + 3, 3000, {what, " cb2 pack phase"})
       end
     join
-    eng_stop(5000, "workload");
-    note($sformatf("workload: A %0d tiles, B %0d tiles, pack %0d tiles", u_done[0], u_done[1], p_done));
+    eng_stop(5000, what);
 
     // Buffers at rest
-    expect_all_states("workload end");
-    reg_expect(REG_STATUS, 32'h0, "workload end");
-    if (a1 + b1 - a0 - b0 == 0 || p1 == p0) begin
-      fail("workload: a stream stood still in the window");
-    end else begin
-      unpack_cpt = real'(t1 - t0) / (real'(a1 + b1 - a0 - b0) / 32.0);
-      pack_cpt = real'(t1 - t0) / (real'(p1 - p0) / 32.0);
-      note($sformatf("workload: %0d cycles, %0d A rows, %0d B rows, %0d pack rows",
-                     t1 - t0, a1 - a0, b1 - b0, p1 - p0));
-      $display("FIGURE unpack_cycles_per_tile_mixed %0.3f", unpack_cpt);
-      $display("FIGURE pack_cycles_per_tile_mixed %0.3f", pack_cpt);
-    end
-
-    workload_steady(PACK_STRIDE_ODD, "");
-    workload_steady(PACK_STRIDE_EVEN, "_even_stride");
+    expect_all_states({what, " end"});
+    reg_expect(REG_STATUS, 32'h0, {what, " end"});
+    window_result(FAMILY_MIXED, index, window_seed, t1 - t0, a1 + b1 - a0 - b0, p1 - p0, start_ns, end_ns, mix);
   endtask
 
-  // Steady state: every source tile holds its credit before its operation is due, the pack
-  // destination always has room and no buffer is configured inside the window
-  task automatic workload_steady(int pack_stride, string suffix);
+  // Steady window: every source tile holds its credit before its operation is due, the pack
+  // destination always has room, no buffer is configured inside the window and both readies stay high
+  task automatic workload_steady(int family, int index, int pack_stride);
     /*verilator no_inline_task*/
     string what;
+    string mix;
+    int window_seed;
+    int fmt [3];
+    bit layout [3];
+    int pref [3];
+    int depth [3];
+    int shared_owner;
+    bit pack_layout;
     longint t0;
     longint t1;
     int rows0 [3];
     int rows1 [3];
     int starved0 [3];
+    int writes0;
+    int ready_low;
+    int op_held;
     realtime start_ns;
     realtime end_ns;
-    real unpack_cpt;
-    real pack_cpt;
-    int window;
-    what = {"steady", suffix};
-    window = 640;
+    window_seed = seed_for(family, index);
+    what = $sformatf("%s %0d", family_name[family], index);
+    window_rng(window_seed);
     eng_defaults();
-    eng_transpose = 30;
+    eng_transpose = window_transpose(family, index);
+    eng_style = rand_range(0, 1);
     eng_limit[0] = 3;
     eng_limit[1] = 3;
     eng_limit[2] = 3;
 
-    // Set up BF16 sources for each operand, a shared FP8 source and an MXFP8 destination
-    note($sformatf("%s: buffers, pack stride %0d", what, pack_stride));
-    set_buffer(0, 0, 1'b0, 4, 16, 0);
-    eng_unpack_source(0, 0, 1, 0);
-    set_buffer(1, 0, 1'b1, 4, 16, 64);
-    eng_unpack_source(1, 1, 1, 0);
-    set_buffer(2, 1, 1'b1, 8, 8, 128);
-    eng_unpack_source(2, 3, 1, 0);
-    set_buffer(3, 4, 1'b0, 32, pack_stride, 192);
+    // Draw the sources: one for each operand and one shared, in 64-word regions
+    for (int cb = 0; cb < 3; cb++) begin
+      fmt[cb] = rand_range(0, 4);
+      layout[cb] = chance(50);
+      pref[cb] = rand_range(1, 3);
+    end
+    depth[0] = 4;
+    depth[1] = 4;
+    depth[2] = 64 / tile_words(noc_class(fmt[2]));
+    if (depth[2] > 8)
+      depth[2] = 8;
+    shared_owner = chance(50) ? 3 : 2;
+    pack_layout = chance(50);
+
+    // Set up the buffers
+    note($sformatf("%s: seed %0d, buffers, pack stride %0d", what, window_seed, pack_stride));
+    for (int cb = 0; cb < 3; cb++) begin
+      set_buffer(cb, fmt[cb], layout[cb], depth[cb], tile_words(noc_class(fmt[cb])), 64 * cb);
+      eng_unpack_source(cb, (cb == 2) ? shared_owner : cb, pref[cb], 0);
+    end
+    set_buffer(3, 4, pack_layout, 32, pack_stride, 192);
     eng_pack_dest(3, 1);
+    mix = $sformatf("transposed %0d%%; A %s, B %s, %s for %s (weights %0d/%0d/%0d); pack %s", eng_transpose,
+                    source_desc(0), source_desc(1), source_desc(2), owner_name(shared_owner), pref[0], pref[1],
+                    pref[2], dest_desc(3));
+    note($sformatf("%s: %s", what, mix));
 
     // Fill every source slot before the first operation, so that no tile waits for the NoC
     eng_start();
-    `WAIT_UNTIL(eng_pushed[0] >= 4 && eng_pushed[1] >= 4 && eng_pushed[2] >= 8, 4000, {what, " fill"})
+    `WAIT_UNTIL(eng_pushed[0] >= depth[0] && eng_pushed[1] >= depth[1] && eng_pushed[2] >= depth[2], 4000,
+                {what, " fill"})
 
     // Start the streams and let them reach the rate
     rows0 = '{u_rows[0], u_rows[1], p_rows};
@@ -2518,13 +2710,22 @@ module pku_tb;
     start_ns = $realtime;
     rows0 = '{u_rows[0], u_rows[1], p_rows};
     starved0 = '{eng_unpack_starved[0], eng_unpack_starved[1], eng_pack_starved};
+    writes0 = buffer_writes;
+    ready_low = 0;
+    op_held = 0;
     note($sformatf("%s: all three streams running, measuring", what));
-    core_steps(window);
+    repeat (WINDOW_CYCLES) begin
+      core_step();
+      if (me_srca_ready !== 1'b1 || me_srcb_ready !== 1'b1)
+        ready_low++;
+      if (ptr_in_op_valid && ptr_in_op_ready !== 1'b1)
+        op_held++;
+    end
     t1 = cyc;
     end_ns = $realtime;
     rows1 = '{u_rows[0], u_rows[1], p_rows};
-    note($sformatf("%s: window closed, %0d A rows, %0d B rows, %0d pack rows", what,
-                   rows1[0] - rows0[0], rows1[1] - rows0[1], rows1[2] - rows0[2]));
+    note($sformatf("%s: window closed, %0d A rows, %0d B rows, %0d pack rows, operation port held %0d cycles",
+                   what, rows1[0] - rows0[0], rows1[1] - rows0[1], rows1[2] - rows0[2], op_held));
 
     // A stream that waited for credit was not in the steady state
     if (eng_unpack_starved[0] != starved0[0] || eng_unpack_starved[1] != starved0[1] ||
@@ -2532,22 +2733,15 @@ module pku_tb;
       fail($sformatf("%s: streams waited for credit in the window (A %0d, B %0d, pack %0d cycles)", what,
                      eng_unpack_starved[0] - starved0[0], eng_unpack_starved[1] - starved0[1],
                      eng_pack_starved - starved0[2]));
+    if (buffer_writes != writes0)
+      fail($sformatf("%s: %0d buffer register writes in the window", what, buffer_writes - writes0));
+    if (ready_low != 0)
+      fail($sformatf("%s: an operand ready was low in %0d cycles of the window", what, ready_low));
     eng_stop(5000, what);
     expect_all_states({what, " end"});
     reg_expect(REG_STATUS, 32'h0, {what, " end"});
-    if (rows1[0] + rows1[1] == rows0[0] + rows0[1] || rows1[2] == rows0[2]) begin
-      fail($sformatf("%s: a stream stood still in the window", what));
-      return;
-    end
-    unpack_cpt = real'(t1 - t0) / (real'(rows1[0] + rows1[1] - rows0[0] - rows0[1]) / 32.0);
-    pack_cpt = real'(t1 - t0) / (real'(rows1[2] - rows0[2]) / 32.0);
-    $display("FIGURE unpack_cycles_per_tile%s %0.3f", suffix, unpack_cpt);
-    $display("FIGURE pack_cycles_per_tile%s %0.3f", suffix, pack_cpt);
-    if (suffix == "") begin
-      $display("FIGURE pack_lanes %0d", pack_lanes);
-      $display("FIGURE steady_start_ns %0d", longint'(start_ns));
-      $display("FIGURE steady_end_ns %0d", longint'(end_ns));
-    end
+    window_result(family, index, window_seed, t1 - t0, rows1[0] + rows1[1] - rows0[0] - rows0[1],
+                  rows1[2] - rows0[2], start_ns, end_ns, mix);
   endtask
 
   // Every format and layout both ways
