@@ -97,3 +97,6 @@ Records
   routed top, its seven builds and the two sign-off trials that it failed
 - ``closing-3.rst``: the closing run of release 1.2 from a clean checkout,
   which rebuilds release 1.1 and makes the ECO'd top, both levels signed off
+- ``bench-windows-1.rst``: the workload run over many windows of their own
+  mixes, whose worst steady window misses the rate goal at high transposed
+  shares

@@ -51,7 +51,9 @@ run gave SIGNOFF PASS (29 passed), and the top's gave SIGNOFF PASS (31
 passed, the record check 26 of 26 against closing-3's record), so release
 1.2 meets the release bars. The rows of
 `signoff/pending` are the project's own: the wire-delay correlation, which
-misses on every layer, is the one open item of the specification.
+misses on every layer, is the one open item of the specification. Since
+then the workload run measures the steady state in 16 windows of their own
+mixes, and its worst window misses the rate goal (run bench-windows-1).
 
 The project's own checks of `make signoff` pass on the final layouts except
 the wire-delay correlation: the seed cases (49 of 49, the 38 failing seeds
@@ -66,7 +68,7 @@ bad-input cases of every check, and the hand-off views (19 of 19).
 | Hold at SS and FF | 10 ps uncertainty | slice +11.4 ps at FF, +21.9 ps at SS; top +7.3 ps at FF, +22.7 ps at SS; both modes | closing-3 |
 | Flat timing across the levels | no negative slack | setup +8.8 ps (func SS), hold +22.9 ps at SS and +9.3 ps at FF; exponent loop +59.8 ps | closing-3 |
 | Slice timing model against flat timing | | largest difference 13.3 ps of hold (model pessimistic, `exp_row` at SS); optimistic by 2.7 ps of setup and 2.8 ps of hold at most | closing-3 |
-| Unpack throughput, steady state | at most 16 cycles per tile | 16.000 at the bench's seed; mixed window with reconfiguration 16.228; even MXFP8 pack stride 16.000 | closing-3 bench (bench-tput-2) |
+| Unpack throughput, steady state | at most 16 cycles per tile | worst of 16 steady windows 19.069 (**missed**; mean 16.813, best 16.000); mixed windows with reconfiguration, worst 21.179; even MXFP8 pack stride, worst 18.286 | bench-windows-1 (closing-3 read 16.000 in its one window) |
 | Pack throughput times lanes | at most 128 | 32 x 4 = 128 | closing-3 bench |
 | Pack row to bank write | at most 8 cycles | RTL assertion holds in every run | closing-3 bench |
 | Instances | about 177,000 | 8 x 15,605 + 74,086 = 198,926 placed; 8 x 11,164 + 48,302 after synthesis (47,907 for the patched RTL) | closing-3 |
@@ -114,10 +116,11 @@ The rows of `signoff/pending` and what else is known to miss:
   can catch any of the nine, and the specification does not say what the
   rotator and staging hold before the first operation. `python3
   scripts/mutant_miter.py all` fails on the undecided proofs.
-- A transposed tile can still hold the rotator ahead of the other operand's
-  next tile (design review T2): `transposed_gap_cycles` reads 35, and the
-  steady state reads up to 16.516 at other seeds than the bench's (run
-  bench-tput-2).
+- The steady-state rate falls as the share of transposed tiles grows: the
+  workload run's steady windows read 16.000 at 0% transposed and up to 19.069
+  at 93%, against the goal of 16 (run bench-windows-1). A transposed tile can
+  still hold the rotator ahead of the other operand's next tile (design review
+  T2), and `transposed_gap_cycles` reads 35.
 - `scan_in[36]` and `scan_out[36]` sit in the top's middle channel, not on
   the west strip with the other `ck_cfg` pins, because the settings' pattern
   matched neither port. The fix moved them, but the top then overflowed one
