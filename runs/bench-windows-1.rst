@@ -122,6 +122,15 @@ ten other than workload print the same log as before the change. The bench
 check of sign-off (``signoff run signoff/pku_top.toml --only bench -j 2``)
 passed 16 of 16 items in 25 s, and its figures match those above.
 
+On the RTL of release 1.1 (commit 7b9597b) the workload run now fails at 12
+of seeds 1 to 500, each time on the check of ``CB2_STATE`` at the end of a
+mixed window (review item T8). The single mixed window failed at 38 of them
+(run seeds-1). Only 2 of the 39 workload cases of
+``tests/cases/seed_cases.txt`` still failed there, so that file now lists the
+12 new seeds (14, 25, 42, 80, 97, 171, 231, 287, 296, 324, 362 and 486). On
+release 1.1 these 12 cases fail and the 10 cases of the other runs pass, and
+on the present RTL all 22 pass.
+
 The workload run now takes 2.96 s in Verilator (the bench of
 ``scripts/seed_regression.sh``) against 0.41 s, and 1.57 s in sign-off's
 build. The time budget of the bench (40 s) is kept.
@@ -132,4 +141,7 @@ Not met and not checked
 The goal of 16 cycles a tile is missed by the worst steady window (19.069),
 and the goals check of sign-off was not run. No RTL change was tried. The
 power and IR-drop checks, which read the activity window, were not run with
-the new window.
+the new window. A run seed now finds the fault of review item T8 less often
+than before (12 against 38 of 500 seeds on release 1.1), probably because
+each mixed window draws its own formats where the single window always used
+the same ones. This was not examined further.
