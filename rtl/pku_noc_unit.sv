@@ -237,8 +237,8 @@ module pku_noc_unit
     x_write <= head_write;
     x_in_range <= map_in_range;
     x_address <= head_start + {5'd0, map_word};
-    x_scale_address[0] <= head_start + 9'd4;
-    x_scale_address[1] <= head_start + 9'd5;
+    x_scale_address[0] <= head_start + 9'd5;
+    x_scale_address[1] <= head_start + 9'd4;
     x_half <= map_half;
     x_mask <= map_mask;
     x_part <= map_part;

@@ -104,7 +104,7 @@ module pku_operand_stream
   assign read_last_index = read_mx ? 4'd5 : (read_fp8 ? 4'd7 : 4'd15);
   assign read_last = read_index == read_last_index;
 
-  // An MXFP4 tile is read as scale word 4, data 0 and 1, scale word 5, data 2 and 3
+  // An MXFP4 tile is read as scale word 5, data 0 and 1, scale word 4, data 2 and 3
   always_comb begin
     read_is_scale = 1'b0;
     read_offset = read_index;
@@ -112,13 +112,13 @@ module pku_operand_stream
       case (read_index)
         4'd0: begin
           read_is_scale = 1'b1;
-          read_offset = 4'd4;
+          read_offset = 4'd5;
         end
         4'd1: read_offset = 4'd0;
         4'd2: read_offset = 4'd1;
         4'd3: begin
           read_is_scale = 1'b1;
-          read_offset = 4'd5;
+          read_offset = 4'd4;
         end
         4'd4: read_offset = 4'd2;
         default: read_offset = 4'd3;

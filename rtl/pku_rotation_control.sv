@@ -191,7 +191,7 @@ module pku_rotation_control
   assign job_mx = format == FORMAT_MXFP4;
   assign job_bf16 = !job_mx & !is_fp8(format);
   assign scale_phase = job_mx & (scale_reads != 2'd2);
-  assign scale_address = start + 9'd4 + {8'd0, scale_reads[0]};
+  assign scale_address = start + 9'd5 - {8'd0, scale_reads[0]};
   assign last_read = (step == 3'd7) & (!job_bf16 | second);
   assign finishing = grant & !scale_phase & last_read;
 
