@@ -87,7 +87,7 @@ package pku_ref_pkg;
     case (cls)
       CLS_BF16: return 16;
       CLS_MX4: return 6;
-      CLS_MX8: return 9;
+      CLS_MX8: return 10;
       default: return 8;
     endcase
   endfunction

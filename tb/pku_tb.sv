@@ -31,7 +31,7 @@ module pku_tb;
 
   // Queued NoC beats above which refills and drains wait, so that neither starves the other
   localparam int NOC_SHARE = 24;
-  localparam int PACK_STRIDE_ODD = 9;
+  localparam int PACK_STRIDE_ODD = 11;
   localparam int PACK_STRIDE_EVEN = 10;
 
   // Ports
@@ -2407,7 +2407,7 @@ module pku_tb;
     eng_unpack_source(0, 0, 1, 0);
     set_buffer(1, 0, 1'b1, 4, 16, 64);
     eng_unpack_source(1, 1, 1, 0);
-    set_buffer(3, 4, 1'b0, 32, 9, 192);
+    set_buffer(3, 4, 1'b0, 32, 10, 192);
     eng_pack_dest(3, 1);
     set_buffer(2, 1, 1'b1, 4, 8, 128);
     eng_unpack_source(2, 0, 1, 50);
@@ -2500,7 +2500,7 @@ module pku_tb;
     eng_unpack_source(1, 1, 1, 0);
     set_buffer(2, 1, 1'b1, 8, 8, 128);
     eng_unpack_source(2, 3, 1, 0);
-    set_buffer(3, 4, 1'b0, 32, pack_stride, 192);
+    set_buffer(3, 4, 1'b0, 320 / pack_stride, pack_stride, 192);
     eng_pack_dest(3, 1);
 
     // Fill every source slot before the first operation, so that no tile waits for the NoC
@@ -2601,7 +2601,7 @@ module pku_tb;
     int stride;
     int base;
     int tag;
-    stride = 9 + rand_range(0, 2);
+    stride = 10 + rand_range(0, 1);
     base = 128 * cb + rand_range(0, 60);
     note($sformatf("formats cb%0d pack into format 3, read as format 4", cb));
     set_buffer(cb, 3, 1'b0, 2, stride, base);
@@ -2697,7 +2697,7 @@ module pku_tb;
     int seq0;
     read_id();
     set_buffer(0, 1, 1'b0, 2, 8, 0);
-    set_buffer(1, 4, 1'b0, 2, 9, 32);
+    set_buffer(1, 4, 1'b0, 2, 10, 32);
     set_buffer(2, 0, 1'b0, 2, 16, 64);
     set_buffer(3, 0, 1'b1, 4, 16, 128);
 
@@ -3154,7 +3154,7 @@ module pku_tb;
     set_buffer(0, 0, 1'b0, 2, 16, 0);
     set_buffer(1, 0, 1'b0, 4, 16, 64);
     set_buffer(2, 1, 1'b1, 2, 8, 160);
-    set_buffer(3, 4, 1'b0, 8, 9, 192);
+    set_buffer(3, 4, 1'b0, 8, 11, 192);
     eng_defaults();
     eng_limit[1] = 3;
     eng_limit[2] = 3;
@@ -3224,7 +3224,7 @@ module pku_tb;
     eng_defaults();
     set_buffer(0, 0, 1'b0, 4, 16, 0);
     set_buffer(1, 0, 1'b0, 4, 16, 64);
-    set_buffer(3, 4, 1'b0, 4, 9, 192);
+    set_buffer(3, 4, 1'b0, 4, 10, 192);
     for (int t = 0; t < 3; t++)
       write_tile(0, t, 0);
     for (int t = 0; t < 2; t++)
@@ -3298,7 +3298,7 @@ module pku_tb;
     set_buffer(0, 0, 1'b0, 4, 16, 0);
     set_buffer(1, 2, 1'b1, 4, 8, 64);
     set_buffer(2, 3, 1'b0, 4, 6, 96);
-    set_buffer(3, 4, 1'b1, 8, 9, 128);
+    set_buffer(3, 4, 1'b1, 8, 11, 128);
     eng_defaults();
     eng_style = 1;
     eng_transpose = 40;
@@ -3336,7 +3336,7 @@ module pku_tb;
     /*verilator no_inline_task*/
     if (full) begin
       set_buffer(1, 1, 1'b1, 4, 8, 0);
-      set_buffer(3, 4, 1'b0, 4, 9, 64);
+      set_buffer(3, 4, 1'b0, 4, 11, 64);
       eng_defaults();
       eng_transpose = 50;
       eng_unpack_source(1, 2, 1, 40);
@@ -3705,7 +3705,7 @@ module pku_tb;
 
     note("regs: a BASE write during traffic moves later operations only");
     set_buffer(0, 0, 1'b0, 4, 16, 64);
-    set_buffer(3, 4, 1'b0, 2, 9, 300);
+    set_buffer(3, 4, 1'b0, 2, 11, 300);
     write_tile(0, 0, 0);
     write_tile(0, 1, 0);
     push_tiles(0, 2);
