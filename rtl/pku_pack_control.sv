@@ -9,6 +9,7 @@ module pku_pack_control
   input  logic [8:0]  issue_start,
   input  logic [2:0]  issue_format,
   input  logic        row_valid,
+  input  logic [1:0]  frame_cycle,
   output logic        ready_if_idle,
   output logic        ready_if_taken,
   output logic        land_valid,
@@ -54,8 +55,6 @@ module pku_pack_control
   logic [6:0] rows_now;
 
   assign rows_now = rows_open + (issue_valid ? 7'd32 : 7'd0) - (row_valid ? 7'd1 : 7'd0);
-  assign ready_if_idle = rows_now != 7'd0;
-  assign ready_if_taken = (PACK_LANES == 4) ? (rows_now > 7'd1) : 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,6 +103,23 @@ module pku_pack_control
       end
     end
   end
+
+  // Offer the next row in its own frame cycle only
+  // The port flop shows these in the next cycle, so they compare with the
+  // frame cycle that follows this one. Row r has frame cycle r mod 4 at 4
+  // lanes and 2r mod 4 at 2 lanes.
+  logic [1:0] frame_next;
+  logic [1:0] next_row;
+  logic [1:0] next_row_frame;
+  logic [1:0] later_row_frame;
+
+  assign frame_next = frame_cycle + 2'd1;
+  assign next_row = row_count[1:0] + {1'b0, row_valid};
+  assign next_row_frame = (PACK_LANES == 4) ? next_row : {next_row[0], 1'b0};
+  assign later_row_frame = (PACK_LANES == 4) ? (next_row + 2'd1) : {!next_row[0], 1'b0};
+
+  assign ready_if_idle = (rows_now != 7'd0) & (next_row_frame == frame_next);
+  assign ready_if_taken = (rows_now > 7'd1) & (later_row_frame == frame_next);
 
   // Delay the row to the cycle its data reaches the word register
   localparam int LAND_DELAY = PACK_LAND_AGE - 1;

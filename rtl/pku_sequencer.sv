@@ -72,6 +72,17 @@ module pku_sequencer
   output logic [4:0]  cmd_pack_row
 );
 
+  // Count the frame cycles
+  logic [1:0] frame_cycle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_cycle <= '0;
+    end else begin
+      frame_cycle <= frame_cycle + 2'd1;
+    end
+  end
+
   // Pack
   logic        land_valid;
   logic        land_register;
@@ -94,6 +105,7 @@ module pku_sequencer
     .issue_start     (issue_start),
     .issue_format    (issue_format),
     .row_valid       (pack_row_valid),
+    .frame_cycle     (frame_cycle),
     .ready_if_idle   (pack_ready_if_idle),
     .ready_if_taken  (pack_ready_if_taken),
     .land_valid      (land_valid),
