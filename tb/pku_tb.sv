@@ -485,6 +485,7 @@ module pku_tb;
   logic [512:0] held_data [4];
   bit held_ok = 1'b0;
   int pack_ready_low = 0;
+  int pack_frame_origin = -1;
 
   // Ready patterns for the ports where the bench is the sink
   int ready_mode [4];
@@ -697,17 +698,39 @@ module pku_tb;
     held_valid[3] = ptr_out_valid === 1'b1 && !s_ptrout;
     held_data[3] = {ptr_out_kind, ptr_out_cb};
 
-    // A pack under way takes a row every cycle at 4 lanes, every second cycle at 2
-    if (rst_core_n === 1'b1 && p_rows % 32 != 0 && p_rows / 32 < p_acc) begin
-      if (me_pack_ready === 1'b1)
-        pack_ready_low = 0;
-      else
+    // Pack row r is taken only in frame cycle r mod 4 at 4 lanes, 2r mod 4 at 2 lanes. The bench
+    // learns where the frames start from the first ready after a core reset.
+    if (rst_core_n !== 1'b1) begin
+      pack_frame_origin = -1;
+      pack_ready_low = 0;
+    end else begin
+      int row_frame;
+      int origin;
+      bit under_way;
+      row_frame = (pack_lanes == 4) ? p_rows % 4 : (2 * p_rows) % 4;
+      origin = int'((cyc - longint'(row_frame)) % 4);
+      if (origin < 0)
+        origin += 4;
+      if (me_pack_ready === 1'b1) begin
+        if (pack_frame_origin < 0)
+          pack_frame_origin = origin;
+        else if (origin != pack_frame_origin)
+          fail($sformatf("me_pack_ready high outside the frame cycle of pack row %0d (%0d lanes)",
+                         p_rows % 32, pack_lanes));
+      end
+
+      // A pack under way offers its next row in that row's frame cycle, which comes within four cycles
+      under_way = p_rows % 32 != 0 && p_rows / 32 < p_acc;
+      if (under_way && me_pack_ready !== 1'b1)
         pack_ready_low++;
-      if (pack_ready_low > ((pack_lanes == 4) ? 0 : 1))
+      else
+        pack_ready_low = 0;
+      if (pack_ready_low > 3)
         fail($sformatf("me_pack_ready low for %0d cycles in the middle of pack %0d (%0d lanes)",
                        pack_ready_low, p_rows / 32, pack_lanes));
-    end else begin
-      pack_ready_low = 0;
+      if (under_way && pack_frame_origin >= 0 && origin == pack_frame_origin && me_pack_ready !== 1'b1)
+        fail($sformatf("me_pack_ready low in the frame cycle of row %0d in the middle of pack %0d (%0d lanes)",
+                       p_rows % 32, p_rows / 32, pack_lanes));
     end
 
     // Quiet ports while a reset is low
