@@ -52,6 +52,7 @@ module pku_noc_unit
   localparam logic [2:0] MODE_FP4_ROWS = 3'd3;
   localparam logic [2:0] MODE_FP4_FACE = 3'd4;
   localparam logic [2:0] MODE_SCALE = 3'd5;
+  localparam logic [2:0] MODE_SLICE_SCALE = 3'd6;
 
   localparam logic [1:0] GROUP_ALL = 2'd0;
   localparam logic [1:0] GROUP_LOWER = 2'd1;
@@ -180,11 +181,12 @@ module pku_noc_unit
         map_group = head_beat[3] ? GROUP_UPPER : GROUP_LOWER;
       end
     end else if (map_mx8) begin
-      // The scale beat fills word 8 and zeroes the rest of it
+      // The scale beat takes word 8 of the odd slices, then word 9 of the
+      // even ones, and zeroes the rest of each word
       map_in_range = head_beat == 6'd32;
-      map_mode = MODE_WORD32;
-      map_word = 4'd8;
+      map_mode = MODE_SLICE_SCALE;
       map_mask = 2'b01;
+      map_scale_beat = 1'b1;
       map_full = 1'b1;
     end else begin
       map_in_range = head_beat <= 6'd16;
@@ -218,6 +220,7 @@ module pku_noc_unit
   logic [1:0]   x_group;
   logic [2:0]   x_mode;
   logic         x_scale_beat;
+  logic         x_slice_scale;
   logic         x_full;
   logic [255:0] x_data;
   logic [1:0]   x_sub;
@@ -237,14 +240,15 @@ module pku_noc_unit
     x_write <= head_write;
     x_in_range <= map_in_range;
     x_address <= head_start + {5'd0, map_word};
-    x_scale_address[0] <= head_start + 9'd5;
-    x_scale_address[1] <= head_start + 9'd4;
+    x_scale_address[0] <= head_start + (map_mx8 ? 9'd8 : 9'd5);
+    x_scale_address[1] <= head_start + (map_mx8 ? 9'd9 : 9'd4);
     x_half <= map_half;
     x_mask <= map_mask;
     x_part <= map_part;
     x_group <= map_group;
     x_mode <= map_mode;
     x_scale_beat <= map_scale_beat;
+    x_slice_scale <= map_mode == MODE_SLICE_SCALE;
     x_full <= map_full;
     x_data <= head[255:0];
   end
@@ -276,9 +280,14 @@ module pku_noc_unit
   logic       drop;
   logic       zero_go;
 
-  assign current_address = x_scale_beat ? x_scale_address[x_sub[1]] : x_address;
-  assign current_half = x_scale_beat ? x_sub[0] : x_half;
-  assign last_sub = !x_scale_beat | (x_sub == 2'd3);
+  // An MXFP4 scale beat takes both halves of words 5 and 4, an MXFP8 one
+  // word 8 and then word 9
+  logic scale_word;
+
+  assign scale_word = x_slice_scale ? x_sub[0] : x_sub[1];
+  assign current_address = x_scale_beat ? x_scale_address[scale_word] : x_address;
+  assign current_half = (x_scale_beat & !x_slice_scale) ? x_sub[0] : x_half;
+  assign last_sub = !x_scale_beat | (x_sub == (x_slice_scale ? 2'd1 : 2'd3));
   assign piece = x_valid & x_write & x_in_range;
   assign read_here = x_valid & !x_write & x_in_range;
   assign new_word = !open_valid | (open_address != current_address);
@@ -404,7 +413,7 @@ module pku_noc_unit
       int column;
       column = slice % 4;
       case (x_mode)
-        MODE_WORD32: scatter[64*slice +: 64] = {2{x_data[32*slice +: 32]}};
+        MODE_WORD32, MODE_SLICE_SCALE: scatter[64*slice +: 64] = {2{x_data[32*slice +: 32]}};
         MODE_FP8_FACE: scatter[64*slice +: 64] = {x_data[128 + 32*column +: 32], x_data[32*column +: 32]};
         MODE_FP4_ROWS: scatter[64*slice +: 64] = {2{x_data[128 + 16*slice +: 16], x_data[16*slice +: 16]}};
         MODE_FP4_FACE: scatter[64*slice +: 64] = {x_data[192 + 16*column +: 16], x_data[128 + 16*column +: 16],
@@ -413,11 +422,15 @@ module pku_noc_unit
         default: scatter[64*slice +: 64] = x_data[64*column +: 64];
       endcase
     end
-    case (x_group)
-      GROUP_LOWER: piece_slices = 8'h0F;
-      GROUP_UPPER: piece_slices = 8'hF0;
-      default: piece_slices = 8'hFF;
-    endcase
+    if (x_slice_scale) begin
+      piece_slices = x_sub[0] ? 8'h55 : 8'hAA;
+    end else begin
+      case (x_group)
+        GROUP_LOWER: piece_slices = 8'h0F;
+        GROUP_UPPER: piece_slices = 8'hF0;
+        default: piece_slices = 8'hFF;
+      endcase
+    end
   end
 
   logic piece_clk;
@@ -505,6 +518,7 @@ module pku_noc_unit
 
   // Gather the beat from the slices
   logic [255:0] gathered;
+  logic [191:0] scale_lanes;
   logic [63:0]  piece_read [8];
   logic         gather_upper;
   logic         gather_part;
@@ -545,6 +559,11 @@ module pku_noc_unit
       MODE_SCALE: begin
         gathered[255:192] = piece_read[0];
       end
+      MODE_SLICE_SCALE: begin
+        for (int slice = 0; slice < 8; slice++) begin
+          gathered[32*slice +: 32] = (slice % 2 == 1) ? scale_lanes[32*(slice/2) +: 32] : piece_read[slice][31:0];
+        end
+      end
       default: begin
         for (int column = 0; column < 4; column++) begin
           gathered[64*column +: 64] = piece_read[4*gather_upper + column];
@@ -553,37 +572,48 @@ module pku_noc_unit
     endcase
   end
 
-  // Collect the scale beat of an MXFP4 tile over its four reads
+  // Collect a scale beat over its reads
+  // An MXFP4 beat takes four reads of slice 0, an MXFP8 beat the odd slices'
+  // word 8 and then the even slices' word 9.
   logic         gather_clk;
-  logic [191:0] scale_lanes;
   logic         return_scale;
+  logic         return_slices;
+  logic         return_last;
   logic         return_push;
   logic [255:0] return_beat;
 
+  assign return_slices = return_mode[RETURN_STAGES-1] == MODE_SLICE_SCALE;
   assign return_scale = return_valid[RETURN_STAGES-1] & !return_zero[RETURN_STAGES-1]
-                      & (return_mode[RETURN_STAGES-1] == MODE_SCALE);
+                      & ((return_mode[RETURN_STAGES-1] == MODE_SCALE) | return_slices);
+  assign return_last = return_sub[RETURN_STAGES-1] == (return_slices ? 2'd1 : 2'd3);
 
   pku_clock_gate u_gather_gate (
     .clk        (clk),
-    .enable     (return_scale),
+    .enable     (return_scale & !return_last),
     .test_enable(test_enable),
     .gated_clk  (gather_clk)
   );
 
   always_ff @(posedge gather_clk) begin
-    for (int lane = 0; lane < 3; lane++) begin
-      if (return_sub[RETURN_STAGES-1] == 2'(lane)) begin
-        scale_lanes[64*lane +: 64] <= piece_read[0];
+    if (return_slices) begin
+      for (int slice = 1; slice < 8; slice += 2) begin
+        scale_lanes[32*(slice/2) +: 32] <= piece_read[slice][31:0];
+      end
+    end else begin
+      for (int lane = 0; lane < 3; lane++) begin
+        if (return_sub[RETURN_STAGES-1] == 2'(lane)) begin
+          scale_lanes[64*lane +: 64] <= piece_read[0];
+        end
       end
     end
   end
 
-  assign return_push = return_valid[RETURN_STAGES-1] & (!return_scale | (return_sub[RETURN_STAGES-1] == 2'd3));
+  assign return_push = return_valid[RETURN_STAGES-1] & (!return_scale | return_last);
 
   always_comb begin
     if (return_zero[RETURN_STAGES-1]) begin
       return_beat = '0;
-    end else if (return_scale) begin
+    end else if (return_scale && !return_slices) begin
       return_beat = {gathered[255:192], scale_lanes};
     end else begin
       return_beat = gathered;

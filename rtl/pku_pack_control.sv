@@ -22,8 +22,6 @@ module pku_pack_control
   output logic [5:0]  write_op,
   output logic [15:0] write_row,
   output logic [15:0] write_scale_mask,
-  output logic [1:0]  write_spare,
-  input  logic [1:0]  write_hold,
   output logic        done
 );
 
@@ -69,17 +67,24 @@ module pku_pack_control
   logic       word_parity;
   logic [2:0] row_format;
   logic       row_bf16;
+  logic       row_mx;
   logic [3:0] row_word;
   logic [8:0] row_address;
+  logic [8:0] row_scale_address;
   logic       row_last_of_word;
   logic       row_last_of_tile;
 
   assign row_format = op_format[accept_pointer];
   assign row_bf16 = row_format == FORMAT_BF16;
+  assign row_mx = row_format == FORMAT_MXFP8;
   assign row_word = row_bf16 ? row_count[4:1] : {1'b0, row_count[4:2]};
   assign row_address = op_start[accept_pointer] + {5'd0, row_word};
   assign row_last_of_word = row_bf16 ? row_count[0] : (row_count[1:0] == 2'd3);
   assign row_last_of_tile = row_count == 5'd31;
+
+  // Odd row groups keep their scales in word 8, even ones in word 9, which
+  // is the bank that the group's data word does not use
+  assign row_scale_address = op_start[accept_pointer] + {8'd4, !row_count[2]};
 
   assign land_valid = row_valid;
   assign land_register = word_parity;
@@ -126,9 +131,11 @@ module pku_pack_control
 
   logic [LAND_DELAY-1:0] landed_valid;
   logic [LAND_DELAY-1:0] landed_register;
-  logic [LAND_DELAY-1:0] landed_last;
   logic [LAND_DELAY-1:0] landed_tag;
+  logic [LAND_DELAY-1:0] landed_mx;
   logic [8:0]            landed_address [LAND_DELAY];
+  logic [8:0]            landed_scale_address [LAND_DELAY];
+  logic [2:0]            landed_group [LAND_DELAY];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,189 +150,140 @@ module pku_pack_control
 
   always_ff @(posedge clk) begin
     landed_register[0] <= word_parity;
-    landed_last[0] <= row_last_of_word;
     landed_tag[0] <= accept_pointer;
+    landed_mx[0] <= row_mx;
     landed_address[0] <= row_address;
+    landed_scale_address[0] <= row_scale_address;
+    landed_group[0] <= row_count[4:2];
     for (int stage = 1; stage < LAND_DELAY; stage++) begin
       landed_register[stage] <= landed_register[stage-1];
-      landed_last[stage] <= landed_last[stage-1];
       landed_tag[stage] <= landed_tag[stage-1];
+      landed_mx[stage] <= landed_mx[stage-1];
       landed_address[stage] <= landed_address[stage-1];
+      landed_scale_address[stage] <= landed_scale_address[stage-1];
+      landed_group[stage] <= landed_group[stage-1];
     end
   end
 
   logic       land_now;
   logic       land_now_register;
-  logic       land_now_last;
   logic       land_now_tag;
+  logic       land_now_mx;
   logic [8:0] land_now_address;
+  logic [8:0] land_now_scale_address;
+  logic [2:0] land_now_group;
 
   assign land_now = landed_valid[LAND_DELAY-1];
   assign land_now_register = landed_register[LAND_DELAY-1];
-  assign land_now_last = landed_last[LAND_DELAY-1];
   assign land_now_tag = landed_tag[LAND_DELAY-1];
+  assign land_now_mx = landed_mx[LAND_DELAY-1];
   assign land_now_address = landed_address[LAND_DELAY-1];
+  assign land_now_scale_address = landed_scale_address[LAND_DELAY-1];
+  assign land_now_group = landed_group[LAND_DELAY-1];
 
-  // Data and scale write channels
-  // Channels 0 and 1 hold the two word registers, channels 2 and 3 the scale
-  // words of the two operations in flight. Each keeps the age of its oldest
-  // row that is not yet in the bank.
-  localparam int CHANNELS = 4;
-
-  logic       channel_active [CHANNELS];
-  logic [2:0] channel_age [CHANNELS];
-  logic       channel_complete [2];
-  logic [8:0] channel_address [CHANNELS];
+  // Word register channels
+  // A channel is active while its word register holds rows not yet written,
+  // and keeps the age of the oldest of them.
+  logic       channel_active [2];
+  logic [2:0] channel_age [2];
   logic       channel_tag [2];
-  logic [7:0] channel_groups [2];
+  logic       channel_mx [2];
+  logic [8:0] channel_address [2];
+  logic [8:0] channel_scale_address [2];
+  logic [2:0] channel_group [2];
 
-  logic       now_active [CHANNELS];
-  logic [2:0] now_age [CHANNELS];
-  logic       now_complete [2];
-  logic [8:0] now_address [CHANNELS];
+  logic       join_now [2];
+  logic       now_active [2];
+  logic [2:0] now_age [2];
   logic       now_tag [2];
-  logic [7:0] now_groups [2];
-  logic [1:0] rank [CHANNELS];
-  logic       served [CHANNELS];
-
-  logic scale_row;
-
-  assign scale_row = row_valid & (row_format == FORMAT_MXFP8);
+  logic       now_mx [2];
+  logic [8:0] now_address [2];
+  logic [8:0] now_scale_address [2];
+  logic [2:0] now_group [2];
+  logic       taken [2];
 
   // Merge the rows that join each channel this cycle
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
-      logic join_now;
-      join_now = land_now & (land_now_register == 1'(channel));
-      now_active[channel] = channel_active[channel] | join_now;
-      now_age[channel] = channel_active[channel] ? channel_age[channel] : 3'(PACK_LAND_AGE);
-      now_complete[channel] = (channel_active[channel] & channel_complete[channel]) | (join_now & land_now_last);
-      now_address[channel] = channel_active[channel] ? channel_address[channel] : land_now_address;
-      now_tag[channel] = channel_active[channel] ? channel_tag[channel] : land_now_tag;
-    end
-    for (int op = 0; op < 2; op++) begin
-      logic join_now;
-      join_now = scale_row & (accept_pointer == 1'(op));
-      now_active[2+op] = channel_active[2+op] | join_now;
-      now_age[2+op] = channel_active[2+op] ? channel_age[2+op] : 3'd1;
-      now_address[2+op] = op_start[op] + 9'd8;
-      now_groups[op] = channel_groups[op] | (join_now ? (8'd1 << row_count[4:2]) : 8'd0);
-    end
-  end
-
-  // Rank the requests
-  // A data word goes when it is complete or when its oldest row is due. A
-  // scale word goes one cycle before its oldest row is due, so that a data
-  // write on the same bank can push it back by one cycle.
-  always_comb begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (!now_active[channel]) begin
-        rank[channel] = 2'd0;
-      end else if (now_age[channel] >= 3'(PACK_DEADLINE_AGE)) begin
-        rank[channel] = 2'd3;
-      end else if (channel >= 2) begin
-        rank[channel] = (now_age[channel] >= 3'(PACK_SCALE_AGE)) ? 2'd2 : 2'd0;
+      join_now[channel] = land_now & (land_now_register == 1'(channel));
+      now_active[channel] = channel_active[channel] | join_now[channel];
+      if (channel_active[channel]) begin
+        now_age[channel] = channel_age[channel];
+        now_tag[channel] = channel_tag[channel];
+        now_mx[channel] = channel_mx[channel];
+        now_address[channel] = channel_address[channel];
+        now_scale_address[channel] = channel_scale_address[channel];
+        now_group[channel] = channel_group[channel];
       end else begin
-        rank[channel] = now_complete[channel] ? 2'd1 : 2'd0;
+        now_age[channel] = 3'(PACK_LAND_AGE);
+        now_tag[channel] = land_now_tag;
+        now_mx[channel] = land_now_mx;
+        now_address[channel] = land_now_address;
+        now_scale_address[channel] = land_now_scale_address;
+        now_group[channel] = land_now_group;
       end
     end
   end
 
-  // Give each bank to its highest ranked channel
+  // Write every active channel in frame cycle 1
+  // Rows are taken in their own frame cycles, so one frame cycle 1 falls
+  // between a row's landing and the deadline at either lane count. An MXFP8
+  // data word takes its scale word along on the other bank.
+  logic write_frame;
+
+  assign write_frame = frame_cycle == 2'd1;
+
   always_comb begin
     write_valid = '0;
     write_op = '0;
     write_row = '0;
     write_scale_mask = '0;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      served[channel] = 1'b0;
+    for (int channel = 0; channel < 2; channel++) begin
+      taken[channel] = write_frame & now_active[channel];
     end
     for (int bank = 0; bank < 2; bank++) begin
-      for (int level = 3; level >= 1; level--) begin
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-          if (!write_valid[bank] && (rank[channel] == 2'(level)) && (now_address[channel][0] == 1'(bank))) begin
-            write_valid[bank] = 1'b1;
-            served[channel] = 1'b1;
-            write_row[8*bank +: 8] = now_address[channel][8:1];
-            case (channel)
-              0: write_op[3*bank +: 3] = BANK_WRITE_PACK0;
-              1: write_op[3*bank +: 3] = BANK_WRITE_PACK1;
-              default: begin
-                write_op[3*bank +: 3] = BANK_WRITE_SCALE;
-                write_scale_mask[8*bank +: 8] = now_groups[channel-2];
-              end
-            endcase
-          end
+      for (int channel = 0; channel < 2; channel++) begin
+        if (taken[channel] && (now_address[channel][0] == 1'(bank))) begin
+          write_valid[bank] = 1'b1;
+          write_op[3*bank +: 3] = (channel == 0) ? BANK_WRITE_PACK0 : BANK_WRITE_PACK1;
+          write_row[8*bank +: 8] = now_address[channel][8:1];
+        end
+        if (taken[channel] && now_mx[channel] && (now_scale_address[channel][0] == 1'(bank))) begin
+          write_valid[bank] = 1'b1;
+          write_op[3*bank +: 3] = BANK_WRITE_SCALE;
+          write_row[8*bank +: 8] = now_scale_address[channel][8:1];
+          write_scale_mask[8*bank +: 8] = 8'd1 << now_group[channel];
         end
       end
-    end
-  end
-
-  // Offer the sequencer a scale write that can wait one cycle
-  // A held scale write is due in the next cycle and takes its bank then, so
-  // it is offered only while no other write on that bank falls due in the
-  // next cycle and no other scale write would be pushed into the cycle of a
-  // due data write. The pack row bound holds either way.
-  logic [1:0] bank_due_next;
-
-  always_comb begin
-    bank_due_next = '0;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      logic near;
-      near = (channel < 2) ? (now_age[channel] >= 3'(PACK_DEADLINE_AGE - 1))
-                           : (now_age[channel] >= 3'(PACK_SCALE_AGE - 1));
-      if (now_active[channel] && near && !(served[channel] && (rank[channel] == 2'd2))) begin
-        bank_due_next[now_address[channel][0]] = 1'b1;
-      end
-    end
-    for (int bank = 0; bank < 2; bank++) begin
-      write_spare[bank] = write_valid[bank] & (write_op[3*bank +: 3] == BANK_WRITE_SCALE)
-                        & !bank_due_next[bank];
-    end
-  end
-
-  // Keep a held scale write in its channel
-  logic taken [CHANNELS];
-
-  always_comb begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      taken[channel] = served[channel] & !((channel >= 2) & write_hold[now_address[channel][0]]);
     end
   end
 
   // Age the channels
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int channel = 0; channel < 2; channel++) begin
         channel_active[channel] <= 1'b0;
       end
-      for (int op = 0; op < 2; op++) begin
-        channel_groups[op] <= '0;
-      end
     end else begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int channel = 0; channel < 2; channel++) begin
         channel_active[channel] <= now_active[channel] & !taken[channel];
-      end
-      for (int op = 0; op < 2; op++) begin
-        channel_groups[op] <= taken[2+op] ? 8'd0 : now_groups[op];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      channel_age[channel] <= now_age[channel] + 3'd1;
-      channel_address[channel] <= now_address[channel];
-    end
     for (int channel = 0; channel < 2; channel++) begin
-      channel_complete[channel] <= now_complete[channel];
+      channel_age[channel] <= now_age[channel] + 3'd1;
       channel_tag[channel] <= now_tag[channel];
+      channel_mx[channel] <= now_mx[channel];
+      channel_address[channel] <= now_address[channel];
+      channel_scale_address[channel] <= now_scale_address[channel];
+      channel_group[channel] <= now_group[channel];
     end
   end
 
   // Finish an operation once its last row and scales are in the bank
   logic [1:0] all_rows_seen;
-  logic [1:0] op_mx;
   logic       done_pointer;
   logic       finish;
   logic [2:0] finish_delay;
@@ -342,9 +300,6 @@ module pku_pack_control
         finish = 1'b0;
       end
     end
-    if (op_mx[done_pointer] && now_active[2+int'(done_pointer)] && !taken[2+int'(done_pointer)]) begin
-      finish = 1'b0;
-    end
     if (row_valid && (accept_pointer == done_pointer)) begin
       finish = 1'b0;
     end
@@ -353,13 +308,11 @@ module pku_pack_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       all_rows_seen <= '0;
-      op_mx <= '0;
       done_pointer <= 1'b0;
       finish_delay <= '0;
     end else begin
       if (row_valid && row_last_of_tile) begin
         all_rows_seen[accept_pointer] <= 1'b1;
-        op_mx[accept_pointer] <= row_format == FORMAT_MXFP8;
       end
       if (finish) begin
         all_rows_seen[done_pointer] <= 1'b0;
@@ -383,12 +336,22 @@ module pku_pack_control
     end
   end
 
-  // Check the 8-cycle bound
+  // Check the 8-cycle bound, the joining rows and the banks of the writes
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int channel = 0; channel < 2; channel++) begin
         assert (!now_active[channel] || taken[channel] || (now_age[channel] < 3'(PACK_DEADLINE_AGE)))
           else $error("pack channel %0d missed the 8-cycle bound", channel);
+        assert (!(join_now[channel] && channel_active[channel]) || (channel_address[channel] == land_now_address))
+          else $error("pack row joined channel %0d, which holds another word", channel);
+      end
+      assert (!(taken[0] && taken[1]) || (now_address[0][0] != now_address[1][0]))
+        else $error("pack writes of both word registers on one bank");
+      assert (!(taken[0] && taken[1]) || (!now_mx[0] && !now_mx[1]))
+        else $error("pack writes of two MXFP8 words in one frame");
+      for (int channel = 0; channel < 2; channel++) begin
+        assert (!(taken[channel] && now_mx[channel]) || (now_scale_address[channel][0] != now_address[channel][0]))
+          else $error("pack scale word on the bank of its data word");
       end
     end
   end

@@ -52,7 +52,6 @@ package pku_pkg;
   // A write decided at age 5 reaches its bank at the edge 7 cycles after
   // the transfer, which is the last edge inside the 8-cycle bound.
   localparam int PACK_DEADLINE_AGE = 5;
-  localparam int PACK_SCALE_AGE = 4;
   localparam int PACK_LAND_AGE = (PACK_LANES == 4) ? 2 : 3;
 
   // Classify a stored format for unpack

@@ -91,8 +91,6 @@ module pku_sequencer
   logic [2:0]  land_format;
   logic [4:0]  land_row;
   logic [1:0]  pack_write;
-  logic [1:0]  pack_spare;
-  logic [1:0]  pack_hold;
   logic [1:0]  pack_taken;
   logic [5:0]  pack_op;
   logic [15:0] pack_row;
@@ -118,8 +116,6 @@ module pku_sequencer
     .write_op        (pack_op),
     .write_row       (pack_row),
     .write_scale_mask(pack_scale_mask),
-    .write_spare     (pack_spare),
-    .write_hold      (pack_hold),
     .done            (pack_done)
   );
 
@@ -275,10 +271,9 @@ module pku_sequencer
   );
 
   // Allocate the bank cycles
-  // Pack writes come first, but a scale write that can wait one cycle gives
-  // way to a critical operand read or a block read. An operand read that
-  // would otherwise starve its output goes next, then the rotation, then
-  // early operand reads, then the NoC.
+  // Pack writes come first. An operand read that would otherwise starve its
+  // output goes next, then the rotation, then early operand reads, then the
+  // NoC.
   logic [1:0] free_after_pack;
   logic [1:0] free_after_urgent_a;
   logic [1:0] free_after_urgent;
@@ -313,32 +308,7 @@ module pku_sequencer
     noc_waiting_bank <= noc_bank;
   end
 
-  // Hold a spare scale write for a critical read or a block read
-  // A block read needs a set bank or both banks, and a rotator cycle lost
-  // while both operands read transposed tiles is never made up. The held
-  // write goes in the next cycle, when it is due.
-  logic [1:0] critical_need;
-  logic [1:0] rotation_need;
-
-  always_comb begin
-    critical_need = 2'b00;
-    for (int operand = 0; operand < 2; operand++) begin
-      if (read_want[operand] && read_critical[operand]) begin
-        critical_need[read_bank[operand]] = 1'b1;
-      end
-    end
-    rotation_need = 2'b00;
-    if (rotation_want && !rotation_either) begin
-      if (rotation_both) begin
-        rotation_need[0] = !pack_write[1] | pack_spare[1];
-        rotation_need[1] = !pack_write[0] | pack_spare[0];
-      end else begin
-        rotation_need[rotation_bank] = 1'b1;
-      end
-    end
-    pack_hold = pack_spare & (critical_need | rotation_need);
-    pack_taken = pack_write & ~pack_hold;
-  end
+  assign pack_taken = pack_write;
 
   always_comb begin
     free_after_pack = ~pack_taken;
@@ -628,5 +598,9 @@ module pku_sequencer
     assert property (@(posedge clk) checking |-> bank_users[bank] <= 3'd1)
       else $error("bank %0d has %0d commands in one cycle", bank, $sampled(bank_users[bank]));
   end
+
+  // Check that pack writes are decided in frame cycle 1 alone
+  assert property (@(posedge clk) checking && (pack_taken != 2'b00) |-> frame_cycle == 2'd1)
+    else $error("pack write decided in frame cycle %0d", $sampled(frame_cycle));
 
 endmodule
