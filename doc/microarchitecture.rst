@@ -68,7 +68,7 @@ Port                          Dir  Width  Used   Meaning
 ``cmd_load_scale_half``       in   2      d+3    Which eight scales the buffer keeps
 ``cmd_transpose_load_valid``  in   1      d+3    Load the block register or the tile scale register
 ``cmd_transpose_load_scale``  in   1      d+3    The word is a scale word of a transposed MXFP4 tile
-``cmd_transpose_load_high``   in   1      d+3    Scale word 5 rather than 4
+``cmd_transpose_load_high``   in   1      d+3    Scale word 4 (rows 16 to 31) rather than 5
 ``cmd_transpose_load_bank``   in   1      d+3    Bank of the scale word
 ``cmd_emit_valid``            in   2      e+2    Convert one row into the operand output register
 ``cmd_emit_buffer``           in   4      e+2    Word buffer the row comes from
@@ -183,7 +183,7 @@ e+5    The sequencer sees the registered transfer and frees the row's credit
 =====  ========================================================================
 
 A BF16 word holds 2 rows, an FP8 word 4 and an MXFP4 word 8. An MXFP4 tile
-is read as scale word 4, data words 0 and 1, scale word 5, then data words 2
+is read as scale word 5, data words 0 and 1, scale word 4, then data words 2
 and 3, and each data word keeps its eight scales as it loads, so the next
 tile's scale word can load while the last rows are still converting. A
 buffer may be reloaded in the cycle that converts its last row.
@@ -243,33 +243,54 @@ Pack pipeline
 -------------
 
 The stages of a pack row and their cycles are given in the section "Pack path"
-of the Lucca-PKU specification. The sequencer sees the row in cycle 1. It
-keeps two data channels (word registers 0 and 1, alternating by word) and two
-scale channels (the two operations in flight), each with the age of its oldest
-row not yet in the bank, counted from the transfer. A write decided at age *a*
-reaches the bank at the end of cycle *a+2*, so every row meets the pack bound
-of the interface page if each channel is written by age 5.
+of the Lucca-PKU specification. The sequencer sees the row in cycle 1 and
+counts cycles in frames of four from the core reset. It raises
+``me_pack_ready`` only in the frame cycle of the next row (``r mod 4`` at 4
+lanes, ``2r mod 4`` at 2 lanes). Because the ready output is a port flop,
+the pack control compares the row's frame cycle with the frame cycle that
+follows the present one.
 
-==============  ===============================================================
-Channel         Write rule
-==============  ===============================================================
-Data            When the word's last row has landed, or at age 5 with the rows it has
-MXFP8 scale     At age 4, with every row of the tile seen so far
-==============  ===============================================================
+The pack control keeps one channel for each word register, with the age of
+the oldest row that the register holds and that is not yet in the bank,
+counted from the transfer. A row joins its channel at age 2 (3 at 2 lanes),
+the first age at which a write decided in that cycle reaches the bank after
+the row has reached the word register. A write decided at age *a* reaches
+the bank at the end of cycle *a+2*, so every row meets the pack bound of the
+interface page if it is written by age 5.
 
-The scale write includes the row in the east port register, because the
-slice merges that row's scale combinationally from its row exponent
-register. At full rate the four rows of a group are then written once each
-way, the scale word one cycle before the data word. Pack writes take their
-bank before anything else. When two of them want one bank, an age-5 write
-goes first, then an age-4 scale write, then a complete data word, and the
-other waits a cycle. Both the channel ages and an independent check of
-every accepted row against the write commands are asserted in the RTL.
+Every pack write is decided in frame cycle 1, and in that cycle the pack
+control writes every active channel. Rows are taken in their own frame
+cycles, so one frame cycle 1 falls between a row's landing and age 5 at
+either lane count. The rows of one write are those of one row group:
 
-The first row of a word clears the rest of the word register, so a word
-written before its later rows arrive holds zero in their place until it is
-written again whole. Slice *g* keeps the scales of rows *4g* to *4g+3* and
-writes them to word 8 of the tile when the command's mask selects it.
+=======  ==================================================================
+Format   Writes of one frame cycle 1 at 4 lanes
+=======  ==================================================================
+BF16     two words, which lie in different banks
+FP8      one word
+MXFP8    data word *g* and the scale word of group *g*, on the other bank
+=======  ==================================================================
+
+At 2 lanes a frame brings two rows, so each FP8 word is written twice, first
+with its first two rows. The first row of a word clears the rest of the word
+register, so a word written before its later rows arrive holds zero in their
+place until it is written again whole. The same rule covers rows that follow
+a gap in ``me_pack_valid``.
+
+The scale word of group *g* is word 8 of the tile for odd *g* and word 9 for
+even *g*, which is the bank that data word *g* does not use. The write's mask
+selects slice *g* alone. The slice collects the scales of its group in a
+register as the rows land, and merges the scale of a row that lands in the
+cycle of the write combinationally from its row exponent register. At 4 lanes
+every row of the write has landed in the slice a cycle before the write
+reaches the bank, so the register holds it. At 2 lanes the merge adds the
+group's next row, which the following write also covers.
+
+The pack control asserts the bound of each channel, that a joining row
+belongs to the word its channel holds, and that the writes of one cycle use
+different banks. The sequencer asserts that no pack write is decided outside
+frame cycle 1 and checks every accepted row against the write commands on
+its own.
 
 NoC path
 --------
@@ -288,8 +309,15 @@ not yet in the bank. The open word is written:
 A write piece reaches the slice word registers two cycles after it leaves
 the top, so the sequencer places the write of a word at least one cycle
 after its last piece and never before a new word's first piece. The scale
-beat of an MXFP4 tile takes four cycles, one 64-bit piece of word 4 or 5 to
-all slices per cycle, and its read takes four reads gathered at the top.
+beat of an MXFP4 tile takes four cycles, one 64-bit piece of word 5 (bytes 0
+to 15) or word 4 (bytes 16 to 31) to all slices per cycle, and its read takes
+four reads gathered at the top.
+
+The scale beat of an MXFP8 tile takes two word accesses, word 8 of the odd
+slices and then word 9 of the even slices. Each piece goes to its four slices
+alone. The other slices clear their NoC word register without data, so the
+bank write that follows leaves their word as it is. A read of the beat keeps
+the odd slices' 32 bits at the top until the even slices' word arrives.
 
 =====  ====================================================================
 Cycle  Read step
