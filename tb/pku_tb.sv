@@ -31,7 +31,7 @@ module pku_tb;
 
   // Queued NoC beats above which refills and drains wait, so that neither starves the other
   localparam int NOC_SHARE = 24;
-  localparam int PACK_STRIDE_ODD = 9;
+  localparam int PACK_STRIDE_ODD = 11;
   localparam int PACK_STRIDE_EVEN = 10;
 
   // Ports
@@ -486,6 +486,7 @@ module pku_tb;
   logic [512:0] held_data [4];
   bit held_ok = 1'b0;
   int pack_ready_low = 0;
+  int pack_frame_origin = -1;
 
   // Ready patterns for the ports where the bench is the sink
   int ready_mode [4];
@@ -698,17 +699,39 @@ module pku_tb;
     held_valid[3] = ptr_out_valid === 1'b1 && !s_ptrout;
     held_data[3] = {ptr_out_kind, ptr_out_cb};
 
-    // A pack under way takes a row every cycle at 4 lanes, every second cycle at 2
-    if (rst_core_n === 1'b1 && p_rows % 32 != 0 && p_rows / 32 < p_acc) begin
-      if (me_pack_ready === 1'b1)
-        pack_ready_low = 0;
-      else
+    // Pack row r is taken only in frame cycle r mod 4 at 4 lanes, 2r mod 4 at 2 lanes. The bench
+    // learns where the frames start from the first ready after a core reset.
+    if (rst_core_n !== 1'b1) begin
+      pack_frame_origin = -1;
+      pack_ready_low = 0;
+    end else begin
+      int row_frame;
+      int origin;
+      bit under_way;
+      row_frame = (pack_lanes == 4) ? p_rows % 4 : (2 * p_rows) % 4;
+      origin = int'((cyc - longint'(row_frame)) % 4);
+      if (origin < 0)
+        origin += 4;
+      if (me_pack_ready === 1'b1) begin
+        if (pack_frame_origin < 0)
+          pack_frame_origin = origin;
+        else if (origin != pack_frame_origin)
+          fail($sformatf("me_pack_ready high outside the frame cycle of pack row %0d (%0d lanes)",
+                         p_rows % 32, pack_lanes));
+      end
+
+      // A pack under way offers its next row in that row's frame cycle, which comes within four cycles
+      under_way = p_rows % 32 != 0 && p_rows / 32 < p_acc;
+      if (under_way && me_pack_ready !== 1'b1)
         pack_ready_low++;
-      if (pack_ready_low > ((pack_lanes == 4) ? 0 : 1))
+      else
+        pack_ready_low = 0;
+      if (pack_ready_low > 3)
         fail($sformatf("me_pack_ready low for %0d cycles in the middle of pack %0d (%0d lanes)",
                        pack_ready_low, p_rows / 32, pack_lanes));
-    end else begin
-      pack_ready_low = 0;
+      if (under_way && pack_frame_origin >= 0 && origin == pack_frame_origin && me_pack_ready !== 1'b1)
+        fail($sformatf("me_pack_ready low in the frame cycle of row %0d in the middle of pack %0d (%0d lanes)",
+                       p_rows % 32, p_rows / 32, pack_lanes));
     end
 
     // Quiet ports while a reset is low
@@ -2579,7 +2602,7 @@ module pku_tb;
     eng_unpack_source(0, 0, 1, 0);
     set_buffer(1, fmt[1], layout[1], 4, tile_words(noc_class(fmt[1])), 64);
     eng_unpack_source(1, 1, 1, 0);
-    set_buffer(3, 4, 1'b0, 32, PACK_STRIDE_ODD, 192);
+    set_buffer(3, 4, 1'b0, 32, 10, 192);
     eng_pack_dest(3, 1);
     set_buffer(2, fmt[2], layout[2], 4, tile_words(noc_class(fmt[2])), 128);
     eng_unpack_source(2, 0, 1, 50);
@@ -2687,7 +2710,7 @@ module pku_tb;
       set_buffer(cb, fmt[cb], layout[cb], depth[cb], tile_words(noc_class(fmt[cb])), 64 * cb);
       eng_unpack_source(cb, (cb == 2) ? shared_owner : cb, pref[cb], 0);
     end
-    set_buffer(3, 4, pack_layout, 32, pack_stride, 192);
+    set_buffer(3, 4, pack_layout, 320 / pack_stride, pack_stride, 192);
     eng_pack_dest(3, 1);
     mix = $sformatf("transposed %0d%%; A %s, B %s, %s for %s (weights %0d/%0d/%0d); pack %s", eng_transpose,
                     source_desc(0), source_desc(1), source_desc(2), owner_name(shared_owner), pref[0], pref[1],
@@ -2795,7 +2818,7 @@ module pku_tb;
     int stride;
     int base;
     int tag;
-    stride = 9 + rand_range(0, 2);
+    stride = 10 + rand_range(0, 1);
     base = 128 * cb + rand_range(0, 60);
     note($sformatf("formats cb%0d pack into format 3, read as format 4", cb));
     set_buffer(cb, 3, 1'b0, 2, stride, base);
@@ -2891,7 +2914,7 @@ module pku_tb;
     int seq0;
     read_id();
     set_buffer(0, 1, 1'b0, 2, 8, 0);
-    set_buffer(1, 4, 1'b0, 2, 9, 32);
+    set_buffer(1, 4, 1'b0, 2, 10, 32);
     set_buffer(2, 0, 1'b0, 2, 16, 64);
     set_buffer(3, 0, 1'b1, 4, 16, 128);
 
@@ -3348,7 +3371,7 @@ module pku_tb;
     set_buffer(0, 0, 1'b0, 2, 16, 0);
     set_buffer(1, 0, 1'b0, 4, 16, 64);
     set_buffer(2, 1, 1'b1, 2, 8, 160);
-    set_buffer(3, 4, 1'b0, 8, 9, 192);
+    set_buffer(3, 4, 1'b0, 8, 11, 192);
     eng_defaults();
     eng_limit[1] = 3;
     eng_limit[2] = 3;
@@ -3418,7 +3441,7 @@ module pku_tb;
     eng_defaults();
     set_buffer(0, 0, 1'b0, 4, 16, 0);
     set_buffer(1, 0, 1'b0, 4, 16, 64);
-    set_buffer(3, 4, 1'b0, 4, 9, 192);
+    set_buffer(3, 4, 1'b0, 4, 10, 192);
     for (int t = 0; t < 3; t++)
       write_tile(0, t, 0);
     for (int t = 0; t < 2; t++)
@@ -3492,7 +3515,7 @@ module pku_tb;
     set_buffer(0, 0, 1'b0, 4, 16, 0);
     set_buffer(1, 2, 1'b1, 4, 8, 64);
     set_buffer(2, 3, 1'b0, 4, 6, 96);
-    set_buffer(3, 4, 1'b1, 8, 9, 128);
+    set_buffer(3, 4, 1'b1, 8, 11, 128);
     eng_defaults();
     eng_style = 1;
     eng_transpose = 40;
@@ -3530,7 +3553,7 @@ module pku_tb;
     /*verilator no_inline_task*/
     if (full) begin
       set_buffer(1, 1, 1'b1, 4, 8, 0);
-      set_buffer(3, 4, 1'b0, 4, 9, 64);
+      set_buffer(3, 4, 1'b0, 4, 11, 64);
       eng_defaults();
       eng_transpose = 50;
       eng_unpack_source(1, 2, 1, 40);
@@ -3899,7 +3922,7 @@ module pku_tb;
 
     note("regs: a BASE write during traffic moves later operations only");
     set_buffer(0, 0, 1'b0, 4, 16, 64);
-    set_buffer(3, 4, 1'b0, 2, 9, 300);
+    set_buffer(3, 4, 1'b0, 2, 11, 300);
     write_tile(0, 0, 0);
     write_tile(0, 1, 0);
     push_tiles(0, 2);
