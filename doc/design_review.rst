@@ -237,3 +237,106 @@ and its lost rows were worked back to the bank allocation.
        ``tests/cases/seed_cases.txt``, run by ``make seed-cases`` in CI;
        the seed regression ``make seed-regression`` at seeds 1 to 500 of
        every run (run seeds-1)
+
+Review of the bank schedule
+---------------------------
+
+Release 2.0 replaces the priorities of the bank allocation by a fixed frame
+plan, so that the unpack rate holds for every mix (section "Bank schedule" of
+the specification). The changed specification was reviewed by a reviewer
+who saw only the requirements and the specification, worked the pack
+formats at both lane counts, the plain reads of every format and their
+transitions, and the rotation cases cycle by cycle, and enumerated the
+cases by script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 35 27
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1. The pack write cycle was given as an age in one place and as a
+       pipeline cycle in another, one cycle apart. Read with the pipeline
+       table, rows 1 to 4 of a BF16 tile fall due together at 4 lanes,
+       three words in two banks, and a row reaches its bank at age 9 at 2
+       lanes.
+     - high
+     - The specification gives the rule in decision cycles and clock edges:
+       a write decided at age ``a`` writes at the edge that ends cycle
+       ``a+2``, rows taken in frame cycles 0 to 3 are written at ages 5 to
+       2, and one write covers one row group.
+     - RTL assertions on the 8-cycle bound and on pack writes outside
+       frame cycle 1; bench runs ``pack_bound`` and ``workload``
+   * - B2. After a ready drop of 2 or 3 cycles in the middle of a BF16
+       tile, a read finds only one free buffer in its cycle, and a row
+       launches late with ready high again, against the invariant as first
+       written.
+     - high
+     - The invariant holds only for an operand whose FIFO has had room for
+       128 cycles, as the steady state requires. Outside it a gap of up to
+       three cycles is allowed, and the lanes keep three buffers, since a
+       fourth costs area in every slice.
+     - RTL assertion of the invariant in every run
+   * - B3. Both operands read transposed tiles of one buffer. B's operation
+       is done only when A's earlier one is, so B's flight count frees
+       late, its next tile issues 3 steps before its rotation must end, and
+       B loses 32 cycles (16.4 cycles a tile in that window).
+     - medium
+     - An operation counts against its stream's four in flight, and its
+       staging slot, until its own last read. Events and occupancy keep
+       slot order.
+     - steady windows of the workload run with a shared source buffer
+   * - B4. Where a plain MXFP4 tile keeps its scale words was not given.
+       In the word buffers four words are held at once, and in the
+       transposed tile's scale register a following transposed tile
+       overwrites them.
+     - medium
+     - The lane's own scale register holds one scale word, each word
+       buffer keeps its word's eight scales, and data word 0 takes its
+       scales from word 5 as both load.
+     - bench runs ``formats`` and ``workload`` with MXFP4 sources
+   * - B5. A row offered after a gap waits up to three cycles for its frame
+       cycle, so it reaches its bank up to 11 cycles after it was first
+       offered, where the requirement counts 8 cycles from the east pins.
+     - high
+     - The bound counts from the transfer, when the math engine sees the
+       row taken, as the interface page always stated, and the math engine
+       holds its register until then. The wait after a gap is at most three
+       cycles and is stated in the interface page. Rows sent back to back
+       never wait.
+     - bench checks ``me_pack_ready`` high through a back-to-back pack; the
+       bound assertion counts from the transfer
+   * - B6. A stride of 6 is allowed for an MXFP4 buffer, and a pack into it
+       writes 10 words over the next tile.
+     - medium
+     - A buffer that is packed into needs a stride of at least 10 whatever
+       its format.
+     - interface rule; no bench run packs into a buffer with a shorter
+       stride
+   * - B7. Where superframe cycle 0 falls after ``rst_core_n`` rises was not
+       given, so the start cycles and the frame of ``me_pack_ready`` could
+       not be checked at the pins.
+     - medium
+     - The section "Resets" of the interface page gives the offset.
+     - reset runs measure it
+   * - B8. Tables left from the priority scheme: the rows not yet taken at
+       an unpack event, the order of pack, operands and NoC on one bank, and
+       the sections "RTL freeze" and "Release".
+     - low
+     - Updated from the new plan and measured where the plan does not fix
+       them.
+     - bench event checks
+   * - B9. The rotation margins were given as 4 and 5 cycles for both
+       operands. Row pairs are read in A's even and B's odd cycles, so A has
+       3 and 7 and B 4 and 6.
+     - low
+     - The specification gives each operand's margins.
+     - steady windows of the workload run
+   * - B10. A partial pack word (2 lanes, or a gap) was said to give old or
+       new data to a NoC read.
+     - low
+     - The interface page states that a NoC read between the two writes
+       returns the partial word, its later rows zero.
+     - none; a rule for the master

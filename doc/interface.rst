@@ -147,7 +147,8 @@ Code    Format                            Words per tile  NoC beats per tile
 
 MXFP4 is an unpack source and MXFP8 a pack destination. An unpack of an MXFP8
 buffer converts its elements as FP8 E4M3 and ignores the scales. A pack into an
-MXFP4 buffer is done as into MXFP8, and writes 10 words.
+MXFP4 buffer is done as into MXFP8, and writes 10 words, so a buffer that is
+packed into needs a stride of at least 10 whatever its format.
 
 Each buffer keeps an occupancy (tiles filled and not yet drained), a read slot
 (the next tile that an unpack takes) and a write slot (the next tile that a
@@ -257,7 +258,10 @@ its sign at any scale but 255.
 
 Each operand port keeps its rows in order across tiles. The two operands and
 pack run independently. Each operand can have four operations in flight, at
-most two of them transposed, and pack can have two.
+most two of them transposed, and pack can have two. An unpack operation
+counts against these until its own last word has been read, even while its
+event waits for an earlier operation of the other operand on the same
+buffer.
 
 The block counts its cycles in superframes of 32 from the release of
 ``rst_core_n``. The first row of a tile on ``me_srca_`` leaves the block's
@@ -307,6 +311,10 @@ returns the row.
 The pack operation is done, and its event is sent, once all of its words
 (and for MXFP8 its scale word) are in the bank.
 
+A word whose rows arrive with a gap between them is written first with the
+rows it has, the later rows of the word zero, and again whole. A NoC read
+between the two writes returns that partial word.
+
 NoC ports
 ---------
 
@@ -339,9 +347,8 @@ Requests that meet                                        Outcome
 ========================================================  ==============================================================
 NoC write and a read of the same beat                     In request order
 NoC access to a tile that an unpack is reading            Free: each word gives old or new data
-NoC read of a tile that a pack is writing                 Free: each word gives old or new data
-Two operands and the NoC on one bank                      Pack first, then the operands, then the NoC
-Operand read that is due and a scale write that is not    The operand read, then the scale write in the next cycle
+NoC read of a tile that a pack is writing                 Free: each word gives old data, new data, or a partial word
+Pack, the operands and the NoC on one bank                Each in its own cycle of the bank schedule, the NoC in what is left
 ========================================================  ==============================================================
 
 Registers
@@ -353,7 +360,7 @@ ignores writes. Reserved bits read 0.
 =============  ========  ==========  ==================================================================
 Register       Offset    Access      Fields
 =============  ========  ==========  ==================================================================
-``ID``         0x00      read        [31:16] 0x504B, [15:8] version 1, [3:0] ``PACK_LANES``
+``ID``         0x00      read        [31:16] 0x504B, [15:8] version 2, [3:0] ``PACK_LANES``
 ``STATUS``     0x04      read        [0] operand A busy, [1] operand B busy, [2] pack busy
 ``CBn_BASE``   0x10+16n  read/write  [8:0] first word
 ``CBn_CONF``   0x14+16n  read/write  [2:0] format, [4] layout, [13:8] depth, [20:16] stride

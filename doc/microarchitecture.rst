@@ -51,13 +51,11 @@ Port                       Dir  Width  Used   Meaning
 ``cmd_transpose_start``    in   9      d+2    First word of the tile being rotated
 ``cmd_transpose_step``     in   3      d+2    Rotation step *k*
 ``cmd_transpose_mode``     in   2      d+2    Word of the block: BF16, FP8 or MXFP4
-``cmd_transpose_half``     in   1      d+2    BF16 block word, 0 for word 2d, 1 for word 2d+1
 =========================  ===  =====  =====  =============================================
 
 Buffer loads and conversion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============================  ===  =====  =====  ==========================================
 Port                          Dir  Width  Used   Meaning
 ============================  ===  =====  =====  ==========================================
 ``cmd_load_valid``            in   2      d+3    Load an unpack lane
@@ -78,6 +76,30 @@ Port                          Dir  Width  Used   Meaning
 ``cmd_beat_pair``             in   1      F      Block rows 0 and 1, or 2 and 3
 ``cmd_beat_format``           in   3      F      Format of the block
 ============================  ===  =====  =====  ==========================================
+=======
+================================  ===  =====  =====  ==========================================
+Port                              Dir  Width  Used   Meaning
+================================  ===  =====  =====  ==========================================
+``cmd_load_valid``                in   2      d+3    Load an unpack lane
+``cmd_load_stage``                in   2      d+3    Load a row pair from staging instead of a bank word
+``cmd_load_bank``                 in   2      d+3    Bank of the first word
+``cmd_load_buffer``               in   4      d+3    Word buffer (0 to 2) of the first word, each lane
+``cmd_load_second``               in   2      d+3    The other bank's word loads a second buffer
+``cmd_load_second_buffer``        in   4      d+3    Word buffer of the second word, each lane
+``cmd_load_scale``                in   2      d+3    The other bank's word is an MXFP4 scale word for the scale register
+``cmd_load_scale_half``           in   2      d+3    Which eight scales the first word keeps
+``cmd_load_bypass``               in   2      d+3    The first word takes its scales from the scale word loading with it
+``cmd_transpose_load_valid``      in   1      d+3    Load the block register or the tile scale register
+``cmd_transpose_load_scale``      in   1      d+3    The word is a scale word of a transposed MXFP4 tile
+``cmd_transpose_load_bank``       in   1      d+3    Bank of scale word 5, which holds rows 0 to 15
+``cmd_emit_valid``                in   2      e+2    Convert one row into the operand output register
+``cmd_emit_buffer``               in   4      e+2    Word buffer the row comes from
+``cmd_emit_index``                in   6      e+2    Row within the word
+``cmd_emit_format``               in   6      e+2    Format of the row
+``cmd_beat_valid``                in   1      F      Form a rotator beat from the block register
+``cmd_beat_pair``                 in   1      F      Block rows 0 and 1, or 2 and 3
+``cmd_beat_format``               in   3      F      Format of the block
+================================  ===  =====  =====  ==========================================
 
 Staging
 ~~~~~~~
@@ -88,7 +110,6 @@ Port                          Dir  Width  Used   Meaning
 ``cmd_receive_capture``       in   1      F+4    Keep the first beat of a block
 ``cmd_stage_write_valid``     in   1      F+4    Write two transposed rows to staging
 ``cmd_stage_write_phase``     in   1      F+4    Output rows 4s and 4s+1 (0) or 4s+2 and 4s+3 (1)
-``cmd_stage_write_swap``      in   1      F+4    The first beat held block rows 2 and 3
 ``cmd_stage_write_operand``   in   1      F+4    Operand of the tile
 ``cmd_stage_write_slot``      in   1      F+4    Staging slot of the tile
 ``cmd_stage_write_step``      in   3      F+4    Rotation step, which gives the source slice
@@ -156,18 +177,19 @@ Code  Command                   Action in the slice
 6     write NoC word            write the NoC word register, if this slice holds data for it
 ====  ========================  ===============================================================
 
-In a transposed read, slice *s* reads block *d = (s+k) mod 8* at word
-``start + 2d + half`` for BF16, ``start + d`` for FP8 and ``start + d/2``
-for MXFP4. A BF16 block word lies in the same bank in every slice. For FP8
-and MXFP4 the sequencer sets both banks to a transposed read, and each
-slice uses the one its own address selects.
+In a transposed read the sequencer sets both banks to a transposed read.
+Slice *s* reads block *d = (s+k) mod 8*: words ``start + 2d`` and
+``start + 2d + 1`` for BF16, which lie in different banks, so both banks
+read, and word ``start + d`` for FP8 or ``start + d/2`` for MXFP4 in the
+bank that its address selects.
 
 Unpack pipeline
 ---------------
 
 A word read and the conversion of its rows are separate decisions. Each
 unpack lane has three word buffers, each with the eight row scales of an
-MXFP4 word, and a scale register for the MXFP4 scale word in use.
+MXFP4 word, and a scale register for the MXFP4 scale word in use. A read
+takes one word from each bank at most, in the operand's cycle of the frame.
 
 =====  ========================================================================
 Cycle  Step
@@ -182,11 +204,20 @@ e+4    The row is on ``me_srca_data``, and taken at the end of the cycle if read
 e+5    The sequencer sees the registered transfer and frees the row's credit
 =====  ========================================================================
 
-A BF16 word holds 2 rows, an FP8 word 4 and an MXFP4 word 8. An MXFP4 tile
-is read as scale word 5, data words 0 and 1, scale word 4, then data words 2
-and 3, and each data word keeps its eight scales as it loads, so the next
-tile's scale word can load while the last rows are still converting. A
-buffer may be reloaded in the cycle that converts its last row.
+A BF16 word holds 2 rows, an FP8 word 4 and an MXFP4 word 8. A BF16 read
+loads words ``2j`` and ``2j+1`` into two buffers, and an FP8 read loads one
+word. An MXFP4 tile is read as data word 0 with scale word 5, data word 1
+with scale word 4, then data words 2 and 3. Each data word keeps its eight
+scales as it loads. Data word 0 takes them from the scale word that loads
+with it, and data word 1 from the scale register, which still holds word 5
+in that cycle, so the next tile's scale word can load while the last rows
+are still converting. A buffer may be reloaded in the cycle that converts
+its last row.
+
+The first row of a tile is launched only in the operand's start cycle of
+the superframe (29 for A, 13 for B). With these start cycles the read of
+rows ``4j`` to ``4j+3`` falls on the operand's cycle one cycle before it
+must be made at the latest, so a BF16 read finds its two buffers free.
 
 The sequencer launches a row only when fewer than five rows are launched
 and not yet taken, because the loop above holds five rows from cycle e to
@@ -215,29 +246,27 @@ F+4      First beat: kept. Second beat: output rows 4s and 4s+1 written to stagi
 F+5      Second beat: output rows 4s+2 and 4s+3 written to staging
 =======  ======================================================================
 
-A BF16 step takes two reads, one per bank, and the sequencer reads
-whichever of the two words has a free bank first, so the beat order can be
-swapped. An FP8 or MXFP4 step takes one read with both banks reserved, and
-the block register then holds the word for two beats, so the next block
-read is one cycle later at the earliest. A transposed MXFP4 tile starts
-with two reads of its scale words into the tile scale register, and each
-block keeps the scales of its four rows as it loads.
+A step reads both banks in one cycle. The block register holds 256 bits,
+the two words of a BF16 block or the one word of an FP8 or MXFP4 block, for
+the two beats that follow, so the next step can come two cycles later. The
+first beat carries block rows 0 and 1 (for BF16 word ``2d``) and the second
+rows 2 and 3. A transposed MXFP4 tile reads both scale words into the tile
+scale register in one cycle, and each block keeps the scales of its four
+rows as it loads. Both operands share the register, so a tile reads its
+scale words again whenever the other operand has loaded its own.
 
-The rotation runs one tile at a time and starts the next tile in the cycle of
-the last read, so the rotator carries two tiles every 32 cycles. Each operand
-queues its transposed tiles in issue order, two at most. When both operands
-have a tile waiting, the rotation takes the one with fewer tiles ahead of it
-on its own operand (operations issued before it and not yet read), and the
-older one on a tie. A tile whose staging slot is still in use gives way to the
-other. The choice is made only when the rotator is free, so a tile that finds
-the rotator idle starts at once, even when the other operand issues a tile
-that it needs sooner a few cycles later. Each operand has two staging slots. A
-tile's slot can be read out from the cycle after the sequencer decides its
-last staging write, and it is free for the next rotation once its last pair is
-read. Staging macro ``m`` holds the output rows whose bit 0 is ``m`` at entry
-{operand, slot, row bits 4:1}. Operand A has the staging read port first in
-even cycles and operand B in odd cycles, and either takes it when the other
-does not need it.
+Each operand queues its transposed tiles in issue order, two at most, and
+rotates them one at a time in its own half of the superframe, in frame
+cycle 0 and, while it is not reading a plain tile, frame cycle 2. The two
+operands keep separate rotation state, so a tile's rotation can pause for
+the other operand's half. A tile starts its
+rotation once its staging slot is free, and its slot can be read out from
+the cycle after the sequencer decides its last staging write. The slot is
+free for the next rotation once its last pair is read. Staging macro ``m``
+holds the output rows whose bit 0 is ``m`` at entry {operand, slot, row
+bits 4:1}. Operand A has the staging read port first in even cycles and
+operand B in odd cycles, and either takes it when the other does not need
+it.
 
 Pack pipeline
 -------------
@@ -336,24 +365,24 @@ when its beat has room, so reads run at up to four beats every six cycles.
 Bank allocation
 ---------------
 
-The sequencer allocates both banks once per cycle, in this order:
+The sequencer gives out both banks by the frame plan of the section "Bank
+schedule" of the Lucca-PKU specification. A 5-bit superframe count starts at
+0 in the first cycle after reset. Its two low bits give the frame cycle and
+its top bit the operand whose half it is.
 
-1. pack writes,
-2. operand reads that are critical (two rows or fewer left to convert), the
-   operand with fewer rows first,
-3. other operand reads that are urgent (three rows or fewer left),
-4. the rotation (one bank for BF16, or both banks for FP8 and MXFP4). When
-   both banks are free for a BF16 step's first word, the rotation takes the
-   bank that the NoC was not refused in the cycle before, so that a waiting
-   NoC beat gets its bank next,
-5. early operand reads,
-6. the NoC.
+===========  =============================================================
+Frame cycle  Allocation
+===========  =============================================================
+0            a block step of the half's operand, or else its MXFP4 scale read
+1            pack writes
+2            a read of the half's operand, or else a block step or scale read of its rotation
+3            a read of the other operand, or else, in the last frame before its half, its MXFP4 scale read
+===========  =============================================================
 
-With three word buffers, a BF16 operand can read its next word in a
-four-cycle window, so a pack write, the other operand or the rotation on
-its bank delays it without a gap in its rows. The section "Bank cycles" of
-the Lucca-PKU specification counts the bank cycles of each user over 32
-cycles.
+A read takes only the banks that it needs, and a block step or a scale read
+takes both. Every bank that is left goes to the NoC. Pack writes are decided
+only in frame cycle 1, and the other users never ask for a bank in that
+cycle, so no user waits for another.
 
 Operations and credits
 ----------------------
@@ -361,16 +390,13 @@ Operations and credits
 The command unit queues the operations of each stream four deep and issues one
 operation per cycle, the three streams taking turns. It holds each stream to
 the operations in flight that the section "Unpack operations" of the interface
-page allows, with one transposed operation per staging slot. Under full bank
-load the rotation gets a bank cycle only every other cycle, so a transposed
-tile needs about 32 cycles to fill staging, and the third operation lets it
-start while the plain tile ahead of it is still being read. That figure
-assumes that successive MXFP8 pack tiles start on alternating banks (an odd
-pack stride). With an even stride every pack tile loads the same bank, and the
-rotation can then need about 64 cycles a tile. The command unit issues the
+page allows, with one transposed operation per staging slot. While its
+operand reads plain tiles a transposed tile gets four block steps in each of
+its operand's halves, so it needs two to three tiles of lead, which the
+fourth operation gives. The command unit issues the
 unpack operations of one buffer in their order of arrival, whichever operand
 they belong to, because they share the buffer's read slot. At issue it
-reserves the operation's place in the eight-entry event FIFO, and two cycles
+reserves the operation's place in the ten-entry event FIFO, and two cycles
 later it hands the operation's first word (base plus slot times stride) to the
 sequencer.
 

@@ -132,11 +132,12 @@ MXFP8 scales   8 or 9      scales of rows ``4s`` to ``4s+3`` in bits 31:0, in wo
 Within a row piece, column ``4s+j`` is element ``j`` from the least
 significant end. An MXFP4 tile's 32 scales are stored in every slice, because
 every slice needs the scale of each row it converts. The scale word of rows 0
-to 15 lies in the bank that data word 0 does not use, and that of rows 16 to
-31 in the bank of data word 0, so that each of the first two data words can be
-read together with the scales it needs. An MXFP8 tile is only packed and
-drained, so its scales are stored once, and the NoC unit gathers 32 bits from
-each slice for the scale beat. Slice ``s`` writes its scale word in the same
+to 15 (word 5) lies in the bank that data word 0 does not use, and that of
+rows 16 to 31 (word 4) in the bank of data word 0, so that data word 0 loads
+together with its scales and data word 1 together with the next scale word.
+An MXFP8 tile is packed and drained, and read as E4M3 without its scales, so
+its scales are stored once, and the NoC unit gathers 32 bits from each slice
+for the scale beat. Slice ``s`` writes its scale word in the same
 cycle as data word ``s``, so the scale word lies in the other bank, and the
 tile takes 10 words.
 
@@ -170,8 +171,8 @@ back-to-back tiles of different formats keep the rate. The section "Unpack
 operations" of the interface page gives how many operations each stream can
 have in flight. The fourth operation of an operand stream lets a transposed
 tile that follows plain ones start its rotation three tiles ahead, because
-while its operand reads plain tiles the rotation gets one block step in every
-four cycles.
+while its operand reads plain tiles the rotation gets four block steps in
+every 32 cycles.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -183,14 +184,16 @@ packed tile takes 64 cycles.
 
 The rate holds in the steady state, which has three conditions:
 
-- every tile that is unpacked holds its credit before its operation is due,
-  so no operand waits for a push update or for NoC writes to its tile,
+- every tile that is unpacked holds its credit by the time its stream can
+  take its operation, three tiles ahead of its output, so no operand waits
+  for a push update or for NoC writes to its tile,
 - every pack destination has room for the tile being packed, and
 - no buffer is configured.
 
 In the steady state both operands can unpack any mix of formats, plain or
 transposed, while the packer writes MXFP8. The rate is measured over a
-window of 640 cycles with both ready inputs held high. The unpack figure is
+window of 640 cycles with both operand ready inputs and ``ptr_out_ready`` held
+high. The unpack figure is
 the window length divided by the rows taken at both operand ports over 32,
 and the pack figure is the window length divided by the pack rows accepted
 over 32.
@@ -290,10 +293,13 @@ the rate in every mix (runs bench-tput-2 and bench-tput-3):
 Frames and halves
 ^^^^^^^^^^^^^^^^^
 
-Time is counted in frames of 4 cycles and superframes of 32 cycles, from the
-cycle in which the core reset releases the sequencer. Cycles 0 to 15 of a
-superframe are operand A's half and cycles 16 to 31 operand B's half. In every
-frame the bank cycles are given out as follows.
+Time is counted in frames of 4 cycles and superframes of 32 cycles. The
+section "Resets" of the interface page gives where superframe cycle 0 falls
+after ``rst_core_n`` rises. Cycles 0 to 15 of a superframe are operand A's
+half and cycles 16 to 31 operand B's half. The sequencer decides every bank
+access in one cycle, and the slices make it two cycles later, so the plan
+below is given in decision cycles. In every frame the bank cycles are given
+out as follows.
 
 ===========  ================================================================
 Frame cycle  Both banks go to
@@ -315,37 +321,53 @@ Pack
 ^^^^
 
 At 4 lanes row ``r`` of a pack operation is taken only in frame cycle ``r mod
-4``, and at 2 lanes only in frame cycle ``2r mod 4``. Every pack write is
-decided in frame cycle 1 and reaches its bank two cycles later. In that cycle
-the sequencer writes every word register that holds rows not yet written,
-and for MXFP8 the scale word of their row group. A row lands in its word
-register at age 2 (3 at 2 lanes) and must be written by age 5, and each
-window of four ages holds exactly one frame cycle 1, so every row meets the
-pack bound. Because row ``r`` is taken in frame cycle ``r mod 4``, a frame
-writes two BF16 words, which lie in different banks, or one FP8 word, or one
-MXFP8 data word and its scale word, which lie in different banks. A row that
-comes after a gap in ``me_pack_valid`` waits for its frame cycle, so the gap
-costs up to three more cycles.
+4``, and at 2 lanes only in frame cycle ``2r mod 4``. Count a row's age in
+cycles from its transfer at the east pins (age 0). Every pack write is
+decided in frame cycle 1, and a write decided at age ``a`` writes the bank at
+the clock edge that ends cycle ``a+2``. A write decided at age 2 (3 at 2
+lanes) or later finds the row in its word register, which the section "Pack
+path" gives as cycle 4 (5 at 2 lanes), and a write decided at age 5 or
+earlier reaches the bank within the bound of 8 cycles. In frame cycle 1 the
+sequencer writes every word register that holds rows not yet written, and for
+MXFP8 the scale word of their row group. Each window of four ages holds
+exactly one frame cycle 1, so every row is written in its window. Rows taken
+in frame cycles 0 to 3 are written at ages 5, 4, 3 and 2 (5 and 3 at 2 lanes),
+so one write covers one row group of four rows, even after a gap. A frame
+therefore writes two BF16 words, which lie in different banks, or one FP8
+word, or one MXFP8 data word and its scale word, which lie in different banks.
+
+The bound counts from the transfer, when the math engine sees the row taken,
+as before. A row that comes after a gap in ``me_pack_valid`` waits for its
+frame cycle with ``me_pack_ready`` low, so the gap costs up to three more
+cycles, and a row offered back to back with the one before is always taken at
+once.
 
 Plain reads
 ^^^^^^^^^^^
 
 In its cycle an operand reads up to two words, one from each bank. A BF16
 tile reads two consecutive words (four rows) in every frame, FP8 one word
-(four rows), and MXFP4 reads data word 0 with the scales of rows 0 to 15,
-data word 1 with those of rows 16 to 31, then data words 2 and 3. A plain
-BF16 or FP8 tile therefore takes its operand's cycle in every frame of its
-32 cycles.
+(four rows), and MXFP4 reads data word 0 with scale word 5 (rows 0 to 15),
+data word 1 with scale word 4 (rows 16 to 31), then data words 2 and 3. A
+plain BF16 or FP8 tile therefore takes its operand's cycle in every frame of
+its 32 cycles. The unpack lane keeps an MXFP4 scale word in a scale register
+of its own, not in a word buffer, and each word buffer keeps the eight scales
+of its word as it loads. Data word 0 takes its scales from word 5 as both
+load, and data word 1 from the register, which still holds word 5 in the
+cycle in which word 4 replaces it.
 
 Tiles of operand A begin in superframe cycle 29 and tiles of operand B in
 cycle 13. Row ``r`` of a tile leaves the sequencer in its start cycle plus
 ``r``. With ready held high the next tile begins right after the last row of
 the one before, so back-to-back tiles keep their start cycle. After a ready
 input has been low, the operand's next tile waits for its start cycle, which
-costs up to 31 cycles. A read of rows ``4j`` to ``4j+3`` must be made at least
-two cycles before row ``4j`` leaves, and with these start cycles every such
-read falls on the operand's cycle one cycle or less ahead of that time, which
-three word buffers per lane can take.
+costs up to 31 cycles. A read of rows ``4j`` to ``4j+3`` must be decided at
+least two cycles before row ``4j`` leaves, and with these start cycles every
+such read falls on the operand's cycle one cycle or less ahead of that time,
+which three word buffers per lane can take. After a ready input has been low
+in the middle of a BF16 tile, three buffers can leave a gap of up to three
+cycles before a row whose read had no free buffers in its cycle. No rate is
+specified outside the steady state, so the lanes keep three buffers.
 
 Rotation
 ^^^^^^^^
@@ -353,13 +375,17 @@ Rotation
 In its own half, an operand's next transposed tile takes frame cycle 0 of
 every frame, and frame cycle 2 of every frame in which the operand is not
 reading a plain tile. That is 8 block steps in a half while the operand reads
-a transposed tile or nothing, and 4 while it reads a plain one. The two scale
-words of a transposed MXFP4 tile lie in different banks and are read in one
-cycle into that operand's own tile scale register, after the operand's
-previous tile has had its last block step. They take the operand's frame
-cycle 3 in the other half, or a frame cycle 0 of its own half that no step
-takes. The rotator carries one block step every two cycles, so the two steps
-of a frame never meet in it.
+a transposed tile or nothing, and 4 while it reads a plain one. The rotator
+carries one block step every two cycles, so the two steps of a frame never
+meet in it.
+
+The two scale words of a transposed MXFP4 tile lie in different banks and
+are read in one cycle into the slices' tile scale register. The register
+serves both operands, so an MXFP4 tile reads its scale words again in every
+half of its operand in which it still has steps. The read takes the last
+frame cycle 3 before the half when the operand's plain reads leave it free,
+because the other operand's last block step has then loaded its scales, and
+otherwise the first frame cycle 0 or 2 of the half.
 
 Each operand can have four operations in flight, at most two of them
 transposed. The cases that bound the rotation are these, with ``T`` for a
@@ -369,28 +395,36 @@ cycles after its tile's first row.
 =========================  ===================================================  =========================================
 Sequence on one operand    Block steps available before the new tile is due     Steps needed
 =========================  ===================================================  =========================================
-T after T                  8, in the own half during the previous tile          8, and MXFP4's scale read in the other half
-T after P                  at least 4 in each of the own halves of the three    8, or 9 cycles for MXFP4
-                           tiles before it, since it issues three tiles ahead
-T after T and P            8 in the half of the earlier T, 4 in that of the P   8, or 9 cycles for MXFP4
+T after T                  8, in the own half during the previous tile          8, and MXFP4's scale read just before the half
+T after P                  4 in each of the own halves of the three tiles       8, and for MXFP4 one scale read in each
+                           before it, since it issues three tiles ahead         half used, so 11 cycles in 12
+T after T and P            8 in the half of the earlier T, 4 in that of the P   8, and for MXFP4 up to 2 scale reads
 =========================  ===================================================  =========================================
 
 The last step of a tile's rotation may come no later than 11 cycles before
 the tile's first row, since its last staging write is decided 8 cycles after
 the step and the first row pair can be read one cycle later and leave two
 cycles after that. Its first step may come no earlier than the cycle after
-the previous tile in its staging slot has had its last row pair read, which
-is at the latest 4 cycles before that tile's last row leaves. With A's tiles
-starting in cycle 29 and A's half from cycle 0, the steps of a rotation during
-one tile fall 3 to 17 cycles after that tile's first row, which leaves 4
-cycles at the late end and 5 at the early end. Operand B is the same 16 cycles
-later.
+the previous tile in its staging slot has had its last row pair read. Row
+pairs are read in superframe cycles of A's parity (even) for A and B's (odd)
+for B, so A reads its last pair 3 cycles before its tile's last row and B 4.
+With A's tiles starting in cycle 29 and A's half from cycle 0, the steps of a
+rotation during one tile fall 3 to 17 cycles after that tile's first row,
+which leaves 3 cycles at the late end and 7 at the early end. For B the
+margins are 4 and 6.
 
-The sequencer asserts the plan's invariant: once a tile has launched its first
-row, every further row launches in the cycle after the one before unless the
-operand's FIFO has no room, and the next tile launches its first row in its
-start cycle whenever its operation was issued before the plan needs it and
-the FIFO has room.
+An operation counts against its stream's four in flight, and a transposed one
+against its staging slot, until its own last word or row pair has been read.
+Its event and the occupancy still wait for every earlier unpack on the same
+buffer, so two operands that share a buffer keep their lead.
+
+The sequencer asserts the plan's invariant for an operand whose FIFO has had
+room for the last 128 cycles: once a tile has launched its first row, every
+further row launches in the cycle after the one before, and the next tile
+launches its first row in its start cycle when its operation was issued
+early enough for its case. That is 8 cycles ahead for a plain tile, 32 cycles
+for a transposed tile after a transposed one, and 90 cycles for any other
+transposed tile, which four operations in flight give in the steady state.
 
 Transposed unpack
 ~~~~~~~~~~~~~~~~~

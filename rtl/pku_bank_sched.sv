@@ -7,7 +7,8 @@ module pku_bank_sched
   input  logic [5:0]   bank_op,
   input  logic [15:0]  bank_row,
   input  logic [15:0]  scale_mask,
-  input  logic [8:0]   transpose_address,
+  input  logic [1:0]   transpose_enable,
+  input  logic [15:0]  transpose_row,
   input  logic [127:0] pack_word0,
   input  logic [127:0] pack_word1,
   input  logic [31:0]  scale_word,
@@ -33,8 +34,8 @@ module pku_bank_sched
           ram_enable[bank] = 1'b1;
         end
         BANK_READ_TRANSPOSE: begin
-          ram_enable[bank] = transpose_address[0] == 1'(bank);
-          ram_address[8*bank +: 8] = transpose_address[8:1];
+          ram_enable[bank] = transpose_enable[bank];
+          ram_address[8*bank +: 8] = transpose_row[8*bank +: 8];
         end
         BANK_WRITE_PACK0: begin
           ram_enable[bank] = 1'b1;

@@ -25,7 +25,7 @@ module pku_regfile #(
 );
 
   localparam logic [15:0] ID_CODE = 16'h504B;
-  localparam logic [7:0]  VERSION = 8'd1;
+  localparam logic [7:0]  VERSION = 8'd2;
   localparam logic [31:0] ID_VALUE = {ID_CODE, VERSION, 4'd0, 4'(PACK_LANES)};
 
   logic        req_sync;

@@ -37,16 +37,17 @@ module pku_sequencer
   output logic [8:0]  cmd_transpose_start,
   output logic [2:0]  cmd_transpose_step,
   output logic [1:0]  cmd_transpose_mode,
-  output logic        cmd_transpose_half,
   output logic [1:0]  cmd_load_valid,
   output logic [1:0]  cmd_load_stage,
   output logic [1:0]  cmd_load_bank,
   output logic [1:0]  cmd_load_scale,
   output logic [3:0]  cmd_load_buffer,
+  output logic [1:0]  cmd_load_second,
+  output logic [3:0]  cmd_load_second_buffer,
   output logic [1:0]  cmd_load_scale_half,
+  output logic [1:0]  cmd_load_bypass,
   output logic        cmd_transpose_load_valid,
   output logic        cmd_transpose_load_scale,
-  output logic        cmd_transpose_load_high,
   output logic        cmd_transpose_load_bank,
   output logic [1:0]  cmd_emit_valid,
   output logic [3:0]  cmd_emit_buffer,
@@ -58,7 +59,6 @@ module pku_sequencer
   output logic        cmd_receive_capture,
   output logic        cmd_stage_write_valid,
   output logic        cmd_stage_write_phase,
-  output logic        cmd_stage_write_swap,
   output logic        cmd_stage_write_operand,
   output logic        cmd_stage_write_slot,
   output logic [2:0]  cmd_stage_write_step,
@@ -72,16 +72,26 @@ module pku_sequencer
   output logic [4:0]  cmd_pack_row
 );
 
-  // Count the frame cycles
+  // Count frames and superframes
+  // Frame cycle 0 is a block step of the half's operand, 1 pack writes, 2
+  // the half's operand and 3 the other operand. Operand A owns cycles 0 to
+  // 15 of the superframe and B cycles 16 to 31.
+  logic [4:0] superframe;
   logic [1:0] frame_cycle;
+  logic       half_operand;
+  logic       other_operand;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_cycle <= '0;
+      superframe <= '0;
     end else begin
-      frame_cycle <= frame_cycle + 2'd1;
+      superframe <= superframe + 5'd1;
     end
   end
+
+  assign frame_cycle = superframe[1:0];
+  assign half_operand = superframe[4];
+  assign other_operand = !superframe[4];
 
   // Pack
   logic        land_valid;
@@ -91,7 +101,6 @@ module pku_sequencer
   logic [2:0]  land_format;
   logic [4:0]  land_row;
   logic [1:0]  pack_write;
-  logic [1:0]  pack_taken;
   logic [5:0]  pack_op;
   logic [15:0] pack_row;
   logic [15:0] pack_scale_mask;
@@ -120,108 +129,107 @@ module pku_sequencer
   );
 
   // Operand streams, A then B
-  logic [1:0] job_valid;
-  logic [1:0] job_slot;
-  logic [1:0] job_entry [2];
-  logic [1:0] read_position [2];
-  logic [1:0] slot_complete [2];
-  logic [1:0] release_valid;
-  logic [1:0] release_slot;
-  logic [1:0] read_want;
-  logic [1:0] read_urgent;
-  logic [1:0] read_critical;
-  logic [1:0] read_bank;
-  logic [7:0] read_row [2];
-  logic [1:0] read_grant;
-  logic [1:0] load_valid;
-  logic [1:0] load_stage;
-  logic [1:0] load_bank;
-  logic [1:0] load_scale;
-  logic [3:0] load_buffer;
-  logic [1:0] load_scale_half;
-  logic [1:0] pair_want;
-  logic [5:0] pair_address [2];
-  logic [1:0] pair_grant;
-  logic [1:0] emit_valid;
-  logic [3:0] emit_buffer;
-  logic [5:0] emit_index;
-  logic [5:0] emit_format;
-  logic [1:0] row_valid;
-  logic [1:0] row_last;
+  localparam logic [4:0] START_CYCLE [2] = '{5'd29, 5'd13};
+
+  logic [1:0]  job_valid;
+  logic [1:0]  job_slot;
+  logic [1:0]  slot_complete [2];
+  logic [1:0]  release_valid;
+  logic [1:0]  release_slot;
+  logic [1:0]  read_want;
+  logic [1:0]  read_bank;
+  logic [15:0] read_rows [2];
+  logic [1:0]  read_two;
+  logic [1:0]  read_grant;
+  logic [1:0]  load_valid;
+  logic [1:0]  load_stage;
+  logic [1:0]  load_bank;
+  logic [3:0]  load_buffer;
+  logic [1:0]  load_second;
+  logic [3:0]  load_second_buffer;
+  logic [1:0]  load_scale;
+  logic [1:0]  load_scale_half;
+  logic [1:0]  load_bypass;
+  logic [1:0]  pair_want;
+  logic [5:0]  pair_address [2];
+  logic [1:0]  pair_grant;
+  logic [1:0]  emit_valid;
+  logic [3:0]  emit_buffer;
+  logic [5:0]  emit_index;
+  logic [5:0]  emit_format;
+  logic [1:0]  row_valid;
+  logic [1:0]  row_last;
 
   for (genvar operand = 0; operand < 2; operand++) begin : g_operand
     pku_operand_stream #(
-      .OPERAND(1'(operand))
+      .OPERAND    (1'(operand)),
+      .START_CYCLE(START_CYCLE[operand])
     ) u_stream (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .core_open      (core_open),
-      .issue_valid    (issue_valid[operand]),
-      .issue_transpose(issue_transpose),
-      .issue_format   (issue_format),
-      .issue_start    (issue_start),
-      .job_valid      (job_valid[operand]),
-      .job_slot       (job_slot[operand]),
-      .job_entry      (job_entry[operand]),
-      .read_position  (read_position[operand]),
-      .slot_complete  (slot_complete[operand]),
-      .release_valid  (release_valid[operand]),
-      .release_slot   (release_slot[operand]),
-      .read_want      (read_want[operand]),
-      .read_urgent    (read_urgent[operand]),
-      .read_critical  (read_critical[operand]),
-      .read_bank      (read_bank[operand]),
-      .read_row       (read_row[operand]),
-      .read_grant     (read_grant[operand]),
-      .load_valid     (load_valid[operand]),
-      .load_stage     (load_stage[operand]),
-      .load_bank      (load_bank[operand]),
-      .load_scale     (load_scale[operand]),
-      .load_buffer    (load_buffer[2*operand +: 2]),
-      .load_scale_half(load_scale_half[operand]),
-      .pair_want      (pair_want[operand]),
-      .pair_address   (pair_address[operand]),
-      .pair_grant     (pair_grant[operand]),
-      .emit_valid     (emit_valid[operand]),
-      .emit_buffer    (emit_buffer[2*operand +: 2]),
-      .emit_index     (emit_index[3*operand +: 3]),
-      .emit_format    (emit_format[3*operand +: 3]),
-      .row_valid      (row_valid[operand]),
-      .row_last       (row_last[operand]),
-      .done           (unpack_done[operand]),
-      .transfer       (operand_transfer[operand])
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .core_open         (core_open),
+      .superframe        (superframe),
+      .issue_valid       (issue_valid[operand]),
+      .issue_transpose   (issue_transpose),
+      .issue_format      (issue_format),
+      .issue_start       (issue_start),
+      .job_valid         (job_valid[operand]),
+      .job_slot          (job_slot[operand]),
+      .slot_complete     (slot_complete[operand]),
+      .release_valid     (release_valid[operand]),
+      .release_slot      (release_slot[operand]),
+      .read_want         (read_want[operand]),
+      .read_bank         (read_bank[operand]),
+      .read_rows         (read_rows[operand]),
+      .read_two          (read_two[operand]),
+      .read_grant        (read_grant[operand]),
+      .load_valid        (load_valid[operand]),
+      .load_stage        (load_stage[operand]),
+      .load_bank         (load_bank[operand]),
+      .load_buffer       (load_buffer[2*operand +: 2]),
+      .load_second       (load_second[operand]),
+      .load_second_buffer(load_second_buffer[2*operand +: 2]),
+      .load_scale        (load_scale[operand]),
+      .load_scale_half   (load_scale_half[operand]),
+      .load_bypass       (load_bypass[operand]),
+      .pair_want         (pair_want[operand]),
+      .pair_address      (pair_address[operand]),
+      .pair_grant        (pair_grant[operand]),
+      .emit_valid        (emit_valid[operand]),
+      .emit_buffer       (emit_buffer[2*operand +: 2]),
+      .emit_index        (emit_index[3*operand +: 3]),
+      .emit_format       (emit_format[3*operand +: 3]),
+      .row_valid         (row_valid[operand]),
+      .row_last          (row_last[operand]),
+      .done              (unpack_done[operand]),
+      .transfer          (operand_transfer[operand])
     );
   end
 
   // Rotation
-  logic       rotation_want;
-  logic       rotation_both;
-  logic       rotation_either;
-  logic       rotation_bank;
-  logic [7:0] rotation_row;
-  logic       rotation_block;
-  logic       rotation_grant;
-  logic       rotation_grant_bank;
-  logic [8:0] transpose_start;
-  logic [2:0] transpose_step;
-  logic [1:0] transpose_mode;
-  logic       transpose_half;
-  logic       transpose_load_valid;
-  logic       transpose_load_scale;
-  logic       transpose_load_high;
-  logic       transpose_load_bank;
-  logic       beat_valid;
-  logic       beat_pair;
-  logic [2:0] beat_format;
-  logic       rotate_now;
-  logic [2:0] rotate_step;
-  logic       receive_capture;
-  logic       stage_write_valid;
-  logic       stage_write_phase;
-  logic       stage_write_swap;
-  logic       stage_write_operand;
-  logic       stage_write_slot;
-  logic [2:0] stage_write_step;
+  logic [1:0]  rotation_want_step;
+  logic [1:0]  rotation_want_scale;
+  logic [15:0] rotation_scale_rows [2];
+  logic        step_grant;
+  logic        scale_grant;
+  logic        grant_operand;
+  logic [8:0]  transpose_start;
+  logic [2:0]  transpose_step;
+  logic [1:0]  transpose_mode;
+  logic        transpose_load_valid;
+  logic        transpose_load_scale;
+  logic        transpose_load_bank;
+  logic        beat_valid;
+  logic        beat_pair;
+  logic [2:0]  beat_format;
+  logic        rotate_now;
+  logic [2:0]  rotate_step;
+  logic        receive_capture;
+  logic        stage_write_valid;
+  logic        stage_write_phase;
+  logic        stage_write_operand;
+  logic        stage_write_slot;
+  logic [2:0]  stage_write_step;
 
   pku_rotation_control u_rotation (
     .clk                (clk),
@@ -231,24 +239,17 @@ module pku_sequencer
     .job_slot           (job_valid[1] ? job_slot[1] : job_slot[0]),
     .job_format         (issue_format),
     .job_start          (issue_start),
-    .job_entry          (job_valid[1] ? job_entry[1] : job_entry[0]),
-    .read_position_a    (read_position[0]),
-    .read_position_b    (read_position[1]),
-    .want               (rotation_want),
-    .want_both          (rotation_both),
-    .want_either        (rotation_either),
-    .want_bank          (rotation_bank),
-    .want_row           (rotation_row),
-    .want_block         (rotation_block),
-    .grant              (rotation_grant),
-    .grant_bank         (rotation_grant_bank),
+    .want_step          (rotation_want_step),
+    .want_scale         (rotation_want_scale),
+    .scale_rows         (rotation_scale_rows),
+    .step_grant         (step_grant),
+    .scale_grant        (scale_grant),
+    .grant_operand      (grant_operand),
     .read_start         (transpose_start),
     .read_step          (transpose_step),
     .read_mode          (transpose_mode),
-    .read_half          (transpose_half),
     .load_valid         (transpose_load_valid),
     .load_scale         (transpose_load_scale),
-    .load_high          (transpose_load_high),
     .load_bank          (transpose_load_bank),
     .beat_valid         (beat_valid),
     .beat_pair          (beat_pair),
@@ -258,7 +259,6 @@ module pku_sequencer
     .receive_capture    (receive_capture),
     .stage_write_valid  (stage_write_valid),
     .stage_write_phase  (stage_write_phase),
-    .stage_write_swap   (stage_write_swap),
     .stage_write_operand(stage_write_operand),
     .stage_write_slot   (stage_write_slot),
     .stage_write_step   (stage_write_step),
@@ -270,101 +270,67 @@ module pku_sequencer
     .release_b_slot     (release_slot[1])
   );
 
-  // Allocate the bank cycles
-  // Pack writes come first. An operand read that would otherwise starve its
-  // output goes next, then the rotation, then early operand reads, then the
-  // NoC.
+  // Give out the bank cycles by the frame plan
+  // Pack writes take their banks first. In frame cycle 0 the half's
+  // operand rotates, in cycle 2 it reads or else rotates, and in cycle 3
+  // the other operand reads. In the last cycle 3 before its half the other
+  // operand can read the scale words of its MXFP4 tile instead, because
+  // the half's last block step has then loaded its scales in the slices.
+  // A bank that its owner leaves goes to the NoC.
   logic [1:0] free_after_pack;
-  logic [1:0] free_after_urgent_a;
-  logic [1:0] free_after_urgent;
-  logic [1:0] free_after_rotation;
-  logic [1:0] free_after_eager_a;
-  logic [1:0] free_after_operands;
-  logic [1:0] urgent_grant;
-  logic       second_first;
-  logic       first_operand;
-  logic       second_operand;
-  logic [1:0] eager_grant;
-  logic [1:0] rotation_take;
-  logic       rotation_either_bank;
-
-  // Note the bank that the NoC asked for and did not get
-  // A BF16 step's first word may come from either bank, and when both are
-  // free the rotation leaves this one to the NoC, which gets only the cycles
-  // left over. The hint is registered to keep the NoC request out of the
-  // allocation chain.
-  logic noc_waiting;
-  logic noc_waiting_bank;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      noc_waiting <= 1'b0;
-    end else begin
-      noc_waiting <= noc_want & !noc_grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    noc_waiting_bank <= noc_bank;
-  end
-
-  assign pack_taken = pack_write;
+  logic [1:0] read_banks [2];
+  logic       read_operand;
+  logic       both_free;
+  logic [1:0] free_after_plan;
 
   always_comb begin
-    free_after_pack = ~pack_taken;
+    free_after_pack = ~pack_write;
+    both_free = &free_after_pack;
 
-    // Serve the operand closest to running dry first
-    second_first = read_critical[1] & !read_critical[0];
-    first_operand = second_first;
-    second_operand = !second_first;
-
-    urgent_grant = 2'b00;
-    urgent_grant[first_operand] = read_want[first_operand] & read_urgent[first_operand]
-                                & free_after_pack[read_bank[first_operand]];
-    free_after_urgent_a = free_after_pack;
-    if (urgent_grant[first_operand]) begin
-      free_after_urgent_a[read_bank[first_operand]] = 1'b0;
+    for (int operand = 0; operand < 2; operand++) begin
+      read_banks[operand] = read_two[operand] ? 2'b11 : (read_bank[operand] ? 2'b10 : 2'b01);
     end
 
-    urgent_grant[second_operand] = read_want[second_operand] & read_urgent[second_operand]
-                                 & free_after_urgent_a[read_bank[second_operand]];
-    free_after_urgent = free_after_urgent_a;
-    if (urgent_grant[second_operand]) begin
-      free_after_urgent[read_bank[second_operand]] = 1'b0;
-    end
+    read_operand = (frame_cycle == 2'd3) ? other_operand : half_operand;
+    grant_operand = read_operand;
+    read_grant = 2'b00;
+    step_grant = 1'b0;
+    scale_grant = 1'b0;
 
-    rotation_take = 2'b00;
-    rotation_either_bank = !free_after_urgent[0]
-                         | (free_after_urgent[1] & noc_waiting & !noc_waiting_bank);
-    rotation_grant_bank = rotation_either_bank;
-    if (rotation_want) begin
-      if (rotation_both) begin
-        rotation_take = (&free_after_urgent) ? 2'b11 : 2'b00;
-      end else if (rotation_either) begin
-        rotation_take[rotation_either_bank] = free_after_urgent[rotation_either_bank];
-      end else if (free_after_urgent[rotation_bank]) begin
-        rotation_take[rotation_bank] = 1'b1;
+    case (frame_cycle)
+      2'd0: begin
+        step_grant = rotation_want_step[grant_operand] & both_free;
+        scale_grant = !rotation_want_step[grant_operand] & rotation_want_scale[grant_operand] & both_free;
       end
-    end
-    rotation_grant = |rotation_take;
-    free_after_rotation = free_after_urgent & ~rotation_take;
+      2'd2: begin
+        if (read_want[read_operand]) begin
+          read_grant[read_operand] = (read_banks[read_operand] & free_after_pack) == read_banks[read_operand];
+        end else begin
+          step_grant = rotation_want_step[grant_operand] & both_free;
+          scale_grant = !rotation_want_step[grant_operand] & rotation_want_scale[grant_operand] & both_free;
+        end
+      end
+      2'd3: begin
+        if (read_want[read_operand]) begin
+          read_grant[read_operand] = (read_banks[read_operand] & free_after_pack) == read_banks[read_operand];
+        end else begin
+          scale_grant = (superframe[3:2] == 2'd3) & rotation_want_scale[grant_operand] & both_free;
+        end
+      end
+      default: begin
+      end
+    endcase
 
-    eager_grant[0] = read_want[0] & !read_urgent[0] & free_after_rotation[read_bank[0]];
-    free_after_eager_a = free_after_rotation;
-    if (eager_grant[0]) begin
-      free_after_eager_a[read_bank[0]] = 1'b0;
+    free_after_plan = free_after_pack;
+    if (|read_grant) begin
+      free_after_plan = free_after_plan & ~read_banks[read_operand];
+    end
+    if (step_grant || scale_grant) begin
+      free_after_plan = 2'b00;
     end
 
-    eager_grant[1] = read_want[1] & !read_urgent[1] & free_after_eager_a[read_bank[1]];
-    free_after_operands = free_after_eager_a;
-    if (eager_grant[1]) begin
-      free_after_operands[read_bank[1]] = 1'b0;
-    end
-
-    noc_grant = noc_want & free_after_operands[noc_bank];
+    noc_grant = noc_want & free_after_plan[noc_bank];
   end
-
-  assign read_grant = urgent_grant | eager_grant;
 
   // Build the bank commands
   logic [5:0]  bank_op;
@@ -374,17 +340,18 @@ module pku_sequencer
     bank_op = pack_op;
     bank_row = pack_row;
     for (int bank = 0; bank < 2; bank++) begin
-      if (!pack_taken[bank]) begin
+      if (!pack_write[bank]) begin
         bank_op[3*bank +: 3] = BANK_IDLE;
-        for (int operand = 0; operand < 2; operand++) begin
-          if (read_grant[operand] && (read_bank[operand] == 1'(bank))) begin
-            bank_op[3*bank +: 3] = BANK_READ;
-            bank_row[8*bank +: 8] = read_row[operand];
-          end
+        if ((|read_grant) && read_banks[read_operand][bank]) begin
+          bank_op[3*bank +: 3] = BANK_READ;
+          bank_row[8*bank +: 8] = read_rows[read_operand][8*bank +: 8];
         end
-        if (rotation_take[bank]) begin
-          bank_op[3*bank +: 3] = rotation_block ? BANK_READ_TRANSPOSE : BANK_READ;
-          bank_row[8*bank +: 8] = rotation_row;
+        if (step_grant) begin
+          bank_op[3*bank +: 3] = BANK_READ_TRANSPOSE;
+        end
+        if (scale_grant) begin
+          bank_op[3*bank +: 3] = BANK_READ;
+          bank_row[8*bank +: 8] = rotation_scale_rows[grant_operand][8*bank +: 8];
         end
         if (noc_grant && (noc_bank == 1'(bank))) begin
           bank_op[3*bank +: 3] = noc_write ? BANK_WRITE_NOC : BANK_READ;
@@ -395,19 +362,9 @@ module pku_sequencer
   end
 
   // Share the staging read port, operand A first in even cycles
-  logic parity;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      parity <= 1'b0;
-    end else begin
-      parity <= !parity;
-    end
-  end
-
   always_comb begin
     pair_grant = 2'b00;
-    if (pair_want[0] && (!parity || !pair_want[1])) begin
+    if (pair_want[0] && (!superframe[0] || !pair_want[1])) begin
       pair_grant[0] = 1'b1;
     end else if (pair_want[1]) begin
       pair_grant[1] = 1'b1;
@@ -447,14 +404,15 @@ module pku_sequencer
     cmd_transpose_start <= transpose_start;
     cmd_transpose_step <= transpose_step;
     cmd_transpose_mode <= transpose_mode;
-    cmd_transpose_half <= transpose_half;
     cmd_load_stage <= load_stage;
     cmd_load_bank <= load_bank;
     cmd_load_scale <= load_scale;
     cmd_load_buffer <= load_buffer;
+    cmd_load_second <= load_second;
+    cmd_load_second_buffer <= load_second_buffer;
     cmd_load_scale_half <= load_scale_half;
+    cmd_load_bypass <= load_bypass;
     cmd_transpose_load_scale <= transpose_load_scale;
-    cmd_transpose_load_high <= transpose_load_high;
     cmd_transpose_load_bank <= transpose_load_bank;
     cmd_emit_buffer <= emit_buffer;
     cmd_emit_index <= emit_index;
@@ -462,7 +420,6 @@ module pku_sequencer
     cmd_beat_pair <= beat_pair;
     cmd_beat_format <= beat_format;
     cmd_stage_write_phase <= stage_write_phase;
-    cmd_stage_write_swap <= stage_write_swap;
     cmd_stage_write_operand <= stage_write_operand;
     cmd_stage_write_slot <= stage_write_slot;
     cmd_stage_write_step <= stage_write_step;
@@ -586,21 +543,20 @@ module pku_sequencer
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      bank_users[bank] = 3'(pack_taken[bank]) + 3'(rotation_take[bank])
+      bank_users[bank] = 3'(pack_write[bank]) + 3'(step_grant) + 3'(scale_grant)
                        + 3'(noc_grant && (noc_bank == 1'(bank)));
       for (int operand = 0; operand < 2; operand++) begin
-        bank_users[bank] = bank_users[bank] + 3'(read_grant[operand] && (read_bank[operand] == 1'(bank)));
+        bank_users[bank] = bank_users[bank] + 3'(read_grant[operand] && read_banks[operand][bank]);
       end
     end
   end
+
+  assert property (@(posedge clk) checking && (pack_write != 2'b00) |-> frame_cycle == 2'd1)
+    else $error("pack write decided in frame cycle %0d", $sampled(frame_cycle));
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_check
     assert property (@(posedge clk) checking |-> bank_users[bank] <= 3'd1)
       else $error("bank %0d has %0d commands in one cycle", bank, $sampled(bank_users[bank]));
   end
-
-  // Check that pack writes are decided in frame cycle 1 alone
-  assert property (@(posedge clk) checking && (pack_taken != 2'b00) |-> frame_cycle == 2'd1)
-    else $error("pack write decided in frame cycle %0d", $sampled(frame_cycle));
 
 endmodule

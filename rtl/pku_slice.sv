@@ -17,17 +17,18 @@ module pku_slice
   input  logic [8:0]   cmd_transpose_start,
   input  logic [2:0]   cmd_transpose_step,
   input  logic [1:0]   cmd_transpose_mode,
-  input  logic         cmd_transpose_half,
 
   input  logic [1:0]   cmd_load_valid,
   input  logic [1:0]   cmd_load_stage,
   input  logic [1:0]   cmd_load_bank,
   input  logic [1:0]   cmd_load_scale,
   input  logic [3:0]   cmd_load_buffer,
+  input  logic [1:0]   cmd_load_second,
+  input  logic [3:0]   cmd_load_second_buffer,
   input  logic [1:0]   cmd_load_scale_half,
+  input  logic [1:0]   cmd_load_bypass,
   input  logic         cmd_transpose_load_valid,
   input  logic         cmd_transpose_load_scale,
-  input  logic         cmd_transpose_load_high,
   input  logic         cmd_transpose_load_bank,
 
   input  logic [1:0]   cmd_emit_valid,
@@ -41,7 +42,6 @@ module pku_slice
   input  logic         cmd_receive_capture,
   input  logic         cmd_stage_write_valid,
   input  logic         cmd_stage_write_phase,
-  input  logic         cmd_stage_write_swap,
   input  logic         cmd_stage_write_operand,
   input  logic         cmd_stage_write_slot,
   input  logic [2:0]   cmd_stage_write_step,
@@ -103,16 +103,17 @@ module pku_slice
   logic [8:0]  transpose_start;
   logic [2:0]  transpose_step;
   logic [1:0]  transpose_mode;
-  logic        transpose_half;
   logic [1:0]  load_valid;
   logic [1:0]  load_stage;
   logic [1:0]  load_bank;
   logic [1:0]  load_scale;
   logic [3:0]  load_buffer;
+  logic [1:0]  load_second;
+  logic [3:0]  load_second_buffer;
   logic [1:0]  load_scale_half;
+  logic [1:0]  load_bypass;
   logic        transpose_load_valid;
   logic        transpose_load_scale;
-  logic        transpose_load_high;
   logic        transpose_load_bank;
   logic [1:0]  emit_valid;
   logic [3:0]  emit_buffer;
@@ -124,7 +125,6 @@ module pku_slice
   logic        receive_capture;
   logic        stage_write_valid;
   logic        stage_write_phase;
-  logic        stage_write_swap;
   logic        stage_write_operand;
   logic        stage_write_slot;
   logic [2:0]  stage_write_step;
@@ -182,14 +182,15 @@ module pku_slice
     transpose_start <= cmd_transpose_start;
     transpose_step <= cmd_transpose_step;
     transpose_mode <= cmd_transpose_mode;
-    transpose_half <= cmd_transpose_half;
     load_stage <= cmd_load_stage;
     load_bank <= cmd_load_bank;
     load_scale <= cmd_load_scale;
     load_buffer <= cmd_load_buffer;
+    load_second <= cmd_load_second;
+    load_second_buffer <= cmd_load_second_buffer;
     load_scale_half <= cmd_load_scale_half;
+    load_bypass <= cmd_load_bypass;
     transpose_load_scale <= cmd_transpose_load_scale;
-    transpose_load_high <= cmd_transpose_load_high;
     transpose_load_bank <= cmd_transpose_load_bank;
     emit_buffer <= cmd_emit_buffer;
     emit_index <= cmd_emit_index;
@@ -197,7 +198,6 @@ module pku_slice
     beat_pair <= cmd_beat_pair;
     beat_format <= cmd_beat_format;
     stage_write_phase <= cmd_stage_write_phase;
-    stage_write_swap <= cmd_stage_write_swap;
     stage_write_operand <= cmd_stage_write_operand;
     stage_write_slot <= cmd_stage_write_slot;
     stage_write_step <= cmd_stage_write_step;
@@ -276,7 +276,8 @@ module pku_slice
   );
 
   // Transpose lane
-  logic [8:0]  transpose_address;
+  logic [1:0]   transpose_enable;
+  logic [15:0]  transpose_row;
   logic [127:0] stage_data;
 
   pku_transpose_lane u_transpose_lane (
@@ -286,12 +287,11 @@ module pku_slice
     .read_start         (transpose_start),
     .read_step          (transpose_step),
     .read_mode          (transpose_mode),
-    .read_half          (transpose_half),
-    .read_address       (transpose_address),
+    .read_enable        (transpose_enable),
+    .read_row           (transpose_row),
     .bank_data          (bank_data),
     .load_valid         (transpose_load_valid),
     .load_scale         (transpose_load_scale),
-    .load_high          (transpose_load_high),
     .load_bank          (transpose_load_bank),
     .beat_valid         (beat_valid),
     .beat_pair          (beat_pair),
@@ -302,7 +302,6 @@ module pku_slice
     .receive_capture    (receive_capture),
     .stage_write_valid  (stage_write_valid),
     .stage_write_phase  (stage_write_phase),
-    .stage_write_swap   (stage_write_swap),
     .stage_write_operand(stage_write_operand),
     .stage_write_slot   (stage_write_slot),
     .stage_write_step   (stage_write_step),
@@ -322,9 +321,12 @@ module pku_slice
       .load_valid     (load_valid[operand]),
       .load_stage     (load_stage[operand]),
       .load_bank      (load_bank[operand]),
-      .load_scale     (load_scale[operand]),
       .load_buffer    (load_buffer[2*operand +: 2]),
+      .load_second    (load_second[operand]),
+      .load_second_buffer(load_second_buffer[2*operand +: 2]),
+      .load_scale     (load_scale[operand]),
       .load_scale_half(load_scale_half[operand]),
+      .load_bypass    (load_bypass[operand]),
       .emit_valid     (emit_valid[operand]),
       .emit_buffer    (emit_buffer[2*operand +: 2]),
       .emit_index     (emit_index[3*operand +: 3]),
@@ -348,7 +350,8 @@ module pku_slice
     .bank_op          (bank_op),
     .bank_row         (bank_row),
     .scale_mask       (scale_mask),
-    .transpose_address(transpose_address),
+    .transpose_enable (transpose_enable),
+    .transpose_row    (transpose_row),
     .pack_word0       (pack_word0),
     .pack_word1       (pack_word1),
     .scale_word       (scale_word),

@@ -317,16 +317,17 @@ module pku_top
   logic [8:0]  cmd_transpose_start;
   logic [2:0]  cmd_transpose_step;
   logic [1:0]  cmd_transpose_mode;
-  logic        cmd_transpose_half;
   logic [1:0]  cmd_load_valid;
   logic [1:0]  cmd_load_stage;
   logic [1:0]  cmd_load_bank;
   logic [1:0]  cmd_load_scale;
   logic [3:0]  cmd_load_buffer;
+  logic [1:0]  cmd_load_second;
+  logic [3:0]  cmd_load_second_buffer;
   logic [1:0]  cmd_load_scale_half;
+  logic [1:0]  cmd_load_bypass;
   logic        cmd_transpose_load_valid;
   logic        cmd_transpose_load_scale;
-  logic        cmd_transpose_load_high;
   logic        cmd_transpose_load_bank;
   logic [1:0]  cmd_emit_valid;
   logic [3:0]  cmd_emit_buffer;
@@ -338,7 +339,6 @@ module pku_top
   logic        cmd_receive_capture;
   logic        cmd_stage_write_valid;
   logic        cmd_stage_write_phase;
-  logic        cmd_stage_write_swap;
   logic        cmd_stage_write_operand;
   logic        cmd_stage_write_slot;
   logic [2:0]  cmd_stage_write_step;
@@ -380,16 +380,17 @@ module pku_top
     .cmd_transpose_start    (cmd_transpose_start),
     .cmd_transpose_step     (cmd_transpose_step),
     .cmd_transpose_mode     (cmd_transpose_mode),
-    .cmd_transpose_half     (cmd_transpose_half),
     .cmd_load_valid         (cmd_load_valid),
     .cmd_load_stage         (cmd_load_stage),
     .cmd_load_bank          (cmd_load_bank),
     .cmd_load_scale         (cmd_load_scale),
     .cmd_load_buffer        (cmd_load_buffer),
+    .cmd_load_second        (cmd_load_second),
+    .cmd_load_second_buffer (cmd_load_second_buffer),
     .cmd_load_scale_half    (cmd_load_scale_half),
+    .cmd_load_bypass        (cmd_load_bypass),
     .cmd_transpose_load_valid(cmd_transpose_load_valid),
     .cmd_transpose_load_scale(cmd_transpose_load_scale),
-    .cmd_transpose_load_high(cmd_transpose_load_high),
     .cmd_transpose_load_bank(cmd_transpose_load_bank),
     .cmd_emit_valid         (cmd_emit_valid),
     .cmd_emit_buffer        (cmd_emit_buffer),
@@ -401,7 +402,6 @@ module pku_top
     .cmd_receive_capture    (cmd_receive_capture),
     .cmd_stage_write_valid  (cmd_stage_write_valid),
     .cmd_stage_write_phase  (cmd_stage_write_phase),
-    .cmd_stage_write_swap   (cmd_stage_write_swap),
     .cmd_stage_write_operand(cmd_stage_write_operand),
     .cmd_stage_write_slot   (cmd_stage_write_slot),
     .cmd_stage_write_step   (cmd_stage_write_step),
@@ -472,16 +472,17 @@ module pku_top
       .cmd_transpose_start     (cmd_transpose_start),
       .cmd_transpose_step      (cmd_transpose_step),
       .cmd_transpose_mode      (cmd_transpose_mode),
-      .cmd_transpose_half      (cmd_transpose_half),
       .cmd_load_valid          (cmd_load_valid),
       .cmd_load_stage          (cmd_load_stage),
       .cmd_load_bank           (cmd_load_bank),
       .cmd_load_scale          (cmd_load_scale),
       .cmd_load_buffer         (cmd_load_buffer),
+      .cmd_load_second         (cmd_load_second),
+      .cmd_load_second_buffer  (cmd_load_second_buffer),
       .cmd_load_scale_half     (cmd_load_scale_half),
+      .cmd_load_bypass         (cmd_load_bypass),
       .cmd_transpose_load_valid(cmd_transpose_load_valid),
       .cmd_transpose_load_scale(cmd_transpose_load_scale),
-      .cmd_transpose_load_high (cmd_transpose_load_high),
       .cmd_transpose_load_bank (cmd_transpose_load_bank),
       .cmd_emit_valid          (cmd_emit_valid),
       .cmd_emit_buffer         (cmd_emit_buffer),
@@ -493,7 +494,6 @@ module pku_top
       .cmd_receive_capture     (cmd_receive_capture),
       .cmd_stage_write_valid   (cmd_stage_write_valid),
       .cmd_stage_write_phase   (cmd_stage_write_phase),
-      .cmd_stage_write_swap    (cmd_stage_write_swap),
       .cmd_stage_write_operand (cmd_stage_write_operand),
       .cmd_stage_write_slot    (cmd_stage_write_slot),
       .cmd_stage_write_step    (cmd_stage_write_step),

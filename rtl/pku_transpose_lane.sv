@@ -9,12 +9,11 @@ module pku_transpose_lane
   input  logic [8:0]   read_start,
   input  logic [2:0]   read_step,
   input  logic [1:0]   read_mode,
-  input  logic         read_half,
-  output logic [8:0]   read_address,
+  output logic [1:0]   read_enable,
+  output logic [15:0]  read_row,
   input  logic [255:0] bank_data,
   input  logic         load_valid,
   input  logic         load_scale,
-  input  logic         load_high,
   input  logic         load_bank,
   input  logic         beat_valid,
   input  logic         beat_pair,
@@ -25,7 +24,6 @@ module pku_transpose_lane
   input  logic         receive_capture,
   input  logic         stage_write_valid,
   input  logic         stage_write_phase,
-  input  logic         stage_write_swap,
   input  logic         stage_write_operand,
   input  logic         stage_write_slot,
   input  logic [2:0]   stage_write_step,
@@ -34,56 +32,65 @@ module pku_transpose_lane
   output logic [127:0] stage_data
 );
 
-  // Find this slice's word of the block
+  // Find this slice's words of the block
+  // A BF16 block is words 2d and 2d+1, which lie in different banks, so
+  // both banks read. An FP8 or MXFP4 block is one word, in the bank that
+  // its address selects.
   logic [2:0] block;
-  logic [3:0] block_offset;
+  logic [8:0] block_address;
+  logic [8:0] second_address;
 
   assign block = slice_id + read_step;
+  assign second_address = read_start + {5'd0, block, 1'b1};
 
   always_comb begin
     case (read_mode)
-      TRANSPOSE_FP8: block_offset = {1'b0, block};
-      TRANSPOSE_MXFP4: block_offset = {2'd0, block[2:1]};
-      default: block_offset = {block, read_half};
+      TRANSPOSE_FP8: block_address = read_start + {6'd0, block};
+      TRANSPOSE_MXFP4: block_address = read_start + {7'd0, block[2:1]};
+      default: block_address = read_start + {5'd0, block, 1'b0};
     endcase
   end
 
-  assign read_address = read_start + {5'd0, block_offset};
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if ((read_mode == TRANSPOSE_BF16) && (block_address[0] != 1'(bank))) begin
+        read_row[8*bank +: 8] = second_address[8:1];
+      end else begin
+        read_row[8*bank +: 8] = block_address[8:1];
+      end
+      read_enable[bank] = (read_mode == TRANSPOSE_BF16) | (block_address[0] == 1'(bank));
+    end
+  end
 
-  // Remember which bank and block the read took
+  // Remember the bank of the block's first word and the block
   logic       read_bank;
   logic [2:0] read_block;
 
   always_ff @(posedge clk) begin
-    read_bank <= read_address[0];
+    read_bank <= block_address[0];
     read_block <= block;
   end
 
   // Hold the tile's row scales for MXFP4
+  // The scale words of rows 0 to 15 and 16 to 31 lie in different banks
+  // and load together.
+  logic         scale_clk;
   logic [255:0] tile_scales;
 
-  for (genvar half = 0; half < 2; half++) begin : g_scale
-    logic scale_clk;
+  pku_clock_gate u_scale_gate (
+    .clk        (clk),
+    .enable     (load_valid & load_scale),
+    .test_enable(test_enable),
+    .gated_clk  (scale_clk)
+  );
 
-    pku_clock_gate u_scale_gate (
-      .clk        (clk),
-      .enable     (load_valid & load_scale & (load_high == 1'(half))),
-      .test_enable(test_enable),
-      .gated_clk  (scale_clk)
-    );
-
-    logic [127:0] scale_value;
-
-    always_ff @(posedge scale_clk) begin
-      scale_value <= bank_data[128*load_bank +: 128];
-    end
-
-    assign tile_scales[128*half +: 128] = scale_value;
+  always_ff @(posedge scale_clk) begin
+    tile_scales <= {bank_data[128*(!load_bank) +: 128], bank_data[128*load_bank +: 128]};
   end
 
-  // Load the block word with the scales of its rows
+  // Load the block's words with the scales of its rows
   logic         block_clk;
-  logic [127:0] block_word;
+  logic [255:0] block_words;
   logic [31:0]  block_scales;
   logic         block_half;
 
@@ -95,7 +102,7 @@ module pku_transpose_lane
   );
 
   always_ff @(posedge block_clk) begin
-    block_word <= bank_data[128*read_bank +: 128];
+    block_words <= {bank_data[128*(!read_bank) +: 128], bank_data[128*read_bank +: 128]};
     block_scales <= tile_scales[32*read_block +: 32];
     block_half <= read_block[0];
   end
@@ -115,9 +122,9 @@ module pku_transpose_lane
       element_scale[row] = block_scales[8*block_row +: 8];
       for (int column = 0; column < COLUMNS_PER_SLICE; column++) begin
         if (format == FORMAT_MXFP4) begin
-          element[row][column] = {12'd0, block_word[64*block_half + 16*block_row + 4*column +: 4]};
+          element[row][column] = {12'd0, block_words[64*block_half + 16*block_row + 4*column +: 4]};
         end else begin
-          element[row][column] = {8'd0, block_word[32*block_row + 8*column +: 8]};
+          element[row][column] = {8'd0, block_words[32*block_row + 8*column +: 8]};
         end
       end
     end
@@ -146,7 +153,7 @@ module pku_transpose_lane
 
   always_ff @(posedge send_clk) begin
     if (format == FORMAT_BF16) begin
-      send_data <= block_word;
+      send_data <= block_words[128*beat_pair +: 128];
     end else begin
       for (int row = 0; row < 2; row++) begin
         for (int column = 0; column < COLUMNS_PER_SLICE; column++) begin
@@ -205,8 +212,6 @@ module pku_transpose_lane
   // drops by 2.
   logic [15:0] first_element [2][2];
   logic [15:0] second_element [2][2];
-  logic [15:0] low_element [2][2];
-  logic [15:0] high_element [2][2];
   logic [63:0] output_row [2];
 
   always_comb begin
@@ -220,12 +225,10 @@ module pku_transpose_lane
         end else begin
           second_element[row][pick] = receive_beat[64*row + 16*column +: 16];
         end
-        low_element[row][pick] = stage_write_swap ? second_element[row][pick] : first_element[row][pick];
-        high_element[row][pick] = stage_write_swap ? first_element[row][pick] : second_element[row][pick];
       end
     end
     for (int pick = 0; pick < 2; pick++) begin
-      output_row[pick] = {high_element[1][pick], high_element[0][pick], low_element[1][pick], low_element[0][pick]};
+      output_row[pick] = {second_element[1][pick], second_element[0][pick], first_element[1][pick], first_element[0][pick]};
     end
   end
 

@@ -9,9 +9,12 @@ module pku_unpack_lane
   input  logic         load_valid,
   input  logic         load_stage,
   input  logic         load_bank,
-  input  logic         load_scale,
   input  logic [1:0]   load_buffer,
+  input  logic         load_second,
+  input  logic [1:0]   load_second_buffer,
+  input  logic         load_scale,
   input  logic         load_scale_half,
+  input  logic         load_bypass,
   input  logic         emit_valid,
   input  logic [1:0]   emit_buffer,
   input  logic [2:0]   emit_index,
@@ -20,10 +23,14 @@ module pku_unpack_lane
   output logic [63:0]  operand_data
 );
 
-  // Load a bank word, or a transposed row pair from staging
-  logic [127:0] load_word;
+  // Pick the first word from its bank or staging, and the second from the other bank
+  // The second word is either a data word for another buffer or the MXFP4
+  // scale word for the scale register.
+  logic [127:0] first_word;
+  logic [127:0] second_word;
 
-  assign load_word = load_stage ? stage_data : bank_data[128*load_bank +: 128];
+  assign first_word = load_stage ? stage_data : bank_data[128*load_bank +: 128];
+  assign second_word = bank_data[128*(!load_bank) +: 128];
 
   // Hold the scale word of an MXFP4 tile
   logic         scale_clk;
@@ -37,8 +44,18 @@ module pku_unpack_lane
   );
 
   always_ff @(posedge scale_clk) begin
-    scale_register <= load_word;
+    scale_register <= second_word;
   end
+
+  // Take a data word's scales from the scale word loaded with it, or from the register
+  // Data word 0 of an MXFP4 tile loads together with the scales of rows 0
+  // to 15, and data word 1 with those of rows 16 to 31 while it still
+  // needs rows 8 to 15 from the register.
+  logic [127:0] scale_source;
+  logic [63:0]  load_scales;
+
+  assign scale_source = load_bypass ? second_word : scale_register;
+  assign load_scales = scale_source[64*load_scale_half +: 64];
 
   // Load the word buffers with the scales of their rows
   logic [127:0] buffer_word [LANE_BUFFERS];
@@ -46,10 +63,15 @@ module pku_unpack_lane
 
   for (genvar index = 0; index < LANE_BUFFERS; index++) begin : g_buffer
     logic buffer_clk;
+    logic take_first;
+    logic take_second;
+
+    assign take_first = load_valid & (load_buffer == 2'(index));
+    assign take_second = load_valid & load_second & (load_second_buffer == 2'(index));
 
     pku_clock_gate u_buffer_gate (
       .clk        (clk),
-      .enable     (load_valid & !load_scale & (load_buffer == 2'(index))),
+      .enable     (take_first | take_second),
       .test_enable(test_enable),
       .gated_clk  (buffer_clk)
     );
@@ -58,8 +80,8 @@ module pku_unpack_lane
     logic [63:0]  scale_value;
 
     always_ff @(posedge buffer_clk) begin
-      word_value <= load_word;
-      scale_value <= scale_register[64*load_scale_half +: 64];
+      word_value <= take_second ? second_word : first_word;
+      scale_value <= load_scales;
     end
 
     assign buffer_word[index] = word_value;

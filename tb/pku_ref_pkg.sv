@@ -18,7 +18,7 @@ package pku_ref_pkg;
   // Register map
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_STATUS = 8'h04;
-  localparam logic [31:0] ID_FIXED = 32'h504B_0100;
+  localparam logic [31:0] ID_FIXED = 32'h504B_0200;
 
   function automatic logic [7:0] reg_base(int cb);
     return 8'(8'h10 + 16 * cb);

@@ -1565,7 +1565,7 @@ module pku_tb;
     /*verilator no_inline_task*/
     logic [31:0] id;
     reg_read(REG_ID, id);
-    if (id[31:8] !== 24'h504B01 || id[7:4] !== 4'h0)
+    if (id[31:8] !== 24'h504B02 || id[7:4] !== 4'h0)
       fail($sformatf("ID reads %h", id));
     if (id[3:0] != 4'd2 && id[3:0] != 4'd4)
       fail($sformatf("ID gives PACK_LANES %0d", id[3:0]));
