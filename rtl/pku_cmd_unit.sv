@@ -50,6 +50,29 @@ module pku_cmd_unit
   localparam int UPDATE_COUNT_BITS = $clog2(UPDATE_QUEUE_DEPTH + 1);
   localparam int EVENT_COUNT_BITS = $clog2(EVENT_FIFO_DEPTH + 1);
 
+  // Operations in flight
+  // An unpack stream holds four operations, so that a transposed tile
+  // behind plain ones starts its rotation three tiles early. While its
+  // operand reads plain tiles the rotation gets one block step in four
+  // cycles and needs that lead. At most two of the four are transposed,
+  // one per staging slot.
+  localparam int UNPACK_FLIGHT = 4;
+  localparam int PACK_FLIGHT = 2;
+  localparam int STAGED_FLIGHT = 2;
+  localparam int BUFFER_FLIGHT = 2 * UNPACK_FLIGHT;
+  localparam int FLIGHT_BITS = $clog2(UNPACK_FLIGHT + 1);
+  localparam int BUFFER_FLIGHT_BITS = $clog2(BUFFER_FLIGHT + 1);
+  localparam int RING_BITS = $clog2(UNPACK_FLIGHT);
+  localparam int RING_DEPTH = 1 << RING_BITS;
+
+  // Give the ring pointers one bit above the entry index, so that a full
+  // ring and an empty one differ in the pointers as in the flight count
+  localparam int POINTER_BITS = RING_BITS + 1;
+
+  // Size the unpack numbers of a buffer to span every operation that both
+  // operands can have on it, so that issued minus freed is never ambiguous
+  localparam int SEQUENCE_BITS = BUFFER_FLIGHT_BITS;
+
   // Take transfers only while the port is open
   logic op_ready_q;
   logic update_ready_q;
@@ -191,11 +214,11 @@ module pku_cmd_unit
   end
 
   // Buffer state
-  logic [5:0] occupancy [4];
-  logic [4:0] read_slot [4];
-  logic [4:0] write_slot [4];
-  logic [2:0] unpack_flight [4];
-  logic [1:0] pack_flight [4];
+  logic [5:0]                    occupancy [4];
+  logic [4:0]                    read_slot [4];
+  logic [4:0]                    write_slot [4];
+  logic [BUFFER_FLIGHT_BITS-1:0] unpack_flight [4];
+  logic [1:0]                    pack_flight [4];
 
   for (genvar cb = 0; cb < 4; cb++) begin : g_state
     assign cb_occupancy[6*cb +: 6] = occupancy[cb];
@@ -204,20 +227,12 @@ module pku_cmd_unit
   end
 
   // Streams in flight, with the buffer of each operation in issue order
-  // An unpack stream holds a third operation, so that a transposed tile
-  // behind a plain one starts its rotation a whole tile early. Under full
-  // bank load the rotation gets a read every other cycle and needs that
-  // lead. At most two of the three are transposed, one per staging slot.
-  localparam logic [1:0] UNPACK_FLIGHT = 2'd3;
-  localparam logic [1:0] PACK_FLIGHT = 2'd2;
-  localparam logic [1:0] STAGED_FLIGHT = 2'd2;
-
-  logic [1:0] stream_flight [3];
-  logic [1:0] stream_staged [2];
-  logic [1:0] stream_cb [3][4];
-  logic       stream_transposed [2][4];
-  logic [1:0] stream_head [3];
-  logic [1:0] stream_tail [3];
+  logic [FLIGHT_BITS-1:0]  stream_flight [3];
+  logic [1:0]              stream_staged [2];
+  logic [1:0]              stream_cb [3][RING_DEPTH];
+  logic                    stream_transposed [2][RING_DEPTH];
+  logic [POINTER_BITS-1:0] stream_head [3];
+  logic [POINTER_BITS-1:0] stream_tail [3];
 
   // Number the unpack operations of each buffer in issue order
   // The two operands finish their tiles independently, but occupancy only
@@ -226,22 +241,24 @@ module pku_cmd_unit
   // point a pack or a NoC refill at a slot that is still being read. A
   // CBn_CONF write leaves the numbers alone, so that they stay paired with
   // the operations in flight.
-  logic [2:0] unpack_issued [4];
-  logic [2:0] unpack_freed [4];
-  logic [2:0] stream_sequence [2][4];
-  logic [1:0] head_cb [3];
-  logic [2:0] head_sequence [2];
+  logic [SEQUENCE_BITS-1:0] unpack_issued [4];
+  logic [SEQUENCE_BITS-1:0] unpack_freed [4];
+  logic [SEQUENCE_BITS-1:0] stream_sequence [2][RING_DEPTH];
+  logic [1:0]               head_cb [3];
+  logic [SEQUENCE_BITS-1:0] head_sequence [2];
 
   for (genvar stream = 0; stream < 3; stream++) begin : g_busy
-    assign busy[stream] = stream_flight[stream] != 2'd0;
+    assign busy[stream] = stream_flight[stream] != '0;
   end
 
   // Reserve an event place for every operation in flight
+  localparam int EVENT_SUM_BITS = EVENT_COUNT_BITS + 1;
+
   logic [EVENT_COUNT_BITS-1:0] event_count;
-  logic [3:0]                  reserved;
+  logic [EVENT_COUNT_BITS-1:0] reserved;
   logic                        event_room;
 
-  assign event_room = ({1'b0, reserved} + 5'(event_count)) < 5'(EVENT_FIFO_DEPTH);
+  assign event_room = (EVENT_SUM_BITS'(reserved) + EVENT_SUM_BITS'(event_count)) < EVENT_SUM_BITS'(EVENT_FIFO_DEPTH);
 
   // Order the unpack operations of each buffer by arrival
   // Operand A and B share a buffer's read slot, so the operation that
@@ -299,7 +316,7 @@ module pku_cmd_unit
     if (turn == 2'd2) begin
       turn_credit = {1'b0, depth[turn_cb]} > pack_need;
     end else begin
-      turn_credit = occupancy[turn_cb] > {3'd0, unpack_flight[turn_cb]};
+      turn_credit = occupancy[turn_cb] > 6'(unpack_flight[turn_cb]);
     end
   end
 
@@ -308,10 +325,10 @@ module pku_cmd_unit
   assign turn_in_order = (turn == 2'd2) | (order_valid[turn_cb] & (order_next[turn_cb] == turn[0]));
   always_comb begin
     if (turn == 2'd2) begin
-      turn_room = stream_flight[2] != PACK_FLIGHT;
+      turn_room = stream_flight[2] != FLIGHT_BITS'(PACK_FLIGHT);
     end else begin
-      turn_room = (stream_flight[turn] != UNPACK_FLIGHT)
-                & !(turn_transpose & (stream_staged[turn[0]] == STAGED_FLIGHT));
+      turn_room = (stream_flight[turn] != FLIGHT_BITS'(UNPACK_FLIGHT))
+                & !(turn_transpose & (stream_staged[turn[0]] == 2'(STAGED_FLIGHT)));
     end
   end
 
@@ -328,12 +345,12 @@ module pku_cmd_unit
   // The choice steps the stream at once and reaches the buffer counts and
   // the event FIFO a cycle later, to keep the order check off the
   // occupancy adder.
-  logic [1:0] done_waiting [3];
-  logic [2:0] done_in_order;
-  logic       done_now;
-  logic [1:0] done_stream;
-  logic [1:0] done_cb;
-  logic [2:0] done_arrive;
+  logic [FLIGHT_BITS-1:0] done_waiting [3];
+  logic [2:0]             done_in_order;
+  logic                   done_now;
+  logic [1:0]             done_stream;
+  logic [1:0]             done_cb;
+  logic [2:0]             done_arrive;
 
   assign done_arrive = {pack_done, srcb_done, srca_done};
 
@@ -348,7 +365,7 @@ module pku_cmd_unit
     done_now = 1'b0;
     done_stream = 2'd0;
     for (int stream = 2; stream >= 0; stream--) begin
-      if ((done_waiting[stream] != 2'd0) && done_in_order[stream]) begin
+      if ((done_waiting[stream] != '0) && done_in_order[stream]) begin
         done_now = 1'b1;
         done_stream = 2'(stream);
       end
@@ -381,8 +398,8 @@ module pku_cmd_unit
       end
     end else begin
       for (int stream = 0; stream < 3; stream++) begin
-        done_waiting[stream] <= done_waiting[stream] + {1'b0, done_arrive[stream]}
-                              - ((done_now && (done_stream == 2'(stream))) ? 2'd1 : 2'd0);
+        done_waiting[stream] <= done_waiting[stream] + FLIGHT_BITS'(done_arrive[stream])
+                              - FLIGHT_BITS'(done_now && (done_stream == 2'(stream)));
       end
     end
   end
@@ -430,7 +447,7 @@ module pku_cmd_unit
       stream_staged[0] <= '0;
       stream_staged[1] <= '0;
     end else begin
-      reserved <= reserved + (issue_now ? 4'd1 : 4'd0) - (taken_valid ? 4'd1 : 4'd0);
+      reserved <= reserved + EVENT_COUNT_BITS'(issue_now) - EVENT_COUNT_BITS'(taken_valid);
 
       for (int cb = 0; cb < 4; cb++) begin
         logic [5:0] change;
@@ -459,17 +476,17 @@ module pku_cmd_unit
         end
 
         unpack_flight[cb] <= unpack_flight[cb]
-                           + ((issue_now && (turn_cb == 2'(cb)) && (turn != 2'd2)) ? 3'd1 : 3'd0)
-                           - ((taken_valid && (taken_cb == 2'(cb)) && (taken_stream != 2'd2)) ? 3'd1 : 3'd0);
+                           + BUFFER_FLIGHT_BITS'(issue_now && (turn_cb == 2'(cb)) && (turn != 2'd2))
+                           - BUFFER_FLIGHT_BITS'(taken_valid && (taken_cb == 2'(cb)) && (taken_stream != 2'd2));
         pack_flight[cb] <= pack_flight[cb]
                          + ((issue_now && (turn_cb == 2'(cb)) && (turn == 2'd2)) ? 2'd1 : 2'd0)
                          - ((taken_valid && (taken_cb == 2'(cb)) && (taken_stream == 2'd2)) ? 2'd1 : 2'd0);
 
         if (issue_now && (turn_cb == 2'(cb)) && (turn != 2'd2)) begin
-          unpack_issued[cb] <= unpack_issued[cb] + 3'd1;
+          unpack_issued[cb] <= unpack_issued[cb] + SEQUENCE_BITS'(1);
         end
         if (done_now && (done_cb == 2'(cb)) && (done_stream != 2'd2)) begin
-          unpack_freed[cb] <= unpack_freed[cb] + 3'd1;
+          unpack_freed[cb] <= unpack_freed[cb] + SEQUENCE_BITS'(1);
         end
       end
 
@@ -478,12 +495,12 @@ module pku_cmd_unit
         logic finished;
         issued = issue_now && (turn == 2'(stream));
         finished = done_now && (done_stream == 2'(stream));
-        stream_flight[stream] <= stream_flight[stream] + (issued ? 2'd1 : 2'd0) - (finished ? 2'd1 : 2'd0);
+        stream_flight[stream] <= stream_flight[stream] + FLIGHT_BITS'(issued) - FLIGHT_BITS'(finished);
         if (issued) begin
-          stream_tail[stream] <= stream_tail[stream] + 2'd1;
+          stream_tail[stream] <= stream_tail[stream] + POINTER_BITS'(1);
         end
         if (finished) begin
-          stream_head[stream] <= stream_head[stream] + 2'd1;
+          stream_head[stream] <= stream_head[stream] + POINTER_BITS'(1);
         end
       end
 
@@ -492,7 +509,7 @@ module pku_cmd_unit
         logic issued;
         logic finished;
         issued = issue_now && (turn == 2'(stream)) && turn_transpose;
-        finished = done_now && (done_stream == 2'(stream)) && stream_transposed[stream][stream_head[stream]];
+        finished = done_now && (done_stream == 2'(stream)) && stream_transposed[stream][stream_head[stream][RING_BITS-1:0]];
         stream_staged[stream] <= stream_staged[stream] + (issued ? 2'd1 : 2'd0) - (finished ? 2'd1 : 2'd0);
       end
     end
@@ -503,18 +520,18 @@ module pku_cmd_unit
   // an empty stream straight from the issue
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 3; stream++) begin
-      logic [1:0] next_head;
-      next_head = stream_head[stream] + ((done_now && (done_stream == 2'(stream))) ? 2'd1 : 2'd0);
+      logic [POINTER_BITS-1:0] next_head;
+      next_head = stream_head[stream] + POINTER_BITS'(done_now && (done_stream == 2'(stream)));
       if (issue_now && (turn == 2'(stream)) && (stream_tail[stream] == next_head)) begin
         head_cb[stream] <= turn_cb;
       end else begin
-        head_cb[stream] <= stream_cb[stream][next_head];
+        head_cb[stream] <= stream_cb[stream][next_head[RING_BITS-1:0]];
       end
       if (stream < 2) begin
         if (issue_now && (turn == 2'(stream)) && (stream_tail[stream] == next_head)) begin
           head_sequence[stream] <= unpack_issued[turn_cb];
         end else begin
-          head_sequence[stream] <= stream_sequence[stream][next_head];
+          head_sequence[stream] <= stream_sequence[stream][next_head[RING_BITS-1:0]];
         end
       end
     end
@@ -522,10 +539,10 @@ module pku_cmd_unit
 
   always_ff @(posedge clk) begin
     if (issue_now) begin
-      stream_cb[turn][stream_tail[turn]] <= turn_cb;
+      stream_cb[turn][stream_tail[turn][RING_BITS-1:0]] <= turn_cb;
       if (turn != 2'd2) begin
-        stream_transposed[turn[0]][stream_tail[turn]] <= turn_transpose;
-        stream_sequence[turn[0]][stream_tail[turn]] <= unpack_issued[turn_cb];
+        stream_transposed[turn[0]][stream_tail[turn][RING_BITS-1:0]] <= turn_transpose;
+        stream_sequence[turn[0]][stream_tail[turn][RING_BITS-1:0]] <= unpack_issued[turn_cb];
       end
     end
   end
@@ -591,12 +608,13 @@ module pku_cmd_unit
   // Check the queues and reservations
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (reserved <= 4'(EVENT_FIFO_DEPTH)) else $error("more events reserved than the FIFO holds");
+      assert (reserved <= EVENT_COUNT_BITS'(EVENT_FIFO_DEPTH)) else $error("more events reserved than the FIFO holds");
       for (int stream = 0; stream < 3; stream++) begin
-        assert (!(done_arrive[stream] && (stream_flight[stream] == 2'd0))) else $error("stream %0d done with nothing in flight", stream);
+        assert (!(done_arrive[stream] && (stream_flight[stream] == '0))) else $error("stream %0d done with nothing in flight", stream);
       end
       for (int cb = 0; cb < 4; cb++) begin
-        assert (3'(unpack_issued[cb] - unpack_freed[cb]) + 3'(taken_valid && (taken_cb == 2'(cb)) && (taken_stream != 2'd2))
+        assert (BUFFER_FLIGHT_BITS'(unpack_issued[cb] - unpack_freed[cb])
+                + BUFFER_FLIGHT_BITS'(taken_valid && (taken_cb == 2'(cb)) && (taken_stream != 2'd2))
                 == unpack_flight[cb]) else $error("cb%0d unpack numbers out of step", cb);
       end
     end
