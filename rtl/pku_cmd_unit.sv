@@ -620,4 +620,31 @@ module pku_cmd_unit
     end
   end
 
+  // Check the flight counts against the widths that hold them
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (int'(reserved) + int'(event_count) <= EVENT_FIFO_DEPTH)
+        else $error("%0d events reserved or waiting, more than the FIFO holds", int'(reserved) + int'(event_count));
+      for (int stream = 0; stream < 3; stream++) begin
+        assert (int'(stream_flight[stream]) <= ((stream == 2) ? PACK_FLIGHT : UNPACK_FLIGHT))
+          else $error("stream %0d has %0d operations in flight", stream, stream_flight[stream]);
+        assert (POINTER_BITS'(stream_tail[stream] - stream_head[stream]) == POINTER_BITS'(stream_flight[stream]))
+          else $error("stream %0d ring pointers out of step with its flight count", stream);
+        assert (int'(done_waiting[stream]) + int'(done_arrive[stream]) <= int'(stream_flight[stream]))
+          else $error("stream %0d has more completions than operations in flight", stream);
+      end
+      for (int stream = 0; stream < 2; stream++) begin
+        assert (int'(stream_staged[stream]) <= STAGED_FLIGHT)
+          else $error("operand %0d has %0d transposed operations in flight", stream, stream_staged[stream]);
+      end
+      for (int cb = 0; cb < 4; cb++) begin
+        assert (int'(unpack_flight[cb]) <= BUFFER_FLIGHT)
+          else $error("cb%0d has %0d unpack operations in flight, more than %0d", cb, unpack_flight[cb], BUFFER_FLIGHT);
+        assert (int'(SEQUENCE_BITS'(unpack_issued[cb] - unpack_freed[cb])) <= BUFFER_FLIGHT)
+          else $error("cb%0d unpack numbers %0d apart, more than %0d", cb, SEQUENCE_BITS'(unpack_issued[cb] - unpack_freed[cb]),
+                      BUFFER_FLIGHT);
+      end
+    end
+  end
+
 endmodule
