@@ -2580,8 +2580,8 @@ module pku_tb;
     eng_defaults();
     eng_transpose = window_transpose(FAMILY_MIXED, index);
     eng_style = rand_range(0, 1);
-    eng_limit[0] = 3;
-    eng_limit[1] = 3;
+    eng_limit[0] = 4;
+    eng_limit[1] = 4;
     eng_limit[2] = 3;
 
     // Draw the formats of every phase
@@ -2686,8 +2686,8 @@ module pku_tb;
     eng_defaults();
     eng_transpose = window_transpose(family, index);
     eng_style = rand_range(0, 1);
-    eng_limit[0] = 3;
-    eng_limit[1] = 3;
+    eng_limit[0] = 4;
+    eng_limit[1] = 4;
     eng_limit[2] = 3;
 
     // Draw the sources: one for each operand and one shared, in 64-word regions
