@@ -3491,20 +3491,20 @@ module pku_tb;
       wait_op(tags[k], 3000, $sformatf("transposed burst round %0d", round));
   endtask
 
-  // Queue operations of both operands on one buffer ahead of its data
+  // Queue four operations of each operand on one buffer ahead of its data
   task automatic operands_share_buffer(int cb);
     /*verilator no_inline_task*/
-    int tags[6];
-    int kinds[6];
-    kinds = '{0, 1, 1, 0, 0, 1};
-    set_buffer(cb, 0, 1'b0, 6, 16, 0);
-    for (int i = 0; i < 6; i++)
+    int tags[8];
+    int kinds[8];
+    kinds = '{0, 1, 1, 0, 0, 1, 1, 0};
+    set_buffer(cb, 0, 1'b0, 8, 16, 0);
+    for (int i = 0; i < 8; i++)
       tags[i] = op_enqueue(kinds[i], cb, 1'b0, 0);
     core_steps(20);
-    for (int t = 0; t < 6; t++)
+    for (int t = 0; t < 8; t++)
       write_tile(cb, t, 1);
-    push_tiles(cb, 6);
-    for (int i = 0; i < 6; i++)
+    push_tiles(cb, 8);
+    for (int i = 0; i < 8; i++)
       wait_op(tags[i], 3000, "shared buffer unpack");
   endtask
 
