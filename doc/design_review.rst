@@ -319,8 +319,11 @@ cases by script.
        given, so the start cycles and the frame of ``me_pack_ready`` could
        not be checked at the pins.
      - medium
-     - The section "Resets" of the interface page gives the offset.
-     - reset runs measure it
+     - The section "Resets" of the interface page gives the offset: the
+       cycle that ends with the seventh rising edge after the rise.
+     - measured in a directed simulation of the ``reset_core`` and ``regs``
+       runs at seed 1 (15 resets, every one at edge 7); the bench learns the
+       frame from ``me_pack_ready``
    * - B8. Tables left from the priority scheme: the rows not yet taken at
        an unpack event, the order of pack, operands and NoC on one bank, and
        the sections "RTL freeze" and "Release".

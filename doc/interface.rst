@@ -190,7 +190,7 @@ Any format, transposed          11
 These bounds are reached when the operand's ready is low near the end of the
 tile. With ready held high they are 7, 13, 25 and 7 rows.
 
-The block holds at most ten events that are not yet taken, one for every
+The block holds at most eighteen events that are not yet taken, one for every
 operation in flight, and it issues no operation while that many are waiting.
 A master must therefore take events on ``ptr_out`` whatever the state of
 ``ptr_in_op_ready``. A master that stops taking events until an operation is
@@ -203,7 +203,9 @@ buffer in one cycle are both applied.
 
 Unpack operations on one buffer take its tiles in the order in which they were
 accepted at ``ptr_in_op_``, whatever their operand, so the first operation
-accepted gets the read slot first. Pack operations on one buffer likewise take
+accepted gets the read slot first. An operation can issue before an earlier one of
+the other operand that waits for room in its own stream, and it still takes
+the tile that its place in that order gives. Pack operations on one buffer likewise take
 its write slots in their order of acceptance.
 
 An unpack operation issues when its buffer's occupancy exceeds the number of
@@ -407,6 +409,12 @@ cycles, once the last reset stage inside the slices has released. The register
 port acknowledges again within 10 ``ck_cfg`` cycles after both resets have risen.
 A source may hold valid high from the first cycle after a reset, and it is not
 taken until ready rises.
+
+The frames and superframes of the sections "Pack operations" and "Unpack
+operations" count from the release of the core reset. Superframe cycle 0
+(also frame cycle 0) is the ``ck_core`` cycle that ends with the seventh rising
+edge after ``rst_core_n`` rises, when the rise comes at least a setup time
+before the first of those edges.
 
 Scan
 ----

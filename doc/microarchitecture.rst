@@ -393,10 +393,14 @@ the operations in flight that the section "Unpack operations" of the interface
 page allows, with one transposed operation per staging slot. While its
 operand reads plain tiles a transposed tile gets four block steps in each of
 its operand's halves, so it needs two to three tiles of lead, which the
-fourth operation gives. The command unit issues the
-unpack operations of one buffer in their order of arrival, whichever operand
-they belong to, because they share the buffer's read slot. At issue it
-reserves the operation's place in the ten-entry event FIFO, and two cycles
+fourth operation gives. An operation leaves these counts with its own last
+read, and stays in its stream's eight-entry ring until it completes. The
+command unit numbers the unpack operations of one buffer in their order of
+arrival, whichever operand they belong to, because they share the buffer's
+read slot. An operation issues when the occupancy covers its distance from
+the oldest tile not yet freed, and its slot is the read slot plus its
+distance from the oldest operation not yet issued, so one operand's
+operations need not wait for the other's. At issue it reserves the operation's place in the 18-entry event FIFO, and two cycles
 later it hands the operation's first word (base plus slot times stride) to the
 sequencer.
 
@@ -407,12 +411,11 @@ cycles after its last data and scale writes are decided, once they are in
 the bank. Done operations are counted against the buffer one per cycle.
 
 The two operands finish the tiles of a shared buffer independently, but the
-occupancy counts only tiles. The command unit therefore numbers the unpack
-operations of each buffer as they issue, and keeps the number of the next
-one to be freed. A done operation is counted only when its number is next,
-so the occupancy and the events follow slot order. An operation waits only
-for operations issued before it, which never wait for it, so the order cannot
-deadlock. The choice of the done operation updates the stream in its own
+occupancy counts only tiles. The command unit therefore keeps the number of
+the next operation to be freed on each buffer. A done operation is counted
+only when its number is next, so the occupancy and the events follow slot
+order. An operation waits only for operations that arrived before it, which
+never wait for it, so the order cannot deadlock. The choice of the done operation updates the stream in its own
 cycle, and reaches the occupancy, the flight counts and the event FIFO one
 cycle later, to keep the order check off the occupancy adder. The event
 place was reserved at issue, so the delay needs no extra room.

@@ -416,7 +416,11 @@ margins are 4 and 6.
 An operation counts against its stream's four in flight, and a transposed one
 against its staging slot, until its own last word or row pair has been read.
 Its event and the occupancy still wait for every earlier unpack on the same
-buffer, so two operands that share a buffer keep their lead.
+buffer. The command unit numbers the unpack operations of a buffer as they
+arrive and gives each its tile from that number when it issues, so an
+operation does not wait for an earlier one of the other operand, and two
+operands that share a buffer keep their lead. Each stream keeps up to eight
+operations until they complete, and the event FIFO holds 18.
 
 The sequencer asserts the plan's invariant for an operand whose FIFO has had
 room for the last 128 cycles: once a tile has launched its first row, every

@@ -51,18 +51,23 @@ module pku_cmd_unit
   localparam int EVENT_COUNT_BITS = $clog2(EVENT_FIFO_DEPTH + 1);
 
   // Operations in flight
-  // An unpack stream holds four operations, so that a transposed tile
-  // behind plain ones starts its rotation three tiles early. While its
-  // operand reads plain tiles the rotation gets one block step in four
-  // cycles and needs that lead. At most two of the four are transposed,
-  // one per staging slot.
+  // An unpack stream reads four operations at a time, so that a transposed
+  // tile behind plain ones starts its rotation three tiles early. While its
+  // operand reads plain tiles the rotation gets four block steps in 32
+  // cycles and needs that lead. At most two of the four are transposed, one
+  // per staging slot. An operation leaves these counts with its own last
+  // read, but stays in its stream's ring until it completes in slot order,
+  // so that a stream whose tiles wait behind the other operand's on a
+  // shared buffer keeps its lead. The ring holds eight.
   localparam int UNPACK_FLIGHT = 4;
+  localparam int UNPACK_RING = 8;
   localparam int PACK_FLIGHT = 2;
   localparam int STAGED_FLIGHT = 2;
-  localparam int BUFFER_FLIGHT = 2 * UNPACK_FLIGHT;
-  localparam int FLIGHT_BITS = $clog2(UNPACK_FLIGHT + 1);
+  localparam int BUFFER_FLIGHT = 2 * UNPACK_RING;
+  localparam int FLIGHT_BITS = $clog2(UNPACK_RING + 1);
+  localparam int READING_BITS = $clog2(UNPACK_FLIGHT + 1);
   localparam int BUFFER_FLIGHT_BITS = $clog2(BUFFER_FLIGHT + 1);
-  localparam int RING_BITS = $clog2(UNPACK_FLIGHT);
+  localparam int RING_BITS = $clog2(UNPACK_RING);
   localparam int RING_DEPTH = 1 << RING_BITS;
 
   // Give the ring pointers one bit above the entry index, so that a full
@@ -84,11 +89,24 @@ module pku_cmd_unit
   assign op_take = ptr_in_op_valid & ptr_in_op_ready;
   assign update_take = ptr_in_upd_valid & ptr_in_upd_ready;
 
+  // Number the unpack operations of each buffer as they arrive
+  // Operand A and B share a buffer's read slot, so the operation that
+  // arrives first takes the first tile whichever stream it belongs to. The
+  // number travels with the operation, and its slot follows at issue from
+  // its distance to the oldest operation not yet issued, so that one
+  // operand's operations can issue while the other's wait for room.
+  logic [SEQUENCE_BITS-1:0] unpack_accepted [4];
+  logic [SEQUENCE_BITS-1:0] take_sequence;
+
+  assign take_sequence = unpack_accepted[ptr_in_op_cb];
+
   // Queue the operations of each stream, kind 3 is dropped
+  localparam int ENTRY_BITS = 3 + SEQUENCE_BITS;
+
   logic [2:0]                  queue_push;
   logic [2:0]                  queue_valid;
   logic [2:0]                  queue_pop;
-  logic [2:0]                  queue_head [3];
+  logic [ENTRY_BITS-1:0]       queue_head [3];
   logic [QUEUE_COUNT_BITS-1:0] queue_count [3];
   logic                        op_room;
 
@@ -96,13 +114,13 @@ module pku_cmd_unit
     assign queue_push[stream] = op_take & (ptr_in_op_kind == 2'(stream));
 
     pku_skid_fifo #(
-      .WIDTH(3),
+      .WIDTH(ENTRY_BITS),
       .DEPTH(OP_QUEUE_DEPTH)
     ) u_queue (
       .clk      (clk),
       .rst_n    (rst_n),
       .push     (queue_push[stream]),
-      .push_data({ptr_in_op_transpose, ptr_in_op_cb}),
+      .push_data({take_sequence, ptr_in_op_transpose, ptr_in_op_cb}),
       .pop_valid(queue_valid[stream]),
       .pop_ready(queue_pop[stream]),
       .pop_data (queue_head[stream]),
@@ -213,12 +231,38 @@ module pku_cmd_unit
     assign depth[cb] = cb_depth[6*cb + 5] ? 6'd32 : cb_depth[6*cb +: 6];
   end
 
+  // Step the arrival numbers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int cb = 0; cb < 4; cb++) begin
+        unpack_accepted[cb] <= '0;
+      end
+    end else begin
+      for (int cb = 0; cb < 4; cb++) begin
+        if (op_take && (ptr_in_op_kind[1] == 1'b0) && (ptr_in_op_cb == 2'(cb))) begin
+          unpack_accepted[cb] <= unpack_accepted[cb] + SEQUENCE_BITS'(1);
+        end
+      end
+    end
+  end
+
   // Buffer state
   logic [5:0]                    occupancy [4];
   logic [4:0]                    read_slot [4];
   logic [4:0]                    write_slot [4];
   logic [BUFFER_FLIGHT_BITS-1:0] unpack_flight [4];
   logic [1:0]                    pack_flight [4];
+
+  // Track the oldest unpack of each buffer not yet issued
+  // An operation that issues ahead of an older one of the other operand
+  // sets its bit, and the oldest number steps past issued operations one a
+  // cycle. Its slot is the read slot plus its distance, which credit keeps
+  // below the depth.
+  localparam int AHEAD = BUFFER_FLIGHT;
+
+  logic [SEQUENCE_BITS-1:0] unissued_oldest [4];
+  logic [AHEAD-1:0]         unissued_ahead [4];
+  logic [AHEAD-1:0]         unissued_next [4];
 
   for (genvar cb = 0; cb < 4; cb++) begin : g_state
     assign cb_occupancy[6*cb +: 6] = occupancy[cb];
@@ -228,19 +272,19 @@ module pku_cmd_unit
 
   // Streams in flight, with the buffer of each operation in issue order
   logic [FLIGHT_BITS-1:0]  stream_flight [3];
+  logic [READING_BITS-1:0] stream_reading [2];
+  logic [POINTER_BITS-1:0] stream_read_head [2];
   logic [1:0]              stream_staged [2];
   logic [1:0]              stream_cb [3][RING_DEPTH];
   logic                    stream_transposed [2][RING_DEPTH];
   logic [POINTER_BITS-1:0] stream_head [3];
   logic [POINTER_BITS-1:0] stream_tail [3];
 
-  // Number the unpack operations of each buffer in issue order
+  // Count the unpack operations of each buffer as they issue and complete
   // The two operands finish their tiles independently, but occupancy only
-  // counts tiles, so a completion is counted only when every unpack issued
-  // before it on the buffer has completed. Otherwise the freed count would
-  // point a pack or a NoC refill at a slot that is still being read. A
-  // CBn_CONF write leaves the numbers alone, so that they stay paired with
-  // the operations in flight.
+  // counts tiles, so a completion is counted only when every unpack that
+  // arrived before it on the buffer has completed. Otherwise the freed count
+  // would point a pack or a NoC refill at a slot that is still being read.
   logic [SEQUENCE_BITS-1:0] unpack_issued [4];
   logic [SEQUENCE_BITS-1:0] unpack_freed [4];
   logic [SEQUENCE_BITS-1:0] stream_sequence [2][RING_DEPTH];
@@ -260,35 +304,6 @@ module pku_cmd_unit
 
   assign event_room = (EVENT_SUM_BITS'(reserved) + EVENT_SUM_BITS'(event_count)) < EVENT_SUM_BITS'(EVENT_FIFO_DEPTH);
 
-  // Order the unpack operations of each buffer by arrival
-  // Operand A and B share a buffer's read slot, so the operation that
-  // arrived first takes the first tile whichever stream it belongs to.
-  localparam int ORDER_DEPTH = 2 * OP_QUEUE_DEPTH;
-
-  logic [3:0] order_valid;
-  logic [3:0] order_next;
-  logic [3:0] order_pop;
-
-  for (genvar cb = 0; cb < 4; cb++) begin : g_order
-    logic order_head;
-
-    pku_skid_fifo #(
-      .WIDTH(1),
-      .DEPTH(ORDER_DEPTH)
-    ) u_order (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .push     (op_take & (ptr_in_op_kind[1] == 1'b0) & (ptr_in_op_cb == 2'(cb))),
-      .push_data(ptr_in_op_kind[0]),
-      .pop_valid(order_valid[cb]),
-      .pop_ready(order_pop[cb]),
-      .pop_data (order_head),
-      .count    ()
-    );
-
-    assign order_next[cb] = order_head;
-  end
-
   // Offer issue to one stream per cycle in turn
   logic [1:0] turn;
   logic       turn_valid;
@@ -296,6 +311,11 @@ module pku_cmd_unit
   logic       turn_transpose;
   logic       turn_credit;
   logic       turn_room;
+  logic [SEQUENCE_BITS-1:0] turn_sequence;
+  logic [4:0]               turn_slot;
+  logic [SEQUENCE_BITS-1:0] turn_behind;
+  logic [5:0]               turn_slot_sum;
+  logic [SEQUENCE_BITS-1:0] turn_ahead;
   logic       issue_now;
   logic [6:0] pack_need;
 
@@ -310,35 +330,63 @@ module pku_cmd_unit
   assign turn_valid = queue_valid[turn];
   assign turn_cb = queue_head[turn][1:0];
   assign turn_transpose = queue_head[turn][2] & (turn != 2'd2);
+  assign turn_sequence = queue_head[turn][3 +: SEQUENCE_BITS];
+  assign turn_behind = SEQUENCE_BITS'(turn_sequence - unissued_oldest[turn_cb]);
+  assign turn_slot_sum = {1'b0, read_slot[turn_cb]} + 6'(turn_behind);
+  assign turn_slot = (turn_slot_sum >= depth[turn_cb]) ? 5'(turn_slot_sum - depth[turn_cb]) : 5'(turn_slot_sum);
   assign pack_need = {1'b0, occupancy[turn_cb]} + {5'd0, pack_flight[turn_cb]};
 
   always_comb begin
     if (turn == 2'd2) begin
       turn_credit = {1'b0, depth[turn_cb]} > pack_need;
     end else begin
-      turn_credit = occupancy[turn_cb] > 6'(unpack_flight[turn_cb]);
+      turn_credit = occupancy[turn_cb] > 6'(turn_ahead);
     end
   end
 
-  logic turn_in_order;
-
-  assign turn_in_order = (turn == 2'd2) | (order_valid[turn_cb] & (order_next[turn_cb] == turn[0]));
   always_comb begin
     if (turn == 2'd2) begin
       turn_room = stream_flight[2] != FLIGHT_BITS'(PACK_FLIGHT);
     end else begin
-      turn_room = (stream_flight[turn] != FLIGHT_BITS'(UNPACK_FLIGHT))
+      turn_room = (stream_reading[turn[0]] != READING_BITS'(UNPACK_FLIGHT))
+                & (stream_flight[turn] != FLIGHT_BITS'(UNPACK_RING))
                 & !(turn_transpose & (stream_staged[turn[0]] == 2'(STAGED_FLIGHT)));
     end
   end
 
-  assign issue_now = turn_valid & turn_credit & turn_in_order & turn_room & event_room;
+  assign issue_now = turn_valid & turn_credit & turn_room & event_room;
+
+  // Step the oldest unissued number past issued operations
+  always_comb begin
+    for (int cb = 0; cb < 4; cb++) begin
+      unissued_next[cb] = unissued_ahead[cb];
+      if (issue_now && (turn != 2'd2) && (turn_cb == 2'(cb))) begin
+        unissued_next[cb][turn_behind[$clog2(AHEAD)-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int cb = 0; cb < 4; cb++) begin
+        unissued_oldest[cb] <= '0;
+        unissued_ahead[cb] <= '0;
+      end
+    end else begin
+      for (int cb = 0; cb < 4; cb++) begin
+        if (unissued_next[cb][0]) begin
+          unissued_oldest[cb] <= unissued_oldest[cb] + SEQUENCE_BITS'(1);
+          unissued_ahead[cb] <= unissued_next[cb] >> 1;
+        end else begin
+          unissued_ahead[cb] <= unissued_next[cb];
+        end
+      end
+    end
+  end
 
   always_comb begin
     queue_pop = '0;
     queue_pop[turn] = issue_now;
-    order_pop = '0;
-    order_pop[turn_cb] = issue_now & (turn != 2'd2);
   end
 
   // Serve one completion per cycle, unpacks of a buffer in slot order
@@ -377,6 +425,13 @@ module pku_cmd_unit
   logic       taken_valid;
   logic [1:0] taken_stream;
   logic [1:0] taken_cb;
+
+  // Measure the distance from the oldest tile that the occupancy still counts,
+  // since a completion reaches the occupancy a cycle after the freed count
+  logic freeing_turn_cb;
+
+  assign freeing_turn_cb = taken_valid & (taken_cb == turn_cb) & (taken_stream != 2'd2);
+  assign turn_ahead = SEQUENCE_BITS'(turn_sequence - unpack_freed[turn_cb] + SEQUENCE_BITS'(freeing_turn_cb));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -446,6 +501,10 @@ module pku_cmd_unit
       end
       stream_staged[0] <= '0;
       stream_staged[1] <= '0;
+      stream_reading[0] <= '0;
+      stream_reading[1] <= '0;
+      stream_read_head[0] <= '0;
+      stream_read_head[1] <= '0;
     end else begin
       reserved <= reserved + EVENT_COUNT_BITS'(issue_now) - EVENT_COUNT_BITS'(taken_valid);
 
@@ -467,7 +526,7 @@ module pku_cmd_unit
           write_slot[cb] <= '0;
         end else begin
           occupancy[cb] <= occupancy[cb] + change;
-          if (issue_now && (turn_cb == 2'(cb)) && (turn != 2'd2)) begin
+          if (unissued_next[cb][0]) begin
             read_slot[cb] <= (read_slot[cb] >= depth_slot) ? 5'd0 : read_slot[cb] + 5'd1;
           end
           if (issue_now && (turn_cb == 2'(cb)) && (turn == 2'd2)) begin
@@ -504,13 +563,17 @@ module pku_cmd_unit
         end
       end
 
-      // Count the transposed operations of each operand
+      // Count the operations of each operand still being read, and the transposed ones
       for (int stream = 0; stream < 2; stream++) begin
         logic issued;
-        logic finished;
-        issued = issue_now && (turn == 2'(stream)) && turn_transpose;
-        finished = done_now && (done_stream == 2'(stream)) && stream_transposed[stream][stream_head[stream][RING_BITS-1:0]];
-        stream_staged[stream] <= stream_staged[stream] + (issued ? 2'd1 : 2'd0) - (finished ? 2'd1 : 2'd0);
+        logic issued_staged;
+        logic read_staged;
+        issued = issue_now && (turn == 2'(stream));
+        issued_staged = issued && turn_transpose;
+        read_staged = done_arrive[stream] && stream_transposed[stream][stream_read_head[stream][RING_BITS-1:0]];
+        stream_reading[stream] <= stream_reading[stream] + READING_BITS'(issued) - READING_BITS'(done_arrive[stream]);
+        stream_read_head[stream] <= stream_read_head[stream] + POINTER_BITS'(done_arrive[stream]);
+        stream_staged[stream] <= stream_staged[stream] + (issued_staged ? 2'd1 : 2'd0) - (read_staged ? 2'd1 : 2'd0);
       end
     end
   end
@@ -529,7 +592,7 @@ module pku_cmd_unit
       end
       if (stream < 2) begin
         if (issue_now && (turn == 2'(stream)) && (stream_tail[stream] == next_head)) begin
-          head_sequence[stream] <= unpack_issued[turn_cb];
+          head_sequence[stream] <= turn_sequence;
         end else begin
           head_sequence[stream] <= stream_sequence[stream][next_head[RING_BITS-1:0]];
         end
@@ -542,7 +605,7 @@ module pku_cmd_unit
       stream_cb[turn][stream_tail[turn][RING_BITS-1:0]] <= turn_cb;
       if (turn != 2'd2) begin
         stream_transposed[turn[0]][stream_tail[turn][RING_BITS-1:0]] <= turn_transpose;
-        stream_sequence[turn[0]][stream_tail[turn][RING_BITS-1:0]] <= unpack_issued[turn_cb];
+        stream_sequence[turn[0]][stream_tail[turn][RING_BITS-1:0]] <= turn_sequence;
       end
     end
   end
@@ -571,7 +634,7 @@ module pku_cmd_unit
       captured_format <= cb_format[3*turn_cb +: 3];
       captured_base <= cb_base[9*turn_cb +: 9];
       captured_stride <= cb_stride[5*turn_cb +: 5];
-      captured_slot <= (turn == 2'd2) ? write_slot[turn_cb] : read_slot[turn_cb];
+      captured_slot <= (turn == 2'd2) ? write_slot[turn_cb] : turn_slot;
     end
   end
 
@@ -611,6 +674,10 @@ module pku_cmd_unit
       assert (reserved <= EVENT_COUNT_BITS'(EVENT_FIFO_DEPTH)) else $error("more events reserved than the FIFO holds");
       for (int stream = 0; stream < 3; stream++) begin
         assert (!(done_arrive[stream] && (stream_flight[stream] == '0))) else $error("stream %0d done with nothing in flight", stream);
+        if (stream < 2) begin
+          assert (!(done_arrive[stream] && (stream_reading[stream] == '0)))
+            else $error("stream %0d read its last word with nothing being read", stream);
+        end
       end
       for (int cb = 0; cb < 4; cb++) begin
         assert (BUFFER_FLIGHT_BITS'(unpack_issued[cb] - unpack_freed[cb])
@@ -626,7 +693,7 @@ module pku_cmd_unit
       assert (int'(reserved) + int'(event_count) <= EVENT_FIFO_DEPTH)
         else $error("%0d events reserved or waiting, more than the FIFO holds", int'(reserved) + int'(event_count));
       for (int stream = 0; stream < 3; stream++) begin
-        assert (int'(stream_flight[stream]) <= ((stream == 2) ? PACK_FLIGHT : UNPACK_FLIGHT))
+        assert (int'(stream_flight[stream]) <= ((stream == 2) ? PACK_FLIGHT : UNPACK_RING))
           else $error("stream %0d has %0d operations in flight", stream, stream_flight[stream]);
         assert (POINTER_BITS'(stream_tail[stream] - stream_head[stream]) == POINTER_BITS'(stream_flight[stream]))
           else $error("stream %0d ring pointers out of step with its flight count", stream);
@@ -634,6 +701,10 @@ module pku_cmd_unit
           else $error("stream %0d has more completions than operations in flight", stream);
       end
       for (int stream = 0; stream < 2; stream++) begin
+        assert (int'(stream_reading[stream]) <= UNPACK_FLIGHT)
+          else $error("operand %0d reads %0d operations at once", stream, stream_reading[stream]);
+        assert (POINTER_BITS'(stream_tail[stream] - stream_read_head[stream]) == POINTER_BITS'(stream_reading[stream]))
+          else $error("operand %0d read pointer out of step with its count", stream);
         assert (int'(stream_staged[stream]) <= STAGED_FLIGHT)
           else $error("operand %0d has %0d transposed operations in flight", stream, stream_staged[stream]);
       end

@@ -13,7 +13,7 @@ package pku_pkg;
   // Queue and FIFO depths
   localparam int OP_QUEUE_DEPTH = 4;
   localparam int UPDATE_QUEUE_DEPTH = 4;
-  localparam int EVENT_FIFO_DEPTH = 10;
+  localparam int EVENT_FIFO_DEPTH = 18;
   localparam int NOC_INPUT_DEPTH = 2;
   localparam int NOC_OUTPUT_DEPTH = 4;
   localparam int ROTATION_QUEUE_DEPTH = 4;

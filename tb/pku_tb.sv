@@ -504,6 +504,9 @@ module pku_tb;
   int eng_rewrite [4];
   int eng_style = 0;
   int eng_transpose = 0;
+  // Packed tiles read back through the NoC, one in this many (0: none); the others are popped unread
+  int eng_drain_every = 1;
+  int eng_drain_count = 0;
   int eng_limit [3];
   int eng_quota [3];
   bit eng_send = 1'b0;
@@ -2124,7 +2127,11 @@ module pku_tb;
       if (drain_q.size() == 0 || noc_q.size() > NOC_SHARE)
         continue;
       d = drain_q.pop_front();
-      d.last_tag = noc_read_tile(d.cb, d.slot);
+      if (eng_drain_every != 0 && eng_drain_count % eng_drain_every == 0)
+        d.last_tag = noc_read_tile(d.cb, d.slot);
+      else
+        d.last_tag = 0;
+      eng_drain_count++;
       pop_q.push_back(d);
     end
   endtask
@@ -2189,6 +2196,8 @@ module pku_tb;
       eng_avail[cb] = 0;
       free_q[cb].delete();
     end
+    eng_drain_every = 1;
+    eng_drain_count = 0;
     for (int s = 0; s < 3; s++) begin
       eng_limit[s] = 2;
       eng_quota[s] = -1;
@@ -2580,8 +2589,8 @@ module pku_tb;
     eng_defaults();
     eng_transpose = window_transpose(FAMILY_MIXED, index);
     eng_style = rand_range(0, 1);
-    eng_limit[0] = 4;
-    eng_limit[1] = 4;
+    eng_limit[0] = 6;
+    eng_limit[1] = 6;
     eng_limit[2] = 3;
 
     // Draw the formats of every phase
@@ -2668,6 +2677,8 @@ module pku_tb;
     bit layout [3];
     int pref [3];
     int depth [3];
+    int region_words [3] = '{128, 128, 128};
+    int region_base [3] = '{0, 128, 256};
     int shared_owner;
     bit pack_layout;
     longint t0;
@@ -2686,9 +2697,15 @@ module pku_tb;
     eng_defaults();
     eng_transpose = window_transpose(family, index);
     eng_style = rand_range(0, 1);
-    eng_limit[0] = 4;
-    eng_limit[1] = 4;
+    eng_limit[0] = 6;
+    eng_limit[1] = 6;
     eng_limit[2] = 3;
+
+    // Pop packed tiles unread, because the NoC gets only the bank cycles that
+    // the streams leave, which do not drain a tile every 32 cycles, and the
+    // steady state needs room in the destination. The mixed windows and the
+    // other runs read packed tiles back.
+    eng_drain_every = 0;
 
     // Draw the sources: one for each operand and one shared, in 64-word regions
     for (int cb = 0; cb < 3; cb++) begin
@@ -2696,21 +2713,24 @@ module pku_tb;
       layout[cb] = chance(50);
       pref[cb] = rand_range(1, 3);
     end
-    depth[0] = 4;
-    depth[1] = 4;
-    depth[2] = 64 / tile_words(noc_class(fmt[2]));
-    if (depth[2] > 8)
-      depth[2] = 8;
+    // Give every source eight tiles where its 128-word region holds them, and pack
+    // the rest, since each operand can have four operations in flight and its
+    // slots return only after their events
+    for (int cb = 0; cb < 3; cb++) begin
+      depth[cb] = region_words[cb] / tile_words(noc_class(fmt[cb]));
+      if (depth[cb] > region_words[cb] / 16)
+        depth[cb] = region_words[cb] / 16;
+    end
     shared_owner = chance(50) ? 3 : 2;
     pack_layout = chance(50);
 
     // Set up the buffers
     note($sformatf("%s: seed %0d, buffers, pack stride %0d", what, window_seed, pack_stride));
     for (int cb = 0; cb < 3; cb++) begin
-      set_buffer(cb, fmt[cb], layout[cb], depth[cb], tile_words(noc_class(fmt[cb])), 64 * cb);
+      set_buffer(cb, fmt[cb], layout[cb], depth[cb], tile_words(noc_class(fmt[cb])), region_base[cb]);
       eng_unpack_source(cb, (cb == 2) ? shared_owner : cb, pref[cb], 0);
     end
-    set_buffer(3, 4, pack_layout, 320 / pack_stride, pack_stride, 192);
+    set_buffer(3, 4, pack_layout, 128 / pack_stride, pack_stride, 384);
     eng_pack_dest(3, 1);
     mix = $sformatf("transposed %0d%%; A %s, B %s, %s for %s (weights %0d/%0d/%0d); pack %s", eng_transpose,
                     source_desc(0), source_desc(1), source_desc(2), owner_name(shared_owner), pref[0], pref[1],
@@ -2722,10 +2742,12 @@ module pku_tb;
     `WAIT_UNTIL(eng_pushed[0] >= depth[0] && eng_pushed[1] >= depth[1] && eng_pushed[2] >= depth[2], 4000,
                 {what, " fill"})
 
-    // Start the streams and let them reach the rate
+    // Start the streams and let them reach the rate. An operation issues
+    // three tiles ahead of its output only once the stream has run for that
+    // long, so the window opens after five tiles on each operand.
     rows0 = '{u_rows[0], u_rows[1], p_rows};
     eng_send = 1'b1;
-    `WAIT_UNTIL(u_rows[0] >= rows0[0] + 64 && u_rows[1] >= rows0[1] + 64 && p_rows >= rows0[2] + 64, 1000,
+    `WAIT_UNTIL(u_rows[0] >= rows0[0] + 160 && u_rows[1] >= rows0[1] + 160 && p_rows >= rows0[2] + 64, 1000,
                 {what, " start"})
 
     // Measure the window
