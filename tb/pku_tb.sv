@@ -2699,7 +2699,7 @@ module pku_tb;
     eng_style = rand_range(0, 1);
     eng_limit[0] = 6;
     eng_limit[1] = 6;
-    eng_limit[2] = 3;
+    eng_limit[2] = 4;
 
     // Pop packed tiles unread, because the NoC gets only the bank cycles that
     // the streams leave, which do not drain a tile every 32 cycles, and the

@@ -27,14 +27,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a portrait core for the target utilization on the site and track grid
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$grid_x * round(sqrt($core_area / $aspect) / $grid_x)}]
-set core_height [expr {$grid_y * round($core_area / $core_width / $grid_y)}]
+# Take the frozen core, or size a portrait core for the target utilization on the site and track grid
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width [expr {$grid_x * round(sqrt($core_area / $aspect) / $grid_x)}]
+  set core_height [expr {$grid_y * round($core_area / $core_width / $grid_y)}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% of the core" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -9,7 +9,12 @@ set block_lefs {}
 set block_libs {}
 
 # Floorplan
+# The outline is frozen at the size that release 1.0's synthesis gave at the
+# target utilization, because the die-area goal holds it and the top places
+# it. Later RTL is sized into it, and the utilization check reports the
+# difference.
 set utilization 0.54
+set core_size {81.216 116.640}
 set aspect 1.42
 set core_margin 1.08
 set grid_x 0.432
