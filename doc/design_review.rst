@@ -159,9 +159,15 @@ and the specification alone.
        seeds 1 to 60 from 18.772 to 16.516 cycles a tile. A tile still waits
        about 20 cycles where its operand's staging slots are both full
        while the other operand's tile takes the rotator (seeds 4 and 5,
-       16.280). **Open.**
+       16.280). Closed in release 2.0 by the frame plan of the section
+       "Bank schedule": each operand rotates its own tiles in its own half
+       of a 32-cycle superframe, its tiles start in a fixed cycle, and four
+       operations in flight give a tile behind plain ones three tiles of
+       lead. The worst of 960 steady windows (seeds 1 to 60) reads 16.000,
+       against 19.069 before (runs bench-windows-1 and bank-plan-1).
      - bench run ``ordering`` prints ``transposed_gap_cycles``; the
-       workload run at seeds 2 to 60, by hand (run bench-tput-2)
+       workload run's 16 steady windows at every seed; the plan's
+       assertion in the operand streams (run bank-plan-1)
    * - T3. The figure of 32 cycles for a transposed tile under full load
        holds only when successive MXFP8 pack tiles start on alternating
        banks. With an even pack stride the rotation can need 64.
@@ -216,7 +222,10 @@ and its lost rows were worked back to the bank allocation.
        the held write takes its bank in that next cycle. The steady state
        reads 16.000 at seed 1. Changes of the rotation's bank choice alone
        met 16.000 at seed 1 but slowed the other seeds, so they were not
-       taken.
+       taken. Closed in release 2.0: no user takes another's bank cycle,
+       because each frame cycle has a fixed owner and pack writes only in
+       frame cycle 1. The steady and even-stride windows read 16.000 at
+       seeds 1 to 60 (run bank-plan-1).
      - bench run ``workload`` prints ``unpack_cycles_per_tile``; the pack
        row bound is checked by an assertion in every run
    * - T8. A push update accepted before a write of ``CBn_CONF`` to its
@@ -287,7 +296,10 @@ cases by script.
      - An operation counts against its stream's four in flight, and its
        staging slot, until its own last read. Events and occupancy keep
        slot order.
-     - steady windows of the workload run with a shared source buffer
+     - steady windows of the workload run (a late step would lose a tile
+       start there) with a shared source buffer
+       (run bank-plan-1, which also numbers operations at arrival so that
+       the other operand's waiting operation does not hold the issue)
    * - B4. Where a plain MXFP4 tile keeps its scale words was not given.
        In the word buffers four words are held at once, and in the
        transposed tile's scale register a following transposed tile
@@ -296,7 +308,8 @@ cases by script.
      - The lane's own scale register holds one scale word, each word
        buffer keeps its word's eight scales, and data word 0 takes its
        scales from word 5 as both load.
-     - bench runs ``formats`` and ``workload`` with MXFP4 sources
+     - bench runs ``formats``, ``credits`` and ``workload`` with MXFP4
+       sources, seeds 1 to 60
    * - B5. A row offered after a gap waits up to three cycles for its frame
        cycle, so it reaches its bank up to 11 cycles after it was first
        offered, where the requirement counts 8 cycles from the east pins.
@@ -306,8 +319,9 @@ cases by script.
        holds its register until then. The wait after a gap is at most three
        cycles and is stated in the interface page. Rows sent back to back
        never wait.
-     - bench checks ``me_pack_ready`` high through a back-to-back pack; the
-       bound assertion counts from the transfer
+     - bench checks ``me_pack_ready`` against the frame cycle of the next
+       row and high through a back-to-back pack; the bound assertion counts
+       from the transfer
    * - B6. A stride of 6 is allowed for an MXFP4 buffer, and a pack into it
        writes 10 words over the next tile.
      - medium
@@ -328,15 +342,16 @@ cases by script.
        an unpack event, the order of pack, operands and NoC on one bank, and
        the sections "RTL freeze" and "Release".
      - low
-     - Updated from the new plan and measured where the plan does not fix
-       them.
+     - The tables and sections are updated. The rows not yet taken at an
+       unpack event are measured again.
      - bench event checks
    * - B9. The rotation margins were given as 4 and 5 cycles for both
        operands. Row pairs are read in A's even and B's odd cycles, so A has
        3 and 7 and B 4 and 6.
      - low
      - The specification gives each operand's margins.
-     - steady windows of the workload run
+     - steady windows of the workload run (a late step would lose a tile
+       start there)
    * - B10. A partial pack word (2 lanes, or a gap) was said to give old or
        new data to a NoC read.
      - low

@@ -188,7 +188,8 @@ Any format, transposed          11
 ==============================  ===========================
 
 These bounds are reached when the operand's ready is low near the end of the
-tile. With ready held high they are 7, 13, 25 and 7 rows.
+tile. With ready held high, the bench's runs at seeds 1 to 6 saw at most 6,
+10, 23 and 7 rows (run bank-plan-1).
 
 The block holds at most eighteen events that are not yet taken, one for every
 operation in flight, and it issues no operation while that many are waiting.

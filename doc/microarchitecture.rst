@@ -83,6 +83,7 @@ Port                              Dir  Width  Used   Meaning
 ``cmd_load_valid``                in   2      d+3    Load an unpack lane
 ``cmd_load_stage``                in   2      d+3    Load a row pair from staging instead of a bank word
 ``cmd_load_bank``                 in   2      d+3    Bank of the first word
+``cmd_load_data``                 in   2      d+3    The first word is a data word, 0 for an MXFP4 scale word alone
 ``cmd_load_buffer``               in   4      d+3    Word buffer (0 to 2) of the first word, each lane
 ``cmd_load_second``               in   2      d+3    The other bank's word loads a second buffer
 ``cmd_load_second_buffer``        in   4      d+3    Word buffer of the second word, each lane
@@ -206,12 +207,14 @@ e+5    The sequencer sees the registered transfer and frees the row's credit
 
 A BF16 word holds 2 rows, an FP8 word 4 and an MXFP4 word 8. A BF16 read
 loads words ``2j`` and ``2j+1`` into two buffers, and an FP8 read loads one
-word. An MXFP4 tile is read as data word 0 with scale word 5, data word 1
-with scale word 4, then data words 2 and 3. Each data word keeps its eight
+word. An MXFP4 tile is read as data word 0 with scale word 5, data word 1,
+scale word 4 alone, then data words 2 and 3. Each data word keeps its eight
 scales as it loads. Data word 0 takes them from the scale word that loads
-with it, and data word 1 from the scale register, which still holds word 5
-in that cycle, so the next tile's scale word can load while the last rows
-are still converting. A buffer may be reloaded in the cycle that converts
+with it, and the others from the scale register, so the next tile's scale
+word can load while the last rows are still converting. No data word loads
+in the cycle in which the register changes, since the flops behind
+different clock gates must not depend on the order of their edges in a
+simulation without delays. A buffer may be reloaded in the cycle that converts
 its last row.
 
 The first row of a tile is launched only in the operand's start cycle of

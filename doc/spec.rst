@@ -134,7 +134,7 @@ significant end. An MXFP4 tile's 32 scales are stored in every slice, because
 every slice needs the scale of each row it converts. The scale word of rows 0
 to 15 (word 5) lies in the bank that data word 0 does not use, and that of
 rows 16 to 31 (word 4) in the bank of data word 0, so that data word 0 loads
-together with its scales and data word 1 together with the next scale word.
+together with its scales.
 An MXFP8 tile is packed and drained, and read as E4M3 without its scales, so
 its scales are stored once, and the NoC unit gathers 32 bits from each slice
 for the scale beat. Slice ``s`` writes its scale word in the same
@@ -348,13 +348,15 @@ Plain reads
 In its cycle an operand reads up to two words, one from each bank. A BF16
 tile reads two consecutive words (four rows) in every frame, FP8 one word
 (four rows), and MXFP4 reads data word 0 with scale word 5 (rows 0 to 15),
-data word 1 with scale word 4 (rows 16 to 31), then data words 2 and 3. A
-plain BF16 or FP8 tile therefore takes its operand's cycle in every frame of
-its 32 cycles. The unpack lane keeps an MXFP4 scale word in a scale register
-of its own, not in a word buffer, and each word buffer keeps the eight scales
-of its word as it loads. Data word 0 takes its scales from word 5 as both
-load, and data word 1 from the register, which still holds word 5 in the
-cycle in which word 4 replaces it.
+then data word 1, scale word 4 (rows 16 to 31) alone, and data words 2 and 3.
+A plain BF16 or FP8 tile therefore takes its operand's cycle in every frame
+of its 32 cycles, and an MXFP4 tile five of them. The unpack lane keeps an
+MXFP4 scale word in a scale register of its own, not in a word buffer, and
+each word buffer keeps the eight scales of its word as it loads. Data word 0
+takes its scales from word 5 as both load, and the other data words take
+theirs from the register. Word 4 loads in a cycle of its own, so that no
+word takes its scales from the register in the cycle in which the register
+changes.
 
 Tiles of operand A begin in superframe cycle 29 and tiles of operand B in
 cycle 13. Row ``r`` of a tile leaves the sequencer in its start cycle plus

@@ -27,6 +27,7 @@ module pku_operand_stream
   output logic        load_valid,
   output logic        load_stage,
   output logic        load_bank,
+  output logic        load_data,
   output logic [1:0]  load_buffer,
   output logic        load_second,
   output logic [1:0]  load_second_buffer,
@@ -88,9 +89,11 @@ module pku_operand_stream
 
   // Pick the next read of the operation at the read pointer
   // BF16 reads words 2j and 2j+1 together, FP8 one word, and MXFP4 reads
-  // data word 0 with the scale word of rows 0 to 15 (word 5), data word 1
-  // with that of rows 16 to 31 (word 4), then data words 2 and 3. Each
-  // pair lies in the two banks.
+  // data word 0 with the scale word of rows 0 to 15 (word 5), data word 1,
+  // the scale word of rows 16 to 31 (word 4) alone, then data words 2 and
+  // 3. Each pair lies in the two banks. Word 4 loads in a cycle of its own,
+  // because data word 1 still takes its scales from word 5 in the lane's
+  // scale register.
   logic       read_active;
   logic       read_staged;
   logic [2:0] read_format;
@@ -101,6 +104,8 @@ module pku_operand_stream
   logic       read_last;
   logic       read_pair;
   logic       read_scale_word;
+  logic       read_scale_only;
+  logic       read_data_word;
   logic [8:0] first_address;
   logic [8:0] second_address;
   logic [3:0] read_rows_each;
@@ -114,16 +119,38 @@ module pku_operand_stream
   assign read_format = op_format[read_pointer];
   assign read_mx = read_format == FORMAT_MXFP4;
   assign read_fp8 = is_fp8(read_format);
-  assign read_last_index = read_staged ? 4'd15 : (read_mx ? 4'd3 : 4'd7);
+  assign read_last_index = read_staged ? 4'd15 : (read_mx ? 4'd4 : 4'd7);
   assign read_last = read_index == read_last_index;
   assign read_pair = !read_staged & !read_mx & !read_fp8;
-  assign read_scale_word = !read_staged & read_mx & (read_index[3:1] == 3'd0);
+  assign read_scale_word = !read_staged & read_mx & ((read_index == 4'd0) | (read_index == 4'd2));
+  assign read_scale_only = !read_staged & read_mx & (read_index == 4'd2);
+  assign read_data_word = !read_scale_only;
   assign read_rows_each = read_mx ? 4'd8 : (read_fp8 ? 4'd4 : 4'd2);
 
   always_comb begin
     if (read_mx) begin
-      first_address = op_start[read_pointer] + {5'd0, read_index};
-      second_address = op_start[read_pointer] + (read_index[0] ? 9'd4 : 9'd5);
+      case (read_index)
+        4'd0: begin
+          first_address = op_start[read_pointer];
+          second_address = op_start[read_pointer] + 9'd5;
+        end
+        4'd1: begin
+          first_address = op_start[read_pointer] + 9'd1;
+          second_address = first_address;
+        end
+        4'd2: begin
+          first_address = op_start[read_pointer] + 9'd4;
+          second_address = first_address;
+        end
+        4'd3: begin
+          first_address = op_start[read_pointer] + 9'd2;
+          second_address = first_address;
+        end
+        default: begin
+          first_address = op_start[read_pointer] + 9'd3;
+          second_address = first_address;
+        end
+      endcase
     end else if (read_fp8) begin
       first_address = op_start[read_pointer] + {5'd0, read_index};
       second_address = first_address + 9'd1;
@@ -142,12 +169,12 @@ module pku_operand_stream
 
   assign first_free = buffer_free(fill_buffer);
   assign second_free = buffer_free(fill_second);
-  assign read_ready = read_active & first_free & (!read_pair | second_free);
+  assign read_ready = read_active & (read_scale_only | first_free) & (!read_pair | second_free);
 
   // Read bank words, or staging row pairs once the rotation has filled the slot
   assign read_want = read_ready & !read_staged;
   assign read_bank = first_address[0];
-  assign read_two = read_pair | read_scale_word;
+  assign read_two = read_pair | (read_scale_word & !read_scale_only);
   always_comb begin
     read_rows = '0;
     read_rows[8*first_address[0] +: 8] = first_address[8:1];
@@ -172,13 +199,14 @@ module pku_operand_stream
 
   always_ff @(posedge clk) begin
     load_stage <= read_staged;
-    load_bank <= first_address[0];
+    load_bank <= first_address[0] ^ read_scale_only;
+    load_data <= read_data_word;
     load_buffer <= fill_buffer;
     load_second <= read_pair;
     load_second_buffer <= fill_second;
     load_scale <= read_scale_word;
-    load_scale_half <= read_index[0];
-    load_bypass <= read_scale_word & !read_index[0];
+    load_scale_half <= read_mx & ((read_index == 4'd1) | (read_index == 4'd4));
+    load_bypass <= read_scale_word & !read_scale_only;
   end
 
   // Emit from the operation at the head
@@ -282,7 +310,7 @@ module pku_operand_stream
 
       settling <= '0;
       for (int buffer = 0; buffer < LANE_BUFFERS; buffer++) begin
-        if (read_taken && (fill_buffer == 2'(buffer))) begin
+        if (read_taken && read_data_word && (fill_buffer == 2'(buffer))) begin
           rows_left[buffer] <= read_rows_each;
           settling[buffer] <= 1'b1;
         end else if (read_taken && read_pair && (fill_second == 2'(buffer))) begin
@@ -292,7 +320,7 @@ module pku_operand_stream
           rows_left[buffer] <= rows_left[buffer] - 4'd1;
         end
       end
-      if (read_taken) begin
+      if (read_taken && read_data_word) begin
         fill_buffer <= read_pair ? next_buffer(fill_second) : fill_second;
       end
       if (lane_emit && (rows_left[drain_buffer] == 4'd1)) begin

@@ -40,6 +40,7 @@ module pku_sequencer
   output logic [1:0]  cmd_load_valid,
   output logic [1:0]  cmd_load_stage,
   output logic [1:0]  cmd_load_bank,
+  output logic [1:0]  cmd_load_data,
   output logic [1:0]  cmd_load_scale,
   output logic [3:0]  cmd_load_buffer,
   output logic [1:0]  cmd_load_second,
@@ -144,6 +145,7 @@ module pku_sequencer
   logic [1:0]  load_valid;
   logic [1:0]  load_stage;
   logic [1:0]  load_bank;
+  logic [1:0]  load_data;
   logic [3:0]  load_buffer;
   logic [1:0]  load_second;
   logic [3:0]  load_second_buffer;
@@ -186,6 +188,7 @@ module pku_sequencer
       .load_valid        (load_valid[operand]),
       .load_stage        (load_stage[operand]),
       .load_bank         (load_bank[operand]),
+      .load_data         (load_data[operand]),
       .load_buffer       (load_buffer[2*operand +: 2]),
       .load_second       (load_second[operand]),
       .load_second_buffer(load_second_buffer[2*operand +: 2]),
@@ -406,6 +409,7 @@ module pku_sequencer
     cmd_transpose_mode <= transpose_mode;
     cmd_load_stage <= load_stage;
     cmd_load_bank <= load_bank;
+    cmd_load_data <= load_data;
     cmd_load_scale <= load_scale;
     cmd_load_buffer <= load_buffer;
     cmd_load_second <= load_second;

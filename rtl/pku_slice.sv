@@ -21,6 +21,7 @@ module pku_slice
   input  logic [1:0]   cmd_load_valid,
   input  logic [1:0]   cmd_load_stage,
   input  logic [1:0]   cmd_load_bank,
+  input  logic [1:0]   cmd_load_data,
   input  logic [1:0]   cmd_load_scale,
   input  logic [3:0]   cmd_load_buffer,
   input  logic [1:0]   cmd_load_second,
@@ -106,6 +107,7 @@ module pku_slice
   logic [1:0]  load_valid;
   logic [1:0]  load_stage;
   logic [1:0]  load_bank;
+  logic [1:0]  load_data;
   logic [1:0]  load_scale;
   logic [3:0]  load_buffer;
   logic [1:0]  load_second;
@@ -184,6 +186,7 @@ module pku_slice
     transpose_mode <= cmd_transpose_mode;
     load_stage <= cmd_load_stage;
     load_bank <= cmd_load_bank;
+    load_data <= cmd_load_data;
     load_scale <= cmd_load_scale;
     load_buffer <= cmd_load_buffer;
     load_second <= cmd_load_second;
@@ -321,6 +324,7 @@ module pku_slice
       .load_valid     (load_valid[operand]),
       .load_stage     (load_stage[operand]),
       .load_bank      (load_bank[operand]),
+      .load_data      (load_data[operand]),
       .load_buffer    (load_buffer[2*operand +: 2]),
       .load_second    (load_second[operand]),
       .load_second_buffer(load_second_buffer[2*operand +: 2]),

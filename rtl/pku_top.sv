@@ -320,6 +320,7 @@ module pku_top
   logic [1:0]  cmd_load_valid;
   logic [1:0]  cmd_load_stage;
   logic [1:0]  cmd_load_bank;
+  logic [1:0]  cmd_load_data;
   logic [1:0]  cmd_load_scale;
   logic [3:0]  cmd_load_buffer;
   logic [1:0]  cmd_load_second;
@@ -383,6 +384,7 @@ module pku_top
     .cmd_load_valid         (cmd_load_valid),
     .cmd_load_stage         (cmd_load_stage),
     .cmd_load_bank          (cmd_load_bank),
+    .cmd_load_data          (cmd_load_data),
     .cmd_load_scale         (cmd_load_scale),
     .cmd_load_buffer        (cmd_load_buffer),
     .cmd_load_second        (cmd_load_second),
@@ -475,6 +477,7 @@ module pku_top
       .cmd_load_valid          (cmd_load_valid),
       .cmd_load_stage          (cmd_load_stage),
       .cmd_load_bank           (cmd_load_bank),
+      .cmd_load_data           (cmd_load_data),
       .cmd_load_scale          (cmd_load_scale),
       .cmd_load_buffer         (cmd_load_buffer),
       .cmd_load_second         (cmd_load_second),

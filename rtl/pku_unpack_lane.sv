@@ -9,6 +9,7 @@ module pku_unpack_lane
   input  logic         load_valid,
   input  logic         load_stage,
   input  logic         load_bank,
+  input  logic         load_data,
   input  logic [1:0]   load_buffer,
   input  logic         load_second,
   input  logic [1:0]   load_second_buffer,
@@ -49,8 +50,7 @@ module pku_unpack_lane
 
   // Take a data word's scales from the scale word loaded with it, or from the register
   // Data word 0 of an MXFP4 tile loads together with the scales of rows 0
-  // to 15, and data word 1 with those of rows 16 to 31 while it still
-  // needs rows 8 to 15 from the register.
+  // to 15, and the other data words take theirs from the register.
   logic [127:0] scale_source;
   logic [63:0]  load_scales;
 
@@ -66,7 +66,7 @@ module pku_unpack_lane
     logic take_first;
     logic take_second;
 
-    assign take_first = load_valid & (load_buffer == 2'(index));
+    assign take_first = load_valid & load_data & (load_buffer == 2'(index));
     assign take_second = load_valid & load_second & (load_second_buffer == 2'(index));
 
     pku_clock_gate u_buffer_gate (

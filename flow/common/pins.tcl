@@ -8,8 +8,10 @@ proc ports_matching {patterns} {
       continue
     }
     set name [$bterm getName]
+    # Take a pattern that names a port exactly as that port, since a bus bit
+    # such as scan_in[36] reads as a character set when matched as a glob
     foreach pattern $patterns {
-      if {[string match $pattern $name]} {
+      if {$pattern eq $name || [string match $pattern $name]} {
         lappend names $name
         break
       }
