@@ -176,9 +176,11 @@ module pku_operand_stream
   assign read_bank = first_address[0];
   assign read_two = read_pair | (read_scale_word & !read_scale_only);
   always_comb begin
-    read_rows = '0;
-    read_rows[8*first_address[0] +: 8] = first_address[8:1];
-    read_rows[8*(!first_address[0]) +: 8] = second_address[8:1];
+    if (first_address[0]) begin
+      read_rows = {first_address[8:1], second_address[8:1]};
+    end else begin
+      read_rows = {second_address[8:1], first_address[8:1]};
+    end
   end
   assign pair_want = read_ready & read_staged & slot_complete[op_slot[read_pointer]];
   assign pair_address = {OPERAND, op_slot[read_pointer], read_index};

@@ -12,7 +12,7 @@ module pku_rotation_control
   input  logic [8:0]  job_start,
   output logic [1:0]  want_step,
   output logic [1:0]  want_scale,
-  output logic [15:0] scale_rows [2],
+  output logic [31:0] scale_rows,
   input  logic        step_grant,
   input  logic        scale_grant,
   input  logic        grant_operand,
@@ -128,11 +128,8 @@ module pku_rotation_control
     assign low_address = start[operand] + 9'd5;
     assign high_address = start[operand] + 9'd4;
 
-    always_comb begin
-      scale_rows[operand] = '0;
-      scale_rows[operand][8*low_address[0] +: 8] = low_address[8:1];
-      scale_rows[operand][8*high_address[0] +: 8] = high_address[8:1];
-    end
+    assign scale_rows[16*operand +: 16] = low_address[0] ? {low_address[8:1], high_address[8:1]}
+                                                         : {high_address[8:1], low_address[8:1]};
   end
 
   always_ff @(posedge clk) begin

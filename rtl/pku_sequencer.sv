@@ -130,8 +130,6 @@ module pku_sequencer
   );
 
   // Operand streams, A then B
-  localparam logic [4:0] START_CYCLE [2] = '{5'd29, 5'd13};
-
   logic [1:0]  job_valid;
   logic [1:0]  job_slot;
   logic [1:0]  slot_complete [2];
@@ -165,7 +163,7 @@ module pku_sequencer
   for (genvar operand = 0; operand < 2; operand++) begin : g_operand
     pku_operand_stream #(
       .OPERAND    (1'(operand)),
-      .START_CYCLE(START_CYCLE[operand])
+      .START_CYCLE((operand == 0) ? 5'd29 : 5'd13)
     ) u_stream (
       .clk               (clk),
       .rst_n             (rst_n),
@@ -212,7 +210,7 @@ module pku_sequencer
   // Rotation
   logic [1:0]  rotation_want_step;
   logic [1:0]  rotation_want_scale;
-  logic [15:0] rotation_scale_rows [2];
+  logic [31:0] rotation_scale_rows;
   logic        step_grant;
   logic        scale_grant;
   logic        grant_operand;
@@ -354,7 +352,7 @@ module pku_sequencer
         end
         if (scale_grant) begin
           bank_op[3*bank +: 3] = BANK_READ;
-          bank_row[8*bank +: 8] = rotation_scale_rows[grant_operand][8*bank +: 8];
+          bank_row[8*bank +: 8] = rotation_scale_rows[16*grant_operand + 8*bank +: 8];
         end
         if (noc_grant && (noc_bank == 1'(bank))) begin
           bank_op[3*bank +: 3] = noc_write ? BANK_WRITE_NOC : BANK_READ;

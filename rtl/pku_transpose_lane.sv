@@ -85,7 +85,7 @@ module pku_transpose_lane
   );
 
   always_ff @(posedge scale_clk) begin
-    tile_scales <= {bank_data[128*(!load_bank) +: 128], bank_data[128*load_bank +: 128]};
+    tile_scales <= load_bank ? {bank_data[127:0], bank_data[255:128]} : bank_data;
   end
 
   // Load the block's words with the scales of its rows
@@ -102,7 +102,7 @@ module pku_transpose_lane
   );
 
   always_ff @(posedge block_clk) begin
-    block_words <= {bank_data[128*(!read_bank) +: 128], bank_data[128*read_bank +: 128]};
+    block_words <= read_bank ? {bank_data[127:0], bank_data[255:128]} : bank_data;
     block_scales <= tile_scales[32*read_block +: 32];
     block_half <= read_block[0];
   end

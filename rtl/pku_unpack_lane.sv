@@ -31,7 +31,7 @@ module pku_unpack_lane
   logic [127:0] second_word;
 
   assign first_word = load_stage ? stage_data : bank_data[128*load_bank +: 128];
-  assign second_word = bank_data[128*(!load_bank) +: 128];
+  assign second_word = load_bank ? bank_data[127:0] : bank_data[255:128];
 
   // Hold the scale word of an MXFP4 tile
   logic         scale_clk;

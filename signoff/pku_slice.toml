@@ -105,10 +105,5 @@ reason = "only a master that lowers cfg_req before it sees cfg_ack reaches this 
 
 [[coverage.exclude]]
 module = "pku_pack_control"
-text = ["assign ready_if_taken = (PACK_LANES == 4)"]
-reason = "PACK_LANES is 4 in pku_pkg and no instance overrides it, so the two-lane arm is never selected"
-
-[[coverage.exclude]]
-module = "pku_pack_control"
 text = ["for (int stage = 1; stage < LAND_DELAY; stage++) begin"]
 reason = "LAND_DELAY is 1 at four pack lanes, so the landing delay has no stage past the first and these loops are empty"

@@ -23,15 +23,17 @@ set macro_halo 2.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# Pins on the spine edge, west to east in data-flow order
+# Pins on the spine edge, west to east in data-flow order. The exponent pins sit beside the
+# math engine pins, because exp_slice starts at the pack input register, which the pack pins
+# pull to that end, and its one-cycle loop is the slice's tightest output path.
 set pin_edge top
 set pin_layers {M5 M3}
 set pin_groups {
   {noc_*}
   {cmd_*}
   {ck_core rst_core_n scan_en test_mode scan_in* scan_out*}
-  {exp_*}
   {rot_*}
+  {exp_*}
   {me_*}
 }
 
