@@ -2782,6 +2782,14 @@ module pku_tb;
       fail($sformatf("%s: %0d buffer register writes in the window", what, buffer_writes - writes0));
     if (ready_low != 0)
       fail($sformatf("%s: an operand ready was low in %0d cycles of the window", what, ready_low));
+
+    // Hold the rate that the specification claims for every steady window: one
+    // row per cycle on each operand, and at 4 lanes one pack row per cycle
+    if (rows1[0] - rows0[0] != WINDOW_CYCLES || rows1[1] - rows0[1] != WINDOW_CYCLES)
+      fail($sformatf("%s: the steady state lost rows (A %0d, B %0d of %0d)", what, rows1[0] - rows0[0],
+                     rows1[1] - rows0[1], WINDOW_CYCLES));
+    if (pack_lanes == 4 && rows1[2] - rows0[2] != WINDOW_CYCLES)
+      fail($sformatf("%s: pack lost rows in the steady state (%0d of %0d)", what, rows1[2] - rows0[2], WINDOW_CYCLES));
     eng_stop(5000, what);
     expect_all_states({what, " end"});
     reg_expect(REG_STATUS, 32'h0, {what, " end"});
