@@ -596,6 +596,12 @@ The west strip (32 um, rounded to 31.968), the channels (10.8 um), the spine
 (90.72 um) and the east strip (20 um) are settings of the top's floorplan. The
 top's aspect ratio is 1.27.
 
+The outlines were frozen with these figures, and the die-area goals hold them.
+The RTL of release 2.0 synthesizes to 2,007.6 um2 of slice cells, so the
+slice floorplan keeps the frozen core of 81.216 x 116.640 um, which the cells
+and macros fill to 55.8% instead of 54%. Sizing the core again would give a
+slice of 85.1 x 121.0 um and a top above its die-area goal.
+
 Correlation figures
 -------------------
 
@@ -634,18 +640,19 @@ scale write that is not yet due now gives way to a critical operand read or
 a block read, and operand reads go ahead of the rotation from four rows
 ahead (run bench-tput-2).
 
-Release 1.2 changes the RTL after the freeze by a functional ECO of the
-command unit. Its patch is kept in ``eco/`` and applied to a copy of ``rtl/``,
-so that ``rtl/`` stays as released and release 1.1 still rebuilds from it. The
-reason is the seed regression (run seeds-1), which found the workload run's
-end-of-run check of ``CB2_STATE`` failing at 38 of seeds 1 to 500 on release
-1.1. There a push update that waited for its NoC beats was applied after a
-write of ``CBn_CONF`` to its buffer, and the buffer was left with tiles that
-do not exist. The ECO is made at the top only, and the slice does not change.
-It adds 16 registers (``conf_count`` and two bits in each entry of the update
-queue) and changes the next state of the 24 occupancy registers. The fan-in
-cones of these registers (310 cells) are synthesized from the patched RTL and
-copied into the routed top of release 1.1.
+Release 1.2 changed the RTL after the freeze by a functional ECO of the
+command unit (run eco-1), because the seed regression (run seeds-1) found a
+push update applied after a write of ``CBn_CONF`` to its buffer. Release 2.0
+takes that change into ``rtl/``, so that both levels are built from it again.
+
+Release 2.0 changes the RTL after the freeze because the steady state still
+missed its goal in most mixes with transposed tiles: the workload run over
+16 steady windows of their own mixes read 19.069 cycles a tile in its worst
+window on the RTL of release 1.2 (run bench-windows-1), after up to 16.516 at
+other seeds in the single window of bench-tput-2. The bank cycles now follow
+the fixed plan of the section "Bank schedule", which the design review
+checked from this specification alone, and the worst steady window reads
+16.000 at every seed from 1 to 60 (run bank-plan-1).
 
 Release
 -------
