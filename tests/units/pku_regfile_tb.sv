@@ -164,7 +164,7 @@ module pku_regfile_tb;
     group = int'(addr[7:4]);
     n = group - 1;
     if (group == 0 && addr[3:2] == 2'd0) begin
-      return {16'h504B, 8'd1, 4'd0, 4'(PACK_LANES)};
+      return {16'h504B, 8'd2, 4'd0, 4'(PACK_LANES)};
     end
     if (group == 0 && addr[3:2] == 2'd1) begin
       return {29'd0, busy};
