@@ -241,7 +241,7 @@ Cycle    Step
 d        The sequencer allocates the block read of step k
 d+2      The slices read their block words
 d+3      The block register loads
-F = d+4  The slice forms the beat (for FP8 and MXFP4 a second beat at d+5)
+F = d+4  The slice forms the first beat, and the second at d+5
 F+1      The rotator input register takes all eight beats with amount k
 F+2      The rotator output register
 F+3      The receiving slice's input register

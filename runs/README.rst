@@ -100,3 +100,6 @@ Records
 - ``bench-windows-1.rst``: the workload run over many windows of their own
   mixes, whose worst steady window misses the rate goal at high transposed
   shares
+- ``bank-plan-1.rst``: the bank schedule of release 2.0 by a fixed frame plan,
+  the issue losses traced behind it, and the worst steady window at 16.000
+  over seeds 1 to 60
