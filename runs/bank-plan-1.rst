@@ -114,3 +114,20 @@ every run at seeds 1 to 6 (6,807 transposed, 3,729 FP8, 1,601 MXFP4 and 2,526
 BF16 events) the most were 11 (BF16), 17 (FP8 and MXFP8), 28 (MXFP4) and 11
 (transposed), within the bounds of the interface page. In the workload runs,
 whose ready inputs stay high, they were 6, 10, 23 and 7.
+
+Seed regression
+---------------
+
+``make seed-regression`` ran every run of the bench at seeds 1 to 500 on the
+RTL of commit 23ba8ad (10.5 minutes, six at a time): 5,500 of 5,500 runs
+pass. The workload runs' figures over the 500 seeds:
+
+==============================  ======  =======================
+Figure                          Worst   Mean of the runs
+==============================  ======  =======================
+steady, unpack                  16.000  16.000 (8,000 windows)
+even stride, unpack             16.000  16.000 (2,000 windows)
+steady and even stride, pack    32.000  32.000
+mixed, unpack                   17.167  16.261
+mixed, pack                     32.456  32.002
+==============================  ======  =======================
