@@ -3563,6 +3563,21 @@ module pku_tb;
     ready_pattern(0, 0);
     core_steps(4);
     expect_all_states("stalls end");
+
+    // Hold the operand ready inputs low for long stretches while plain MXFP4 tiles
+    // stream, so that a tile's scale word loads while every word buffer still
+    // holds rows of the words before it
+    eng_stop(5000, "stalls");
+    eng_defaults();
+    eng_limit[0] = 3;
+    eng_limit[1] = 3;
+    eng_unpack_source(2, 2, 1, 30);
+    ready_pattern(0, 12);
+    note("stalls: long ready drops on plain MXFP4 tiles");
+    eng_run(10, 10, 0, 12000, "stalls, MXFP4");
+    ready_pattern(0, 0);
+    core_steps(4);
+    expect_all_states("stalls MXFP4 end");
   endtask
 
   // Background traffic for the reset tests
