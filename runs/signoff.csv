@@ -3,48 +3,60 @@ pku_slice,bench_pack_cycles_per_tile,32
 pku_slice,bench_pack_cycles_per_tile_even_stride,32
 pku_slice,bench_pack_cycles_per_tile_mixed,32
 pku_slice,bench_pack_lanes,4
-pku_slice,bench_steady_end_ns,6919
-pku_slice,bench_steady_start_ns,6279
-pku_slice,bench_transposed_gap_cycles,35
+pku_slice,bench_steady_end_ns,22271
+pku_slice,bench_steady_start_ns,21631
+pku_slice,bench_transposed_gap_cycles,0
 pku_slice,bench_unpack_cycles_per_tile,16
+pku_slice,bench_unpack_cycles_per_tile_best,16
 pku_slice,bench_unpack_cycles_per_tile_even_stride,16
-pku_slice,bench_unpack_cycles_per_tile_mixed,16.228
-pku_slice,cell_area_um2,2358.77
+pku_slice,bench_unpack_cycles_per_tile_even_stride_best,16
+pku_slice,bench_unpack_cycles_per_tile_even_stride_mean,16
+pku_slice,bench_unpack_cycles_per_tile_mean,16
+pku_slice,bench_unpack_cycles_per_tile_mixed,16
+pku_slice,bench_unpack_cycles_per_tile_mixed_best,16
+pku_slice,bench_unpack_cycles_per_tile_mixed_mean,16
+pku_slice,cell_area_um2,2628.56
 pku_slice,core_area_um2,9473.03
 pku_slice,die_area_um2,9905.07
 pku_slice,excepted_endpoints,0
 pku_slice,exceptions,4
-pku_slice,hold_slack_ns,0.011398
+pku_slice,hold_slack_ns,0.009771
 pku_slice,period_ns,1
-pku_slice,power_mw,41.5626
-pku_slice,setup_slack_ns,0.004486
-pku_slice,synth_cells,11164
-pku_slice,timed_endpoints,14980
-pku_slice,wire_length_um,149767
+pku_slice,power_mw,41.9533
+pku_slice,setup_slack_ns,0.008827
+pku_slice,synth_cells,13019
+pku_slice,timed_endpoints,15518
+pku_slice,wire_length_um,164358
 pku_top,bench_pack_cycles_per_tile,32
 pku_top,bench_pack_cycles_per_tile_even_stride,32
 pku_top,bench_pack_cycles_per_tile_mixed,32
 pku_top,bench_pack_lanes,4
-pku_top,bench_steady_end_ns,6919
-pku_top,bench_steady_start_ns,6279
-pku_top,bench_transposed_gap_cycles,35
+pku_top,bench_steady_end_ns,22271
+pku_top,bench_steady_start_ns,21631
+pku_top,bench_transposed_gap_cycles,0
 pku_top,bench_unpack_cycles_per_tile,16
+pku_top,bench_unpack_cycles_per_tile_best,16
 pku_top,bench_unpack_cycles_per_tile_even_stride,16
-pku_top,bench_unpack_cycles_per_tile_mixed,16.228
-pku_top,cell_area_um2,10529.9
+pku_top,bench_unpack_cycles_per_tile_even_stride_best,16
+pku_top,bench_unpack_cycles_per_tile_even_stride_mean,16
+pku_top,bench_unpack_cycles_per_tile_mean,16
+pku_top,bench_unpack_cycles_per_tile_mixed,16
+pku_top,bench_unpack_cycles_per_tile_mixed_best,16
+pku_top,bench_unpack_cycles_per_tile_mixed_mean,16
+pku_top,cell_area_um2,10943.3
 pku_top,core_area_um2,136586
 pku_top,die_area_um2,138199
-pku_top,excepted_endpoints,15360
+pku_top,excepted_endpoints,15486
 pku_top,exceptions,16
-pku_top,hold_slack_ns,0.007681
+pku_top,hold_slack_ns,0.004294
 pku_top,max_delays_ns,18.85
 pku_top,pack_cycles_times_lanes,128
 pku_top,period_ns,1
-pku_top,power_mw,352.457
-pku_top,setup_slack_ns,0.015043
-pku_top,synth_cells,48302
-pku_top,timed_endpoints,59856
-pku_top,wire_length_um,1.41045e+06
+pku_top,power_mw,356.201
+pku_top,setup_slack_ns,0.022361
+pku_top,synth_cells,49744
+pku_top,timed_endpoints,61540
+pku_top,wire_length_um,1.42292e+06
 pku_top_eco,bench_pack_cycles_per_tile,32
 pku_top_eco,bench_pack_cycles_per_tile_even_stride,32
 pku_top_eco,bench_pack_cycles_per_tile_mixed,32
