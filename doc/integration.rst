@@ -16,11 +16,13 @@ monitor takes the south-west corner (see "Layers and keep-out").
 The pin edges follow the section "Ports and budgets" of the Lucca-PKU
 specification, and the section "Floorplan" there places each group along its
 edge. The north group over the channel between the second and third slice
-columns leads straight down to the spine. Within a group the pins alternate
-between the two layers given. The table was read from the DEF of the final top
-layout (top-pdn-1). A span runs from the first pin centre to the last,
-measured from the south edge along the east and west edges, and from the west
-edge along the north edge.
+columns leads straight down to the spine. The ``ck_cfg`` scan chain has its
+pins (``scan_in[36]`` and ``scan_out[36]``) beside the other ``ck_cfg`` pins,
+over the west strip. Within a group the pins alternate between the two
+layers given. The table was read from the DEF of the final top layout of
+release 2.0 (closing run closing-4). A span runs from the first pin centre to
+the last, measured from the south edge along the east and west edges, and
+from the west edge along the north edge.
 
 =============================================  =======  =====  ======  =================
 Ports                                          Pins     Edge   Layers  Span (um)
@@ -32,11 +34,12 @@ Ports                                          Pins     Edge   Layers  Span (um)
 ``noc_out_``                                   258      west   M4, M6  164.2 to 225.8
 ``ptr_in_``                                    18       west   M4, M6  226.0 to 230.1
 ``ptr_out_``                                   6        west   M4, M6  230.4 to 231.6
-``cfg_``, ``ck_cfg``, ``rst_cfg_n``            77       north  M5, M7  2.3 to 30.8
+``cfg_``, ``ck_cfg``, ``rst_cfg_n``            77       north  M5, M7  2.3 to 30.1
+``scan_in[36]``, ``scan_out[36]``              2        north  M5, M7  30.4 to 30.8
 ``ck_core``, ``rst_core_n``, ``scan_en``,      4        north  M5, M7  210.1 to 210.4
 ``test_mode``
-``scan_in``                                    37       north  M5, M7  210.6 to 215.1
-``scan_out``                                   37       north  M5, M7  215.2 to 219.7
+``scan_in[0]`` to ``scan_in[35]``              36       north  M5, M7  210.6 to 215.1
+``scan_out[0]`` to ``scan_out[35]``            36       north  M5, M7  215.2 to 219.7
 ``VDD``, ``VSS``                               38 each  top    M9      full die height
 =============================================  =======  =====  ======  =================
 
