@@ -101,29 +101,25 @@ shift edges as its chain has flops.
 To shift, set ``scan_en`` and ``test_mode`` to 1, run both clocks at their
 ``shift`` periods (section "Clocks, modes and resets" of the specification)
 and hold both resets high. Chain 36 shifts on ``ck_cfg`` and every other chain
-on ``ck_core``. The longest chain sets the length of a load, 3,102 shift
-cycles or about 31 us.
+on ``ck_core``. The longest chain sets the length of a load, 3,185 shift
+cycles or about 32 us.
 
-============  ==================  ===========  ===============  =======
-Chains        Bits of ``scan_``   Clock        Flops per chain  Flops
-============  ==================  ===========  ===============  =======
-slice ``s``   ``4s`` to ``4s+3``  ``ck_core``  837, 838 (x3)    26,808
-top           32                  ``ck_core``  3,102            3,102
-top           33 and 34           ``ck_core``  3,086            6,172
-top           35                  ``ck_core``  3,087            3,087
-top           36                  ``ck_cfg``   65               65
-all           0 to 36                                           39,234
-============  ==================  ===========  ===============  =======
+============  ==================  ===========  ==================  =======
+Chains        Bits of ``scan_``   Clock        Flops per chain     Flops
+============  ==================  ===========  ==================  =======
+slice ``s``   ``4s`` to ``4s+3``  ``ck_core``  871 (x2), 872 (x2)  27,888
+top           32 and 34           ``ck_core``  3,184               6,368
+top           33 and 35           ``ck_core``  3,185               6,370
+top           36                  ``ck_cfg``   65                  65
+all           0 to 36                                              40,691
+============  ==================  ===========  ==================  =======
 
-Chain 32 holds the 16 registers that the functional ECO of release 1.2
-added, behind ``u_cmd_unit.occupancy[3][0]``. In release 1.1 it held 3,086
-flops. The chain trace of the scan-shift check (``scripts/scan_chains.py``)
-read these lengths from the final netlists of both levels (closing run
-closing-3, and before it closing-2, closing-1, route-3 and top-route-2), and
-matched them with the chains that the placement stage and the ECO stage
-stitched. The scan-shift check then shifted a pattern through every chain of
-those netlists in mode ``shift`` (37 of 37 chains pass), in a simulation
-without cell delays.
+The placement stage of each level stitches its chains. The chain trace of the scan-shift check (``scripts/scan_chains.py``) read
+these lengths from the final netlists of both levels of release 2.0 (closing
+run closing-4), and matched them with the chains that the placement stage of
+each level stitched. The scan-shift check then shifted a pattern through
+every chain of those netlists in mode ``shift`` (37 of 37 chains pass), in a
+simulation without cell delays.
 
 Layers and keep-out
 -------------------
