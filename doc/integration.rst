@@ -126,21 +126,23 @@ Layers and keep-out
 
 The slice routes its signals on M2 to M6 and the top on M2 to M7. M1 carries
 only the cell rails at both levels, and M8 and M9 carry only the top's power
-mesh. The top crosses a slice on M7 alone. Clock nets use M4 and above. The
-table gives what each layer holds in the final layouts of release 1.2, with
-the signal wire length that sign-off read from them (closing run
-closing-3).
+mesh. The top crosses a slice on M7 alone. The flow's layer setting for
+clock nets is M4 and above, but the routed clock nets also use M2 and M3,
+which hold 42% of the slice's clock wire and 46% of the top's in the final
+DEFs of closing run closing-4. The table gives what each layer holds in the
+final layouts of release 2.0, with the signal wire length that sign-off read
+from them (closing-4).
 
 =====  ==============================================  ================================================
 Layer  ``pku_slice``                                   ``pku_top``
 =====  ==============================================  ================================================
 M1     cell rails                                      cell rails
-M2     signals (17,592 um), cell rails                 signals (264,497 um), cell rails
-M3     signals (45,083 um), pins                       signals (222,441 um)
-M4     signals (26,984 um)                             signals (362,944 um), east and west pins
-M5     signals (47,027 um), pins, power straps         signals (181,796 um), north pins, power straps
-M6     signals (13,082 um), power straps, supply pins  signals (270,462 um), east and west pins, power straps
-M7     free for the top                                signals (110,714 um), north pins, power straps
+M2     signals (19,370 um), cell rails                 signals (265,900 um), cell rails
+M3     signals (50,059 um), pins                       signals (224,902 um)
+M4     signals (28,147 um)                             signals (364,371 um), east and west pins
+M5     signals (49,291 um), pins, power straps         signals (183,112 um), north pins, power straps
+M6     signals (17,491 um), power straps, supply pins  signals (274,174 um), east and west pins, power straps
+M7     free for the top                                signals (110,459 um), north pins, power straps
 M8     free for the top                                power straps
 M9     free for the top                                power straps, supply pins
 =====  ==============================================  ================================================
@@ -153,9 +155,10 @@ The monitor keep-out lies at the south-west corner of the die, where the
 section "Floorplan" of the specification gives its square. The floorplan puts
 a placement blockage and routing obstructions on M1 to M4 over it, and it
 starts the rows east of it, so it holds no cells and no wiring below M5. The
-top's power straps on M5 to M9 pass over it. The floorplan check's
-keep-out and layer rules, run on the final top DEF of release 1.2 (run
-eco-1, the layout that closing run closing-3 built again), find:
+top's power straps on M5 to M9 pass over it. The floorplan check
+(``scripts/check_floorplan.tcl``) was run on the final top DEF of closing-4,
+with that run's technology setup and slice abstract, and its keep-out and
+layer rules find:
 
 =============================  ============================
 Item                           In the keep-out
@@ -167,7 +170,8 @@ Routing obstructions           on M1, M2, M3 and M4
 =============================  ============================
 
 The same run finds no signal shape above M7 and no supply shape above M9
-anywhere in the top.
+anywhere in the top, and all 17 of its rules pass, the pin, macro orientation
+and scan chain rules among them.
 
 If the monitor needs M5 or above inside the corner, the top's power grid must
 first leave the corner free on those layers, which it does not today.
