@@ -207,8 +207,8 @@ Feed points                 11 per bump, 2 um apart along one strap
 Grid
 ~~~~
 
-Each slice draws about 42 mW in its own run, which is 60 mA a rail, and the eight
-slices draw 480 of the 512 mA of the block. The drop analysis takes a slice's
+Each slice draws 41.95 mW in its own run, which is 60 mA a rail, and the eight
+slices draw 480 of the 509 mA of the block (closing run closing-4). The drop analysis takes a slice's
 current in at the middle of each of its 27 M6 supply straps, so all of it
 enters on the slice's vertical centre line, about 2.2 mA a strap. The top
 therefore places a pair of M7 straps by each slice's own origin, with ``VSS``
@@ -241,19 +241,18 @@ cut pitch of 0.114 um, to meet the via spacing rules.
 Drop
 ~~~~
 
-Sign-off counts each slice with the 41.56 mW of its own run, 352.5 mW in
-all. With the bump plan above, the top's drop is 1.06% on ``VDD`` and 1.11%
+Sign-off counts each slice with the 41.95 mW of its own run, 356.2 mW in
+all. With the bump plan above, the top's drop is 1.07% on ``VDD`` and 1.12%
 on ``VSS``, worst at the supply pins of slice 1 (``VDD``) and slice 7
 (``VSS``). Added to the slice's own drop, each rail stays well below the
-specification's limit of 3% (closing run closing-3, the same as closing-2
-before the ECO).
+specification's limit of 3% (closing run closing-4).
 
-=====  =====  ==============  =====  =====
-Rail   Slice  Top             Total  Limit
-=====  =====  ==============  =====  =====
-VDD    0.66%  1.06% (7.4 mV)  1.72%  3%
-VSS    0.65%  1.11% (7.8 mV)  1.76%  3%
-=====  =====  ==============  =====  =====
+=====  ===============  ===============  =====  =====
+Rail   Slice            Top              Total  Limit
+=====  ===============  ===============  =====  =====
+VDD    0.66% (4.63 mV)  1.07% (7.46 mV)  1.73%  3%
+VSS    0.65% (4.53 mV)  1.12% (7.84 mV)  1.77%  3%
+=====  ===============  ===============  =====  =====
 
 The same grid was measured with two other plans on the same 21.6 um site
 grid (runs top-pdn-3 and top-pdn-4). Doubling the bumps lowers the drop by
@@ -271,7 +270,7 @@ Every fourth site, 80 bumps, 43.2 um apart            1.61%    1.82%
 The sign-off check reads the slices' power from the slice's own sign-off run
 only while that run judged the slice GDS in the build. Where it did not, the
 check counts no power for the slices and reads about 0.39%, which is the
-top's own cells alone. Give the slice's power in ``[power]`` as
+top's own cells alone (run top-pdn-1). Give the slice's power in ``[power]`` as
 ``macro_mw.pku_slice`` in that case, or sign the slice off again.
 
 Technology setup and margins
