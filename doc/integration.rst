@@ -420,7 +420,7 @@ flops of the register port at the top.
 
 The table gives the arrival of each clock's rising edge at its sinks,
 counted from the edge at the block's clock pin. It was measured on the final
-layouts of release 1.2 (closing run closing-3) with the extracted
+layouts of release 2.0 (closing run closing-4) with the extracted
 parasitics of both levels and the constraints' 5% derates. The minimum is the earliest
 early arrival and the maximum the latest late arrival. The skew is the
 spread of the sinks' mean arrival, the mean being halfway between early and
@@ -430,35 +430,35 @@ figures as ``func``, because the test controls change no clock path.
 ==================================  ===========  ======  =========  =========  ==========  ==========
 Sinks                               Clock        Corner  Min (ps)   Max (ps)   Mean (ps)   Skew (ps)
 ==================================  ===========  ======  =========  =========  ==========  ==========
-Top registers (12,363)              ``ck_core``  SS      390.4      480.7      437.3       25.2
-                                                 TT      285.8      356.6      323.5       24.4
-                                                 FF      224.1      286.8      258.9       27.0
-Slice clock pins (8)                ``ck_core``  SS      188.9      222.7      206.1       4.8
-                                                 TT      144.7      170.7      157.0       4.4
-                                                 FF      117.7      140.9      129.2       6.0
-Registers in the slices (26,840)    ``ck_core``  SS      379.3      485.6      420.3       41.1
-                                                 TT      283.4      354.8      313.3       25.1
-                                                 FF      226.9      286.1      253.0       23.3
-Memories in the slices (48 pins)    ``ck_core``  SS      387.0      476.9      432.0       26.5
-                                                 TT      290.5      351.3      321.4       15.0
-                                                 FF      234.5      286.7      259.3       15.8
-Register port flops (67)            ``ck_cfg``   SS      83.7       100.9      92.3        1.7
-                                                 TT      59.5       72.0       65.8        1.9
-                                                 FF      46.4       56.3       51.5        2.1
+Top registers (12,740)              ``ck_core``  SS      417.7      515.1      458.9       33.5
+                                                 TT      306.4      397.6      345.4       42.7
+                                                 FF      243.1      331.1      281.4       49.6
+Slice clock pins (8)                ``ck_core``  SS      181.6      212.7      196.4       4.2
+                                                 TT      138.0      162.9      149.5       4.4
+                                                 FF      113.3      135.9      122.9       6.2
+Registers in the slices (27,920)    ``ck_core``  SS      401.7      509.8      447.5       38.8
+                                                 TT      293.2      367.4      328.3       25.4
+                                                 FF      231.9      294.7      262.4       24.4
+Memories in the slices (48 pins)    ``ck_core``  SS      401.7      508.7      454.7       39.3
+                                                 TT      293.8      368.1      331.3       25.7
+                                                 FF      234.4      293.5      263.0       21.7
+Register port flops (67)            ``ck_cfg``   SS      79.6       96.2       87.8        2.3
+                                                 TT      56.7       68.5       62.6        2.0
+                                                 FF      43.7       53.2       48.5        2.1
 ==================================  ===========  ======  =========  =========  ==========  ==========
 
-Inside a slice the tree adds up to 243 ps at SS to the mean arrival at its
-pin (136 ps at FF), the same in all eight copies, with 36.5 ps of skew at SS
-and 17.4 ps at FF. The top's tree is balanced against the insertion delay of
-the slice's timing model, and on average it clocks the top's registers
-16.9 ps after the slices' registers at SS and 5.9 ps after them at FF.
-Across every ``ck_core`` register of both levels the skew is 41.1 ps at SS,
-27.6 ps at TT and 27.0 ps at FF.
+Inside a slice the tree adds up to 273 ps at SS to the mean arrival at its
+pin (147 ps at FF), the same in all eight copies within 0.3 ps, with 34.6 ps
+of skew at SS and 18.2 ps at FF. The top's tree is balanced against the
+insertion delay of the slice's timing model, and on average it clocks the
+top's registers 11.4 ps after the slices' registers at SS and 19.0 ps after
+them at FF. Across every ``ck_core`` register of both levels the skew is
+48.7 ps at SS, 55.8 ps at TT and 60.6 ps at FF.
 
 The port budgets count from the register nearest the mean arrival at the
 top's registers, so your tile's tree must bring its own registers to about
-437 ps after the block's ``ck_core`` pin at SS (259 ps at FF), and
-``ck_cfg``'s to about 92 ps (52 ps).
+459 ps after the block's ``ck_core`` pin at SS (281 ps at FF), and
+``ck_cfg``'s to about 88 ps (49 ps).
 
 ``make clock-report`` measures these figures again, one session a mode and
 corner, and writes ``build/checks/clock_report.rpt``. It fails when it
