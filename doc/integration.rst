@@ -522,12 +522,14 @@ when it cannot read its inputs, when a pin is timed in one view only, when a
 group of pins or a slice's exponent loop has no timed path, and on any
 negative slack.
 
-On the final layouts of release 1.2 (closing run closing-3) every mode and
-corner passes. The largest difference at any pin is 13.3 ps of hold, where
-the model is pessimistic on ``exp_row`` into the slices at SS, with
-240.5 ps of flat hold slack. The largest setup difference is 3.1 ps, also
-pessimistic. The model is optimistic by 2.7 ps of setup at most (slice to
-top at FF) and 2.8 ps of hold (top to slice at SS). Mode ``shift`` gives the
+On the final layouts of release 2.0 (closing run closing-4) every mode and
+corner passes. The largest difference at any pin is 15.4 ps of hold, where
+the model is pessimistic on the exponent loop of slice 6 at SS
+(``exp_slice[5]`` out and ``exp_row[5]`` back in), with 246.1 ps of flat hold
+slack. The largest setup difference is 8.6 ps, also pessimistic, on
+``cmd_emit_index[5]`` into slice 7 at SS. The model is optimistic by 2.2 ps
+of setup at most (slice to top at FF) and 7.0 ps of hold (the same pin of
+slice 7 at SS, with 477.6 ps of flat hold slack). Mode ``shift`` gives the
 same differences as ``func``. The table gives the largest difference of each
 group in mode ``func``, with its sign, and the group's worst flat slack at
 FF.
@@ -535,24 +537,24 @@ FF.
 ===============================  =====  ==================  ==================  =========  ========
 Slice pins (all eight slices)    Pins   Setup SS, TT, FF    Hold SS, TT, FF     FF setup   FF hold
 ===============================  =====  ==================  ==================  =========  ========
-Other outputs (slice to top)     1,536  -2.5, -1.4, +2.7    +1.6, -1.8, -2.6    527.6      27.2
-Other inputs (top to slice)      2,640  -3.0, -3.1, -2.4    +2.8, +2.5, +2.0    550.5      55.3
-``exp_slice`` (loop out)         64     -0.7, -0.9, -0.8    -13.2, -9.3, -5.5   434.8      133.0
-``exp_row`` (loop back in)       64     -1.9, -3.0, -2.2    -13.3, -9.7, -7.8   434.8      133.0
-``rot_send_`` (to the rotator)   1,024  -1.4, -0.9, -0.5    +1.1, +0.6, +0.4    704.8      22.0
-``rot_receive_`` (from it)       1,032  -0.2, -0.2, -0.2    +0.2, +0.1, +0.1    603.8      73.7
-``scan_in``, ``scan_out``        64     -1.1, -0.9, -0.8    +0.6, +0.3, +0.4    312.0      73.2
+Other outputs (slice to top)     1,536  -2.5, -1.8, +2.2    +1.8, +1.4, -2.2    514.6      35.4
+Other inputs (top to slice)      2,696  -8.6, -7.1, -5.5    +7.0, +5.8, +5.0    544.9      65.1
+``exp_slice`` (loop out)         64     -7.9, -6.4, -5.2    -15.4, -10.2, -7.5  438.3      106.9
+``exp_row`` (loop back in)       64     -1.7, -0.9, -1.4    -15.4, -10.2, -7.6  438.3      106.9
+``rot_send_`` (to the rotator)   1,024  -1.7, -1.2, -0.6    +1.3, +1.0, +0.4    707.4      25.0
+``rot_receive_`` (from it)       1,032  +0.1, +0.1, +0.1    -0.1, -0.1, -0.1    606.8      90.2
+``scan_in``, ``scan_out``        64     -2.3, -0.8, +1.1    +0.9, +1.4, +0.6    289.5      58.6
 ===============================  =====  ==================  ==================  =========  ========
 
-The closing run of release 1.0 (closing-1) gave the same largest difference,
-13.3 ps of hold on ``exp_slice`` at SS.
-The first comparison (run liberty-1, layout of commit 7bc62c5) gave a
-largest difference of 13.4 ps of hold on ``exp_row`` at SS.
+Release 1.2 (closing-3) and release 1.0 (closing-1) gave at most 13.3 ps of
+hold on the exponent loop at SS, and the first comparison (run liberty-1,
+layout of commit 7bc62c5) 13.4 ps.
 
 The comparison runs in the flow's timer. The top's sign-off reads the
-model in OpenSTA, which gave two exponent loop setup paths 4.1 and 4.2 ps
-more slack than the flow's timer and two rotator hold paths the same
-within 0.2 ps. The exponent loop is timed out of every slice and back into
+model in OpenSTA. A spot check in run liberty-1, not repeated on
+closing-4, gave two exponent loop setup paths 4.1 and 4.2 ps more slack in
+OpenSTA than in the flow's timer and two rotator hold paths the same within
+0.2 ps. The exponent loop is timed out of every slice and back into
 every slice in both views. Forty pins are untimed in both views: ``cmd_slice_id``, which
 the top ties, and ``scan_en`` and ``test_mode``, which the constraints hold
 in both modes. No path through a slice pin starts or ends at a memory,
@@ -565,8 +567,9 @@ paths start or end at a memory.
 When you time the top flat, let the constraints choose the port reference
 register among the top's registers only. The top's own sign-off times it
 with the model in place, where the slices' registers are hidden. A flat
-session that counts them moves the reference about 14 ps earlier at FF and
-reads the port paths against another register. The project's flat checks
+session that counts them takes their mean arrival in, which lies 19.0 ps
+before that of the top's registers at FF in closing-4, and reads the port
+paths against an earlier register. The project's flat checks
 do this (``scripts/port_reference.tcl``).
 
 The model treats every input as independent and knows nothing of tied
