@@ -408,7 +408,9 @@ the prediction, within the 30 ps of the specification. Because the top's
 clock tree stage reaches its margin, its figure is close to its extracted
 routed WNS, which the repair on the global routes sets (+19.2 ps on the
 global routes, from a margin of 5 ps). The top is therefore the level that
-can leave the window, and only 3.3 ps remained in margins-1.
+can leave the window, and only 3.3 ps remained in margins-1. In release 2.0
+(closing-4) the top landed +26.6 ps from its prediction and the slice
++2.8 ps, which leaves the top 3.4 ps of room.
 
 Clocks
 ------
