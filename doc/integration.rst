@@ -114,12 +114,13 @@ top           36                  ``ck_cfg``   65                  65
 all           0 to 36                                              40,691
 ============  ==================  ===========  ==================  =======
 
-The placement stage of each level stitches its chains. The chain trace of the scan-shift check (``scripts/scan_chains.py``) read
-these lengths from the final netlists of both levels of release 2.0 (closing
-run closing-4), and matched them with the chains that the placement stage of
-each level stitched. The scan-shift check then shifted a pattern through
-every chain of those netlists in mode ``shift`` (37 of 37 chains pass), in a
-simulation without cell delays.
+The placement stage of each level stitches its chains. The chain trace of
+the scan-shift check (``scripts/scan_chains.py``) read these lengths from
+the final netlists of both levels of release 2.0 (closing run closing-4),
+and matched them with the chains that the placement stage of each level
+stitched. The scan-shift check then shifted a pattern through every chain
+of those netlists in mode ``shift`` (37 of 37 chains pass), in a simulation
+without cell delays.
 
 Layers and keep-out
 -------------------
@@ -207,10 +208,11 @@ Feed points                 11 per bump, 2 um apart along one strap
 Grid
 ~~~~
 
-Each slice draws 41.95 mW in its own run, which is 60 mA a rail, and the eight
-slices draw 480 of the 509 mA of the block (closing run closing-4). The drop analysis takes a slice's
-current in at the middle of each of its 27 M6 supply straps, so all of it
-enters on the slice's vertical centre line, about 2.2 mA a strap. The top
+Each slice draws 41.95 mW in its own run, which is 60 mA a rail, and the
+eight slices draw 480 of the 509 mA of the block (closing run closing-4).
+The drop analysis takes a slice's current in at the middle of each of its
+27 M6 supply straps, so all of it enters on the slice's vertical centre
+line, about 2.2 mA a strap. The top
 therefore places a pair of M7 straps by each slice's own origin, with ``VSS``
 0.336 um left of the centre line and ``VDD`` 0.336 um right of it, and the
 current goes straight up there. With the die-wide M7 straps alone, the
@@ -409,8 +411,8 @@ clock tree stage reaches its margin, its figure is close to its extracted
 routed WNS, which the repair on the global routes sets (+19.2 ps on the
 global routes, from a margin of 5 ps). The top is therefore the level that
 can leave the window, and only 3.3 ps remained in margins-1. In release 2.0
-(closing-4) the top landed +26.6 ps from its prediction and the slice
-+2.8 ps, which leaves the top 3.4 ps of room.
+(closing-4) the slice landed +2.8 ps and the top +26.6 ps from the
+prediction, which leaves the top 3.4 ps of room.
 
 Clocks
 ------
