@@ -553,9 +553,10 @@ register port at its north end. The keep-out is the square from (0, 0) to
 the math engine port unit with its skid FIFOs and spreads the ``me_`` pins
 along the whole east edge on M4 and M6. The NoC and pointer pins lie at the
 middle of the west edge, level with the spine, on M4 and M6. On the north edge
-the register port, ``ck_cfg`` and ``rst_cfg_n`` lie over the west strip, and
-the other clock, reset, test and scan pins over the channel between the
-second and third slice columns. The north pins alternate between M5 and M7. The channels between slices in a row
+the register port, ``ck_cfg``, ``rst_cfg_n`` and the pins of scan chain 36,
+which shifts on ``ck_cfg``, lie over the west strip, and the other clock,
+reset, test and scan pins over the channel between the second and third
+slice columns. The north pins alternate between M5 and M7. The channels between slices in a row
 are plain and at most 12 um wide.
 
 Inside a slice (portrait), the two banks stand at the west and east sides
@@ -657,15 +658,21 @@ checked from this specification alone, and the worst steady window reads
 Release
 -------
 
+Release 2.0 of Lucca-PKU is built from the RTL, constraints, flow and
+sign-off configurations of commit 42cd7e5. Both levels are built from
+``rtl/`` with the frame plan of the section "Bank schedule" and the command
+unit's change of release 1.2, and the top has no ECO stage any more. Run
+closing-4 signed both levels off from a clean checkout of that commit with an
+empty build folder, and the README gives each level's verdict, the commit of
+the release and what stays open.
+
 Release 1.2 of Lucca-PKU is commit f58aeaa. It is release 1.1 (commit
 7b9597b, run closing-2) with the functional ECO of the command unit that the
 section "RTL freeze" describes. A clean checkout of that commit rebuilds the
 layouts of release 1.1 from ``rtl/`` and then makes the top of release 1.2
-from the routed top of release 1.1 (run eco-1). The slice and its views are
-those of release 1.1. Run closing-3 signed both levels off from such a
-checkout, and the README gives each level's verdict and what stays open.
+from the routed top of release 1.1 (run eco-1). Run closing-3 signed both
+levels off from such a checkout.
 
 Release 1.1 differs from release 1.0 (commit 777db2d, run closing-1) only in
 the flow's margin table and its setup repair on the global routes, and its
-RTL is the same. Its top is signed off by ``signoff/pku_top.toml`` and
-release 1.2's by ``signoff/pku_top_eco.toml``.
+RTL is the same.
