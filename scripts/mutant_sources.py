@@ -10,7 +10,7 @@ import sys
 # line, and every other instance of the module stays as it is where the
 # check's mutant is in one generate branch only.
 MUTANTS = {
-    "top15": (
+    "top14": (
         "rtl/pku_transpose_lane.sv",
         "assign format = unpack_source(beat_format);",
         "assign format = (beat_format > FORMAT_MXFP8) ? FORMAT_MXFP8 : beat_format;",
