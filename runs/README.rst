@@ -103,6 +103,8 @@ Records
 - ``bank-plan-1.rst``: the bank schedule of release 2.0 by a fixed frame plan,
   the issue losses traced behind it, and the worst steady window at 16.000
   over seeds 1 to 60
+- ``closing-4.rst``: the closing run of release 2.0 from a clean checkout,
+  both levels rebuilt from the RTL of the frame plan and signed off
 - ``mutants-6.rst``: the eight survivors of release 2.0's mutant check, none
   of which changes a port in any run, and the clamp and FIFO gate proofs
   keyed to the new draw

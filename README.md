@@ -12,84 +12,74 @@ partition (`pku_slice`) placed eight times under a top level (`pku_top`), with
 
 ![Routed top level](doc/images/pku_top.png)
 
-The routed top of release 1.2 (418.2 x 330.5 um, run closing-3 at commit
-f58aeaa): two rows of four slices with their spine edges facing the
+The routed top of release 2.0 (418.2 x 330.5 um, run closing-4 at commit
+42cd7e5): two rows of four slices with their spine edges facing the
 horizontal spine, the NoC and register port on the west, the math engine
 port on the east, and the monitor keep-out in the southwest corner. The
 routed slice is in `doc/images/pku_slice.png`.
 
 ## Status
 
-This is **release 1.2**, commit f58aeaa. It is release 1.1 (commit 7b9597b)
-with one functional ECO at the top. A seed regression of the testbench
-(seeds 1 to 500 of every run, run seeds-1) found the workload run's end check
-of `CB2_STATE` failing at 38 seeds. The cause was in the RTL: a push update
-that still waited for its NoC beats was applied after a `CBn_CONF` write of
-its buffer, so the buffer kept a credit for a tile that does not exist
-(review item T8). The fix keeps pointer updates in order with `CBn_CONF`
-writes. It is the patch `eco/pku_cmd_unit.patch`, which make applies to a
-copy of `rtl/`, so release 1.1 still rebuilds unchanged from `rtl/`. A
-scripted ECO stage then copies the new cones (16 new and 24 changed
-registers, 321 cells) into the routed top of release 1.1, removes 139 cells
-that drive nothing any more and leaves every other cell, the clock tree and
-the M8 and M9 grid where they were (run eco-1). The slice is unchanged.
+This is **release 2.0**. Its RTL gives the bank cycles out by a fixed frame
+plan, so that both operands unpack any mix of formats, plain or transposed,
+at 16 cycles a tile while the packer writes MXFP8 (the specification's
+section "Bank schedule"). Release 1.2 read 19.069 cycles a tile in the worst
+of 16 steady windows of their own mixes (run bench-windows-1). The plan has
+fixed owners for the four cycles of every frame (a rotation step, pack
+writes, and one cycle of both banks for each operand), pack rows are taken in
+their frame cycle, the MXFP8 tile takes 10 words, each operand rotates its
+transposed tiles in its own half of a 32-cycle superframe, and each operand
+has four operations in flight. It was reviewed from the requirements and the
+specification alone (design review B1 to B10) and closes review items T2 and
+T7. The ECO of release 1.2 is part of `rtl/` now; commit f58aeaa still
+rebuilds release 1.2.
 
-Every figure below comes from the closing run closing-3, made from a clean
-checkout of that commit with an empty build folder (`make signoff
-SIGNOFF_FLAGS=--record`, then the release runs, as `runs/closing-3.rst`
-describes), unless the table names another run. That one command rebuilt
-release 1.1 and then release 1.2. Later commits change only documents and
-run records.
+Every figure below comes from the closing run closing-4, made from a clean
+checkout of commit 42cd7e5 with an empty build folder (`make signoff
+SIGNOFF_FLAGS=--record`, then the release runs, as `runs/closing-4.rst`
+describes), unless the table names another run. The RTL, constraints, flow
+and sign-off configurations of the release commit are those of 42cd7e5; the
+commits after it add the record, a phase of the stalls run, a fix of the
+register file's unit bench and documents.
 
-Both levels are **signed off**. The slice's whole `signoff run` gave SIGNOFF
-PASS (28 passed), and so did release 1.2's top with its own configuration
-`signoff/pku_top_eco.toml` (30 passed), which includes the same locked
-limits, a `[frozen]` table against release 1.1's routed top and an extra
-bench of the failing seeds. Its equivalence checks prove the ECO'd netlist
-equal to the patched RTL and to the resynthesized top. The slice's release
-run gave SIGNOFF PASS (29 passed), and the top's gave SIGNOFF PASS (31
-passed, the record check 26 of 26 against closing-3's record), so release
-1.2 meets the release bars. The rows of
-`signoff/pending` are the project's own: the wire-delay correlation, which
-misses on every layer, is the one open item of the specification. Since
-then the workload run measures the steady state in 16 windows of their own
-mixes, and its worst window misses the rate goal (run bench-windows-1).
-
-The project's own checks of `make signoff` pass on the final layouts except
-the wire-delay correlation: the seed cases (49 of 49, the 38 failing seeds
-included), scan shift, four-state reset, equivalence of the final slice
-netlist, the bad-netlist cases, flat timing, the slice model against flat
-timing, the clock report, SLVT share, utilization, channels, clock slew, the
-bad-input cases of every check, and the hand-off views (19 of 19).
+Both levels are **signed off**: the slice's whole `signoff run` gave SIGNOFF
+PASS (28 passed) and the top's SIGNOFF PASS (29 passed). Of the project's
+own checks, two miss and stand in `signoff/pending`: the wire-delay
+correlation, as in every release, and the slice utilization, because the
+larger RTL is built into the frozen outline (55.86% against 54%). Every
+other own check passes: the seed cases, scan shift (37 of 37 chains),
+four-state reset, equivalence of the final slice netlist, the bad-netlist
+cases, flat timing, the slice model against flat timing, the clock report,
+SLVT share, channels, clock slew, the bad-input cases of every check and the
+hand-off views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +4.5 ps (func, ports; registers +46.1), +5757.9 ps (shift); top +15.8 ps (func; registers +15.8, ports +73.4), +200.1 ps (shift) | closing-3 |
-| Hold at SS and FF | 10 ps uncertainty | slice +11.4 ps at FF, +21.9 ps at SS; top +7.3 ps at FF, +22.7 ps at SS; both modes | closing-3 |
-| Flat timing across the levels | no negative slack | setup +8.8 ps (func SS), hold +22.9 ps at SS and +9.3 ps at FF; exponent loop +59.8 ps | closing-3 |
-| Slice timing model against flat timing | | largest difference 13.3 ps of hold (model pessimistic, `exp_row` at SS); optimistic by 2.7 ps of setup and 2.8 ps of hold at most | closing-3 |
-| Unpack throughput, steady state | at most 16 cycles per tile | worst of 16 steady windows 19.069 (**missed**; mean 16.813, best 16.000); mixed windows with reconfiguration, worst 21.179; even MXFP8 pack stride, worst 18.286 | bench-windows-1 (closing-3 read 16.000 in its one window) |
-| Pack throughput times lanes | at most 128 | 32 x 4 = 128 | closing-3 bench |
-| Pack row to bank write | at most 8 cycles | RTL assertion holds in every run | closing-3 bench |
-| Instances | about 177,000 | 8 x 15,605 + 74,086 = 198,926 placed; 8 x 11,164 + 48,302 after synthesis (47,907 for the patched RTL) | closing-3 |
+| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +8.8 ps (func, the `exp_slice` output), +5744.1 ps (shift); top +22.4 ps (func), +332.3 ps (shift) | closing-4 |
+| Hold at SS and FF | 10 ps uncertainty | slice +9.8 ps at FF, +18.3 ps at SS; top +4.3 ps at FF, +10.6 ps at SS; both modes | closing-4 |
+| Flat timing across the levels | no negative slack | setup +26.2 ps (func SS), hold +2.8 ps at SS and +6.2 ps at FF; exponent loop +64.3 ps | closing-4 |
+| Slice timing model against flat timing | | at most 8.6 ps of setup and 15.4 ps of hold pessimistic, and 2.2 ps of setup and 7.0 ps of hold optimistic, where flat timing leaves at least 65 ps | closing-4 |
+| Unpack throughput, steady state | at most 16 cycles per tile | 16.000 in every one of 16 steady windows of their own mixes (worst, mean and best), on the RTL and on the final netlists of both levels from four start states; even MXFP8 pack stride 16.000; over seeds 1 to 500, 8,000 steady windows all 16.000; mixed windows with reconfiguration and NoC-fed tiles, worst 17.167 | closing-4 bench and gate simulation; bank-plan-1 |
+| Pack throughput times lanes | at most 128 | 32 x 4 = 128 | closing-4 bench |
+| Pack row to bank write | at most 8 cycles from the transfer | RTL assertion holds in every run | closing-4 bench |
+| Instances | about 177,000 | 8 x 17,952 + 76,708 = 220,324 placed; 8 x 13,019 + 49,744 after synthesis | closing-4 |
 | PACK_LANES | 2 to 4 | 4 | synth-1 |
-| Slice utilization | 54% | 53.6% of the core sized from synthesis, 60.0% final | closing-3 |
-| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1, 138,199 um2); slice die 83.376 x 118.800 um (9,905 um2) | closing-3 |
-| Channels between slices | at most 12 um | 10.8 um | closing-3 |
-| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | floorplan check passes on the final top | eco-1 (closing-3's layout) |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks) | closing-3 |
-| SLVT share | at most 35% per level | slice 5.4%, top 6.4% | closing-3 |
-| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66% VDD, 0.65% VSS; top 1.06% VDD, 1.11% VSS with the slices' power (estimate) | closing-3 |
-| Power | | slice 41.56 mW; top 352.5 mW with the eight slices (estimates, most of it in the memories' typical-only views) | closing-3 |
-| Clock insertion and skew | | ck_core skew over every register of both levels 41.1 ps at SS, 27.0 ps at FF; top registers at 437 ps mean at SS | closing-3 |
-| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 16.3 to 20.3%, 95th 56 to 94%; top medians 20.8 to 38.6%, 95th 68 to 174% (**open**; release 1.1's top) | closing-3 |
-| Post-route WNS against post-tree prediction | within 30 ps, margins per stage | slice 4.1 ps, top 26.7 ps (release 1.1's top, whose stages the flow ran; margin table: placement 0, clock tree 5, global route 5, ECO 10 ps) | closing-3 |
-| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (837 to 838 flops a slice chain, 3,086 to 3,102 in the top's, 65 on ck_cfg) | closing-3 |
-| Reset, four-state | no control output unknown after reset | passes on the final netlists and the patched RTL | closing-3 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | closing-3 |
-| Mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 18 of 20; top 27 of 30 and 17 of 20; six of the nine survivors proved equivalent in a stated scope (mutants-3, mutants-5) | closing-3 |
-| Seed regression | every run passes at every seed | release 1.1: workload fails at 38 of seeds 1 to 500 (`CB2_STATE`), every other run passes; release 1.2's RTL: 5,500 of 5,500 pass | seeds-1 |
-| ECO of the top | unchanged cells, clock tree and layers held | `[frozen]` passes: 139 cells removed and 16 registers added on the clock tree as listed, 323 cells added, none moved or resized, 663 nets rerouted; M8 and M9 held | closing-3 (eco-1) |
+| Slice utilization | 54% | 55.86% of the frozen core (**missed**), 62.8% final | closing-4 |
+| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1, 138,199 um2); slice die 83.376 x 118.800 um (9,905 um2) | closing-4 |
+| Channels between slices | at most 12 um | 10.8 um | closing-4 |
+| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | hand-off and floorplan checks pass | closing-4 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks) | closing-4 |
+| SLVT share | at most 35% per level | slice 3.7%, top 4.3% | closing-4 |
+| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66%; top 1.12% with the slices' power (estimate) | closing-4 |
+| Power | | slice 41.95 mW; top 356.2 mW with the eight slices (estimates, most of it in the memories' typical-only views) | closing-4 |
+| Clock skew | | ck_core skew over every register of both levels 48.7 ps at SS | closing-4 |
+| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 15.0 to 20.5%, top 20.6 to 39.1% (**open**) | closing-4 |
+| Post-route WNS against post-tree prediction | within 30 ps, margins per stage | slice 2.8 ps, top 26.6 ps (margin table: placement 0, clock tree 5, global route 5, ECO 10 ps) | closing-4 |
+| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (871 to 872 flops a slice chain, 3,184 to 3,185 in the top's, 65 on ck_cfg; `scan_in[36]` and `scan_out[36]` on the north-west strip) | closing-4 |
+| Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | closing-4 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | closing-4 |
+| Mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 18 of 20 (19 of 20 with the later stalls phase, mutants-6); top 27 of 30 and 17 of 20 | closing-4 |
+| Seed regression | every run passes at every seed | 5,500 of 5,500 runs at seeds 1 to 500 | bank-plan-1 |
 
 Figures that rest on the memories' typical-only views (power, IR drop, paths
 through a memory) are estimates.
@@ -98,49 +88,43 @@ through a memory) are estimates.
 
 The rows of `signoff/pending` and what else is known to miss:
 
-- The wire-delay correlation misses on every layer (closing-3, on release
-  1.1's top as in closing-2: slice medians 16.3 to 20.3%, top 20.8 to 38.6%, against 5%). Three attempts on
-  a copy of the flow (runs corr-3 to corr-6) took the wire values from the
-  kit's extraction rules, tabulated coupling by occupancy, repaired setup on
-  the global routes against a margin table, and made the global routes keep
-  the detailed router's layers. The best medians by layer were 11.1 to 20%,
-  and those layouts missed flat hold at the top's input ports, so the flow
-  keeps the platform's wire values. Each net's coupling and routed tree
-  differ from what per-layer values can follow.
-- Three surviving mutants are neither killed nor proved (top 90 and 100,
-  reset values of the rotation control, and slice 0, a clock gate enable of
-  one pack word). Six are proved equivalent in a stated scope under an input
-  rule taken from the neighbouring RTL (runs mutants-3 and mutants-5, which
-  proved top 93). For top 90 and slice 0 the lemma or the miter of the split
-  proof gave no answer, and for top 100 its lemma gave none. No port check
-  can catch any of the nine, and the specification does not say what the
-  rotator and staging hold before the first operation. `python3
-  scripts/mutant_miter.py all` fails on the undecided proofs.
-- The steady-state rate falls as the share of transposed tiles grows: the
-  workload run's steady windows read 16.000 at 0% transposed and up to 19.069
-  at 93%, against the goal of 16 (run bench-windows-1). A transposed tile can
-  still hold the rotator ahead of the other operand's next tile (design review
-  T2), and `transposed_gap_cycles` reads 35.
-- `scan_in[36]` and `scan_out[36]` sit in the top's middle channel, not on
-  the west strip with the other `ck_cfg` pins, because the settings' pattern
-  matched neither port. The fix moved them, but the top then overflowed one
-  gcell at global route, so it is not taken in (run top-pins-1).
-- The post-route slack figure of the top (+26.7 ps) is 3.3 ps inside its
-  30 ps bound. The repair on the global routes sets the top's routed WNS,
-  and a smaller clock tree margin cannot lower the figure (run margins-1).
-  The slice's worst setup end, its `exp_slice` output, has +4.5 ps, and the
-  flow's own timer reads that path about 30 ps slower than sign-off.
-- Release 1.2's top is an ECO, so the correlation figures still judge
-  release 1.1's top, whose stages the flow ran. Of the layers, only M8 and
-  M9 are held by the `[frozen]` check: the ECO reroutes 663 nets on M2 to M7,
-  and a trial holding M7 failed on 19 new vias (run eco-1).
+- The wire-delay correlation misses on every layer (closing-4: slice medians
+  15.0 to 20.5%, top 20.6 to 39.1%, against 5%). Three attempts on a copy of
+  the flow (runs corr-3 to corr-6) took the wire values from the kit's
+  extraction rules, tabulated coupling by occupancy, repaired setup on the
+  global routes against a margin table, and made the global routes keep the
+  detailed router's layers. The best medians by layer were 11.1 to 20%, and
+  those layouts missed flat hold at the top's input ports, so the flow keeps
+  the platform's wire values. Each net's coupling and routed tree differ from
+  what per-layer values can follow.
+- The slice utilization misses its target: the RTL of release 2.0 has 2,007.6
+  um2 of slice cells against 1,796.4, which fill 55.86% of the frozen core
+  instead of 54%. The outline is kept, because the die-area goals and the
+  integration hold it (the specification's section "Outlines").
+- The post-route slack figure of the top (+26.6 ps) keeps 3.4 ps of room
+  inside its 30 ps bound, as in release 1.2. The repair on the global routes
+  sets the top's routed WNS, and a smaller clock tree margin cannot lower the
+  figure (run margins-1).
+- The top's hold at FF (+4.3 ps) and its flat hold at SS (+2.8 ps) are
+  thinner than in release 1.2 (+7.3 and +22.9 ps); both pass.
+- Surviving mutants: top 14, 20 and 27 (a constant bit of the format clamp,
+  a clock gate enable and a staging read enable stuck at 1), three reset
+  values of the sequencer and rotation control (top 91, 96 and 103), and
+  slice 0 (a pack word gate enable) and 100 (the staging read enable, as top
+  27). None changes an output port in any cycle of any bench run, and the
+  interface defines no port behaviour that a new check could test (run
+  mutants-6). Top 14 and 20 are proved equivalent in stated scopes (`make
+  mutant-proofs`). The others rest on readings of the RTL and on simulation,
+  not on proofs. The stalls run catches slice 91 since commit 9ad4bf7, after
+  closing-4, so the slice's control count is 19 of 20 at this commit
+  (mutants-6).
+- The plan's assertion in the operand streams checks a tile's start only when
+  its operation issued early enough for its case and the stream has had room
+  for 128 cycles; the bench's steady windows check every row.
 - The 2-bit count of `CBn_CONF` writes that orders the pointer updates wraps
   after four writes of one buffer. A stale update would then be applied only
   if one push waits for its NoC beats through four writes (at least 320
   `ck_core` cycles). This is argued in the specification and no run tests it.
-- The failing seeds run on the patched RTL (seed cases, and the extra bench of
-  the sign-off configuration), not on the ECO'd netlist; sign-off's
-  equivalence check proves that netlist equal to the patched RTL.
 - The slice instances are named `g_slice[0].u_slice` to `g_slice[7].u_slice`
   (a generate loop) rather than `u_slice0` to `u_slice7`.
 
@@ -154,27 +138,26 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit testbenches, the seed cases, the function checks of both levels and of release 1.2's top with coverage and mutants, the slice flow through placement with the equivalence proofs of its synthesized and placed netlists, early sign-off of every configuration and the floorplan checks |
-| `make signoff` | rebuilds both levels of release 1.1 to GDS and release 1.2's top by the functional ECO, runs a whole sign-off of the slice and then of release 1.2's top, the seed cases and the project's own checks; fails unless all pass. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; a release run (`SIGNOFF_FLAGS=--release`) compares with that record and cannot record in the same run |
+| `make ci` | the test command: unit testbenches, the seed cases, the function checks of both levels with coverage and mutants, the slice flow through placement with the equivalence proofs of its synthesized and placed netlists, early sign-off of both levels and the floorplan checks |
+| `make signoff` | rebuilds both levels to GDS, runs a whole sign-off of the slice and then of the top, the seed cases and the project's own checks; fails unless all pass. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; a release run (`SIGNOFF_FLAGS=--release`) compares with that record and cannot record in the same run |
 | `make units-all` | the unit testbenches |
 | `make bench` | the top-level testbench as sign-off runs it |
 | `make synth-slice synth-top` | synthesis of both levels |
-| `make gds-slice gds-top` | every stage from floorplan to GDS, level by level (release 1.1) |
-| `make gds-top-eco` | release 1.2's top: the patched copy of the RTL in `build/eco/rtl`, its synthesis, the cones of the ECO (`scripts/eco_cones.py`) and the ECO stage on release 1.1's routed top (`make eco-function-top`), then its GDS |
-| `make seed-cases` | the testbench at the seeds of `tests/cases/seed_cases.txt` on release 1.2's RTL |
-| `make seed-regression` | the testbench at seeds 1 to 500 of every run on both releases' RTL; fails while a run fails, so it fails on release 1.1's RTL |
+| `make gds-slice gds-top` | every stage from floorplan to GDS, level by level |
+| `make seed-cases` | the testbench at the seeds of `tests/cases/seed_cases.txt` |
+| `make seed-regression` | the testbench at seeds 1 to 500 of every run; fails while a run fails |
 | `make views-slice` | the slice's LEF abstract and one Liberty view per corner |
-| `make handoff` | the hand-off views of the slice and of release 1.2's top in `build/handoff` (GDS, LEF, netlists, SPEF per corner, SDC per mode, the slice's Liberty at SS, TT and FF), checked by `make check-handoff`, which fails on a missing or empty view |
+| `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, netlists, SPEF per corner, SDC per mode, the slice's Liberty at SS, TT and FF), checked by `make check-handoff`, which fails on a missing or empty view |
 | `make scan-shift reset-four-state` | the scan shift and four-state reset simulations of the netlists |
 | `make flat-timing` | flat timing of the top with the eight slices, every corner and mode; fails on a loaded net without parasitics (`make flat-timing-cases` shows it failing) |
 | `make liberty-vs-flat` | the slice's Liberty models against flat timing at every slice pin, every corner and mode |
 | `make clock-report` | clock insertion delay and skew of both levels at every corner and mode (`make model-clock-cases` shows both checks failing on bad inputs) |
-| `make mutant-proofs` | the equivalence-check proofs of surviving mutants (runs mutants-3 and mutants-5); fails while a proof is undecided. The miter proofs run with `python3 scripts/mutant_miter.py all`, which fails on the three open mutants |
-| `python3 scripts/mutant_miter.py all` | the miter proofs and lemmas of surviving mutants (runs mutants-3 and mutants-5); fails while a proof is undecided |
+| `make mutant-proofs` | the equivalence-check proofs of surviving mutants top 14 and 20 in their scopes, with a free-input line each that must find the mutant (run mutants-6); fails while a proof is undecided |
+| `python3 scripts/mutant_miter.py all` | the miter proofs and lemmas of runs mutants-3 and mutants-5, keyed to the mutant draw of release 1.2 and not run on release 2.0; fails while a proof is undecided |
 | `make check-slvt check-utilization check-channels check-clock-slew` | the targets that sign-off does not measure |
 | `make correlation` | the two correlation figures |
 | `make check-floorplan` | the floorplan and scan targets on the placed layouts |
-| `make pictures pictures-eco` | layout pictures of the final layouts, release 1.2's top by the second |
+| `make pictures` | layout pictures of the final layouts |
 
 Build outputs go to `build/`, which can be a link to a cache folder.
 
@@ -185,5 +168,4 @@ Build outputs go to `build/`, which can be a link to a cache folder.
 - `doc/microarchitecture.rst`: the buses between the slices and the top
 - `doc/design_review.rst`: the review tables
 - `doc/integration.rst`: integration notes, with the bump plan
-- `eco/`: the patch of release 1.2's functional ECO and the registers it changes
 - `runs/`: the table of runs and a record of each run that decided something
