@@ -20,6 +20,15 @@ Verdicts
     signoff: failed: check-utilization correlation
     make signoff: FAIL
 
+The release runs, ``signoff run signoff/LEVEL.toml --release`` in the same
+checkout with their own output folders, compared every recorded figure and
+passed at both levels::
+
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS pku_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF PASS pku_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The two own checks that fail are rows of ``signoff/pending``: the slice
 utilization (55.86% of the frozen core, target 54%) and the wire-delay
 correlation. Every other step passed: the seed cases (22 of 22), scan shift

@@ -59,6 +59,6 @@ closing-3,2026-12-25,f58aeaa,pku_slice,"whole sign-off from a clean checkout (re
 closing-3,2026-12-25,f58aeaa,pku_top (pku_top_eco),"release 1.1 rebuilt, functional ECO, whole sign-off from a clean checkout (record, then release)",+15.8 (func SS; outputs +73.4; shift +200.1),0,+7.3 (FF; SS +22.7),0,0 (drc pass),10551 (standard cells),"SIGNOFF PASS: 30 passed (frozen included); release run SIGNOFF PASS, 31 passed, record 26 of 26; IR drop 1.06% VDD and 1.11% VSS; power 352.5 mW; seed cases 49 of 49; own checks pass except the wire-delay correlation; make signoff 76 min at -j 6"
 bench-windows-1,2026-12-25,7cc3864 (RTL of 50237b3),pku_top,"RTL, bench check of sign-off",,,,,,,"workload run over 16 steady, 4 even-stride and 4 mixed windows, each mix from its own seed: steady worst 19.069 (mean 16.813, best 16.000), even stride worst 18.286, mixed worst 21.179, pack 32.000 in every window; the goal of 16 is missed at high transposed shares; bench 16 of 16 pass; on release 1.1 the run fails at 12 of seeds 1 to 500 (T8), which are now the workload seed cases"
 bank-plan-1,2026-12-25,dbcf4f4,both,"RTL of the frame plan, bench at seeds 1 to 60; trial layouts to GDS and sign-off runs",-19.6 (slice flow timer; sign-off slack passes); top +19.4 (flow timer),0,slice +10.1 and top +3.4 (flow timer),0,0 (drc pass),2628.6 (slice standard cells after layout),"steady and even-stride windows 16.000 at seeds 1 to 60 (960 and 240 windows), mixed worst 17.081; 660 of 660 bench runs pass; slice sign-off passes every check but record; slice cells 2007.6 um2 after synthesis in the frozen core (55.86%); exponent pins moved beside the me_ pins: exp_slice -31.7 to -19.6 ps by the flow timer"
-closing-4,2026-12-25,42cd7e5,pku_slice,"release 2.0, whole sign-off from a clean checkout (record, then release)",+8.8 (func SS outputs; registers +41.6; shift +5744.1),0,+9.8 (FF; SS +18.3),0,0 (drc pass),2628.6 (standard cells),"SIGNOFF PASS: 28 passed; IR drop 0.66%; power 41.95 mW; slack figure +2.8 ps; utilization 55.86% of the frozen core (missed); recorded to runs/signoff.csv"
-closing-4,2026-12-25,42cd7e5,pku_top,"release 2.0, whole sign-off from a clean checkout (record, then release)",+22.4 (func SS; outputs +100.9; shift +332.3),0,+4.3 (FF; SS +10.6),0,0 (drc pass),10943.3 (standard cells),"SIGNOFF PASS: 29 passed; IR drop 1.07% VDD and 1.12% VSS; power 356.2 mW; slack figure +26.6 ps; flat setup +26.2, hold +2.8 SS / +6.2 FF; seed cases 22 of 22; own checks pass except utilization and the wire-delay correlation; make signoff 75.5 min at -j 8"
+closing-4,2026-12-25,42cd7e5,pku_slice,"release 2.0, whole sign-off from a clean checkout (record, then release)",+8.8 (func SS outputs; registers +41.6; shift +5744.1),0,+9.8 (FF; SS +18.3),0,0 (drc pass),2628.6 (standard cells),"SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed, record 30 of 30; IR drop 0.66%; power 41.95 mW; slack figure +2.8 ps; utilization 55.86% of the frozen core (missed); recorded to runs/signoff.csv"
+closing-4,2026-12-25,42cd7e5,pku_top,"release 2.0, whole sign-off from a clean checkout (record, then release)",+22.4 (func SS; outputs +100.9; shift +332.3),0,+4.3 (FF; SS +10.6),0,0 (drc pass),10943.3 (standard cells),"SIGNOFF PASS: 29 passed; release run SIGNOFF PASS, 30 passed, record 32 of 32; IR drop 1.07% VDD and 1.12% VSS; power 356.2 mW; slack figure +26.6 ps; flat setup +26.2, hold +2.8 SS / +6.2 FF; seed cases 22 of 22; own checks pass except utilization and the wire-delay correlation; make signoff 75.5 min at -j 8"
 mutants-6,2026-12-25,652b750,pku_top and pku_slice,"mutant check (design, bench, mutants), port records of the eight survivors, and the clamp and FIFO gate proofs keyed again",,,,,,,"check unchanged: top 27 of 30 and 17 of 20, slice 29 of 30 and 19 of 20; no port differed in any cycle of the twelve runs on any survivor, so no check was added; proved in stated scopes: top 14 (3 s) and top 20 (333 s); not proved on this RTL: top 27, 91, 96, 103 and slice 0, 100"
