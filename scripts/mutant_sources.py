@@ -55,13 +55,13 @@ MUTANTS = {
         ".enable     ((index == 1) ? active : (active & (active_register == 1'(index)))),",
         "word 1 clock gate enable follows active alone",
     ),
-    "slice97": (
+    "slice100": (
         "rtl/pku_slice.sv",
         ".stage_read_valid   (stage_read_valid),",
         ".stage_read_valid   (1'b1),",
         "staging read enable stuck at 1",
     ),
-    "slice97_lane": (
+    "slice100_lane": (
         "rtl/pku_transpose_lane.sv",
         ".read_enable  (stage_read_valid),",
         ".read_enable  (1'b1),",
