@@ -34,7 +34,7 @@ MUTANTS = {
         "      rotate_valid <= 1'b1;\n",
         "rotate_valid reset value 1",
     ),
-    "top93": (
+    "top96": (
         "rtl/pku_rotation_control.sv",
         "    if (!rst_n) begin\n      filling[0] <= '0;\n      filling[1] <= '0;\n"
         "      complete[0] <= '0;\n      complete[1] <= '0;\n    end else begin\n",

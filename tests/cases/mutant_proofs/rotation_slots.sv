@@ -3,60 +3,66 @@
 module rotation_slots
   import pku_pkg::*;
 (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       job_offer,
-  input  logic       job_operand,
-  input  logic       job_slot,
-  input  logic [2:0] job_format,
-  input  logic [8:0] job_start,
-  input  logic [1:0] job_entry,
-  input  logic [1:0] read_position_a,
-  input  logic [1:0] read_position_b,
-  output logic       want,
-  output logic       want_both,
-  output logic       want_either,
-  output logic       want_bank,
-  output logic [7:0] want_row,
-  output logic       want_block,
-  input  logic       grant_offer,
-  input  logic       grant_bank,
-  output logic [8:0] read_start,
-  output logic [2:0] read_step,
-  output logic [1:0] read_mode,
-  output logic       read_half,
-  output logic       load_valid,
-  output logic       load_scale,
-  output logic       load_high,
-  output logic       load_bank,
-  output logic       beat_valid,
-  output logic       beat_pair,
-  output logic [2:0] beat_format,
-  output logic       rotate_valid,
-  output logic [2:0] rotate_amount,
-  output logic       receive_capture,
-  output logic       stage_write_valid,
-  output logic       stage_write_phase,
-  output logic       stage_write_swap,
-  output logic       stage_write_operand,
-  output logic       stage_write_slot,
-  output logic [2:0] stage_write_step,
-  output logic [1:0] complete_a,
-  output logic [1:0] complete_b,
-  input  logic       release_a_offer,
-  input  logic       release_a_slot,
-  input  logic       release_b_offer,
-  input  logic       release_b_slot,
-  output logic       lemma_head_free,
-  output logic       lemma_slots_apart,
-  output logic       lemma_filling_held
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        job_offer,
+  input  logic        job_operand,
+  input  logic        job_slot,
+  input  logic [2:0]  job_format,
+  input  logic [8:0]  job_start,
+  output logic [1:0]  want_step,
+  output logic [1:0]  want_scale,
+  output logic [31:0] scale_rows,
+  input  logic        step_offer,
+  input  logic        scale_offer,
+  input  logic        grant_operand,
+  output logic [8:0]  read_start,
+  output logic [2:0]  read_step,
+  output logic [1:0]  read_mode,
+  output logic        load_valid,
+  output logic        load_scale,
+  output logic        load_bank,
+  output logic        beat_valid,
+  output logic        beat_pair,
+  output logic [2:0]  beat_format,
+  output logic        rotate_valid,
+  output logic [2:0]  rotate_amount,
+  output logic        receive_capture,
+  output logic        stage_write_valid,
+  output logic        stage_write_phase,
+  output logic        stage_write_operand,
+  output logic        stage_write_slot,
+  output logic [2:0]  stage_write_step,
+  output logic [1:0]  complete_a,
+  output logic [1:0]  complete_b,
+  input  logic        release_a_offer,
+  input  logic        release_a_slot,
+  input  logic        release_b_offer,
+  input  logic        release_b_slot,
+  output logic        lemma_head_free,
+  output logic        lemma_slots_apart,
+  output logic        lemma_filling_held
 );
 
-  // Grant a block read only while the rotation asks for one
-  // The sequencer's allocation takes a bank for the rotation only on its want.
-  logic grant;
+  // Grant a step or a scale read only on the rotation's request
+  // The frame plan grants steps in frame cycles 0 and 2 only, so two steps
+  // are never granted in adjacent cycles, and it grants a scale read only
+  // where it grants no step. These are the rules that the rotation control
+  // asserts of its grants.
+  logic step_grant;
+  logic scale_grant;
+  logic stepped;
 
-  assign grant = grant_offer & want;
+  assign step_grant = step_offer & want_step[grant_operand] & !stepped;
+  assign scale_grant = scale_offer & want_scale[grant_operand] & !step_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stepped <= 1'b0;
+    end else begin
+      stepped <= step_grant;
+    end
+  end
 
   // Push a job only onto a staging slot that its operand has released
   // The command unit keeps at most two transposed operations of an operand
@@ -100,24 +106,17 @@ module rotation_slots
     .job_slot           (job_slot),
     .job_format         (job_format),
     .job_start          (job_start),
-    .job_entry          (job_entry),
-    .read_position_a    (read_position_a),
-    .read_position_b    (read_position_b),
-    .want               (want),
-    .want_both          (want_both),
-    .want_either        (want_either),
-    .want_bank          (want_bank),
-    .want_row           (want_row),
-    .want_block         (want_block),
-    .grant              (grant),
-    .grant_bank         (grant_bank),
+    .want_step          (want_step),
+    .want_scale         (want_scale),
+    .scale_rows         (scale_rows),
+    .step_grant         (step_grant),
+    .scale_grant        (scale_grant),
+    .grant_operand      (grant_operand),
     .read_start         (read_start),
     .read_step          (read_step),
     .read_mode          (read_mode),
-    .read_half          (read_half),
     .load_valid         (load_valid),
     .load_scale         (load_scale),
-    .load_high          (load_high),
     .load_bank          (load_bank),
     .beat_valid         (beat_valid),
     .beat_pair          (beat_pair),
@@ -127,7 +126,6 @@ module rotation_slots
     .receive_capture    (receive_capture),
     .stage_write_valid  (stage_write_valid),
     .stage_write_phase  (stage_write_phase),
-    .stage_write_swap   (stage_write_swap),
     .stage_write_operand(stage_write_operand),
     .stage_write_slot   (stage_write_slot),
     .stage_write_step   (stage_write_step),
@@ -143,12 +141,12 @@ module rotation_slots
   // A queued job of operand A never names a slot that is still filling, two
   // queued jobs name different slots, and only a held slot fills.
   logic [1:0]  queued;
-  logic [17:0] first_job;
-  logic [17:0] second_job;
+  logic [12:0] first_job;
+  logic [12:0] second_job;
 
-  assign queued = u_rotation.operand_count[0];
-  assign first_job = u_rotation.operand_job[0][u_rotation.operand_read[0]];
-  assign second_job = u_rotation.operand_job[0][!u_rotation.operand_read[0]];
+  assign queued = u_rotation.queue_count[0];
+  assign first_job = u_rotation.queue_job[0][u_rotation.queue_read[0]];
+  assign second_job = u_rotation.queue_job[0][!u_rotation.queue_read[0]];
 
   assign lemma_head_free = (queued == 2'd0) || !u_rotation.filling[0][first_job[12]];
   assign lemma_slots_apart = (queued < 2'd2) || ((first_job[12] != second_job[12]) && !u_rotation.filling[0][second_job[12]]);
