@@ -28,11 +28,11 @@ MUTANTS = {
         ".read_enable  ((macro == 1) ? 1'b1 : stage_read_valid),",
         "read enable of staging macro 1 stuck at 1",
     ),
-    "top90": (
+    "top91": (
         "rtl/pku_sequencer.sv",
-        "      rotate_valid <= 1'b0;\n",
-        "      rotate_valid <= 1'b1;\n",
-        "rotate_valid reset value 1",
+        "      rotate_valid <= rotate_now;\n    end\n  end\n",
+        "      rotate_valid <= rotate_now;\n    end\n    rotate_valid <= 1'b1;\n  end\n",
+        "rotate_valid loads 1 in every cycle, in the reset and out of it",
     ),
     "top96": (
         "rtl/pku_rotation_control.sv",

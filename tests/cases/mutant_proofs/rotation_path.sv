@@ -29,9 +29,13 @@ module rotation_path
   output logic [1:0]    cmd_load_valid,
   output logic [1:0]    cmd_load_stage,
   output logic [1:0]    cmd_load_bank,
+  output logic [1:0]    cmd_load_data,
   output logic [1:0]    cmd_load_scale,
   output logic [3:0]    cmd_load_buffer,
+  output logic [1:0]    cmd_load_second,
+  output logic [3:0]    cmd_load_second_buffer,
   output logic [1:0]    cmd_load_scale_half,
+  output logic [1:0]    cmd_load_bypass,
   output logic [1:0]    cmd_emit_valid,
   output logic [3:0]    cmd_emit_buffer,
   output logic [5:0]    cmd_emit_index,
@@ -46,7 +50,8 @@ module rotation_path
   input  logic [2:0]    slice_id,
   input  logic [255:0]  bank_data,
   input  logic [1023:0] lanes_in,
-  output logic [8:0]    read_address,
+  output logic [1:0]    read_enable,
+  output logic [15:0]   read_row,
   output logic [127:0]  send_data,
   output logic          stage_write_enable,
   output logic [5:0]    stage_write_address,
@@ -63,10 +68,8 @@ module rotation_path
   logic [8:0]    cmd_transpose_start;
   logic [2:0]    cmd_transpose_step;
   logic [1:0]    cmd_transpose_mode;
-  logic          cmd_transpose_half;
   logic          cmd_transpose_load_valid;
   logic          cmd_transpose_load_scale;
-  logic          cmd_transpose_load_high;
   logic          cmd_transpose_load_bank;
   logic          cmd_beat_valid;
   logic          cmd_beat_pair;
@@ -74,7 +77,6 @@ module rotation_path
   logic          cmd_receive_capture;
   logic          cmd_stage_write_valid;
   logic          cmd_stage_write_phase;
-  logic          cmd_stage_write_swap;
   logic          cmd_stage_write_operand;
   logic          cmd_stage_write_slot;
   logic [2:0]    cmd_stage_write_step;
@@ -110,16 +112,18 @@ module rotation_path
     .cmd_transpose_start     (cmd_transpose_start),
     .cmd_transpose_step      (cmd_transpose_step),
     .cmd_transpose_mode      (cmd_transpose_mode),
-    .cmd_transpose_half      (cmd_transpose_half),
     .cmd_load_valid          (cmd_load_valid),
     .cmd_load_stage          (cmd_load_stage),
     .cmd_load_bank           (cmd_load_bank),
+    .cmd_load_data           (cmd_load_data),
     .cmd_load_scale          (cmd_load_scale),
     .cmd_load_buffer         (cmd_load_buffer),
+    .cmd_load_second         (cmd_load_second),
+    .cmd_load_second_buffer  (cmd_load_second_buffer),
     .cmd_load_scale_half     (cmd_load_scale_half),
+    .cmd_load_bypass         (cmd_load_bypass),
     .cmd_transpose_load_valid(cmd_transpose_load_valid),
     .cmd_transpose_load_scale(cmd_transpose_load_scale),
-    .cmd_transpose_load_high (cmd_transpose_load_high),
     .cmd_transpose_load_bank (cmd_transpose_load_bank),
     .cmd_emit_valid          (cmd_emit_valid),
     .cmd_emit_buffer         (cmd_emit_buffer),
@@ -131,7 +135,6 @@ module rotation_path
     .cmd_receive_capture     (cmd_receive_capture),
     .cmd_stage_write_valid   (cmd_stage_write_valid),
     .cmd_stage_write_phase   (cmd_stage_write_phase),
-    .cmd_stage_write_swap    (cmd_stage_write_swap),
     .cmd_stage_write_operand (cmd_stage_write_operand),
     .cmd_stage_write_slot    (cmd_stage_write_slot),
     .cmd_stage_write_step    (cmd_stage_write_step),
@@ -194,14 +197,11 @@ module rotation_path
   logic [8:0]    transpose_start;
   logic [2:0]    transpose_step;
   logic [1:0]    transpose_mode;
-  logic          transpose_half;
   logic          transpose_load_scale;
-  logic          transpose_load_high;
   logic          transpose_load_bank;
   logic          beat_pair;
   logic [2:0]    beat_format;
   logic          stage_write_phase;
-  logic          stage_write_swap;
   logic          stage_write_operand;
   logic          stage_write_slot;
   logic [2:0]    stage_write_step;
@@ -227,14 +227,11 @@ module rotation_path
     transpose_start <= cmd_transpose_start;
     transpose_step <= cmd_transpose_step;
     transpose_mode <= cmd_transpose_mode;
-    transpose_half <= cmd_transpose_half;
     transpose_load_scale <= cmd_transpose_load_scale;
-    transpose_load_high <= cmd_transpose_load_high;
     transpose_load_bank <= cmd_transpose_load_bank;
     beat_pair <= cmd_beat_pair;
     beat_format <= cmd_beat_format;
     stage_write_phase <= cmd_stage_write_phase;
-    stage_write_swap <= cmd_stage_write_swap;
     stage_write_operand <= cmd_stage_write_operand;
     stage_write_slot <= cmd_stage_write_slot;
     stage_write_step <= cmd_stage_write_step;
@@ -250,12 +247,11 @@ module rotation_path
     .read_start         (transpose_start),
     .read_step          (transpose_step),
     .read_mode          (transpose_mode),
-    .read_half          (transpose_half),
-    .read_address       (read_address),
+    .read_enable        (read_enable),
+    .read_row           (read_row),
     .bank_data          (bank_data),
     .load_valid         (transpose_load_valid),
     .load_scale         (transpose_load_scale),
-    .load_high          (transpose_load_high),
     .load_bank          (transpose_load_bank),
     .beat_valid         (beat_valid),
     .beat_pair          (beat_pair),
@@ -266,7 +262,6 @@ module rotation_path
     .receive_capture    (receive_capture),
     .stage_write_valid  (stage_write_valid),
     .stage_write_phase  (stage_write_phase),
-    .stage_write_swap   (stage_write_swap),
     .stage_write_operand(stage_write_operand),
     .stage_write_slot   (stage_write_slot),
     .stage_write_step   (stage_write_step),
