@@ -108,3 +108,6 @@ Records
 - ``mutants-6.rst``: the eight survivors of release 2.0's mutant check, none
   of which changes a port in any run, and the clamp and FIFO gate proofs
   keyed to the new draw
+- ``mutants-7.rst``: the staging read enable, operand A's filling flags and
+  the rotator's valid proved again on release 2.0's draw, and the lines of
+  the miter list that were not run on it
