@@ -658,13 +658,14 @@ checked from this specification alone, and the worst steady window reads
 Release
 -------
 
-Release 2.0 of Lucca-PKU is built from the RTL, constraints, flow and
-sign-off configurations of commit 42cd7e5. Both levels are built from
+Release 2.0 of Lucca-PKU is commit 5069538. Both levels are built from
 ``rtl/`` with the frame plan of the section "Bank schedule" and the command
-unit's change of release 1.2, and the top has no ECO stage any more. Run
-closing-4 signed both levels off from a clean checkout of that commit with an
-empty build folder, and the README gives each level's verdict, the commit of
-the release and what stays open.
+unit's change of release 1.2, and the top has no functional ECO stage any
+more. Its RTL, constraints, flow and sign-off configurations are those of
+commit 42cd7e5, which run closing-4 signed off. Run closing-5 signed both
+levels off again from a clean checkout of the release commit with an empty
+build folder and built the same layouts. The README gives each level's
+verdict and what stays open.
 
 Release 1.2 of Lucca-PKU is commit f58aeaa. It is release 1.1 (commit
 7b9597b, run closing-2) with the functional ECO of the command unit that the

@@ -12,8 +12,8 @@ partition (`pku_slice`) placed eight times under a top level (`pku_top`), with
 
 ![Routed top level](doc/images/pku_top.png)
 
-The routed top of release 2.0 (418.2 x 330.5 um, run closing-4 at commit
-42cd7e5): two rows of four slices with their spine edges facing the
+The routed top of release 2.0 (418.2 x 330.5 um, drawn from run closing-4,
+whose layout closing-5 built again unchanged): two rows of four slices with their spine edges facing the
 horizontal spine, the NoC and register port on the west, the math engine
 port on the east, and the monitor keep-out in the southwest corner. The
 routed slice is in `doc/images/pku_slice.png`.
@@ -34,17 +34,20 @@ specification alone (design review B1 to B10) and closes review items T2 and
 T7. The ECO of release 1.2 is part of `rtl/` now; commit f58aeaa still
 rebuilds release 1.2.
 
-Every figure below comes from the closing run closing-4, made from a clean
-checkout of commit 42cd7e5 with an empty build folder (`make signoff
-SIGNOFF_FLAGS=--record`, then the release runs, as `runs/closing-4.rst`
-describes), unless the table names another run. The RTL, constraints, flow
-and sign-off configurations of the release commit are those of 42cd7e5; the
-commits after it add the record, a phase of the stalls run, a fix of the
-register file's unit bench and documents.
+Release 2.0 is commit 5069538. Every figure below comes from the closing run
+closing-5, made from a clean checkout of that commit with an empty build
+folder (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`, then the
+release runs, as `runs/closing-5.rst` describes), unless the table names
+another run. Its RTL, constraints and flow are those of commit 42cd7e5, and
+closing-5 built the same layouts and netlists, byte for byte, as the closing
+run closing-4 of that commit. The two runs differ only in the slice's control
+mutants, which a later phase of the stalls run catches. The commits after
+5069538 add run records, mutant proof scopes and documents.
 
 Both levels are **signed off**: the slice's whole `signoff run` gave SIGNOFF
-PASS (28 passed) and the top's SIGNOFF PASS (29 passed). Of the project's
-own checks, two miss and stand in `signoff/pending`: the wire-delay
+PASS (28 passed) and the top's SIGNOFF PASS (29 passed), and the release runs
+against that record passed at both levels (29 and 30 passed). Of the
+project's own checks, two miss and stand in `signoff/pending`: the wire-delay
 correlation, as in every release, and the slice utilization, because the
 larger RTL is built into the frozen outline (55.86% against 54%). Every
 other own check passes: the seed cases, scan shift (37 of 37 chains),
@@ -55,30 +58,30 @@ hand-off views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +8.8 ps (func, the `exp_slice` output), +5744.1 ps (shift); top +22.4 ps (func), +332.3 ps (shift) | closing-4 |
-| Hold at SS and FF | 10 ps uncertainty | slice +9.8 ps at FF, +18.3 ps at SS; top +4.3 ps at FF, +10.6 ps at SS; both modes | closing-4 |
-| Flat timing across the levels | no negative slack | setup +26.2 ps (func SS), hold +2.8 ps at SS and +6.2 ps at FF; exponent loop +64.3 ps | closing-4 |
-| Slice timing model against flat timing | | at most 8.6 ps of setup and 15.4 ps of hold pessimistic, and 2.2 ps of setup and 7.0 ps of hold optimistic, where flat timing leaves at least 65 ps | closing-4 |
-| Unpack throughput, steady state | at most 16 cycles per tile | 16.000 in every one of 16 steady windows of their own mixes (worst, mean and best), on the RTL and on the final netlists of both levels from four start states; even MXFP8 pack stride 16.000; over seeds 1 to 500, 8,000 steady windows all 16.000; mixed windows with reconfiguration and NoC-fed tiles, worst 17.167 | closing-4 bench and gate simulation; bank-plan-1 |
-| Pack throughput times lanes | at most 128 | 32 x 4 = 128 | closing-4 bench |
-| Pack row to bank write | at most 8 cycles from the transfer | RTL assertion holds in every run | closing-4 bench |
-| Instances | about 177,000 | 8 x 17,952 + 76,708 = 220,324 placed; 8 x 13,019 + 49,744 after synthesis | closing-4 |
+| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +8.8 ps (func, the `exp_slice` output), +5744.1 ps (shift); top +22.4 ps (func), +332.3 ps (shift) | closing-5 |
+| Hold at SS and FF | 10 ps uncertainty | slice +9.8 ps at FF, +18.3 ps at SS; top +4.3 ps at FF, +10.6 ps at SS; both modes | closing-5 |
+| Flat timing across the levels | no negative slack | setup +26.2 ps (func SS), hold +2.8 ps at SS and +6.2 ps at FF; exponent loop +64.3 ps | closing-5 |
+| Slice timing model against flat timing | | at most 8.6 ps of setup and 15.4 ps of hold pessimistic, and 2.2 ps of setup and 7.0 ps of hold optimistic, where flat timing leaves at least 65 ps | closing-5 |
+| Unpack throughput, steady state | at most 16 cycles per tile | 16.000 in every one of 16 steady windows of their own mixes (worst, mean and best), on the RTL and on the final netlists of both levels from four start states; even MXFP8 pack stride 16.000; over seeds 1 to 500, 8,000 steady windows all 16.000; mixed windows with reconfiguration and NoC-fed tiles, worst 17.167 | closing-5 bench and gate simulation; bank-plan-1 |
+| Pack throughput times lanes | at most 128 | 32 x 4 = 128 | closing-5 bench |
+| Pack row to bank write | at most 8 cycles from the transfer | RTL assertion holds in every run | closing-5 bench |
+| Instances | about 177,000 | 8 x 17,952 + 76,708 = 220,324 placed; 8 x 13,019 + 49,744 after synthesis | closing-5 |
 | PACK_LANES | 2 to 4 | 4 | synth-1 |
-| Slice utilization | 54% | 55.86% of the frozen core (**missed**), 62.8% final | closing-4 |
-| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1, 138,199 um2); slice die 83.376 x 118.800 um (9,905 um2) | closing-4 |
-| Channels between slices | at most 12 um | 10.8 um | closing-4 |
-| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | hand-off and floorplan checks pass | closing-4 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks) | closing-4 |
-| SLVT share | at most 35% per level | slice 3.7%, top 4.3% | closing-4 |
-| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66%; top 1.12% with the slices' power (estimate) | closing-4 |
-| Power | | slice 41.95 mW; top 356.2 mW with the eight slices (estimates, most of it in the memories' typical-only views) | closing-4 |
-| Clock skew | | ck_core skew over every register of both levels 48.7 ps at SS | closing-4 |
-| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 15.0 to 20.5%, top 20.6 to 39.1% (**open**) | closing-4 |
-| Post-route WNS against post-tree prediction | within 30 ps, margins per stage | slice 2.8 ps, top 26.6 ps (margin table: placement 0, clock tree 5, global route 5, ECO 10 ps) | closing-4 |
-| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (871 to 872 flops a slice chain, 3,184 to 3,185 in the top's, 65 on ck_cfg; `scan_in[36]` and `scan_out[36]` on the north-west strip) | closing-4 |
-| Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | closing-4 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | closing-4 |
-| Mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 18 of 20 (19 of 20 with the later stalls phase, mutants-6); top 27 of 30 and 17 of 20 | closing-4 |
+| Slice utilization | 54% | 55.86% of the frozen core (**missed**), 62.8% final | closing-5 |
+| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1, 138,199 um2); slice die 83.376 x 118.800 um (9,905 um2) | closing-5 |
+| Channels between slices | at most 12 um | 10.8 um | closing-5 |
+| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | hand-off and floorplan checks pass | closing-5 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks) | closing-5 |
+| SLVT share | at most 35% per level | slice 3.7%, top 4.3% | closing-5 |
+| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66%; top 1.12% with the slices' power (estimate) | closing-5 |
+| Power | | slice 41.95 mW; top 356.2 mW with the eight slices (estimates, most of it in the memories' typical-only views) | closing-5 |
+| Clock skew | | ck_core skew over every register of both levels 48.7 ps at SS | closing-5 |
+| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 15.0 to 20.5%, top 20.6 to 39.1% (**open**) | closing-5 |
+| Post-route WNS against post-tree prediction | within 30 ps, margins per stage | slice 2.8 ps, top 26.6 ps (margin table: placement 0, clock tree 5, global route 5, ECO 10 ps) | closing-5 |
+| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (871 to 872 flops a slice chain, 3,184 to 3,185 in the top's, 65 on ck_cfg; `scan_in[36]` and `scan_out[36]` on the north-west strip) | closing-5 |
+| Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | closing-5 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | closing-5 |
+| Mutants | 26 of 30 and 14 of 20 | slice 29 of 30 and 19 of 20; top 27 of 30 and 17 of 20 | closing-5 |
 | Seed regression | every run passes at every seed | 5,500 of 5,500 runs at seeds 1 to 500 | bank-plan-1 |
 
 Figures that rest on the memories' typical-only views (power, IR drop, paths
@@ -88,7 +91,7 @@ through a memory) are estimates.
 
 The rows of `signoff/pending` and what else is known to miss:
 
-- The wire-delay correlation misses on every layer (closing-4: slice medians
+- The wire-delay correlation misses on every layer (closing-5: slice medians
   15.0 to 20.5%, top 20.6 to 39.1%, against 5%). Three attempts on a copy of
   the flow (runs corr-3 to corr-6) took the wire values from the kit's
   extraction rules, tabulated coupling by occupancy, repaired setup on the
@@ -109,15 +112,14 @@ The rows of `signoff/pending` and what else is known to miss:
   thinner than in release 1.2 (+7.3 and +22.9 ps); both pass.
 - Surviving mutants: top 14, 20 and 27 (a constant bit of the format clamp,
   a clock gate enable and a staging read enable stuck at 1), three reset
-  values of the sequencer and rotation control (top 91, 96 and 103), and
-  slice 0 (a pack word gate enable) and 100 (the staging read enable, as top
-  27). None changes an output port in any cycle of any bench run, and the
-  interface defines no port behaviour that a new check could test (run
-  mutants-6). Top 14 and 20 are proved equivalent in stated scopes (`make
-  mutant-proofs`). The others rest on readings of the RTL and on simulation,
-  not on proofs. The stalls run catches slice 91 since commit 9ad4bf7, after
-  closing-4, so the slice's control count is 19 of 20 at this commit
-  (mutants-6).
+  and load terms of the sequencer and rotation control (top 91, 96 and 103),
+  and slice 0 (a pack word gate enable) and 100 (the staging read enable, as
+  top 27). None changes an output port in any cycle of any bench run, and
+  the interface defines no port behaviour that a new check could test (run
+  mutants-6). Top 14, 20, 27, 91 and 96 and slice 100 are proved equivalent
+  in stated scopes, each under a rule that the design obeys (runs mutants-6
+  and mutants-7). Top 103 and slice 0 have no proof on this RTL, and their
+  proofs on release 1.2 were undecided (mutants-5).
 - The plan's assertion in the operand streams checks a tile's start only when
   its operation issued early enough for its case and the stream has had room
   for 128 cycles; the bench's steady windows check every row.
@@ -153,7 +155,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make liberty-vs-flat` | the slice's Liberty models against flat timing at every slice pin, every corner and mode |
 | `make clock-report` | clock insertion delay and skew of both levels at every corner and mode (`make model-clock-cases` shows both checks failing on bad inputs) |
 | `make mutant-proofs` | the equivalence-check proofs of surviving mutants top 14 and 20 in their scopes, with a free-input line each that must find the mutant (run mutants-6); fails while a proof is undecided |
-| `python3 scripts/mutant_miter.py all` | the miter proofs and lemmas of runs mutants-3 and mutants-5, keyed to the mutant draw of release 1.2 and not run on release 2.0; fails while a proof is undecided |
+| `python3 scripts/mutant_miter.py all` | the miter proofs and lemmas of `tests/cases/mutant_proofs/miters.txt`; the lines of top 27, 91 and 96 and slice 100 are keyed to release 2.0 (run mutants-7), while those of top 100, slice 0 and slice 108 still name release 1.2's draw and do not build on its RTL, so `all` fails |
 | `make check-slvt check-utilization check-channels check-clock-slew` | the targets that sign-off does not measure |
 | `make correlation` | the two correlation figures |
 | `make check-floorplan` | the floorplan and scan targets on the placed layouts |
