@@ -111,3 +111,5 @@ Records
 - ``mutants-7.rst``: the staging read enable, operand A's filling flags and
   the rotator's valid proved again on release 2.0's draw, and the lines of
   the miter list that were not run on it
+- ``closing-5.rst``: the closing run of release 2.0 at its release commit,
+  which builds the layouts of closing-4 again and signs both levels off

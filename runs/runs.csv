@@ -63,3 +63,5 @@ closing-4,2026-12-25,42cd7e5,pku_slice,"release 2.0, whole sign-off from a clean
 closing-4,2026-12-25,42cd7e5,pku_top,"release 2.0, whole sign-off from a clean checkout (record, then release)",+22.4 (func SS; outputs +100.9; shift +332.3),0,+4.3 (FF; SS +10.6),0,0 (drc pass),10943.3 (standard cells),"SIGNOFF PASS: 29 passed; release run SIGNOFF PASS, 30 passed, record 32 of 32; IR drop 1.07% VDD and 1.12% VSS; power 356.2 mW; slack figure +26.6 ps; flat setup +26.2, hold +2.8 SS / +6.2 FF; seed cases 22 of 22; own checks pass except utilization and the wire-delay correlation; make signoff 75.5 min at -j 8"
 mutants-6,2026-12-25,652b750,pku_top and pku_slice,"mutant check (design, bench, mutants), port records of the eight survivors, and the clamp and FIFO gate proofs keyed again",,,,,,,"check unchanged: top 27 of 30 and 17 of 20, slice 29 of 30 and 19 of 20; no port differed in any cycle of the twelve runs on any survivor, so no check was added; proved in stated scopes: top 14 (3 s) and top 20 (333 s); not proved on this RTL: top 27, 91, 96, 103 and slice 0, 100"
 mutants-7,2026-12-25,896fdf8,pku_top and pku_slice,"miter proofs of the staging read enable, operand A filling flag and rotator valid survivors, keyed to release 2.0's draw",,,,,,,"proved in stated scopes: top 27 (47 s), slice 100 (86 s), top 96 (lemmas 149 s, miter by the sweep in 1 s) and top 91 (lemmas 1 s, miter 225 s); each free-input line differs; mutant check not run again; not run on release 2.0: the top100, slice0 and slice108 lines"
+closing-5,2026-12-25,5069538,pku_slice,"release 2.0 at its release commit, whole sign-off from a clean checkout (record, then release)",+8.8 (func SS outputs; registers +41.6; shift +5744.1),0,+9.8 (FF; SS +18.3),0,0 (drc pass),2628.6 (standard cells),"same final DEF and netlist as closing-4; SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed, record 30 of 30; mutants 29 of 30 and 19 of 20"
+closing-5,2026-12-25,5069538,pku_top,"release 2.0 at its release commit, whole sign-off from a clean checkout (record, then release)",+22.4 (func SS; outputs +100.9; shift +332.3),0,+4.3 (FF; SS +10.6),0,0 (drc pass),10943.3 (standard cells),"same final DEF and netlist as closing-4; SIGNOFF PASS: 29 passed; release run SIGNOFF PASS, 30 passed, record 32 of 32; own checks as in closing-4; make signoff 70.7 min at -j 8"

@@ -140,7 +140,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit testbenches, the seed cases, the function checks of both levels with coverage and mutants, the slice flow through placement with the equivalence proofs of its synthesized and placed netlists, early sign-off of both levels and the floorplan checks |
+| `make ci` | the test command: unit testbenches, the seed cases, the function checks of both levels with coverage, the mutants of the top (whose draw covers the slice's modules too), the slice flow through placement with the equivalence proofs of its synthesized and placed netlists, early sign-off of both levels and the floorplan checks |
 | `make signoff` | rebuilds both levels to GDS, runs a whole sign-off of the slice and then of the top, the seed cases and the project's own checks; fails unless all pass. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; a release run (`SIGNOFF_FLAGS=--release`) compares with that record and cannot record in the same run |
 | `make units-all` | the unit testbenches |
 | `make bench` | the top-level testbench as sign-off runs it |
