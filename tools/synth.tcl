@@ -29,6 +29,11 @@ read_lef [read_list $tech_dir/lefs.txt]
 flow_source $tech_dir/layer_rc.tcl
 set_dont_use [read_list $tech_dir/dont_use.txt]
 
+# Keep every module for the area report by unit, when asked
+if {[info exists ::env(SYNTH_BY_MODULE)] && $::env(SYNTH_BY_MODULE)} {
+  set_keep_hierarchy -all
+}
+
 # Read the RTL, with the slice as a black box at the top
 if {$level eq "pku_top"} {
   read_rtl -top $level -blackbox pku_slice $sources

@@ -39,6 +39,17 @@ $(BUILD_DIR)/%/synth.v: constraints/%.sdc $(SYNTH_DEPS)
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -h -e '^synth:' -e 'FLOW-04[0-2]' -e 'Warning' $(@D)/synth.log || true
 
+# Synthesize the slice with every module kept, and give its area by unit
+AREA_DIR := $(BUILD_DIR)/pku_slice_by_module
+
+.PHONY: area-slice
+area-slice: constraints/pku_slice.sdc $(SYNTH_DEPS) scripts/area_by_unit.py
+	@rm -rf $(AREA_DIR) && mkdir -p $(AREA_DIR)
+	@echo "synthesizing pku_slice by module (log in $(AREA_DIR)/synth.log)"
+	@SYNTH_BY_MODULE=1 $(GATESYN) tools/synth.tcl pku_slice $(AREA_DIR) $(TECH_DIR) $(RTL_FILES) > $(AREA_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(AREA_DIR)/synth.log; exit 1; }
+	@python3 scripts/area_by_unit.py $(AREA_DIR)/synth_cells.txt pku_slice | tee $(AREA_DIR)/area_by_unit.txt
+
 # Time the synthesized netlists at the slow corner, the top flat with the
 # slice netlist
 timing-slice: $(BUILD_DIR)/pku_slice/synth.v
