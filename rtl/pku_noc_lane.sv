@@ -20,27 +20,33 @@ module pku_noc_lane
   output logic [63:0]  read_data
 );
 
-  // Combine pieces into the word
+  // Combine pieces into the word, a quarter at a time
   // A new word starts from zero, so the bytes that no beat carries are
   // written as zero.
-  logic word_clk;
+  logic [31:0] word_part [4];
 
-  pku_clock_gate u_word_gate (
-    .clk        (clk),
-    .enable     (write_valid | write_start),
-    .test_enable(test_enable),
-    .gated_clk  (word_clk)
-  );
+  for (genvar part = 0; part < 4; part++) begin : g_part
+    logic        part_clk;
+    logic        part_hit;
+    logic [31:0] part_value;
 
-  always_ff @(posedge word_clk) begin
-    for (int part = 0; part < 4; part++) begin
-      if (write_valid && (part[1] == write_half) && write_mask[part % 2]) begin
-        word[32*part +: 32] <= write_data[32*(part % 2) +: 32];
-      end else if (write_start) begin
-        word[32*part +: 32] <= '0;
-      end
+    assign part_hit = write_valid & (write_half == 1'(part / 2)) & write_mask[part % 2];
+
+    pku_clock_gate u_part_gate (
+      .clk        (clk),
+      .enable     (part_hit | write_start),
+      .test_enable(test_enable),
+      .gated_clk  (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      part_value <= {32{part_hit}} & write_data[32*(part % 2) +: 32];
     end
+
+    assign word_part[part] = part_value;
   end
+
+  assign word = {word_part[3], word_part[2], word_part[1], word_part[0]};
 
   // Mark a word that this slice holds data for
   always_ff @(posedge clk) begin

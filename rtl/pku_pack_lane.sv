@@ -170,27 +170,35 @@ module pku_pack_lane
     end
   end
 
-  // Write the word registers
+  // Write the word registers a byte at a time
   // The first row of a word clears the rest, so a word written before its
-  // later rows arrive holds zero in their place.
+  // later rows arrive holds zero in their place. The landing data is zero
+  // outside the landed bytes, so each byte loads it whenever its gate opens.
   for (genvar index = 0; index < 2; index++) begin : g_word
-    logic         word_clk;
+    logic [7:0]   word_byte [16];
     logic [127:0] word_value;
 
-    pku_clock_gate u_word_gate (
-      .clk        (clk),
-      .enable     (active & (active_register == 1'(index))),
-      .test_enable(test_enable),
-      .gated_clk  (word_clk)
-    );
+    for (genvar byte_index = 0; byte_index < 16; byte_index++) begin : g_byte
+      logic       byte_clk;
+      logic [7:0] byte_value;
 
-    always_ff @(posedge word_clk) begin
+      pku_clock_gate u_byte_gate (
+        .clk        (clk),
+        .enable     (active & (active_register == 1'(index)) & (land_bytes[byte_index] | active_first)),
+        .test_enable(test_enable),
+        .gated_clk  (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        byte_value <= land_data[8*byte_index +: 8];
+      end
+
+      assign word_byte[byte_index] = byte_value;
+    end
+
+    always_comb begin
       for (int byte_index = 0; byte_index < 16; byte_index++) begin
-        if (land_bytes[byte_index]) begin
-          word_value[8*byte_index +: 8] <= land_data[8*byte_index +: 8];
-        end else if (active_first) begin
-          word_value[8*byte_index +: 8] <= 8'd0;
-        end
+        word_value[8*byte_index +: 8] = word_byte[byte_index];
       end
     end
 

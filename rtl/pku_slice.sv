@@ -340,6 +340,26 @@ module pku_slice
     );
   end
 
+  // Check that a scale word loaded with its data word gives that word its lower half
+  // The lanes take the lower half in that case whatever load_scale_half says.
+  // Only this assertion reads reset_seen, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    if (rst_n && reset_seen) begin
+      for (int operand = 0; operand < 2; operand++) begin
+        assert (!(load_valid[operand] && load_bypass[operand] && load_scale_half[operand]))
+          else $error("operand %0d took a bypassed scale word's upper half", operand);
+      end
+    end
+  end
+
   assign me_srca_data = operand_data[0];
   assign me_srcb_data = operand_data[1];
 

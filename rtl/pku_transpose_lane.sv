@@ -74,8 +74,11 @@ module pku_transpose_lane
   // Hold the tile's row scales for MXFP4
   // The scale words of rows 0 to 15 and 16 to 31 lie in different banks
   // and load together.
+  // The words are kept in bank order with the bank of the word of rows 0 to
+  // 15, and a block's scales are found by that bank.
   logic         scale_clk;
   logic [255:0] tile_scales;
+  logic         scale_bank;
 
   pku_clock_gate u_scale_gate (
     .clk        (clk),
@@ -85,14 +88,18 @@ module pku_transpose_lane
   );
 
   always_ff @(posedge scale_clk) begin
-    tile_scales <= load_bank ? {bank_data[127:0], bank_data[255:128]} : bank_data;
+    tile_scales <= bank_data;
+    scale_bank <= load_bank;
   end
 
   // Load the block's words with the scales of its rows
+  // The words are kept in bank order with the bank of the block's first word.
   logic         block_clk;
   logic [255:0] block_words;
+  logic         block_bank;
   logic [31:0]  block_scales;
   logic         block_half;
+  logic [2:0]   scale_index;
 
   pku_clock_gate u_block_gate (
     .clk        (clk),
@@ -101,11 +108,19 @@ module pku_transpose_lane
     .gated_clk  (block_clk)
   );
 
+  assign scale_index = {read_block[2] ^ scale_bank, read_block[1:0]};
+
   always_ff @(posedge block_clk) begin
-    block_words <= read_bank ? {bank_data[127:0], bank_data[255:128]} : bank_data;
-    block_scales <= tile_scales[32*read_block +: 32];
+    block_words <= bank_data;
+    block_bank <= read_bank;
+    block_scales <= tile_scales[32*scale_index +: 32];
     block_half <= read_block[0];
   end
+
+  // Pick the block's first word for conversion
+  logic [127:0] first_word;
+
+  assign first_word = block_words[128*block_bank +: 128];
 
   // Convert two block rows to BF16
   logic [2:0]  format;
@@ -122,9 +137,9 @@ module pku_transpose_lane
       element_scale[row] = block_scales[8*block_row +: 8];
       for (int column = 0; column < COLUMNS_PER_SLICE; column++) begin
         if (format == FORMAT_MXFP4) begin
-          element[row][column] = {12'd0, block_words[64*block_half + 16*block_row + 4*column +: 4]};
+          element[row][column] = {12'd0, first_word[64*block_half + 16*block_row + 4*column +: 4]};
         end else begin
-          element[row][column] = {8'd0, block_words[32*block_row + 8*column +: 8]};
+          element[row][column] = {8'd0, first_word[32*block_row + 8*column +: 8]};
         end
       end
     end
@@ -153,7 +168,7 @@ module pku_transpose_lane
 
   always_ff @(posedge send_clk) begin
     if (format == FORMAT_BF16) begin
-      send_data <= block_words[128*beat_pair +: 128];
+      send_data <= block_words[128*(beat_pair ^ block_bank) +: 128];
     end else begin
       for (int row = 0; row < 2; row++) begin
         for (int column = 0; column < COLUMNS_PER_SLICE; column++) begin

@@ -24,14 +24,10 @@ module pku_unpack_lane
   output logic [63:0]  operand_data
 );
 
-  // Pick the first word from its bank or staging, and the second from the other bank
-  // The second word is either a data word for another buffer or the MXFP4
-  // scale word for the scale register.
-  logic [127:0] first_word;
-  logic [127:0] second_word;
+  // Take the scale word of an MXFP4 tile from the bank that the first word leaves
+  logic [127:0] other_word;
 
-  assign first_word = load_stage ? stage_data : bank_data[128*load_bank +: 128];
-  assign second_word = load_bank ? bank_data[127:0] : bank_data[255:128];
+  assign other_word = load_bank ? bank_data[127:0] : bank_data[255:128];
 
   // Hold the scale word of an MXFP4 tile
   logic         scale_clk;
@@ -45,19 +41,20 @@ module pku_unpack_lane
   );
 
   always_ff @(posedge scale_clk) begin
-    scale_register <= second_word;
+    scale_register <= other_word;
   end
 
   // Take a data word's scales from the scale word loaded with it, or from the register
   // Data word 0 of an MXFP4 tile loads together with the scales of rows 0
-  // to 15, and the other data words take theirs from the register.
-  logic [127:0] scale_source;
-  logic [63:0]  load_scales;
+  // to 15 and uses their lower half, and the other data words take theirs
+  // from the register.
+  logic [63:0] load_scales;
 
-  assign scale_source = load_bypass ? second_word : scale_register;
-  assign load_scales = scale_source[64*load_scale_half +: 64];
+  assign load_scales = load_bypass ? other_word[63:0] : scale_register[64*load_scale_half +: 64];
 
   // Load the word buffers with the scales of their rows
+  // Each buffer takes the low bank, the high bank or staging, so that the
+  // first and second words need no multiplexer of their own.
   logic [127:0] buffer_word [LANE_BUFFERS];
   logic [63:0]  buffer_scales [LANE_BUFFERS];
 
@@ -65,9 +62,15 @@ module pku_unpack_lane
     logic buffer_clk;
     logic take_first;
     logic take_second;
+    logic take_low;
+    logic take_high;
+    logic take_stage;
 
     assign take_first = load_valid & load_data & (load_buffer == 2'(index));
     assign take_second = load_valid & load_second & (load_second_buffer == 2'(index));
+    assign take_low = take_second ? load_bank : (!load_stage & !load_bank);
+    assign take_high = take_second ? !load_bank : (!load_stage & load_bank);
+    assign take_stage = !take_second & load_stage;
 
     pku_clock_gate u_buffer_gate (
       .clk        (clk),
@@ -80,7 +83,9 @@ module pku_unpack_lane
     logic [63:0]  scale_value;
 
     always_ff @(posedge buffer_clk) begin
-      word_value <= take_second ? second_word : first_word;
+      word_value <= ({128{take_low}} & bank_data[127:0])
+                  | ({128{take_high}} & bank_data[255:128])
+                  | ({128{take_stage}} & stage_data);
       scale_value <= load_scales;
     end
 
