@@ -17,7 +17,7 @@ include tests/units/format.mk
 all: place-slice place-top
 
 # Run every unit testbench
-units-all: units units-format
+units-all: units units-format pack-round-proof
 
 # Compare the locked files with the project's copies
 lock:

@@ -28,7 +28,7 @@ module pku_pack_lane
   logic         row_clk;
   logic         input_valid;
   logic [127:0] input_data;
-  logic [127:0] row_data;
+  logic [71:0]  row_data;
   logic [7:0]   row_max;
 
   // Capture the row from the port
@@ -57,6 +57,17 @@ module pku_pack_lane
     .exponent(slice_exponent)
   );
 
+  // Keep the bits of each value that rounding can tell apart
+  // Mantissa bits 14 to 0 never reach the guard bit, whatever the format and
+  // shift, so they are held as one sticky bit.
+  logic [71:0] row_kept;
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      row_kept[18*column +: 18] = {input_data[32*column + 15 +: 17], |input_data[32*column +: 15]};
+    end
+  end
+
   // Hold the row with the maximum of all slices
   pku_clock_gate u_row_gate (
     .clk        (clk),
@@ -66,7 +77,7 @@ module pku_pack_lane
   );
 
   always_ff @(posedge row_clk) begin
-    row_data <= input_data;
+    row_data <= row_kept;
     row_max <= row_exponent;
   end
 
@@ -134,7 +145,7 @@ module pku_pack_lane
 
     pku_pack_round u_round (
       .format(active_format),
-      .value (row_data[32*column +: 32]),
+      .value ({row_data[18*column + 1 +: 17], 14'd0, row_data[18*column]}),
       .scale (row_scale),
       .result(rounded[lane])
     );
