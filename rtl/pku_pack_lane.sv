@@ -27,9 +27,21 @@ module pku_pack_lane
   logic         input_clk;
   logic         row_clk;
   logic         input_valid;
-  logic [127:0] input_data;
+  logic [71:0]  input_data;
+  logic [127:0] input_values;
   logic [71:0]  row_data;
   logic [7:0]   row_max;
+
+  // Keep the bits of each value that rounding can tell apart
+  // Mantissa bits 14 to 0 never reach the guard bit, whatever the format and
+  // shift, so they are captured as one sticky bit.
+  logic [71:0] row_kept;
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      row_kept[18*column +: 18] = {row_in_data[32*column + 15 +: 17], |row_in_data[32*column +: 15]};
+    end
+  end
 
   // Capture the row from the port
   pku_clock_gate u_input_gate (
@@ -40,7 +52,13 @@ module pku_pack_lane
   );
 
   always_ff @(posedge input_clk) begin
-    input_data <= row_in_data;
+    input_data <= row_kept;
+  end
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      input_values[32*column +: 32] = {input_data[18*column + 1 +: 17], 14'd0, input_data[18*column]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -53,20 +71,9 @@ module pku_pack_lane
 
   // Send the slice maximum into the exponent loop
   pku_row_exponent u_row_exponent (
-    .values  (input_data),
+    .values  (input_values),
     .exponent(slice_exponent)
   );
-
-  // Keep the bits of each value that rounding can tell apart
-  // Mantissa bits 14 to 0 never reach the guard bit, whatever the format and
-  // shift, so they are held as one sticky bit.
-  logic [71:0] row_kept;
-
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      row_kept[18*column +: 18] = {input_data[32*column + 15 +: 17], |input_data[32*column +: 15]};
-    end
-  end
 
   // Hold the row with the maximum of all slices
   pku_clock_gate u_row_gate (
@@ -77,7 +84,7 @@ module pku_pack_lane
   );
 
   always_ff @(posedge row_clk) begin
-    row_data <= row_kept;
+    row_data <= input_data;
     row_max <= row_exponent;
   end
 
@@ -181,35 +188,40 @@ module pku_pack_lane
     end
   end
 
-  // Write the word registers a byte at a time
-  // The first row of a word clears the rest, so a word written before its
-  // later rows arrive holds zero in their place. The landing data is zero
-  // outside the landed bytes, so each byte loads it whenever its gate opens.
+  // Write the word registers a group of bytes at a time
+  // A row lands in groups of LANES bytes (one byte or two per lane), so the
+  // bytes of a group share one clock gate. The first row of a word clears the
+  // rest, so a word written before its later rows arrive holds zero in their
+  // place. The landing data is zero outside the landed bytes, so each group
+  // loads it whenever its gate opens.
+  localparam int GROUP_BYTES = LANES;
+  localparam int GROUPS = 16 / GROUP_BYTES;
+
   for (genvar index = 0; index < 2; index++) begin : g_word
-    logic [7:0]   word_byte [16];
-    logic [127:0] word_value;
+    logic [8*GROUP_BYTES-1:0] word_group [GROUPS];
+    logic [127:0]             word_value;
 
-    for (genvar byte_index = 0; byte_index < 16; byte_index++) begin : g_byte
-      logic       byte_clk;
-      logic [7:0] byte_value;
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic                     group_clk;
+      logic [8*GROUP_BYTES-1:0] group_value;
 
-      pku_clock_gate u_byte_gate (
+      pku_clock_gate u_group_gate (
         .clk        (clk),
-        .enable     (active & (active_register == 1'(index)) & (land_bytes[byte_index] | active_first)),
+        .enable     (active & (active_register == 1'(index)) & (land_bytes[GROUP_BYTES*group] | active_first)),
         .test_enable(test_enable),
-        .gated_clk  (byte_clk)
+        .gated_clk  (group_clk)
       );
 
-      always_ff @(posedge byte_clk) begin
-        byte_value <= land_data[8*byte_index +: 8];
+      always_ff @(posedge group_clk) begin
+        group_value <= land_data[8*GROUP_BYTES*group +: 8*GROUP_BYTES];
       end
 
-      assign word_byte[byte_index] = byte_value;
+      assign word_group[group] = group_value;
     end
 
     always_comb begin
-      for (int byte_index = 0; byte_index < 16; byte_index++) begin
-        word_value[8*byte_index +: 8] = word_byte[byte_index];
+      for (int group = 0; group < GROUPS; group++) begin
+        word_value[8*GROUP_BYTES*group +: 8*GROUP_BYTES] = word_group[group];
       end
     end
 
@@ -217,6 +229,27 @@ module pku_pack_lane
       assign word0 = word_value;
     end else begin : g_second
       assign word1 = word_value;
+    end
+  end
+
+  // Check that a row lands whole groups of bytes
+  // Check nothing until a reset has acted, because rst_n comes from a flop
+  // that starts at any value. Only the assertion reads reset_seen, so
+  // synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && active) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        assert ((land_bytes[GROUP_BYTES*group +: GROUP_BYTES] == '0) || (land_bytes[GROUP_BYTES*group +: GROUP_BYTES] == '1))
+          else $error("pack landing splits byte group %0d", group);
+      end
     end
   end
 

@@ -147,7 +147,9 @@ module pku_transpose_lane
 
   for (genvar row = 0; row < 2; row++) begin : g_row
     for (genvar column = 0; column < COLUMNS_PER_SLICE; column++) begin : g_column
-      pku_unpack_convert u_convert (
+      pku_unpack_convert #(
+        .PASS_BF16(1'b0)
+      ) u_convert (
         .format (format),
         .element(element[row][column]),
         .scale  (element_scale[row]),

@@ -1,6 +1,8 @@
 // Unpack element conversion
 
-module pku_unpack_convert (
+module pku_unpack_convert #(
+  parameter bit PASS_BF16 = 1'b1
+) (
   input  logic [2:0]  format,
   input  logic [15:0] element,
   input  logic [7:0]  scale,
@@ -106,13 +108,15 @@ module pku_unpack_convert (
   end
 
   // Select by source format
+  // Without PASS_BF16 a BF16 element has no result of its own, for a user
+  // that moves BF16 words around the converter.
   always_comb begin
     case (format)
       3'd1: result = fp8_result;
       3'd2: result = fp8_result;
       3'd3: result = fp4_result;
       3'd4: result = fp8_result;
-      default: result = element;
+      default: result = PASS_BF16 ? element : fp8_result;
     endcase
   end
 
