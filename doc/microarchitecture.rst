@@ -47,7 +47,7 @@ Port                       Dir  Width  Used   Meaning
 =========================  ===  =====  =====  =============================================
 ``cmd_bank_op``            in   6      d+2    Command of bank 0 in bits 2:0, bank 1 in bits 5:3
 ``cmd_bank_row``           in   16     d+2    Row (word address bits 8:1) of each bank
-``cmd_scale_mask``         in   16     d+2    Slices that take a scale write, eight bits per bank
+``cmd_scale_mask``         in   16     d+2    Slices that take a scale write, eight bits per bank; the slice registers only its own two bits, picked by ``cmd_slice_id``, which the top ties
 ``cmd_transpose_start``    in   9      d+2    First word of the tile being rotated
 ``cmd_transpose_step``     in   3      d+2    Rotation step *k*
 ``cmd_transpose_mode``     in   2      d+2    Word of the block: BF16, FP8 or MXFP4
@@ -188,9 +188,10 @@ Unpack pipeline
 ---------------
 
 A word read and the conversion of its rows are separate decisions. Each
-unpack lane has three word buffers, each with the eight row scales of an
-MXFP4 word, and a scale register for the MXFP4 scale word in use. A read
-takes one word from each bank at most, in the operand's cycle of the frame.
+unpack lane has three word buffers, each with two bits that tell where the
+scales of an MXFP4 word lie, and two scale registers for the two scale words
+of an MXFP4 tile. A read takes one word from each bank at most, in the
+operand's cycle of the frame.
 
 =====  ========================================================================
 Cycle  Step
@@ -208,14 +209,17 @@ e+5    The sequencer sees the registered transfer and frees the row's credit
 A BF16 word holds 2 rows, an FP8 word 4 and an MXFP4 word 8. A BF16 read
 loads words ``2j`` and ``2j+1`` into two buffers, and an FP8 read loads one
 word. An MXFP4 tile is read as data word 0 with scale word 5, data word 1,
-scale word 4 alone, then data words 2 and 3. Each data word keeps its eight
-scales as it loads. Data word 0 takes them from the scale word that loads
-with it, and the others from the scale register, so the next tile's scale
-word can load while the last rows are still converting. No data word loads
-in the cycle in which the register changes, since the flops behind
-different clock gates must not depend on the order of their edges in a
-simulation without delays. A buffer may be reloaded in the cycle that converts
-its last row.
+scale word 4 alone, then data words 2 and 3. Word 5 loads into the first
+scale register with data word 0, and word 4 into the second. Each data word
+keeps the register and the half (rows 0 to 7 or 8 to 15 of the word) of its
+scales as it loads, and the lane reads the scales from the register as it
+converts. The sequencer reads word 4 only when the buffer that it fills next
+is free, as it does for a data word, so the data words 2 and 3 of the tile
+before have converted their last rows when the second register changes. No
+word is ever converted in the cycle in which the register behind its scales
+changes, since the flops behind different clock gates must not depend on
+the order of their edges in a simulation without delays. A buffer may be
+reloaded in the cycle that converts its last row.
 
 The first row of a tile is launched only in the operand's start cycle of
 the superframe (29 for A, 13 for B). With these start cycles the read of
@@ -289,6 +293,15 @@ the first age at which a write decided in that cycle reaches the bank after
 the row has reached the word register. A write decided at age *a* reaches
 the bank at the end of cycle *a+2*, so every row meets the pack bound of the
 interface page if it is written by age 5.
+
+The slice's input register keeps 18 bits of each FP32 value: the sign, the
+exponent, mantissa bits 22 to 15 and one sticky bit for mantissa bits 14 to 0.
+Rounding to any destination format, with any shift, never places bits 14 to
+0 at the guard bit or above, so the sticky bit gives the same result as the
+full mantissa (``make pack-round-proof`` proves it). The word registers load
+a group of four bytes at a time (two at 2 lanes), because a row lands whole
+groups, and a group's clock gate opens for its landing row and for the first
+row of a word, which clears the rest.
 
 Every pack write is decided in frame cycle 1, and in that cycle the pack
 control writes every active channel. Rows are taken in their own frame

@@ -350,13 +350,18 @@ tile reads two consecutive words (four rows) in every frame, FP8 one word
 (four rows), and MXFP4 reads data word 0 with scale word 5 (rows 0 to 15),
 then data word 1, scale word 4 (rows 16 to 31) alone, and data words 2 and 3.
 A plain BF16 or FP8 tile therefore takes its operand's cycle in every frame
-of its 32 cycles, and an MXFP4 tile five of them. The unpack lane keeps an
-MXFP4 scale word in a scale register of its own, not in a word buffer, and
-each word buffer keeps the eight scales of its word as it loads. Data word 0
-takes its scales from word 5 as both load, and the other data words take
-theirs from the register. Word 4 loads in a cycle of its own, so that no
-word takes its scales from the register in the cycle in which the register
-changes.
+of its 32 cycles, and an MXFP4 tile five of them. The unpack lane keeps
+both scale words of an MXFP4 tile in two scale registers of its own, word 5
+with data word 0 and word 4 alone, and each word buffer keeps only which
+register and which half hold the scales of its word. Data words 0 and 1 take
+their scales from word 5, and data words 2 and 3 from word 4. Word 4 lies in
+the bank of data word 0, so it loads in a cycle of its own. Its read also
+waits until the buffer that data word 2 will take is free, so that no data
+word of the tile before still takes its scales from the register of word 4
+when that register changes. In the steady state the buffer is free before
+word 4 is due, and the wait costs no cycle. Data word 0 of the next tile
+takes the buffer of data word 1 of the tile before, so the register of word
+5 is free when it changes.
 
 Tiles of operand A begin in superframe cycle 29 and tiles of operand B in
 cycle 13. Row ``r`` of a tile leaves the sequencer in its start cycle plus

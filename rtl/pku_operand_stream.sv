@@ -91,9 +91,8 @@ module pku_operand_stream
   // BF16 reads words 2j and 2j+1 together, FP8 one word, and MXFP4 reads
   // data word 0 with the scale word of rows 0 to 15 (word 5), data word 1,
   // the scale word of rows 16 to 31 (word 4) alone, then data words 2 and
-  // 3. Each pair lies in the two banks. Word 4 loads in a cycle of its own,
-  // because data word 1 still takes its scales from word 5 in the lane's
-  // scale register.
+  // 3. Each pair lies in the two banks. Word 4 lies in the bank of data
+  // word 0 and loads in a cycle of its own.
   logic       read_active;
   logic       read_staged;
   logic [2:0] read_format;
@@ -169,7 +168,10 @@ module pku_operand_stream
 
   assign first_free = buffer_free(fill_buffer);
   assign second_free = buffer_free(fill_second);
-  assign read_ready = read_active & (read_scale_only | first_free) & (!read_pair | second_free);
+  // Word 4 also waits for the buffer that it leaves to the next data word,
+  // because the lane's second scale register still serves the data words of
+  // the tile before until that buffer is free.
+  assign read_ready = read_active & first_free & (!read_pair | second_free);
 
   // Read bank words, or staging row pairs once the rotation has filled the slot
   assign read_want = read_ready & !read_staged;

@@ -29,34 +29,52 @@ module pku_unpack_lane
 
   assign other_word = load_bank ? bank_data[127:0] : bank_data[255:128];
 
-  // Hold the scale word of an MXFP4 tile
-  logic         scale_clk;
-  logic [127:0] scale_register;
+  // Hold both scale words of an MXFP4 tile
+  // Word 5 (rows 0 to 15) loads with data word 0 into the first register and
+  // word 4 (rows 16 to 31) alone into the second. The sequencer reads word 4
+  // only once the buffer that it fills next is free, so no data word of the
+  // tile before still takes its scales from the second register.
+  logic         low_scale_clk;
+  logic         high_scale_clk;
+  logic [127:0] low_scales;
+  logic [127:0] high_scales;
+  logic         high_loaded;
 
-  pku_clock_gate u_scale_gate (
+  pku_clock_gate u_low_scale_gate (
     .clk        (clk),
-    .enable     (load_valid & load_scale),
+    .enable     (load_valid & load_scale & load_bypass),
     .test_enable(test_enable),
-    .gated_clk  (scale_clk)
+    .gated_clk  (low_scale_clk)
   );
 
-  always_ff @(posedge scale_clk) begin
-    scale_register <= other_word;
+  pku_clock_gate u_high_scale_gate (
+    .clk        (clk),
+    .enable     (load_valid & load_scale & !load_bypass),
+    .test_enable(test_enable),
+    .gated_clk  (high_scale_clk)
+  );
+
+  always_ff @(posedge low_scale_clk) begin
+    low_scales <= other_word;
   end
 
-  // Take a data word's scales from the scale word loaded with it, or from the register
-  // Data word 0 of an MXFP4 tile loads together with the scales of rows 0
-  // to 15 and uses their lower half, and the other data words take theirs
-  // from the register.
-  logic [63:0] load_scales;
+  always_ff @(posedge high_scale_clk) begin
+    high_scales <= other_word;
+  end
 
-  assign load_scales = load_bypass ? other_word[63:0] : scale_register[64*load_scale_half +: 64];
+  // Remember whether word 4 of the tile being loaded has arrived
+  // Data words 2 and 3 follow word 4, and the next tile's word 5 clears it.
+  always_ff @(posedge clk) begin
+    if (load_valid & load_scale) begin
+      high_loaded <= !load_bypass;
+    end
+  end
 
-  // Load the word buffers with the scales of their rows
+  // Load the word buffers with the register and half that hold their scales
   // Each buffer takes the low bank, the high bank or staging, so that the
   // first and second words need no multiplexer of their own.
   logic [127:0] buffer_word [LANE_BUFFERS];
-  logic [63:0]  buffer_scales [LANE_BUFFERS];
+  logic [1:0]   buffer_scale_place [LANE_BUFFERS];
 
   for (genvar index = 0; index < LANE_BUFFERS; index++) begin : g_buffer
     logic buffer_clk;
@@ -80,17 +98,17 @@ module pku_unpack_lane
     );
 
     logic [127:0] word_value;
-    logic [63:0]  scale_value;
+    logic [1:0]   scale_place;
 
     always_ff @(posedge buffer_clk) begin
       word_value <= ({128{take_low}} & bank_data[127:0])
                   | ({128{take_high}} & bank_data[255:128])
                   | ({128{take_stage}} & stage_data);
-      scale_value <= load_scales;
+      scale_place <= {high_loaded & !load_bypass, load_scale_half};
     end
 
     assign buffer_word[index] = word_value;
-    assign buffer_scales[index] = scale_value;
+    assign buffer_scale_place[index] = scale_place;
   end
 
   // Select the row's elements
@@ -102,20 +120,31 @@ module pku_unpack_lane
   logic [15:0]  converted [COLUMNS_PER_SLICE];
 
   // Decode the buffer select in full, since three buffers leave one code unused
+  logic [1:0]   scale_place;
+
   always_comb begin
     case (emit_buffer)
       2'd1: begin
         word = buffer_word[1];
-        scales = buffer_scales[1];
+        scale_place = buffer_scale_place[1];
       end
       2'd2: begin
         word = buffer_word[2];
-        scales = buffer_scales[2];
+        scale_place = buffer_scale_place[2];
       end
       default: begin
         word = buffer_word[0];
-        scales = buffer_scales[0];
+        scale_place = buffer_scale_place[0];
       end
+    endcase
+  end
+
+  always_comb begin
+    case (scale_place)
+      2'd1: scales = low_scales[127:64];
+      2'd2: scales = high_scales[63:0];
+      2'd3: scales = high_scales[127:64];
+      default: scales = low_scales[63:0];
     endcase
   end
   assign format = unpack_source(emit_format);
