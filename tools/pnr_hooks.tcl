@@ -5,3 +5,9 @@
 proc pnr_cts_options {} {
   return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
 }
+
+# Hold nets to a range of routing layers. set_routing_layers -clock reaches only the clock nets that
+# drive no register or macro clock pin, and set_net_routing takes the leaf nets too.
+proc pnr_clock_layers {nets layers} {
+  set_net_routing -layers $layers [lmap net $nets {$net getName}]
+}
