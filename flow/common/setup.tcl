@@ -22,6 +22,15 @@ proc tool_options {step} {
   return [::pnr_${step}_options]
 }
 
+# Run the tool's own command for a step, and return 0 where the hooks give none
+proc tool_step {step args} {
+  if {[info procs ::pnr_$step] eq ""} {
+    return 0
+  }
+  ::pnr_$step {*}$args
+  return 1
+}
+
 # Read a list file, one entry a line, without blanks and comments
 proc read_list {path} {
   set channel [open $path]
@@ -86,6 +95,23 @@ proc open_stage {stage {corners ""}} {
   read_db $::level_dir/$stage.odb
   read_constraints $::env(SDC)
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Hold every clock net to the clock layers. The router's clock range covers only the nets that reach
+# no register or macro clock pin, so the leaf nets, which carry most of the clock wire, would take the
+# signal layers.
+proc hold_clock_layers {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  if {[tool_step clock_layers $nets $::clock_layers]} {
+    puts "clock layers: [llength $nets] clock nets held to $::clock_layers"
+  } else {
+    puts "clock layers: the router keeps only the clock trunks to $::clock_layers"
+  }
 }
 
 # Extract the routed wires and hand them to the timer

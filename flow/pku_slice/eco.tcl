@@ -8,6 +8,7 @@ source flow/common/pins.tcl
 set sdc_mode $repair_mode
 set ::clock_tree_built 1
 open_stage route $repair_corners
+hold_clock_layers
 extract_routed route
 read_constraints $::env(SDC)
 report_stage_timing eco_start

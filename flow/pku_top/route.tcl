@@ -7,6 +7,7 @@ source flow/common/pins.tcl
 set sdc_mode $setup_mode
 set ::clock_tree_built 1
 open_stage cts $repair_corners
+hold_clock_layers
 
 # Route globally, and stop here if any gcell overflows. The router writes the congestion report
 # only where gcells overflow, so an old one is removed first.
