@@ -63,4 +63,14 @@ check_placement
 
 report_stage_timing route
 report_stage_hold route
+
+# Add the worst slack of each group at each corner
+foreach scene $repair_corners {
+  foreach {delay kind} {max timing min hold} {
+    set channel [open $level_dir/reports/route.$kind.rpt a]
+    puts $channel "\nCorner $scene"
+    close $channel
+    report_checks -path_delay $delay -scenes $scene -format slack_only >> $level_dir/reports/route.$kind.rpt
+  }
+}
 save_stage route
