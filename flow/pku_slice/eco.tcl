@@ -14,10 +14,12 @@ read_constraints $::env(SDC)
 report_stage_timing eco_start
 report_stage_hold eco_start
 
-# Leave the routed database as it is when nothing misses
+# Leave the routed database as it is when setup meets and hold keeps its margin
+# Hold is held to the stage's margin, as the repair below does, because the top
+# times the slice's hold paths a few ps shorter than the slice does alone.
 set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= [stage_margin eco hold]} {
   puts "eco: nothing to repair"
   report_utilization eco
   save_stage final
