@@ -358,3 +358,57 @@ cases by script.
      - The interface page states that a NoC read between the two writes
        returns the partial word, its later rows zero.
      - none; a rule for the master
+
+Review of the area recovery
+---------------------------
+
+Release 2.1 brings the slice cells back into the frozen core (runs area-1 to
+area-5). One reviewer who had no part in the change read only the
+requirements and the changed specification and worked the cases through a
+cycle model of one operand's lane and an exact check of the rounding. The
+steady state of back-to-back MXFP4 tiles keeps its start cycles on both
+operands, no data word reads a scale register after the next tile has
+overwritten it, the sticky bit rounds like the full mantissa (142,077 cases,
+NaN included), the byte-group gates keep every word's rows, and nothing can
+move the tied slice number. The faults found were in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1. A buffer was said to be reloadable "in the cycle that converts
+       its last row". Read that way, scale word 4 of the next MXFP4 tile
+       loads the second register at the edge that converts row 31 of the
+       tile before from it (A: decided in superframe cycle 27, row 31
+       launched in 28).
+     - medium
+     - The microarchitecture states the rule that the sequencer applies: a
+       read decided in cycle d may take a buffer whose last row is launched
+       in cycle d or earlier, so the last conversion (end of d+2) comes a
+       cycle before the load (end of d+3).
+     - bench runs ``stalls`` and ``random``; the same RTL without the wait
+       for the buffer fails every ``stalls`` run at seeds 1 to 60 (run
+       area-5). No assertion compares load and conversion edges.
+   * - C2. The port table of buffer loads held a stale copy of the old
+       table, and no command tells data word 1 (first register) from data
+       word 3 (second register).
+     - medium
+     - The stale table is removed. Each lane keeps one bit, set by word 4
+       and cleared by word 5, that gives the register of the next data
+       word, and the overview names it.
+     - bench runs ``formats``, ``workload`` and ``random`` with MXFP4
+       sources, seeds 1 to 500 (run area-5)
+   * - C3. The specification gave the bank of word 4 as the reason that it
+       loads alone, but word 4 and data word 1 lie in different banks.
+     - low
+     - The reason given is the wait for data word 2's buffer.
+     - document only
+   * - C4. The slice ports were all said to be captured by a flop, but the
+       scale mask and the pack input pass logic first.
+     - low
+     - The port section names both.
+     - document only

@@ -2,7 +2,8 @@ Lucca-PKU microarchitecture
 ===========================
 
 The eight slices of Lucca-PKU hold no control state of their own beyond a
-few word registers. The sequencer at the top decides every bank access,
+few word registers and one bit in each unpack lane that tells which scale
+register the next MXFP4 data word uses. The sequencer at the top decides every bank access,
 every buffer load, every conversion and every staging access, and sends the
 decision to all eight slices at once over the ``cmd_`` bus. Each slice
 executes it on its own four columns, so the 512-bit operand rows and the
@@ -16,7 +17,10 @@ Slice ports
 
 Every slice signal port is driven by a flop and captured by a flop, except
 the exponent loop (``exp_slice`` and ``exp_row``), which is combinational
-across the boundary. A ``cmd_`` field is valid in the slice cycle in which
+across the boundary. Two inputs pass a little logic before their flop: the
+slice keeps only its own two bits of ``cmd_scale_mask``, selected by the
+tied ``cmd_slice_id``, and the pack input register keeps 18 bits of each
+value of ``me_pack_data``, with the OR of mantissa bits 14 to 0. A ``cmd_`` field is valid in the slice cycle in which
 the slice uses it, so the slice registers the whole bus once and needs no
 delay lines of its own. The column "Used" gives that slice cycle relative
 to the sequencer's decision in cycle *d* (bank and buffer commands), in
@@ -56,27 +60,6 @@ Port                       Dir  Width  Used   Meaning
 Buffer loads and conversion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Port                          Dir  Width  Used   Meaning
-============================  ===  =====  =====  ==========================================
-``cmd_load_valid``            in   2      d+3    Load an unpack lane
-``cmd_load_stage``            in   2      d+3    Load a row pair from staging instead of a bank word
-``cmd_load_bank``             in   2      d+3    Bank the word comes from
-``cmd_load_scale``            in   2      d+3    The word is an MXFP4 scale word for the scale register
-``cmd_load_buffer``           in   4      d+3    Word buffer (0 to 2) of each lane
-``cmd_load_scale_half``       in   2      d+3    Which eight scales the buffer keeps
-``cmd_transpose_load_valid``  in   1      d+3    Load the block register or the tile scale register
-``cmd_transpose_load_scale``  in   1      d+3    The word is a scale word of a transposed MXFP4 tile
-``cmd_transpose_load_high``   in   1      d+3    Scale word 4 (rows 16 to 31) rather than 5
-``cmd_transpose_load_bank``   in   1      d+3    Bank of the scale word
-``cmd_emit_valid``            in   2      e+2    Convert one row into the operand output register
-``cmd_emit_buffer``           in   4      e+2    Word buffer the row comes from
-``cmd_emit_index``            in   6      e+2    Row within the word
-``cmd_emit_format``           in   6      e+2    Format of the row
-``cmd_beat_valid``            in   1      F      Form a rotator beat from the block register
-``cmd_beat_pair``             in   1      F      Block rows 0 and 1, or 2 and 3
-``cmd_beat_format``           in   3      F      Format of the block
-============================  ===  =====  =====  ==========================================
-=======
 ================================  ===  =====  =====  ==========================================
 Port                              Dir  Width  Used   Meaning
 ================================  ===  =====  =====  ==========================================
@@ -87,9 +70,9 @@ Port                              Dir  Width  Used   Meaning
 ``cmd_load_buffer``               in   4      d+3    Word buffer (0 to 2) of the first word, each lane
 ``cmd_load_second``               in   2      d+3    The other bank's word loads a second buffer
 ``cmd_load_second_buffer``        in   4      d+3    Word buffer of the second word, each lane
-``cmd_load_scale``                in   2      d+3    The other bank's word is an MXFP4 scale word for the scale register
-``cmd_load_scale_half``           in   2      d+3    Which eight scales the first word keeps
-``cmd_load_bypass``               in   2      d+3    The first word takes its scales from the scale word loading with it
+``cmd_load_scale``                in   2      d+3    The other bank's word is an MXFP4 scale word
+``cmd_load_scale_half``           in   2      d+3    Which eight scales of its scale word the first word uses
+``cmd_load_bypass``               in   2      d+3    The scale word is word 5 and loads with data word 0 (else word 4, alone)
 ``cmd_transpose_load_valid``      in   1      d+3    Load the block register or the tile scale register
 ``cmd_transpose_load_scale``      in   1      d+3    The word is a scale word of a transposed MXFP4 tile
 ``cmd_transpose_load_bank``       in   1      d+3    Bank of scale word 5, which holds rows 0 to 15
@@ -218,8 +201,12 @@ is free, as it does for a data word, so the data words 2 and 3 of the tile
 before have converted their last rows when the second register changes. No
 word is ever converted in the cycle in which the register behind its scales
 changes, since the flops behind different clock gates must not depend on
-the order of their edges in a simulation without delays. A buffer may be
-reloaded in the cycle that converts its last row.
+the order of their edges in a simulation without delays. A read decided in
+cycle d may take a buffer whose last row is launched in cycle d or earlier.
+That row converts at the end of cycle d+2 and the buffer or scale register
+loads at the end of cycle d+3, so a load never meets a conversion from the
+same buffer or register. At 2 lanes a word's first row clears the rest of
+the word in its first cycle only.
 
 The first row of a tile is launched only in the operand's start cycle of
 the superframe (29 for A, 13 for B). With these start cycles the read of

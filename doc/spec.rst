@@ -354,11 +354,10 @@ of its 32 cycles, and an MXFP4 tile five of them. The unpack lane keeps
 both scale words of an MXFP4 tile in two scale registers of its own, word 5
 with data word 0 and word 4 alone, and each word buffer keeps only which
 register and which half hold the scales of its word. Data words 0 and 1 take
-their scales from word 5, and data words 2 and 3 from word 4. Word 4 lies in
-the bank of data word 0, so it loads in a cycle of its own. Its read also
-waits until the buffer that data word 2 will take is free, so that no data
-word of the tile before still takes its scales from the register of word 4
-when that register changes. In the steady state the buffer is free before
+their scales from word 5, and data words 2 and 3 from word 4. Word 4 loads
+in a cycle of its own, because its read waits until the buffer that data
+word 2 will take is free, so that no data word of the tile before still
+takes its scales from the register of word 4 when that register changes. In the steady state the buffer is free before
 word 4 is due, and the wait costs no cycle. Data word 0 of the next tile
 takes the buffer of data word 1 of the tile before, so the register of word
 5 is free when it changes.
@@ -603,10 +602,12 @@ The west strip (32 um, rounded to 31.968), the channels (10.8 um), the spine
 top's aspect ratio is 1.27.
 
 The outlines were frozen with these figures, and the die-area goals hold them.
-The RTL of release 2.0 synthesizes to 2,007.6 um2 of slice cells, so the
-slice floorplan keeps the frozen core of 81.216 x 116.640 um, which the cells
-and macros fill to 55.8% instead of 54%. Sizing the core again would give a
-slice of 85.1 x 121.0 um and a top above its die-area goal.
+The slice floorplan keeps the frozen core of 81.216 x 116.640 um (9,473.0
+um2), so at 54% the standard cells may take 1,838.3 um2 beside the macros.
+The RTL of release 2.1 synthesizes to 1,811.8 um2 of slice cells, and cells
+and macros fill 53.72% of the core (run area-5). Release 2.0 filled 55.86%
+with 2,014.3 um2, and runs area-1 to area-5 give how the cells came back
+into the outline.
 
 Correlation figures
 -------------------
@@ -659,6 +660,15 @@ other seeds in the single window of bench-tput-2. The bank cycles now follow
 the fixed plan of the section "Bank schedule", which the design review
 checked from this specification alone, and the worst steady window reads
 16.000 at every seed from 1 to 60 (run bank-plan-1).
+
+Release 2.1 changes the RTL after the freeze because the slice of release
+2.0 filled 55.86% of its frozen core against the utilization target of 54%
+(run closing-5). The lanes load their registers without the multiplexers of
+the two-word loads, the pack registers keep only the bits that rounding can
+tell apart, and the unpack lanes keep both scale words of an MXFP4 tile in
+two registers, for which the sequencer reads scale word 4 only once its fill
+buffer is free (runs area-2 to area-5). The design review of this change is
+in the review table.
 
 Release
 -------
