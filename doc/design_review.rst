@@ -410,5 +410,8 @@ move the tied slice number. The faults found were in the documents.
    * - C4. The slice ports were all said to be captured by a flop, but the
        scale mask and the pack input pass logic first.
      - low
-     - The port section names both.
-     - document only
+     - The port section names the pack input. The scale mask is registered
+       whole again, because flat timing does not time the bits that the
+       tied slice number leaves unselected, against the slice's timing
+       model (run closing-6).
+     - ``make liberty-vs-flat``

@@ -17,10 +17,9 @@ Slice ports
 
 Every slice signal port is driven by a flop and captured by a flop, except
 the exponent loop (``exp_slice`` and ``exp_row``), which is combinational
-across the boundary. Two inputs pass a little logic before their flop: the
-slice keeps only its own two bits of ``cmd_scale_mask``, selected by the
-tied ``cmd_slice_id``, and the pack input register keeps 18 bits of each
-value of ``me_pack_data``, with the OR of mantissa bits 14 to 0. A ``cmd_`` field is valid in the slice cycle in which
+across the boundary. The pack input register keeps 18 bits of each value
+of ``me_pack_data`` and forms the OR of mantissa bits 14 to 0 before its
+flop. A ``cmd_`` field is valid in the slice cycle in which
 the slice uses it, so the slice registers the whole bus once and needs no
 delay lines of its own. The column "Used" gives that slice cycle relative
 to the sequencer's decision in cycle *d* (bank and buffer commands), in
@@ -51,7 +50,7 @@ Port                       Dir  Width  Used   Meaning
 =========================  ===  =====  =====  =============================================
 ``cmd_bank_op``            in   6      d+2    Command of bank 0 in bits 2:0, bank 1 in bits 5:3
 ``cmd_bank_row``           in   16     d+2    Row (word address bits 8:1) of each bank
-``cmd_scale_mask``         in   16     d+2    Slices that take a scale write, eight bits per bank; the slice registers only its own two bits, picked by ``cmd_slice_id``, which the top ties
+``cmd_scale_mask``         in   16     d+2    Slices that take a scale write, eight bits per bank
 ``cmd_transpose_start``    in   9      d+2    First word of the tile being rotated
 ``cmd_transpose_step``     in   3      d+2    Rotation step *k*
 ``cmd_transpose_mode``     in   2      d+2    Word of the block: BF16, FP8 or MXFP4

@@ -3,9 +3,10 @@
 module pku_bank_sched
   import pku_pkg::*;
 (
+  input  logic [2:0]   slice_id,
   input  logic [5:0]   bank_op,
   input  logic [15:0]  bank_row,
-  input  logic [1:0]   scale_select,
+  input  logic [15:0]  scale_mask,
   input  logic [1:0]   transpose_enable,
   input  logic [15:0]  transpose_row,
   input  logic [127:0] pack_word0,
@@ -46,7 +47,7 @@ module pku_bank_sched
           ram_write_data[128*bank +: 128] = pack_word1;
         end
         BANK_WRITE_SCALE: begin
-          ram_enable[bank] = scale_select[bank];
+          ram_enable[bank] = scale_mask[8*bank + int'(slice_id)];
           ram_write[bank] = 1'b1;
           ram_write_data[128*bank +: 128] = {96'd0, scale_word};
         end

@@ -100,7 +100,7 @@ module pku_slice
   logic [2:0]  slice_id;
   logic [5:0]  bank_op;
   logic [15:0] bank_row;
-  logic [1:0]  scale_select;
+  logic [15:0] scale_mask;
   logic [8:0]  transpose_start;
   logic [2:0]  transpose_step;
   logic [1:0]  transpose_mode;
@@ -177,13 +177,10 @@ module pku_slice
     end
   end
 
-  // Keep only this slice's bits of the scale mask. The top ties
-  // cmd_slice_id to the slice's place, so selecting before the flop gives
-  // the same bits as selecting with the registered slice_id.
   always_ff @(posedge ck_core) begin
     slice_id <= cmd_slice_id;
     bank_row <= cmd_bank_row;
-    scale_select <= {cmd_scale_mask[8 + cmd_slice_id], cmd_scale_mask[cmd_slice_id]};
+    scale_mask <= cmd_scale_mask;
     transpose_start <= cmd_transpose_start;
     transpose_step <= cmd_transpose_step;
     transpose_mode <= cmd_transpose_mode;
@@ -373,9 +370,10 @@ module pku_slice
   logic [255:0] ram_write_data;
 
   pku_bank_sched u_bank_sched (
+    .slice_id         (slice_id),
     .bank_op          (bank_op),
     .bank_row         (bank_row),
-    .scale_select     (scale_select),
+    .scale_mask       (scale_mask),
     .transpose_enable (transpose_enable),
     .transpose_row    (transpose_row),
     .pack_word0       (pack_word0),
