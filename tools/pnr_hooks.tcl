@@ -11,3 +11,9 @@ proc pnr_cts_options {} {
 proc pnr_clock_layers {nets layers} {
   set_net_routing -layers $layers [lmap net $nets {$net getName}]
 }
+
+# Keep the top's repair on the global routes to the cells of failing paths. Its default finish sizes
+# every cell of the design together, which lifted the top 28 ps past the stage's margin.
+proc pnr_route_repair_options {} {
+  return [list -few_cells]
+}
