@@ -32,10 +32,12 @@ report_stage_timing global_route
 report_stage_hold global_route
 
 # Repair setup on the global routes against the stage's margin, and route again what it changed
+# The repair touches only the cells of failing paths, because a repair of the whole design lifts
+# the routed slack far past the clock tree stage's prediction.
 set route_margin [stage_margin global_route setup]
 if {$route_margin ne "-"} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $route_margin -skip_size_down -skip_last_gasp
+  repair_timing -setup -setup_margin $route_margin -skip_size_down -skip_last_gasp {*}[tool_options route_repair]
 
   # Buffer again the ports whose buffers the repair took out
   buffer_logic_ports $port_buffer $held_ports
