@@ -604,8 +604,8 @@ top's aspect ratio is 1.27.
 The outlines were frozen with these figures, and the die-area goals hold them.
 The slice floorplan keeps the frozen core of 81.216 x 116.640 um (9,473.0
 um2), so at 54% the standard cells may take 1,838.3 um2 beside the macros.
-The RTL of release 2.1 synthesizes to 1,811.8 um2 of slice cells, and cells
-and macros fill 53.72% of the core (run area-5). Release 2.0 filled 55.86%
+The RTL of release 2.1 synthesizes to 1,819.4 um2 of slice cells, and cells
+and macros fill 53.80% of the core (runs area-5 and closing-7). Release 2.0 filled 55.86%
 with 2,014.3 um2, and runs area-1 to area-5 give how the cells came back
 into the outline.
 

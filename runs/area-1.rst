@@ -21,19 +21,21 @@ Area by unit
 Unit                Release 1.2        Release 2.0        Release 2.1
                     um2 (flops)        um2 (flops)        um2 (flops)
 ==================  =================  =================  =================
-Unpack lanes        817.3 (1,536)      957.6 (1,536)      887.7 (1,422)
-Transpose lane      394.0 (869)        462.6 (997)        422.9 (999)
-Pack lanes          407.2 (553)        415.1 (553)        318.9 (441)
+Unpack lanes        817.3 (1,536)      957.6 (1,536)      890.3 (1,422)
+Transpose lane      394.0 (869)        462.6 (997)        422.7 (999)
+Pack lanes          407.2 (553)        415.1 (553)        323.7 (441)
 NoC lane            97.8 (193)         97.8 (193)         94.0 (193)
-Port registers      69.3 (200)         71.7 (207)         68.5 (193)
-Bank schedule       53.0 (0)           53.1 (0)           51.5 (0)
+Port registers      69.3 (200)         71.7 (207)         71.7 (207)
+Bank schedule       53.0 (0)           53.1 (0)           53.1 (0)
 Clock gates         6.3                6.0                8.9
-Total               1,845.0 (3,351)    2,063.9 (3,486)    1,852.5 (3,248)
+Total               1,845.0 (3,351)    2,063.9 (3,486)    1,864.4 (3,262)
 ==================  =================  =================  =================
 
 The unpack lanes include their converters (four each), the transpose lane its
 eight, and the pack lanes their rounding, row exponent and scale units. The
-release 2.1 column is the RTL of run area-5, synthesized the same way.
+release 2.1 column is the RTL of release 2.1 (run area-5 with the whole
+scale mask registered again, as run closing-6 required), synthesized the same
+way.
 
 Area by cell class
 ------------------
@@ -41,10 +43,10 @@ Area by cell class
 =====================  ===============  ===============  ===============
 Class                  Release 1.2      Release 2.0      Release 2.1
 =====================  ===============  ===============  ===============
-Flops                  977.2            1,016.5          947.1
-And-or and muxes       577.9            742.6            612.9
-Other logic            176.1            184.9            188.1
-Buffers and inverters  107.5            113.8            95.4
+Flops                  977.2            1,016.5          951.2
+And-or and muxes       577.9            742.6            614.6
+Other logic            176.1            184.9            187.8
+Buffers and inverters  107.5            113.8            101.8
 Clock gates            6.3              6.0              8.9
 =====================  ===============  ===============  ===============
 
@@ -102,11 +104,15 @@ Sticky bit for mantissa bits 14 to 0 in the row register    10-20 um2   Width   
 The same at the pack input register                         15 um2      Width        area-4
 Byte groups of four under one gate on the pack words        6 um2       Logic        area-4
 No BF16 pass-through in the transpose lane's converters     5-7 um2     Logic        area-4
-Own two bits of the scale mask                              4 um2       Width        area-4
+Own two bits of the scale mask                              4 um2       Width        area-4, then undone
 Two scale registers per lane in place of buffer scales      40-50 um2   Structure    area-5
 Two word buffers per lane in place of three                 110-160     Structure    rejected
 Synthesis settings                                          see below   Settings     rejected
 ==========================================================  ==========  ===========  ======================
+
+The scale mask was registered whole again after run closing-6, because
+flat timing leaves the 14 unselected mask pins of each slice untimed while
+the slice's timing model times them.
 
 Two word buffers per lane were tried first, since they would have met the
 target alone. With ``LANE_BUFFERS`` at 2 the workload run stops on the
