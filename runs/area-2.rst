@@ -25,7 +25,7 @@ Results
 Figure                             Release 2.0     area-2
 =================================  ==============  ==============
 Slice cells, synthesis (um2)       2,014.3         1,919.6
-Sizing figure (``check-utilization``)  55.86%      54.86%
+Sizing figure                      55.86%          54.86%
 Placement setup WNS at SS          not measured    +14.0 ps
 Bench (12 runs)                    pass            pass
 =================================  ==============  ==============

@@ -8,16 +8,15 @@ slice signed off (SIGNOFF PASS, 28 passed, setup +15.1 ps and hold +11.3 ps
 in sign-off's figures, 41.65 mW). Two of the project's own checks failed,
 so the commit was not released.
 
-=====================  ===========================================================
-Step                   Result
-=====================  ===========================================================
-build and sign-off     slice SIGNOFF PASS (28 passed); top stopped by hand, see below
-seed cases, scan, reset, equivalence, netlist cases, flat timing   pass
-``liberty-vs-flat``    fail: 224 pins timed in one view only
-``check-utilization``  pass: sized at 53.72%, grid window 53.09 to 54.37%
-clock report, SLVT, channels, clock slew, bad inputs, hand-off   pass
-``correlation``        fail: top slack figure +36.9 ps (wire figure misses, as ever)
-=====================  ===========================================================
+- Build and sign-off: slice SIGNOFF PASS (28 passed), top stopped by hand
+  (see below).
+- Seed cases, scan shift, four-state reset, slice equivalence, netlist cases
+  and flat timing: pass.
+- ``liberty-vs-flat``: fail, 224 pins timed in one view only.
+- ``check-utilization``: pass, sized at 53.72% (grid window 53.09 to 54.37%).
+- Clock report, SLVT, channels, clock slew, bad inputs and hand-off: pass.
+- ``correlation``: fail, the top's slack figure is +36.9 ps, and the wire
+  figure misses as in every release.
 
 The model check failed on the scale mask::
 
