@@ -16,7 +16,7 @@ MUTANTS = {
         "assign format = (beat_format > FORMAT_MXFP8) ? FORMAT_MXFP8 : beat_format;",
         "bit 2 of the reserved-format clamp constant inverted (FORMAT_BF16 becomes 4)",
     ),
-    "top20": (
+    "top21": (
         "rtl/pku_me_port.sv",
         ".enable     (arrive_valid[operand] | fifo_valid[operand] | !rst_n),",
         ".enable     ((operand == 0) ? 1'b1 : (arrive_valid[operand] | fifo_valid[operand] | !rst_n)),",
