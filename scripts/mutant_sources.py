@@ -43,17 +43,11 @@ MUTANTS = {
         "      complete[0] <= '0;\n      complete[1] <= '0;\n    end else begin\n",
         "operand A filling flags cleared in every cycle outside reset and kept in reset",
     ),
-    "top100": (
+    "top106": (
         "rtl/pku_rotation_control.sv",
         "      for (int stage = 0; stage < 3; stage++) begin\n        read_valid[stage] <= 1'b0;\n      end\n",
         "      read_valid[0] <= 1'b0;\n      read_valid[2] <= 1'b0;\n",
         "read_valid[1] without its reset, so it holds its value while the reset is low",
-    ),
-    "slice0": (
-        "rtl/pku_pack_lane.sv",
-        ".enable     (active & (active_register == 1'(index))),",
-        ".enable     ((index == 1) ? active : (active & (active_register == 1'(index)))),",
-        "word 1 clock gate enable follows active alone",
     ),
     "slice100": (
         "rtl/pku_slice.sv",
@@ -66,13 +60,6 @@ MUTANTS = {
         ".read_enable  (stage_read_valid),",
         ".read_enable  (1'b1),",
         "staging read enable stuck at 1 in both macros, the only load of the slice's stage_read_valid",
-    ),
-    "slice108": (
-        "rtl/pku_pack_lane.sv",
-        "    if (!rst_n) begin\n      input_valid <= 1'b0;\n    end else begin\n"
-        "      input_valid <= row_in_valid;\n    end\n",
-        "    input_valid <= row_in_valid;\n",
-        "pack lane input_valid without its reset",
     ),
 }
 

@@ -12,17 +12,12 @@ module rotation_staging
   input  logic          job_slot,
   input  logic [2:0]    job_format,
   input  logic [8:0]    job_start,
-  input  logic [1:0]    job_entry,
-  input  logic [1:0]    read_position_a,
-  input  logic [1:0]    read_position_b,
-  output logic          want,
-  output logic          want_both,
-  output logic          want_either,
-  output logic          want_bank,
-  output logic [7:0]    want_row,
-  output logic          want_block,
-  input  logic          grant_offer,
-  input  logic          grant_bank,
+  output logic [1:0]    want_step,
+  output logic [1:0]    want_scale,
+  output logic [31:0]   scale_rows,
+  input  logic          step_offer,
+  input  logic          scale_offer,
+  input  logic          grant_operand,
   output logic [1:0]    complete_a,
   output logic [1:0]    complete_b,
   input  logic          pair_offer,
@@ -31,7 +26,8 @@ module rotation_staging
   input  logic [3:0]    pair_index,
   input  logic [255:0]  bank_data,
   input  logic [1023:0] lanes_in,
-  output logic [8:0]    read_address,
+  output logic [1:0]    read_enable,
+  output logic [15:0]   read_row,
   output logic [127:0]  send_data,
   output logic [127:0]  stage_data,
   output logic          lemma_receive_fresh,
@@ -103,19 +99,30 @@ module rotation_staging
     end
   end
 
-  // Grant a block read only while the rotation asks for one
-  logic grant;
+  // Grant a step or a scale read only on the rotation's request
+  // The frame plan grants steps in frame cycles 0 and 2 only, and a scale
+  // read only where it grants no step, as the rotation control asserts.
+  logic step_grant;
+  logic scale_grant;
+  logic stepped;
 
-  assign grant = grant_offer & want;
+  assign step_grant = step_offer & want_step[grant_operand] & !stepped;
+  assign scale_grant = scale_offer & want_scale[grant_operand] & !step_grant;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      stepped <= 1'b0;
+    end else begin
+      stepped <= step_grant;
+    end
+  end
 
   // Rotation control
   logic [8:0] read_start;
   logic [2:0] read_step;
   logic [1:0] read_mode;
-  logic       read_half;
   logic       load_valid;
   logic       load_scale;
-  logic       load_high;
   logic       load_bank;
   logic       beat_valid_now;
   logic       beat_pair_now;
@@ -125,7 +132,6 @@ module rotation_staging
   logic       receive_capture_now;
   logic       stage_write_valid_now;
   logic       stage_write_phase_now;
-  logic       stage_write_swap_now;
   logic       stage_write_operand_now;
   logic       stage_write_slot_now;
   logic [2:0] stage_write_step_now;
@@ -138,24 +144,17 @@ module rotation_staging
     .job_slot           (job_slot),
     .job_format         (job_format),
     .job_start          (job_start),
-    .job_entry          (job_entry),
-    .read_position_a    (read_position_a),
-    .read_position_b    (read_position_b),
-    .want               (want),
-    .want_both          (want_both),
-    .want_either        (want_either),
-    .want_bank          (want_bank),
-    .want_row           (want_row),
-    .want_block         (want_block),
-    .grant              (grant),
-    .grant_bank         (grant_bank),
+    .want_step          (want_step),
+    .want_scale         (want_scale),
+    .scale_rows         (scale_rows),
+    .step_grant         (step_grant),
+    .scale_grant        (scale_grant),
+    .grant_operand      (grant_operand),
     .read_start         (read_start),
     .read_step          (read_step),
     .read_mode          (read_mode),
-    .read_half          (read_half),
     .load_valid         (load_valid),
     .load_scale         (load_scale),
-    .load_high          (load_high),
     .load_bank          (load_bank),
     .beat_valid         (beat_valid_now),
     .beat_pair          (beat_pair_now),
@@ -165,7 +164,6 @@ module rotation_staging
     .receive_capture    (receive_capture_now),
     .stage_write_valid  (stage_write_valid_now),
     .stage_write_phase  (stage_write_phase_now),
-    .stage_write_swap   (stage_write_swap_now),
     .stage_write_operand(stage_write_operand_now),
     .stage_write_slot   (stage_write_slot_now),
     .stage_write_step   (stage_write_step_now),
@@ -188,14 +186,11 @@ module rotation_staging
   logic [8:0] cmd_transpose_start;
   logic [2:0] cmd_transpose_step;
   logic [1:0] cmd_transpose_mode;
-  logic       cmd_transpose_half;
   logic       cmd_transpose_load_scale;
-  logic       cmd_transpose_load_high;
   logic       cmd_transpose_load_bank;
   logic       cmd_beat_pair;
   logic [2:0] cmd_beat_format;
   logic       cmd_stage_write_phase;
-  logic       cmd_stage_write_swap;
   logic       cmd_stage_write_operand;
   logic       cmd_stage_write_slot;
   logic [2:0] cmd_stage_write_step;
@@ -223,14 +218,11 @@ module rotation_staging
     cmd_transpose_start <= read_start;
     cmd_transpose_step <= read_step;
     cmd_transpose_mode <= read_mode;
-    cmd_transpose_half <= read_half;
     cmd_transpose_load_scale <= load_scale;
-    cmd_transpose_load_high <= load_high;
     cmd_transpose_load_bank <= load_bank;
     cmd_beat_pair <= beat_pair_now;
     cmd_beat_format <= beat_format_now;
     cmd_stage_write_phase <= stage_write_phase_now;
-    cmd_stage_write_swap <= stage_write_swap_now;
     cmd_stage_write_operand <= stage_write_operand_now;
     cmd_stage_write_slot <= stage_write_slot_now;
     cmd_stage_write_step <= stage_write_step_now;
@@ -287,14 +279,11 @@ module rotation_staging
   logic [8:0]    transpose_start;
   logic [2:0]    transpose_step;
   logic [1:0]    transpose_mode;
-  logic          transpose_half;
   logic          transpose_load_scale;
-  logic          transpose_load_high;
   logic          transpose_load_bank;
   logic          beat_pair;
   logic [2:0]    beat_format;
   logic          stage_write_phase;
-  logic          stage_write_swap;
   logic          stage_write_operand;
   logic          stage_write_slot;
   logic [2:0]    stage_write_step;
@@ -320,14 +309,11 @@ module rotation_staging
     transpose_start <= cmd_transpose_start;
     transpose_step <= cmd_transpose_step;
     transpose_mode <= cmd_transpose_mode;
-    transpose_half <= cmd_transpose_half;
     transpose_load_scale <= cmd_transpose_load_scale;
-    transpose_load_high <= cmd_transpose_load_high;
     transpose_load_bank <= cmd_transpose_load_bank;
     beat_pair <= cmd_beat_pair;
     beat_format <= cmd_beat_format;
     stage_write_phase <= cmd_stage_write_phase;
-    stage_write_swap <= cmd_stage_write_swap;
     stage_write_operand <= cmd_stage_write_operand;
     stage_write_slot <= cmd_stage_write_slot;
     stage_write_step <= cmd_stage_write_step;
@@ -341,12 +327,11 @@ module rotation_staging
     .read_start         (transpose_start),
     .read_step          (transpose_step),
     .read_mode          (transpose_mode),
-    .read_half          (transpose_half),
-    .read_address       (read_address),
+    .read_enable        (read_enable),
+    .read_row           (read_row),
     .bank_data          (bank_data),
     .load_valid         (transpose_load_valid),
     .load_scale         (transpose_load_scale),
-    .load_high          (transpose_load_high),
     .load_bank          (transpose_load_bank),
     .beat_valid         (beat_valid),
     .beat_pair          (beat_pair),
@@ -357,7 +342,6 @@ module rotation_staging
     .receive_capture    (receive_capture),
     .stage_write_valid  (stage_write_valid),
     .stage_write_phase  (stage_write_phase),
-    .stage_write_swap   (stage_write_swap),
     .stage_write_operand(stage_write_operand),
     .stage_write_slot   (stage_write_slot),
     .stage_write_step   (stage_write_step),
