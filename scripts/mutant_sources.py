@@ -49,6 +49,12 @@ MUTANTS = {
         "      read_valid[0] <= 1'b0;\n      read_valid[2] <= 1'b0;\n",
         "read_valid[1] without its reset, so it holds its value while the reset is low",
     ),
+    "slice91": (
+        "rtl/pku_unpack_lane.sv",
+        "assign take_first = load_valid & load_data & (load_buffer == 2'(index));",
+        "assign take_first = load_valid & ((index == 1) ? 1'b1 : load_data) & (load_buffer == 2'(index));",
+        "load_data stuck at 1 in buffer 1's take_first, so buffer 1 also takes a lone scale-word load",
+    ),
     "slice100": (
         "rtl/pku_slice.sv",
         ".stage_read_valid   (stage_read_valid),",
