@@ -55,6 +55,12 @@ MUTANTS = {
         "assign take_first = load_valid & ((index == 1) ? 1'b1 : load_data) & (load_buffer == 2'(index));",
         "load_data stuck at 1 in buffer 1's take_first, so buffer 1 also takes a lone scale-word load",
     ),
+    "slice98": (
+        "rtl/pku_noc_lane.sv",
+        "assign part_hit = write_valid & (write_half == 1'(part / 2)) & write_mask[part % 2];",
+        "assign part_hit = write_valid & ((part == 3) ? 1'b1 : (write_half == 1'(part / 2))) & write_mask[part % 2];",
+        "write_half stuck at 1 in part 3's hit, so the upper quarter of the second half also takes first-half pieces",
+    ),
     "slice100": (
         "rtl/pku_slice.sv",
         ".stage_read_valid   (stage_read_valid),",
