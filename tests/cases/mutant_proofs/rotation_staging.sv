@@ -32,7 +32,10 @@ module rotation_staging
   output logic [127:0]  stage_data,
   output logic          lemma_receive_fresh,
   output logic          lemma_second_fresh,
-  output logic          lemma_step_zero_written
+  output logic          lemma_step_zero_written,
+  output logic          lemma_steps_apart,
+  output logic          lemma_zero_in_flight,
+  output logic          lemma_last_after_zero
 );
 
   // Stretch a reset to seven cycles
@@ -379,5 +382,124 @@ module rotation_staging
   end
 
   assign lemma_step_zero_written = !stage_read_valid || (step_zero_written[stage_read_address[5:4]] == 2'b11);
+
+  // Count the cycles since each operand's step 0 grant
+  // Steps are granted at least two cycles apart, and a block's second write
+  // reaches the lane 10 cycles after its grant, so step 0 of a job is in
+  // this slice's staging before its last step is granted.
+  logic [1:0] zero_granted;
+  logic [4:0] since_zero [2];
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      zero_granted <= '0;
+      since_zero[0] <= '0;
+      since_zero[1] <= '0;
+    end else begin
+      for (int operand = 0; operand < 2; operand++) begin
+        if (u_rotation.queue_pop[operand]) begin
+          zero_granted[operand] <= 1'b0;
+          since_zero[operand] <= '0;
+        end else if (step_grant && (grant_operand == 1'(operand)) && (u_rotation.step[operand] == 3'd0)) begin
+          zero_granted[operand] <= 1'b1;
+          since_zero[operand] <= 5'd1;
+        end else if (zero_granted[operand] && (since_zero[operand] != 5'd31)) begin
+          since_zero[operand] <= since_zero[operand] + 5'd1;
+        end
+      end
+    end
+  end
+
+  // State where step 0's block is, and that the last step follows it
+  logic [1:0] steps_apart;
+  logic [1:0] zero_in_flight;
+  logic [1:0] slot_of;
+
+  for (genvar operand = 0; operand < 2; operand++) begin : g_lemma
+    logic [2:0] step;
+    logic [5:0] twice;
+    logic [4:0] since;
+    logic [1:0] entry;
+    logic       here [3];
+    logic       beat_here [5];
+    logic       command_here;
+    logic       slice_here;
+
+    assign step = u_rotation.step[operand];
+    assign twice = {2'd0, step, 1'b0};
+    assign since = since_zero[operand];
+    assign entry = {1'(operand), u_rotation.slot[operand]};
+
+    assign steps_apart[operand] = !u_rotation.active[operand] || (step == 3'd0)
+                                || (zero_granted[operand] && ({1'b0, since} + 6'd1 >= twice)
+                                    && (stepped || ({1'b0, since} >= twice)));
+
+    for (genvar stage = 0; stage < 3; stage++) begin : g_read
+      assign here[stage] = u_rotation.read_valid[stage] && !u_rotation.read_scale[stage]
+                         && (u_rotation.read_block_step[stage] == 3'd0)
+                         && ({u_rotation.read_operand[stage], u_rotation.read_slot[stage]} == entry);
+    end
+
+    for (genvar stage = 0; stage < 5; stage++) begin : g_beat
+      assign beat_here[stage] = u_rotation.beat_stage_valid[stage] && u_rotation.beat_stage_second[stage]
+                              && (u_rotation.beat_stage_step[stage] == 3'd0)
+                              && ({u_rotation.beat_stage_operand[stage], u_rotation.beat_stage_slot[stage]} == entry);
+    end
+
+    assign command_here = cmd_stage_write_valid && (cmd_stage_write_step == 3'd0)
+                        && ({cmd_stage_write_operand, cmd_stage_write_slot} == entry);
+    assign slice_here = stage_write_valid && (stage_write_step == 3'd0)
+                      && ({stage_write_operand, stage_write_slot} == entry);
+
+    always_comb begin
+      zero_in_flight[operand] = 1'b1;
+      if (zero_granted[operand]) begin
+        case (since)
+          5'd1: zero_in_flight[operand] = here[0];
+          5'd2: zero_in_flight[operand] = here[1];
+          5'd3: zero_in_flight[operand] = here[2];
+          5'd4: zero_in_flight[operand] = beat_here[0];
+          5'd5: zero_in_flight[operand] = beat_here[1];
+          5'd6: zero_in_flight[operand] = beat_here[2];
+          5'd7: zero_in_flight[operand] = beat_here[3];
+          5'd8: zero_in_flight[operand] = beat_here[4] && command_here && !cmd_stage_write_phase;
+          5'd9: zero_in_flight[operand] = command_here && cmd_stage_write_phase && slice_here && !stage_write_phase;
+          5'd10: zero_in_flight[operand] = slice_here && stage_write_phase && step_zero_written[entry][0];
+          default: zero_in_flight[operand] = step_zero_written[entry] == 2'b11;
+        endcase
+      end
+    end
+  end
+
+  // State that a last block, a complete slot and a command register read follow the slot's step 0 entries
+  logic last_after_zero;
+
+  always_comb begin
+    last_after_zero = 1'b1;
+    for (int stage = 0; stage < 3; stage++) begin
+      if (u_rotation.read_valid[stage] && !u_rotation.read_scale[stage] && u_rotation.read_last[stage]
+          && (step_zero_written[{u_rotation.read_operand[stage], u_rotation.read_slot[stage]}] != 2'b11)) begin
+        last_after_zero = 1'b0;
+      end
+    end
+    for (int stage = 0; stage < 5; stage++) begin
+      if (u_rotation.beat_stage_valid[stage] && u_rotation.beat_stage_last[stage]
+          && (step_zero_written[{u_rotation.beat_stage_operand[stage], u_rotation.beat_stage_slot[stage]}] != 2'b11)) begin
+        last_after_zero = 1'b0;
+      end
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      if (u_rotation.complete[entry / 2][entry % 2] && (step_zero_written[entry] != 2'b11)) begin
+        last_after_zero = 1'b0;
+      end
+    end
+    if (cmd_stage_read_valid && (step_zero_written[cmd_stage_read_address[5:4]] != 2'b11)) begin
+      last_after_zero = 1'b0;
+    end
+  end
+
+  assign lemma_steps_apart = &steps_apart;
+  assign lemma_zero_in_flight = &zero_in_flight;
+  assign lemma_last_after_zero = last_after_zero;
 
 endmodule
