@@ -107,16 +107,16 @@ cycles or about 32 us.
 ============  ==================  ===========  ==================  =======
 Chains        Bits of ``scan_``   Clock        Flops per chain     Flops
 ============  ==================  ===========  ==================  =======
-slice ``s``   ``4s`` to ``4s+3``  ``ck_core``  871 (x2), 872 (x2)  27,888
+slice ``s``   ``4s`` to ``4s+3``  ``ck_core``  815 (x2), 816 (x2)  26,096
 top           32 and 34           ``ck_core``  3,184               6,368
 top           33 and 35           ``ck_core``  3,185               6,370
 top           36                  ``ck_cfg``   65                  65
-all           0 to 36                                              40,691
+all           0 to 36                                              38,899
 ============  ==================  ===========  ==================  =======
 
 The placement stage of each level stitches its chains. The chain trace of
 the scan-shift check (``scripts/scan_chains.py``) read these lengths from
-the final netlists of both levels of release 2.0 (closing run closing-4),
+the final netlists of both levels of release 2.1 (closing run closing-7),
 and matched them with the chains that the placement stage of each level
 stitched. The scan-shift check then shifted a pattern through every chain
 of those netlists in mode ``shift`` (37 of 37 chains pass), in a simulation
@@ -127,23 +127,26 @@ Layers and keep-out
 
 The slice routes its signals on M2 to M6 and the top on M2 to M7. M1 carries
 only the cell rails at both levels, and M8 and M9 carry only the top's power
-mesh. The top crosses a slice on M7 alone. The flow's layer setting for
-clock nets is M4 and above, but the routed clock nets also use M2 and M3,
-which hold 42% of the slice's clock wire and 46% of the top's in the final
-DEFs of closing run closing-4. The table gives what each layer holds in the
-final layouts of release 2.0, with the signal wire length that sign-off read
-from them (closing-4).
+mesh. The top crosses a slice on M7 alone. Every clock net, the leaf nets
+that reach the registers included, is routed on M4 to M6 in the slice and M4
+to M7 at the top. Only the pin accesses leave those layers: 78 um of the
+slice's 6,137 um of clock wire and 273 um of the top's 21,604 um lie on M2
+and M3 (1.3% each, closing run closing-7). The layer setting of the routing
+tools alone keeps only the clock trunks there, so the route and ECO stages
+hold every clock net to its layers (run clock-layers-1). The table gives
+what each layer holds in the final layouts of release 2.1, with the signal
+wire length that sign-off read from them (closing-7).
 
 =====  ==============================================  ================================================
 Layer  ``pku_slice``                                   ``pku_top``
 =====  ==============================================  ================================================
 M1     cell rails                                      cell rails
-M2     signals (19,370 um), cell rails                 signals (265,900 um), cell rails
-M3     signals (50,059 um), pins                       signals (224,902 um)
-M4     signals (28,147 um)                             signals (364,371 um), east and west pins
-M5     signals (49,291 um), pins, power straps         signals (183,112 um), north pins, power straps
-M6     signals (17,491 um), power straps, supply pins  signals (274,174 um), east and west pins, power straps
-M7     free for the top                                signals (110,459 um), north pins, power straps
+M2     signals (18,331 um), cell rails                 signals (260,704 um), cell rails
+M3     signals (49,111 um), pins                       signals (221,054 um)
+M4     signals (27,484 um)                             signals (355,584 um), east and west pins
+M5     signals (47,274 um), pins, power straps         signals (190,757 um), north pins, power straps
+M6     signals (17,942 um), power straps, supply pins  signals (274,487 um), east and west pins, power straps
+M7     free for the top                                signals (119,425 um), north pins, power straps
 M8     free for the top                                power straps
 M9     free for the top                                power straps, supply pins
 =====  ==============================================  ================================================
@@ -159,7 +162,9 @@ starts the rows east of it, so it holds no cells and no wiring below M5. The
 top's power straps on M5 to M9 pass over it. The floorplan check
 (``scripts/check_floorplan.tcl``) was run on the final top DEF of closing-4,
 with that run's technology setup and slice abstract, and its keep-out and
-layer rules find:
+layer rules find what the table gives. In release 2.1 (closing-7) the
+hand-off check found no obstruction below M5 in the keep-out either, since
+the floorplan is unchanged:
 
 =============================  ============================
 Item                           In the keep-out
@@ -208,8 +213,8 @@ Feed points                 11 per bump, 2 um apart along one strap
 Grid
 ~~~~
 
-Each slice draws 41.95 mW in its own run, which is 60 mA a rail, and the
-eight slices draw 480 of the 509 mA of the block (closing run closing-4).
+Each slice draws 41.73 mW in its own run, which is 60 mA a rail, and the
+eight slices draw 477 of the 506 mA of the block (closing run closing-7).
 The drop analysis takes a slice's current in at the middle of each of its
 27 M6 supply straps, so all of it enters on the slice's vertical centre
 line, about 2.2 mA a strap. The top
@@ -243,17 +248,17 @@ cut pitch of 0.114 um, to meet the via spacing rules.
 Drop
 ~~~~
 
-Sign-off counts each slice with the 41.95 mW of its own run, 356.2 mW in
-all. With the bump plan above, the top's drop is 1.07% on ``VDD`` and 1.12%
+Sign-off counts each slice with the 41.73 mW of its own run, 354.1 mW in
+all. With the bump plan above, the top's drop is 1.06% on ``VDD`` and 1.11%
 on ``VSS``, worst at the supply pins of slice 1 (``VDD``) and slice 7
 (``VSS``). Added to the slice's own drop, each rail stays well below the
-specification's limit of 3% (closing run closing-4).
+specification's limit of 3% (closing run closing-7).
 
 =====  ===============  ===============  =====  =====
 Rail   Slice            Top              Total  Limit
 =====  ===============  ===============  =====  =====
-VDD    0.66% (4.63 mV)  1.07% (7.46 mV)  1.73%  3%
-VSS    0.65% (4.53 mV)  1.12% (7.84 mV)  1.77%  3%
+VDD    0.66% (4.63 mV)  1.06% (7.42 mV)  1.72%  3%
+VSS    0.65% (4.53 mV)  1.11% (7.80 mV)  1.76%  3%
 =====  ===============  ===============  =====  =====
 
 The same grid was measured with two other plans on the same 21.6 um site
@@ -412,7 +417,12 @@ routed WNS, which the repair on the global routes sets (+19.2 ps on the
 global routes, from a margin of 5 ps). The top is therefore the level that
 can leave the window, and only 3.3 ps remained in margins-1. In release 2.0
 (closing-4) the slice landed +2.8 ps and the top +26.6 ps from the
-prediction, which leaves the top 3.4 ps of room.
+prediction. In closing-6 the repair on the global routes resized every cell
+of the top at once and ended at +33.8 ps, and the top landed +36.9 ps away.
+The top's repair on the global routes now changes only the cells of failing
+paths (run route-3), and in release 2.1 (closing-7) the slice lands +8.5 ps
+and the top +18.6 ps from the prediction, which leaves the top 11.4 ps of
+room.
 
 Clocks
 ------
@@ -424,7 +434,7 @@ flops of the register port at the top.
 
 The table gives the arrival of each clock's rising edge at its sinks,
 counted from the edge at the block's clock pin. It was measured on the final
-layouts of release 2.0 (closing run closing-4) with the extracted
+layouts of release 2.1 (closing run closing-7) with the extracted
 parasitics of both levels and the constraints' 5% derates. The minimum is the earliest
 early arrival and the maximum the latest late arrival. The skew is the
 spread of the sinks' mean arrival, the mean being halfway between early and
@@ -434,35 +444,36 @@ figures as ``func``, because the test controls change no clock path.
 ==================================  ===========  ======  =========  =========  ==========  ==========
 Sinks                               Clock        Corner  Min (ps)   Max (ps)   Mean (ps)   Skew (ps)
 ==================================  ===========  ======  =========  =========  ==========  ==========
-Top registers (12,740)              ``ck_core``  SS      417.7      515.1      458.9       33.5
-                                                 TT      306.4      397.6      345.4       42.7
-                                                 FF      243.1      331.1      281.4       49.6
-Slice clock pins (8)                ``ck_core``  SS      181.6      212.7      196.4       4.2
-                                                 TT      138.0      162.9      149.5       4.4
-                                                 FF      113.3      135.9      122.9       6.2
-Registers in the slices (27,920)    ``ck_core``  SS      401.7      509.8      447.5       38.8
-                                                 TT      293.2      367.4      328.3       25.4
-                                                 FF      231.9      294.7      262.4       24.4
-Memories in the slices (48 pins)    ``ck_core``  SS      401.7      508.7      454.7       39.3
-                                                 TT      293.8      368.1      331.3       25.7
-                                                 FF      234.4      293.5      263.0       21.7
-Register port flops (67)            ``ck_cfg``   SS      79.6       96.2       87.8        2.3
-                                                 TT      56.7       68.5       62.6        2.0
-                                                 FF      43.7       53.2       48.5        2.1
+Top registers (12,740)              ``ck_core``  SS      395.9      476.2      435.7       16.5
+                                                 TT      296.4      359.3      327.6       17.3
+                                                 FF      237.0      295.3      266.9       23.1
+Slice clock pins (8)                ``ck_core``  SS      176.2      211.7      193.8       9.7
+                                                 TT      136.0      158.5      147.3       3.0
+                                                 FF      111.2      131.3      121.0       4.3
+Registers in the slices (26,128)    ``ck_core``  SS      389.3      483.5      435.3       33.7
+                                                 TT      291.3      356.1      323.3       20.6
+                                                 FF      233.4      286.4      259.7       18.0
+Memories in the slices (48 pins)    ``ck_core``  SS      389.6      476.5      434.0       26.7
+                                                 TT      291.6      350.3      322.7       15.0
+                                                 FF      234.4      282.4      259.6       13.8
+Register port flops (67)            ``ck_cfg``   SS      84.6       102.5      93.4        2.7
+                                                 TT      59.9       73.1       66.4        2.8
+                                                 FF      46.0       57.1       51.5        3.3
 ==================================  ===========  ======  =========  =========  ==========  ==========
 
-Inside a slice the tree adds up to 273 ps at SS to the mean arrival at its
-pin (147 ps at FF), the same in all eight copies within 0.3 ps, with 34.6 ps
-of skew at SS and 18.2 ps at FF. The top's tree is balanced against the
-insertion delay of the slice's timing model, and on average it clocks the
-top's registers 11.4 ps after the slices' registers at SS and 19.0 ps after
-them at FF. Across every ``ck_core`` register of both levels the skew is
-48.7 ps at SS, 55.8 ps at TT and 60.6 ps at FF.
+Inside a slice the tree adds up to 253 ps at SS to the mean arrival at its
+pin (145 ps at FF), with 23.6 ps of skew at SS and 13.8 ps at FF. The top's
+tree is balanced against the insertion delay of the slice's timing model,
+and on average it clocks the top's registers 0.4 ps after the slices'
+registers at SS and 7.2 ps after them at FF. Across every ``ck_core``
+register of both levels the skew is 33.7 ps at SS, 22.9 ps at TT and 25.9
+ps at FF, against 48.7, 55.8 and 60.6 ps in release 2.0, whose leaf clock
+nets ran on M2 and M3.
 
 The port budgets count from the register nearest the mean arrival at the
 top's registers, so your tile's tree must bring its own registers to about
-459 ps after the block's ``ck_core`` pin at SS (281 ps at FF), and
-``ck_cfg``'s to about 88 ps (49 ps).
+436 ps after the block's ``ck_core`` pin at SS (267 ps at FF), and
+``ck_cfg``'s to about 93 ps (52 ps).
 
 ``make clock-report`` measures these figures again, one session a mode and
 corner, and writes ``build/checks/clock_report.rpt``. It fails when it
@@ -526,8 +537,12 @@ when it cannot read its inputs, when a pin is timed in one view only, when a
 group of pins or a slice's exponent loop has no timed path, and on any
 negative slack.
 
-On the final layouts of release 2.0 (closing run closing-4) every mode and
-corner passes. The largest difference at any pin is 15.4 ps of hold, where
+On the final layouts of release 2.1 (closing run closing-7) every mode and
+corner passes. The model is pessimistic by at most 4.6 ps of setup and 16.0
+ps of hold over all pins, and optimistic by at most 2.0 ps of hold (top to
+slice at TT) and by no setup. The group table below and the rest of this
+paragraph give release 2.0 (closing run closing-4), where every mode and
+corner passed too. The largest difference at any pin is 15.4 ps of hold, where
 the model is pessimistic on the exponent loop of slice 6 at SS
 (``exp_slice[5]`` out and ``exp_row[5]`` back in), with 246.1 ps of flat hold
 slack. The largest setup difference is 8.6 ps, also pessimistic, on
@@ -571,8 +586,9 @@ paths start or end at a memory.
 When you time the top flat, let the constraints choose the port reference
 register among the top's registers only. The top's own sign-off times it
 with the model in place, where the slices' registers are hidden. A flat
-session that counts them takes their mean arrival in, which lies 19.0 ps
-before that of the top's registers at FF in closing-4, and reads the port
+session that counts them takes their mean arrival in, which lies 7.2 ps
+before that of the top's registers at FF in closing-7 (19.0 ps in
+closing-4), and reads the port
 paths against an earlier register. The project's flat checks
 do this (``scripts/port_reference.tcl``).
 
