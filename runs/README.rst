@@ -113,3 +113,20 @@ Records
   the miter list that were not run on it
 - ``closing-5.rst``: the closing run of release 2.0 at its release commit,
   which builds the layouts of closing-4 again and signs both levels off
+- ``area-1.rst``: the slice area by unit and cell class for releases 1.2,
+  2.0 and 2.1, the registers against the bank schedule and the plan of
+  measures
+- ``area-2.rst`` to ``area-5.rst``: the four attempts that bring the slice
+  cells back into the frozen core, from 55.86% to 53.72% of it
+- ``clock-layers-1.rst``: why the leaf clock nets took the signal layers, and
+  the hook that holds every clock net to the clock layers
+- ``closing-6.rst``: the first build of release 2.1, which failed the slice
+  model check and the top's slack figure
+- ``route-3.rst``: the top's repair on the global routes kept to failing
+  paths, which brings the slack figure back inside its bound
+- ``seeds-2.rst``: the seed regression of release 2.1 and the 43 runs of the
+  stalls run that the locked testbench fails at release 2.0 too
+- ``mutants-8.rst``: the miter and equivalence proofs keyed to release 2.1's
+  draw, and the new survivors slice 91 and 98
+- ``closing-7.rst``: the closing run of release 2.1 from a clean checkout,
+  both levels signed off, and its release runs

@@ -65,3 +65,16 @@ mutants-6,2026-12-25,652b750,pku_top and pku_slice,"mutant check (design, bench,
 mutants-7,2026-12-25,896fdf8,pku_top and pku_slice,"miter proofs of the staging read enable, operand A filling flag and rotator valid survivors, keyed to release 2.0's draw",,,,,,,"proved in stated scopes: top 27 (47 s), slice 100 (86 s), top 96 (lemmas 149 s, miter by the sweep in 1 s) and top 91 (lemmas 1 s, miter 225 s); each free-input line differs; mutant check not run again; not run on release 2.0: the top100, slice0 and slice108 lines"
 closing-5,2026-12-25,5069538,pku_slice,"release 2.0 at its release commit, whole sign-off from a clean checkout (record, then release)",+8.8 (func SS outputs; registers +41.6; shift +5744.1),0,+9.8 (FF; SS +18.3),0,0 (drc pass),2628.6 (standard cells),"same final DEF and netlist as closing-4; SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed, record 30 of 30; mutants 29 of 30 and 19 of 20"
 closing-5,2026-12-25,5069538,pku_top,"release 2.0 at its release commit, whole sign-off from a clean checkout (record, then release)",+22.4 (func SS; outputs +100.9; shift +332.3),0,+4.3 (FF; SS +10.6),0,0 (drc pass),10943.3 (standard cells),"same final DEF and netlist as closing-4; SIGNOFF PASS: 29 passed; release run SIGNOFF PASS, 30 passed, record 32 of 32; own checks as in closing-4; make signoff 70.7 min at -j 8"
+area-1,2026-12-25,f58aeaa and 5069538,pku_slice,synthesis with every module kept,,,,,,1845.0 (1.2) and 2063.9 (2.0) standard cells,"area by unit and cell class for releases 1.2 and 2.0 (runs/area-1.rst); flat 2014.3 um2 for 2.0, 55.86% of the frozen core"
+area-2,2026-12-25,a3aa26e,pku_slice,placement,+14.0 (placement estimate),0,,,,1919.6 (synthesis),"lane registers loaded without shared selects, byte and quarter clock gates, bank-order block registers; sizing 54.86%"
+area-3,2026-12-25,5c1a610,pku_slice,placement,+14.6 (placement estimate),0,,,,1891.4 (synthesis),"pack row register keeps 18 bits a value; sizing 54.56%"
+area-4,2026-12-25,4f15da0,pku_slice,placement,+16.4 (placement estimate),0,,,,1851.1 (synthesis),"narrow pack input register, byte groups, scale mask selected by cmd_slice_id; sizing 54.13%"
+area-5,2026-12-25,b3c35e8,pku_slice,placement,+17.8 (placement estimate),0,,,,1811.8 (synthesis),"two scale registers per unpack lane, word 4 waits for its fill buffer; sizing 53.72%; bench passes"
+clock-layers-1,2026-12-25,5069538 with the clock hook,pku_slice,ECO and sign-off slack and electrical,+9.5 (func SS; sign-off),,+2.3 (FF; sign-off),0,0,,"every clock net held to M4 to M6: 1.2% of the clock wire on M2 and M3 against 45.7%"
+closing-6,2026-12-25,6494298,pku_slice,whole sign-off from a clean checkout,+15.1 (func SS; sign-off),0,+11.3 (FF),0,0 (drc pass),2371.7 (standard cells),"SIGNOFF PASS, 28 passed; liberty-vs-flat fails on 224 scale mask pins"
+closing-6,2026-12-25,6494298,pku_top,sign-off stopped after 23 groups passed,,,,0,,,"slack figure +36.9 ps (routed +42.5 against prediction +5.6); stopped by hand for closing-7"
+route-3,2026-12-25,1eb7da8,pku_top,ECO from the clock tree stage of closing-6,+3.0 (flow timer after the ECO),0,+9.7 (flow timer),0,,,"repair on the global routes kept to failing paths: +16.9 ps after it against +33.8; slack figure +16.8 ps"
+closing-7,2026-12-25,1eb7da8,pku_slice,"release 2.1, whole sign-off from a clean checkout (record, then release)",+7.4 (func SS outputs; shift +5752.3),0,+11.3 (FF; SS +27.5),0,0 (drc pass),2368.3 (standard cells),"SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed, record 30 of 30; sizing 53.80%; mutants 30 of 30 and 17 of 20"
+closing-7,2026-12-25,1eb7da8,pku_top,"release 2.1, whole sign-off from a clean checkout (record, then release)",+7.2 (func SS; shift +269.0),0,+9.4 (FF; SS +24.0),0,0 (drc pass),10665.4 (standard cells),"SIGNOFF PASS: 29 passed; slack figure +18.6 ps; mutants 27 of 30 and 17 of 20; make signoff 76.2 min at -j 8"
+seeds-2,2026-12-25,2d81d8e,pku_top and pku_slice,testbench at seeds 1 to 500,,,,,,,"5,457 of 5,500 pass; 43 stalls runs fail in the testbench's last phase, the same seeds as on release 2.0's RTL"
+mutants-8,2026-12-25,d2df293,pku_top and pku_slice,miter and equivalence proofs keyed to release 2.1's draw,,,,,,,"proved: top 14, 21, 27, 91, 96, slice 91, 100, slice 98 for whole words; top 106 lemmas hold, miter undecided after 1200 s; slice0 and slice108 lines dropped"
