@@ -673,6 +673,15 @@ in the review table.
 Release
 -------
 
+Release 2.1 of Lucca-PKU is commit 71bba9d. Its RTL brings the slice cells
+back into the frozen core (section "Outlines"), every clock net routes on
+the clock layers, and the top's repair on the global routes changes only the
+cells of failing paths. Its RTL, constraints, flow and sign-off
+configurations are those of commit 1eb7da8, which run closing-7 signed off
+from a clean checkout with an empty build folder, and the release commit
+adds that run's record, the mutant proofs keyed to the new draw and the
+documents. The README gives each level's verdict and what stays open.
+
 Release 2.0 of Lucca-PKU is commit 5069538. Both levels are built from
 ``rtl/`` with the frame plan of the section "Bank schedule" and the command
 unit's change of release 1.2, and the top has no functional ECO stage any

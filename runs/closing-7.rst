@@ -84,4 +84,14 @@ slice gained and with the top's longer tree.
 Release runs
 ------------
 
-Both release runs were made in the checkout of closing-7 after it ended.
+Both release runs were made in the checkout of closing-7 after it ended,
+the slice's at ``-j 4`` and the top's at ``-j 8``::
+
+    SIGNOFF PASS pku_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS pku_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       32 of 32 items passed, 0 s
+
+The release commit 71bba9d differs from 1eb7da8 in ``signoff/pending``,
+``scripts/mutant_sources.py`` (the mutant proofs' edits), the record and
+the documents. No closing run was made at the release commit itself.
