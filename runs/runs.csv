@@ -75,6 +75,6 @@ closing-6,2026-12-25,6494298,pku_slice,whole sign-off from a clean checkout,+15.
 closing-6,2026-12-25,6494298,pku_top,sign-off stopped after 23 groups passed,,,,0,,,"slack figure +36.9 ps (routed +42.5 against prediction +5.6); stopped by hand for closing-7"
 route-3,2026-12-25,1eb7da8,pku_top,ECO from the clock tree stage of closing-6,+3.0 (flow timer after the ECO),0,+9.7 (flow timer),0,,,"repair on the global routes kept to failing paths: +16.9 ps after it against +33.8; slack figure +16.8 ps"
 closing-7,2026-12-25,1eb7da8,pku_slice,"release 2.1, whole sign-off from a clean checkout (record, then release)",+7.4 (func SS outputs; shift +5752.3),0,+11.3 (FF; SS +27.5),0,0 (drc pass),2368.3 (standard cells),"SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed, record 30 of 30; sizing 53.80%; mutants 30 of 30 and 17 of 20"
-closing-7,2026-12-25,1eb7da8,pku_top,"release 2.1, whole sign-off from a clean checkout (record, then release)",+7.2 (func SS; shift +269.0),0,+9.4 (FF; SS +24.0),0,0 (drc pass),10665.4 (standard cells),"SIGNOFF PASS: 29 passed; slack figure +18.6 ps; mutants 27 of 30 and 17 of 20; make signoff 76.2 min at -j 8"
+closing-7,2026-12-25,1eb7da8,pku_top,"release 2.1, whole sign-off from a clean checkout (record, then release)",+7.2 (func SS; shift +269.0),0,+9.4 (FF; SS +24.0),0,0 (drc pass),10665.4 (standard cells),"SIGNOFF PASS: 29 passed; release run SIGNOFF PASS, 30 passed, record 32 of 32; slack figure +18.6 ps; mutants 27 of 30 and 17 of 20; make signoff 76.2 min at -j 8"
 seeds-2,2026-12-25,2d81d8e,pku_top and pku_slice,testbench at seeds 1 to 500,,,,,,,"5,457 of 5,500 pass; 43 stalls runs fail in the testbench's last phase, the same seeds as on release 2.0's RTL"
 mutants-8,2026-12-25,d2df293,pku_top and pku_slice,miter and equivalence proofs keyed to release 2.1's draw,,,,,,,"proved: top 14, 21, 27, 91, 96, slice 91, 100, slice 98 for whole words; top 106 lemmas hold, miter undecided after 1200 s; slice0 and slice108 lines dropped"
