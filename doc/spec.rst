@@ -536,6 +536,88 @@ registers, beat scatter to the slices and gather from them, and the
 registered in and out). These counts are taken from the synthesized top
 netlist by flop name.
 
+Spare cells
+-----------
+
+From release 2.2 the base layers of both levels (every layer below M1) are
+frozen, so a later fix is made in metal alone. It connects spare cells that
+every layout carries. The spare cells stand in groups. A group is a small
+block of cells placed together, with a tie cell of its own that drives every
+spare input of the group low.
+
+==============  ===============  ==============  ==============
+Role            Cell (LVT)       Slice group     Top group
+==============  ===============  ==============  ==============
+Flop            ``SDFHx1``       1               2
+NAND            ``NAND2xp5``     2               4
+NOR             ``NOR2xp33``     2               4
+AOI             ``AOI22xp5``     1               2
+AOI             ``AOI21xp5``     0               2
+OAI             ``OAI22xp5``     1               2
+OAI             ``OAI21xp5``     0               2
+Multiplexer     ``AO22x1``       1               2
+Inverter        ``INVx2``        2               4
+Inverter        ``INVx4``        0               1
+Buffer          ``BUFx4``        1               2
+Buffer          ``BUFx8``        0               1
+Tie high        ``TIEHIx1``      1               1
+Tie low         ``TIELOx1``      1               1
+Cells                            13              30
+Area (um2)                       1.210           2.887
+==============  ===============  ==============  ==============
+
+The kit has no two-input multiplexer cell, so ``AO22x1`` with a spare
+inverter on the select serves as one. The flop is the scan flop of the rest
+of the design, in the same threshold voltage.
+
+The mix is sized from the fixes that the design has needed. The one fix
+after layout so far was the command unit's change of release 1.2 (run eco-1),
+which added a 2-bit count of ``CBn_CONF`` writes for each of the eight
+buffers, 16 registers, and rebuilt the occupancy update around them. In
+metal, such a count needs two flops and about six gates a buffer. The eight
+top groups at the command unit and the credit and pointer logic hold 16
+flops, 144 logic gates and 64 inverters and buffers, which covers a fix of
+that size with simpler logic.
+The fixes of the lanes so far changed one condition of a lane, a gate or two
+and at most one flop, so each lane's control has a group of its own.
+
+===============================  ==============  ==============
+Figure                           ``pku_slice``   ``pku_top``
+===============================  ==============  ==============
+Groups at the control logic      5               16
+Groups spread over the area      6               12
+Spare cells                      143             840
+Spare area (um2)                 13.3            80.8
+Slice utilization with spares    53.94%
+===============================  ==============  ==============
+
+In a slice, one group stands at the centre of the control registers (those
+of eight bits or fewer) of each unpack lane, the transpose lane, the pack
+lanes, and the NoC lane with the bank schedule. At the top, four groups
+stand at each of the command unit, the credit and pointer logic, the
+sequencer and the rotation control. The other groups are spread over the
+free standard-cell area: each next group takes the free point farthest from
+every group placed so far. The place stage adds the groups after global
+placement and legalizes them with the rest.
+
+Every spare input is tied low by its group's tie cell, except three pins of
+each flop. The clock pin is on the root ``ck_core`` net before the clock
+tree is built, so the tree drives and balances the spare flops like any
+other register. The scan enable is on ``scan_en``, and the chains are
+stitched after the spare cells are placed, so each spare flop is on the
+chain nearest to it (a slice chain holds 818 or 819 flops). A fix that uses
+a spare flop keeps it on its chain, because ``QN`` still drives the next scan
+input.
+
+The spare gates and their tie nets are marked don't-touch, so no repair
+removes, sizes or buffers them. The spare flops are not, because the clock
+tree builder cannot take a don't-touch sink. No repair changes them, since
+their data input is constant and their scan paths have ample slack. Each
+stage from placement to the final layout counts the spare cells by cell,
+checks that every tied input is still on its tie net and that every spare
+flop has a clock, and stops otherwise. The utilization check counts the
+spare cells of the slice in its sizing figure.
+
 Floorplan
 ---------
 

@@ -18,6 +18,7 @@ TOP_NETLIST ?= $(TOP_DIR)/synth.v
 
 FLOW_TECH := $(addprefix $(TECH_DIR)/,libs_ss.txt libs_ff.txt libs_tt.txt lefs.txt dont_use.txt layer_rc.tcl)
 FLOW_COMMON := flow/common/setup.tcl flow/common/margins.tcl flow/common/pins.tcl flow/common/scan.tcl \
+  flow/common/spares.tcl \
   flow/common/clock.tcl flow/common/eco.tcl $(PNR_HOOKS) $(FLOW_TECH)
 
 # Copy the margin table into the technology setup, where the repair stages and the hand-off read it

@@ -80,6 +80,23 @@ proc check_utilization {} {
       set cells [expr {$cells + [area_of $master]}]
     }
   }
+  # Add the planned spare cells, which the placement adds after the floorplan
+  set spares 0.0
+  if {$stage eq "floorplan" && [info exists spare_groups]} {
+    set db [ord::get_db]
+    set spares [area_of [$db findMaster $spare_tie]]
+    foreach {role master_name count} $spare_group {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        give_up "spare master $master_name is not in the libraries"
+      }
+      set spares [expr {$spares + $count * [area_of $master]}]
+    }
+    set spares [expr {$spares * $spare_groups}]
+    set cells [expr {$cells + $spares}]
+    lappend ::results [format "figure spare_um2 %.1f" $spares]
+  }
+
   set core [$::block getCoreArea]
   set width [expr {double([$core dx]) / $::dbu}]
   set height [expr {double([$core dy]) / $::dbu}]
@@ -101,9 +118,9 @@ proc check_utilization {} {
   set high [expr {100.0 * $cells / (($width - $grid_x / 2) * ($height - $grid_y / 2))}]
   lappend ::results [format "figure sizing_pct %.2f" $without_taps] [format "figure sized_um2 %.1f" $cells] \
     [format "figure grid_low_pct %.2f" $low] [format "figure grid_high_pct %.2f" $high] "figure target_pct $target"
-  set ok [expr {$target >= $low && $target <= $high}]
-  lappend ::results [format "verdict %s sized at %.2f%%; the grid allows %.2f%% to %.2f%%, target %s%%" \
-    [expr {$ok ? "pass" : "fail"}] $without_taps $low $high $target]
+  set ok [expr {$target >= $low && $target <= $high && $without_taps <= $target}]
+  lappend ::results [format "verdict %s sized at %.2f%% with %.1f um2 of spare cells; the grid allows %.2f%% to %.2f%%, target %s%% at most" \
+    [expr {$ok ? "pass" : "fail"}] $without_taps $spares $low $high $target]
 }
 
 # Channels between the slices of each row

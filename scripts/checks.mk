@@ -54,6 +54,7 @@ CHECK_SLICE_MODEL ?= $(CHECK_SLICE_VIEWS)/pku_slice_CORNER.lib
 CHECK_MIN_SLACK ?= 0
 SLVT_LIMIT ?= 35
 UTILIZATION_TARGET ?= 54
+UTILIZATION_SETTINGS ?= flow/pku_slice/settings.tcl
 CHANNEL_LIMIT ?= 12
 CORRELATION_MIN_LENGTH ?= 20
 CORRELATION_MEDIAN_PCT ?= 5
@@ -159,7 +160,7 @@ check-utilization:
 	@for stage in floorplan final; do \
 	  layout=$(CHECK_SLICE_FLOORPLAN); [ $$stage = final ] && layout=$(CHECK_SLICE_LAYOUT); \
 	  env TECH_DIR=$(TECH_DIR) CHECK_RULE=utilization CHECK_LEVEL=pku_slice CHECK_STAGE=$$stage \
-	    CHECK_LAYOUT=$$layout UTILIZATION_TARGET=$(UTILIZATION_TARGET) CHECK_RESULTS=$(CHECKS_DIR)/utilization/$$stage.txt \
+	    CHECK_LAYOUT=$$layout UTILIZATION_TARGET=$(UTILIZATION_TARGET) CHECK_SETTINGS=$(UTILIZATION_SETTINGS) CHECK_RESULTS=$(CHECKS_DIR)/utilization/$$stage.txt \
 	    $(CHECK_PNR) scripts/check_layout.tcl > $(CHECKS_DIR)/utilization/$$stage.log 2>&1; \
 	done; true
 	@$(CHECK_SUMMARY) check_utilization "Utilization of pku_slice: cells, taps and macros over the core" \

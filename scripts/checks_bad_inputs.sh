@@ -54,6 +54,8 @@ run_case flat_stale_port fail flat-timing "slice pins open at the top" CHECK_MIN
     CHECK_TOP_NETLIST="$inputs/top_stale_port.v"
 run_case slvt_tight_limit fail check-slvt "limit 3%" SLVT_LIMIT=3
 run_case utilization_other_target fail check-utilization "target 50%" UTILIZATION_TARGET=50
+run_case utilization_spares_over fail check-utilization "with 39.9 um2 of spare cells" \
+    UTILIZATION_SETTINGS=tests/cases/slice_spares_over.tcl
 run_case utilization_missing_floorplan fail check-utilization "could not run" \
     CHECK_SLICE_FLOORPLAN="$inputs/missing.odb"
 run_case channels_clean_def pass check-channels "check_channels: PASS" CHECK_TOP_LAYOUT="$inputs/top_clean.def"

@@ -2,6 +2,7 @@
 
 source flow/pku_slice/settings.tcl
 source flow/common/setup.tcl
+source flow/common/spares.tcl
 source flow/common/clock.tcl
 source flow/common/pins.tcl
 
@@ -55,4 +56,5 @@ report_stage_timing cts
 report_stage_hold cts
 report_utilization cts
 report_vt_share cts
+check_spares $spare_group $spare_tie $spare_groups cts
 save_stage cts

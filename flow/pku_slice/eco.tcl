@@ -2,6 +2,7 @@
 
 source flow/pku_slice/settings.tcl
 source flow/common/setup.tcl
+source flow/common/spares.tcl
 source flow/common/eco.tcl
 source flow/common/pins.tcl
 
@@ -22,6 +23,7 @@ set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
 if {$setup_slack >= 0 && $hold_slack >= [stage_margin eco hold]} {
   puts "eco: nothing to repair"
   report_utilization eco
+  check_spares $spare_group $spare_tie $spare_groups final
   save_stage final
   extract_routed final
   exit
@@ -59,6 +61,7 @@ global_connect
 check_placement
 report_utilization eco
 report_vt_share eco
+check_spares $spare_group $spare_tie $spare_groups final
 save_stage final
 
 extract_routed final

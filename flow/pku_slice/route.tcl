@@ -2,6 +2,7 @@
 
 source flow/pku_slice/settings.tcl
 source flow/common/setup.tcl
+source flow/common/spares.tcl
 source flow/common/pins.tcl
 
 set sdc_mode $repair_mode
@@ -73,4 +74,5 @@ foreach scene $repair_corners {
     report_checks -path_delay $delay -scenes $scene -format slack_only >> $level_dir/reports/route.$kind.rpt
   }
 }
+check_spares $spare_group $spare_tie $spare_groups route
 save_stage route

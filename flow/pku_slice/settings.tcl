@@ -62,6 +62,31 @@ set enable_fanout 24
 set sdc_mode func
 set place_density 0.62
 
+# Spare cells, one group of each list at each point. The lane control gets five groups at the
+# centres of its control registers, and six more spread over the logic column. The specification
+# sizes the mix.
+set spare_group {
+  flop SDFHx1_ASAP7_75t_L 1
+  nand NAND2xp5_ASAP7_75t_L 2
+  nor NOR2xp33_ASAP7_75t_L 2
+  aoi22_ AOI22xp5_ASAP7_75t_L 1
+  oai22_ OAI22xp5_ASAP7_75t_L 1
+  mux AO22x1_ASAP7_75t_L 1
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx4_ASAP7_75t_L 1
+  tiehi TIEHIx1_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_anchors {
+  {unpack_a {{^g_unpack\[0\]\.}} 1}
+  {unpack_b {{^g_unpack\[1\]\.}} 1}
+  {transpose {{^u_transpose_lane\.}} 1}
+  {pack {{^u_pack_lane\.}} 1}
+  {noc_and_schedule {{^u_noc_lane\.} {^[^.]+$}} 1}
+}
+set spare_spread 6
+set spare_groups 11
+
 # Clock tree and timing repair, times in ps. The margins are in the margin table.
 
 # Repair in the flow mode, where scan_en and test_mode are free, so that the shift paths get hold

@@ -2,6 +2,7 @@
 
 source flow/pku_top/settings.tcl
 source flow/common/setup.tcl
+source flow/common/spares.tcl
 source flow/common/eco.tcl
 source flow/common/pins.tcl
 
@@ -29,6 +30,7 @@ set eco_hold_margin 5
 if {$start_setup >= 0 && $start_hold >= $eco_hold_margin} {
   puts "eco: nothing to repair"
   report_utilization eco
+  check_spares $spare_group $spare_tie $spare_groups final
   save_stage final
   extract_routed final
   exit
@@ -77,6 +79,7 @@ global_connect
 check_placement
 report_utilization eco
 report_vt_share eco
+check_spares $spare_group $spare_tie $spare_groups final
 save_stage final
 
 # Time the final layout, setup in the functional mode and hold in the flow mode

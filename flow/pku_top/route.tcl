@@ -2,6 +2,7 @@
 
 source flow/pku_top/settings.tcl
 source flow/common/setup.tcl
+source flow/common/spares.tcl
 source flow/common/pins.tcl
 
 set sdc_mode $setup_mode
@@ -75,4 +76,5 @@ report_stage_hold route
 foreach scene $repair_corners {
   report_checks -path_delay min_max -scenes $scene -format slack_only >> $level_dir/reports/route.hold.rpt
 }
+check_spares $spare_group $spare_tie $spare_groups route
 save_stage route

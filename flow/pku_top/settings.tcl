@@ -71,6 +71,34 @@ set enable_fanout 24
 set sdc_mode func
 set place_density 0.5
 
+# Spare cells, one group of each list at each point. The command unit, the credit and pointer
+# logic, the sequencer and the rotation control get sixteen groups at the centres of their control
+# registers, and twelve more spread over the spine and the strips. The specification sizes the mix.
+set spare_group {
+  flop SDFHx1_ASAP7_75t_L 2
+  nand NAND2xp5_ASAP7_75t_L 4
+  nor NOR2xp33_ASAP7_75t_L 4
+  aoi22_ AOI22xp5_ASAP7_75t_L 2
+  aoi21_ AOI21xp5_ASAP7_75t_L 2
+  oai22_ OAI22xp5_ASAP7_75t_L 2
+  oai21_ OAI21xp5_ASAP7_75t_L 2
+  mux AO22x1_ASAP7_75t_L 2
+  inv INVx2_ASAP7_75t_L 4
+  invx4_ INVx4_ASAP7_75t_L 1
+  buf BUFx4_ASAP7_75t_L 2
+  bufx8_ BUFx8_ASAP7_75t_L 1
+  tiehi TIEHIx1_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_anchors {
+  {command {{^u_cmd_unit\.[^.]+$} {^u_cmd_unit\.u_events\.}} 4}
+  {credits_and_pointers {{^u_cmd_unit\.u_updates\.} {^u_cmd_unit\.g_queue}} 4}
+  {sequencer {{^u_sequencer\.[^.]+$} {^u_sequencer\.u_pack\.} {^u_sequencer\.g_operand}} 4}
+  {rotation {{^u_sequencer\.u_rotation\.}} 4}
+}
+set spare_spread 12
+set spare_groups 28
+
 # Clock tree and timing repair, times in ps. The margins are in the margin table.
 
 # Repair setup in the functional mode, where the test controls are held, and hold in the flow mode,
