@@ -594,8 +594,11 @@ Slice utilization with spares    53.94%
 In a slice, one group stands at the centre of the control registers (those
 of eight bits or fewer) of each unpack lane, the transpose lane, the pack
 lanes, and the NoC lane with the bank schedule. At the top, four groups
-stand at each of the command unit, the credit and pointer logic, the
-sequencer and the rotation control. The other groups are spread over the
+stand on a ring of 10 um radius round the centre of each of the command
+unit, the credit and pointer logic, the sequencer and the rotation control.
+Stacked on one point, the eight groups of the sequencer and the rotation
+control crowded the spine's wiring to the west, and the top missed setup by
+54 ps after repair on the global routes (run spares-1). The other groups are spread over the
 free standard-cell area: each next group takes the free point farthest from
 every group placed so far. The place stage adds the groups after global
 placement and legalizes them with the rest.

@@ -224,10 +224,11 @@ proc place_spare_groups {group tie_master anchors spread clock_port enable_port}
     puts [format "spares: %s anchors %d groups at (%.1f, %.1f) um, %d control flops" \
       $name $count [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $registers]
 
-    # Set a group's neighbours four rows apart, alternately above and below the centre
+    # Set the groups of an anchor on a ring round the centre
+    set radius [expr {$count > 1 ? 10 * $dbu : 0}]
     for {set k 0} {$k < $count} {incr k} {
-      set offset [expr {(($k + 1) / 2) * ($k % 2 ? 1 : -1) * 4 * $row_height}]
-      lappend points [list $x [expr {$y + $offset}]]
+      set angle [expr {2 * acos(-1) * $k / $count}]
+      lappend points [list [expr {round($x + $radius * cos($angle))}] [expr {round($y + $radius * sin($angle))}]]
     }
   }
   set candidates [free_points [expr {2 * $dbu}] [expr {2 * $dbu}]]
