@@ -17,3 +17,14 @@ proc pnr_clock_layers {nets layers} {
 proc pnr_route_repair_options {} {
   return [list -few_cells]
 }
+
+# Cure antennas with metal alone in a metal-only change. laypnr's detailed router may otherwise cure
+# an antenna violation with a repeater, which would add a cell.
+proc pnr_metal_route_options {} {
+  return [list -bridge_antennas]
+}
+
+# Count the opens, dead ends and loops of the routed wires by metal alone
+proc pnr_wiring_check {} {
+  return [check_wiring -verbose]
+}
