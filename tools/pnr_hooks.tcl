@@ -23,8 +23,3 @@ proc pnr_route_repair_options {} {
 proc pnr_metal_route_options {} {
   return [list -bridge_antennas]
 }
-
-# Count the opens, dead ends and loops of the routed wires by metal alone
-proc pnr_wiring_check {} {
-  return [check_wiring -verbose]
-}
