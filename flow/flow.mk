@@ -240,3 +240,48 @@ handoff: $(foreach item,$(HANDOFF_SLICE) $(HANDOFF_TOP),$(firstword $(subst :, ,
 # monitor corner and the supply straps as the integration notes give them
 check-handoff:
 	@SLICE_VIEWS=$(SLICE_VIEWS) $(TCLSH) scripts/check_handoff.tcl $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+# Metal-only change of a routed level, from a change file of eco/ (METAL_CHANGE=eco/NAME.tcl). The
+# base is the level's final database as it stands: these targets never rebuild it, because a
+# metal-only change must start from the layout whose base layers are frozen.
+METAL_ECO_DIR ?= $(BUILD_DIR)/metal_eco
+METAL_CHANGE ?=
+METAL_BASE_DIR ?= $(BUILD_DIR)
+.PHONY: metal-eco-slice metal-eco-top
+
+# Options of the GDS merge of a slice
+MERGE_OPTIONS = --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(shell grep -v '^#' $(TECH_DIR)/lefs.txt)) \
+  $(addprefix --gds ,$(CELL_GDS)) $(addprefix --allow-empty ,$(EMPTY_MACROS))
+
+# $(1) target, $(2) level, $(3) further options of the GDS merge
+define metal_eco
+metal-eco-$(1):
+	@test -n "$$(METAL_CHANGE)" -a -f "$$(METAL_CHANGE)" \
+	  || { echo "metal-eco-$(1) FAIL: name an existing change file as METAL_CHANGE=eco/NAME.tcl"; exit 1; }
+	@test -f $$(METAL_BASE_DIR)/$(2)/final.odb \
+	  || { echo "metal-eco-$(1) FAIL: no base $$(METAL_BASE_DIR)/$(2)/final.odb"; exit 1; }
+	@rm -rf $$(METAL_ECO_DIR)/$(2)
+	@mkdir -p $$(METAL_ECO_DIR)/$(2)
+	@echo "$(2) metal-only change $$(METAL_CHANGE) on $$(METAL_BASE_DIR)/$(2)/final.odb: log in $$(METAL_ECO_DIR)/$(2)/metal_eco.log"
+	@start=$$$$(date +%s); \
+	$$(ENV_$(2)) LEVEL=$(2) LEVEL_DIR=$$(METAL_ECO_DIR)/$(2) METAL_BASE=$$(METAL_BASE_DIR)/$(2)/final.odb \
+	  METAL_CHANGE=$$(METAL_CHANGE) $$(PNR) flow/metal_eco.tcl > $$(METAL_ECO_DIR)/$(2)/metal_eco.log 2>&1 \
+	  || { grep -h -e '^metal_eco' -e '^Error' $$(METAL_ECO_DIR)/$(2)/metal_eco.log; exit 1; }; \
+	grep -h -e '^metal_eco' -e '^metal_base' -e '^saved ' $$(METAL_ECO_DIR)/$(2)/metal_eco.log; \
+	echo "$(2) gds: log in $$(METAL_ECO_DIR)/$(2)/gds.log"; \
+	$$(PYTHON) scripts/merge_gds.py --def $$(METAL_ECO_DIR)/$(2)/final.def $$(MERGE_OPTIONS) $(3) \
+	  --out $$(METAL_ECO_DIR)/$(2)/final.gds > $$(METAL_ECO_DIR)/$(2)/gds.log 2>&1 \
+	  || { rm -f $$(METAL_ECO_DIR)/$(2)/final.gds; tail -20 $$(METAL_ECO_DIR)/$(2)/gds.log; exit 1; }; \
+	grep -h '^merge_gds: [0-9w]' $$(METAL_ECO_DIR)/$(2)/gds.log; \
+	echo "metal-eco-$(1): done in $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call metal_eco,slice,pku_slice))
+$(eval $(call metal_eco,top,pku_top,--lef $(SLICE_VIEWS)/pku_slice.lef --gds $(SLICE_DIR)/final.gds))
+
+# Each bad change and each bad base must stop the metal-only stage, and a change that swaps like pins
+# must pass it
+.PHONY: metal-eco-cases
+metal-eco-cases: tests/cases/metal_eco_cases.txt scripts/metal_eco_cases.sh
+	@MAKE="$(MAKE)" PNR="$(PNR)" TECH_DIR=$(TECH_DIR) CASES_DIR=$(BUILD_DIR)/metal_eco_cases \
+	  bash scripts/metal_eco_cases.sh $< $(METAL_BASE_DIR)

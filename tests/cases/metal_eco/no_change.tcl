@@ -1,0 +1,1 @@
+# Bad change: connect nothing differently
