@@ -279,6 +279,24 @@ endef
 $(eval $(call metal_eco,slice,pku_slice))
 $(eval $(call metal_eco,top,pku_top,--lef $(SLICE_VIEWS)/pku_slice.lef --gds $(SLICE_DIR)/final.gds))
 
+# Compare the layers below M1 of a level's metal-only change with its base, and show on bad inputs
+# made from the slice's base that the check fails
+BASE_LAYER_LEVEL ?= pku_slice
+BASE_LAYER_OPTIONS = --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --threads 4
+.PHONY: check-base-layers check-base-layers-cases
+
+check-base-layers:
+	@mkdir -p $(METAL_ECO_DIR)/$(BASE_LAYER_LEVEL)
+	@log=$(METAL_ECO_DIR)/$(BASE_LAYER_LEVEL)/check_base_layers.log; \
+	$(PYTHON) scripts/check_base_layers.py --base $(METAL_BASE_DIR)/$(BASE_LAYER_LEVEL)/final.gds \
+	  --changed $(METAL_ECO_DIR)/$(BASE_LAYER_LEVEL)/final.gds $(BASE_LAYER_OPTIONS) > $$log 2>&1; \
+	status=$$?; cat $$log; exit $$status
+
+check-base-layers-cases: tests/cases/base_layer_cases.txt scripts/check_base_layers.py scripts/check_base_layers_cases.sh
+	@PYTHON="$(PYTHON)" MERGE_OPTIONS="$(MERGE_OPTIONS)" CHECK_OPTIONS="$(BASE_LAYER_OPTIONS)" \
+	  CASES_DIR=$(BUILD_DIR)/base_layer_cases bash scripts/check_base_layers_cases.sh $< \
+	  $(METAL_BASE_DIR)/pku_slice/final.def $(METAL_BASE_DIR)/pku_slice/final.gds
+
 # Each bad change and each bad base must stop the metal-only stage, and a change that swaps like pins
 # must pass it
 .PHONY: metal-eco-cases
