@@ -26,6 +26,7 @@ set block [ord::get_db_block]
 set base_places [instance_places]
 set base_wiring [layout_wiring]
 set base_pins [net_pins]
+set base_extras [layout_extras]
 puts "metal_eco: base $base with [dict size $base_places] instances and [dict size $base_wiring] nets"
 
 # Apply the change
@@ -35,6 +36,7 @@ source $change
 # Stop on any instance that was added, removed, moved, resized or swapped, fillers included
 fail_on [changed_places $base_places] "instances differ from the base"
 puts "metal_eco: every instance keeps its master, place and orientation"
+fail_on [changed_extras $base_extras] "kinds of ports, obstructions or blockages differ from the base"
 
 # Find the nets whose pins changed, and remove their wires. A net that the change removed is gone
 # with its wire.

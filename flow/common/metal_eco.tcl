@@ -29,6 +29,51 @@ proc changed_places {places} {
   return $faults
 }
 
+# Return the ports, routing obstructions and placement blockages, each sorted
+proc layout_extras {} {
+  set block [ord::get_db_block]
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    lappend ports [$bterm getName]
+  }
+  set obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend obstructions [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [dict create ports [lsort $ports] obstructions [lsort $obstructions] blockages [lsort $blockages]]
+}
+
+# Return a line for each kind of port, obstruction or blockage that differs from the record
+proc changed_extras {extras} {
+  set faults {}
+  set now [layout_extras]
+  dict for {kind items} $extras {
+    set current [dict get $now $kind]
+    set added 0
+    foreach item $current {
+      if {$item ni $items} {
+        incr added
+      }
+    }
+    set removed 0
+    foreach item $items {
+      if {$item ni $current} {
+        incr removed
+      }
+    }
+    if {$added > 0 || $removed > 0} {
+      lappend faults "$kind: $added added and $removed removed"
+    }
+  }
+  return $faults
+}
+
 # Return the pins of every signal net, the ports included
 proc net_pins {} {
   set pins [dict create]
