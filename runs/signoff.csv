@@ -27,6 +27,34 @@ pku_slice,setup_slack_ns,0.007435
 pku_slice,synth_cells,11286
 pku_slice,timed_endpoints,14644
 pku_slice,wire_length_um,160142
+pku_slice_metal,bench_pack_cycles_per_tile,32
+pku_slice_metal,bench_pack_cycles_per_tile_even_stride,32
+pku_slice_metal,bench_pack_cycles_per_tile_mixed,32
+pku_slice_metal,bench_pack_lanes,4
+pku_slice_metal,bench_steady_end_ns,22271
+pku_slice_metal,bench_steady_start_ns,21631
+pku_slice_metal,bench_transposed_gap_cycles,0
+pku_slice_metal,bench_unpack_cycles_per_tile,16
+pku_slice_metal,bench_unpack_cycles_per_tile_best,16
+pku_slice_metal,bench_unpack_cycles_per_tile_even_stride,16
+pku_slice_metal,bench_unpack_cycles_per_tile_even_stride_best,16
+pku_slice_metal,bench_unpack_cycles_per_tile_even_stride_mean,16
+pku_slice_metal,bench_unpack_cycles_per_tile_mean,16
+pku_slice_metal,bench_unpack_cycles_per_tile_mixed,16
+pku_slice_metal,bench_unpack_cycles_per_tile_mixed_best,16
+pku_slice_metal,bench_unpack_cycles_per_tile_mixed_mean,16
+pku_slice_metal,cell_area_um2,2389.36
+pku_slice_metal,core_area_um2,9473.03
+pku_slice_metal,die_area_um2,9905.07
+pku_slice_metal,excepted_endpoints,0
+pku_slice_metal,exceptions,4
+pku_slice_metal,hold_slack_ns,0.011214
+pku_slice_metal,period_ns,1
+pku_slice_metal,power_mw,41.7371
+pku_slice_metal,setup_slack_ns,0.00687
+pku_slice_metal,synth_cells,11286
+pku_slice_metal,timed_endpoints,14666
+pku_slice_metal,wire_length_um,161256
 pku_top,bench_pack_cycles_per_tile,32
 pku_top,bench_pack_cycles_per_tile_even_stride,32
 pku_top,bench_pack_cycles_per_tile_mixed,32
