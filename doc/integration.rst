@@ -597,3 +597,95 @@ inputs. Two inputs of each slice, ``cmd_pack_position[0]`` and
 ``cmd_pack_row[0]``, are driven by one net at the top, and
 ``cmd_slice_id`` is tied. The comparison finds no difference that these
 cause.
+
+Metal-only changes
+------------------
+
+From release 2.2 both levels carry planned spare cells, and their base
+layers are frozen, so every later fix changes metal only. Each spare group
+``NN`` holds gates named ``spare_gNN_ROLEk`` (flop, nand, nor, aoi22, oai22,
+mux, inv, buf and tiehi) and one TIELO cell ``spare_gNN_tie``, whose net
+``spare_gNN_low`` ties every input of the group. The gates and the tie nets
+are dont_touch, and the spare flops are clocked from ``ck_core``.
+
+You write a change as a Tcl file in ``eco/`` with OpenROAD's netlist
+commands (``make_net``, ``connect_pin``, ``disconnect_pin``, or odb's
+``connect`` and ``disconnect``). A change must call ``unset_dont_touch`` on
+the spare cells and the tie net that it reconnects, because the database
+refuses to disconnect a pin of a dont_touch instance. Set dont_touch on the
+tie net again at the end. ``eco/slice_inverter_pair.tcl`` is an example.
+You then run the stage on the level's routed layout:
+
+.. code-block:: sh
+
+   make metal-eco-slice METAL_CHANGE=eco/NAME.tcl
+   make equiv-slice-final EQUIV_FINAL_NETLIST=build/metal_eco/pku_slice/final.v EQUIV_DIR=build/metal_eco/equiv
+   make check-base-layers
+   signoff run signoff/pku_slice_metal.toml -j 4 --out build/signoff/pku_slice_metal
+
+The base is ``build/LEVEL/final.odb`` as it stands. The stage never rebuilds
+it, and ``METAL_BASE_DIR`` names another folder that holds ``LEVEL/``. The
+outputs go into ``build/metal_eco/LEVEL``:
+
+========================  ==========================================================
+File                      Contents
+========================  ==========================================================
+``final.odb``             the changed database
+``final.def``             its DEF, which sign-off and the GDS merge read
+``final.v``               its netlist
+``final.spef``            its extracted parasitics (``base.spef`` for the base)
+``final.gds``             the GDS, merged from the DEF as the level's own
+``rerouted_nets.txt``     the nets that were routed again
+``metal_eco.log``         the log, with the slack of each rerouted net's driver
+``reports/``              timing before (``metal_base``) and after (``metal_eco``),
+                          and the routing rule report
+========================  ==========================================================
+
+The stage reads the base at SS and FF, extracts it and times it in mode
+``func``. It then applies the change and stops if any instance was added,
+removed, moved, resized or swapped, fillers included, or if a port, a routing
+obstruction or a placement blockage was added or removed. The nets whose pins
+changed lose their wires. Every other signal net is held while the router
+works: its wires are copied into special wires, its own wire is set aside and
+the net is marked special. The router would otherwise move the wires of
+neighbours and clock trunks, whatever their wire type or dont_touch. Only
+the changed nets are routed, globally and in detail, with antennas cured by
+metal alone. The held nets then get their own wires back. The stage stops
+unless every net other than the rerouted ones has exactly the base's wires
+and special wires, shape by shape, and unless the router's rule check finds
+no violation in the whole layout. The extraction of the result stops on any
+metal that reaches no pin, so an open also stops the stage.
+
+``signoff/pku_slice_metal.toml`` signs off the changed slice against the
+same locked limits. Its ``[frozen]`` table starts from the base's
+``final.def`` and keeps the base layers, placement, ports, pins, pin order,
+outline, clock tree and logic. ``logic`` allows inverter pairs, so a change
+of function must leave it out, and the configuration must then give the
+reason. The rest of the file repeats ``signoff/pku_slice.toml``, so keep the
+two in step. The top has a stage target (``make metal-eco-top``), which has
+not been run yet, and no sign-off configuration of this kind.
+
+Run metal-eco-1 tried the stage on the slice with spare cells: two spare
+inverters put in series on one net took 16 s, rerouted four nets, and passed
+the equivalence proof, the base-layer check and a whole sign-off run.
+
+``make check-base-layers`` compares every layer below M1 of
+``build/metal_eco/pku_slice/final.gds`` with the base's GDS. The layers are
+taken by name from the kit's KLayout layer properties (``asap7.lyp``):
+every layer but the metals and vias from M1 and V1 up and the die area, so
+the front-end layers, the local interconnect (LIG, LISD), V0 and the
+threshold and marker layers. Each is XORed hierarchically in KLayout's deep
+mode on 4 threads. The check fails on any difference, on a layer that holds
+shapes in one file only, on a layer that the kit does not name and on a
+file that it cannot read. ``BASE_LAYER_LEVEL`` selects the level.
+
+Two targets show that the checks fail on bad inputs. ``make
+metal-eco-cases`` runs the stage on the changes of
+``tests/cases/metal_eco_cases.txt``. Seven must stop it (a cell moved,
+resized or added, a filler removed, no change, a stripped wire of another
+net, an added obstruction), one base blocked over the core's centre must
+stop it on its rule violations, and a swap of a NOR2 gate's inputs must
+pass. ``make check-base-layers-cases`` makes its inputs from the base and
+must see the check fail on a DEF with one cell moved by a site and merged to
+GDS, a dropped fin layer, a layer the kit does not name and a truncated
+file, and pass on the base merged again.
