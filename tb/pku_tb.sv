@@ -3571,6 +3571,10 @@ module pku_tb;
     eng_defaults();
     eng_limit[0] = 3;
     eng_limit[1] = 3;
+
+    // Configure cb2 again before it becomes a source, because the first phase leaves its
+    // pointers at any slot and the fill engine starts at slot 0
+    set_buffer(2, 3, 1'b0, 4, 6, 96);
     eng_unpack_source(2, 2, 1, 30);
     ready_pattern(0, 12);
     note("stalls: long ready drops on plain MXFP4 tiles");
