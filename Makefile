@@ -66,3 +66,9 @@ seed-cases:
 
 seed-regression:
 	RTL_DIR=rtl JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_regression 1 $(SEED_LAST)
+
+# Directed run of a waiting push against 0, 3, 4 and 5 writes of its buffer's CBn_CONF
+.PHONY: conf-count
+
+conf-count:
+	RTL_DIR=rtl JOBS=1 bash scripts/seed_regression.sh $(BUILD_DIR)/conf_count --cases tests/cases/conf_count_cases.txt

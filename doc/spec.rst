@@ -501,6 +501,27 @@ writes of its buffer land while it waits. Each write takes at least 8
 ``ck_core`` cycles in mode ``func``. The order that a master sees is given in
 the section "Circular buffers" of the interface page.
 
+That wait has no upper bound. A push waits behind every NoC write beat accepted
+before it, and those beats wait behind the read requests ahead of them, which
+stay in the request queue while ``noc_out_ready`` is low and the output FIFO is
+full. A master that holds ``noc_out_ready`` low can therefore keep a push
+waiting through any number of writes. The testbench's ``conf_count`` run does
+this with 0, 3, 4 and 5 writes (``make conf-count``). With 4 writes release 2.1
+applies the stale push, and ``CBn_STATE`` reads an occupancy of 1 where the
+interface page requires 0 (run conf-count-1). The cases with 0, 3 and 5 writes
+pass.
+
+The fix in metal replaces the count compare with a drop flag in each of the
+four entries of the update queue (its head register and three ring entries).
+An entry's flag is cleared when the entry is written and set when a
+``CBn_CONF`` write of the entry's buffer lands. The ring-to-head move carries
+the flag, and ``update_current`` becomes the inverse of the head's flag. This
+takes four spare flops and about twenty spare gates at the top, each flag
+needing a 4-to-1 select of the buffer write strobes, an OR and a load
+multiplexer. The spare flops and gates placed near the top's command unit
+(section "Spare cells") cover it, and the 2-bit count can stay in place
+unused.
+
 Scan
 ----
 

@@ -4031,6 +4031,55 @@ module pku_tb;
     reg_expect(REG_STATUS, 32'h0, "regs end");
   endtask
 
+  // A push that waits for its NoC beats while writes of its buffer's CBn_CONF land
+  // The reads, held back by noc_out_ready, keep the write beat queued behind them, so the push
+  // accepted after the beat waits. The push was accepted before every write, so any number of
+  // writes removes it and the buffer reads back empty.
+  task automatic conf_count_case(int writes);
+    /*verilator no_inline_task*/
+    int tag;
+    logic [31:0] state;
+    string what;
+    what = $sformatf("conf count, %0d writes", writes);
+    set_buffer(1, 1, 1'b0, 4, 8, 64);
+    write_tile(0, 0, 0);
+
+    // Hold the read data and queue the reads, the write beat and the push
+    ready_mode[2] = 2;
+    for (int k = 0; k < 5; k++)
+      void'(noc_enqueue(1'b0, 0, 0, k, '0, 1'b0, 1'b0, 0, -1));
+    tag = noc_enqueue(1'b1, 1, 0, 0, rand_beat(), 1'b1, 1'b0, 0, -1);
+    wait_noc_accepted(tag, 200, what);
+    void'(upd_enqueue(1, 1'b0, 1, 0));
+    wait_upd_accepted(upd_tag_next - 1, 200, what);
+
+    // Check that the push still waits, else the case tests nothing
+    core_steps(40);
+    reg_read(reg_state(1), state);
+    if (state[5:0] != 6'd0)
+      fail($sformatf("%s: the push was applied before the writes (CB1_STATE %h), so the case cannot run", what, state));
+
+    // Clear the buffer with the same setting, then let the beat through
+    for (int k = 0; k < writes; k++)
+      reg_set(reg_conf(1), mir_conf[1]);
+    note($sformatf("%s: push held for %0d cycles", what, cyc - upd_acc_cycle));
+    ready_mode[2] = 0;
+    wait_quiet(2000, what);
+    core_steps(8);
+    expect_state(1, what);
+  endtask
+
+  task automatic test_conf_count();
+    /*verilator no_inline_task*/
+    read_id();
+    set_buffer(0, 0, 1'b0, 2, 16, 0);
+    conf_count_case(0);
+    conf_count_case(3);
+    conf_count_case(4);
+    conf_count_case(5);
+    expect_all_states("conf count end");
+  endtask
+
   // Random mix
   task automatic random_setup();
     /*verilator no_inline_task*/
@@ -4162,6 +4211,7 @@ module pku_tb;
       "reset_both": test_reset_both();
       "regs": test_regs();
       "random": test_random();
+      "conf_count": test_conf_count();
       default: bench_bug($sformatf("unknown test %s", test_name));
     endcase
 
