@@ -482,6 +482,60 @@ package pku_ref_pkg;
     end
   endfunction
 
+  // Stored words and slices of a NoC beat
+  // Slice s holds columns 4s to 4s+3, and its word w holds rows 2w and 2w+1 (BF16), 4w to 4w+3
+  // (FP8) or 8w to 8w+7 (MXFP4 data). A scale beat gives -1.
+  function automatic int beat_word(int cls, bit layout, int beat);
+    int r;
+    int c;
+    case (cls)
+      CLS_BF16: begin
+        element_at(16 * beat, layout, r, c);
+        return r / 2;
+      end
+      CLS_MX4: begin
+        if (beat == 16)
+          return -1;
+        element_at(64 * beat, layout, r, c);
+        return r / 8;
+      end
+      default: begin
+        if (beat == 32)
+          return -1;
+        element_at(32 * beat, layout, r, c);
+        return r / 4;
+      end
+    endcase
+  endfunction
+
+  function automatic logic [7:0] beat_slices(int cls, bit layout, int beat);
+    logic [7:0] slices;
+    int r;
+    int c;
+    int per_beat;
+    if (beat_word(cls, layout, beat) < 0)
+      return 8'hFF;
+    per_beat = (cls == CLS_BF16) ? 16 : (cls == CLS_MX4) ? 64 : 32;
+    slices = '0;
+    for (int n = 0; n < per_beat; n++) begin
+      element_at(per_beat * beat + n, layout, r, c);
+      slices[c / 4] = 1'b1;
+    end
+    return slices;
+  endfunction
+
+  // A word that a NoC write opens starts from zero in every slice that the write reaches
+  function automatic void img_zero_word(int id, int word, logic [7:0] slices);
+    int rows;
+    rows = (img_cls[id] == CLS_BF16) ? 2 : (img_cls[id] == CLS_MX4) ? 8 : 4;
+    for (int r = rows * word; r < rows * (word + 1); r++)
+      for (int c = 0; c < 32; c++)
+        if (slices[c / 4]) begin
+          img_elem[id][r][c] = 16'h0000;
+          img_known[id][r][c] = 1'b1;
+        end
+  endfunction
+
   // An element of a packed row counts once it is in the bank by the bound
   function automatic bit img_visible(int id, int r, int c, longint now);
     if (!img_known[id][r][c])

@@ -299,6 +299,8 @@ module pku_tb;
     bit first;
     bit partial_ok;
     bit push_after;
+    int open_word;
+    logic [7:0] open_slices;
     longint probe;
     longint not_before;
     int tag;
@@ -858,6 +860,8 @@ module pku_tb;
           if (id < 0 || slot_image(cb_base(q.cb), cb_stride(q.cb), q.tile, words) != id)
             bench_bug($sformatf("NoC write beat %0d to cb%0d tile %0d without its first beat", q.beat, q.cb, q.tile));
         end
+        if (q.open_slices != '0)
+          img_zero_word(id, q.open_word, q.open_slices);
         img_noc_write(id, q.beat, q.data);
       end
     end else begin
@@ -1742,6 +1746,8 @@ module pku_tb;
     q.first = first;
     q.partial_ok = partial_ok;
     q.push_after = 1'b0;
+    q.open_word = -1;
+    q.open_slices = '0;
     q.probe = probe;
     q.not_before = not_before;
     q.tag = noc_tag_next++;
@@ -1781,6 +1787,89 @@ module pku_tb;
         tag = noc_enqueue(1'b1, cb, tile, b, gen_beat(cls, cb_layout(cb), b), first, 1'b0, 0, -1);
         first = 1'b0;
       end
+    return tag;
+  endfunction
+
+  // Tile with words written in part: each word gets some of its beats, in any order, and every
+  // slice that its beats reach gets at least one. Mode 0 keeps random beats, mode 1 only the
+  // beats of the word's first row or row pair, and the words go in random order.
+  function automatic int noc_write_tile_parts(int cb, int tile, int style, int mode);
+    /*verilator no_inline_task*/
+    int cls;
+    bit layout;
+    int beats;
+    int words;
+    int order [$];
+    int group [$];
+    int kept [$];
+    int tag;
+    int j;
+    int t;
+    logic [7:0] covered;
+    bit first;
+    cls = noc_class(cb_fmt(cb));
+    layout = cb_layout(cb);
+    beats = tile_beats(cls);
+    words = (cls == CLS_BF16) ? 16 : (cls == CLS_MX4) ? 4 : 8;
+    gen_tile(cls, style);
+
+    // Shuffle the words; the scale beat goes whole, as a word of its own
+    for (int w = 0; w < words; w++)
+      order.push_back(w);
+    if (cls == CLS_MX4)
+      order.push_back(-1);
+    for (int n = order.size() - 1; n > 0; n--) begin
+      j = rand_range(0, n);
+      t = order[n];
+      order[n] = order[j];
+      order[j] = t;
+    end
+
+    tag = 0;
+    first = 1'b1;
+    foreach (order[g]) begin
+      group.delete();
+      kept.delete();
+      for (int b = 0; b < beats; b++)
+        if (beat_word(cls, layout, b) == order[g])
+          group.push_back(b);
+
+      // Pick the beats, then add back any that a slice needs
+      foreach (group[k]) begin
+        if (order[g] < 0) begin
+          kept.push_back(group[k]);
+        end else if (mode == 1) begin
+          if (k < group.size() / 2)
+            kept.push_back(group[k]);
+        end else if (chance(60)) begin
+          kept.push_back(group[k]);
+        end
+      end
+      covered = '0;
+      foreach (kept[k])
+        covered |= beat_slices(cls, layout, kept[k]);
+      foreach (group[k])
+        if ((beat_slices(cls, layout, group[k]) & ~covered) != '0) begin
+          kept.push_back(group[k]);
+          covered |= beat_slices(cls, layout, group[k]);
+        end
+      if (mode == 0)
+        for (int n = kept.size() - 1; n > 0; n--) begin
+          j = rand_range(0, n);
+          t = kept[n];
+          kept[n] = kept[j];
+          kept[j] = t;
+        end
+
+      foreach (kept[k]) begin
+        tag = noc_enqueue(1'b1, cb, tile, kept[k], gen_beat(cls, layout, kept[k]), first, 1'b0, 0, -1);
+        if (k == 0 && order[g] >= 0) begin
+          noc_q[noc_q.size() - 1].open_word = order[g];
+          noc_q[noc_q.size() - 1].open_slices = covered;
+        end
+        first = 1'b0;
+      end
+    end
     return tag;
   endfunction
 
@@ -2889,6 +2978,30 @@ module pku_tb;
     endcase
   endtask
 
+  // Words written in part read back with zeros in the bytes that no beat carried
+  task automatic formats_parts(int cb, int fmt, bit layout, int mode, int s);
+    /*verilator no_inline_task*/
+    int tag;
+    string what;
+    string kind;
+    kind = (mode == 1) ? "first rows" : "random beats";
+    what = $sformatf("formats cb%0d format %0d %s, words in part (%s)", cb, fmt, layout_name(layout), kind);
+    set_buffer(cb, fmt, layout, 2, tile_words(noc_class(fmt)) + rand_range(0, 2), 128 * cb + rand_range(0, 60));
+    note(what);
+    tag = noc_write_tile_parts(cb, 0, 0, mode);
+    wait_noc_accepted(tag, 2000, what);
+
+    // Read the open word first in some rounds, else let the push close it
+    if (mode == 0 && chance(50)) begin
+      read_tile(cb, 0);
+      push_tiles(cb, 1);
+    end else begin
+      push_tiles(cb, 1);
+      read_tile(cb, 0);
+    end
+    unpack_and_wait(s, cb, chance(50), what);
+  endtask
+
   task automatic test_formats();
     /*verilator no_inline_task*/
     read_id();
@@ -2911,6 +3024,14 @@ module pku_tb;
       end
     join
     rng_use(0);
+    wait_quiet(1000, "formats");
+
+    // Words written in part, first directed and then random
+    formats_parts(0, 0, 1'b0, 1, 0);
+    formats_parts(1, 1, 1'b0, 1, 1);
+    formats_parts(2, 3, 1'b0, 1, 0);
+    for (int round = 0; round < 6; round++)
+      formats_parts(round % 4, rand_range(0, 3), chance(50), 0, round % 2);
     wait_quiet(1000, "formats");
     expect_all_states("formats end");
     reg_expect(REG_STATUS, 32'h0, "formats end");
