@@ -58,14 +58,20 @@ check-floorplan-slice: $(BUILD_DIR)/pku_slice/place.def scripts/check_floorplan.
 # Seed regression of the testbench: the listed cases, and every run at seeds 1 to SEED_LAST
 SEED_JOBS ?= 12
 SEED_LAST ?= 500
-.PHONY: seed-cases seed-regression
+.PHONY: seed-cases seed-regression scale-check-cases
+
+SCALE_CHECK = tests/bind/pku_scale_edge_check.sv
 
 seed-cases:
-	@RTL_DIR=rtl JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_cases \
+	@RTL_DIR=rtl EXTRA_SOURCES=$(SCALE_CHECK) JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_cases \
 	  --cases tests/cases/seed_cases.txt
 
 seed-regression:
-	RTL_DIR=rtl JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_regression 1 $(SEED_LAST)
+	RTL_DIR=rtl EXTRA_SOURCES=$(SCALE_CHECK) JOBS=$(SEED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_regression 1 $(SEED_LAST)
+
+# The MXFP4 scale register check, failing on an RTL copy without word 4's wait and passing on the RTL
+scale-check-cases:
+	bash scripts/scale_check_cases.sh $(BUILD_DIR)/scale_check_cases
 
 # Directed run of a waiting push against 0, 3, 4 and 5 writes of its buffer's CBn_CONF
 .PHONY: conf-count

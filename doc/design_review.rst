@@ -392,7 +392,13 @@ move the tied slice number. The faults found were in the documents.
        cycle before the load (end of d+3).
      - bench runs ``stalls`` and ``random``; the same RTL without the wait
        for the buffer fails every ``stalls`` run at seeds 1 to 60 (run
-       area-5). No assertion compares load and conversion edges.
+       area-5). The seed regression binds a check into every unpack lane
+       (``tests/bind/pku_scale_edge_check.sv``) that fails when an MXFP4
+       word converts in the cycle in which its scale register loads, or
+       after that register has loaded again. It fails the ``workload`` run
+       of that RTL, which the data checks pass (``make
+       scale-check-cases``). The sign-off bench may not reach inside the
+       design, so it holds no such check.
    * - C2. The port table of buffer loads held a stale copy of the old
        table, and no command tells data word 1 (first register) from data
        word 3 (second register).
