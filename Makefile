@@ -78,3 +78,13 @@ scale-check-cases:
 
 conf-count:
 	RTL_DIR=rtl JOBS=1 bash scripts/seed_regression.sh $(BUILD_DIR)/conf_count --cases tests/cases/conf_count_cases.txt
+
+# The listed seeds on the final netlists of both levels; GATE_BUILD_DIR names the build that made them
+GATE_BUILD_DIR ?= $(BUILD_DIR)
+GATE_RUN_TIMEOUT ?= 1800
+.PHONY: seed-gates
+
+seed-gates:
+	NETLISTS="$(GATE_BUILD_DIR)/pku_slice/final.v $(GATE_BUILD_DIR)/pku_top/final.v" JOBS=$(SEED_JOBS) \
+	  RUN_TIMEOUT=$(GATE_RUN_TIMEOUT) bash scripts/seed_regression.sh $(BUILD_DIR)/seed_gates \
+	  --cases tests/cases/seed_gate_cases.txt

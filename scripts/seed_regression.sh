@@ -6,6 +6,8 @@
 # The bench is built once with Verilator and each run is repeated at every seed, JOBS at a time.
 # A case file holds lines "TEST SEED EXPECTED" (EXPECTED pass or fail). The result table is
 # OUT_DIR/results.tsv, one line a run and seed.
+# NETLISTS (the slice's and the top's netlist) puts the netlists with the kit's cell models in
+# place of the RTL.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -41,7 +43,28 @@ mkdir -p "$out/logs"
 # RTL_DIR stands for rtl/, for a patched copy of the RTL
 rtl_dir=${RTL_DIR:-rtl}
 files=$(python3 -c "import json; d = json.load(open('designs/pku_top.json')); print(' '.join([f.replace('rtl/', '$rtl_dir/', 1) for f in d['files']] + ['models/fakeram_256x128.v', 'models/fakeregfile_64x64.v', 'models/ICGx1_ASAP7_75t_R.v', 'models/INVx1_ASAP7_75t_R.v', 'models/OR2x2_ASAP7_75t_R.v', 'models/AND2x2_ASAP7_75t_R.v'] + d['bench']['files']))")
-echo "seed regression: building the bench in $out from $rtl_dir"
+source_name=$rtl_dir
+if [ -n "${NETLISTS:-}" ]; then
+    mkdir -p "$out/netlists"
+    kit=${KIT_CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
+    python3 scripts/cell_models.py --kit "$kit" --own models/ICGx1_ASAP7_75t_R.v \
+      --out "$out/netlists/cells.v" || exit 1
+    files="$out/netlists/cells.v models/ICGx1_ASAP7_75t_R.v models/fakeram_256x128.v models/fakeregfile_64x64.v"
+
+    # Copy each netlist without its fill, tap and decap cells, which have no pins
+    for netlist in $NETLISTS; do
+        if [ ! -s "$netlist" ]; then
+            echo "seed regression: netlist $netlist is missing"
+            exit 1
+        fi
+        copy="$out/netlists/$(basename "$(dirname "$netlist")")_$(basename "$netlist")"
+        grep -v -E '^ *(FILLER|FILLERxp5|TAPCELL|DECAPx[0-9]+)_ASAP7_75t_(R|L|SL) [^ ]+ \(\);$' "$netlist" > "$copy"
+        files="$files $copy"
+    done
+    files="$files $(python3 -c "import json; print(' '.join(json.load(open('designs/pku_top.json'))['bench']['files']))")"
+    source_name="the netlists $NETLISTS"
+fi
+echo "seed regression: building the bench in $out from $source_name"
 verilator --cc --main --exe --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module pku_tb -Mdir "$out/obj" \
   -o pku_tb --x-initial unique --x-assign unique $files ${EXTRA_SOURCES:-} > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
@@ -52,7 +75,7 @@ make -s -C "$out/obj" -f Vpku_tb.mk -j "$build_jobs" OPT_FAST=-O1 OPT_SLOW=-O0 >
 run_one() {
     local out=$1 test=$2 seed=$3
     local log="$out/logs/${test}_${seed}.log"
-    timeout 300 "$out/obj/pku_tb" +test="$test" +seed="$seed" +period_ns=1 +verilator+seed+1 > "$log" 2>&1
+    timeout "${RUN_TIMEOUT:-300}" "$out/obj/pku_tb" +test="$test" +seed="$seed" +period_ns=1 +verilator+seed+1 > "$log" 2>&1
     local status=$?
     local last
     last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
@@ -66,6 +89,7 @@ run_one() {
     fi
 }
 export -f run_one
+export RUN_TIMEOUT
 
 echo "seed regression: $count runs, $jobs at a time"
 printf "test\tseed\tresult\tfirst error\n" > "$out/results.tsv"
