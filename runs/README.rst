@@ -130,6 +130,8 @@ Records
   draw, and the new survivors slice 91 and 98
 - ``closing-7.rst``: the closing run of release 2.1 from a clean checkout,
   both levels signed off, and its release runs
+- ``seeds-3.rst``: the seed regression of release 2.2's testbench, all 5,500
+  runs passing once the stalls run configures ``cb2`` for its last phase
 - ``conf-count-1.rst``: a push held behind NoC reads through 0, 3, 4 and 5
   writes of its buffer's ``CBn_CONF``, which the 2-bit write count gets wrong
   after 4 writes

@@ -79,3 +79,4 @@ closing-7,2026-12-25,1eb7da8,pku_top,"release 2.1, whole sign-off from a clean c
 seeds-2,2026-12-25,2d81d8e,pku_top and pku_slice,testbench at seeds 1 to 500,,,,,,,"5,457 of 5,500 pass; 43 stalls runs fail in the testbench's last phase, the same seeds as on release 2.0's RTL"
 mutants-8,2026-12-25,d2df293,pku_top and pku_slice,miter and equivalence proofs keyed to release 2.1's draw,,,,,,,"proved: top 14, 21, 27, 91, 96, slice 91, 100, slice 98 for whole words; top 106 lemmas hold, miter undecided after 1200 s; slice0 and slice108 lines dropped"
 conf-count-1,2026-12-25,34b0f96,pku_top,"directed run conf_count on the RTL, make conf-count",,,,,,,"fails 1 of 4 cases: after 4 CBn_CONF writes during a waiting push, CB1_STATE occupancy 1 against 0; 0, 3 and 5 writes pass; listed as conf-count"
+seeds-3,2026-12-25,157e1b3,pku_top and pku_slice,testbench at seeds 1 to 500,,,,,,,"5,500 of 5,500 pass with the stalls run's last phase configuring cb2 and the MXFP4 scale register check bound; make seed-regression SEED_JOBS=8"

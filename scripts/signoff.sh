@@ -54,6 +54,9 @@ top_pid=$!
 # Run the project's own checks on the final netlists and layouts
 top_netlist="SIM_TOP_NETLIST=$build/pku_top/final.v"
 step seed-cases make seed-cases
+step seed-regression make seed-regression SEED_JOBS="$jobs"
+step scale-check-cases make scale-check-cases
+step conf-count make conf-count
 step scan-shift make scan-shift "$top_netlist"
 step reset-four-state make reset-four-state "$top_netlist"
 step equiv-slice-final make equiv-slice-final
