@@ -132,6 +132,8 @@ Records
   both levels signed off, and its release runs
 - ``seeds-3.rst``: the seed regression of release 2.2's testbench, all 5,500
   runs passing once the stalls run configures ``cb2`` for its last phase
+- ``mutants-9.rst``: the mutant check of both levels on release 2.2's
+  testbench, which now catches slice 98 with words written in part
 - ``conf-count-1.rst``: a push held behind NoC reads through 0, 3, 4 and 5
   writes of its buffer's ``CBn_CONF``, which the 2-bit write count gets wrong
   after 4 writes

@@ -80,3 +80,4 @@ seeds-2,2026-12-25,2d81d8e,pku_top and pku_slice,testbench at seeds 1 to 500,,,,
 mutants-8,2026-12-25,d2df293,pku_top and pku_slice,miter and equivalence proofs keyed to release 2.1's draw,,,,,,,"proved: top 14, 21, 27, 91, 96, slice 91, 100, slice 98 for whole words; top 106 lemmas hold, miter undecided after 1200 s; slice0 and slice108 lines dropped"
 conf-count-1,2026-12-25,34b0f96,pku_top,"directed run conf_count on the RTL, make conf-count",,,,,,,"fails 1 of 4 cases: after 4 CBn_CONF writes during a waiting push, CB1_STATE occupancy 1 against 0; 0, 3 and 5 writes pass; listed as conf-count"
 seeds-3,2026-12-25,157e1b3,pku_top and pku_slice,testbench at seeds 1 to 500,,,,,,,"5,500 of 5,500 pass with the stalls run's last phase configuring cb2 and the MXFP4 scale register check bound; make seed-regression SEED_JOBS=8"
+mutants-9,2026-12-25,94a2f35,pku_top and pku_slice,"signoff --only lock,design,bench,coverage,mutants on release 2.2's testbench",,,,,,,"top 27 of 30 and 17 of 20, lines and branches 100%; slice 30 of 30 and 18 of 20 (slice 98 now caught by formats), lines 100%, branches 99.68%; survivors top 14, 21, 27, 91, 96, 106, slice 91, 100"
