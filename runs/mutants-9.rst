@@ -22,16 +22,19 @@ checks passing::
     PASS  coverage     5 of 5 items passed, 100 s
     PASS  mutants      2 of 2 items passed, 148 s            (pku_slice)
 
-==============================  ==================  ==================
-Figure                          closing-7           mutants-9
-==============================  ==================  ==================
-top, all mutants                27 of 30            27 of 30
-top, control mutants            17 of 20            17 of 20
-top, lines and branches         100%, 100%          100%, 100%
-slice, all mutants              30 of 30            30 of 30
-slice, control mutants          17 of 20            18 of 20
-slice, lines and branches       100%, 99.68%        100%, 99.68%
-==============================  ==================  ==================
+==============================  =============================================================  =============================================
+Mutant      Change, as the check reports it                                Why no port shows it
+==========  =============================================================  =============================================
+top 14      bit 2 of the reserved-format clamp constant in slice 7's       never reached, since the command unit maps
+            transpose lane                                                 reserved codes to BF16 (mutants-6)
+top 21      operand A's skid FIFO clock gate enable stuck at 1             proved equivalent in its scope (mutants-8)
+top 27      read enable of slice 2's staging macro 1 stuck at 1            proved equal in ``staging_loads`` (mutants-8)
+top 91      ``rotate_valid`` reset value stuck at 1                        proved in ``rotation_path`` (mutants-8)
+top 96      ``filling[0] <= '0`` inverted                                  proved in ``rotation_slots`` (mutants-8)
+top 106     ``read_valid[stage] <= 1'b0`` stuck at 0                       lemmas hold, miter undecided (mutants-8)
+slice 91    ``load_data[0]`` stuck at 1 in word buffer 1's ``take_first``  proved in ``unpack_buffers`` (mutants-8)
+slice 100   ``stage_read_valid`` stuck at 1                                proved equal in ``staging_loads`` (mutants-8)
+==========  =============================================================  =============================================
 
 Slice 98 (``rtl/pku_noc_lane.sv:33``, ``write_half`` stuck at 1 in part 3's
 ``part_hit``) is now caught by the ``formats`` run. The same change written
