@@ -32,14 +32,14 @@ Result
     [3398] conf count, 5 writes: push held for 698 cycles
     BENCH FAIL (1 errors in conf_count)
 
-==========  ===========================  ====================  ======
-Writes      Occupancy required           Occupancy read         Case
-==========  ===========================  ====================  ======
-0           1 (the push is applied)      1                      pass
-3           0                            0                      pass
-4           0                            1                      fail
-5           0                            0                      pass
-==========  ===========================  ====================  ======
+======  =======================  ==============  ======
+Writes  Occupancy required       Occupancy read  Case
+======  =======================  ==============  ======
+0       1 (the push is applied)  1               pass
+3       0                        0               pass
+4       0                        1               fail
+5       0                        0               pass
+======  =======================  ==============  ======
 
 After four writes the push carries the count that its buffer holds again, so
 the block applies it to the cleared buffer. The run stays in and fails, and
