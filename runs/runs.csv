@@ -79,3 +79,6 @@ closing-7,2026-12-25,1eb7da8,pku_top,"release 2.1, whole sign-off from a clean c
 seeds-2,2026-12-25,2d81d8e,pku_top and pku_slice,testbench at seeds 1 to 500,,,,,,,"5,457 of 5,500 pass; 43 stalls runs fail in the testbench's last phase, the same seeds as on release 2.0's RTL"
 mutants-8,2026-12-25,d2df293,pku_top and pku_slice,miter and equivalence proofs keyed to release 2.1's draw,,,,,,,"proved: top 14, 21, 27, 91, 96, slice 91, 100, slice 98 for whole words; top 106 lemmas hold, miter undecided after 1200 s; slice0 and slice108 lines dropped"
 metal-eco-1,2026-12-25,4fb0b90,pku_slice,"metal-only change on the routed slice with spare cells (base built by ac0e513), not released",-25.5 (flow timer; sign-off +6.9),-142.1 (flow timer),+11.8 (flow timer; sign-off +11.2 at FF),,0 (drc pass),2389.4 (sign-off),"spare inverter pair of group 00 on _09763_: 4 nets rerouted, 16,509 held unchanged, no cell changed; stage 16 s; equiv-slice-final PASS; check_base_layers PASS, 16 base layers; SIGNOFF PASS, 29 passed, with --record; metal-eco cases 9 of 9, base-layer cases 5 of 5; make metal-eco-top not run"
+conf-count-1,2026-12-25,34b0f96,pku_top,"directed run conf_count on the RTL, make conf-count",,,,,,,"fails 1 of 4 cases: after 4 CBn_CONF writes during a waiting push, CB1_STATE occupancy 1 against 0; 0, 3 and 5 writes pass; listed as conf-count"
+seeds-3,2026-12-25,157e1b3,pku_top and pku_slice,testbench at seeds 1 to 500,,,,,,,"5,500 of 5,500 pass with the stalls run's last phase configuring cb2 and the MXFP4 scale register check bound; make seed-regression SEED_JOBS=8"
+mutants-9,2026-12-25,94a2f35,pku_top and pku_slice,"signoff --only lock,design,bench,coverage,mutants on release 2.2's testbench",,,,,,,"top 27 of 30 and 17 of 20, lines and branches 100%; slice 30 of 30 and 18 of 20 (slice 98 now caught by formats), lines 100%, branches 99.68%; survivors top 14, 21, 27, 91, 96, 106, slice 91, 100"
