@@ -28,13 +28,22 @@ def ports_of(path, module):
     return ports
 
 
-def harness(top, ports, clock, reset, cycles, constants, lemma):
+def harness(top, ports, clock, reset, cycles, constants, lemma, lemma_side, part):
     inputs = [p for p in ports if p[0] == "input"]
     outputs = [p for p in ports if p[0] == "output"]
     # An output named lemma_* is a property of the scope, proved on the
     # design alone and then assumed by the miter
     lemmas = [p for p in outputs if p[2].startswith("lemma_")]
     compared = [p for p in outputs if p not in lemmas]
+    # An output named given_* is compared alone in part 'given', and assumed
+    # equal in part 'rest', which compares the others
+    given = [p for p in compared if p[2].startswith("given_")]
+    if part and not given:
+        sys.exit(f"mutant_miter: {top} has no given_ output")
+    if part == "given":
+        compared = given
+    elif part == "rest":
+        compared = [p for p in compared if p not in given]
     lines = ["module miter_harness ("]
     lines.append(",\n".join(f"  input {w} {n}" for _, w, n in inputs))
     lines.append(");")
@@ -55,10 +64,14 @@ def harness(top, ports, clock, reset, cycles, constants, lemma):
     if lemma:
         if not lemmas:
             sys.exit(f"mutant_miter: {top} has no lemma_ output")
-        lines.append(f"    if (cycle >= 8'd{cycles}) assert ({held});")
+        asserted = " && ".join(f"{n}_{lemma_side}" for _, _, n in lemmas)
+        lines.append(f"    if (cycle >= 8'd{cycles}) assert ({asserted});")
     else:
         if lemmas:
             lines.append(f"    if (cycle >= 8'd{cycles}) assume ({held});")
+        if part == "rest":
+            assumed = " && ".join(f"({n}_gold == {n}_mutant)" for _, _, n in given)
+            lines.append(f"    if (cycle >= 8'd{cycles}) assume ({assumed});")
         compare = " && ".join(f"({n}_gold == {n}_mutant)" for _, _, n in compared)
         lines.append(f"    if (cycle >= 8'd{cycles}) assert ({compare});")
     lines.append("  end")
@@ -76,12 +89,18 @@ def run_list(arguments):
                    "--reset", reset, "--cycles", cycles, "--seconds", str(arguments.seconds), "--out", arguments.out]
         command += [f"--model={model}" for model in models.split(",") if model != "-"]
         command += [f"--constant={constant}" for constant in constants.split(",") if constant != "-"]
-        if expect == "holds":
+        if expect in ("holds", "fails"):
             command.append("--lemma")
+        # A lemma that tells the mutant apart is seen to fail on it
+        if expect == "fails":
+            command.append("--mutant-lemma")
+        method, _, part = method.partition(":")
+        if part:
+            command.append(f"--part={part}")
         if method == "sweep":
             command.append("--sweep")
         status = subprocess.run(command, cwd=ROOT).returncode
-        wanted = 1 if expect == "differs" else 0
+        wanted = 1 if expect in ("differs", "fails") else 0
         verdict = "PASS" if status == wanted else "FAIL"
         print(f"mutant_miter: {mutant} in {top}: {verdict} (expected {expect})")
         failed += verdict == "FAIL"
@@ -101,13 +120,16 @@ def main():
     parser.add_argument("--model", action="append", default=[])
     parser.add_argument("--seconds", type=int, default=600)
     parser.add_argument("--lemma", action="store_true", help="prove the scope's lemma_ outputs on the design alone")
+    parser.add_argument("--mutant-lemma", action="store_true", help="with --lemma, prove the lemma_ outputs on the mutated design")
+    parser.add_argument("--part", choices=["given", "rest"], help="compare only the given_ outputs, or assume them equal and compare the rest")
     parser.add_argument("--sweep", action="store_true", help="merge equal signals by induction (scorr) before pdr")
     parser.add_argument("--out", default="build/mutant_miters")
     arguments = parser.parse_args()
     if arguments.mutant == "all":
         return run_list(arguments)
 
-    name = f"{arguments.mutant}_{arguments.top}" + ("_lemma" if arguments.lemma else "")
+    name = f"{arguments.mutant}_{arguments.top}" + ("_mutant" if arguments.mutant_lemma else "") + ("_lemma" if arguments.lemma else "")
+    name += f"_{arguments.part}" if arguments.part else ""
     out = pathlib.Path(arguments.out).resolve() / name
     out.mkdir(parents=True, exist_ok=True)
 
@@ -121,16 +143,19 @@ def main():
 
     # List both designs' sources
     rtl = [ROOT / "rtl/pku_pkg.sv"] + sorted(p for p in (ROOT / "rtl").glob("*.sv") if p.name != "pku_pkg.sv")
-    # A scope in rtl/ is a module of the design with free inputs
-    scope = ROOT / arguments.scope if arguments.scope.startswith("rtl/") else ROOT / "tests/cases/mutant_proofs" / arguments.scope
+    # A scope in rtl/ is a module of the design with free inputs. A scope
+    # that wraps other scopes names their files after its own, joined by '+'.
+    scopes = [ROOT / name if name.startswith("rtl/") else ROOT / "tests/cases/mutant_proofs" / name
+              for name in arguments.scope.split("+")]
+    scope = scopes[0]
     models = [ROOT / "models" / f"{model}.v" for model in ["ICGx1_ASAP7_75t_R"] + arguments.model]
-    gold = [str(p) for p in rtl + ([] if scope in rtl else [scope]) + models]
+    gold = [str(p) for p in rtl + [s for s in scopes if s not in rtl] + models]
     mutant = [str(out / "mutated" / pathlib.Path(original).name) if p == original else p for p in gold]
 
     constants = [item.split("=") for item in arguments.constant]
     ports = ports_of(scope, arguments.top)
     (out / "harness.sv").write_text(harness(arguments.top, ports, arguments.clock, arguments.reset, arguments.cycles, constants,
-                                                   arguments.lemma))
+                                                   arguments.lemma, "mutant" if arguments.mutant_lemma else "gold", arguments.part))
 
     # Build the miter: both designs flat, every clock and latch as logic of one global step
     script = []
