@@ -78,3 +78,4 @@ closing-7,2026-12-25,1eb7da8,pku_slice,"release 2.1, whole sign-off from a clean
 closing-7,2026-12-25,1eb7da8,pku_top,"release 2.1, whole sign-off from a clean checkout (record, then release)",+7.2 (func SS; shift +269.0),0,+9.4 (FF; SS +24.0),0,0 (drc pass),10665.4 (standard cells),"SIGNOFF PASS: 29 passed; release run SIGNOFF PASS, 30 passed, record 32 of 32; slack figure +18.6 ps; mutants 27 of 30 and 17 of 20; make signoff 76.2 min at -j 8"
 seeds-2,2026-12-25,2d81d8e,pku_top and pku_slice,testbench at seeds 1 to 500,,,,,,,"5,457 of 5,500 pass; 43 stalls runs fail in the testbench's last phase, the same seeds as on release 2.0's RTL"
 mutants-8,2026-12-25,d2df293,pku_top and pku_slice,miter and equivalence proofs keyed to release 2.1's draw,,,,,,,"proved: top 14, 21, 27, 91, 96, slice 91, 100, slice 98 for whole words; top 106 lemmas hold, miter undecided after 1200 s; slice0 and slice108 lines dropped"
+mutants-8b,2026-12-25,395dbac,pku_top,"top 106: port search on the bench and a split miter proof in scope staging_entries",,,,,,,"120 bench runs on the mutated RTL passed with 14 cut block reads, so no test; rotation_staging's sweep now expects differs (its send register differs in simulation); staging_entries lemmas proved (19 s) and seen to fail on the mutant (frame 27); parts given and rest undecided after 600 s; top 106 open"
