@@ -66,9 +66,10 @@ and operand B granted during the reset:
   32     3b003d7040a03b80417041603fe0bee0    b59fdd6b6aa62ad501174a0257563eae
   33     3b003d7040a03b80417041603fe0bee0    8effe91d67c572cf918449238509650a
 
-The miter takes two steps for each clock cycle, and this trace is about 35
-cycles long, so the 32 frames that pdr reached in mutants-8 stop well short
-of it. The line now expects ``differs``. No engine has found the trace yet,
+Read from the RTL, the shortest such trace in the miter is about 24 cycles
+long (release, a job, two steps, a reset of seven cycles and the cut block's
+two beats). The miter takes two steps for each clock cycle, so the 32 frames
+that pdr reached in mutants-8 stop short of it. The line now expects ``differs``. No engine has found the trace yet,
 and a bounded check that started at step 36 was stopped before it gave a
 result, so the line still fails.
 
@@ -153,9 +154,11 @@ The same, k-induction                                        no answer after 1,1
 The same, bounded check                                      no output asserted in 23 frames (1,100 s)
 Part ``given``, pdr                                          no answer after 1,100 s (frame 30)
 Part ``given``, k-induction to 36 frames                     no answer after 541 s
+Part ``given``, sweep (12,456 to 12,338 latches), then pdr   no answer after 800 s of pdr (frame 25)
 Part ``rest``, pdr                                           no answer after 1,100 s (frame 6)
 Part ``rest``, bounded check to 8 frames, then k-induction   nothing asserted in 8 frames, then no answer
                                                              after 234 s
+Part ``rest``, sweep, then k-induction and pdr               no answer after 1,260 s, still in the sweep
 ===========================================================  ==============================================
 
 With ``lemma_settled_reads`` stated directly (every read finds its entry
