@@ -53,6 +53,33 @@ The seed regression is now a step of ``make signoff``, with the bad-input
 case of the scale register check and the directed run ``conf_count``, so a
 release runs it on the RTL of the release.
 
+Netlists
+--------
+
+``make seed-gates`` runs the seeds of ``tests/cases/seed_gate_cases.txt``,
+the 43 ``stalls`` seeds of seeds-2, on the final netlists of both levels of
+a build folder (``GATE_BUILD_DIR``, default the project's own). The seed
+regression script then builds the bench with the kit's cell models written
+by ``scripts/cell_models.py`` and copies of the netlists without their fill,
+tap and decap cells, in place of the RTL. It was run on release 2.1's
+netlists (``GATE_BUILD_DIR`` set to that build, read only), 8 runs at a time,
+with the testbench of commit 157e1b3. Verilator took about 13 minutes and
+8 GB to read the netlists, the compile took 4 minutes, and each run 13 to 26
+minutes, so the 43 runs take about 90 minutes. A full disk stopped the first
+compile, which was resumed by hand in the same build folder.
+
+By the time of this record 16 of the 43 runs had finished, and all 16 pass
+(seeds 22, 48, 54, 56, 67, 98, 99, 105, 121, 131, 132, 174, 176, 180, 186 and
+195)::
+
+    [7778] stalls finished at cycle 7778
+    BENCH PASS
+    - Verilator: $finish at 8us; walltime 870.868 s; speed 10.021 ns/s
+
+The other 27 runs had not finished and are not counted. The seed runs of
+the netlists are not a step of ``make signoff``, whose time they would
+double.
+
 Not run
 -------
 
