@@ -603,8 +603,9 @@ Metal-only changes
 
 From release 2.2 both levels carry planned spare cells, and their base
 layers are frozen, so every later fix changes metal only. Each spare group
-``NN`` holds gates named ``spare_gNN_ROLEk`` (flop, nand, nor, aoi22, oai22,
-mux, inv, buf and tiehi) and one TIELO cell ``spare_gNN_tie``, whose net
+``NN`` holds cells named ``spare_gNN_ROLEk`` (roles flop, nand, nor,
+aoi22\_, oai22\_, mux, inv, buf and tiehi, and at the top also aoi21\_,
+oai21\_, invx4\_ and bufx8\_) and one TIELO cell ``spare_gNN_tie``, whose net
 ``spare_gNN_low`` ties every input of the group. The gates and the tie nets
 are dont_touch, and the spare flops are clocked from ``ck_core``.
 

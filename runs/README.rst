@@ -137,3 +137,11 @@ Records
 - ``conf-count-1.rst``: a push held behind NoC reads through 0, 3, 4 and 5
   writes of its buffer's ``CBn_CONF``, which the 2-bit write count gets wrong
   after 4 writes
+- ``metal-eco-1.rst``: the trial of the metal-only stage on a copy of the
+  slice with spare cells, a spare inverter pair with only its 4 nets rerouted
+- ``mutants-8b.rst``: top 106 after a reset that cuts a block read, searched
+  for at the ports and taken apart for proof, still undecided
+- ``spares-1.rst``: the spare cells in both levels, and why the top's anchored
+  groups stand on a ring
+- ``closing-8.rst``: the closing run of release 2.2 from a clean checkout,
+  both levels signed off by the command, with the conf-count fault open
