@@ -619,9 +619,9 @@ stand on a ring of 10 um radius round the centre of each of the command
 unit, the credit and pointer logic, the sequencer and the rotation control.
 Stacked on one point, the eight groups of the sequencer and the rotation
 control crowded the spine's wiring to the west, and the top missed setup by
-54 ps after repair on the global routes (run spares-1). The other groups are spread over the
-free standard-cell area: each next group takes the free point farthest from
-every group placed so far. The place stage adds the groups after global
+54 ps after repair on the global routes (run spares-1). The other groups
+are spread over the free standard-cell area: each next group takes the free
+point farthest from every group placed so far. The place stage adds the groups after global
 placement and legalizes them with the rest.
 
 Every spare input is tied low by its group's tie cell, except three pins of
@@ -635,8 +635,9 @@ input.
 
 The spare gates and their tie nets are marked don't-touch, so no repair
 removes, sizes or buffers them. The spare flops are not, because the clock
-tree builder cannot take a don't-touch sink. No repair changes them, since
-their data input is constant and their scan paths have ample slack. Each
+tree builder cannot take a don't-touch sink. No repair has removed or sized
+one, since their data input is constant, and each stage's check would stop
+on it. Their scan connections are repaired for hold like any other. Each
 stage from placement to the final layout counts the spare cells by cell,
 checks that every tied input is still on its tie net and that every spare
 flop has a clock, and stops otherwise. The utilization check counts the
@@ -776,8 +777,22 @@ two registers, for which the sequencer reads scale word 4 only once its fill
 buffer is free (runs area-2 to area-5). The design review of this change is
 in the review table.
 
+Release 2.2 keeps the RTL of release 2.1. Its layouts carry the spare
+cells of the section "Spare cells", and their base layers are frozen from
+this release on. The fault that run conf-count-1 found in the command unit
+(section "Credits and ordering") is therefore left for a change in metal in
+a later release, and ``signoff/pending`` lists it.
+
 Release
 -------
+
+Release 2.2 of Lucca-PKU is the commit that records run closing-8. Its RTL is that of release
+2.1, and its layouts carry the spare cells of the section "Spare cells".
+Its RTL, constraints, flow, testbench and sign-off configurations are those
+of commit 45df1f5, which run closing-8 signed off at both levels from a
+clean checkout with an empty build folder, and the release commit adds that
+run's record and the documents. The README gives each level's verdict and
+what stays open, the fault of run conf-count-1 first.
 
 Release 2.1 of Lucca-PKU is commit 71bba9d. Its RTL brings the slice cells
 back into the frozen core (section "Outlines"), every clock net routes on

@@ -83,3 +83,7 @@ conf-count-1,2026-12-25,34b0f96,pku_top,"directed run conf_count on the RTL, mak
 seeds-3,2026-12-25,157e1b3,pku_top and pku_slice,testbench at seeds 1 to 500,,,,,,,"5,500 of 5,500 pass with the stalls run's last phase configuring cb2 and the MXFP4 scale register check bound; make seed-regression SEED_JOBS=8"
 mutants-9,2026-12-25,94a2f35,pku_top and pku_slice,"signoff --only lock,design,bench,coverage,mutants on release 2.2's testbench",,,,,,,"top 27 of 30 and 17 of 20, lines and branches 100%; slice 30 of 30 and 18 of 20 (slice 98 now caught by formats), lines 100%, branches 99.68%; survivors top 14, 21, 27, 91, 96, 106, slice 91, 100"
 mutants-8b,2026-12-25,395dbac,pku_top,"top 106: port search on the bench and a split miter proof in scope staging_entries",,,,,,,"120 bench runs on the mutated RTL passed with 14 cut block reads, so no test; rotation_staging's sweep now expects differs (its send register differs in simulation); staging_entries lemmas proved (19 s) and seen to fail on the mutant (frame 27); parts given and rest undecided after 600 s; top 106 open"
+spares-1,2026-12-25,96ab09b,pku_slice,"spare cells, to final (flow timer), then sign-off timing",+6.5 (func SS sign-off; flow -23.2),0,+11.2 (FF sign-off),0,,2389.4 (standard cells),"11 groups, 143 cells, 13.3 um2; sizing 53.94%"
+spares-1,2026-12-25,96ab09b,pku_top,"spare cells: stacked, none and ring builds to final (flow timer)",+5.3 (ring; stacked -18.0),,+9.3,0,,,"global routes -68.5 ps stacked, -15.6 without spares, -32.0 on the ring; 28 groups, 840 cells, 80.8 um2"
+closing-8,2026-12-26,45df1f5,pku_slice,"release 2.2, whole sign-off from a clean checkout (record, then release)",+6.5 (func SS outputs; shift +5774.1),0,+11.2 (FF; SS +25.9),0,0 (drc pass),2389.4 (standard cells),"SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed, record 30 of 30; sizing 53.94% with spare cells; mutants 30 of 30 and 18 of 20"
+closing-8,2026-12-26,45df1f5,pku_top,"release 2.2, whole sign-off from a clean checkout (record, then release)",+8.2 (func SS; shift +280.9),0,+8.6 (FF; SS +19.5),0,0 (drc pass),10739.2 (standard cells),"SIGNOFF PASS: 29 passed; release run SIGNOFF PASS, 30 passed, record 32 of 32; slack figure +9.7 ps; mutants 27 of 30 and 17 of 20; make signoff 96.9 min at -j 8, failing conf-count and correlation"
