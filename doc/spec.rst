@@ -786,7 +786,7 @@ a later release, and ``signoff/pending`` lists it.
 Release
 -------
 
-Release 2.2 of Lucca-PKU is the commit that records run closing-8. Its RTL is that of release
+Release 2.2 of Lucca-PKU is commit acc4e9a. Its RTL is that of release
 2.1, and its layouts carry the spare cells of the section "Spare cells".
 Its RTL, constraints, flow, testbench and sign-off configurations are those
 of commit 45df1f5, which run closing-8 signed off at both levels from a

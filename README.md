@@ -39,8 +39,7 @@ of `CBn_CONF` writes to its limit. That run found a functional fault of the
 RTL, which stays open for a change in metal in the next release (see
 below).
 
-Release 2.2 is the commit that adds the record of closing-8 to the tree of
-commit 45df1f5. Every figure below comes from the closing
+Release 2.2 is commit acc4e9a. Every figure below comes from the closing
 run closing-8, made from a clean checkout of commit 45df1f5 with an empty
 build folder (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`,
 96.9 minutes, then the release runs, as `runs/closing-8.rst`
