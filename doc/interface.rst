@@ -151,8 +151,8 @@ MXFP4 buffer is done as into MXFP8, and writes 10 words, so a buffer that is
 packed into needs a stride of at least 10 whatever its format.
 
 Each buffer keeps an occupancy (tiles filled and not yet drained), a read slot
-(the next tile that an unpack takes) and a write slot (the next tile that a
-pack fills). Slots count from 0 and wrap at the depth.
+(the slot of the oldest unpack operation on the buffer that has not issued)
+and a write slot (the next tile that a pack fills). Slots count from 0 and wrap at the depth.
 
 ============================================  =================================
 Event                                         Effect on the buffer
@@ -175,7 +175,8 @@ A pack operation is done once its last word is in its bank.
 An unpack event can come before the tile's last rows are taken at the operand
 port. The table gives the most rows of the tile, the last row included, that
 are not yet taken in the cycle in which the event is first valid on
-``ptr_out``. A master that waits for the rows must watch the operand port, not
+``ptr_out``. A row taken at the edge that ends that cycle counts as not yet
+taken. A master that waits for the rows must watch the operand port, not
 the event.
 
 ==============================  ===========================
@@ -225,6 +226,8 @@ A push update is applied only after every NoC write beat that was accepted
 before it has reached its bank. An unpack that the update releases therefore
 always reads the data that the NoC wrote. A partly filled word is written when
 the next write beat belongs to another word, or when a push update waits on it.
+A push that writes a partly filled word keeps its bytes, so the word's later
+beats complete it.
 
 A write of ``CBn_CONF`` is ordered with the pointer updates of the same buffer,
 also with a push update that still waits for its NoC beats when the write
@@ -250,7 +253,7 @@ Source       Conversion to BF16
 BF16         Unchanged.
 FP8 E4M3     Exact. Exponent field 15 with mantissa 7 is NaN and gives ``0x7FC0`` with the sign.
 FP8 E5M2     Exact. Exponent field 31 gives infinity (mantissa 0) or ``0x7FC0`` with the sign (NaN).
-MXFP4        Element value (E2M1: 0, 0.5, 1, 1.5, 2, 3, 4, 6) times ``2^(X-127)``, where ``X`` is the row's scale.
+MXFP4        Element value (E2M1: 0, 0.5, 1, 1.5, 2, 3, 4, 6) times ``2^(X-127)``, where ``X`` is the scale of the element's row in the stored tile.
 ===========  ==================================================================
 
 MXFP4 results are exact when they lie in the BF16 normal range. A result
@@ -348,8 +351,8 @@ together, with no beat of another word between them.
 ========================================================  ==============================================================
 Requests that meet                                        Outcome
 ========================================================  ==============================================================
-NoC write and a read of the same beat                     In request order
-NoC access to a tile that an unpack is reading            Free: each word gives old or new data
+NoC requests on one word                                  In request order
+NoC access to a tile that an unpack is reading            Free: each word gives old data, new data, or a partial word
 NoC read of a tile that a pack is writing                 Free: each word gives old data, new data, or a partial word
 Pack, the operands and the NoC on one bank                Each in its own cycle of the bank schedule, the NoC in what is left
 ========================================================  ==============================================================
@@ -398,7 +401,8 @@ cycles and 4 ``ck_cfg`` cycles. That covers two synchronizer stages, the reset
 pipeline into the slices and the four-phase handshake between the clocks,
 whose slowest step is two ``ck_cfg`` cycles.
 
-From the moment a reset pin falls, no port behind it takes a transfer. Within
+From the moment a reset pin falls, no port behind it takes a transfer. While
+``rst_core_n`` is low a source may lower valid without a transfer. Within
 1.0 ns of ``rst_core_n`` falling, ``me_pack_ready``, ``noc_in_ready``,
 ``ptr_in_op_ready``, ``ptr_in_upd_ready``, ``noc_out_valid``,
 ``ptr_out_valid``, ``me_srca_valid``, ``me_srcb_valid`` and ``cfg_ack`` are
