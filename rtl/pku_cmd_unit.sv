@@ -46,7 +46,7 @@ module pku_cmd_unit
   input  logic        srcb_done
 );
 
-  localparam int QUEUE_COUNT_BITS = $clog2(OP_QUEUE_DEPTH + 1);
+  localparam int QUEUE_COUNT_BITS = $clog2(STREAM_OPERATIONS + 1);
   localparam int UPDATE_COUNT_BITS = $clog2(UPDATE_QUEUE_DEPTH + 1);
   localparam int EVENT_COUNT_BITS = $clog2(EVENT_FIFO_DEPTH + 1);
 
@@ -75,8 +75,9 @@ module pku_cmd_unit
   localparam int POINTER_BITS = RING_BITS + 1;
 
   // Size the unpack numbers of a buffer to span every operation that both
-  // operands can have on it, so that issued minus freed is never ambiguous
-  localparam int SEQUENCE_BITS = BUFFER_FLIGHT_BITS;
+  // operands can hold on it, so that accepted minus freed is never ambiguous
+  localparam int AHEAD = 2 * STREAM_OPERATIONS;
+  localparam int SEQUENCE_BITS = $clog2(AHEAD + 1);
 
   // Take transfers only while the port is open
   logic op_ready_q;
@@ -108,14 +109,13 @@ module pku_cmd_unit
   logic [2:0]                  queue_pop;
   logic [ENTRY_BITS-1:0]       queue_head [3];
   logic [QUEUE_COUNT_BITS-1:0] queue_count [3];
-  logic                        op_room;
 
   for (genvar stream = 0; stream < 3; stream++) begin : g_queue
     assign queue_push[stream] = op_take & (ptr_in_op_kind == 2'(stream));
 
     pku_skid_fifo #(
       .WIDTH(ENTRY_BITS),
-      .DEPTH(OP_QUEUE_DEPTH)
+      .DEPTH(STREAM_OPERATIONS)
     ) u_queue (
       .clk      (clk),
       .rst_n    (rst_n),
@@ -128,51 +128,10 @@ module pku_cmd_unit
     );
   end
 
-  // Keep ready high while every queue can take one more after this edge
-  always_comb begin
-    op_room = 1'b1;
-    for (int stream = 0; stream < 3; stream++) begin
-      int next_count;
-      next_count = int'(queue_count[stream]) + int'(queue_push[stream]) - int'(queue_pop[stream]);
-      if (next_count >= OP_QUEUE_DEPTH) begin
-        op_room = 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      op_ready_q <= 1'b0;
-    end else begin
-      op_ready_q <= op_room;
-    end
-  end
-
-  // Count the CBn_CONF writes of each buffer
-  // A push can wait in the queue for its NoC beats until after a CBn_CONF
-  // write of its buffer. Every update carries the count of its buffer from
-  // its transfer and is dropped if a write came after it, because that
-  // write has already cleared the occupancy it was meant for.
-  logic [1:0] conf_count [4];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int cb = 0; cb < 4; cb++) begin
-        conf_count[cb] <= '0;
-      end
-    end else begin
-      for (int cb = 0; cb < 4; cb++) begin
-        if (cb_conf_written[cb]) begin
-          conf_count[cb] <= conf_count[cb] + 2'd1;
-        end
-      end
-    end
-  end
-
   // Queue the pointer updates with the NoC write count they must wait for
   logic                         update_valid;
   logic                         update_apply;
-  logic [27:0]                  update_head;
+  logic [25:0]                  update_head;
   logic [UPDATE_COUNT_BITS-1:0] update_count;
   logic [1:0]                   update_cb;
   logic                         update_pop;
@@ -181,21 +140,16 @@ module pku_cmd_unit
   logic                         update_after_beat;
   logic signed [15:0]           written_ahead;
   logic                         update_ready_now;
-  logic [1:0]                   update_conf;
-  logic [1:0]                   take_conf;
   logic                         update_current;
 
-  // An update taken in the cycle of the clear belongs after it
-  assign take_conf = conf_count[ptr_in_upd_cb] + {1'b0, cb_conf_written[ptr_in_upd_cb]};
-
   pku_skid_fifo #(
-    .WIDTH(28),
+    .WIDTH(26),
     .DEPTH(UPDATE_QUEUE_DEPTH)
   ) u_updates (
     .clk      (clk),
     .rst_n    (rst_n),
     .push     (update_take),
-    .push_data({take_conf, noc_accept_now, noc_accepted, ptr_in_upd_tiles, ptr_in_upd_pop, ptr_in_upd_cb}),
+    .push_data({noc_accept_now, noc_accepted, ptr_in_upd_tiles, ptr_in_upd_pop, ptr_in_upd_cb}),
     .pop_valid(update_valid),
     .pop_ready(update_apply),
     .pop_data (update_head),
@@ -207,8 +161,41 @@ module pku_cmd_unit
   assign update_tiles = update_head[8:3];
   assign update_stamp = update_head[24:9];
   assign update_after_beat = update_head[25];
-  assign update_conf = update_head[27:26];
-  assign update_current = update_conf == conf_count[update_cb];
+
+  // Count the queued updates of each buffer and the stale ones among them
+  // A push can wait in the queue for its NoC beats past a CBn_CONF write of
+  // its buffer, and a later update waits behind it. Every update that is
+  // queued when the write lands is stale, because the write has already
+  // cleared the occupancy it was meant for. A buffer's updates leave in
+  // order, so its stale ones are the next to reach the head, and each is
+  // dropped there. An update taken in the cycle of the clear belongs after
+  // it. The counts cannot wrap, whatever the number of writes.
+  logic [UPDATE_COUNT_BITS-1:0] queued_updates [4];
+  logic [UPDATE_COUNT_BITS-1:0] stale_updates [4];
+
+  assign update_current = stale_updates[update_cb] == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int cb = 0; cb < 4; cb++) begin
+        queued_updates[cb] <= '0;
+        stale_updates[cb] <= '0;
+      end
+    end else begin
+      for (int cb = 0; cb < 4; cb++) begin
+        logic arriving;
+        logic leaving;
+        arriving = update_take && (ptr_in_upd_cb == 2'(cb));
+        leaving = update_apply && (update_cb == 2'(cb));
+        queued_updates[cb] <= queued_updates[cb] + UPDATE_COUNT_BITS'(arriving) - UPDATE_COUNT_BITS'(leaving);
+        if (cb_conf_written[cb]) begin
+          stale_updates[cb] <= queued_updates[cb] - UPDATE_COUNT_BITS'(leaving);
+        end else if (leaving && (stale_updates[cb] != '0)) begin
+          stale_updates[cb] <= stale_updates[cb] - UPDATE_COUNT_BITS'(1);
+        end
+      end
+    end
+  end
 
   // A push waits until the NoC has written every beat accepted before it
   assign written_ahead = noc_written - update_stamp - {15'd0, update_after_beat};
@@ -258,8 +245,6 @@ module pku_cmd_unit
   // sets its bit, and the oldest number steps past issued operations one a
   // cycle. Its slot is the read slot plus its distance, which credit keeps
   // below the depth.
-  localparam int AHEAD = BUFFER_FLIGHT;
-
   logic [SEQUENCE_BITS-1:0] unissued_oldest [4];
   logic [AHEAD-1:0]         unissued_ahead [4];
   logic [AHEAD-1:0]         unissued_next [4];
@@ -354,7 +339,10 @@ module pku_cmd_unit
     end
   end
 
-  assign issue_now = turn_valid & turn_credit & turn_room & event_room;
+  // Hold issue on a buffer in the cycle of its CBn_CONF clear
+  // The new depth is already in place in that cycle, and the clear would
+  // override the slot step of an operation that issued in it.
+  assign issue_now = turn_valid & turn_credit & turn_room & event_room & !cb_conf_written[turn_cb];
 
   // Step the oldest unissued number past issued operations
   always_comb begin
@@ -421,6 +409,31 @@ module pku_cmd_unit
   end
 
   assign done_cb = head_cb[done_stream];
+
+  // Keep ready high while no stream holds nine operations after this edge
+  // Every stream counts its operations from acceptance to completion, so
+  // one that waits for credit never holds back another's.
+  logic op_room;
+
+  always_comb begin
+    op_room = 1'b1;
+    for (int stream = 0; stream < 3; stream++) begin
+      int next_held;
+      next_held = int'(queue_count[stream]) + int'(stream_flight[stream]) + int'(queue_push[stream])
+                - int'(done_now && (done_stream == 2'(stream)));
+      if (next_held >= STREAM_OPERATIONS) begin
+        op_room = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_ready_q <= 1'b0;
+    end else begin
+      op_ready_q <= op_room;
+    end
+  end
 
   logic       taken_valid;
   logic [1:0] taken_stream;
@@ -693,6 +706,8 @@ module pku_cmd_unit
       assert (int'(reserved) + int'(event_count) <= EVENT_FIFO_DEPTH)
         else $error("%0d events reserved or waiting, more than the FIFO holds", int'(reserved) + int'(event_count));
       for (int stream = 0; stream < 3; stream++) begin
+        assert (int'(queue_count[stream]) + int'(stream_flight[stream]) <= STREAM_OPERATIONS)
+          else $error("stream %0d holds more than %0d operations", stream, STREAM_OPERATIONS);
         assert (int'(stream_flight[stream]) <= ((stream == 2) ? PACK_FLIGHT : UNPACK_RING))
           else $error("stream %0d has %0d operations in flight", stream, stream_flight[stream]);
         assert (POINTER_BITS'(stream_tail[stream] - stream_head[stream]) == POINTER_BITS'(stream_flight[stream]))

@@ -58,7 +58,8 @@ module pku_noc_unit
   localparam logic [1:0] GROUP_LOWER = 2'd1;
   localparam logic [1:0] GROUP_UPPER = 2'd2;
 
-  localparam int INPUT_WIDTH = 1 + 2 + 5 + 6 + 256;
+  localparam int SETTING_WIDTH = 9 + 5 + 3 + 1;
+  localparam int INPUT_WIDTH = SETTING_WIDTH + 1 + 5 + 6 + 256;
   localparam int INPUT_COUNT_BITS = $clog2(NOC_INPUT_DEPTH + 1);
   localparam logic [2:0] CREDITS = 3'(NOC_OUTPUT_DEPTH);
 
@@ -82,6 +83,14 @@ module pku_noc_unit
     .gated_clk  (input_clk)
   );
 
+  // Keep the buffer's setting of the acceptance with each request
+  // A request can wait without bound behind reads that noc_out_ready
+  // stalls, and a register write in that time must not move it.
+  logic [SETTING_WIDTH-1:0] in_setting;
+
+  assign in_setting = {cb_base[9*noc_in_cb +: 9], cb_stride[5*noc_in_cb +: 5], cb_format[3*noc_in_cb +: 3],
+                       cb_layout[noc_in_cb]};
+
   pku_skid_fifo #(
     .WIDTH(INPUT_WIDTH),
     .DEPTH(NOC_INPUT_DEPTH)
@@ -89,7 +98,7 @@ module pku_noc_unit
     .clk      (input_clk),
     .rst_n    (rst_n),
     .push     (push),
-    .push_data({noc_in_write, noc_in_cb, noc_in_tile, noc_in_beat, noc_in_data}),
+    .push_data({in_setting, noc_in_write, noc_in_tile, noc_in_beat, noc_in_data}),
     .pop_valid(head_valid),
     .pop_ready(pop),
     .pop_data (head),
@@ -109,8 +118,9 @@ module pku_noc_unit
   end
 
   // Map the head beat to slices and a word
+  logic [8:0] head_base;
+  logic [4:0] head_stride;
   logic       head_write;
-  logic [1:0] head_cb;
   logic [4:0] head_tile;
   logic [5:0] head_beat;
   logic [2:0] head_format;
@@ -131,14 +141,15 @@ module pku_noc_unit
   logic       map_full;
   logic [8:0] map_offset;
 
-  assign head_write = head[INPUT_WIDTH-1];
-  assign head_cb = head[INPUT_WIDTH-2 -: 2];
-  assign head_tile = head[INPUT_WIDTH-4 -: 5];
-  assign head_beat = head[INPUT_WIDTH-9 -: 6];
-  assign head_format = cb_format[3*head_cb +: 3];
-  assign head_layout = cb_layout[head_cb];
-  assign map_offset = 9'(head_tile * cb_stride[5*head_cb +: 5]);
-  assign head_start = cb_base[9*head_cb +: 9] + map_offset;
+  assign head_base = head[INPUT_WIDTH-1 -: 9];
+  assign head_stride = head[INPUT_WIDTH-10 -: 5];
+  assign head_format = head[INPUT_WIDTH-15 -: 3];
+  assign head_layout = head[INPUT_WIDTH-18];
+  assign head_write = head[INPUT_WIDTH-19];
+  assign head_tile = head[INPUT_WIDTH-20 -: 5];
+  assign head_beat = head[INPUT_WIDTH-25 -: 6];
+  assign map_offset = 9'(head_tile * head_stride);
+  assign head_start = head_base + map_offset;
 
   assign map_mx4 = head_format == FORMAT_MXFP4;
   assign map_mx8 = head_format == FORMAT_MXFP8;

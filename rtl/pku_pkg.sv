@@ -11,7 +11,10 @@ package pku_pkg;
   localparam int LANE_BUFFERS = 3;
 
   // Queue and FIFO depths
-  localparam int OP_QUEUE_DEPTH = 4;
+  // A stream holds an operation from its acceptance to its completion
+  // event, waiting for credit or issued. Nine a stream lets a master keep
+  // eight outstanding on each without ever holding back another stream.
+  localparam int STREAM_OPERATIONS = 9;
   localparam int UPDATE_QUEUE_DEPTH = 4;
   localparam int EVENT_FIFO_DEPTH = 18;
   localparam int NOC_INPUT_DEPTH = 2;
