@@ -103,7 +103,7 @@ foreach scene $repair_corners {
 # rerouted nets can cost more than the repair gained.
 set final_setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 if {$final_setup < $start_setup && $start_hold >= $eco_hold_margin} {
-  foreach suffix {odb def v} {
+  foreach suffix {odb def v spef} {
     file copy -force $level_dir/route.$suffix $level_dir/final.$suffix
   }
   puts [format "eco: setup went from %.1f to %.1f ps, so final is the routed layout" $start_setup $final_setup]
