@@ -234,9 +234,8 @@ also with a push update that still waits for its NoC beats when the write
 lands. An update accepted at ``ptr_in_upd_`` before ``cfg_req`` of the write
 rises takes effect before the write, so the write's clear removes it. An update
 accepted after ``cfg_ack`` of the write has risen takes effect after the write,
-and one accepted while the write is in progress can take either order. Release
-1.1 does not keep this order for a waiting push, as the section "RTL freeze" of
-the specification describes.
+and one accepted while the write is in progress can take either order. This
+holds whatever the number of writes that land while an update waits.
 
 Unpack operations
 -----------------
@@ -263,8 +262,15 @@ gives ``0x7FC0`` for every element of its row. A zero element gives zero with
 its sign at any scale but 255.
 
 Each operand port keeps its rows in order across tiles. The two operands and
-pack run independently. Each operand can have four operations in flight, at
-most two of them transposed, and pack can have two. An unpack operation
+pack run independently. The block holds an operation from its transfer at
+``ptr_in_op_`` until it is done, whether it waits for credit or has issued,
+and it holds up to nine of each stream (operand A, operand B and pack).
+``ptr_in_op_ready`` is low while any stream holds nine and high otherwise,
+once the port is open. It does not depend on ``ptr_in_op_kind`` or any other
+input. A master that keeps at most eight operations of each stream between
+their transfer and their event on ``ptr_out`` therefore never finds it low,
+and no stream waits for another at the port. Each operand can have four
+operations in flight, at most two of them transposed, and pack can have two. An unpack operation
 counts against these until its own last word has been read, even while its
 event waits for an earlier operation of the other operand on the same
 buffer.

@@ -328,7 +328,9 @@ NoC path
 
 A beat passes the two-entry input FIFO, is mapped to its word, half and
 slices in the following cycle, and is then handled in one processing
-stage. The top keeps the state of the one open word: its address, which
+stage. Each request takes its buffer's base, stride, format and layout into
+the FIFO when it is accepted and is mapped with them, because it can wait
+there behind stalled reads while the registers are written. The top keeps the state of the one open word: its address, which
 32-bit parts the lower and upper four slices hold, and whether it has data
 not yet in the bank. The open word is written:
 
@@ -389,8 +391,12 @@ cycle, so no user waits for another.
 Operations and credits
 ----------------------
 
-The command unit queues the operations of each stream four deep and issues one
-operation per cycle, the three streams taking turns. It holds each stream to
+The command unit queues the operations of each stream nine deep and issues one
+operation per cycle, the three streams taking turns. A stream counts its
+operations from acceptance until they are done, waiting or issued, and
+``ptr_in_op_ready`` is the registered result of every stream holding fewer
+than nine after the edge. An operation of one stream that waits for credit
+therefore never holds back another stream. It holds each stream to
 the operations in flight that the section "Unpack operations" of the interface
 page allows, with one transposed operation per staging slot. While its
 operand reads plain tiles a transposed tile gets four block steps in each of
@@ -402,7 +408,9 @@ arrival, whichever operand they belong to, because they share the buffer's
 read slot. An operation issues when the occupancy covers its distance from
 the oldest tile not yet freed, and its slot is the read slot plus its
 distance from the oldest operation not yet issued, so one operand's
-operations need not wait for the other's. At issue it reserves the operation's place in the 18-entry event FIFO, and two cycles
+operations need not wait for the other's. The numbers span the eighteen
+operations that both operands can hold on a buffer. No operation issues on a
+buffer in the cycle in which a ``CBn_CONF`` write clears it. At issue it reserves the operation's place in the 18-entry event FIFO, and two cycles
 later it hands the operation's first word (base plus slot times stride) to the
 sequencer.
 
@@ -428,7 +436,10 @@ the section "Registers" of the interface page gives.
 A pointer update joins a four-entry queue with the count of NoC write beats
 accepted up to and including its own cycle. A push is applied once the NoC
 unit reports that many beats in their banks, and a pop is applied at once,
-behind any earlier push.
+behind any earlier push. The unit counts each buffer's updates
+in the queue. A ``CBn_CONF`` write of the buffer makes all of them stale,
+and a stale update is dropped when it reaches the head, a push once its
+beats are in their banks.
 
 Reset pipeline
 --------------

@@ -425,8 +425,12 @@ Its event and the occupancy still wait for every earlier unpack on the same
 buffer. The command unit numbers the unpack operations of a buffer as they
 arrive and gives each its tile from that number when it issues, so an
 operation does not wait for an earlier one of the other operand, and two
-operands that share a buffer keep their lead. Each stream keeps up to eight
-operations until they complete, and the event FIFO holds 18.
+operands that share a buffer keep their lead. An issued operation stays in
+its stream's ring of eight until it is done. Each stream holds up to nine
+operations from acceptance until they are done, waiting for credit or issued,
+and ``ptr_in_op_ready`` is low only while a stream holds nine, so a master
+that keeps eight outstanding on each stream never waits at the port. The
+event FIFO holds 18.
 
 The sequencer asserts the plan's invariant for an operand whose FIFO has had
 room for the last 128 cycles: once a tile has launched its first row, every
@@ -469,10 +473,12 @@ event's place is reserved when its operation issues.
 Credits and ordering
 --------------------
 
-Tile operations and pointer updates use separate channels. An operation that
-waits for credit can fill the operation queues and hold ``ptr_in_op_ready``
-low, and the pointer update that would release it must still get in, so the
-update channel is drained whatever the state of the operation queues.
+Tile operations and pointer updates use separate channels. Each stream has an
+operation queue of its own, nine deep, and its operations count against its
+own nine only. An unpack that waits for credit therefore holds back neither
+the other operand nor a pack that would give it credit. The pointer update
+that releases a waiting operation gets in whatever the operation queues
+hold, because the update channel is drained on its own.
 
 The two operands can unpack from one buffer. Their operations take its
 tiles in the order of acceptance, and they are done, and free their tiles, in
@@ -485,42 +491,26 @@ unpack that the update releases therefore reads the data that the NoC wrote,
 even when it is a transposed unpack that reads the tile's last words first
 under full bank load.
 
-From release 1.2 the command unit also keeps the pointer updates of a buffer
-in order with the writes of its ``CBn_CONF``, because a push that waits for
-its beats could otherwise be applied after a later write had cleared the
-buffer. It counts the ``CBn_CONF`` writes of each buffer in a 2-bit count, and
-every update carries its buffer's count from its transfer through the update
-queue. An update taken in the cycle of the clear gets the new count. An update
-that reaches the head of the queue changes the occupancy only if its count
-equals the buffer's present count. Otherwise a later write has already cleared
-the state that the update was meant for, and the update is dropped. It still
-leaves the queue in order, and a stale push still waits for its beats first.
-The count wraps after four writes, and a stale update is applied only if four
-writes of its buffer land while it waits. Each write takes at least 8
-``ck_cfg`` cycles of the handshake, so that would take a wait of at least 320
-``ck_core`` cycles in mode ``func``. The order that a master sees is given in
-the section "Circular buffers" of the interface page.
+The command unit also keeps the pointer updates of a buffer in order with
+the writes of its ``CBn_CONF``. A push can wait in the update queue for its
+beats without bound, because those beats can wait behind read requests that
+``noc_out_ready`` holds back, and a master can write ``CBn_CONF`` any number
+of times in that wait. The command unit counts, for each buffer, its updates
+in the queue and the stale ones among them. When a ``CBn_CONF`` write lands,
+every update of that buffer then in the queue becomes stale, since the write
+has cleared the state that it was meant for. An update taken in the cycle of
+the clear is not stale. A buffer's updates leave the queue in order, so its
+stale ones are the next to reach the head, and each is dropped there. A
+stale push still waits for its beats first. The counts hold at most four, the
+depth of the queue, whatever the number of writes. The testbench's
+``conf_count`` run holds a push behind NoC reads through 0, 3, 4, 5 and 8
+writes of its buffer's ``CBn_CONF``, and a pop behind it, and reads the
+buffer's state (``make conf-count``).
 
-That wait has no upper bound. A push waits behind every NoC write beat accepted
-before it, and those beats wait behind the read requests ahead of them, which
-stay in the request queue while ``noc_out_ready`` is low and the output FIFO is
-full. A master that holds ``noc_out_ready`` low can therefore keep a push
-waiting through any number of writes. The testbench's ``conf_count`` run does
-this with 0, 3, 4 and 5 writes (``make conf-count``). With 4 writes release 2.1
-applies the stale push, and ``CBn_STATE`` reads an occupancy of 1 where the
-interface page requires 0 (run conf-count-1). The cases with 0, 3 and 5 writes
-pass.
-
-The fix in metal replaces the count compare with a drop flag in each of the
-four entries of the update queue (its head register and three ring entries).
-An entry's flag is cleared when the entry is written and set when a
-``CBn_CONF`` write of the entry's buffer lands. The ring-to-head move carries
-the flag, and ``update_current`` becomes the inverse of the head's flag. This
-takes four spare flops and about twenty spare gates at the top, each flag
-needing a 4-to-1 select of the buffer write strobes, an OR and a load
-multiplexer. The spare flops and gates placed near the top's command unit
-(section "Spare cells") cover it, and the 2-bit count can stay in place
-unused.
+No operation issues on a buffer in the cycle in which a ``CBn_CONF`` write
+clears it. The new depth is already in place in that cycle, and the clear
+sets the slots to 0, which would lose the slot step of an operation issued
+in it.
 
 Scan
 ----
