@@ -80,6 +80,23 @@ proc nets_missing_from {spef_names prefix nets} {
   return $missing
 }
 
+# List the nets that a level's SPEF holds but its netlist lacks, as the buffers of a discarded
+# repair would leave. Names are compared without escapes, as in the SPEF's list.
+proc nets_not_in_netlist {spef_names prefix nets} {
+  set netlist_names [dict create]
+  foreach net $nets {
+    set local [string range [get_full_name $net] [string length $prefix] end]
+    dict set netlist_names [string map {\\ {}} $local] 1
+  }
+  set extra {}
+  foreach name [dict keys $spef_names] {
+    if {![dict exists $netlist_names $name]} {
+      lappend extra $prefix$name
+    }
+  }
+  return $extra
+}
+
 # Return 1 when a driver's net reaches a load: a cell input, an output port or a slice pin
 proc drives_load {driver} {
   set net [get_nets -quiet -of_objects $driver]
@@ -139,17 +156,22 @@ if {$listed != $unannotated + $partial} {
   lappend unfound_drivers "the list holds $listed drivers, the counts $unannotated and $partial"
 }
 
-# Check each level's nets against the file read for it
+# Check each level's nets against the file read for it, both ways
 set top_spef_names [spef_nets [string map [list CORNER $corner] [env_value TOP_SPEF]]]
 set slice_spef_names [spef_nets [string map [list CORNER $corner] [env_value SLICE_SPEF]]]
-set missing_nets [nets_missing_from $top_spef_names "" [get_nets *]]
+set top_nets [get_nets *]
+set missing_nets [nets_missing_from $top_spef_names "" $top_nets]
+set spef_only_nets [nets_not_in_netlist $top_spef_names "" $top_nets]
 foreach slice $slices {
   set prefix [get_full_name $slice]/
-  lappend missing_nets {*}[nets_missing_from $slice_spef_names $prefix [get_nets -quiet $prefix*]]
+  set slice_nets [get_nets -quiet $prefix*]
+  lappend missing_nets {*}[nets_missing_from $slice_spef_names $prefix $slice_nets]
+  lappend spef_only_nets {*}[nets_not_in_netlist $slice_spef_names $prefix $slice_nets]
 }
 
 lappend results "figure unannotated_drivers $unannotated" "figure partial_drivers $partial" \
   "figure nets_missing_from_spef [llength $missing_nets]" \
+  "figure spef_nets_not_in_netlist [llength $spef_only_nets]" \
   "figure unannotated_loaded_drivers [llength $missing_drivers]" \
   "figure unannotated_unloaded_drivers [llength $unloaded_drivers]" \
   "figure open_slice_pins [llength $open_pins]"
@@ -247,6 +269,7 @@ puts $channel "drivers without parasitics: $unannotated, partial: $partial (list
 puts $channel "loaded drivers without parasitics: [llength $missing_drivers] [join [lrange $missing_drivers 0 9] {, }]"
 puts $channel "unloaded drivers without parasitics: [llength $unloaded_drivers]"
 puts $channel "nets missing from their SPEF: [llength $missing_nets] [join [lrange $missing_nets 0 9] {, }]"
+puts $channel "nets in their SPEF but not their netlist: [llength $spef_only_nets] [join [lrange $spef_only_nets 0 9] {, }]"
 puts $channel ""
 dict for {name value} $figures {
   puts $channel [format "%-26s %10s" $name [format_ps $value]]
@@ -278,6 +301,10 @@ if {[llength $missing_drivers]} {
 }
 if {[llength $missing_nets]} {
   lappend problems "[llength $missing_nets] nets missing from their SPEF ([join [lrange $missing_nets 0 2] {, }])"
+}
+if {[llength $spef_only_nets]} {
+  lappend problems "[llength $spef_only_nets] nets in their SPEF but not their netlist\
+    ([join [lrange $spef_only_nets 0 2] {, }])"
 }
 if {[llength $unfound_drivers]} {
   lappend problems "annotation list not understood: [join [lrange $unfound_drivers 0 2] {, }]"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Flat timing on parasitics with a net left out
+# Flat timing on parasitics with a net left out or added
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,11 +14,11 @@ mkdir -p "$root/inputs"
 passed=0
 failed=0
 
-while read -r name level net text; do
+while read -r name level edit net text; do
     case "$name" in ''|'#'*) continue ;; esac
     log="$root/$name.log"
 
-    # Write the SPEF of the level without the net
+    # Write the SPEF of the level with the net removed or copied
     if [ "$level" = pku_slice ]; then
         bad="$root/inputs/${name}_$corner.spef"
         setting="CHECK_SLICE_CORNER_SPEF=$root/inputs/${name}_CORNER.spef"
@@ -28,7 +28,12 @@ while read -r name level net text; do
         setting="CHECK_TOP_SPEF=$bad"
         source_spef="$top_spef"
     fi
-    if ! "$python" scripts/spef_remove_net.py "$source_spef" "$bad" --net "$net" > "$log" 2>&1; then
+    case "$edit" in
+        remove) "$python" scripts/spef_remove_net.py "$source_spef" "$bad" --net "$net" ;;
+        copy) "$python" scripts/spef_copy_net.py "$source_spef" "$bad" --net "$net" --new "${net}_copy" ;;
+        *) echo "unknown edit $edit"; false ;;
+    esac > "$log" 2>&1
+    if [ $? -ne 0 ]; then
         failed=$((failed + 1))
         echo "case $name: could not make its input ($(tail -1 "$log"))"
         continue
