@@ -73,7 +73,8 @@ seed-regression:
 scale-check-cases:
 	bash scripts/scale_check_cases.sh $(BUILD_DIR)/scale_check_cases
 
-# Directed run of a waiting push against 0, 3, 4 and 5 writes of its buffer's CBn_CONF
+# Directed run of a waiting push against 0, 3, 4, 5 and 8 writes of its buffer's CBn_CONF, and of a
+# pop queued behind it against 4 writes of its own buffer's CBn_CONF
 .PHONY: conf-count
 
 conf-count:

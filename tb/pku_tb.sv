@@ -4156,12 +4156,10 @@ module pku_tb;
   // The reads, held back by noc_out_ready, keep the write beat queued behind them, so the push
   // accepted after the beat waits. The push was accepted before every write, so any number of
   // writes removes it and the buffer reads back empty.
-  task automatic conf_count_case(int writes);
+  task automatic conf_count_hold(string what);
     /*verilator no_inline_task*/
     int tag;
     logic [31:0] state;
-    string what;
-    what = $sformatf("conf count, %0d writes", writes);
     set_buffer(1, 1, 1'b0, 4, 8, 64);
     write_tile(0, 0, 0);
 
@@ -4179,6 +4177,13 @@ module pku_tb;
     reg_read(reg_state(1), state);
     if (state[5:0] != 6'd0)
       fail($sformatf("%s: the push was applied before the writes (CB1_STATE %h), so the case cannot run", what, state));
+  endtask
+
+  task automatic conf_count_case(int writes);
+    /*verilator no_inline_task*/
+    string what;
+    what = $sformatf("conf count, %0d writes", writes);
+    conf_count_hold(what);
 
     // Clear the buffer with the same setting, then let the beat through
     for (int k = 0; k < writes; k++)
@@ -4190,6 +4195,34 @@ module pku_tb;
     expect_state(1, what);
   endtask
 
+  // A pop of cb2 queued behind the held push of cb1 waits with it, so four writes of CB2_CONF
+  // must remove it as they would remove the push
+  task automatic conf_count_pop_case();
+    /*verilator no_inline_task*/
+    string what;
+    logic [31:0] state;
+    what = "conf count, pop behind the held push, 4 writes";
+    set_buffer(2, 0, 1'b0, 4, 16, 128);
+    push_tiles(2, 2);
+    conf_count_hold(what);
+    pop_tiles(2, 1);
+
+    // Check that the pop waits too
+    core_steps(40);
+    reg_read(reg_state(2), state);
+    if (state[5:0] != 6'd2)
+      fail($sformatf("%s: the pop did not wait behind the push (CB2_STATE %h), so the case cannot run", what, state));
+
+    for (int k = 0; k < 4; k++)
+      reg_set(reg_conf(2), mir_conf[2]);
+    note($sformatf("%s: pop held for %0d cycles", what, cyc - upd_acc_cycle));
+    ready_mode[2] = 0;
+    wait_quiet(2000, what);
+    core_steps(8);
+    expect_state(1, what);
+    expect_state(2, what);
+  endtask
+
   task automatic test_conf_count();
     /*verilator no_inline_task*/
     read_id();
@@ -4198,6 +4231,8 @@ module pku_tb;
     conf_count_case(3);
     conf_count_case(4);
     conf_count_case(5);
+    conf_count_case(8);
+    conf_count_pop_case();
     expect_all_states("conf count end");
   endtask
 
