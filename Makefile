@@ -80,6 +80,13 @@ scale-check-cases:
 conf-count:
 	RTL_DIR=rtl JOBS=1 bash scripts/seed_regression.sh $(BUILD_DIR)/conf_count --cases tests/cases/conf_count_cases.txt
 
+# Directed runs of the buffer, NoC and operation port rules, listed in tests/cases/directed_cases.txt
+DIRECTED_JOBS ?= 4
+.PHONY: directed
+
+directed:
+	RTL_DIR=rtl JOBS=$(DIRECTED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/directed --cases tests/cases/directed_cases.txt
+
 # The listed seeds on the final netlists of both levels; GATE_BUILD_DIR names the build that made them
 GATE_BUILD_DIR ?= $(BUILD_DIR)
 GATE_RUN_TIMEOUT ?= 1800

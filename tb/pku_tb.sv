@@ -223,6 +223,7 @@ module pku_tb;
   int cfg_epoch = 0;
   bit judge = 1'b0;
   int pack_lanes = 4;
+  int error_limit = MAX_ERRORS;
 
   function automatic void note(string msg);
     /*verilator no_inline_task*/
@@ -245,7 +246,7 @@ module pku_tb;
     /*verilator no_inline_task*/
     errors++;
     $display("ERROR [%0d] %s", cyc, msg);
-    if (errors >= MAX_ERRORS)
+    if (errors >= error_limit)
       bench_end();
   endfunction
 
@@ -4236,6 +4237,112 @@ module pku_tb;
     expect_all_states("conf count end");
   endtask
 
+  // Release rst_core_n the given number of cycles late, which moves the frames against ck_cfg
+  task automatic core_restart(int late);
+    /*verilator no_inline_task*/
+    cfg_edge();
+    core_reset_fall();
+    wait_ns(RESET_NS + real'(late) * period_ns);
+    core_reset_rise();
+    core_steps(20);
+  endtask
+
+  // A CBn_CONF write that releases a waiting pack
+  localparam int CLEAR_POINTS = 16;
+  longint clear_edge_cycle;
+
+  // A pack waits on cb0 at depth 0 until a write of CB0_CONF gives the buffer depth 2, so it issues
+  // after the clear and takes slot 0, and a second pack takes slot 1. Each point releases the core
+  // reset k mod 4 cycles late and writes 300 + k cycles after the pack was taken, so the write's
+  // ck_cfg edge falls in every cycle of the frame.
+  task automatic conf_clear_point(int k, output int frame);
+    /*verilator no_inline_task*/
+    string what;
+    int tag;
+    logic [31:0] state;
+    what = $sformatf("conf clear %0d", k);
+    core_restart(k % 4);
+    set_buffer(0, 0, 1'b0, 0, 16, 0);
+    cb_depth_changed[0] = 1'b1;
+
+    // Offer the pack and its rows at depth 0
+    tag = pack_enqueue(0, 0, 0);
+    `WAIT_UNTIL(op_acc_tag >= tag, 200, {what, ": pack taken"})
+    core_steps(300 + k);
+    if (p_rows != 0)
+      fail($sformatf("%s: me_pack took %0d rows at depth 0", what, p_rows));
+
+    // Write the depth and note the cycle of the ck_cfg edge that samples cfg_req. The event
+    // is held until the write is acknowledged, so that the model counts it after the clear.
+    ready_mode[3] = 2;
+    clear_edge_cycle = -1;
+    fork
+      begin
+        rng_use(0);
+        reg_set(reg_conf(0), conf_word(0, 1'b0, 2, 16));
+      end
+      begin
+        rng_use(13);
+        wait_cfg_req();
+        cfg_edge();
+        clear_edge_cycle = cyc;
+      end
+    join
+    rng_use(0);
+    wr_next[0] = next_slot(0, 2);
+    ready_mode[3] = 0;
+    wait_op(tag, 600, {what, ": first pack"});
+    if (pack_frame_origin < 0)
+      bench_bug($sformatf("%s: no frame cycle known after the pack", what));
+    frame = int'((clear_edge_cycle - longint'(pack_frame_origin)) % 4);
+    if (frame < 0)
+      frame += 4;
+
+    // The first pack took slot 0 and moved the write slot to 1
+    core_steps(4);
+    reg_read(reg_state(0), state);
+    note($sformatf("%s: reset released %0d cycles late, write sampled in frame cycle %0d, write slot %0d after the first pack",
+                   what, k % 4, frame, state[20:16]));
+    if (state !== state_word(occ[0], rd_next[0], wr_next[0]))
+      fail($sformatf("%s: CB0_STATE after the first pack expected %h, seen %h", what,
+                     state_word(occ[0], rd_next[0], wr_next[0]), state));
+
+    // The second pack goes to slot 1 and leaves slot 0 intact
+    tag = pack_enqueue(0, 0, 0);
+    wait_op(tag, 600, {what, ": second pack"});
+    void'(noc_enqueue(1'b0, 0, 0, 0, '0, 1'b0, 1'b0, 0, -1));
+    tag = noc_enqueue(1'b0, 0, 1, 0, '0, 1'b0, 1'b0, 0, -1);
+    wait_noc_returned(tag, 400, what);
+    core_steps(4);
+    expect_state(0, {what, " after the second pack"});
+  endtask
+
+  task automatic test_conf_clear_issue();
+    /*verilator no_inline_task*/
+    int frame;
+    int errors_before;
+    int points [4];
+    int failed [4];
+    read_id();
+    error_limit = MAX_ERRORS + 4 * CLEAR_POINTS;
+    points = '{0, 0, 0, 0};
+    failed = '{0, 0, 0, 0};
+    for (int k = 0; k < CLEAR_POINTS; k++) begin
+      errors_before = errors;
+      conf_clear_point(k, frame);
+      points[frame]++;
+      if (errors != errors_before)
+        failed[frame]++;
+    end
+
+    // Every frame cycle must have been reached
+    for (int f = 0; f < 4; f++) begin
+      note($sformatf("conf clear: write sampled in frame cycle %0d at %0d points, %0d failed", f, points[f], failed[f]));
+      if (points[f] == 0)
+        fail($sformatf("conf clear: the sweep never sampled the write in frame cycle %0d", f));
+    end
+  endtask
+
   // Random mix
   task automatic random_setup();
     /*verilator no_inline_task*/
@@ -4368,6 +4475,7 @@ module pku_tb;
       "regs": test_regs();
       "random": test_random();
       "conf_count": test_conf_count();
+      "conf_clear_issue": test_conf_clear_issue();
       default: bench_bug($sformatf("unknown test %s", test_name));
     endcase
 
