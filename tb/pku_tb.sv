@@ -4343,6 +4343,100 @@ module pku_tb;
     end
   endtask
 
+  // NoC requests held behind reads while a register of their buffer changes
+  // Five reads of cb1 with noc_out_ready low fill the output and hold the request queue, so the
+  // request taken behind them waits. It was taken before cfg_req rose, so it must see the old value.
+  task automatic noc_config_case(int tag, logic [7:0] addr, logic [31:0] value, string what);
+    /*verilator no_inline_task*/
+    longint taken;
+    wait_noc_accepted(tag, 200, what);
+    taken = cyc;
+    core_steps(200);
+    reg_set(addr, value);
+    note($sformatf("%s: register 0x%02h written with %h, %0d cycles after the request was taken", what, addr, value,
+                   cyc - taken));
+    ready_mode[2] = 0;
+    wait_quiet(2000, what);
+  endtask
+
+  task automatic noc_hold_reads();
+    /*verilator no_inline_task*/
+    ready_mode[2] = 2;
+    for (int k = 0; k < 5; k++)
+      void'(noc_enqueue(1'b0, 1, 0, k, '0, 1'b0, 1'b0, 0, -1));
+  endtask
+
+  task automatic noc_read_beats(int cb, int tile, int first, int last, string what);
+    /*verilator no_inline_task*/
+    int tag;
+    for (int b = first; b <= last; b++)
+      tag = noc_enqueue(1'b0, cb, tile, b, '0, 1'b0, 1'b0, 0, -1);
+    wait_noc_returned(tag, 400, what);
+  endtask
+
+  task automatic test_noc_config();
+    /*verilator no_inline_task*/
+    int low;
+    int high;
+    int tag;
+    int word;
+    string what;
+    logic [31:0] confs [3];
+    string changes [3];
+    read_id();
+    error_limit = MAX_ERRORS + 8;
+    low = rand_range(0, 68);
+    high = rand_range(120, 204);
+
+    // Tile 0 of cb0 at both bases, tile 1 at the low base, and a tile of cb1 to read
+    set_buffer(1, 1, 1'b0, 8, 8, 300);
+    write_tile(1, 0, 0);
+    set_buffer(0, 0, 1'b0, 2, 16, high);
+    write_tile(0, 0, 0);
+    reg_set(reg_base(0), 32'(low));
+    write_tile(0, 0, 1);
+    write_tile(0, 1, 0);
+    note($sformatf("noc config: cb0 BF16 tile 0 at words %0d and %0d, tile 1 at %0d", low, high, low + 16));
+
+    // Read taken before a CB0_BASE write
+    what = "noc config, read of beat 17 across a CB0_BASE write";
+    noc_hold_reads();
+    tag = noc_enqueue(1'b0, 0, 0, 17, '0, 1'b0, 1'b0, 0, -1);
+    noc_config_case(tag, reg_base(0), 32'(high), what);
+
+    // Write beat taken before a CB0_BASE write. The beat fills its word in part, and the push
+    // after it makes the block write that word before the reads.
+    what = "noc config, write of beat 17 across a CB0_BASE write";
+    reg_set(reg_base(0), 32'(low));
+    noc_hold_reads();
+    tag = noc_enqueue(1'b1, 0, 0, 17, rand_beat(), 1'b0, 1'b0, 0, -1);
+    word = beat_word(CLS_BF16, 1'b0, 17);
+    noc_q[noc_q.size() - 1].open_word = word;
+    noc_q[noc_q.size() - 1].open_slices = beat_slices(CLS_BF16, 1'b0, 17);
+    noc_config_case(tag, reg_base(0), 32'(high), what);
+    push_tiles(0, 1);
+    core_steps(20);
+    expect_state(0, what);
+    note($sformatf("%s: word %0d read back at both bases", what, word));
+    noc_read_beats(0, 0, 4 * word, 4 * word + 3, {what, ", high base"});
+    reg_set(reg_base(0), 32'(low));
+    noc_read_beats(0, 0, 4 * word, 4 * word + 3, {what, ", low base"});
+
+    // Reads taken before a CB0_CONF write that changes the format, the layout or the stride
+    confs[0] = conf_word(1, 1'b0, 2, 16);
+    confs[1] = conf_word(0, 1'b1, 2, 16);
+    confs[2] = conf_word(0, 1'b0, 2, 24);
+    changes = '{"format FP8", "face layout", "stride 24"};
+    foreach (confs[k]) begin
+      what = $sformatf("noc config, read of tile 1 beat 17 across a CB0_CONF write to %s", changes[k]);
+      noc_hold_reads();
+      tag = noc_enqueue(1'b0, 0, 1, 17, '0, 1'b0, 1'b0, 0, -1);
+      noc_config_case(tag, reg_conf(0), confs[k], what);
+      reg_set(reg_conf(0), conf_word(0, 1'b0, 2, 16));
+    end
+    expect_all_states("noc config end");
+  endtask
+
   // Random mix
   task automatic random_setup();
     /*verilator no_inline_task*/
@@ -4476,6 +4570,7 @@ module pku_tb;
       "random": test_random();
       "conf_count": test_conf_count();
       "conf_clear_issue": test_conf_clear_issue();
+      "noc_config": test_noc_config();
       default: bench_bug($sformatf("unknown test %s", test_name));
     endcase
 
