@@ -4437,6 +4437,180 @@ module pku_tb;
     expect_all_states("noc config end");
   endtask
 
+  // Operation streams
+  function automatic string op_kind_name(int kind);
+    case (kind)
+      0: return "an unpack to A";
+      1: return "an unpack to B";
+      default: return "a pack";
+    endcase
+  endfunction
+
+  // Wait for the operations to finish, and on a time-out report what the operation port shows
+  task automatic streams_wait(int tags [$], int limit, string what, output bit ok);
+    /*verilator no_inline_task*/
+    int n;
+    int held;
+    string offered;
+    n = 0;
+    held = 0;
+    ok = 1'b1;
+    foreach (tags[k])
+      while (!op_finished(tags[k])) begin
+        core_step();
+        held = (ptr_in_op_valid && ptr_in_op_ready !== 1'b1) ? held + 1 : 0;
+        if (++n > limit) begin
+          offered = (op_showing && op_q.size() > 0) ? op_kind_name(op_q[0].kind) : "no operation";
+          fail($sformatf("%s: timed out after %0d cycles, ptr_in_op_ready low for the last %0d with %s offered (taken A %0d of %0d, B %0d of %0d, pack %0d of %0d; done A %0d, B %0d, pack %0d)",
+                         what, limit, held, offered, u_acc[0], u_sent[0], u_acc[1], u_sent[1], p_acc, p_sent,
+                         u_done[0], u_done[1], p_done));
+          ok = 1'b0;
+          return;
+        end
+      end
+  endtask
+
+  // Keep the given number of operations outstanding on each stream until their events, whether
+  // or not their buffer has credit. The first call queues A's operations, then B's, then the packs,
+  // and later calls answer each completion event with an operation of its own stream.
+  function automatic void streams_keep(int limit_a, int limit_b, int limit_pack);
+    /*verilator no_inline_task*/
+    while (u_sent[0] - u_done[0] < limit_a)
+      void'(op_enqueue(0, 0, 1'b0, 0));
+    while (u_sent[1] - u_done[1] < limit_b)
+      void'(op_enqueue(1, 0, 1'b0, 0));
+    while (p_sent - p_done < limit_pack)
+      void'(pack_enqueue(2, 0, 0));
+  endfunction
+
+  // Unpacks that wait for packed tiles on their own buffer, ahead of the packs
+  task automatic op_streams_hang();
+    /*verilator no_inline_task*/
+    int tags [$];
+    bit ok;
+    string what;
+    what = "op_streams a, six unpacks of cb0 ahead of six packs into it";
+    note(what);
+    core_restart(0);
+    set_buffer(0, 0, 1'b0, 8, 16, 0);
+    for (int k = 0; k < 6; k++)
+      tags.push_back(op_enqueue(0, 0, k == 3, 0));
+    for (int k = 0; k < 6; k++)
+      tags.push_back(pack_enqueue(0, 0, 0));
+    streams_wait(tags, 3000, what, ok);
+    if (!ok)
+      return;
+    note($sformatf("%s: all twelve operations done", what));
+    core_steps(4);
+    expect_state(0, what);
+  endtask
+
+  // Operand B must run while operand A holds eight operations behind a low me_srca_ready
+  task automatic op_streams_held();
+    /*verilator no_inline_task*/
+    int tags_a [$];
+    int tags_b [$];
+    bit ok;
+    string what;
+    what = "op_streams b, six unpacks to B behind eight to A with me_srca_ready low";
+    note(what);
+    core_restart(0);
+    set_buffer(0, 0, 1'b0, 8, 16, 0);
+    set_buffer(1, 1, 1'b0, 8, 8, 128);
+    for (int t = 0; t < 8; t++) begin
+      write_tile(0, t, 0);
+      write_tile(1, t, 0);
+    end
+    push_tiles(0, 8);
+    push_tiles(1, 8);
+
+    ready_mode[0] = 2;
+    for (int k = 0; k < 8; k++)
+      tags_a.push_back(op_enqueue(0, 0, 1'b0, 0));
+    for (int k = 0; k < 6; k++)
+      tags_b.push_back(op_enqueue(1, 1, 1'b0, 0));
+    streams_wait(tags_b, 2000, what, ok);
+    if (ok)
+      note($sformatf("%s: B done with %0d rows taken on A", what, u_rows[0]));
+    ready_mode[0] = 0;
+    streams_wait({tags_a, tags_b}, 2000, {what, ", after me_srca_ready rose"}, ok);
+    if (!ok)
+      return;
+    core_steps(4);
+    expect_state(0, what);
+    expect_state(1, what);
+  endtask
+
+  // Steady state at eight unpacks on each operand and three packs outstanding
+  task automatic op_streams_rate();
+    /*verilator no_inline_task*/
+    int rows0 [3];
+    int rows1 [3];
+    int n;
+    real unpack_cpt;
+    real pack_cpt;
+    real pack_goal;
+    string what;
+    what = "op_streams c, steady state with eight unpacks on each operand and three packs";
+    note(what);
+    core_restart(0);
+    eng_defaults();
+    eng_drain_every = 0;
+    set_buffer(0, 0, 1'b0, 8, 16, 0);
+    set_buffer(2, 4, 1'b0, 8, 10, 128);
+    eng_unpack_source(0, 3, 1, 0);
+    eng_pack_dest(2, 1);
+    eng_start();
+    `WAIT_UNTIL(eng_pushed[0] >= 8, 2000, {what, ": fill"})
+
+    // Run five tiles on each operand and two packs before the window
+    rows0 = '{u_rows[0], u_rows[1], p_rows};
+    n = 0;
+    while (u_rows[0] < rows0[0] + 160 || u_rows[1] < rows0[1] + 160 || p_rows < rows0[2] + 64) begin
+      streams_keep(8, 8, 3);
+      core_step();
+      if (++n > 3000) begin
+        fail($sformatf("%s: streams not running after %0d cycles (A %0d, B %0d, pack %0d rows)", what, n,
+                       u_rows[0] - rows0[0], u_rows[1] - rows0[1], p_rows - rows0[2]));
+        break;
+      end
+    end
+
+    // Measure the window
+    rows0 = '{u_rows[0], u_rows[1], p_rows};
+    repeat (WINDOW_CYCLES) begin
+      streams_keep(8, 8, 3);
+      core_step();
+    end
+    rows1 = '{u_rows[0], u_rows[1], p_rows};
+    note($sformatf("%s: window of %0d cycles, %0d A rows, %0d B rows, %0d pack rows", what, WINDOW_CYCLES,
+                   rows1[0] - rows0[0], rows1[1] - rows0[1], rows1[2] - rows0[2]));
+    if (rows1[0] + rows1[1] == rows0[0] + rows0[1] || rows1[2] == rows0[2]) begin
+      fail($sformatf("%s: a stream stood still in the window", what));
+    end else begin
+      unpack_cpt = real'(WINDOW_CYCLES) / (real'(rows1[0] + rows1[1] - rows0[0] - rows0[1]) / 32.0);
+      pack_cpt = real'(WINDOW_CYCLES) / (real'(rows1[2] - rows0[2]) / 32.0);
+      pack_goal = 32.0 * 4.0 / real'(pack_lanes);
+      note($sformatf("%s: unpack %0.3f, pack %0.3f cycles a tile", what, unpack_cpt, pack_cpt));
+      if (unpack_cpt > 16.0)
+        fail($sformatf("%s: unpack takes %0.3f cycles a tile, above 16", what, unpack_cpt));
+      if (pack_cpt > pack_goal)
+        fail($sformatf("%s: pack takes %0.3f cycles a tile, above %0.0f at %0d lanes", what, pack_cpt, pack_goal,
+                       pack_lanes));
+    end
+    eng_stop(5000, what);
+    core_steps(4);
+    expect_all_states(what);
+  endtask
+
+  task automatic test_op_streams();
+    /*verilator no_inline_task*/
+    read_id();
+    op_streams_hang();
+    op_streams_held();
+    op_streams_rate();
+  endtask
+
   // Random mix
   task automatic random_setup();
     /*verilator no_inline_task*/
@@ -4571,6 +4745,7 @@ module pku_tb;
       "conf_count": test_conf_count();
       "conf_clear_issue": test_conf_clear_issue();
       "noc_config": test_noc_config();
+      "op_streams": test_op_streams();
       default: bench_bug($sformatf("unknown test %s", test_name));
     endcase
 
