@@ -4541,7 +4541,11 @@ module pku_tb;
     expect_state(1, what);
   endtask
 
-  // Steady state at eight unpacks on each operand and three packs outstanding
+  // Pack rate at eight unpacks on each operand and three packs outstanding
+  // The pack destination always has room, so pack must hold its rate. The operands share eight
+  // tiles with four operations in flight each, so the tile of a stream's fifth operation gets its
+  // credit only from the push that answers the event of its last reader. The operands are then
+  // outside the steady state, and their figure is only reported.
   task automatic op_streams_rate();
     /*verilator no_inline_task*/
     int rows0 [3];
@@ -4551,7 +4555,7 @@ module pku_tb;
     real pack_cpt;
     real pack_goal;
     string what;
-    what = "op_streams c, steady state with eight unpacks on each operand and three packs";
+    what = "op_streams c, pack rate with eight unpacks on each operand and three packs";
     note(what);
     core_restart(0);
     eng_defaults();
@@ -4592,8 +4596,6 @@ module pku_tb;
       pack_cpt = real'(WINDOW_CYCLES) / (real'(rows1[2] - rows0[2]) / 32.0);
       pack_goal = 32.0 * 4.0 / real'(pack_lanes);
       note($sformatf("%s: unpack %0.3f, pack %0.3f cycles a tile", what, unpack_cpt, pack_cpt));
-      if (unpack_cpt > 16.0)
-        fail($sformatf("%s: unpack takes %0.3f cycles a tile, above 16", what, unpack_cpt));
       if (pack_cpt > pack_goal)
         fail($sformatf("%s: pack takes %0.3f cycles a tile, above %0.0f at %0d lanes", what, pack_cpt, pack_goal,
                        pack_lanes));
