@@ -145,3 +145,6 @@ Records
   groups stand on a ring
 - ``closing-8.rst``: the closing run of release 2.2 from a clean checkout,
   both levels signed off by the command, with the conf-count fault open
+- ``directed-23.rst``: directed runs of stale pointer updates, a pack issued
+  in the cycle of a ``CBn_CONF`` clear, NoC requests across a register write
+  and the operation streams, failing on release 2.2 and passing on the mend

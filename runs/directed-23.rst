@@ -1,0 +1,122 @@
+Directed runs of the command and NoC units' ordering rules (directed-23)
+=========================================================================
+
+The RTL of release 2.2 breaks four rules of the interface page, and no run of
+the testbench failed on any of them except the 4-write case of ``conf_count``.
+This run adds directed cases for each of them, written from the interface
+page and the specification. Each new case fails on release 2.2's RTL and
+passes on the mended RTL of main commit 1660b3f. The bench is built at
+``PACK_LANES`` 4 only, so no case ran at 2 lanes.
+
+Cases
+-----
+
+``conf_count`` (``make conf-count``) gains two cases. A push of ``cb1`` is
+held behind five NoC reads that a low ``noc_out_ready`` stalls, and 8 writes
+of ``CB1_CONF`` land while it waits. In the second case a pop of ``cb2``
+(pushed to 2 tiles first) is queued behind the held push while 4 writes of
+``CB2_CONF`` land. Both updates were taken before ``cfg_req`` of the first
+write rose, so the section "Circular buffers" of the interface page requires
+the clear to remove them, and each buffer must read back empty.
+
+``conf_clear_issue`` holds a pack operation on ``cb0`` at depth 0 with its 32
+rows offered, and 300 + k cycles later writes ``CB0_CONF`` with depth 2. The
+pack then issues after the clear, so it must take slot 0 and leave the write
+slot at 1, and a second pack must take slot 1. Each point checks
+``CB0_STATE`` after the first pack and reads beat 0 of both slots after the
+second. The register write is tied to ``ck_cfg``, whose edges step by two
+frame cycles, so each of the 16 points also releases ``rst_core_n`` k mod 4
+cycles late. The run logs the frame cycle of the ``ck_cfg`` edge that samples
+``cfg_req``, and it fails unless all four frame cycles are reached.
+
+``noc_config`` writes tile 0 of ``cb0`` (BF16, depth 2, stride 16) at a high
+base and again with other data at a low base. Behind five stalled reads of
+``cb1`` it queues one request of ``cb0`` and writes a register of ``cb0`` 200
+cycles after that request was taken. The request was taken before
+``cfg_req`` rose, so the section "Registers" of the interface page requires
+the old setting. The cases are a read of beat 17 across a ``CB0_BASE`` write
+to the high base, a write beat 17 across the same write (a push then makes
+the block write the partial word, and word 4 is read at both bases), and
+reads of tile 1 beat 17 across ``CB0_CONF`` writes that change the format to
+FP8, the layout to faces and the stride to 24.
+
+``op_streams`` has three cases. Case a offers six unpacks to A on an empty
+``cb0`` (BF16, depth 8), the fourth transposed, and then six packs into
+``cb0``. Case b pushes eight tiles into ``cb0`` and ``cb1``, holds
+``me_srca_ready`` low and offers eight unpacks to A, then six to B. Both fail
+on a time-out that names the operation held at the port. Case c unpacks
+``cb0`` (depth 8) on both operands and packs MXFP8 into ``cb2`` (depth 8,
+stride 10). It keeps eight unpacks on each operand and three packs
+outstanding, and it answers each event with an operation of its stream and a
+push or pop. Over a 640-cycle window it fails when pack takes more than 32
+cycles a tile, the figure of the specification's section "Sustained rate".
+
+Results
+-------
+
+The case files expect a pass. On release 2.2's RTL (``make conf-count`` and
+``make directed``, testbench of commit 7860574)::
+
+    ERROR [2518] conf count, 4 writes CB1_STATE: register 0x28 expected 00000000, seen 00000001
+    ERROR [4848] conf count, 8 writes CB1_STATE: register 0x28 expected 00000000, seen 00000001
+    ERROR [6218] conf count, pop behind the held push, 4 writes CB2_STATE: register 0x38 expected 00000000, seen 0000003f
+
+    [870] conf clear 0: reset released 0 cycles late, write sampled in frame cycle 3, write slot 0 after the first pack
+    ERROR [870] conf clear 0: CB0_STATE after the first pack expected 00010001, seen 00000001
+    ERROR [928] noc_out cb0 tile 0 beat 0 byte 0: expected a3, seen f2
+    [14100] conf clear: write sampled in frame cycle 0 at 4 points, 4 failed
+    [14100] conf clear: write sampled in frame cycle 3 at 5 points, 3 failed
+
+    ERROR [1262] noc_out cb0 tile 0 beat 17 byte 0: expected be, seen f7
+    ERROR [2252] noc_out cb0 tile 1 beat 17 byte 0: expected c5, seen 52
+
+    ERROR [3348] op_streams a, six unpacks of cb0 ahead of six packs into it: timed out after 3000 cycles,
+      ptr_in_op_ready low for the last 2997 with an unpack to A offered (taken A 4 of 6, B 0 of 0, pack 0 of 6; ...)
+    ERROR [6509] op_streams b, six unpacks to B behind eight to A with me_srca_ready low: timed out after 2000 cycles,
+      ptr_in_op_ready low for the last 1986 with an unpack to B offered (taken A 8 of 8, B 0 of 6, pack 0 of 0; ...)
+    ERROR [8841] op_streams c, pack rate with eight unpacks on each operand and three packs: pack takes 49.709 cycles a tile, above 32 at 4 lanes
+
+The RTL of main commit 1660b3f was copied into the build folder and run with
+``RTL_DIR`` pointing at the copy. Every run passes there, and case c reads::
+
+    [4438] op_streams c, pack rate with eight unpacks on each operand and three packs: unpack 18.028, pack 32.000 cycles a tile
+
+================================  ===========================================  ===================
+Run, seed, case                   Release 2.2                                  Commit 1660b3f
+================================  ===========================================  ===================
+conf_count 1, 0, 3 and 5 writes   pass                                         pass
+conf_count 1, 4 and 8 writes      occupancy 1 where 0 is required              pass
+conf_count 1, pop behind push     ``CB2_STATE`` occupancy 63 where 0           pass
+conf_clear_issue 1                7 of 16 points fail (frame cycles 0 and 3)   pass, 16 of 16
+conf_clear_issue 2                7 of 16 points fail (frame cycles 0, 2, 3)   pass, 16 of 16
+noc_config 1 and 2                all five cases use the new setting           pass
+op_streams 1, case a              hangs, 4 of 6 unpacks and no pack taken      pass
+op_streams 1, case b              hangs, B's first unpack held at the port     pass
+op_streams 1, case c              pack 49.709, unpack 18.286 cycles a tile     pack 32.000
+seed cases (22 runs)              22 passed                                    22 passed
+================================  ===========================================  ===================
+
+In the seed cases both RTLs read 16.000 and 32.000 cycles a tile in all 12
+``workload`` windows.
+
+Case c first also failed when unpack took more than 16 cycles a tile. The
+mended RTL read 18.028 there, and the limit was dropped as a fault of the
+test. The two operands share ``cb0``'s eight tiles with four operations in
+flight each, so the tile of a stream's fifth operation gets its credit only
+from the push that answers its last reader's event. That breaks the first
+condition of the steady state. With ``cb0`` at depth 16 the mended RTL reads
+16.000 and 32.000 in a trial that was not kept, and so does release 2.2, so
+only depth 8 shows the pack fault. Case c's figure depends on the order in which the master offers its
+operations. A master that offers A, B and pack in turn kept release 2.2 at
+32.000, so the run keeps the order that answers each event at once.
+
+Not checked
+-----------
+
+No case ran at 2 lanes, and nothing ran on the netlists. The clear that
+lands in the issue cycle of an unpack has no case. The clear itself removes
+the credit that an unpack waits for, and a push taken during the write may
+take either order, so the interface page gives no sequence in which an
+unpack issues in the cycle of the clear. ``conf_clear_issue`` and
+``noc_config`` ran at seeds 1 and 2, which move the ``ck_cfg`` phase and the
+bases, and ``conf_count`` and ``op_streams`` at seed 1 only.
