@@ -223,6 +223,7 @@ module pku_tb;
   int cfg_epoch = 0;
   bit judge = 1'b0;
   int pack_lanes = 4;
+  int error_limit = MAX_ERRORS;
 
   function automatic void note(string msg);
     /*verilator no_inline_task*/
@@ -245,7 +246,7 @@ module pku_tb;
     /*verilator no_inline_task*/
     errors++;
     $display("ERROR [%0d] %s", cyc, msg);
-    if (errors >= MAX_ERRORS)
+    if (errors >= error_limit)
       bench_end();
   endfunction
 
@@ -4156,12 +4157,10 @@ module pku_tb;
   // The reads, held back by noc_out_ready, keep the write beat queued behind them, so the push
   // accepted after the beat waits. The push was accepted before every write, so any number of
   // writes removes it and the buffer reads back empty.
-  task automatic conf_count_case(int writes);
+  task automatic conf_count_hold(string what);
     /*verilator no_inline_task*/
     int tag;
     logic [31:0] state;
-    string what;
-    what = $sformatf("conf count, %0d writes", writes);
     set_buffer(1, 1, 1'b0, 4, 8, 64);
     write_tile(0, 0, 0);
 
@@ -4179,6 +4178,13 @@ module pku_tb;
     reg_read(reg_state(1), state);
     if (state[5:0] != 6'd0)
       fail($sformatf("%s: the push was applied before the writes (CB1_STATE %h), so the case cannot run", what, state));
+  endtask
+
+  task automatic conf_count_case(int writes);
+    /*verilator no_inline_task*/
+    string what;
+    what = $sformatf("conf count, %0d writes", writes);
+    conf_count_hold(what);
 
     // Clear the buffer with the same setting, then let the beat through
     for (int k = 0; k < writes; k++)
@@ -4190,6 +4196,34 @@ module pku_tb;
     expect_state(1, what);
   endtask
 
+  // A pop of cb2 queued behind the held push of cb1 waits with it, so four writes of CB2_CONF
+  // must remove it as they would remove the push
+  task automatic conf_count_pop_case();
+    /*verilator no_inline_task*/
+    string what;
+    logic [31:0] state;
+    what = "conf count, pop behind the held push, 4 writes";
+    set_buffer(2, 0, 1'b0, 4, 16, 128);
+    push_tiles(2, 2);
+    conf_count_hold(what);
+    pop_tiles(2, 1);
+
+    // Check that the pop waits too
+    core_steps(40);
+    reg_read(reg_state(2), state);
+    if (state[5:0] != 6'd2)
+      fail($sformatf("%s: the pop did not wait behind the push (CB2_STATE %h), so the case cannot run", what, state));
+
+    for (int k = 0; k < 4; k++)
+      reg_set(reg_conf(2), mir_conf[2]);
+    note($sformatf("%s: pop held for %0d cycles", what, cyc - upd_acc_cycle));
+    ready_mode[2] = 0;
+    wait_quiet(2000, what);
+    core_steps(8);
+    expect_state(1, what);
+    expect_state(2, what);
+  endtask
+
   task automatic test_conf_count();
     /*verilator no_inline_task*/
     read_id();
@@ -4198,7 +4232,385 @@ module pku_tb;
     conf_count_case(3);
     conf_count_case(4);
     conf_count_case(5);
+    conf_count_case(8);
+    conf_count_pop_case();
     expect_all_states("conf count end");
+  endtask
+
+  // Release rst_core_n the given number of cycles late, which moves the frames against ck_cfg
+  task automatic core_restart(int late);
+    /*verilator no_inline_task*/
+    cfg_edge();
+    core_reset_fall();
+    wait_ns(RESET_NS + real'(late) * period_ns);
+    core_reset_rise();
+    core_steps(20);
+  endtask
+
+  // A CBn_CONF write that releases a waiting pack
+  localparam int CLEAR_POINTS = 16;
+  longint clear_edge_cycle;
+
+  // A pack waits on cb0 at depth 0 until a write of CB0_CONF gives the buffer depth 2, so it issues
+  // after the clear and takes slot 0, and a second pack takes slot 1. Each point releases the core
+  // reset k mod 4 cycles late and writes 300 + k cycles after the pack was taken, so the write's
+  // ck_cfg edge falls in every cycle of the frame.
+  task automatic conf_clear_point(int k, output int frame);
+    /*verilator no_inline_task*/
+    string what;
+    int tag;
+    logic [31:0] state;
+    what = $sformatf("conf clear %0d", k);
+    core_restart(k % 4);
+    set_buffer(0, 0, 1'b0, 0, 16, 0);
+    cb_depth_changed[0] = 1'b1;
+
+    // Offer the pack and its rows at depth 0
+    tag = pack_enqueue(0, 0, 0);
+    `WAIT_UNTIL(op_acc_tag >= tag, 200, {what, ": pack taken"})
+    core_steps(300 + k);
+    if (p_rows != 0)
+      fail($sformatf("%s: me_pack took %0d rows at depth 0", what, p_rows));
+
+    // Write the depth and note the cycle of the ck_cfg edge that samples cfg_req. The event
+    // is held until the write is acknowledged, so that the model counts it after the clear.
+    ready_mode[3] = 2;
+    clear_edge_cycle = -1;
+    fork
+      begin
+        rng_use(0);
+        reg_set(reg_conf(0), conf_word(0, 1'b0, 2, 16));
+      end
+      begin
+        rng_use(13);
+        wait_cfg_req();
+        cfg_edge();
+        clear_edge_cycle = cyc;
+      end
+    join
+    rng_use(0);
+    wr_next[0] = next_slot(0, 2);
+    ready_mode[3] = 0;
+    wait_op(tag, 600, {what, ": first pack"});
+    if (pack_frame_origin < 0)
+      bench_bug($sformatf("%s: no frame cycle known after the pack", what));
+    frame = int'((clear_edge_cycle - longint'(pack_frame_origin)) % 4);
+    if (frame < 0)
+      frame += 4;
+
+    // The first pack took slot 0 and moved the write slot to 1
+    core_steps(4);
+    reg_read(reg_state(0), state);
+    note($sformatf("%s: reset released %0d cycles late, write sampled in frame cycle %0d, write slot %0d after the first pack",
+                   what, k % 4, frame, state[20:16]));
+    if (state !== state_word(occ[0], rd_next[0], wr_next[0]))
+      fail($sformatf("%s: CB0_STATE after the first pack expected %h, seen %h", what,
+                     state_word(occ[0], rd_next[0], wr_next[0]), state));
+
+    // The second pack goes to slot 1 and leaves slot 0 intact
+    tag = pack_enqueue(0, 0, 0);
+    wait_op(tag, 600, {what, ": second pack"});
+    void'(noc_enqueue(1'b0, 0, 0, 0, '0, 1'b0, 1'b0, 0, -1));
+    tag = noc_enqueue(1'b0, 0, 1, 0, '0, 1'b0, 1'b0, 0, -1);
+    wait_noc_returned(tag, 400, what);
+    core_steps(4);
+    expect_state(0, {what, " after the second pack"});
+  endtask
+
+  task automatic test_conf_clear_issue();
+    /*verilator no_inline_task*/
+    int frame;
+    int errors_before;
+    int points [4];
+    int failed [4];
+    read_id();
+    error_limit = MAX_ERRORS + 4 * CLEAR_POINTS;
+    points = '{0, 0, 0, 0};
+    failed = '{0, 0, 0, 0};
+    for (int k = 0; k < CLEAR_POINTS; k++) begin
+      errors_before = errors;
+      conf_clear_point(k, frame);
+      points[frame]++;
+      if (errors != errors_before)
+        failed[frame]++;
+    end
+
+    // Every frame cycle must have been reached
+    for (int f = 0; f < 4; f++) begin
+      note($sformatf("conf clear: write sampled in frame cycle %0d at %0d points, %0d failed", f, points[f], failed[f]));
+      if (points[f] == 0)
+        fail($sformatf("conf clear: the sweep never sampled the write in frame cycle %0d", f));
+    end
+  endtask
+
+  // NoC requests held behind reads while a register of their buffer changes
+  // Five reads of cb1 with noc_out_ready low fill the output and hold the request queue, so the
+  // request taken behind them waits. It was taken before cfg_req rose, so it must see the old value.
+  task automatic noc_config_case(int tag, logic [7:0] addr, logic [31:0] value, string what);
+    /*verilator no_inline_task*/
+    longint taken;
+    wait_noc_accepted(tag, 200, what);
+    taken = cyc;
+    core_steps(200);
+    reg_set(addr, value);
+    note($sformatf("%s: register 0x%02h written with %h, %0d cycles after the request was taken", what, addr, value,
+                   cyc - taken));
+    ready_mode[2] = 0;
+    wait_quiet(2000, what);
+  endtask
+
+  task automatic noc_hold_reads();
+    /*verilator no_inline_task*/
+    ready_mode[2] = 2;
+    for (int k = 0; k < 5; k++)
+      void'(noc_enqueue(1'b0, 1, 0, k, '0, 1'b0, 1'b0, 0, -1));
+  endtask
+
+  task automatic noc_read_beats(int cb, int tile, int first, int last, string what);
+    /*verilator no_inline_task*/
+    int tag;
+    for (int b = first; b <= last; b++)
+      tag = noc_enqueue(1'b0, cb, tile, b, '0, 1'b0, 1'b0, 0, -1);
+    wait_noc_returned(tag, 400, what);
+  endtask
+
+  task automatic test_noc_config();
+    /*verilator no_inline_task*/
+    int low;
+    int high;
+    int tag;
+    int word;
+    string what;
+    logic [31:0] confs [3];
+    string changes [3];
+    read_id();
+    error_limit = MAX_ERRORS + 8;
+    low = rand_range(0, 68);
+    high = rand_range(120, 204);
+
+    // Tile 0 of cb0 at both bases, tile 1 at the low base, and a tile of cb1 to read
+    set_buffer(1, 1, 1'b0, 8, 8, 300);
+    write_tile(1, 0, 0);
+    set_buffer(0, 0, 1'b0, 2, 16, high);
+    write_tile(0, 0, 0);
+    reg_set(reg_base(0), 32'(low));
+    write_tile(0, 0, 1);
+    write_tile(0, 1, 0);
+    note($sformatf("noc config: cb0 BF16 tile 0 at words %0d and %0d, tile 1 at %0d", low, high, low + 16));
+
+    // Read taken before a CB0_BASE write
+    what = "noc config, read of beat 17 across a CB0_BASE write";
+    noc_hold_reads();
+    tag = noc_enqueue(1'b0, 0, 0, 17, '0, 1'b0, 1'b0, 0, -1);
+    noc_config_case(tag, reg_base(0), 32'(high), what);
+
+    // Write beat taken before a CB0_BASE write. The beat fills its word in part, and the push
+    // after it makes the block write that word before the reads.
+    what = "noc config, write of beat 17 across a CB0_BASE write";
+    reg_set(reg_base(0), 32'(low));
+    noc_hold_reads();
+    tag = noc_enqueue(1'b1, 0, 0, 17, rand_beat(), 1'b0, 1'b0, 0, -1);
+    word = beat_word(CLS_BF16, 1'b0, 17);
+    noc_q[noc_q.size() - 1].open_word = word;
+    noc_q[noc_q.size() - 1].open_slices = beat_slices(CLS_BF16, 1'b0, 17);
+    noc_config_case(tag, reg_base(0), 32'(high), what);
+    push_tiles(0, 1);
+    core_steps(20);
+    expect_state(0, what);
+    note($sformatf("%s: word %0d read back at both bases", what, word));
+    noc_read_beats(0, 0, 4 * word, 4 * word + 3, {what, ", high base"});
+    reg_set(reg_base(0), 32'(low));
+    noc_read_beats(0, 0, 4 * word, 4 * word + 3, {what, ", low base"});
+
+    // Reads taken before a CB0_CONF write that changes the format, the layout or the stride
+    confs[0] = conf_word(1, 1'b0, 2, 16);
+    confs[1] = conf_word(0, 1'b1, 2, 16);
+    confs[2] = conf_word(0, 1'b0, 2, 24);
+    changes = '{"format FP8", "face layout", "stride 24"};
+    foreach (confs[k]) begin
+      what = $sformatf("noc config, read of tile 1 beat 17 across a CB0_CONF write to %s", changes[k]);
+      noc_hold_reads();
+      tag = noc_enqueue(1'b0, 0, 1, 17, '0, 1'b0, 1'b0, 0, -1);
+      noc_config_case(tag, reg_conf(0), confs[k], what);
+      reg_set(reg_conf(0), conf_word(0, 1'b0, 2, 16));
+    end
+    expect_all_states("noc config end");
+  endtask
+
+  // Operation streams
+  function automatic string op_kind_name(int kind);
+    case (kind)
+      0: return "an unpack to A";
+      1: return "an unpack to B";
+      default: return "a pack";
+    endcase
+  endfunction
+
+  // Wait for the operations to finish, and on a time-out report what the operation port shows
+  task automatic streams_wait(int tags [$], int limit, string what, output bit ok);
+    /*verilator no_inline_task*/
+    int n;
+    int held;
+    string offered;
+    n = 0;
+    held = 0;
+    ok = 1'b1;
+    foreach (tags[k])
+      while (!op_finished(tags[k])) begin
+        core_step();
+        held = (ptr_in_op_valid && ptr_in_op_ready !== 1'b1) ? held + 1 : 0;
+        if (++n > limit) begin
+          offered = (op_showing && op_q.size() > 0) ? op_kind_name(op_q[0].kind) : "no operation";
+          fail($sformatf("%s: timed out after %0d cycles, ptr_in_op_ready low for the last %0d with %s offered (taken A %0d of %0d, B %0d of %0d, pack %0d of %0d; done A %0d, B %0d, pack %0d)",
+                         what, limit, held, offered, u_acc[0], u_sent[0], u_acc[1], u_sent[1], p_acc, p_sent,
+                         u_done[0], u_done[1], p_done));
+          ok = 1'b0;
+          return;
+        end
+      end
+  endtask
+
+  // Keep the given number of operations outstanding on each stream until their events, whether
+  // or not their buffer has credit. The first call queues A's operations, then B's, then the packs,
+  // and later calls answer each completion event with an operation of its own stream.
+  function automatic void streams_keep(int limit_a, int limit_b, int limit_pack);
+    /*verilator no_inline_task*/
+    while (u_sent[0] - u_done[0] < limit_a)
+      void'(op_enqueue(0, 0, 1'b0, 0));
+    while (u_sent[1] - u_done[1] < limit_b)
+      void'(op_enqueue(1, 0, 1'b0, 0));
+    while (p_sent - p_done < limit_pack)
+      void'(pack_enqueue(2, 0, 0));
+  endfunction
+
+  // Unpacks that wait for packed tiles on their own buffer, ahead of the packs
+  task automatic op_streams_hang();
+    /*verilator no_inline_task*/
+    int tags [$];
+    bit ok;
+    string what;
+    what = "op_streams a, six unpacks of cb0 ahead of six packs into it";
+    note(what);
+    core_restart(0);
+    set_buffer(0, 0, 1'b0, 8, 16, 0);
+    for (int k = 0; k < 6; k++)
+      tags.push_back(op_enqueue(0, 0, k == 3, 0));
+    for (int k = 0; k < 6; k++)
+      tags.push_back(pack_enqueue(0, 0, 0));
+    streams_wait(tags, 3000, what, ok);
+    if (!ok)
+      return;
+    note($sformatf("%s: all twelve operations done", what));
+    core_steps(4);
+    expect_state(0, what);
+  endtask
+
+  // Operand B must run while operand A holds eight operations behind a low me_srca_ready
+  task automatic op_streams_held();
+    /*verilator no_inline_task*/
+    int tags_a [$];
+    int tags_b [$];
+    bit ok;
+    string what;
+    what = "op_streams b, six unpacks to B behind eight to A with me_srca_ready low";
+    note(what);
+    core_restart(0);
+    set_buffer(0, 0, 1'b0, 8, 16, 0);
+    set_buffer(1, 1, 1'b0, 8, 8, 128);
+    for (int t = 0; t < 8; t++) begin
+      write_tile(0, t, 0);
+      write_tile(1, t, 0);
+    end
+    push_tiles(0, 8);
+    push_tiles(1, 8);
+
+    ready_mode[0] = 2;
+    for (int k = 0; k < 8; k++)
+      tags_a.push_back(op_enqueue(0, 0, 1'b0, 0));
+    for (int k = 0; k < 6; k++)
+      tags_b.push_back(op_enqueue(1, 1, 1'b0, 0));
+    streams_wait(tags_b, 2000, what, ok);
+    if (ok)
+      note($sformatf("%s: B done with %0d rows taken on A", what, u_rows[0]));
+    ready_mode[0] = 0;
+    streams_wait({tags_a, tags_b}, 2000, {what, ", after me_srca_ready rose"}, ok);
+    if (!ok)
+      return;
+    core_steps(4);
+    expect_state(0, what);
+    expect_state(1, what);
+  endtask
+
+  // Pack rate at eight unpacks on each operand and three packs outstanding
+  // The pack destination always has room, so pack must hold its rate. The operands share eight
+  // tiles with four operations in flight each, so the tile of a stream's fifth operation gets its
+  // credit only from the push that answers the event of its last reader. The operands are then
+  // outside the steady state, and their figure is only reported.
+  task automatic op_streams_rate();
+    /*verilator no_inline_task*/
+    int rows0 [3];
+    int rows1 [3];
+    int n;
+    real unpack_cpt;
+    real pack_cpt;
+    real pack_goal;
+    string what;
+    what = "op_streams c, pack rate with eight unpacks on each operand and three packs";
+    note(what);
+    core_restart(0);
+    eng_defaults();
+    eng_drain_every = 0;
+    set_buffer(0, 0, 1'b0, 8, 16, 0);
+    set_buffer(2, 4, 1'b0, 8, 10, 128);
+    eng_unpack_source(0, 3, 1, 0);
+    eng_pack_dest(2, 1);
+    eng_start();
+    `WAIT_UNTIL(eng_pushed[0] >= 8, 2000, {what, ": fill"})
+
+    // Run five tiles on each operand and two packs before the window
+    rows0 = '{u_rows[0], u_rows[1], p_rows};
+    n = 0;
+    while (u_rows[0] < rows0[0] + 160 || u_rows[1] < rows0[1] + 160 || p_rows < rows0[2] + 64) begin
+      streams_keep(8, 8, 3);
+      core_step();
+      if (++n > 3000) begin
+        fail($sformatf("%s: streams not running after %0d cycles (A %0d, B %0d, pack %0d rows)", what, n,
+                       u_rows[0] - rows0[0], u_rows[1] - rows0[1], p_rows - rows0[2]));
+        break;
+      end
+    end
+
+    // Measure the window
+    rows0 = '{u_rows[0], u_rows[1], p_rows};
+    repeat (WINDOW_CYCLES) begin
+      streams_keep(8, 8, 3);
+      core_step();
+    end
+    rows1 = '{u_rows[0], u_rows[1], p_rows};
+    note($sformatf("%s: window of %0d cycles, %0d A rows, %0d B rows, %0d pack rows", what, WINDOW_CYCLES,
+                   rows1[0] - rows0[0], rows1[1] - rows0[1], rows1[2] - rows0[2]));
+    if (rows1[0] + rows1[1] == rows0[0] + rows0[1] || rows1[2] == rows0[2]) begin
+      fail($sformatf("%s: a stream stood still in the window", what));
+    end else begin
+      unpack_cpt = real'(WINDOW_CYCLES) / (real'(rows1[0] + rows1[1] - rows0[0] - rows0[1]) / 32.0);
+      pack_cpt = real'(WINDOW_CYCLES) / (real'(rows1[2] - rows0[2]) / 32.0);
+      pack_goal = 32.0 * 4.0 / real'(pack_lanes);
+      note($sformatf("%s: unpack %0.3f, pack %0.3f cycles a tile", what, unpack_cpt, pack_cpt));
+      if (pack_cpt > pack_goal)
+        fail($sformatf("%s: pack takes %0.3f cycles a tile, above %0.0f at %0d lanes", what, pack_cpt, pack_goal,
+                       pack_lanes));
+    end
+    eng_stop(5000, what);
+    core_steps(4);
+    expect_all_states(what);
+  endtask
+
+  task automatic test_op_streams();
+    /*verilator no_inline_task*/
+    read_id();
+    op_streams_hang();
+    op_streams_held();
+    op_streams_rate();
   endtask
 
   // Random mix
@@ -4333,6 +4745,9 @@ module pku_tb;
       "regs": test_regs();
       "random": test_random();
       "conf_count": test_conf_count();
+      "conf_clear_issue": test_conf_clear_issue();
+      "noc_config": test_noc_config();
+      "op_streams": test_op_streams();
       default: bench_bug($sformatf("unknown test %s", test_name));
     endcase
 
