@@ -58,9 +58,11 @@ module pku_cmd_unit
   // per staging slot. An operation leaves these counts with its own last
   // read, but stays in its stream's ring until it completes in slot order,
   // so that a stream whose tiles wait behind the other operand's on a
-  // shared buffer keeps its lead. The ring holds eight.
+  // shared buffer keeps its lead. The ring holds every operation that the
+  // stream can hold, because an operation that found the ring full of
+  // issued ones waiting for a later operation could never issue.
   localparam int UNPACK_FLIGHT = 4;
-  localparam int UNPACK_RING = 8;
+  localparam int UNPACK_RING = STREAM_OPERATIONS;
   localparam int PACK_FLIGHT = 2;
   localparam int STAGED_FLIGHT = 2;
   localparam int BUFFER_FLIGHT = 2 * UNPACK_RING;
@@ -670,13 +672,19 @@ module pku_cmd_unit
     issue_start <= captured_base + captured_offset;
   end
 
-  // Check nothing until a reset has acted, because rst_n comes from a flop
-  // that starts at any value. Only assertions read the flag, so synthesis
-  // removes it.
-  logic reset_seen = 1'b0;
+  // Check nothing until rst_n has been low for eight cycles in a row, because
+  // it comes from flops that start at any value and can fall for a few cycles
+  // on their own. Only assertions read the flag, so synthesis removes it.
+  logic [3:0] reset_low = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_low <= '0;
+    end else if (reset_low != 4'd8) begin
+      reset_low <= reset_low + 4'd1;
+    end
+    if (!rst_n && (reset_low == 4'd7)) begin
       reset_seen <= 1'b1;
     end
   end

@@ -513,15 +513,22 @@ module pku_sequencer
     end
   end
 
-  // Check nothing until a reset has acted, because rst_n comes from a flop
-  // that starts at any value. Only assertions read the flag, so synthesis
-  // removes it. The enable is part of the antecedent rather than a disable
-  // iff, so that it is sampled with the rest and not read after the edge.
-  logic reset_seen = 1'b0;
+  // Check nothing until rst_n has been low for eight cycles in a row, because
+  // it comes from flops that start at any value and can fall for a few cycles
+  // on their own. Only assertions read the flag, so synthesis removes it. The
+  // enable is part of the antecedent rather than a disable iff, so that it is
+  // sampled with the rest and not read after the edge.
+  logic [3:0] reset_low = '0;
+  logic       reset_seen = 1'b0;
   logic checking;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_low <= '0;
+    end else if (reset_low != 4'd8) begin
+      reset_low <= reset_low + 4'd1;
+    end
+    if (!rst_n && (reset_low == 4'd7)) begin
       reset_seen <= 1'b1;
     end
   end

@@ -100,8 +100,9 @@ flat-timing: $(if $(filter place,$(CHECK_TOP_STAGE)),$(CHECKS_DIR)/top/place.v)
 	  $(CHECK_SUMMARY) flat_timing "Flat timing of pku_top with eight pku_slice netlists" $(CHECKS_DIR)/flat_timing.rpt \
 	  $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).txt))
 
-# The flat timing must fail on parasitics that leave out a loaded net
-flat-timing-cases: tests/cases/flat_timing_cases.txt scripts/flat_timing_cases.sh scripts/spef_remove_net.py
+# The flat timing must fail on parasitics that leave out a loaded net or hold one the netlist lacks
+flat-timing-cases: tests/cases/flat_timing_cases.txt scripts/flat_timing_cases.sh scripts/spef_remove_net.py \
+  scripts/spef_copy_net.py
 	@CASES_DIR=$(CHECKS_DIR)/flat_cases CASES_SLICE_SPEF=$(subst CORNER,ss,$(CHECK_SLICE_CORNER_SPEF)) \
 	  CASES_TOP_SPEF=$(subst CORNER,ss,$(CHECK_TOP_SPEF)) bash scripts/flat_timing_cases.sh $<
 
