@@ -159,7 +159,7 @@ Event                                         Effect on the buffer
 ============================================  =================================
 Push update of ``n`` tiles                    occupancy + ``n``
 Pop update of ``n`` tiles                     occupancy - ``n``
-Unpack operation issued                       takes the read slot, read slot + 1
+Unpack operation issued                       takes the read slot plus the number of unpacks on the buffer accepted before it and not yet issued, read slot to the slot of the oldest one still not issued
 Unpack operation done                         occupancy - 1, event on ``ptr_out``
 Pack operation issued                         takes the write slot, write slot + 1
 Pack operation done                           occupancy + 1, event on ``ptr_out``
@@ -167,7 +167,7 @@ Write of ``CBn_CONF``                         occupancy, read slot and write slo
 ============================================  =================================
 
 An unpack operation is done once its last word has been read from its bank
-(or, transposed, from staging) and every unpack issued before it on the same
+(or, transposed, from staging) and every unpack accepted before it on the same
 buffer is done. Unpack events on one buffer therefore come in slot order,
 whatever their operand, and each one frees the oldest tile still being read.
 A pack operation is done once its last word is in its bank.
@@ -201,7 +201,9 @@ accepted can wait forever.
 Occupancy is a 6-bit count. Updates that take it above the depth or below 0
 are a software fault, and the count then wraps modulo 64. Events in one cycle
 on one buffer all take effect, so a pointer update and a tile issue on one
-buffer in one cycle are both applied.
+buffer in one cycle are both applied. The one exception is a write of
+``CBn_CONF``, whose clear overrides a pointer update applied in its cycle.
+Such an update was accepted before the write and is removed by it.
 
 Unpack operations on one buffer take its tiles in the order in which they were
 accepted at ``ptr_in_op_``, whatever their operand, so the first operation
@@ -269,7 +271,9 @@ and it holds up to nine of each stream (operand A, operand B and pack).
 once the port is open. It does not depend on ``ptr_in_op_kind`` or any other
 input. A master that keeps at most eight operations of each stream between
 their transfer and their event on ``ptr_out`` therefore never finds it low,
-and no stream waits for another at the port. Each operand can have four
+and no stream waits for another at the port. A master that brings a stream to
+nine must not need a later operation for one of the nine to be done, because
+no operation is taken until then. Each operand can have four
 operations in flight, at most two of them transposed, and pack can have two. An unpack operation
 counts against these until its own last word has been read, even while its
 event waits for an earlier operation of the other operand on the same

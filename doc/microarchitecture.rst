@@ -395,14 +395,14 @@ The command unit queues the operations of each stream nine deep and issues one
 operation per cycle, the three streams taking turns. A stream counts its
 operations from acceptance until they are done, waiting or issued, and
 ``ptr_in_op_ready`` is the registered result of every stream holding fewer
-than nine after the edge. An operation of one stream that waits for credit
-therefore never holds back another stream. It holds each stream to
+than nine after the edge. While no stream holds nine, an operation of one
+stream that waits for credit therefore never holds back another stream. It holds each stream to
 the operations in flight that the section "Unpack operations" of the interface
 page allows, with one transposed operation per staging slot. While its
 operand reads plain tiles a transposed tile gets four block steps in each of
 its operand's halves, so it needs two to three tiles of lead, which the
 fourth operation gives. An operation leaves these counts with its own last
-read, and stays in its stream's eight-entry ring until it completes. The
+read, and stays in its stream's nine-entry ring until it completes. The
 command unit numbers the unpack operations of one buffer in their order of
 arrival, whichever operand they belong to, because they share the buffer's
 read slot. An operation issues when the occupancy covers its distance from
@@ -427,7 +427,10 @@ only when its number is next, so the occupancy and the events follow slot
 order. An operation waits only for operations that arrived before it, which
 never wait for it, so the order cannot deadlock. The choice of the done operation updates the stream in its own
 cycle, and reaches the occupancy, the flight counts and the event FIFO one
-cycle later, to keep the order check off the occupancy adder. The event
+cycle later, to keep the order check off the occupancy adder. An unpack's
+credit check therefore measures its distance from the oldest tile that the
+occupancy still counts, and a pack's reads the occupancy and the pack flight
+count, which change at the same edge, so neither issues a cycle early. The event
 place was reserved at issue, so the delay needs no extra room.
 
 Slot numbers have five bits, which is why ``CBn_CONF.depth`` is limited as

@@ -426,7 +426,9 @@ buffer. The command unit numbers the unpack operations of a buffer as they
 arrive and gives each its tile from that number when it issues, so an
 operation does not wait for an earlier one of the other operand, and two
 operands that share a buffer keep their lead. An issued operation stays in
-its stream's ring of eight until it is done. Each stream holds up to nine
+its stream's ring until it is done. The ring holds nine, as many as the
+stream, because an operation that found it full of issued ones that wait for
+a later operation could never issue. Each stream holds up to nine
 operations from acceptance until they are done, waiting for credit or issued,
 and ``ptr_in_op_ready`` is low only while a stream holds nine, so a master
 that keeps eight outstanding on each stream never waits at the port. The
@@ -475,8 +477,9 @@ Credits and ordering
 
 Tile operations and pointer updates use separate channels. Each stream has an
 operation queue of its own, nine deep, and its operations count against its
-own nine only. An unpack that waits for credit therefore holds back neither
-the other operand nor a pack that would give it credit. The pointer update
+own nine only. While no stream holds nine, an unpack that waits for credit
+therefore holds back neither the other operand nor a pack that would give it
+credit. The pointer update
 that releases a waiting operation gets in whatever the operation queues
 hold, because the update channel is drained on its own.
 
@@ -497,9 +500,9 @@ beats without bound, because those beats can wait behind read requests that
 ``noc_out_ready`` holds back, and a master can write ``CBn_CONF`` any number
 of times in that wait. The command unit counts, for each buffer, its updates
 in the queue and the stale ones among them. When a ``CBn_CONF`` write lands,
-every update of that buffer then in the queue becomes stale, since the write
-has cleared the state that it was meant for. An update taken in the cycle of
-the clear is not stale. A buffer's updates leave the queue in order, so its
+every update of that buffer that stays in the queue after that cycle becomes
+stale, since the write has cleared the state that it was meant for. An update
+taken in the cycle of the clear is not stale. A buffer's updates leave the queue in order, so its
 stale ones are the next to reach the head, and each is dropped there. A
 stale push still waits for its beats first. The counts hold at most four, the
 depth of the queue, whatever the number of writes. The testbench's
