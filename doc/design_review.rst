@@ -421,3 +421,72 @@ move the tied slice number. The faults found were in the documents.
        tied slice number leaves unselected, against the slice's timing
        model (run closing-6).
      - ``make liberty-vs-flat``
+
+Review of the operation streams and update ordering
+---------------------------------------------------
+
+Release 2.3 mends four faults of the top's command and NoC units: each
+stream holds nine operations with a ready that no waiting stream can hold
+back, stale pointer updates are counted per buffer instead of by a 2-bit
+write count, no operation issues in the cycle of a ``CBn_CONF`` clear, and
+every NoC request carries its buffer's setting from its acceptance. One
+reviewer who had no part in the change read only the requirements and the
+changed documents, and worked the cases through an operation-level model of
+the streams and a model of two operands skewed on one buffer. Deadlock
+freedom with at most eight operations a stream, the event FIFO of 18, the
+sequence number ranges, the rate of the section "Sustained rate" with eight
+unpacks on each operand and three packs outstanding, the ordering of
+updates against ``CBn_CONF`` writes, and the NoC setting against the
+section "Registers" of the interface page were found to carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1. With rings of eight, eight issued unpacks of operand A on cb0
+       that wait for an earlier unpack of B (itself waiting for a pack into
+       cb1) fill A's ring. A ninth unpack of A on cb2, whose event alone
+       gives the first pack room, never issues, and nothing moves.
+     - high
+     - Each stream's ring holds nine, as many operations as the stream can
+       hold.
+     - ``op_streams`` case d, which hangs on the RTL with rings of eight
+       (``make directed-cases``)
+   * - D2. The specification and the microarchitecture said that a waiting
+       operation never holds back another stream, which is false once a
+       stream holds nine.
+     - medium
+     - Both statements hold while no stream holds nine, and the interface
+       says that a master that brings a stream to nine must not need a
+       later operation for one of them to be done.
+     - document only
+   * - D3. An unpack was said to be done once every unpack issued before
+       it was done, and the slot table gave the read slot to every issued
+       unpack, although an unpack can issue ahead of an earlier one of the
+       other operand.
+     - medium
+     - Completion follows the order of acceptance, and the table gives an
+       issued unpack its slot by the unpacks accepted before it and not yet
+       issued.
+     - bench runs ``ordering`` and ``random`` (the bench's buffer model)
+   * - D4. The stale rule did not say whether an update that leaves the
+       queue in the cycle of the clear counts. Counted as stale, it would
+       make the next update of the buffer, accepted after ``cfg_ack``, be
+       dropped.
+     - medium
+     - The update leaving in that cycle is not counted, and the interface
+       states that the clear overrides an update applied in its cycle.
+     - ``conf_count`` case of a push released into the clear's cycle,
+       which fails on an RTL that counts it (``make directed-cases``)
+   * - D5. The fixes need far more registers than the top's 56 spare flops
+       (about 150 by the documents), yet the specification still said that
+       the base layers stay frozen.
+     - high
+     - The top is laid out again in release 2.3, and the sections "Spare
+       cells", "RTL freeze" and "Release" say so. The slice keeps its
+       layout.
+     - runs closing-9 and layout-23

@@ -58,11 +58,9 @@ module pku_cmd_unit
   // per staging slot. An operation leaves these counts with its own last
   // read, but stays in its stream's ring until it completes in slot order,
   // so that a stream whose tiles wait behind the other operand's on a
-  // shared buffer keeps its lead. The ring holds every operation that the
-  // stream can hold, because an operation that found the ring full of
-  // issued ones waiting for a later operation could never issue.
+  // shared buffer keeps its lead. The ring holds eight.
   localparam int UNPACK_FLIGHT = 4;
-  localparam int UNPACK_RING = STREAM_OPERATIONS;
+  localparam int UNPACK_RING = 8;
   localparam int PACK_FLIGHT = 2;
   localparam int STAGED_FLIGHT = 2;
   localparam int BUFFER_FLIGHT = 2 * UNPACK_RING;
