@@ -381,6 +381,8 @@ module pku_tb;
   int u_acc [2];
   int u_rows [2];
   int u_done [2];
+  int u_oldest [2];
+  bit u_fin [2][RING];
   int u_cb [2][RING];
   int u_slot [2][RING];
   int u_fmt [2][RING];
@@ -935,6 +937,7 @@ module pku_tb;
       u_stride[s][i] = cb_stride(q.cb);
       u_tr[s][i] = q.transpose;
       u_snap[s][i] = 1'b0;
+      u_fin[s][i] = 1'b0;
       u_acc_cyc[s][i] = cyc;
       u_need[s][i] = unpack_count[q.cb] + 1;
       u_epoch[s][i] = conf_epoch[q.cb];
@@ -943,7 +946,7 @@ module pku_tb;
       tag_seq[q.tag % 4096] = u_acc[s];
       rd_next[q.cb] = next_slot(rd_next[q.cb], cb_depth(q.cb));
       u_acc[s]++;
-      if (u_acc[s] - u_done[s] >= RING)
+      if (u_acc[s] - u_oldest[s] >= RING)
         bench_bug("too many unpack operations outstanding");
     end else begin
       i = p_acc % RING;
@@ -1126,19 +1129,25 @@ module pku_tb;
     if (event_log_on)
       event_log.push_back(4 * kind + cb);
     if (kind < 2) begin
-      if (u_done[kind] >= u_acc[kind]) begin
-        fail($sformatf("ptr_out unpack %0d done on cb%0d with no operation outstanding", kind, cb));
+      // Find the oldest operation of the stream on the named buffer. Unpack events come in order on
+      // each buffer only, so one stream's events on two buffers may pass each other.
+      seq = u_oldest[kind];
+      while (seq < u_acc[kind] && (u_fin[kind][seq % RING] || u_cb[kind][seq % RING] != cb))
+        seq++;
+      if (seq >= u_acc[kind]) begin
+        fail($sformatf("ptr_out unpack %0d done on cb%0d with no operation of its stream outstanding there", kind, cb));
         return;
       end
-      seq = u_done[kind];
       i = seq % RING;
-      if (u_cb[kind][i] != cb)
-        fail($sformatf("ptr_out unpack %0d done names cb%0d, operation %0d was on cb%0d", kind, cb, seq, u_cb[kind][i]));
+
       // A tile is reported free only after every earlier tile of its buffer
       if (u_epoch[kind][i] == conf_epoch[u_cb[kind][i]])
         mark_done_in_order(kind, i, seq);
       unpack_snapshot(kind, seq);
       u_done_cyc[kind][i] = cyc;
+      u_fin[kind][i] = 1'b1;
+      while (u_oldest[kind] < u_acc[kind] && u_fin[kind][u_oldest[kind] % RING])
+        u_oldest[kind]++;
       u_done[kind]++;
       u_done_cb[kind][u_cb[kind][i]]++;
       unpack_done_count[u_cb[kind][i]]++;
@@ -1602,6 +1611,7 @@ module pku_tb;
       u_acc[s] = 0;
       u_rows[s] = 0;
       u_done[s] = 0;
+      u_oldest[s] = 0;
       u_sent[s] = 0;
       for (int cb = 0; cb < 4; cb++) begin
         u_done_cb[s][cb] = 0;
@@ -1985,7 +1995,7 @@ module pku_tb;
     s = tag_stream[tag % 4096];
     seq = tag_seq[tag % 4096];
     if (s < 2)
-      return u_done[s] > seq && u_rows[s] >= 32 * (seq + 1);
+      return (seq < u_oldest[s] || (seq < u_acc[s] && u_fin[s][seq % RING])) && u_rows[s] >= 32 * (seq + 1);
     return p_done > seq;
   endfunction
 
