@@ -4615,12 +4615,90 @@ module pku_tb;
     expect_all_states(what);
   endtask
 
+  // Rows taken and event seen of an accepted operation
+  function automatic string op_progress(int tag);
+    /*verilator no_inline_task*/
+    int s;
+    int seq;
+    int rows;
+    bit done;
+    if (op_acc_tag < tag)
+      return "not taken";
+    s = tag_stream[tag % 4096];
+    seq = tag_seq[tag % 4096];
+    if (s < 2) begin
+      rows = u_rows[s] - 32 * seq;
+      done = seq < u_oldest[s] || u_fin[s][seq % RING];
+    end else begin
+      rows = p_rows - 32 * seq;
+      done = p_done > seq;
+    end
+    rows = (rows < 0) ? 0 : (rows > 32) ? 32 : rows;
+    if (done)
+      return $sformatf("%0d rows, event seen", rows);
+    return $sformatf("%0d rows, no event", rows);
+  endfunction
+
+  // A ninth unpack to A that must issue while eight issued ones wait for their events
+  // Bw waits for the tile that P' packs into cb1, and b0 waits behind Bw. The events of a1 to a8
+  // wait for b0, since unpacks of cb0 are done in acceptance order. Only A9's event frees cb2 for
+  // P, and P' follows P in the pack stream.
+  task automatic op_streams_ninth();
+    /*verilator no_inline_task*/
+    int tags [$];
+    string names [$];
+    bit ok;
+    string what;
+    what = "op_streams d, a ninth unpack to A behind eight that wait for their events";
+    note(what);
+    core_restart(0);
+    set_buffer(0, 0, 1'b0, 16, 16, 0);
+    set_buffer(1, 1, 1'b0, 4, 10, 256);
+    set_buffer(2, 4, 1'b0, 1, 10, 300);
+    for (int t = 0; t < 9; t++)
+      write_tile(0, t, 0);
+    write_tile(2, 0, 0);
+    push_tiles(0, 9);
+    push_tiles(2, 1);
+
+    // Offer the operations in the order of the case, with the rows of both packs
+    tags.push_back(op_enqueue(1, 1, 1'b0, 0));
+    names.push_back("Bw (B, cb1)");
+    tags.push_back(op_enqueue(1, 0, 1'b0, 0));
+    names.push_back("b0 (B, cb0)");
+    for (int k = 1; k <= 8; k++) begin
+      tags.push_back(op_enqueue(0, 0, 1'b0, 0));
+      names.push_back($sformatf("a%0d (A, cb0)", k));
+    end
+    tags.push_back(pack_enqueue(2, 0, 0));
+    names.push_back("P (pack, cb2)");
+    tags.push_back(pack_enqueue(1, 0, 0));
+    names.push_back("P' (pack, cb1)");
+    tags.push_back(op_enqueue(0, 2, 1'b0, 0));
+    names.push_back("A9 (A, cb2)");
+    streams_wait(tags, 3000, what, ok);
+    if (!ok) begin
+      foreach (tags[k])
+        if (!op_finished(tags[k]))
+          note($sformatf("%s: %s not finished, %s", what, names[k], op_progress(tags[k])));
+      return;
+    end
+    note($sformatf("%s: all fourteen operations done, A9's event at cycle %0d and a1's at %0d", what,
+                   u_done_cyc[0][tag_seq[tags[13] % 4096] % RING], u_done_cyc[0][tag_seq[tags[2] % 4096] % RING]));
+
+    // P's tile is the one left in cb2
+    read_tile(2, 0);
+    core_steps(4);
+    expect_all_states(what);
+  endtask
+
   task automatic test_op_streams();
     /*verilator no_inline_task*/
     read_id();
     op_streams_hang();
     op_streams_held();
     op_streams_rate();
+    op_streams_ninth();
   endtask
 
   // Random mix
