@@ -73,12 +73,15 @@ seed-regression:
 scale-check-cases:
 	bash scripts/scale_check_cases.sh $(BUILD_DIR)/scale_check_cases
 
-# Directed run of a waiting push against 0, 3, 4, 5 and 8 writes of its buffer's CBn_CONF, and of a
-# pop queued behind it against 4 writes of its own buffer's CBn_CONF
+# Directed run of a waiting push against 0, 3, 4, 5 and 8 writes of its buffer's CBn_CONF, of a
+# pop queued behind it against 4 writes of its own buffer's CBn_CONF, and of a push that leaves the
+# update queue around the cycle of the clear. The probe only places that push in the report.
+UPDATE_PROBE = tb/pku_update_probe.sv
 .PHONY: conf-count
 
 conf-count:
-	RTL_DIR=rtl JOBS=1 bash scripts/seed_regression.sh $(BUILD_DIR)/conf_count --cases tests/cases/conf_count_cases.txt
+	RTL_DIR=rtl EXTRA_SOURCES=$(UPDATE_PROBE) JOBS=1 bash scripts/seed_regression.sh $(BUILD_DIR)/conf_count \
+	  --cases tests/cases/conf_count_cases.txt
 
 # Directed runs of the buffer, NoC and operation port rules, listed in tests/cases/directed_cases.txt
 DIRECTED_JOBS ?= 4

@@ -416,6 +416,12 @@ module pku_tb;
   int p_need [RING];
   int p_done_cb [4];
 
+  // Command unit cycles of each buffer's last CBn_CONF clear and of its last update leaving the
+  // queue, written by the update probe where it is built in and read only for reports
+  bit probe_built = 1'b0;
+  longint probe_clear_count [4];
+  longint probe_leave_count [4];
+
   // Completion events in order, while a test records them
   bit event_log_on = 1'b0;
   int event_log [$];
@@ -4234,6 +4240,108 @@ module pku_tb;
     expect_state(2, what);
   endtask
 
+  // A push that leaves the update queue in the cycle of its buffer's CBn_CONF clear
+  // Push U of cb0 waits for its write beat behind reads of cb1, and noc_out_ready rises k cycles
+  // after the ck_cfg edge that starts a write of CB0_CONF. Over the sweep U leaves the queue
+  // before, in and after the cycle of the clear. U was taken before cfg_req rose, so the clear
+  // removes it at every point, and push V, taken after cfg_ack, must count. At seed 1 the window
+  // puts U from 6 cycles before the clear to 5 after it.
+  localparam int LEAVE_FIRST = 10;
+  localparam int LEAVE_POINTS = 12;
+
+  task automatic conf_count_leave_point(int k, output int offset);
+    /*verilator no_inline_task*/
+    string what;
+    int tag;
+    longint leave_before;
+    logic [31:0] state;
+    what = $sformatf("conf count, push leaving at the clear, release %0d", k);
+
+    // Start from an empty cb0, so that a point does not inherit the fault of the one before
+    reg_set(reg_conf(0), mir_conf[0]);
+
+    // Hold the write beat and U behind the reads
+    ready_mode[2] = 2;
+    for (int b = 0; b < 5; b++)
+      void'(noc_enqueue(1'b0, 1, 1, b, '0, 1'b0, 1'b0, 0, -1));
+    tag = noc_enqueue(1'b1, 0, 0, 0, rand_beat(), 1'b1, 1'b0, 0, -1);
+    wait_noc_accepted(tag, 200, what);
+    tag = upd_enqueue(0, 1'b0, 1, 0);
+    wait_upd_accepted(tag, 200, what);
+    leave_before = probe_leave_count[0];
+
+    // Check that U still waits
+    core_steps(40);
+    reg_read(reg_state(0), state);
+    if (state[5:0] != 6'd0)
+      fail($sformatf("%s: the push was applied before the write (CB0_STATE %h), so the point tests nothing", what, state));
+
+    // Write CB0_CONF with its own value and release the read data
+    cfg_edge();
+    fork
+      begin
+        rng_use(0);
+        reg_set(reg_conf(0), mir_conf[0]);
+      end
+      begin
+        rng_use(13);
+        core_steps(k);
+        ready_mode[2] = 0;
+      end
+    join
+    rng_use(0);
+    wait_quiet(2000, what);
+    core_steps(20);
+    offset = int'(probe_leave_count[0] - probe_clear_count[0]);
+    if (probe_built && probe_leave_count[0] == leave_before)
+      bench_bug($sformatf("%s: the probe saw no update of cb0 leave the queue", what));
+
+    // V counts whatever U did
+    push_tiles(0, 1);
+    core_steps(8);
+    expect_state(0, {what, ", push V after the write"});
+    if (probe_built && offset < 0)
+      note($sformatf("%s: U left the queue %0d cycles before the clear (probe)", what, -offset));
+    else if (probe_built && offset == 0)
+      note($sformatf("%s: U left the queue in the cycle of the clear (probe)", what));
+    else if (probe_built)
+      note($sformatf("%s: U left the queue %0d cycles after the clear (probe)", what, offset));
+  endtask
+
+  task automatic conf_count_leave_case();
+    /*verilator no_inline_task*/
+    int offset;
+    int early;
+    int exact;
+    int late;
+    int failed;
+    int errors_before;
+    error_limit = MAX_ERRORS + 2 * LEAVE_POINTS;
+    write_tile(1, 1, 0);
+    early = 0;
+    exact = 0;
+    late = 0;
+    failed = 0;
+    for (int k = LEAVE_FIRST; k < LEAVE_FIRST + LEAVE_POINTS; k++) begin
+      errors_before = errors;
+      conf_count_leave_point(k, offset);
+      if (errors != errors_before)
+        failed++;
+      if (offset < 0)
+        early++;
+      else if (offset == 0)
+        exact++;
+      else
+        late++;
+    end
+    note($sformatf("conf count, push leaving at the clear: %0d points, %0d failed", LEAVE_POINTS, failed));
+    if (probe_built)
+      note($sformatf("conf count, push leaving at the clear: U left before the clear at %0d points, in its cycle at %0d, after it at %0d (probe)",
+                     early, exact, late));
+    else
+      note("conf count, push leaving at the clear: no update probe built in, so the points are not placed against the clear");
+  endtask
+
   task automatic test_conf_count();
     /*verilator no_inline_task*/
     read_id();
@@ -4244,6 +4352,7 @@ module pku_tb;
     conf_count_case(5);
     conf_count_case(8);
     conf_count_pop_case();
+    conf_count_leave_case();
     expect_all_states("conf count end");
   endtask
 
