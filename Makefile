@@ -90,6 +90,13 @@ DIRECTED_JOBS ?= 4
 directed:
 	RTL_DIR=rtl JOBS=$(DIRECTED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/directed --cases tests/cases/directed_cases.txt
 
+# Case d of op_streams and the clear case of conf_count, each failing on an RTL copy with its patch
+# from tests/cases and passing on the RTL
+.PHONY: directed-cases
+
+directed-cases:
+	bash scripts/directed_cases.sh $(BUILD_DIR)/directed_cases
+
 # The listed seeds on the final netlists of both levels; GATE_BUILD_DIR names the build that made them
 GATE_BUILD_DIR ?= $(BUILD_DIR)
 GATE_RUN_TIMEOUT ?= 1800
