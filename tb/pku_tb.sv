@@ -4792,8 +4792,8 @@ module pku_tb;
           note($sformatf("%s: %s not finished, %s", what, names[k], op_progress(tags[k])));
       return;
     end
-    note($sformatf("%s: all fourteen operations done, A9's event at cycle %0d and a1's at %0d", what,
-                   u_done_cyc[0][tag_seq[tags[13] % 4096] % RING], u_done_cyc[0][tag_seq[tags[2] % 4096] % RING]));
+    note($sformatf("%s: all thirteen operations done, A9's event at cycle %0d and a1's at %0d", what,
+                   u_done_cyc[0][tag_seq[tags[12] % 4096] % RING], u_done_cyc[0][tag_seq[tags[2] % 4096] % RING]));
 
     // P's tile is the one left in cb2
     read_tile(2, 0);
