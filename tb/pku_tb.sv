@@ -4244,8 +4244,8 @@ module pku_tb;
   // Push U of cb0 waits for its write beat behind reads of cb1, and noc_out_ready rises k cycles
   // after the ck_cfg edge that starts a write of CB0_CONF. Over the sweep U leaves the queue
   // before, in and after the cycle of the clear. U was taken before cfg_req rose, so the clear
-  // removes it at every point, and push V, taken after cfg_ack, must count. At seed 1 the window
-  // puts U from 6 cycles before the clear to 5 after it.
+  // removes it at every point, and push V, taken after cfg_ack, must count. At seeds 1 to 5 the
+  // window puts U from 6 cycles before the clear to 5 after it.
   localparam int LEAVE_FIRST = 10;
   localparam int LEAVE_POINTS = 12;
 
