@@ -381,6 +381,8 @@ module pku_tb;
   int u_acc [2];
   int u_rows [2];
   int u_done [2];
+  int u_oldest [2];
+  bit u_fin [2][RING];
   int u_cb [2][RING];
   int u_slot [2][RING];
   int u_fmt [2][RING];
@@ -413,6 +415,12 @@ module pku_tb;
   longint p_done_cyc [RING];
   int p_need [RING];
   int p_done_cb [4];
+
+  // Command unit cycles of each buffer's last CBn_CONF clear and of its last update leaving the
+  // queue, written by the update probe where it is built in and read only for reports
+  bit probe_built = 1'b0;
+  longint probe_clear_count [4];
+  longint probe_leave_count [4];
 
   // Completion events in order, while a test records them
   bit event_log_on = 1'b0;
@@ -935,6 +943,7 @@ module pku_tb;
       u_stride[s][i] = cb_stride(q.cb);
       u_tr[s][i] = q.transpose;
       u_snap[s][i] = 1'b0;
+      u_fin[s][i] = 1'b0;
       u_acc_cyc[s][i] = cyc;
       u_need[s][i] = unpack_count[q.cb] + 1;
       u_epoch[s][i] = conf_epoch[q.cb];
@@ -943,7 +952,7 @@ module pku_tb;
       tag_seq[q.tag % 4096] = u_acc[s];
       rd_next[q.cb] = next_slot(rd_next[q.cb], cb_depth(q.cb));
       u_acc[s]++;
-      if (u_acc[s] - u_done[s] >= RING)
+      if (u_acc[s] - u_oldest[s] >= RING)
         bench_bug("too many unpack operations outstanding");
     end else begin
       i = p_acc % RING;
@@ -1126,19 +1135,25 @@ module pku_tb;
     if (event_log_on)
       event_log.push_back(4 * kind + cb);
     if (kind < 2) begin
-      if (u_done[kind] >= u_acc[kind]) begin
-        fail($sformatf("ptr_out unpack %0d done on cb%0d with no operation outstanding", kind, cb));
+      // Find the oldest operation of the stream on the named buffer. Unpack events come in order on
+      // each buffer only, so one stream's events on two buffers may pass each other.
+      seq = u_oldest[kind];
+      while (seq < u_acc[kind] && (u_fin[kind][seq % RING] || u_cb[kind][seq % RING] != cb))
+        seq++;
+      if (seq >= u_acc[kind]) begin
+        fail($sformatf("ptr_out unpack %0d done on cb%0d with no operation of its stream outstanding there", kind, cb));
         return;
       end
-      seq = u_done[kind];
       i = seq % RING;
-      if (u_cb[kind][i] != cb)
-        fail($sformatf("ptr_out unpack %0d done names cb%0d, operation %0d was on cb%0d", kind, cb, seq, u_cb[kind][i]));
+
       // A tile is reported free only after every earlier tile of its buffer
       if (u_epoch[kind][i] == conf_epoch[u_cb[kind][i]])
         mark_done_in_order(kind, i, seq);
       unpack_snapshot(kind, seq);
       u_done_cyc[kind][i] = cyc;
+      u_fin[kind][i] = 1'b1;
+      while (u_oldest[kind] < u_acc[kind] && u_fin[kind][u_oldest[kind] % RING])
+        u_oldest[kind]++;
       u_done[kind]++;
       u_done_cb[kind][u_cb[kind][i]]++;
       unpack_done_count[u_cb[kind][i]]++;
@@ -1602,6 +1617,7 @@ module pku_tb;
       u_acc[s] = 0;
       u_rows[s] = 0;
       u_done[s] = 0;
+      u_oldest[s] = 0;
       u_sent[s] = 0;
       for (int cb = 0; cb < 4; cb++) begin
         u_done_cb[s][cb] = 0;
@@ -1985,7 +2001,7 @@ module pku_tb;
     s = tag_stream[tag % 4096];
     seq = tag_seq[tag % 4096];
     if (s < 2)
-      return u_done[s] > seq && u_rows[s] >= 32 * (seq + 1);
+      return (seq < u_oldest[s] || (seq < u_acc[s] && u_fin[s][seq % RING])) && u_rows[s] >= 32 * (seq + 1);
     return p_done > seq;
   endfunction
 
@@ -4224,6 +4240,108 @@ module pku_tb;
     expect_state(2, what);
   endtask
 
+  // A push that leaves the update queue in the cycle of its buffer's CBn_CONF clear
+  // Push U of cb0 waits for its write beat behind reads of cb1, and noc_out_ready rises k cycles
+  // after the ck_cfg edge that starts a write of CB0_CONF. Over the sweep U leaves the queue
+  // before, in and after the cycle of the clear. U was taken before cfg_req rose, so the clear
+  // removes it at every point, and push V, taken after cfg_ack, must count. At seeds 1 to 5 the
+  // window puts U from 6 cycles before the clear to 5 after it.
+  localparam int LEAVE_FIRST = 10;
+  localparam int LEAVE_POINTS = 12;
+
+  task automatic conf_count_leave_point(int k, output int offset);
+    /*verilator no_inline_task*/
+    string what;
+    int tag;
+    longint leave_before;
+    logic [31:0] state;
+    what = $sformatf("conf count, push leaving at the clear, release %0d", k);
+
+    // Start from an empty cb0, so that a point does not inherit the fault of the one before
+    reg_set(reg_conf(0), mir_conf[0]);
+
+    // Hold the write beat and U behind the reads
+    ready_mode[2] = 2;
+    for (int b = 0; b < 5; b++)
+      void'(noc_enqueue(1'b0, 1, 1, b, '0, 1'b0, 1'b0, 0, -1));
+    tag = noc_enqueue(1'b1, 0, 0, 0, rand_beat(), 1'b1, 1'b0, 0, -1);
+    wait_noc_accepted(tag, 200, what);
+    tag = upd_enqueue(0, 1'b0, 1, 0);
+    wait_upd_accepted(tag, 200, what);
+    leave_before = probe_leave_count[0];
+
+    // Check that U still waits
+    core_steps(40);
+    reg_read(reg_state(0), state);
+    if (state[5:0] != 6'd0)
+      fail($sformatf("%s: the push was applied before the write (CB0_STATE %h), so the point tests nothing", what, state));
+
+    // Write CB0_CONF with its own value and release the read data
+    cfg_edge();
+    fork
+      begin
+        rng_use(0);
+        reg_set(reg_conf(0), mir_conf[0]);
+      end
+      begin
+        rng_use(13);
+        core_steps(k);
+        ready_mode[2] = 0;
+      end
+    join
+    rng_use(0);
+    wait_quiet(2000, what);
+    core_steps(20);
+    offset = int'(probe_leave_count[0] - probe_clear_count[0]);
+    if (probe_built && probe_leave_count[0] == leave_before)
+      bench_bug($sformatf("%s: the probe saw no update of cb0 leave the queue", what));
+
+    // V counts whatever U did
+    push_tiles(0, 1);
+    core_steps(8);
+    expect_state(0, {what, ", push V after the write"});
+    if (probe_built && offset < 0)
+      note($sformatf("%s: U left the queue %0d cycles before the clear (probe)", what, -offset));
+    else if (probe_built && offset == 0)
+      note($sformatf("%s: U left the queue in the cycle of the clear (probe)", what));
+    else if (probe_built)
+      note($sformatf("%s: U left the queue %0d cycles after the clear (probe)", what, offset));
+  endtask
+
+  task automatic conf_count_leave_case();
+    /*verilator no_inline_task*/
+    int offset;
+    int early;
+    int exact;
+    int late;
+    int failed;
+    int errors_before;
+    error_limit = MAX_ERRORS + 2 * LEAVE_POINTS;
+    write_tile(1, 1, 0);
+    early = 0;
+    exact = 0;
+    late = 0;
+    failed = 0;
+    for (int k = LEAVE_FIRST; k < LEAVE_FIRST + LEAVE_POINTS; k++) begin
+      errors_before = errors;
+      conf_count_leave_point(k, offset);
+      if (errors != errors_before)
+        failed++;
+      if (offset < 0)
+        early++;
+      else if (offset == 0)
+        exact++;
+      else
+        late++;
+    end
+    note($sformatf("conf count, push leaving at the clear: %0d points, %0d failed", LEAVE_POINTS, failed));
+    if (probe_built)
+      note($sformatf("conf count, push leaving at the clear: U left before the clear at %0d points, in its cycle at %0d, after it at %0d (probe)",
+                     early, exact, late));
+    else
+      note("conf count, push leaving at the clear: no update probe built in, so the points are not placed against the clear");
+  endtask
+
   task automatic test_conf_count();
     /*verilator no_inline_task*/
     read_id();
@@ -4234,6 +4352,7 @@ module pku_tb;
     conf_count_case(5);
     conf_count_case(8);
     conf_count_pop_case();
+    conf_count_leave_case();
     expect_all_states("conf count end");
   endtask
 
@@ -4605,12 +4724,90 @@ module pku_tb;
     expect_all_states(what);
   endtask
 
+  // Rows taken and event seen of an accepted operation
+  function automatic string op_progress(int tag);
+    /*verilator no_inline_task*/
+    int s;
+    int seq;
+    int rows;
+    bit done;
+    if (op_acc_tag < tag)
+      return "not taken";
+    s = tag_stream[tag % 4096];
+    seq = tag_seq[tag % 4096];
+    if (s < 2) begin
+      rows = u_rows[s] - 32 * seq;
+      done = seq < u_oldest[s] || u_fin[s][seq % RING];
+    end else begin
+      rows = p_rows - 32 * seq;
+      done = p_done > seq;
+    end
+    rows = (rows < 0) ? 0 : (rows > 32) ? 32 : rows;
+    if (done)
+      return $sformatf("%0d rows, event seen", rows);
+    return $sformatf("%0d rows, no event", rows);
+  endfunction
+
+  // A ninth unpack to A that must issue while eight issued ones wait for their events
+  // Bw waits for the tile that P' packs into cb1, and b0 waits behind Bw. The events of a1 to a8
+  // wait for b0, since unpacks of cb0 are done in acceptance order. Only A9's event frees cb2 for
+  // P, and P' follows P in the pack stream.
+  task automatic op_streams_ninth();
+    /*verilator no_inline_task*/
+    int tags [$];
+    string names [$];
+    bit ok;
+    string what;
+    what = "op_streams d, a ninth unpack to A behind eight that wait for their events";
+    note(what);
+    core_restart(0);
+    set_buffer(0, 0, 1'b0, 16, 16, 0);
+    set_buffer(1, 1, 1'b0, 4, 10, 256);
+    set_buffer(2, 4, 1'b0, 1, 10, 300);
+    for (int t = 0; t < 9; t++)
+      write_tile(0, t, 0);
+    write_tile(2, 0, 0);
+    push_tiles(0, 9);
+    push_tiles(2, 1);
+
+    // Offer the operations in the order of the case, with the rows of both packs
+    tags.push_back(op_enqueue(1, 1, 1'b0, 0));
+    names.push_back("Bw (B, cb1)");
+    tags.push_back(op_enqueue(1, 0, 1'b0, 0));
+    names.push_back("b0 (B, cb0)");
+    for (int k = 1; k <= 8; k++) begin
+      tags.push_back(op_enqueue(0, 0, 1'b0, 0));
+      names.push_back($sformatf("a%0d (A, cb0)", k));
+    end
+    tags.push_back(pack_enqueue(2, 0, 0));
+    names.push_back("P (pack, cb2)");
+    tags.push_back(pack_enqueue(1, 0, 0));
+    names.push_back("P' (pack, cb1)");
+    tags.push_back(op_enqueue(0, 2, 1'b0, 0));
+    names.push_back("A9 (A, cb2)");
+    streams_wait(tags, 3000, what, ok);
+    if (!ok) begin
+      foreach (tags[k])
+        if (!op_finished(tags[k]))
+          note($sformatf("%s: %s not finished, %s", what, names[k], op_progress(tags[k])));
+      return;
+    end
+    note($sformatf("%s: all thirteen operations done, A9's event at cycle %0d and a1's at %0d", what,
+                   u_done_cyc[0][tag_seq[tags[12] % 4096] % RING], u_done_cyc[0][tag_seq[tags[2] % 4096] % RING]));
+
+    // P's tile is the one left in cb2
+    read_tile(2, 0);
+    core_steps(4);
+    expect_all_states(what);
+  endtask
+
   task automatic test_op_streams();
     /*verilator no_inline_task*/
     read_id();
     op_streams_hang();
     op_streams_held();
     op_streams_rate();
+    op_streams_ninth();
   endtask
 
   // Random mix
