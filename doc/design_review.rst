@@ -447,15 +447,21 @@ section "Registers" of the interface page were found to carry.
      - Severity
      - Fix
      - Covered by
-   * - D1. With rings of eight, eight issued unpacks of operand A on cb0
-       that wait for an earlier unpack of B (itself waiting for a pack into
-       cb1) fill A's ring. A ninth unpack of A on cb2, whose event alone
-       gives the first pack room, never issues, and nothing moves.
+   * - D1. Eight unpacks of operand A on cb0 wait for an earlier unpack of
+       B on cb0, which waits behind an unpack of B on cb1 for a tile that a
+       pack writes into cb1. That pack waits behind a pack into cb2 for room
+       that only a ninth unpack of A, on cb2, frees. With rings of eight the
+       ninth never issues. With rings of nine it is read, but an operand's
+       unpacks are done in their order, so it is done only after the eight,
+       and nothing moves either way.
      - high
-     - Each stream's ring holds nine, as many operations as the stream can
-       hold.
-     - ``op_streams`` case d, which hangs on the RTL with rings of eight
-       (``make directed-cases``)
+     - The interface gives the operand order of completion, which it left
+       out, and states that these orders and the credits must not form a
+       cycle. The rings keep eight places. A completion out of operand
+       order would need the rings replaced by a pool that frees any entry.
+     - ``op_streams`` case d runs the same operations with the unpack of A
+       on cb2 first, and completes. In the order of the failing case it
+       hangs with rings of eight and of nine (run directed-23).
    * - D2. The specification and the microarchitecture said that a waiting
        operation never holds back another stream, which is false once a
        stream holds nine.
@@ -469,9 +475,9 @@ section "Registers" of the interface page were found to carry.
        unpack, although an unpack can issue ahead of an earlier one of the
        other operand.
      - medium
-     - Completion follows the order of acceptance, and the table gives an
-       issued unpack its slot by the unpacks accepted before it and not yet
-       issued.
+     - Completion follows the order of acceptance on the buffer, and the
+       table gives an issued unpack its slot by the unpacks accepted before
+       it and not yet issued.
      - bench runs ``ordering`` and ``random`` (the bench's buffer model)
    * - D4. The stale rule did not say whether an update that leaves the
        queue in the cycle of the clear counts. Counted as stale, it would

@@ -167,10 +167,21 @@ Write of ``CBn_CONF``                         occupancy, read slot and write slo
 ============================================  =================================
 
 An unpack operation is done once its last word has been read from its bank
-(or, transposed, from staging) and every unpack accepted before it on the same
-buffer is done. Unpack events on one buffer therefore come in slot order,
-whatever their operand, and each one frees the oldest tile still being read.
-A pack operation is done once its last word is in its bank.
+(or, transposed, from staging), every earlier operation of its operand is
+done, and every unpack accepted before it on the same buffer is done. Unpack
+events on one buffer therefore come in slot order, whatever their operand,
+and each one frees the oldest tile still being read. The events of one
+operand come in the order of its operations. A pack operation is done once
+its last word is in its bank, and pack events come in the order of the pack
+operations.
+
+These orders and the credits must not form a cycle, or the operations in it
+are never done. For example, an unpack to A on cb0 waits for an unpack to B
+on cb0 accepted before it, which waits behind an earlier unpack to B on cb1,
+which waits for the tile that a pack writes into cb1. If that pack waits,
+directly or behind another pack, for room that only a later unpack to A
+frees, none of them is ever done, because the later unpack to A is done only
+after the earlier one.
 
 An unpack event can come before the tile's last rows are taken at the operand
 port. The table gives the most rows of the tile, the last row included, that

@@ -402,7 +402,7 @@ page allows, with one transposed operation per staging slot. While its
 operand reads plain tiles a transposed tile gets four block steps in each of
 its operand's halves, so it needs two to three tiles of lead, which the
 fourth operation gives. An operation leaves these counts with its own last
-read, and stays in its stream's nine-entry ring until it completes. The
+read, and stays in its stream's eight-entry ring until it completes. The
 command unit numbers the unpack operations of one buffer in their order of
 arrival, whichever operand they belong to, because they share the buffer's
 read slot. An operation issues when the occupancy covers its distance from

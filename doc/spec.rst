@@ -426,9 +426,8 @@ buffer. The command unit numbers the unpack operations of a buffer as they
 arrive and gives each its tile from that number when it issues, so an
 operation does not wait for an earlier one of the other operand, and two
 operands that share a buffer keep their lead. An issued operation stays in
-its stream's ring until it is done. The ring holds nine, as many as the
-stream, because an operation that found it full of issued ones that wait for
-a later operation could never issue. Each stream holds up to nine
+its stream's ring of eight until it is done, and a stream's operations are
+done in their order. Each stream holds up to nine
 operations from acceptance until they are done, waiting for credit or issued,
 and ``ptr_in_op_ready`` is low only while a stream holds nine, so a master
 that keeps eight outstanding on each stream never waits at the port. The
@@ -544,18 +543,21 @@ Die area goal (um2)       9,906                138,200
 
 Most of the top's flops sit in three units. The math engine port unit holds
 6,174 (the 1,024-bit pack row register, and a skid FIFO as deep as the ready
-loop on each 512-bit operand stream). The NoC unit holds 2,753 (port
-registers, beat scatter to the slices and gather from them, and the
-``noc_out_`` skid FIFO). The rotator holds 2,053 (eight 128-bit lanes
+loop on each 512-bit operand stream). The NoC unit holds 2,786 (port
+registers, the request FIFO with each request's buffer setting, beat scatter
+to the slices and gather from them, and the ``noc_out_`` skid FIFO), and the
+command unit 1,100. The rotator holds 2,053 (eight 128-bit lanes
 registered in and out). These counts are taken from the synthesized top
 netlist by flop name.
 
 Spare cells
 -----------
 
-From release 2.2 the base layers of both levels (every layer below M1) are
-frozen, so a later fix is made in metal alone. It connects spare cells that
-every layout carries. The spare cells stand in groups. A group is a small
+Both levels carry spare cells, so that a later fix can be made in metal alone
+on frozen base layers (every layer below M1), by connecting spare cells that
+the layout already holds. The slice's base layers are those of release 2.2.
+The top was laid out again in release 2.3, because its fixes add 324
+registers against 56 spare flops (section "RTL freeze"). The spare cells stand in groups. A group is a small
 block of cells placed together, with a tie cell of its own that drives every
 spare input of the group low.
 
@@ -591,7 +593,8 @@ buffers, 16 registers, and rebuilt the occupancy update around them. In
 metal, such a count needs two flops and about six gates a buffer. The eight
 top groups at the command unit and the credit and pointer logic hold 16
 flops, 144 logic gates and 64 inverters and buffers, which covers a fix of
-that size with simpler logic.
+that size with simpler logic. The fixes of release 2.3 were larger than
+that, and the top was laid out again.
 The fixes of the lanes so far changed one condition of a lane, a gate or two
 and at most one flop, so each lane's control has a group of its own.
 
@@ -770,11 +773,22 @@ two registers, for which the sequencer reads scale word 4 only once its fill
 buffer is free (runs area-2 to area-5). The design review of this change is
 in the review table.
 
-Release 2.2 keeps the RTL of release 2.1. Its layouts carry the spare
-cells of the section "Spare cells", and their base layers are frozen from
-this release on. The fault that run conf-count-1 found in the command unit
-(section "Credits and ordering") is therefore left for a change in metal in
-a later release, and ``signoff/pending`` lists it.
+Release 2.2 keeps the RTL of release 2.1, and its layouts carry the spare
+cells of the section "Spare cells".
+
+Release 2.3 changes the top's RTL to mend four functional faults of the
+command and NoC units. Stale pointer updates are counted per buffer (section
+"Credits and ordering"), no operation issues in the cycle of a ``CBn_CONF``
+clear, NoC requests keep their buffer's setting from their acceptance, and
+each operation stream holds nine operations with a ready that a waiting
+stream cannot hold back (section "Rotation"). The fixes add 324 registers to
+the top (13,131 flops against 12,807, and 7,413.0 um2 of synthesized cells
+against 7,209.2 um2), far more than its 56 spare flops, so the top is laid
+out again with the same floorplan and flow and a new placement of its spare
+cells. The slice's RTL changes only in an assertion guard that synthesis
+removes, so its synthesized netlist is byte for byte that of release 2.2, and
+so are its layout and its frozen base layers. The design review of this
+change is in the review table.
 
 Release
 -------

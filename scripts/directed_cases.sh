@@ -9,8 +9,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # Bad RTL, run that must fail on it, and the error that the failure must show
-cases="unpack_ring_eight|op_streams|op_streams d, a ninth unpack
-stale_counts_leaving|conf_count|push V after the write"
+cases="stale_counts_leaving|conf_count|push V after the write"
 
 # Run one test at seed 1 on an RTL folder and compare with the expected result
 status=0

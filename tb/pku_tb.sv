@@ -4748,17 +4748,19 @@ module pku_tb;
     return $sformatf("%0d rows, no event", rows);
   endfunction
 
-  // A ninth unpack to A that must issue while eight issued ones wait for their events
+  // Nine unpacks to A ahead of the packs that the other operand waits for
   // Bw waits for the tile that P' packs into cb1, and b0 waits behind Bw. The events of a1 to a8
   // wait for b0, since unpacks of cb0 are done in acceptance order. Only A9's event frees cb2 for
-  // P, and P' follows P in the pack stream.
+  // P, and P' follows P in the pack stream. A9 is A's first operation, because an operand's
+  // unpacks are done in their order, and behind a1 it would close a cycle that never completes.
+  // A holds nine once a8 is taken, so the packs get in only after A9's event.
   task automatic op_streams_ninth();
     /*verilator no_inline_task*/
     int tags [$];
     string names [$];
     bit ok;
     string what;
-    what = "op_streams d, a ninth unpack to A behind eight that wait for their events";
+    what = "op_streams d, nine unpacks to A ahead of the packs that B waits for";
     note(what);
     core_restart(0);
     set_buffer(0, 0, 1'b0, 16, 16, 0);
@@ -4775,6 +4777,8 @@ module pku_tb;
     names.push_back("Bw (B, cb1)");
     tags.push_back(op_enqueue(1, 0, 1'b0, 0));
     names.push_back("b0 (B, cb0)");
+    tags.push_back(op_enqueue(0, 2, 1'b0, 0));
+    names.push_back("A9 (A, cb2)");
     for (int k = 1; k <= 8; k++) begin
       tags.push_back(op_enqueue(0, 0, 1'b0, 0));
       names.push_back($sformatf("a%0d (A, cb0)", k));
@@ -4783,8 +4787,6 @@ module pku_tb;
     names.push_back("P (pack, cb2)");
     tags.push_back(pack_enqueue(1, 0, 0));
     names.push_back("P' (pack, cb1)");
-    tags.push_back(op_enqueue(0, 2, 1'b0, 0));
-    names.push_back("A9 (A, cb2)");
     streams_wait(tags, 3000, what, ok);
     if (!ok) begin
       foreach (tags[k])
@@ -4793,7 +4795,7 @@ module pku_tb;
       return;
     end
     note($sformatf("%s: all thirteen operations done, A9's event at cycle %0d and a1's at %0d", what,
-                   u_done_cyc[0][tag_seq[tags[12] % 4096] % RING], u_done_cyc[0][tag_seq[tags[2] % 4096] % RING]));
+                   u_done_cyc[0][tag_seq[tags[2] % 4096] % RING], u_done_cyc[0][tag_seq[tags[3] % 4096] % RING]));
 
     // P's tile is the one left in cb2
     read_tile(2, 0);
