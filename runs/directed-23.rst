@@ -113,22 +113,42 @@ operations. A master that offers A, B and pack in turn kept release 2.2 at
 Cases of the design review of release 2.3
 -----------------------------------------
 
-Commit f66ca37 gives each unpack stream's ring of issued operations nine
-places. Two more cases check the rules that the ring and the stale-update
-counts serve. ``make directed-cases`` runs each case's run on a copy of the
-RTL with its patch from ``tests/cases`` and expects a failure there, and runs
-it again on ``rtl/`` and expects a pass.
+Two more cases check the rules that the design review of release 2.3 (cases
+D1 and D4 of the review table) turned on. ``make directed-cases`` runs the
+clear case's run on a copy of the RTL with its patch from ``tests/cases`` and
+expects a failure there, and runs it again on ``rtl/`` and expects a pass.
 
 Case d of ``op_streams`` sets ``cb0`` to BF16 with depth 16 and nine tiles
 pushed, ``cb1`` to FP8 E4M3 with depth 4 and stride 10, empty, and ``cb2`` to
-MXFP8 with depth 1 and stride 10, holding one tile. It offers Bw (B, ``cb1``),
-b0 (B, ``cb0``), a1 to a8 (A, ``cb0``), P (pack, ``cb2``), P' (pack, ``cb1``)
-and A9 (A, ``cb2``) in that order, with the rows of both packs. No other
-unpack uses ``cb2``, so A9 is done once its last word is read. Its event frees
-``cb2`` for P, P' then fills ``cb1`` for Bw, and b0 releases the events of a1
-to a8. The case checks every event and row, reads P's tile back and fails
-after 3000 cycles. The bad RTL (``unpack_ring_eight.patch``) has the ring of
-eight of main commit 1660b3f.
+MXFP8 with depth 1 and stride 10, holding one tile. With the rows of both
+packs, it first offered Bw (B, ``cb1``), b0 (B, ``cb0``), a1 to a8 (A,
+``cb0``), P (pack, ``cb2``), P' (pack, ``cb1``) and A9 (A, ``cb2``), in that
+order. A9's event frees ``cb2`` for P, P' then fills ``cb1`` for Bw, and b0
+releases the events of a1 to a8. On the RTL of commit f66ca37, whose rings
+held nine, and on its copy with rings of eight (the RTL of c838574), the
+case hangs (testbench of commit e1f7b0f)::
+
+    ERROR [9390] op_streams d, a ninth unpack to A behind eight that wait for their events: timed out after 3000 cycles,
+      ptr_in_op_ready low for the last 0 with no operation offered (taken A 9 of 9, B 2 of 2, pack 2 of 2; done A 0, B 0, pack 0)
+    [9390] op_streams d, ...: A9 (A, cb2) not finished, 32 rows, no event
+
+With rings of eight A9 shows 0 rows. The command unit completes each
+operand's unpacks in their order, which every release has done and which the
+interface page left out. A9's event therefore waits for a1, a1 waits for b0,
+b0 waits behind Bw, and Bw waits for P', which follows P, which waits for
+A9. A trial copy of the command unit that frees any read operation whose
+buffer order allows passed this order, with A9's event at cycle 6690 and
+a1's at 6867, but its rings retire in order, so an operand's done
+operations would still fill them behind an older one. It was not kept. The
+interface page now gives the operand order and forbids such a cycle, and the
+rings keep eight places.
+
+Case d now offers A9 first: Bw, b0, A9, a1 to a8, P and P'. A holds nine
+once a8 is taken, so P and P' get in after A9's event. On the RTL of commit
+c838574 (``make directed``, testbench of commit a0fec77)::
+
+    [6696] op_streams d, nine unpacks to A ahead of the packs that B waits for: all thirteen operations done,
+      A9's event at cycle 6434 and a1's at 6579
 
 The new case of ``conf_count`` holds a push U of ``cb0`` for its write beat
 behind five reads of ``cb1`` with ``noc_out_ready`` low, writes ``CB0_CONF``
@@ -139,50 +159,31 @@ removes U and V comes after the write. No port shows the cycle of the clear,
 so a probe bound into the command unit (``tb/pku_update_probe.sv``, built by
 ``make conf-count``) places each point for the report. It decides no result.
 The bad RTL (``stale_counts_leaving.patch``) counts an update that leaves the
-queue in the clear cycle as stale.
-
-The scoreboard took each unpack event as the oldest operation of its
-stream, which the interface page does not require. It now takes the oldest
-operation of the stream on the buffer that the event names, and the 22 seed
-cases still pass.
-
-In run directed-23 (``make directed-cases``, testbench of commit e1f7b0f),
-the case d lines on the RTL of f66ca37 are::
-
-    ERROR [9390] op_streams d, a ninth unpack to A behind eight that wait for their events: timed out after 3000 cycles,
-      ptr_in_op_ready low for the last 0 with no operation offered (taken A 9 of 9, B 2 of 2, pack 2 of 2; done A 0, B 0, pack 0)
-    [9390] op_streams d, ...: a8 (A, cb0) not finished, 32 rows, no event
-    [9390] op_streams d, ...: A9 (A, cb2) not finished, 32 rows, no event
-
-With the ring of eight the time-out is the same, but A9 shows 0 rows. The
-clear case on the bad RTL reads::
+queue in the clear cycle as stale. On it (``make directed-cases``, commit
+a0fec77)::
 
     ERROR [9818] conf count, push leaving at the clear, release 16, push V after the write CB0_STATE: register 0x18 expected 00000001, seen 00000000
     [12368] conf count, push leaving at the clear: 12 points, 1 failed
     [12368] conf count, push leaving at the clear: U left before the clear at 6 points, in its cycle at 1, after it at 5 (probe)
 
-=====================  ==========================================  =====================================
-Case                   RTL of commit f66ca37                       Bad RTL
-=====================  ==========================================  =====================================
-``op_streams`` d       fail, hangs with A9 read and no event       fail, hangs with A9 not issued
-``conf_count`` clear   pass, 12 of 12 points                       fail at release 16, the clear cycle
-=====================  ==========================================  =====================================
+On ``rtl/`` all 12 points pass.
 
-Case d fails on the current RTL, so ``make directed`` and ``make
-directed-cases`` fail. The command unit frees each operand's operations in
-the order of its ring, so A9's event waits for a1, which waits for b0 behind
-Bw, and nothing moves. The interface page makes an unpack wait only for the
-earlier unpacks on its own buffer. A trial copy of the command unit that
-frees any read operation whose buffer order allows passes case d, with A9's
-event at cycle 6690 and a1's at 6867 (``build/exp_event_order``). It only
-shows that the case can pass and is not kept. The fix belongs to the RTL.
+The scoreboard took each unpack event as the oldest operation of its
+stream. It now takes the oldest operation of the stream on the buffer that
+the event names, which also holds with the operand order, and the 22 seed
+cases still pass.
 
-The runs are in ``build/directed_cases``: ``unpack_ring_eight/run`` and
-``stale_counts_leaving/run`` on the bad copies, ``rtl_op_streams`` and
-``rtl_conf_count`` on ``rtl/``. ``make directed`` (``build/directed``) passes
-``conf_clear_issue`` and ``noc_config`` at seeds 1 and 2 and fails only
-``op_streams``, at case d, and ``make conf-count`` (``build/conf_count``)
-passes.
+=====================================  ==================================  =====================================
+Case                                   RTL of commit c838574               Bad RTL
+=====================================  ==================================  =====================================
+``op_streams`` d, A9 first             pass                                (none)
+``op_streams`` d, A9 last (dropped)    hangs, A9 not issued                hangs with rings of nine, A9 read
+``conf_count`` clear                   pass, 12 of 12 points               fail at release 16, the clear cycle
+=====================================  ==================================  =====================================
+
+The runs are in ``build/directed_cases`` (``stale_counts_leaving/run`` on the
+bad copy, ``rtl_conf_count`` on ``rtl/``) and ``build/directed``, where
+``conf_clear_issue``, ``noc_config`` and ``op_streams`` pass.
 
 Not checked
 -----------
@@ -194,6 +195,6 @@ take either order, so the interface page gives no sequence in which an
 unpack issues in the cycle of the clear. ``conf_clear_issue`` and
 ``noc_config`` ran at seeds 1 and 2, which move the ``ck_cfg`` phase and the
 bases, and ``conf_count`` and ``op_streams`` at seed 1 only. The two cases of
-release 2.3 did not run on release 2.2's RTL. The clear case was also run at
+the design review did not run on release 2.2's RTL. The clear case was also run at
 seeds 2 to 5, which move the ``ck_cfg`` phase (``build/conf_count_seeds``).
 Every point passes there, and release 16 stays the one in the clear cycle.

@@ -57,6 +57,8 @@ step seed-cases make seed-cases
 step seed-regression make seed-regression SEED_JOBS="$jobs"
 step scale-check-cases make scale-check-cases
 step conf-count make conf-count
+step directed make directed
+step directed-cases make directed-cases
 step scan-shift make scan-shift "$top_netlist"
 step reset-four-state make reset-four-state "$top_netlist"
 step equiv-slice-final make equiv-slice-final
