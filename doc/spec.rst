@@ -546,7 +546,7 @@ Most of the top's flops sit in three units. The math engine port unit holds
 loop on each 512-bit operand stream). The NoC unit holds 2,786 (port
 registers, the request FIFO with each request's buffer setting, beat scatter
 to the slices and gather from them, and the ``noc_out_`` skid FIFO), and the
-command unit 1,100. The rotator holds 2,053 (eight 128-bit lanes
+command unit 948. The rotator holds 2,053 (eight 128-bit lanes
 registered in and out). These counts are taken from the synthesized top
 netlist by flop name.
 
@@ -556,7 +556,7 @@ Spare cells
 Both levels carry spare cells, so that a later fix can be made in metal alone
 on frozen base layers (every layer below M1), by connecting spare cells that
 the layout already holds. The slice's base layers are those of release 2.2.
-The top was laid out again in release 2.3, because its fixes add 324
+The top was laid out again in release 2.3, because its fixes add 172
 registers against 56 spare flops (section "RTL freeze"). The spare cells stand in groups. A group is a small
 block of cells placed together, with a tie cell of its own that drives every
 spare input of the group low.
@@ -780,9 +780,9 @@ Release 2.3 changes the top's RTL to mend four functional faults of the
 command and NoC units. Stale pointer updates are counted per buffer (section
 "Credits and ordering"), no operation issues in the cycle of a ``CBn_CONF``
 clear, NoC requests keep their buffer's setting from their acceptance, and
-each operation stream holds nine operations with a ready that a waiting
-stream cannot hold back (section "Rotation"). The fixes add 324 registers to
-the top (13,131 flops against 12,807, and 7,413.0 um2 of synthesized cells
+each operation stream holds nine operations, so that one that waits for
+credit holds back no other stream (section "Rotation"). The fixes add 172 registers to
+the top (12,979 flops against 12,807, and 7,381.9 um2 of synthesized cells
 against 7,209.2 um2), far more than its 56 spare flops, so the top is laid
 out again with the same floorplan and flow and a new placement of its spare
 cells. The slice's RTL changes only in an assertion guard that synthesis
