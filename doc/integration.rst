@@ -601,8 +601,11 @@ cause.
 Metal-only changes
 ------------------
 
-From release 2.2 both levels carry planned spare cells, and their base
-layers are frozen, so every later fix changes metal only. Each spare group
+Both levels carry planned spare cells, so that a later fix can change metal
+only on frozen base layers. The slice's base layers are those of release
+2.2. Release 2.3 laid the top out again, because its fixes needed more
+registers than the top's spare flops, so the top's base layers are those of
+release 2.3. Each spare group
 ``NN`` holds cells named ``spare_gNN_ROLEk`` (roles flop, nand, nor,
 aoi22\_, oai22\_, mux, inv, buf and tiehi, and at the top also aoi21\_,
 oai21\_, invx4\_ and bufx8\_) and one TIELO cell ``spare_gNN_tie``, whose net
