@@ -148,3 +148,7 @@ Records
 - ``directed-23.rst``: directed runs of stale pointer updates, a pack issued
   in the cycle of a ``CBn_CONF`` clear, NoC requests across a register write
   and the operation streams, failing on release 2.2 and passing on the mend
+- ``layout-23.rst``: the top laid out again for release 2.3's registers, the
+  slice kept as in release 2.2, and the assertion guard that a random start
+  state broke
+- ``closing-9.rst``: the closing run of release 2.3 from a clean checkout
