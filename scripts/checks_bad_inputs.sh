@@ -67,7 +67,9 @@ run_case correlation_wires_missing_spef fail correlation-wires "could not read i
     CHECK_SLICE_SPEF="$inputs/missing.spef"
 run_case correlation_wires_loose_limits pass correlation-wires "correlation_wires: PASS" \
     CORRELATION_MEDIAN_PCT=100 CORRELATION_P95_PCT=1000
-run_case correlation_slack_tight_limit fail correlation-slack "from the prediction" CORRELATION_SLACK_PS=5
+# Keep the tight limit below both levels' slack figures (slice 2.1 ps, top 4.6 ps in closing-9), or
+# the case passes on a good layout
+run_case correlation_slack_tight_limit fail correlation-slack "from the prediction" CORRELATION_SLACK_PS=1
 run_case correlation_slack_no_margins fail correlation-slack "no clock_tree margin" CHECK_MARGINS_DIR="$inputs"
 
 echo "bad inputs: $passed passed, $failed failed"
