@@ -6,6 +6,21 @@ source flow/common/spares.tcl
 source flow/common/eco.tcl
 source flow/common/pins.tcl
 
+# List the pins over their slew limit in any scene
+proc slew_violators {path} {
+  report_check_types -max_slew -violators > $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    if {[lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 set sdc_mode $setup_mode
 set ::clock_tree_built 1
 open_stage route $repair_corners
@@ -23,11 +38,13 @@ read_constraints $::env(SDC)
 report_stage_hold eco_start
 set start_hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 set hold_slack $start_hold
+set start_slew [slew_violators $level_dir/reports/eco_start.slew.rpt]
+puts "eco: [llength $start_slew] pins over their slew limit on the routed layout"
 
 # Leave the routed database as it is when nothing misses. Hold counts as met only above the ECO's
 # own margin, because sign-off reads port hold paths up to 3 ps tighter than this timer (top-signoff-3).
 set eco_hold_margin 5
-if {$start_setup >= 0 && $start_hold >= $eco_hold_margin} {
+if {$start_setup >= 0 && $start_hold >= $eco_hold_margin && [llength $start_slew] == 0} {
   puts "eco: nothing to repair"
   report_utilization eco
   check_spares $spare_group $spare_tie $spare_groups final
@@ -58,6 +75,26 @@ if {$hold_slack < $eco_hold_margin} {
   set hold_cells [read_list $tech_dir/hold_cells.txt]
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# Buffer each wire that breaks a slew limit halfway between its driver and the load. Design repair
+# is not used for it, for the reason given below.
+set slew_buffer BUFx4_ASAP7_75t_R
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach name $start_slew {
+  set load [get_pins $name]
+  set net [get_nets -of_objects $load]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "eco: $name has no single driver, so its slew is left to sign-off"
+    continue
+  }
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+  lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] load_x load_y
+  set x [expr {($driver_x + $load_x) / 2.0 / $units}]
+  set y [expr {($driver_y + $load_y) / 2.0 / $units}]
+  set buffer [insert_buffer -buffer_cell $slew_buffer -net [get_full_name $net] -load_pins $name -location [list $x $y]]
+  puts [format "eco: buffer %s at (%.1f, %.1f) um for the slew at %s" [$buffer getName] $x $y $name]
 }
 
 # Bar the delay cells again and legalize. Design repair is left out, because on extracted wires it
@@ -97,12 +134,16 @@ foreach scene $repair_corners {
   report_checks -path_delay max -scenes $scene -format slack_only >> $level_dir/reports/eco.timing.rpt
 }
 
-# Keep the routed layout where the repair lost setup slack and no end missed hold. The repair works
-# on the exponent loop, which this timer reads some 70 ps slower than sign-off does, because it
-# takes the slices' setup arcs 80 ps more pessimistic than their models give them, and the
-# rerouted nets can cost more than the repair gained.
+# Count the slew misses of the repaired layout
+set final_slew [slew_violators $level_dir/reports/eco_final.slew.rpt]
+puts "eco: [llength $final_slew] pins over their slew limit on the repaired layout"
+
+# Keep the routed layout where the repair lost setup slack, no end missed hold and no pin broke its
+# slew limit. The repair works on the exponent loop, which this timer reads some 70 ps slower than
+# sign-off does, because it takes the slices' setup arcs 80 ps more pessimistic than their models
+# give them, and the rerouted nets can cost more than the repair gained.
 set final_setup [expr {1e12 * [sta::worst_slack_cmd max]}]
-if {$final_setup < $start_setup && $start_hold >= $eco_hold_margin} {
+if {$final_setup < $start_setup && $start_hold >= $eco_hold_margin && [llength $start_slew] == 0} {
   foreach suffix {odb def v spef} {
     file copy -force $level_dir/route.$suffix $level_dir/final.$suffix
   }
