@@ -355,7 +355,10 @@ before the cells are legalized. The top's ECO repairs hold only below 5 ps.
 Sign-off read a port hold path 3 ps tighter than the flow's timer
 (top-signoff-3), and the full 10 ps would pad some 2,000 ends that routing
 left a few picoseconds short, after which the router could not clear the
-rerouted nets.
+rerouted nets. The top's ECO stage also puts a buffer halfway along every
+wire whose load is over its slew limit on the routed layout, because design
+repair on extracted wires would buffer some 4,000 nets over the slices. It
+keeps the routed layout unchanged only when no such pin exists.
 
 Derivation of the margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -56,6 +56,12 @@ of the command unit or the NoC request FIFO is among them. The ECO stage
 repaired hold on 1,967 nets and ended at +11.1 ps of setup and +9.7 ps of
 hold. The sign-off figures of the released layout are in run closing-9.
 
+Closing run closing-9 then found one pin of this layout over its slew limit
+(``rebuffer30779/A``, 344.8 ps at SS against 320 ps), which the ECO stage had
+reported but not repaired. From commit 1859b9d the stage buffers such wires,
+and the released layout carries one more buffer (``buf41270``), with setup
+at +10.8 ps and hold at +9.7 ps on the flow's timer.
+
 The first sign-off run of the layout of 1660b3f (``signoff run``, own output
 folder) failed its gate simulation at start state seed2 on the synthesized
 top: the slice's scale-half assertion fired in cycle 3, before any reset,
