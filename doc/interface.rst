@@ -284,11 +284,11 @@ input. A master that keeps at most eight operations of each stream between
 their transfer and their event on ``ptr_out`` therefore never finds it low,
 and no stream waits for another at the port. A master that brings a stream to
 nine must not need a later operation for one of the nine to be done, because
-no operation is taken until then. Each operand can have four
-operations in flight, at most two of them transposed, and pack can have two. An unpack operation
-counts against these until its own last word has been read, even while its
-event waits for an earlier operation of the other operand on the same
-buffer.
+no operation is taken until then. Each operand can have four operations in
+flight, at most two of them transposed, and pack can have two. An unpack
+operation counts against these until its own last word has been read, even
+while its event waits for an earlier operation of the other operand on the
+same buffer.
 
 The block counts its cycles in superframes of 32 from the release of
 ``rst_core_n``. The first row of a tile on ``me_srca_`` leaves the block's
