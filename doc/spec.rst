@@ -793,6 +793,17 @@ change is in the review table.
 Release
 -------
 
+Release 2.3 of Lucca-PKU is the commit that records run closing-10. It
+mends four functional faults of the top's RTL (section "RTL freeze") and the
+top's ECO stage, whose fallback to the routed layout kept the parasitics of
+the discarded repair and which now buffers wires over their slew limit. The top is laid out
+again, and the slice keeps the layout and base layers of release 2.2. Its
+RTL, constraints, flow, testbench and sign-off configurations are those of
+commit a650f3b, which run closing-10 signed off at both levels from a clean
+checkout with an empty build folder, and the release commit adds that run's
+record and the documents. The README gives each level's verdict and what
+stays open.
+
 Release 2.2 of Lucca-PKU is commit acc4e9a. Its RTL is that of release
 2.1, and its layouts carry the spare cells of the section "Spare cells".
 Its RTL, constraints, flow, testbench and sign-off configurations are those

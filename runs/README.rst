@@ -151,4 +151,8 @@ Records
 - ``layout-23.rst``: the top laid out again for release 2.3's registers, the
   slice kept as in release 2.2, and the assertion guard that a random start
   state broke
-- ``closing-9.rst``: the closing run of release 2.3 from a clean checkout
+- ``closing-9.rst``: the first closing run of release 2.3, and the slew miss
+  and the bad-input case that it found
+- ``closing-10.rst``: the closing run of release 2.3 from a clean checkout,
+  both levels signed off and every own check passing but the wire-delay
+  correlation

@@ -87,3 +87,9 @@ spares-1,2026-12-25,96ab09b,pku_slice,"spare cells, to final (flow timer), then 
 spares-1,2026-12-25,96ab09b,pku_top,"spare cells: stacked, none and ring builds to final (flow timer)",+5.3 (ring; stacked -18.0),,+9.3,0,,,"global routes -68.5 ps stacked, -15.6 without spares, -32.0 on the ring; 28 groups, 840 cells, 80.8 um2"
 closing-8,2026-12-26,45df1f5,pku_slice,"release 2.2, whole sign-off from a clean checkout (record, then release)",+6.5 (func SS outputs; shift +5774.1),0,+11.2 (FF; SS +25.9),0,0 (drc pass),2389.4 (standard cells),"SIGNOFF PASS: 28 passed; release run SIGNOFF PASS, 29 passed, record 30 of 30; sizing 53.94% with spare cells; mutants 30 of 30 and 18 of 20"
 closing-8,2026-12-26,45df1f5,pku_top,"release 2.2, whole sign-off from a clean checkout (record, then release)",+8.2 (func SS; shift +280.9),0,+8.6 (FF; SS +19.5),0,0 (drc pass),10739.2 (standard cells),"SIGNOFF PASS: 29 passed; release run SIGNOFF PASS, 30 passed, record 32 of 32; slack figure +9.7 ps; mutants 27 of 30 and 17 of 20; make signoff 96.9 min at -j 8, failing conf-count and correlation"
+directed-23,2026-12-26,d39e3d0,pku_top,"directed runs of stale updates, a pack in the clear's cycle, NoC requests across a register write and the operation streams, on RTL only",,,,,,,"every new case fails on release 2.2's RTL and passes on 1660b3f; op_streams c pack 49.709 on 2.2, 32.000 mended; review cases: the clear case fails only on its bad copy, case d in the review's order hangs with rings of eight and nine, so it takes the legal order"
+layout-23,2026-12-26,1660b3f,pku_top,"top laid out again to final (flow timer), RTL of 1660b3f",+11.1 (flow; global routes -56.9),0,+9.7 (flow),0,,"7381.9 synthesized","12,979 flops (+172); 81,340 cells final; first sign-off run stopped at gatesim: the slice's assertion fired from start state seed2"
+layout-23,2026-12-26,f66ca37,pku_top,"top laid out to final (flow timer), rings of nine",+12.7 (flow; global routes -25.8),0,+9.4 (flow),0,,"7413.0 synthesized","13,131 flops; rings returned to eight in c838574, whose netlist and layout equal 1660b3f's"
+closing-9,2026-12-26,206dfce,both,"release 2.3 closing run from a clean checkout, stopped after the top's power check",,,,0,,,"slice SIGNOFF PASS 28 passed; top electrical fails on one pin (rebuffer30779/A 344.8 ps against 320 ps); bad-input case of the slack figure passes at 5 ps; seed regression 5,500 of 5,500; fixed in 1859b9d and 5bbe368"
+closing-10,2026-12-26,a650f3b,pku_slice,"release 2.3, whole sign-off from a clean checkout (record)",+6.5 (func SS outputs; shift +5774.1),0,+11.2 (FF; SS +25.9),0,0 (drc pass),2389.4 (standard cells),"SIGNOFF PASS: 28 passed; layout byte for byte release 2.2's; mutants 30 of 30 and 18 of 20"
+closing-10,2026-12-26,a650f3b,pku_top,"release 2.3, whole sign-off from a clean checkout (record)",+14.0 (func SS; shift +208.1),0,+8.1 (FF; SS +22.8),0,0 (drc pass),11160.2 (standard cells),"SIGNOFF PASS: 29 passed; slack figure -4.6 ps; mutants 27 of 30 and 17 of 20; make signoff 107.6 min at -j 8, failing only correlation"

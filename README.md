@@ -12,88 +12,103 @@ partition (`pku_slice`) placed eight times under a top level (`pku_top`), with
 
 ![Routed top level](doc/images/pku_top.png)
 
-The routed top of release 2.2 (418.2 x 330.5 um, drawn from closing run
-closing-8): two rows of four slices with their spine edges facing the
+The routed top of release 2.3 (418.2 x 330.5 um, drawn from closing run
+closing-10): two rows of four slices with their spine edges facing the
 horizontal spine, the NoC and register port on the west, the math engine
 port on the east, and the monitor keep-out in the southwest corner. The
 routed slice is in `doc/images/pku_slice.png`.
 
 ## Status
 
-This is **release 2.2**. Its RTL is that of release 2.1. Both levels now
-carry planned spare cells (section "Spare cells" of the specification), and
-their base layers are frozen from this release on: a later fix is a change
-in metal that connects spare cells, made by the scripted stage `make
-metal-eco-slice` or `make metal-eco-top` (integration notes, section
-"Metal-only changes"). A trial of that stage on a copy of the slice (a
-spare inverter pair inserted into a net with slack, run metal-eco-1)
-rerouted only the 4 changed nets, kept every layer below M1 equal to the
-base's (`make check-base-layers`), proved equal to the RTL and gave SIGNOFF
-PASS; it is not released. The stage has not been run on the top, which
-has no sign-off configuration for such a change yet. The testbench is no
-longer locked. Its stalls run
-configures its buffer before its last phase, its formats run writes NoC
-words in part, the seed regression binds a check of the MXFP4 scale
-registers (design review C1), and a new directed run drives the 2-bit count
-of `CBn_CONF` writes to its limit. That run found a functional fault of the
-RTL, which stays open for a change in metal in the next release (see
-below).
+This is **release 2.3**. It mends four functional faults of the top's RTL
+and one of the top's ECO stage:
 
-Release 2.2 is commit acc4e9a. Every figure below comes from the closing
-run closing-8, made from a clean checkout of commit 45df1f5 with an empty
-build folder (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`,
-96.9 minutes, then the release runs, as `runs/closing-8.rst`
-describes), unless the table names another run.
+- A pointer update queued behind a push that waits for its NoC beats is now
+  dropped after any number of writes of its buffer's `CBn_CONF`, pops
+  included. The 2-bit write count that wrapped every fourth write is
+  replaced by per-buffer counts of queued and stale updates.
+- No operation issues on a buffer in the cycle of its `CBn_CONF` clear, so a
+  pack released by that write takes slot 0 and leaves the write slot at 1.
+- Every NoC request keeps its buffer's base, stride, format and layout from
+  its acceptance, so a register write while it waits behind stalled reads
+  no longer moves it.
+- Each operation stream holds nine operations, waiting or issued, and
+  `ptr_in_op_ready` is low only while a stream holds nine. Unpacks waiting
+  for packs no longer hang the block, a stalled operand no longer stops the
+  other, and pack keeps 32 cycles a tile with eight unpacks on each operand
+  outstanding.
+- Where the top's ECO stage falls back to the routed layout, it now copies
+  that layout's parasitics too, and flat timing fails on parasitics of nets
+  that the netlist lacks.
+
+Each fault has a directed run that fails on release 2.2's RTL and passes on
+this one (`make conf-count`, `make directed`, run directed-23). The fixes add
+172 registers to the top, against its 56 spare flops, so the top was laid
+out again with the same floorplan, flow and spare-cell plan (run
+layout-23). The slice's synthesized netlist and layout are byte for byte
+those of release 2.2, so its frozen base layers are unchanged. The design
+review of the change (review table, "Review of the operation streams and
+update ordering") found a sequence that hangs the block through the order in
+which an operand's unpacks complete. The interface page now states that
+order and forbids a master to close such a cycle (see the open items). The first closing run, closing-9, found
+one top pin over its slew limit, which the ECO stage now buffers, and a
+bad-input case whose limit no longer lay below the figures.
+
+Release 2.3 is the commit that records run closing-10. Every figure below
+comes from the closing run closing-10, made from a clean checkout of commit
+a650f3b with an empty build folder (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`,
+107.6 minutes, as `runs/closing-10.rst` describes), unless the table
+names another run.
 
 Both levels are **signed off** by the sign-off command: the slice's whole
-`signoff run` gave SIGNOFF PASS (28 passed) and the top's SIGNOFF PASS (29
-passed), and the release runs against that record passed at both levels (slice 29 passed with the record 30 of 30, top 30 passed with the record 32 of 32). The
-design as a whole is **not fully signed off**, because two of the project's
-own steps of `make signoff` fail, and both stand in `signoff/pending`:
-the directed run `conf_count` finds a functional fault of the RTL (below),
-and the wire-delay correlation misses, as in every release. Every other own
-check passes: the seed cases, the seed regression (5,500 of 5,500), the
-scale register check's bad-input case, scan shift (37 of 37 chains),
-four-state reset, equivalence of the final slice netlist, the bad-netlist
-cases, flat timing, the slice model against flat timing, the clock report,
-SLVT share, utilization, channels, clock slew, the slack correlation figure,
-the bad-input cases of every check and the hand-off views.
+`signoff run` gave SIGNOFF PASS (28 passed) and the top's SIGNOFF PASS
+(29 passed). Every own step of `make signoff` passes but the
+wire-delay correlation, which misses as in every release and stands in
+`signoff/pending`: the seed cases, the seed regression (5,500 of 5,500), the
+scale register check's bad-input case, `conf-count`, the directed runs and
+their bad-RTL cases, scan shift (37 of 37 chains), four-state reset,
+equivalence of the final slice netlist, the bad-netlist cases, flat timing,
+the slice model against flat timing, the clock report, SLVT share,
+utilization, channels, clock slew, the slack correlation figure, the
+bad-input cases of every check (14 of 14) and the hand-off views. The
+design as a whole is therefore **not fully signed off**, because of that
+correlation alone.
 
 | Spare cells | `pku_slice` | `pku_top` |
 |---|---|---|
 | Groups (at the control logic, spread) | 11 (5, 6) | 28 (16, 12) |
 | Cells (flops) | 143 (11) | 840 (56) |
 | Area | 13.3 um2 | 80.8 um2 |
-| Share of the level's standard-cell area | 0.56% (of 2,389.4 um2) | 0.75% (of 10,739.2 um2) |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +6.5 ps (func, the `exp_slice` output), +5774.1 ps (shift); top +8.2 ps (func, `noc_out_ready` input), +280.9 ps (shift) | closing-8 |
-| Hold at SS and FF | 10 ps uncertainty | slice +11.2 ps at FF, +25.9 ps at SS; top +8.6 ps at FF, +19.5 ps at SS; both modes | closing-8 |
-| Flat timing across the levels | no negative slack | setup +8.6 ps (func SS), hold +18.4 ps at SS and +9.3 ps at FF; exponent loop +51.6 ps | closing-8 |
-| Slice timing model against flat timing | | at most 6.1 ps of setup and 8.8 ps of hold pessimistic, at most 1.1 ps of setup and 2.0 ps of hold optimistic | closing-8 |
-| Unpack throughput, steady state | at most 16 cycles per tile | 16.000 in every steady window (worst, mean and best), with even stride and in the mixed windows, in the sign-off bench on the RTL; gate simulation passes every run on the final netlists of both levels from four start states | closing-8 |
-| Pack throughput times lanes | at most 128 | 32 x 4 = 128 | closing-8 bench |
-| Pack row to bank write | at most 8 cycles from the transfer | RTL assertion holds in every run | closing-8 bench |
-| Instances | about 177,000 | 8 x 15,724 + 77,361 = 203,153 placed (with 8 x 143 + 840 spare cells); 8 x 11,286 + 49,848 after synthesis | closing-8 |
+| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +6.5 ps (func, the `exp_slice` output), +5774.1 ps (shift); top +14.0 ps (func, the `me_srcb_ready` input into the operand B skid FIFO), +208.1 ps (shift) | closing-10 |
+| Hold at SS and FF | 10 ps uncertainty | slice +11.2 ps at FF, +25.9 ps at SS; top +8.1 ps at FF, +22.8 ps at SS (the `ptr_out_ready` input into the event FIFO's count); both modes | closing-10 |
+| Flat timing across the levels | no negative slack | setup +16.0 ps (func SS), hold +21.5 ps at SS and +6.5 ps at FF (the `ptr_out_ready` input into the event FIFO's count); exponent loop +48.1 ps | closing-10 |
+| Slice timing model against flat timing | | at most 6.7 ps of setup and 8.7 ps of hold pessimistic, at most 1.0 ps of setup and 2.2 ps of hold optimistic | closing-10 |
+| Unpack throughput, steady state | at most 16 cycles per tile | 16.000 in every steady window (worst, mean and best), with even stride and in the mixed windows, in the sign-off bench on the RTL; gate simulation passes every run on the final netlists of both levels from four start states | closing-10 |
+| Pack throughput times lanes | at most 128 | 32 x 4 = 128 in the bench, and 32.000 cycles a tile with eight unpacks on each operand and three packs outstanding (`op_streams` case c; release 2.2 read 49.709) | closing-10, directed-23 |
+| Pack row to bank write | at most 8 cycles from the transfer | RTL assertion holds in every run | closing-10 bench |
+| Operation streams | the two operands and pack run independently | unpacks waiting for packs, an operand held by its ready beside the other, and nine unpacks of one operand ahead of the packs that the other waits for all complete (`op_streams` a, b, d) | directed-23, closing-10 |
+| Pointer updates against `CBn_CONF` writes | an update accepted before the write is removed by it | 0, 3, 4, 5 and 8 writes, a pop, and a push leaving in the clear's cycle (12 points) pass | closing-10, directed-23 |
+| Instances | about 177,000 | 8 x 15,724 + 81,341 = 207,133 placed (with 8 x 143 + 840 spare cells); 8 x 11,286 + 51,369 after synthesis | closing-10 |
 | PACK_LANES | 2 to 4 | 4 | synth-1 |
-| Slice utilization | 54% | 53.94% of the frozen core with the spare cells (1,819.4 um2 of logic, 13.3 um2 of spare cells and 3,277.1 um2 of macros in 9,473.0 um2), 60.3% final | closing-8, spares-1 |
-| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1, 138,199 um2); slice die 83.376 x 118.800 um (9,905 um2) | closing-8 |
-| Channels between slices | at most 12 um | 10.8 um | closing-8 |
-| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | hand-off and floorplan checks pass | closing-8 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks); clock nets on M4 and above, 1.2% of the clock wire on M2 and M3 at the pins at both levels | closing-8 |
-| SLVT share | at most 35% per level | slice 4.4%, top 4.0% | closing-8 |
-| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66%; top 1.11% with the slices' power (estimate) | closing-8 |
-| Power | | slice 41.74 mW; top 354.41 mW with the eight slices (estimates, most of it in the memories' typical-only views) | closing-8 |
-| Clock skew | | ck_core skew over every register of both levels 41.1 ps at SS, of which the spare flops take both ends; 39.2 ps over the functional registers (33.7 ps in release 2.1) | closing-8 |
-| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 15.3 to 21.5%, top 21.0 to 35.6% (**open**) | closing-8 |
-| Post-route WNS against post-tree prediction | within 30 ps, margins per stage | slice 2.1 ps, top 9.7 ps (margin table: placement 0, clock tree 5, global route 5, ECO 10 ps) | closing-8 |
-| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (818 to 819 flops a slice chain with the spare flops, 3,198 to 3,199 in the top's, 65 on ck_cfg) | closing-8 |
-| Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | closing-8 |
-| Coverage | 90% of lines and branches | slice 100% and 99.7%, top 100% and 100% | closing-8 |
-| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 18 of 20; top 27 of 30 and 17 of 20 | closing-8 |
-| Seed regression | every run passes at every seed | 5,500 of 5,500 runs at seeds 1 to 500 on the RTL; the 43 stalls seeds of seeds-2 on the final netlists: 43 of 43 pass | closing-8, seeds-3 |
-| Buffer writes against a waiting push | the push is dropped by a `CBn_CONF` write | 0, 3 and 5 writes pass; 4 writes fail (**open**, functional fault) | closing-8, conf-count-1 |
+| Slice utilization | 54% | 53.94% of the frozen core with the spare cells (1,819.4 um2 of logic, 13.3 um2 of spare cells and 3,277.1 um2 of macros in 9,473.0 um2), 60.3% final | closing-10, spares-1 |
+| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1, 138,199 um2); slice die 83.376 x 118.800 um (9,905 um2) | closing-10 |
+| Channels between slices | at most 12 um | 10.8 um | closing-10 |
+| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | hand-off and floorplan checks pass | closing-10 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks) | closing-10 |
+| SLVT share | at most 35% per level | slice 4.4%, top 2.8% | closing-10 |
+| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66%; top 1.11% with the slices' power (estimate) | closing-10 |
+| Power | | slice 41.74 mW; top 355.05 mW with the eight slices (estimates, most of it in the memories' typical-only views) | closing-10 |
+| Clock skew | | ck_core skew over every register of both levels 59.4 ps at SS, of which the spare flops of group 23 take the late end; 46.6 ps over the functional registers (39.2 ps in release 2.2) | closing-10 |
+| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 15.3 to 21.5%, top 20.8 to 35.5% (**open**) | closing-10 |
+| Post-route WNS against post-tree prediction | within 30 ps, margins per stage | slice 2.1 ps, top 4.6 ps (margin table: placement 0, clock tree 5, global route 5, ECO 10 ps) | closing-10 |
+| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (818 to 819 flops a slice chain with the spare flops, 3,241 to 3,242 in the top's, 65 on ck_cfg) | closing-10 |
+| Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | closing-10 |
+| Coverage | 90% of lines and branches | slice 99.8% and 99.4%, top 99.9% and 99.8%; the drop of a stale update (and at the slice the ready's fall at nine) is reached only by the directed runs | closing-10 |
+| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 18 of 20; top 27 of 30 and 17 of 20 | closing-10 |
+| Seed regression | every run passes at every seed | 5,500 of 5,500 runs at seeds 1 to 500 on the RTL | closing-10 |
 
 Figures that rest on the memories' typical-only views (power, IR drop, paths
 through a memory) are estimates.
@@ -102,44 +117,40 @@ through a memory) are estimates.
 
 The rows of `signoff/pending` and what else is known to miss:
 
-- A functional fault (`conf-count`, run conf-count-1). A push that waits
-  for its NoC beats through exactly four writes of its buffer's `CBn_CONF`
-  is applied to the cleared buffer, because the 2-bit count of writes wraps
-  (occupancy 1 where the interface requires 0). Three and five writes are
-  handled. The wait has no upper bound, since NoC reads ahead of the push can
-  hold it while `noc_out_ready` is low. `make conf-count` fails on it and so
-  does `make signoff`. The specification (section "Credits and ordering")
-  sketches the fix in metal: a drop flag in each update-queue entry, about
-  four spare flops and twenty spare gates near the top's command unit. The
-  run is not in the sign-off run lists, because the top's list holds the
-  twelve runs that the bench rules allow and a failing run would stop the
-  mutant check.
-- The wire-delay correlation misses on every layer (closing-8: slice medians 15.3 to 21.5%, top 21.0 to 35.6%, against 5%). Three attempts
-  on a copy of the flow (runs corr-3 to corr-6) took the wire values from the
+- The wire-delay correlation misses on every layer (closing-10: slice
+  medians 15.3 to 21.5%, top 20.8 to 35.5%, against 5%). Three attempts on a
+  copy of the flow (runs corr-3 to corr-6) took the wire values from the
   kit's extraction rules, tabulated coupling by occupancy, repaired setup on
   the global routes against a margin table, and made the global routes keep
   the detailed router's layers. The best medians by layer were 11.1 to 20%,
   and those layouts missed flat hold at the top's input ports, so the flow
   keeps the platform's wire values.
-- The setup slack at SS is thin at both levels (slice +6.5 ps at the `exp_slice` output, top +8.2 ps at the `noc_out_ready` input; release 2.1 had +7.4 and +7.2 ps).
+- An operand's unpacks are done in their order, and unpacks on one buffer
+  in their order of acceptance. A master whose operations close a cycle
+  through these orders and the credits hangs the block, and the interface
+  page forbids such a sequence. The case of the design review (eight
+  unpacks of A behind an unpack of B that waits for a pack, whose room only
+  a ninth unpack of A frees) hangs with rings of eight and of nine (run
+  directed-23), and `op_streams` case d runs it in the legal order. Completion
+  out of operand order would need a pool in place of the rings.
+- The setup slack at SS stays thin: slice +6.5 ps at the `exp_slice`
+  output, top +14.0 ps at the `me_srcb_ready` input (release 2.2 had +6.5 and +8.2 ps).
 - Surviving mutants: top 14, 21 and 27 (a constant bit of the format clamp,
   a clock gate enable and a staging read enable stuck at 1), three reset and
   load terms of the sequencer and rotation control (top 91, 96 and 106),
   and slice 91 (a buffer load enable) and 100 (the staging read enable, as
   top 27). All but top 106 are proved equivalent in stated scopes, each
-  under a rule that the design obeys (runs mutants-6 to mutants-8). Slice
-  98 is now caught by the formats run's words written in part (run
-  mutants-9). Top 106 leaves a block of step 0 in staging after a reset
-  that cuts a block read, which the next job on that slot always writes
-  again; 120 bench runs on the mutated RTL showed no port difference, and
-  its miter proofs, split into parts, stay undecided (run mutants-8b), so
-  `python3 scripts/mutant_miter.py all` fails on top 106's lines (it was not
-  run in full on this release).
+  under a rule that the design obeys (runs mutants-6 to mutants-8), and
+  `make mutant-proofs` passes again on this RTL. Top 106 stays undecided
+  (run mutants-8b), so `python3 scripts/mutant_miter.py all` fails on top
+  106's lines (it was not run in full on this release).
 - The MXFP4 scale register check (design review C1) is bound into the seed
   regression and the seed cases, not into the sign-off runs, whose bench may
   not reach into the design. A scale register written one cycle late is
-  caught by neither the data checks nor this check, because no conversion
-  lands in the cycle of the late load.
+  caught by neither the data checks nor this check.
+- The directed runs ran at 4 pack lanes only, on the RTL, and the 43 gate
+  seeds of `make seed-gates` were not run on release 2.3's netlists. The
+  sign-off's gate simulation passed every run on both of them.
 - The plan's assertion in the operand streams checks a tile's start only when
   its operation issued early enough for its case and the stream has had room
   for 128 cycles; the bench's steady windows check every row.
@@ -147,7 +158,10 @@ The rows of `signoff/pending` and what else is known to miss:
   routes the changed ones, so the router does not see their non-default
   spacing rules; only the rule check after routing covers them. Its
   sign-off configuration for the slice repeats `signoff/pku_slice.toml` and
-  must be kept in step with it, and the top has no such configuration yet.
+  must be kept in step with it, and the top has no such configuration. The
+  trial change `eco/slice_inverter_pair.tcl` (run metal-eco-1) runs on the
+  slice of any commit from acc4e9a on, since the slice's layout has not
+  changed since; it stays outside the build and CI.
 - The slice instances are named `g_slice[0].u_slice` to `g_slice[7].u_slice`
   (a generate loop) rather than `u_slice0` to `u_slice7`.
 
@@ -162,7 +176,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: unit testbenches, the seed cases, the function checks of both levels with coverage, the mutants of the top (whose draw covers the slice's modules too), the slice flow through placement with the equivalence proofs of its synthesized and placed netlists, early sign-off of both levels and the floorplan checks |
-| `make signoff` | rebuilds both levels to GDS, runs a whole sign-off of the slice and then of the top, the seed cases, the seed regression, the scale register check's bad-input case, the directed run `conf_count` and the project's own checks; fails unless all pass, so it fails while `conf-count` and the wire-delay correlation stand in `signoff/pending`. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; a release run (`SIGNOFF_FLAGS=--release`) compares with that record and cannot record in the same run |
+| `make signoff` | rebuilds both levels to GDS, runs a whole sign-off of the slice and then of the top, the seed cases, the seed regression, the scale register check's bad-input case, the directed runs and their bad-RTL cases, and the project's own checks; fails unless all pass, so it fails while the wire-delay correlation stands in `signoff/pending`. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; a release run (`SIGNOFF_FLAGS=--release`) compares with that record and cannot record in the same run |
 | `make units-all` | the unit testbenches and the proof that the pack lane may hold low mantissa bits as one sticky bit (`make pack-round-proof`) |
 | `make bench` | the top-level testbench as sign-off runs it |
 | `make synth-slice synth-top` | synthesis of both levels |
@@ -171,14 +185,16 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make seed-cases` | the testbench at the seeds of `tests/cases/seed_cases.txt` |
 | `make seed-regression` | the testbench at seeds 1 to 500 of every run, with the MXFP4 scale register check bound in; fails while a run fails |
 | `make seed-gates` | the 43 stalls seeds of run seeds-2 on the final netlists of both levels of `GATE_BUILD_DIR` (about 90 minutes at 8 jobs) |
-| `make conf-count` | the directed run of a waiting push against 0, 3, 4 and 5 writes of its buffer's `CBn_CONF`; fails on release 2.2's RTL (run conf-count-1) |
+| `make conf-count` | the directed run of a push held for its NoC beats through 0, 3, 4, 5 and 8 writes of its buffer's `CBn_CONF`, a pop behind it, and a push leaving in the clear's cycle (runs conf-count-1, directed-23) |
+| `make directed` | the directed runs `conf_clear_issue` (a pack released by a `CBn_CONF` write), `noc_config` (NoC requests across a register write) and `op_streams` (unpacks waiting for packs, a stalled operand beside the other, the pack rate with eight unpacks on each operand outstanding); each failed on release 2.2's RTL (run directed-23) |
+| `make directed-cases` | the clear case of `conf_count` failing on an RTL copy that counts an update leaving in the clear's cycle as stale, and passing on the RTL |
 | `make scale-check-cases` | the MXFP4 scale register check failing on an RTL copy without scale word 4's wait, and passing on the RTL |
 | `make metal-eco-slice METAL_CHANGE=eco/NAME.tcl` | a change in metal only on a copy of the routed slice (`metal-eco-top` for the top), into `build/metal_eco`; `signoff/pku_slice_metal.toml` signs it off; `make metal-eco-cases` shows bad changes failing |
 | `make check-base-layers` | compares every GDS layer below M1 of a metal-only change with the base's; `make check-base-layers-cases` shows it failing on a moved cell |
 | `make views-slice` | the slice's LEF abstract and one Liberty view per corner |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, netlists, SPEF per corner, SDC per mode, the slice's Liberty at SS, TT and FF), checked by `make check-handoff`, which fails on a missing or empty view |
 | `make scan-shift reset-four-state` | the scan shift and four-state reset simulations of the netlists |
-| `make flat-timing` | flat timing of the top with the eight slices, every corner and mode; fails on a loaded net without parasitics (`make flat-timing-cases` shows it failing) |
+| `make flat-timing` | flat timing of the top with the eight slices, every corner and mode; fails on a loaded net without parasitics and on parasitics of a net that the netlist lacks (`make flat-timing-cases` shows both failing) |
 | `make liberty-vs-flat` | the slice's Liberty models against flat timing at every slice pin, every corner and mode |
 | `make clock-report` | clock insertion delay and skew of both levels at every corner and mode (`make model-clock-cases` shows both checks failing on bad inputs) |
 | `make mutant-proofs` | the equivalence-check proofs of surviving mutants top 14 and 21 in their scopes, with a free-input line each that must find the mutant (runs mutants-6 and mutants-8); fails while a proof is undecided |
