@@ -793,7 +793,7 @@ change is in the review table.
 Release
 -------
 
-Release 2.3 of Lucca-PKU is the commit that records run closing-10. It
+Release 2.3 of Lucca-PKU is commit 853572f, which records run closing-10. It
 mends four functional faults of the top's RTL (section "RTL freeze") and the
 top's ECO stage, whose fallback to the routed layout kept the parasitics of
 the discarded repair and which now buffers wires over their slew limit. The top is laid out

@@ -54,7 +54,7 @@ order and forbids a master to close such a cycle (see the open items). The first
 one top pin over its slew limit, which the ECO stage now buffers, and a
 bad-input case whose limit no longer lay below the figures.
 
-Release 2.3 is the commit that records run closing-10. Every figure below
+Release 2.3 is commit 853572f, which records run closing-10. Every figure below
 comes from the closing run closing-10, made from a clean checkout of commit
 a650f3b with an empty build folder (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`,
 107.6 minutes, as `runs/closing-10.rst` describes), unless the table
