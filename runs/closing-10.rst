@@ -112,7 +112,14 @@ release 2.2 read 100% at both.
 Not run
 -------
 
-No release run compared a second sign-off with this record, and the 43
-gate seeds of ``make seed-gates`` were not run on these netlists. The
+The slice's release run (``signoff run signoff/pku_slice.toml --release``,
+own output folder, in the checkout of closing-10) compared a second sign-off
+with this record::
+
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS pku_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was not made, and the 43 gate seeds of ``make
+seed-gates`` were not run on these netlists. The
 sign-off's own gate simulation passed every run on the synthesized and the
 final netlists of both levels.
