@@ -426,6 +426,9 @@ module pku_tb;
   bit event_log_on = 1'b0;
   int event_log [$];
 
+  // Last cycle with a transfer on any port
+  longint port_moved_cyc = 0;
+
   // A pack into guard_cb waits until guard_stream has taken guard_need rows of the tile that
   // starts at its row guard_start
   int guard_cb = -1;
@@ -1213,6 +1216,8 @@ module pku_tb;
     f_op = s_op;
     f_upd = s_upd;
     f_pack = s_pack;
+    if (s_noc_in || s_op || s_upd || s_pack || s_src[0] || s_src[1] || s_nocout || s_ptrout)
+      port_moved_cyc = cyc;
     if (s_noc_in)
       commit_noc_in();
     if (s_op)
@@ -4748,56 +4753,165 @@ module pku_tb;
     return $sformatf("%0d rows, no event", rows);
   endfunction
 
-  // Nine unpacks to A ahead of the packs that the other operand waits for
-  // Bw waits for the tile that P' packs into cb1, and b0 waits behind Bw. The events of a1 to a8
-  // wait for b0, since unpacks of cb0 are done in acceptance order. Only A9's event frees cb2 for
-  // P, and P' follows P in the pack stream. A9 is A's first operation, because an operand's
-  // unpacks are done in their order, and behind a1 it would close a cycle that never completes.
-  // A holds nine once a8 is taken, so the packs get in only after A9's event.
+  // Buffer, slot and event cycle of a finished operation
+  function automatic string op_place(int tag);
+    /*verilator no_inline_task*/
+    int s;
+    int i;
+    s = tag_stream[tag % 4096];
+    i = tag_seq[tag % 4096] % RING;
+    if (s < 2)
+      return $sformatf("cb%0d slot %0d, event at %0d", u_cb[s][i], u_slot[s][i], u_done_cyc[s][i]);
+    return $sformatf("cb%0d slot %0d, event at %0d", p_cb[i], p_slot[i], p_done_cyc[i]);
+  endfunction
+
+  function automatic longint op_taken_cyc(int tag);
+    /*verilator no_inline_task*/
+    int s;
+    int i;
+    s = tag_stream[tag % 4096];
+    i = tag_seq[tag % 4096] % RING;
+    return (s < 2) ? u_acc_cyc[s][i] : p_acc_cyc[i];
+  endfunction
+
+  // Wait for the named operations and check their events against the required order
+  task automatic streams_wait_named(int tags [$], string names [$], int expected [$], int limit, string what,
+                                    output bit ok);
+    /*verilator no_inline_task*/
+    string places;
+    streams_wait(tags, limit, what, ok);
+    event_log_on = 1'b0;
+    if (!ok) begin
+      if (op_acc_tag >= tags[0])
+        note($sformatf("%s: first operation taken at cycle %0d, no port has moved since cycle %0d", what,
+                       op_taken_cyc(tags[0]), port_moved_cyc));
+      foreach (tags[k])
+        if (!op_finished(tags[k]))
+          note($sformatf("%s: %s not finished, %s", what, names[k], op_progress(tags[k])));
+      return;
+    end
+    places = "";
+    foreach (tags[k])
+      places = {places, (k > 0) ? "; " : "", names[k], " ", op_place(tags[k])};
+    note($sformatf("%s: all %0d operations done: %s", what, tags.size(), places));
+    if (!same_events(event_log, expected)) begin
+      fail($sformatf("%s: completion events %s, expected %s", what, event_list(event_log), event_list(expected)));
+      ok = 1'b0;
+    end
+  endtask
+
+  // Nine unpacks to A, the ninth behind eight on cb0, ahead of the packs that B waits for
+  // Bw waits for the tile that P' packs into cb1, and b0 waits behind Bw on operand B. The events of
+  // a1 to a8 wait for b0, because unpacks of cb0 are done in acceptance order. Only A9's event frees
+  // cb2 for P, and P' follows P in the pack stream. a1 to a8 have read their tiles by then, so A9
+  // must issue within A's four in flight and be done without waiting for them.
   task automatic op_streams_ninth();
     /*verilator no_inline_task*/
     int tags [$];
     string names [$];
+    int expected [$];
     bit ok;
     string what;
-    what = "op_streams d, nine unpacks to A ahead of the packs that B waits for";
+    what = "op_streams d, a ninth unpack to A behind eight that wait for their events";
     note(what);
     core_restart(0);
-    set_buffer(0, 0, 1'b0, 16, 16, 0);
-    set_buffer(1, 1, 1'b0, 4, 10, 256);
-    set_buffer(2, 4, 1'b0, 1, 10, 300);
+    set_buffer(0, 1, 1'b0, 16, 8, 0);
+    set_buffer(1, 0, 1'b0, 2, 16, 200);
+    set_buffer(2, 0, 1'b0, 1, 16, 300);
     for (int t = 0; t < 9; t++)
       write_tile(0, t, 0);
     write_tile(2, 0, 0);
     push_tiles(0, 9);
     push_tiles(2, 1);
 
+    // Read both states before the operations are offered. A push is applied only once its NoC
+    // beats are in their banks, and a pack taken before that finds room in cb2.
+    core_steps(4);
+    expect_state(0, what);
+    expect_state(2, what);
+
     // Offer the operations in the order of the case, with the rows of both packs
+    event_log.delete();
+    event_log_on = 1'b1;
     tags.push_back(op_enqueue(1, 1, 1'b0, 0));
     names.push_back("Bw (B, cb1)");
     tags.push_back(op_enqueue(1, 0, 1'b0, 0));
     names.push_back("b0 (B, cb0)");
-    tags.push_back(op_enqueue(0, 2, 1'b0, 0));
-    names.push_back("A9 (A, cb2)");
-    for (int k = 1; k <= 8; k++) begin
-      tags.push_back(op_enqueue(0, 0, 1'b0, 0));
-      names.push_back($sformatf("a%0d (A, cb0)", k));
-    end
     tags.push_back(pack_enqueue(2, 0, 0));
     names.push_back("P (pack, cb2)");
     tags.push_back(pack_enqueue(1, 0, 0));
     names.push_back("P' (pack, cb1)");
-    streams_wait(tags, 3000, what, ok);
-    if (!ok) begin
-      foreach (tags[k])
-        if (!op_finished(tags[k]))
-          note($sformatf("%s: %s not finished, %s", what, names[k], op_progress(tags[k])));
-      return;
+    for (int k = 1; k <= 8; k++) begin
+      tags.push_back(op_enqueue(0, 0, k == 3 || k == 6, 0));
+      if (k == 3 || k == 6)
+        names.push_back($sformatf("a%0d (A, cb0, transposed)", k));
+      else
+        names.push_back($sformatf("a%0d (A, cb0)", k));
     end
-    note($sformatf("%s: all thirteen operations done, A9's event at cycle %0d and a1's at %0d", what,
-                   u_done_cyc[0][tag_seq[tags[2] % 4096] % RING], u_done_cyc[0][tag_seq[tags[3] % 4096] % RING]));
+    tags.push_back(op_enqueue(0, 2, 1'b0, 0));
+    names.push_back("A9 (A, cb2)");
+
+    // A9, P, P', Bw and b0 in turn, then a1 to a8
+    expected = '{2, 10, 9, 5, 4};
+    for (int k = 0; k < 8; k++)
+      expected.push_back(0);
+    streams_wait_named(tags, names, expected, 3000, what, ok);
+    if (!ok)
+      return;
 
     // P's tile is the one left in cb2
+    read_tile(2, 0);
+    core_steps(4);
+    expect_all_states(what);
+  endtask
+
+  // Two operations of each stream on three buffers
+  // B1 waits for P2's tile in cb1, and B2 behind B1 on operand B. A1's event waits for B2, which
+  // was accepted before it on cb0. A2 is the only unpack on cb2, so it is done once read, and its
+  // event frees cb2 for P1, which P2 follows in the pack stream.
+  task automatic op_streams_pairs();
+    /*verilator no_inline_task*/
+    int tags [$];
+    string names [$];
+    bit ok;
+    string what;
+    what = "op_streams e, two operations of each stream on three buffers";
+    note(what);
+    core_restart(0);
+    set_buffer(0, 0, 1'b0, 4, 16, 0);
+    set_buffer(1, 0, 1'b0, 2, 16, 100);
+    set_buffer(2, 0, 1'b0, 1, 16, 200);
+    write_tile(0, 0, 0);
+    write_tile(0, 1, 0);
+    write_tile(2, 0, 0);
+    push_tiles(0, 2);
+    push_tiles(2, 1);
+
+    // Read both states so that the pushes are applied before the operations are offered
+    core_steps(4);
+    expect_state(0, what);
+    expect_state(2, what);
+
+    // Offer the operations in the order of the case, with the rows of both packs
+    event_log.delete();
+    event_log_on = 1'b1;
+    tags.push_back(op_enqueue(1, 1, 1'b0, 0));
+    names.push_back("B1 (B, cb1)");
+    tags.push_back(op_enqueue(1, 0, 1'b0, 0));
+    names.push_back("B2 (B, cb0)");
+    tags.push_back(op_enqueue(0, 0, 1'b0, 0));
+    names.push_back("A1 (A, cb0)");
+    tags.push_back(op_enqueue(0, 2, 1'b0, 0));
+    names.push_back("A2 (A, cb2)");
+    tags.push_back(pack_enqueue(2, 0, 0));
+    names.push_back("P1 (pack, cb2)");
+    tags.push_back(pack_enqueue(1, 0, 0));
+    names.push_back("P2 (pack, cb1)");
+    streams_wait_named(tags, names, '{2, 10, 9, 5, 4, 0}, 3000, what, ok);
+    if (!ok)
+      return;
+
+    // P1's tile is the one left in cb2
     read_tile(2, 0);
     core_steps(4);
     expect_all_states(what);
@@ -4806,10 +4920,12 @@ module pku_tb;
   task automatic test_op_streams();
     /*verilator no_inline_task*/
     read_id();
+    note($sformatf("op_streams at %0d pack lanes", pack_lanes));
     op_streams_hang();
     op_streams_held();
     op_streams_rate();
     op_streams_ninth();
+    op_streams_pairs();
   endtask
 
   // Random mix
