@@ -90,6 +90,17 @@ DIRECTED_JOBS ?= 4
 directed:
 	RTL_DIR=rtl JOBS=$(DIRECTED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/directed --cases tests/cases/directed_cases.txt
 
+# The same directed runs on an RTL copy built at 2 pack lanes
+LANES_RTL = $(BUILD_DIR)/rtl_2lanes
+.PHONY: directed-2lanes
+
+directed-2lanes:
+	rm -rf $(LANES_RTL) && cp -r rtl $(LANES_RTL)
+	sed -i 's/localparam int PACK_LANES = 4;/localparam int PACK_LANES = 2;/' $(LANES_RTL)/pku_pkg.sv
+	grep -q 'localparam int PACK_LANES = 2;' $(LANES_RTL)/pku_pkg.sv
+	RTL_DIR=$(LANES_RTL) JOBS=$(DIRECTED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/directed_2lanes \
+	  --cases tests/cases/directed_cases.txt
+
 # Case d of op_streams and the clear case of conf_count, each failing on an RTL copy with its patch
 # from tests/cases and passing on the RTL
 .PHONY: directed-cases
