@@ -55,19 +55,15 @@ module pku_cmd_unit
   // tile behind plain ones starts its rotation three tiles early. While its
   // operand reads plain tiles the rotation gets four block steps in 32
   // cycles and needs that lead. At most two of the four are transposed, one
-  // per staging slot. An operation leaves these counts with its own last
-  // read, but stays in its stream's ring until it completes in slot order,
-  // so that a stream whose tiles wait behind the other operand's on a
-  // shared buffer keeps its lead. The ring holds eight.
+  // per staging slot. An unpack leaves its stream's ring with its own last
+  // read and then waits only for the unpacks accepted before it on its
+  // buffer, so a stream can issue every operation that it holds.
   localparam int UNPACK_FLIGHT = 4;
-  localparam int UNPACK_RING = 8;
   localparam int PACK_FLIGHT = 2;
   localparam int STAGED_FLIGHT = 2;
-  localparam int BUFFER_FLIGHT = 2 * UNPACK_RING;
-  localparam int FLIGHT_BITS = $clog2(UNPACK_RING + 1);
+  localparam int FLIGHT_BITS = $clog2(STREAM_OPERATIONS + 1);
   localparam int READING_BITS = $clog2(UNPACK_FLIGHT + 1);
-  localparam int BUFFER_FLIGHT_BITS = $clog2(BUFFER_FLIGHT + 1);
-  localparam int RING_BITS = $clog2(UNPACK_RING);
+  localparam int RING_BITS = $clog2(UNPACK_FLIGHT);
   localparam int RING_DEPTH = 1 << RING_BITS;
 
   // Give the ring pointers one bit above the entry index, so that a full
@@ -78,6 +74,8 @@ module pku_cmd_unit
   // operands can hold on it, so that accepted minus freed is never ambiguous
   localparam int AHEAD = 2 * STREAM_OPERATIONS;
   localparam int SEQUENCE_BITS = $clog2(AHEAD + 1);
+  localparam int BUFFER_FLIGHT = AHEAD;
+  localparam int BUFFER_FLIGHT_BITS = $clog2(BUFFER_FLIGHT + 1);
 
   // Take transfers only while the port is open
   logic op_ready_q;
@@ -256,14 +254,16 @@ module pku_cmd_unit
   end
 
   // Streams in flight, with the buffer of each operation in issue order
+  // An unpack holds its ring entry from issue to its last read, a pack from
+  // issue to completion.
   logic [FLIGHT_BITS-1:0]  stream_flight [3];
   logic [READING_BITS-1:0] stream_reading [2];
   logic [POINTER_BITS-1:0] stream_read_head [2];
   logic [1:0]              stream_staged [2];
   logic [1:0]              stream_cb [3][RING_DEPTH];
   logic                    stream_transposed [2][RING_DEPTH];
-  logic [POINTER_BITS-1:0] stream_head [3];
   logic [POINTER_BITS-1:0] stream_tail [3];
+  logic [POINTER_BITS-1:0] pack_head;
 
   // Count the unpack operations of each buffer as they issue and complete
   // The two operands finish their tiles independently, but occupancy only
@@ -273,8 +273,17 @@ module pku_cmd_unit
   logic [SEQUENCE_BITS-1:0] unpack_issued [4];
   logic [SEQUENCE_BITS-1:0] unpack_freed [4];
   logic [SEQUENCE_BITS-1:0] stream_sequence [2][RING_DEPTH];
-  logic [1:0]               head_cb [3];
-  logic [SEQUENCE_BITS-1:0] head_sequence [2];
+  logic [1:0]               pack_head_cb;
+
+  // Mark the read unpacks of each buffer by distance from the oldest not done
+  // Bit i stands for the unpack numbered unpack_freed plus i, and its
+  // operand bit says which stream read it.
+  logic [AHEAD-1:0]         read_waiting [4];
+  logic [AHEAD-1:0]         read_operand [4];
+  logic [AHEAD-1:0]         read_waiting_next [4];
+  logic [AHEAD-1:0]         read_operand_next [4];
+  logic [1:0]               read_cb [2];
+  logic [SEQUENCE_BITS-1:0] read_behind [2];
 
   for (genvar stream = 0; stream < 3; stream++) begin : g_busy
     assign busy[stream] = stream_flight[stream] != '0;
@@ -334,7 +343,6 @@ module pku_cmd_unit
       turn_room = stream_flight[2] != FLIGHT_BITS'(PACK_FLIGHT);
     end else begin
       turn_room = (stream_reading[turn[0]] != READING_BITS'(UNPACK_FLIGHT))
-                & (stream_flight[turn] != FLIGHT_BITS'(UNPACK_RING))
                 & !(turn_transpose & (stream_staged[turn[0]] == 2'(STAGED_FLIGHT)));
     end
   end
@@ -378,11 +386,11 @@ module pku_cmd_unit
   end
 
   // Serve one completion per cycle, unpacks of a buffer in slot order
-  // The choice steps the stream at once and reaches the buffer counts and
-  // the event FIFO a cycle later, to keep the order check off the
-  // occupancy adder.
-  logic [FLIGHT_BITS-1:0] done_waiting [3];
-  logic [2:0]             done_in_order;
+  // A buffer's unpack completes once the oldest one not done has been read,
+  // whichever operand read it. The choice steps the counts at once and
+  // reaches the buffer state and the event FIFO a cycle later, to keep the
+  // choice off the occupancy adder.
+  logic [PACK_FLIGHT-1:0] pack_waiting;
   logic                   done_now;
   logic [1:0]             done_stream;
   logic [1:0]             done_cb;
@@ -391,24 +399,65 @@ module pku_cmd_unit
   assign done_arrive = {pack_done, srcb_done, srca_done};
 
   always_comb begin
-    done_in_order[2] = 1'b1;
-    for (int stream = 0; stream < 2; stream++) begin
-      done_in_order[stream] = head_sequence[stream] == unpack_freed[head_cb[stream]];
-    end
-  end
-
-  always_comb begin
-    done_now = 1'b0;
-    done_stream = 2'd0;
-    for (int stream = 2; stream >= 0; stream--) begin
-      if ((done_waiting[stream] != '0) && done_in_order[stream]) begin
+    done_now = pack_waiting != '0;
+    done_stream = 2'd2;
+    done_cb = pack_head_cb;
+    for (int cb = 3; cb >= 0; cb--) begin
+      if (read_waiting[cb][0]) begin
         done_now = 1'b1;
-        done_stream = 2'(stream);
+        done_stream = {1'b0, read_operand[cb][0]};
+        done_cb = 2'(cb);
       end
     end
   end
 
-  assign done_cb = head_cb[done_stream];
+  // Place each last read by its distance from the buffer's oldest unpack not done
+  always_comb begin
+    for (int stream = 0; stream < 2; stream++) begin
+      read_cb[stream] = stream_cb[stream][stream_read_head[stream][RING_BITS-1:0]];
+      read_behind[stream] = SEQUENCE_BITS'(stream_sequence[stream][stream_read_head[stream][RING_BITS-1:0]]
+                                           - unpack_freed[read_cb[stream]]);
+    end
+  end
+
+  always_comb begin
+    for (int cb = 0; cb < 4; cb++) begin
+      read_waiting_next[cb] = read_waiting[cb];
+      read_operand_next[cb] = read_operand[cb];
+      for (int stream = 0; stream < 2; stream++) begin
+        if (done_arrive[stream] && (read_cb[stream] == 2'(cb))) begin
+          read_waiting_next[cb][read_behind[stream][$clog2(AHEAD)-1:0]] = 1'b1;
+          read_operand_next[cb][read_behind[stream][$clog2(AHEAD)-1:0]] = 1'(stream);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int cb = 0; cb < 4; cb++) begin
+        read_waiting[cb] <= '0;
+      end
+    end else begin
+      for (int cb = 0; cb < 4; cb++) begin
+        if (done_now && (done_stream != 2'd2) && (done_cb == 2'(cb))) begin
+          read_waiting[cb] <= read_waiting_next[cb] >> 1;
+        end else begin
+          read_waiting[cb] <= read_waiting_next[cb];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int cb = 0; cb < 4; cb++) begin
+      if (done_now && (done_stream != 2'd2) && (done_cb == 2'(cb))) begin
+        read_operand[cb] <= read_operand_next[cb] >> 1;
+      end else begin
+        read_operand[cb] <= read_operand_next[cb];
+      end
+    end
+  end
 
   // Keep ready high while no stream holds nine operations after this edge
   // Every stream counts its operations from acceptance to completion, so
@@ -461,14 +510,9 @@ module pku_cmd_unit
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stream = 0; stream < 3; stream++) begin
-        done_waiting[stream] <= '0;
-      end
+      pack_waiting <= '0;
     end else begin
-      for (int stream = 0; stream < 3; stream++) begin
-        done_waiting[stream] <= done_waiting[stream] + FLIGHT_BITS'(done_arrive[stream])
-                              - FLIGHT_BITS'(done_now && (done_stream == 2'(stream)));
-      end
+      pack_waiting <= pack_waiting + PACK_FLIGHT'(done_arrive[2]) - PACK_FLIGHT'(done_now && (done_stream == 2'd2));
     end
   end
 
@@ -509,9 +553,9 @@ module pku_cmd_unit
       end
       for (int stream = 0; stream < 3; stream++) begin
         stream_flight[stream] <= '0;
-        stream_head[stream] <= '0;
         stream_tail[stream] <= '0;
       end
+      pack_head <= '0;
       stream_staged[0] <= '0;
       stream_staged[1] <= '0;
       stream_reading[0] <= '0;
@@ -571,9 +615,9 @@ module pku_cmd_unit
         if (issued) begin
           stream_tail[stream] <= stream_tail[stream] + POINTER_BITS'(1);
         end
-        if (finished) begin
-          stream_head[stream] <= stream_head[stream] + POINTER_BITS'(1);
-        end
+      end
+      if (done_now && (done_stream == 2'd2)) begin
+        pack_head <= pack_head + POINTER_BITS'(1);
       end
 
       // Count the operations of each operand still being read, and the transposed ones
@@ -591,25 +635,15 @@ module pku_cmd_unit
     end
   end
 
-  // Keep the buffer and number of each stream's oldest operation in flops
-  // for the completion order check, taking an operation that issues into
-  // an empty stream straight from the issue
+  // Keep the buffer of the oldest pack in a flop for the completion choice,
+  // taking a pack that issues into an empty stream straight from the issue
   always_ff @(posedge clk) begin
-    for (int stream = 0; stream < 3; stream++) begin
-      logic [POINTER_BITS-1:0] next_head;
-      next_head = stream_head[stream] + POINTER_BITS'(done_now && (done_stream == 2'(stream)));
-      if (issue_now && (turn == 2'(stream)) && (stream_tail[stream] == next_head)) begin
-        head_cb[stream] <= turn_cb;
-      end else begin
-        head_cb[stream] <= stream_cb[stream][next_head[RING_BITS-1:0]];
-      end
-      if (stream < 2) begin
-        if (issue_now && (turn == 2'(stream)) && (stream_tail[stream] == next_head)) begin
-          head_sequence[stream] <= turn_sequence;
-        end else begin
-          head_sequence[stream] <= stream_sequence[stream][next_head[RING_BITS-1:0]];
-        end
-      end
+    logic [POINTER_BITS-1:0] next_head;
+    next_head = pack_head + POINTER_BITS'(done_now && (done_stream == 2'd2));
+    if (issue_now && (turn == 2'd2) && (stream_tail[2] == next_head)) begin
+      pack_head_cb <= turn_cb;
+    end else begin
+      pack_head_cb <= stream_cb[2][next_head[RING_BITS-1:0]];
     end
   end
 
@@ -714,12 +748,30 @@ module pku_cmd_unit
       for (int stream = 0; stream < 3; stream++) begin
         assert (int'(queue_count[stream]) + int'(stream_flight[stream]) <= STREAM_OPERATIONS)
           else $error("stream %0d holds more than %0d operations", stream, STREAM_OPERATIONS);
-        assert (int'(stream_flight[stream]) <= ((stream == 2) ? PACK_FLIGHT : UNPACK_RING))
+        assert (int'(stream_flight[stream]) <= ((stream == 2) ? PACK_FLIGHT : STREAM_OPERATIONS))
           else $error("stream %0d has %0d operations in flight", stream, stream_flight[stream]);
-        assert (POINTER_BITS'(stream_tail[stream] - stream_head[stream]) == POINTER_BITS'(stream_flight[stream]))
-          else $error("stream %0d ring pointers out of step with its flight count", stream);
-        assert (int'(done_waiting[stream]) + int'(done_arrive[stream]) <= int'(stream_flight[stream]))
-          else $error("stream %0d has more completions than operations in flight", stream);
+      end
+      assert (POINTER_BITS'(stream_tail[2] - pack_head) == POINTER_BITS'(stream_flight[2]))
+        else $error("pack ring pointers out of step with its flight count");
+      assert (int'(pack_waiting) + int'(done_arrive[2]) <= int'(stream_flight[2]))
+        else $error("pack has more completions than operations in flight");
+      for (int stream = 0; stream < 2; stream++) begin
+        int marked;
+        marked = 0;
+        for (int cb = 0; cb < 4; cb++) begin
+          for (int i = 0; i < AHEAD; i++) begin
+            marked += int'(read_waiting[cb][i] && (read_operand[cb][i] == 1'(stream)));
+          end
+        end
+        assert (marked + int'(stream_reading[stream]) == int'(stream_flight[stream]))
+          else $error("operand %0d has %0d read and %0d reading, but %0d in flight", stream, marked, stream_reading[stream],
+                      stream_flight[stream]);
+        if (done_arrive[stream]) begin
+          assert (int'(read_behind[stream]) < AHEAD)
+            else $error("operand %0d read an unpack %0d behind the oldest of cb%0d", stream, read_behind[stream], read_cb[stream]);
+          assert (!read_waiting[read_cb[stream]][read_behind[stream][$clog2(AHEAD)-1:0]])
+            else $error("operand %0d read an unpack of cb%0d that is already marked read", stream, read_cb[stream]);
+        end
       end
       for (int stream = 0; stream < 2; stream++) begin
         assert (int'(stream_reading[stream]) <= UNPACK_FLIGHT)

@@ -16,7 +16,10 @@ package pku_pkg;
   // eight outstanding on each without ever holding back another stream.
   localparam int STREAM_OPERATIONS = 9;
   localparam int UPDATE_QUEUE_DEPTH = 4;
-  localparam int EVENT_FIFO_DEPTH = 18;
+
+  // Hold an event place for every operation in flight, nine on each
+  // operand and two packs
+  localparam int EVENT_FIFO_DEPTH = 2 * STREAM_OPERATIONS + 2;
   localparam int NOC_INPUT_DEPTH = 2;
   localparam int NOC_OUTPUT_DEPTH = 4;
   localparam int ROTATION_QUEUE_DEPTH = 4;
