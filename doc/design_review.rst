@@ -432,8 +432,7 @@ write count, no operation issues in the cycle of a ``CBn_CONF`` clear, and
 every NoC request carries its buffer's setting from its acceptance. One
 reviewer who had no part in the change read only the requirements and the
 changed documents, and worked the cases through an operation-level model of
-the streams and a model of two operands skewed on one buffer. Deadlock
-freedom with at most eight operations a stream, the event FIFO of 18, the
+the streams and a model of two operands skewed on one buffer. The
 sequence number ranges, the rate of the section "Sustained rate" with eight
 unpacks on each operand and three packs outstanding, the ordering of
 updates against ``CBn_CONF`` writes, and the NoC setting against the
@@ -453,15 +452,18 @@ section "Registers" of the interface page were found to carry.
        that only a ninth unpack of A, on cb2, frees. With rings of eight the
        ninth never issues. With rings of nine it is read, but an operand's
        unpacks are done in their order, so it is done only after the eight,
-       and nothing moves either way.
+       and nothing moves either way. Two unpacks of each operand and two
+       packs on three buffers hang the same way.
      - high
-     - The interface gives the operand order of completion, which it left
-       out, and states that these orders and the credits must not form a
-       cycle. The rings keep eight places. A completion out of operand
-       order would need the rings replaced by a pool that frees any entry.
-     - ``op_streams`` case d runs the same operations with the unpack of A
-       on cb2 first, and completes. In the order of the failing case it
-       hangs with rings of eight and of nine (run directed-23).
+     - An unpack is done once it has been read and every unpack accepted
+       before it on its buffer is done, whatever the other operations of
+       its operand. It leaves its stream's ring with its last read, so a
+       stream can issue every operation that it holds, and the event FIFO
+       keeps a place for each of the 20 operations that can be issued and
+       not done.
+     - ``op_streams`` case d runs the failing case in its order, and case
+       e the case of three buffers, at both lane counts. Both hang on
+       release 2.3's RTL and complete on release 2.4's (run directed-24).
    * - D2. The specification and the microarchitecture said that a waiting
        operation never holds back another stream, which is false once a
        stream holds nine.

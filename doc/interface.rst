@@ -167,21 +167,12 @@ Write of ``CBn_CONF``                         occupancy, read slot and write slo
 ============================================  =================================
 
 An unpack operation is done once its last word has been read from its bank
-(or, transposed, from staging), every earlier operation of its operand is
-done, and every unpack accepted before it on the same buffer is done. Unpack
-events on one buffer therefore come in slot order, whatever their operand,
-and each one frees the oldest tile still being read. The events of one
-operand come in the order of its operations. A pack operation is done once
-its last word is in its bank, and pack events come in the order of the pack
-operations.
-
-These orders and the credits must not form a cycle, or the operations in it
-are never done. For example, an unpack to A on cb0 waits for an unpack to B
-on cb0 accepted before it, which waits behind an earlier unpack to B on cb1,
-which waits for the tile that a pack writes into cb1. If that pack waits,
-directly or behind another pack, for room that only a later unpack to A
-frees, none of them is ever done, because the later unpack to A is done only
-after the earlier one.
+(or, transposed, from staging) and every unpack accepted before it on the
+same buffer is done. Unpack events on one buffer therefore come in slot
+order, whatever their operand, and each one frees the oldest tile still
+being read. The events of one operand on different buffers can come in any
+order. A pack operation is done once its last word is in its bank, and pack
+events come in the order of the pack operations.
 
 An unpack event can come before the tile's last rows are taken at the operand
 port. The table gives the most rows of the tile, the last row included, that
@@ -203,8 +194,9 @@ These bounds are reached when the operand's ready is low near the end of the
 tile. With ready held high, the bench's runs at seeds 1 to 6 saw at most 6,
 10, 23 and 7 rows (run bank-plan-1).
 
-The block holds at most eighteen events that are not yet taken, one for every
-operation in flight, and it issues no operation while that many are waiting.
+The block holds at most twenty events that are not yet taken, one for every
+operation that can be issued and not done (nine of each operand and two
+packs), and it issues no operation while that many are waiting.
 A master must therefore take events on ``ptr_out`` whatever the state of
 ``ptr_in_op_ready``. A master that stops taking events until an operation is
 accepted can wait forever.

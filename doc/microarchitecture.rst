@@ -401,8 +401,9 @@ the operations in flight that the section "Unpack operations" of the interface
 page allows, with one transposed operation per staging slot. While its
 operand reads plain tiles a transposed tile gets four block steps in each of
 its operand's halves, so it needs two to three tiles of lead, which the
-fourth operation gives. An operation leaves these counts with its own last
-read, and stays in its stream's eight-entry ring until it completes. The
+fourth operation gives. An unpack leaves these counts and its stream's
+four-entry ring with its own last read, and a pack stays in the pack ring
+until it completes. The
 command unit numbers the unpack operations of one buffer in their order of
 arrival, whichever operand they belong to, because they share the buffer's
 read slot. An operation issues when the occupancy covers its distance from
@@ -410,7 +411,7 @@ the oldest tile not yet freed, and its slot is the read slot plus its
 distance from the oldest operation not yet issued, so one operand's
 operations need not wait for the other's. The numbers span the eighteen
 operations that both operands can hold on a buffer. No operation issues on a
-buffer in the cycle in which a ``CBn_CONF`` write clears it. At issue it reserves the operation's place in the 18-entry event FIFO, and two cycles
+buffer in the cycle in which a ``CBn_CONF`` write clears it. At issue it reserves the operation's place in the 20-entry event FIFO, and two cycles
 later it hands the operation's first word (base plus slot times stride) to the
 sequencer.
 
@@ -422,12 +423,17 @@ the bank. Done operations are counted against the buffer one per cycle.
 
 The two operands finish the tiles of a shared buffer independently, but the
 occupancy counts only tiles. The command unit therefore keeps the number of
-the next operation to be freed on each buffer. A done operation is counted
-only when its number is next, so the occupancy and the events follow slot
-order. An operation waits only for operations that arrived before it, which
-never wait for it, so the order cannot deadlock. The choice of the done operation updates the stream in its own
-cycle, and reaches the occupancy, the flight counts and the event FIFO one
-cycle later, to keep the order check off the occupancy adder. An unpack's
+the next operation to be freed on each buffer, and one bit for each of the
+eighteen numbers from there on, set when that unpack's last word
+has been read, with a second bit that names its operand. A buffer completes
+an unpack when its first bit is set, and the completion shifts both
+vectors by one. The occupancy and the events therefore follow slot order,
+whatever the order of an operand's operations on other buffers. An
+operation waits only for operations that arrived before it, which never wait
+for it, so the order cannot deadlock. Unpack completions go before a pack's,
+the lowest buffer first. The choice of the done operation updates the counts
+in its own cycle, and reaches the occupancy, the flight counts and the event
+FIFO one cycle later, to keep the choice off the occupancy adder. An unpack's
 credit check therefore measures its distance from the oldest tile that the
 occupancy still counts, and a pack's reads the occupancy and the pack flight
 count, which change at the same edge, so neither issues a cycle early. The event

@@ -425,13 +425,16 @@ Its event and the occupancy still wait for every earlier unpack on the same
 buffer. The command unit numbers the unpack operations of a buffer as they
 arrive and gives each its tile from that number when it issues, so an
 operation does not wait for an earlier one of the other operand, and two
-operands that share a buffer keep their lead. An issued operation stays in
-its stream's ring of eight until it is done, and a stream's operations are
-done in their order. Each stream holds up to nine
+operands that share a buffer keep their lead. An issued operation leaves
+its stream's ring of four with its last read and then waits only for the
+unpacks accepted before it on its buffer, so one operand's operations on
+different buffers can be done in any order. Each stream holds up to nine
 operations from acceptance until they are done, waiting for credit or issued,
 and ``ptr_in_op_ready`` is low only while a stream holds nine, so a master
-that keeps eight outstanding on each stream never waits at the port. The
-event FIFO holds 18.
+that keeps eight outstanding on each stream never waits at the port. Every
+one of the nine can issue within the four in flight while the operations
+already read wait for their events. The event FIFO holds 20, a place for
+each operation that can be issued and not done.
 
 The sequencer asserts the plan's invariant for an operand whose FIFO has had
 room for the last 128 cycles: once a tile has launched its first row, every
