@@ -101,8 +101,8 @@ directed-2lanes:
 	RTL_DIR=$(LANES_RTL) JOBS=$(DIRECTED_JOBS) bash scripts/seed_regression.sh $(BUILD_DIR)/directed_2lanes \
 	  --cases tests/cases/directed_cases.txt
 
-# Case d of op_streams and the clear case of conf_count, each failing on an RTL copy with its patch
-# from tests/cases and passing on the RTL
+# The clear case of conf_count and cases d and e of op_streams, each failing on an RTL copy with its
+# patch from tests/cases and passing on the RTL
 .PHONY: directed-cases
 
 directed-cases:

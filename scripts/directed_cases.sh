@@ -9,7 +9,8 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # Bad RTL, run that must fail on it, and the error that the failure must show
-cases="stale_counts_leaving|conf_count|push V after the write"
+cases="stale_counts_leaving|conf_count|push V after the write
+done_in_operand_order|op_streams|op_streams [de], .*timed out"
 
 # Run one test at seed 1 on an RTL folder and compare with the expected result
 status=0

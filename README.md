@@ -188,7 +188,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make conf-count` | the directed run of a push held for its NoC beats through 0, 3, 4, 5 and 8 writes of its buffer's `CBn_CONF`, a pop behind it, and a push leaving in the clear's cycle (runs conf-count-1, directed-23) |
 | `make directed` | the directed runs `conf_clear_issue` (a pack released by a `CBn_CONF` write), `noc_config` (NoC requests across a register write) and `op_streams` (unpacks waiting for packs, a stalled operand beside the other, the pack rate with eight unpacks on each operand outstanding); each failed on release 2.2's RTL (run directed-23) |
 | `make directed-2lanes` | the runs of `make directed` on a copy of the RTL with `PACK_LANES` set to 2, into `build/directed_2lanes` |
-| `make directed-cases` | the clear case of `conf_count` failing on an RTL copy that counts an update leaving in the clear's cycle as stale, and passing on the RTL |
+| `make directed-cases` | the clear case of `conf_count` failing on an RTL copy that counts an update leaving in the clear's cycle as stale, and cases d and e of `op_streams` on a copy that completes an operand's unpacks in the operand's order, each passing on the RTL |
 | `make scale-check-cases` | the MXFP4 scale register check failing on an RTL copy without scale word 4's wait, and passing on the RTL |
 | `make metal-eco-slice METAL_CHANGE=eco/NAME.tcl` | a change in metal only on a copy of the routed slice (`metal-eco-top` for the top), into `build/metal_eco`; `signoff/pku_slice_metal.toml` signs it off; `make metal-eco-cases` shows bad changes failing |
 | `make check-base-layers` | compares every GDS layer below M1 of a metal-only change with the base's; `make check-base-layers-cases` shows it failing on a moved cell |
