@@ -156,3 +156,6 @@ Records
 - ``closing-10.rst``: the closing run of release 2.3 from a clean checkout,
   both levels signed off and every own check passing but the wire-delay
   correlation
+- ``directed-24.rst``: ``op_streams`` cases d and e, in which the last unpack
+  to A must free a full buffer for the packs that B waits for, hanging on
+  release 2.3 and passing on the mend at 4 and 2 pack lanes

@@ -93,3 +93,4 @@ layout-23,2026-12-26,f66ca37,pku_top,"top laid out to final (flow timer), rings 
 closing-9,2026-12-26,206dfce,both,"release 2.3 closing run from a clean checkout, stopped after the top's power check",,,,0,,,"slice SIGNOFF PASS 28 passed; top electrical fails on one pin (rebuffer30779/A 344.8 ps against 320 ps); bad-input case of the slack figure passes at 5 ps; seed regression 5,500 of 5,500; fixed in 1859b9d and 5bbe368"
 closing-10,2026-12-26,a650f3b,pku_slice,"release 2.3, whole sign-off from a clean checkout (record)",+6.5 (func SS outputs; shift +5774.1),0,+11.2 (FF; SS +25.9),0,0 (drc pass),2389.4 (standard cells),"SIGNOFF PASS: 28 passed; layout byte for byte release 2.2's; mutants 30 of 30 and 18 of 20"
 closing-10,2026-12-26,a650f3b,pku_top,"release 2.3, whole sign-off from a clean checkout (record)",+14.0 (func SS; shift +208.1),0,+8.1 (FF; SS +22.8),0,0 (drc pass),11160.2 (standard cells),"SIGNOFF PASS: 29 passed; slack figure -4.6 ps; mutants 27 of 30 and 17 of 20; make signoff 107.6 min at -j 8, failing only correlation"
+directed-24,2026-12-26,db8391e,pku_top,"directed runs of unpacks done once read, op_streams cases d and e, on RTL only at 4 and 2 pack lanes",,,,,,,"cases d and e time out on release 2.3's RTL at both lane counts (case d at cycle 9348, case e at 13368 at 4 lanes) and on the patched copy; every directed run, conf_count and the 22 seed cases pass on the mend of b0eb1c3"
