@@ -426,8 +426,8 @@ Review of the operation streams and update ordering
 ---------------------------------------------------
 
 Release 2.3 mends four faults of the top's command and NoC units: each
-stream holds nine operations with a ready that no waiting stream can hold
-back, stale pointer updates are counted per buffer instead of by a 2-bit
+stream holds nine operations, so that one waiting for credit holds back no
+other stream while none holds nine, stale pointer updates are counted per buffer instead of by a 2-bit
 write count, no operation issues in the cycle of a ``CBn_CONF`` clear, and
 every NoC request carries its buffer's setting from its acceptance. One
 reviewer who had no part in the change read only the requirements and the
@@ -478,8 +478,8 @@ section "Registers" of the interface page were found to carry.
        other operand.
      - medium
      - Completion follows the order of acceptance on the buffer, and the
-       table gives an issued unpack its slot by the unpacks accepted before
-       it and not yet issued.
+       table gives an issued unpack its slot by its distance in that order
+       from the oldest unpack not yet issued.
      - bench runs ``ordering`` and ``random`` (the bench's buffer model)
    * - D4. The stale rule did not say whether an update that leaves the
        queue in the cycle of the clear counts. Counted as stale, it would
@@ -498,3 +498,66 @@ section "Registers" of the interface page were found to carry.
        cells", "RTL freeze" and "Release" say so. The slice keeps its
        layout.
      - runs closing-9 and layout-23
+
+Review of the completion order
+------------------------------
+
+Release 2.4 mends D1 in the command unit. An unpack is done once it has been
+read and every unpack accepted before it on its buffer is done, it leaves
+its stream's ring with its last read, and the event FIFO holds 20. One
+reviewer who had no part in the change read only the requirements and the
+changed documents and worked the cases by hand. D1 and the case of two
+operations of each stream on three buffers, the twenty event places, the
+span of eighteen unpack numbers a buffer, the unpack credit against the
+occupancy that is updated a cycle late, the pack credit, completion in slot
+order, the port's nine and the clear of ``CBn_CONF`` were found to carry.
+The delay that a burst of unpack completions can give a pack's completion
+(about ten cycles at most) was not worked to the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1. On cb0 (depth 4, four tiles pushed) with cb1 empty, the master
+       sends unpacks a_x (A, cb1), a0 (A, cb0), b0 (B, cb0), a1 (A, cb0) and
+       b1 (B, cb0). The interface gave b1 slot 2, a1's tile, where the
+       order of acceptance gives slot 3. With one tile pushed, it let b0
+       issue and read the empty slot 1.
+     - medium
+     - The interface gives the slot by the unpacks accepted from the
+       oldest one not yet issued, and the credit by the unpacks accepted
+       before the operation and not yet done, as the microarchitecture
+       page does.
+     - document only
+   * - E2. Operand A leads operand B by seven tiles on a shared buffer,
+       with a master that keeps eight operations of each stream. B's read
+       unpacks wait for A's events and count against B's nine, so B's next
+       transposed tile issues about 55 cycles ahead where 90 are needed,
+       and the window loses at least 32 rows.
+     - medium
+     - None in release 2.4. Read unpacks count against their stream's
+       nine as they did in release 2.3. A bound on the lead in the steady
+       state, or a count that leaves read unpacks out, is open.
+     - not run (worked by hand; the README lists it)
+   * - E3. The interface said that the block issues no operation while
+       twenty events wait, which lets a twenty-first operation issue while
+       nineteen events wait and one operation is in flight.
+     - low
+     - The interface counts the operations issued and not done with the
+       events not yet taken.
+     - document only
+   * - E4. The microarchitecture said that an operation waits only for
+       operations that arrived before it, but a pack can wait for room
+       that a later unpack frees.
+     - low
+     - The sentence is limited to the completion order.
+     - document only
+   * - E5. The opening of the review of the operation streams said that no
+       waiting stream can hold back the ready, against its own D2.
+     - low
+     - The opening gives the condition of D2.
+     - document only

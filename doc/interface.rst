@@ -159,7 +159,7 @@ Event                                         Effect on the buffer
 ============================================  =================================
 Push update of ``n`` tiles                    occupancy + ``n``
 Pop update of ``n`` tiles                     occupancy - ``n``
-Unpack operation issued                       takes the read slot plus the number of unpacks on the buffer accepted before it and not yet issued, read slot to the slot of the oldest one still not issued
+Unpack operation issued                       takes the read slot plus the number of unpacks on the buffer accepted from the oldest one not yet issued up to it, read slot to the slot of the oldest one still not issued
 Unpack operation done                         occupancy - 1, event on ``ptr_out``
 Pack operation issued                         takes the write slot, write slot + 1
 Pack operation done                           occupancy + 1, event on ``ptr_out``
@@ -196,7 +196,8 @@ tile. With ready held high, the bench's runs at seeds 1 to 6 saw at most 6,
 
 The block holds at most twenty events that are not yet taken, one for every
 operation that can be issued and not done (nine of each operand and two
-packs), and it issues no operation while that many are waiting.
+packs). It issues an operation only while its operations issued and not
+done and its events not yet taken number fewer than twenty.
 A master must therefore take events on ``ptr_out`` whatever the state of
 ``ptr_in_op_ready``. A master that stops taking events until an operation is
 accepted can wait forever.
@@ -216,7 +217,8 @@ the tile that its place in that order gives. Pack operations on one buffer likew
 its write slots in their order of acceptance.
 
 An unpack operation issues when its buffer's occupancy exceeds the number of
-unpack operations on that buffer that are issued and not yet done. A pack
+unpack operations on that buffer that were accepted before it and are not yet
+done. A pack
 operation issues when the depth exceeds the occupancy plus the pack operations
 on that buffer that are issued and not yet done.
 

@@ -428,9 +428,11 @@ eighteen numbers from there on, set when that unpack's last word
 has been read, with a second bit that names its operand. A buffer completes
 an unpack when its first bit is set, and the completion shifts both
 vectors by one. The occupancy and the events therefore follow slot order,
-whatever the order of an operand's operations on other buffers. An
-operation waits only for operations that arrived before it, which never wait
-for it, so the order cannot deadlock. Unpack completions go before a pack's,
+whatever the order of an operand's operations on other buffers. A read
+unpack waits for its completion only on unpacks that arrived before it on
+its buffer, which never wait for its completion, so the completion order
+adds no cycle to those that the streams' own orders and the credits can
+form. Unpack completions go before a pack's,
 the lowest buffer first. The choice of the done operation updates the counts
 in its own cycle, and reaches the occupancy, the flight counts and the event
 FIFO one cycle later, to keep the choice off the occupancy adder. An unpack's
