@@ -58,6 +58,7 @@ step seed-regression make seed-regression SEED_JOBS="$jobs"
 step scale-check-cases make scale-check-cases
 step conf-count make conf-count
 step directed make directed
+step directed-2lanes make directed-2lanes
 step directed-cases make directed-cases
 step scan-shift make scan-shift "$top_netlist"
 step reset-four-state make reset-four-state "$top_netlist"
