@@ -606,9 +606,9 @@ Metal-only changes
 
 Both levels carry planned spare cells, so that a later fix can change metal
 only on frozen base layers. The slice's base layers are those of release
-2.2. Release 2.3 laid the top out again, because its fixes needed more
-registers than the top's spare flops, so the top's base layers are those of
-release 2.3. Each spare group
+2.2. Releases 2.3 and 2.4 laid the top out again, because their fixes
+needed more registers than the top's spare flops, so the top's base layers
+are those of release 2.4. Each spare group
 ``NN`` holds cells named ``spare_gNN_ROLEk`` (roles flop, nand, nor,
 aoi22\_, oai22\_, mux, inv, buf and tiehi, and at the top also aoi21\_,
 oai21\_, invx4\_ and bufx8\_) and one TIELO cell ``spare_gNN_tie``, whose net

@@ -549,7 +549,7 @@ Most of the top's flops sit in three units. The math engine port unit holds
 loop on each 512-bit operand stream). The NoC unit holds 2,786 (port
 registers, the request FIFO with each request's buffer setting, beat scatter
 to the slices and gather from them, and the ``noc_out_`` skid FIFO), and the
-command unit 948. The rotator holds 2,053 (eight 128-bit lanes
+command unit 988. The rotator holds 2,053 (eight 128-bit lanes
 registered in and out). These counts are taken from the synthesized top
 netlist by flop name.
 
@@ -560,7 +560,8 @@ Both levels carry spare cells, so that a later fix can be made in metal alone
 on frozen base layers (every layer below M1), by connecting spare cells that
 the layout already holds. The slice's base layers are those of release 2.2.
 The top was laid out again in release 2.3, because its fixes add 172
-registers against 56 spare flops (section "RTL freeze"). The spare cells stand in groups. A group is a small
+registers against 56 spare flops, and again in release 2.4, whose mend needs
+144 new registers (section "RTL freeze"). The spare cells stand in groups. A group is a small
 block of cells placed together, with a tie cell of its own that drives every
 spare input of the group low.
 
@@ -596,8 +597,8 @@ buffers, 16 registers, and rebuilt the occupancy update around them. In
 metal, such a count needs two flops and about six gates a buffer. The eight
 top groups at the command unit and the credit and pointer logic hold 16
 flops, 144 logic gates and 64 inverters and buffers, which covers a fix of
-that size with simpler logic. The fixes of release 2.3 were larger than
-that, and the top was laid out again.
+that size with simpler logic. The fixes of releases 2.3 and 2.4 were larger
+than that, and the top was laid out again for each.
 The fixes of the lanes so far changed one condition of a lane, a gate or two
 and at most one flop, so each lane's control has a group of its own.
 
@@ -792,6 +793,16 @@ cells. The slice's RTL changes only in an assertion guard that synthesis
 removes, so its synthesized netlist is byte for byte that of release 2.2, and
 so are its layout and its frozen base layers. The design review of this
 change is in the review table.
+
+Release 2.4 changes the top's RTL because two unpacks of each operand and two
+packs on three buffers hung the block (run directed-24, design review D1).
+An unpack is now done once it has been read and every unpack accepted
+before it on its buffer is done (section "Rotation"). The read vectors take
+144 registers, and the top grows by 40 flops to 13,019 (7,410.1 um2 of
+synthesized cells), so the top is laid out again with the same floorplan,
+flow and spare-cell plan (run layout-24). The slice's synthesized netlist is
+byte for byte that of release 2.3, and so are its layout and its frozen base
+layers. The design review of this change is in the review table.
 
 Release
 -------

@@ -159,3 +159,5 @@ Records
 - ``directed-24.rst``: ``op_streams`` cases d and e, in which the last unpack
   to A must free a full buffer for the packs that B waits for, hanging on
   release 2.3 and passing on the mend at 4 and 2 pack lanes
+- ``layout-24.rst``: the top laid out again for release 2.4's command unit,
+  the slice kept as in release 2.3
