@@ -807,6 +807,14 @@ layers. The design review of this change is in the review table.
 Release
 -------
 
+Release 2.4 of Lucca-PKU mends the completion order of the top's command
+unit (section "RTL freeze"). The top is laid out again, and the slice keeps
+the layout and base layers of release 2.2. Its RTL, constraints, flow,
+testbench and sign-off configurations are those of commit af29c42, which
+run closing-11 signed off at both levels from a clean checkout with an empty
+build folder, and the release commit adds that run's record and the
+documents. The README gives each level's verdict and what stays open.
+
 Release 2.3 of Lucca-PKU is commit 853572f, which records run closing-10. It
 mends four functional faults of the top's RTL (section "RTL freeze") and the
 top's ECO stage, whose fallback to the routed layout kept the parasitics of

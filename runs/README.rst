@@ -161,3 +161,6 @@ Records
   release 2.3 and passing on the mend at 4 and 2 pack lanes
 - ``layout-24.rst``: the top laid out again for release 2.4's command unit,
   the slice kept as in release 2.3
+- ``closing-11.rst``: the closing run of release 2.4 from a clean checkout,
+  both levels signed off and every own check passing but the wire-delay
+  correlation

@@ -10,7 +10,9 @@ metal on the base layers of release 2.3, and the top was laid out again with
 the floorplan, flow and spare-cell plan of release 2.3. The slice's
 synthesized netlist is byte for byte that of release 2.3 (``cmp`` of a fresh
 synthesis of commit 853572f against the build of b0eb1c3), so the slice kept
-its layout and its frozen base layers.
+its layout and its frozen base layers. A fresh ``make gds-slice`` of commit
+853572f gives the same ``final.def`` and ``final.gds`` (sha256 bc17b58b...
+and 05c6cde0...) as the slice of run closing-11.
 
 =====================================  ==========  ==========
 Synthesized top                        2.3         b0eb1c3

@@ -95,3 +95,5 @@ closing-10,2026-12-26,a650f3b,pku_slice,"release 2.3, whole sign-off from a clea
 closing-10,2026-12-26,a650f3b,pku_top,"release 2.3, whole sign-off from a clean checkout (record)",+14.0 (func SS; shift +208.1),0,+8.1 (FF; SS +22.8),0,0 (drc pass),11160.2 (standard cells),"SIGNOFF PASS: 29 passed; slack figure -4.6 ps; mutants 27 of 30 and 17 of 20; make signoff 107.6 min at -j 8, failing only correlation"
 directed-24,2026-12-26,db8391e,pku_top,"directed runs of unpacks done once read, op_streams cases d and e, on RTL only at 4 and 2 pack lanes",,,,,,,"cases d and e time out on release 2.3's RTL at both lane counts (case d at cycle 9348, case e at 13368 at 4 lanes) and on the patched copy; every directed run, conf_count and the 22 seed cases pass on the mend of b0eb1c3"
 layout-24,2026-12-26,b0eb1c3,pku_top,"top laid out again to final (flow timer), RTL of b0eb1c3",+16.8 (flow; global routes +7.3),0,+9.9 (flow),0,,"7410.1 synthesized","13,019 flops (+40; 988 in the command unit); 78,461 cells final; slice netlist byte for byte release 2.3's"
+closing-11,2026-12-26,af29c42,pku_slice,"release 2.4, whole sign-off from a clean checkout (record)",+6.5 (func SS outputs; shift +5774.1),0,+11.2 (FF; SS +25.9),0,0 (drc pass),2389.4 (standard cells),"SIGNOFF PASS: 28 passed; layout byte for byte release 2.3's; mutants 30 of 30 and 18 of 20"
+closing-11,2026-12-26,af29c42,pku_top,"release 2.4, whole sign-off from a clean checkout (record)",+19.8 (func SS; shift +465.0),0,+9.4 (FF; SS +26.7),0,0 (drc pass),10919.2 (standard cells),"SIGNOFF PASS: 29 passed; slack figure +15.6 ps; mutants 27 of 30 and 17 of 20; make signoff 138.4 min at -j 8, failing only correlation"

@@ -22,7 +22,7 @@ pku_slice,excepted_endpoints,0
 pku_slice,exceptions,4
 pku_slice,hold_slack_ns,0.011214
 pku_slice,period_ns,1
-pku_slice,power_mw,41.7422
+pku_slice,power_mw,41.7402
 pku_slice,setup_slack_ns,0.006459
 pku_slice,synth_cells,11286
 pku_slice,timed_endpoints,14666
@@ -71,20 +71,20 @@ pku_top,bench_unpack_cycles_per_tile_mean,16
 pku_top,bench_unpack_cycles_per_tile_mixed,16
 pku_top,bench_unpack_cycles_per_tile_mixed_best,16
 pku_top,bench_unpack_cycles_per_tile_mixed_mean,16
-pku_top,cell_area_um2,11160.2
+pku_top,cell_area_um2,10919.2
 pku_top,core_area_um2,136586
 pku_top,die_area_um2,138199
-pku_top,excepted_endpoints,15800
+pku_top,excepted_endpoints,16084
 pku_top,exceptions,16
-pku_top,hold_slack_ns,0.008124
+pku_top,hold_slack_ns,0.009365
 pku_top,max_delays_ns,18.85
 pku_top,pack_cycles_times_lanes,128
 pku_top,period_ns,1
-pku_top,power_mw,355.047
-pku_top,setup_slack_ns,0.014002
-pku_top,synth_cells,51369
-pku_top,timed_endpoints,62340
-pku_top,wire_length_um,1.43812e+06
+pku_top,power_mw,354.685
+pku_top,setup_slack_ns,0.01977
+pku_top,synth_cells,51857
+pku_top,timed_endpoints,62500
+pku_top,wire_length_um,1.43034e+06
 pku_top_eco,bench_pack_cycles_per_tile,32
 pku_top_eco,bench_pack_cycles_per_tile_even_stride,32
 pku_top_eco,bench_pack_cycles_per_tile_mixed,32

@@ -12,61 +12,46 @@ partition (`pku_slice`) placed eight times under a top level (`pku_top`), with
 
 ![Routed top level](doc/images/pku_top.png)
 
-The routed top of release 2.3 (418.2 x 330.5 um, drawn from closing run
-closing-10): two rows of four slices with their spine edges facing the
-horizontal spine, the NoC and register port on the west, the math engine
-port on the east, and the monitor keep-out in the southwest corner. The
-routed slice is in `doc/images/pku_slice.png`.
+The routed top of release 2.4 (418.2 x 330.5 um, drawn from the layout of
+closing run closing-11): two rows of four slices with their spine edges
+facing the horizontal spine, the NoC and register port on the west, the math
+engine port on the east, and the monitor keep-out in the southwest corner.
+The routed slice is in `doc/images/pku_slice.png`.
 
 ## Status
 
-This is **release 2.3**. It mends four functional faults of the top's RTL
-and one of the top's ECO stage:
+This is **release 2.4**. It mends one functional fault of the top's command
+unit. An unpack is now done once its last word has been read and every
+unpack accepted before it on its buffer is done, whatever the other
+operations of its operand, and it leaves its stream's ring with its last
+read, so a stream can issue all nine operations that it holds while those
+already read wait for their events. Release 2.3 completed an operand's
+unpacks only in the operand's order, and two unpacks of each operand with
+two packs on three buffers could hang the block. The event FIFO now holds
+20, one place for each operation that can be issued and not done.
 
-- A pointer update queued behind a push that waits for its NoC beats is now
-  dropped after any number of writes of its buffer's `CBn_CONF`, pops
-  included. The 2-bit write count that wrapped every fourth write is
-  replaced by per-buffer counts of queued and stale updates.
-- No operation issues on a buffer in the cycle of its `CBn_CONF` clear, so a
-  pack released by that write takes slot 0 and leaves the write slot at 1.
-- Every NoC request keeps its buffer's base, stride, format and layout from
-  its acceptance, so a register write while it waits behind stalled reads
-  no longer moves it.
-- Each operation stream holds nine operations, waiting or issued, and
-  `ptr_in_op_ready` is low only while a stream holds nine. Unpacks waiting
-  for packs no longer hang the block, a stalled operand no longer stops the
-  other, and pack keeps 32 cycles a tile with eight unpacks on each operand
-  outstanding.
-- Where the top's ECO stage falls back to the routed layout, it now copies
-  that layout's parasitics too, and flat timing fails on parasitics of nets
-  that the netlist lacks.
+Cases d and e of `op_streams` hang on release 2.3's RTL and pass on this one
+at 4 and at 2 pack lanes (`make directed`, `make directed-2lanes`, `make
+directed-cases`, run directed-24). The mend needs 144 new registers against
+the top's 56 spare flops, so the top was laid out again with the same
+floorplan, flow and spare-cell plan (run layout-24). The slice's synthesized
+netlist and layout are byte for byte those of release 2.3, so its frozen
+base layers are unchanged. The design review of the change (review table,
+"Review of the completion order") found four faults of the documents, which
+are mended, and one of the sustained rate, which stays open.
 
-Each fault has a directed run that fails on release 2.2's RTL and passes on
-this one (`make conf-count`, `make directed`, run directed-23). The fixes add
-172 registers to the top, against its 56 spare flops, so the top was laid
-out again with the same floorplan, flow and spare-cell plan (run
-layout-23). The slice's synthesized netlist and layout are byte for byte
-those of release 2.2, so its frozen base layers are unchanged. The design
-review of the change (review table, "Review of the operation streams and
-update ordering") found a sequence that hangs the block through the order in
-which an operand's unpacks complete. The interface page now states that
-order and forbids a master to close such a cycle (see the open items). The first closing run, closing-9, found
-one top pin over its slew limit, which the ECO stage now buffers, and a
-bad-input case whose limit no longer lay below the figures.
-
-Release 2.3 is commit 853572f, which records run closing-10. Every figure below
-comes from the closing run closing-10, made from a clean checkout of commit
-a650f3b with an empty build folder (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`,
-107.6 minutes, as `runs/closing-10.rst` describes), unless the table
-names another run.
+Every figure below comes from the closing run closing-11, made from a clean
+checkout of commit af29c42 with an empty build folder (`make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`, 138.4 minutes, as
+`runs/closing-11.rst` describes), unless the table names another run.
 
 Both levels are **signed off** by the sign-off command: the slice's whole
 `signoff run` gave SIGNOFF PASS (28 passed) and the top's SIGNOFF PASS
 (29 passed). Every own step of `make signoff` passes but the
 wire-delay correlation, which misses as in every release and stands in
 `signoff/pending`: the seed cases, the seed regression (5,500 of 5,500), the
-scale register check's bad-input case, `conf-count`, the directed runs and
-their bad-RTL cases, scan shift (37 of 37 chains), four-state reset,
+scale register check's bad-input case, `conf-count`, the directed runs at 4
+and 2 pack lanes and their bad-RTL cases, scan shift (37 of 37 chains), four-state reset,
 equivalence of the final slice netlist, the bad-netlist cases, flat timing,
 the slice model against flat timing, the clock report, SLVT share,
 utilization, channels, clock slew, the slack correlation figure, the
@@ -82,33 +67,33 @@ correlation alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +6.5 ps (func, the `exp_slice` output), +5774.1 ps (shift); top +14.0 ps (func, the `me_srcb_ready` input into the operand B skid FIFO), +208.1 ps (shift) | closing-10 |
-| Hold at SS and FF | 10 ps uncertainty | slice +11.2 ps at FF, +25.9 ps at SS; top +8.1 ps at FF, +22.8 ps at SS (the `ptr_out_ready` input into the event FIFO's count); both modes | closing-10 |
-| Flat timing across the levels | no negative slack | setup +16.0 ps (func SS), hold +21.5 ps at SS and +6.5 ps at FF (the `ptr_out_ready` input into the event FIFO's count); exponent loop +48.1 ps | closing-10 |
-| Slice timing model against flat timing | | at most 6.7 ps of setup and 8.7 ps of hold pessimistic, at most 1.0 ps of setup and 2.2 ps of hold optimistic | closing-10 |
-| Unpack throughput, steady state | at most 16 cycles per tile | 16.000 in every steady window (worst, mean and best), with even stride and in the mixed windows, in the sign-off bench on the RTL; gate simulation passes every run on the final netlists of both levels from four start states | closing-10 |
-| Pack throughput times lanes | at most 128 | 32 x 4 = 128 in the bench, and 32.000 cycles a tile with eight unpacks on each operand and three packs outstanding (`op_streams` case c; release 2.2 read 49.709) | closing-10, directed-23 |
-| Pack row to bank write | at most 8 cycles from the transfer | RTL assertion holds in every run | closing-10 bench |
-| Operation streams | the two operands and pack run independently | unpacks waiting for packs, an operand held by its ready beside the other, and nine unpacks of one operand ahead of the packs that the other waits for all complete (`op_streams` a, b, d) | directed-23, closing-10 |
-| Pointer updates against `CBn_CONF` writes | an update accepted before the write is removed by it | 0, 3, 4, 5 and 8 writes, a pop, and a push leaving in the clear's cycle (12 points) pass | closing-10, directed-23 |
-| Instances | about 177,000 | 8 x 15,724 + 81,341 = 207,133 placed (with 8 x 143 + 840 spare cells); 8 x 11,286 + 51,369 after synthesis | closing-10 |
+| ck_core at SS with 5% OCV, setup | 1.0 GHz, 30 ps uncertainty | slice +6.5 ps (func, the `exp_slice` output), +5774.1 ps (shift); top +19.8 ps (func, the `ptr_out_ready` input into the event FIFO's count), +465.0 ps (shift, the register port's read) | closing-11 |
+| Hold at SS and FF | 10 ps uncertainty | slice +11.2 ps at FF, +25.9 ps at SS; top +9.4 ps at FF (a scan hop in the NoC input FIFO), +26.7 ps at SS; both modes | closing-11 |
+| Flat timing across the levels | no negative slack | setup +19.8 ps (func SS, the `ptr_in_op_cb` input into the command unit's arrival numbers), hold +26.1 ps at SS and +9.9 ps at FF (a hop between two registers of operand A's stream); exponent loop +76.2 ps | closing-11 |
+| Slice timing model against flat timing | | at most 9.0 ps of setup and 8.3 ps of hold pessimistic, at most 2.0 ps of setup and 2.2 ps of hold optimistic | closing-11 |
+| Unpack throughput, steady state | at most 16 cycles per tile | 16.000 in every steady window (worst, mean and best), with even stride and in the mixed windows, in the sign-off bench on the RTL; gate simulation passes every run on the final netlists of both levels from four start states. The seed cases' mixed windows, which lie outside the steady state, read up to 16.678 | closing-11 |
+| Pack throughput times lanes | at most 128 | 32 x 4 = 128 in the bench, and 32.000 cycles a tile with eight unpacks on each operand and three packs outstanding (`op_streams` case c), 64.000 at 2 lanes | closing-11 |
+| Pack row to bank write | at most 8 cycles from the transfer | RTL assertion holds in every run | closing-11 bench |
+| Operation streams | the two operands and pack run independently | unpacks waiting for packs, an operand held by its ready beside the other, a ninth unpack of A behind eight read ones ahead of the packs that B waits for, and two operations of each stream on three buffers all complete (`op_streams` a, b, d, e) at 4 and 2 lanes; d and e hang on release 2.3's RTL | directed-24, closing-11 |
+| Pointer updates against `CBn_CONF` writes | an update accepted before the write is removed by it | 0, 3, 4, 5 and 8 writes, a pop, and a push leaving in the clear's cycle (12 points) pass | closing-11, directed-23 |
+| Instances | about 177,000 | 8 x 15,724 + 78,461 = 204,253 placed (with 8 x 143 + 840 spare cells); 8 x 11,286 + 51,857 after synthesis | closing-11 |
 | PACK_LANES | 2 to 4 | 4 | synth-1 |
-| Slice utilization | 54% | 53.94% of the frozen core with the spare cells (1,819.4 um2 of logic, 13.3 um2 of spare cells and 3,277.1 um2 of macros in 9,473.0 um2), 60.3% final | closing-10, spares-1 |
-| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1, 138,199 um2); slice die 83.376 x 118.800 um (9,905 um2) | closing-10 |
-| Channels between slices | at most 12 um | 10.8 um | closing-10 |
-| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | hand-off and floorplan checks pass | closing-10 |
-| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks) | closing-10 |
-| SLVT share | at most 35% per level | slice 4.4%, top 2.8% | closing-10 |
-| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66%; top 1.11% with the slices' power (estimate) | closing-10 |
-| Power | | slice 41.74 mW; top 355.05 mW with the eight slices (estimates, most of it in the memories' typical-only views) | closing-10 |
-| Clock skew | | ck_core skew over every register of both levels 59.4 ps at SS, of which the spare flops of group 23 take the late end; 46.6 ps over the functional registers (39.2 ps in release 2.2) | closing-10 |
-| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 15.3 to 21.5%, top 20.8 to 35.5% (**open**) | closing-10 |
-| Post-route WNS against post-tree prediction | within 30 ps, margins per stage | slice 2.1 ps, top 4.6 ps (margin table: placement 0, clock tree 5, global route 5, ECO 10 ps) | closing-10 |
-| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (818 to 819 flops a slice chain with the spare flops, 3,241 to 3,242 in the top's, 65 on ck_cfg) | closing-10 |
-| Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | closing-10 |
-| Coverage | 90% of lines and branches | slice 99.8% and 99.4%, top 99.9% and 99.8%; the drop of a stale update (and at the slice the ready's fall at nine) is reached only by the directed runs | closing-10 |
-| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 18 of 20; top 27 of 30 and 17 of 20 | closing-10 |
-| Seed regression | every run passes at every seed | 5,500 of 5,500 runs at seeds 1 to 500 on the RTL | closing-10 |
+| Slice utilization | 54% | 53.94% of the frozen core with the spare cells (1,819.4 um2 of logic, 13.3 um2 of spare cells and 3,277.1 um2 of macros in 9,473.0 um2), 60.3% final | closing-11, spares-1 |
+| Outline | about 1.3:1 | top die 418.176 x 330.480 um (1.27:1, 138,199 um2); slice die 83.376 x 118.800 um (9,905 um2) | closing-11 |
+| Channels between slices | at most 12 um | 10.8 um | closing-11 |
+| Monitor keep-out | 30 x 30 um, no cells, no routing below M5 | hand-off and floorplan checks pass | closing-11 |
+| Layers | slice M1 to M6, top M1 to M7, M8 and M9 power | as specified (sign-off routing checks) | closing-11 |
+| SLVT share | at most 35% per level | slice 4.4%, top 3.2% | closing-11 |
+| Static IR drop | 1% slice, 2% top (3% per rail in all) | slice 0.66%; top 1.11% with the slices' power (estimate) | closing-11 |
+| Power | | slice 41.74 mW; top 354.69 mW with the eight slices (estimates, most of it in the memories' typical-only views) | closing-11 |
+| Clock skew | | ck_core skew over every register of both levels 53.2 ps at SS (47.9 ps over the top's registers, 31.2 ps over the slices') | closing-11 |
+| Delay estimate against extraction, nets over 20 um | 5% median, 15% 95th percentile per layer | slice medians 15.3 to 21.5%, top 20.8 to 36.7% (**open**) | closing-11 |
+| Post-route WNS against post-tree prediction | within 30 ps, margins per stage | slice 2.1 ps, top 15.6 ps (margin table: placement 0, clock tree 5, global route 5, ECO 10 ps) | closing-11 |
+| Scan | 37 chains, 100 MHz shift | 37 of 37 flush (818 to 819 flops a slice chain with the spare flops, 3,251 to 3,252 in the top's, 65 on ck_cfg) | closing-11 |
+| Reset, four-state | no control output unknown after reset | passes on the final netlists and the RTL | closing-11 |
+| Coverage | 90% of lines and branches | slice 99.8% and 99.4%, top 99.9% and 99.8%; the drop of a stale update (and at the slice the ready's fall at nine) is reached only by the directed runs | closing-11 |
+| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 18 of 20; top 27 of 30 and 17 of 20 | closing-11 |
+| Seed regression | every run passes at every seed | 5,500 of 5,500 runs at seeds 1 to 500 on the RTL | closing-11 |
 
 Figures that rest on the memories' typical-only views (power, IR drop, paths
 through a memory) are estimates.
@@ -117,40 +102,49 @@ through a memory) are estimates.
 
 The rows of `signoff/pending` and what else is known to miss:
 
-- The wire-delay correlation misses on every layer (closing-10: slice
-  medians 15.3 to 21.5%, top 20.8 to 35.5%, against 5%). Three attempts on a
+- The wire-delay correlation misses on every layer (closing-11: slice
+  medians 15.3 to 21.5%, top 20.8 to 36.7%, against 5%). Three attempts on a
   copy of the flow (runs corr-3 to corr-6) took the wire values from the
   kit's extraction rules, tabulated coupling by occupancy, repaired setup on
   the global routes against a margin table, and made the global routes keep
   the detailed router's layers. The best medians by layer were 11.1 to 20%,
   and those layouts missed flat hold at the top's input ports, so the flow
   keeps the platform's wire values.
-- An operand's unpacks are done in their order, and unpacks on one buffer
-  in their order of acceptance. A master whose operations close a cycle
-  through these orders and the credits hangs the block, and the interface
-  page forbids such a sequence. The case of the design review (eight
-  unpacks of A behind an unpack of B that waits for a pack, whose room only
-  a ninth unpack of A frees) hangs with rings of eight and of nine (run
-  directed-23), and `op_streams` case d runs it in the legal order. Completion
-  out of operand order would need a pool in place of the rings.
+- Read unpacks count against their stream's nine until they are done. The
+  design review (E2) worked a case by hand in which operand A leads operand
+  B by seven tiles on a shared buffer, with a master that keeps eight
+  operations of each stream. B's next transposed tile then issues about 55
+  cycles ahead where 90 are needed, and the steady window loses at least 32
+  rows. No run has measured it, and release 2.3 counted the same way.
 - The setup slack at SS stays thin: slice +6.5 ps at the `exp_slice`
-  output, top +14.0 ps at the `me_srcb_ready` input (release 2.2 had +6.5 and +8.2 ps).
+  output, top +19.8 ps at the `ptr_out_ready` input (release 2.3 had +6.5
+  and +14.0 ps).
 - Surviving mutants: top 14, 21 and 27 (a constant bit of the format clamp,
   a clock gate enable and a staging read enable stuck at 1), three reset and
-  load terms of the sequencer and rotation control (top 91, 96 and 106),
+  load terms of the sequencer and rotation control (top 91, 95 and 105),
   and slice 91 (a buffer load enable) and 100 (the staging read enable, as
-  top 27). All but top 106 are proved equivalent in stated scopes, each
-  under a rule that the design obeys (runs mutants-6 to mutants-8), and
-  `make mutant-proofs` passes again on this RTL. Top 106 stays undecided
-  (run mutants-8b), so `python3 scripts/mutant_miter.py all` fails on top
-  106's lines (it was not run in full on this release).
+  top 27). The mend moved two of them in the draw, and top 95 and 105 are
+  the same changes as top 96 and 106 of the earlier draws, under which names
+  `tests/cases/mutant_proofs` keeps their proofs. All but top 105 are proved
+  equivalent in stated scopes, each under a rule that the design obeys (runs
+  mutants-6 to mutants-8), and `make mutant-proofs` passes again on this
+  RTL. Top 105 stays undecided (run mutants-8b), so `python3
+  scripts/mutant_miter.py all` fails on its lines (it was not run in full on
+  this release).
 - The MXFP4 scale register check (design review C1) is bound into the seed
   regression and the seed cases, not into the sign-off runs, whose bench may
   not reach into the design. A scale register written one cycle late is
   caught by neither the data checks nor this check.
-- The directed runs ran at 4 pack lanes only, on the RTL, and the 43 gate
-  seeds of `make seed-gates` were not run on release 2.3's netlists. The
-  sign-off's gate simulation passed every run on both of them.
+- The directed runs run on the RTL only, at 4 and 2 pack lanes, and the 43
+  gate seeds of `make seed-gates` were not run on release 2.4's netlists.
+  The sign-off's gate simulation passed every run on both of them.
+- The bad-RTL case of `op_streams` passes when either case d or case e times
+  out, so an RTL copy that hangs only one of them would pass it. No directed
+  case fills the twenty event places with `ptr_out_ready` held low. The
+  bench's credit check judges a pack's room only where pops alone made it.
+  A first version of case d took its first pack while the push that filled
+  `cb2` still waited for its NoC beats, so the pack found room, and only the
+  case's check of the event order failed (run directed-24).
 - The plan's assertion in the operand streams checks a tile's start only when
   its operation issued early enough for its case and the stream has had room
   for 128 cycles; the bench's steady windows check every row.
@@ -176,7 +170,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: unit testbenches, the seed cases, the function checks of both levels with coverage, the mutants of the top (whose draw covers the slice's modules too), the slice flow through placement with the equivalence proofs of its synthesized and placed netlists, early sign-off of both levels and the floorplan checks |
-| `make signoff` | rebuilds both levels to GDS, runs a whole sign-off of the slice and then of the top, the seed cases, the seed regression, the scale register check's bad-input case, the directed runs and their bad-RTL cases, and the project's own checks; fails unless all pass, so it fails while the wire-delay correlation stands in `signoff/pending`. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; a release run (`SIGNOFF_FLAGS=--release`) compares with that record and cannot record in the same run |
+| `make signoff` | rebuilds both levels to GDS, runs a whole sign-off of the slice and then of the top, the seed cases, the seed regression, the scale register check's bad-input case, the directed runs at 4 and 2 pack lanes and their bad-RTL cases, and the project's own checks; fails unless all pass, so it fails while the wire-delay correlation stands in `signoff/pending`. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; a release run (`SIGNOFF_FLAGS=--release`) compares with that record and cannot record in the same run |
 | `make units-all` | the unit testbenches and the proof that the pack lane may hold low mantissa bits as one sticky bit (`make pack-round-proof`) |
 | `make bench` | the top-level testbench as sign-off runs it |
 | `make synth-slice synth-top` | synthesis of both levels |
