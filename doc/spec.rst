@@ -807,7 +807,8 @@ layers. The design review of this change is in the review table.
 Release
 -------
 
-Release 2.4 of Lucca-PKU mends the completion order of the top's command
+Release 2.4 of Lucca-PKU is commit 1e58dd6, which records run closing-11. It
+mends the completion order of the top's command
 unit (section "RTL freeze"). The top is laid out again, and the slice keeps
 the layout and base layers of release 2.2. Its RTL, constraints, flow,
 testbench and sign-off configurations are those of commit af29c42, which

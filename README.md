@@ -40,7 +40,8 @@ base layers are unchanged. The design review of the change (review table,
 "Review of the completion order") found four faults of the documents, which
 are mended, and one of the sustained rate, which stays open.
 
-Every figure below comes from the closing run closing-11, made from a clean
+Release 2.4 is commit 1e58dd6, which records run closing-11. Every figure
+below comes from the closing run closing-11, made from a clean
 checkout of commit af29c42 with an empty build folder (`make signoff
 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`, 138.4 minutes, as
 `runs/closing-11.rst` describes), unless the table names another run.
