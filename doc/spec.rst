@@ -808,9 +808,9 @@ Release
 -------
 
 Release 2.4 of Lucca-PKU is commit 1e58dd6, which records run closing-11. It
-mends the completion order of the top's command
-unit (section "RTL freeze"). The top is laid out again, and the slice keeps
-the layout and base layers of release 2.2. Its RTL, constraints, flow,
+mends the completion order of the top's command unit (section "RTL
+freeze"). The top is laid out again, and the slice keeps the layout and base
+layers of release 2.2. Its RTL, constraints, flow,
 testbench and sign-off configurations are those of commit af29c42, which
 run closing-11 signed off at both levels from a clean checkout with an empty
 build folder, and the release commit adds that run's record and the
