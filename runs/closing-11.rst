@@ -137,10 +137,32 @@ drop of a stale update (command unit lines 191 and 192), and the slice's
 runs do not reach the fall of ``ptr_in_op_ready`` when a stream holds nine
 (lines 473 and 474).
 
+Release runs and gate seeds
+---------------------------
+
+After the run, each level's release run (``signoff run signoff/LEVEL.toml
+-j 8 --release``, own output folder, in the checkout of closing-11 with its
+record) compared a second sign-off with the record::
+
+    PASS  record       30 of 30 items passed, 0 s
+    SIGNOFF PASS pku_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       32 of 32 items passed, 0 s
+    SIGNOFF PASS pku_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make seed-gates GATE_BUILD_DIR=<closing-11 build> SEED_JOBS=6`` ran the 43
+stalls seeds of run seeds-2 on the final netlists of both levels. At six
+runs at a time (about 20 minutes a run) it would not have ended in the time
+left, so the seeds from the end of the list were run beside it, seven at a
+time, from the same bench build and with the same command line and time
+limit, into a second log folder. Every one of the 43 seeds passed
+(``BENCH PASS``) in one of the two folders. The make target was then stopped,
+so its own result table was not written, and the duplicate runs that it had
+started of seeds 327 to 369 were cut off. This is the first time that all
+43 have run on final netlists (run seeds-3 finished 16 of them on release
+2.1's).
+
 Not run
 -------
 
-The 43 gate seeds of ``make seed-gates`` were not run on these netlists,
-and the directed runs ran on the RTL only. The sign-off's own gate
-simulation passed every run on the synthesized and the final netlists of
-both levels. ``python3 scripts/mutant_miter.py all`` was not run.
+The directed runs ran on the RTL only. ``python3 scripts/mutant_miter.py
+all`` was not run.

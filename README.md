@@ -48,7 +48,8 @@ SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`, 138.4 minutes, as
 
 Both levels are **signed off** by the sign-off command: the slice's whole
 `signoff run` gave SIGNOFF PASS (28 passed) and the top's SIGNOFF PASS
-(29 passed). Every own step of `make signoff` passes but the
+(29 passed), and each level's release run against the record passes (slice
+30 of 30 figures, top 32 of 32). Every own step of `make signoff` passes but the
 wire-delay correlation, which misses as in every release and stands in
 `signoff/pending`: the seed cases, the seed regression (5,500 of 5,500), the
 scale register check's bad-input case, `conf-count`, the directed runs at 4
@@ -136,9 +137,11 @@ The rows of `signoff/pending` and what else is known to miss:
   regression and the seed cases, not into the sign-off runs, whose bench may
   not reach into the design. A scale register written one cycle late is
   caught by neither the data checks nor this check.
-- The directed runs run on the RTL only, at 4 and 2 pack lanes, and the 43
-  gate seeds of `make seed-gates` were not run on release 2.4's netlists.
-  The sign-off's gate simulation passed every run on both of them.
+- The directed runs run on the RTL only, at 4 and 2 pack lanes. The 43
+  gate seeds of `make seed-gates` all pass on release 2.4's final netlists,
+  but from two log folders, because the seeds at the end of the list ran
+  beside the target from its bench build to end in time, and the target
+  itself was stopped before it wrote its table (run closing-11).
 - The bad-RTL case of `op_streams` passes when either case d or case e times
   out, so an RTL copy that hangs only one of them would pass it. No directed
   case fills the twenty event places with `ptr_out_ready` held low. The
