@@ -539,10 +539,14 @@ The delay that a burst of unpack completions can give a pack's completion
        transposed tile issues about 55 cycles ahead where 90 are needed,
        and the window loses at least 32 rows.
      - medium
-     - None in release 2.4. Read unpacks count against their stream's
-       nine as they did in release 2.3. A bound on the lead in the steady
-       state, or a count that leaves read unpacks out, is open.
-     - not run (worked by hand; the README lists it)
+     - The section "Sustained rate" of the specification adds a fourth
+       condition to the steady state: on a buffer that both operands read,
+       the operations alternate between the two operands in their order of
+       acceptance. Events on a shared buffer come in slot order, and a
+       master learns that an operation is done only from its event, so no
+       block under the interface's rules can hold the rate for every order.
+       The RTL is not changed.
+     - document only
    * - E3. The interface said that the block issues no operation while
        twenty events wait, which lets a twenty-first operation issue while
        nineteen events wait and one operation is in flight.

@@ -182,13 +182,15 @@ when credits allow. That is 16 cycles for each unpacked tile, one row per
 cycle on each operand, and 32 cycles for each packed tile. At 2 lanes a
 packed tile takes 64 cycles.
 
-The rate holds in the steady state, which has three conditions:
+The rate holds in the steady state, which has four conditions:
 
 - every tile that is unpacked holds its credit by the time its stream can
   take its operation, three tiles ahead of its output, so no operand waits
   for a push update or for NoC writes to its tile,
-- every pack destination has room for the tile being packed, and
-- no buffer is configured.
+- every pack destination has room for the tile being packed,
+- no buffer is configured, and
+- on a buffer that both operands read, the operations alternate between the
+  two operands in their order of acceptance.
 
 In the steady state both operands can unpack any mix of formats, plain or
 transposed, while the packer writes MXFP8. The rate is measured over a

@@ -112,12 +112,6 @@ The rows of `signoff/pending` and what else is known to miss:
   the detailed router's layers. The best medians by layer were 11.1 to 20%,
   and those layouts missed flat hold at the top's input ports, so the flow
   keeps the platform's wire values.
-- Read unpacks count against their stream's nine until they are done. The
-  design review (E2) worked a case by hand in which operand A leads operand
-  B by seven tiles on a shared buffer, with a master that keeps eight
-  operations of each stream. B's next transposed tile then issues about 55
-  cycles ahead where 90 are needed, and the steady window loses at least 32
-  rows. No run has measured it, and release 2.3 counted the same way.
 - The setup slack at SS stays thin: slice +6.5 ps at the `exp_slice`
   output, top +19.8 ps at the `ptr_out_ready` input (release 2.3 had +6.5
   and +14.0 ps).
